@@ -1,0 +1,270 @@
+Tororo-SMC plan
+===============
+
+Tororo-SMC is the spike multicast compressor and barrier unit of one 2x2
+group of neuron cores. Four identical engines turn each core's spikes into
+96-bit flits, one flit per destination core and axon window, and unpack
+received flits into axon events. The top joins the engines and the group's
+two mesh links in a crossbar, runs the timestep barrier, and holds the
+register port, the memory BIST controller and test access. The chip carries
+four such blocks. The process is IHP SG13G2, the core clock 133 MHz (7.5 ns).
+Ports, registers and formats are in ``doc/interface.rst``.
+
+Levels and names
+----------------
+
+==================================== ============================================
+item                                 name
+==================================== ============================================
+top level                            ``tororo_smc``
+hardened partition                   ``smc_engine``, instances ``u_engine0`` to
+                                     ``u_engine3``; engine k serves core k
+clocks (SDC)                         ``clk`` 7.5 ns; ``cfg_clk`` 15 ns, generated
+                                     from ``clk``; ``scan_clk`` 40 ns on port
+                                     ``clk`` in scan shift
+modes                                ``func``, ``shift``, ``mbist``
+resets                               ``rst_n`` (core), ``cfg_rst_n``
+                                     (configuration)
+pointer banks                        ``RM_IHPSG13_1P_256x32_c2_bm_bist``, two per
+                                     engine
+fan-out banks                        ``RM_IHPSG13_1P_256x64_c2_bm_bist``, two per
+                                     engine
+merge buffer depth                   ``MERGE_DEPTH``, 4 to 12
+==================================== ============================================
+
+Engine 0 sits in the northwest, 1 in the northeast, 2 in the southwest and 3
+in the southeast, each next to its core's ports on the die edge.
+
+Engine
+------
+
+Ingest and walker
+~~~~~~~~~~~~~~~~~
+
+The engine accepts one spike per cycle and walks the spike's fan-out list,
+one entry per cycle. Each stage below is one cycle.
+
+===== =====================================================================
+stage work
+===== =====================================================================
+E0    spike handshake; the 9-bit source ID is registered
+E1    pointer read: ID bit 8 selects the bank, bits 7:0 address it
+E2    pointer word registered at the macro's pins
+E3    walker issues the fan-out word address of the next entry
+E4    fan-out word registered at the macro's pins
+E5    entry decoded into destination, window and 64-bit mask
+E6    merge buffer lookup and update
+E7    oldest releasable flit moves to the ``tx_`` register, valid in E8
+===== =====================================================================
+
+A single-entry spike accepted in cycle 0 is offered on ``tx_valid`` in cycle
+8 when nothing holds it back, one cycle inside the required nine.
+
+The SRAMs give read data 5.2 ns after the clock at the slow corner, which
+leaves about 1.7 ns of the period after uncertainty and derating. Read data
+therefore goes straight into flip-flops at the macro's pins, with no logic
+in between, and every use of it is one stage later.
+
+The walker reads one fan-out word for each entry, so that the half it needs
+is always in the pin register of that cycle. It prefetches the next spike's
+pointer while the current list is walked, so a spike of n entries (n of 1 or
+more) holds the walker for exactly n cycles and back-to-back spikes leave no
+bubble. A spike with no entries takes one walker cycle and sends nothing.
+
+Reads in flight are never stalled. A skid buffer behind the E4 pin registers
+holds every entry read before a stall reaches the walker, and the walker
+issues a read only when the skid buffer has room for all reads in flight. So
+nothing is lost when the merge buffer is full, and the burst still runs at
+one entry per cycle.
+
+A table access from the request bus takes priority over the pipeline for one
+SRAM cycle and stalls the walker for that cycle. A read's data is returned
+from the pin register two cycles later.
+
+Mask
+~~~~
+
+An entry gives the mask of its axons ``offset`` to ``offset + length``,
+clipped at bit 63. A clipped entry sets the sticky ``STATUS.clip`` bit.
+
+Merge buffer
+~~~~~~~~~~~~
+
+The merge buffer holds up to ``MERGE_DEPTH`` open flits, each with its
+destination core, window, mask, the spike tag and the source neuron of the
+spike that opened it. In E6 an entry looks for an open flit of the same
+destination and window that belongs to the spike still being walked; a hit
+ORs its mask in, a miss allocates a slot. Entries of different spikes never
+merge, so every spike gives its own events whatever the back-pressure.
+
+An open flit is held while its spike still has entries to come. Once the
+spike's last entry has passed E6, its flits become releasable, oldest first.
+When every slot is held and a new entry needs one, the oldest slot is
+released even though its spike is still walking, so a long list cannot lock
+the buffer. A lookup never matches the slot that leaves in the same cycle:
+such an entry allocates, and may take the departing slot, so no mask is lost
+or sent twice.
+
+One entry per cycle enters and one flit per cycle can leave, and a slot
+freed in a cycle can be allocated in the same cycle, so the burst runs at
+full rate at every depth from 4 to 12.
+
+Expansion queue
+~~~~~~~~~~~~~~~
+
+Flits from the crossbar enter an 8-flit queue, on credit. The engine returns
+a credit on ``rx_credit`` for each flit that leaves the queue. The head flit
+gives up to four axon events per cycle, lowest axon first, onto lanes 0 to 3.
+A flit with four or fewer bits left is popped in the same cycle that its last
+events leave, so back-to-back four-axon flits give four events every cycle.
+``core_axon_ready`` holds the events.
+
+Step parity and flit header
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine counts its sent flits modulo 256 into the header's ``sequence``
+field and toggles its ``parity`` bit at each ``bar_step``. ``core_step`` is
+``bar_step`` delayed by one register, and ``bar_core_done`` is ``core_done``
+delayed by one register.
+
+Top
+---
+
+Crossbar
+~~~~~~~~
+
+``smc_xbar`` has six inputs (engines 0 to 3, north link, south link), each
+with a two-flit input buffer, and six outputs with round-robin arbitration
+and a registered output. The engine inputs are valid/ready, with ready
+registered at the input buffer, which sustains one flit per cycle. The
+engine outputs and link outputs are valid plus credit: eight credits to each
+engine and two to each link.
+
+A flit for core ID d goes:
+
+- to engine ``d[1:0]`` when ``d[3:2]`` equals ``GROUP.id``;
+- else to the bit-0 link when ``d[2]`` differs from ``GROUP.id[0]``;
+- else to the bit-1 link.
+
+The bit-0 link is the south link when ``LINK.bit0_south`` is set and the
+north link otherwise. A flit from a link is routed by the same rule. The
+burst workload stays inside the group, and because each engine visits the
+four cores in the same rotation the crossbar reaches a full permutation
+after a short start.
+
+Mesh links
+~~~~~~~~~~
+
+A link's receiver is its two-flit crossbar input buffer. With a registered
+flit and a registered credit on each side, the credit loop is four cycles,
+so a link carries at most half a flit per cycle.
+
+Each end of a link runs one state machine for both directions. Its
+receiver's up output (``mesh_l_rx_up``) is high in states SYNC and UP.
+
+===== ============================================================ ========
+state condition to leave                                             rx_up
+===== ============================================================ ========
+DOWN  out of reset, link enabled, input buffer empty, 8 cycles       0
+      spent here: to SYNC
+SYNC  partner up (``mesh_l_tx_up`` high) and 8 cycles spent here:     1
+      to UP, loading two credits
+UP    partner's up falls: to DRAIN                                    1
+DRAIN input buffer empty and 8 cycles spent here: to SYNC             0
+===== ============================================================ ========
+
+Any state goes to DOWN when the link enable is cleared, and reset starts in
+DOWN. A falling edge of the partner's up in SYNC also leads to DRAIN. The
+sender holds its credit count at zero in every state but UP and counts
+returned credits only in UP. The receiver takes flits in every state but
+DOWN, and drops those that arrive in DOWN, setting the link's sticky drop bit
+in ``LINKST``. Flits already in the input buffer are still delivered in DOWN
+and DRAIN. A partner's reset or disable is seen as its up falling, so the
+receiver drains the flits of the partner's old session before it reports up
+again, and the partner loads its credits only after that. A reset of one
+group therefore loses only flits inside that group, and no credit count
+exceeds two.
+
+While a link is not UP, flits for it wait in the crossbar.
+
+Barrier
+~~~~~~~
+
+``smc_barrier`` takes the step token ``bar_step``, clears its four core
+flags and floods the token to the cores, through the engines, as
+``core_step``. A core's one-cycle ``core_done`` pulse sets its flag.
+``bar_done`` is a register, recomputed every cycle: it is high when all four
+flags are set, every engine is idle (ingest, walker, skid buffer, merge
+buffer and ``tx_`` register empty), every crossbar input buffer is empty, and
+every crossbar output has its credits home. An engine output has them home
+when its count is eight and its output register is empty. A link output has
+them home when its count is two and its register is empty, or when the link
+is not UP and its register is empty; flits waiting for a down link keep
+their input buffer full and so still hold ``bar_done`` low. A credit comes
+home only after its flit's events have left the expansion queue or the
+partner's input buffer, so this covers flits in output registers and queues.
+
+Register port
+~~~~~~~~~~~~~
+
+``smc_regs`` is the AXI4-Lite slave on ``cfg_clk``. It decodes the address,
+serves ``ID`` itself and passes every other access over the request bus to
+the core clock domain, where ``smc_csr_hub`` serves the core-domain
+registers and forwards table and status accesses to the engines. The
+request bus is a level handshake, so neither side depends on the phase of
+``cfg_clk``.
+
+The core domain's reset state reaches the register port as a register
+output. While it shows reset, the port holds AWREADY and ARREADY low for
+core-domain addresses, and a request caught by a core reset ends with
+SLVERR.
+
+BIST and test access
+~~~~~~~~~~~~~~~~~~~~
+
+``smc_mbist`` runs March C- through the macros' own BIST ports at the core
+clock, one memory per engine at a time, four memories in parallel across the
+block, so its SRAM current stays below the burst's. The sequence is
+``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)`` over the 256
+addresses, with all bits of a word written and compared alike. The expected
+data is compared in each engine's collar. The run leaves the tables
+overwritten. It starts on a rising edge of ``mbist_mode`` or a write of
+``BISTC.start``.
+
+``smc_test`` decodes ``test_mode``. With it high, the divider's clock gate is
+forced open so ``cfg_clk`` equals ``clk``, the reset synchronizers are
+bypassed, and the SRAMs are deselected. ``scan_en`` drives the test enable of
+every clock gate.
+
+Clocks and resets
+-----------------
+
+``cfg_clk`` comes from a clock gate in the top that is enabled on every
+other ``clk`` cycle, so its rising edges coincide with every second ``clk``
+edge. Only the register port runs on it. The divider's register is reset only
+while both resets are asserted, and it then leaves the gate open, so a reset
+of one domain alone never stops or shifts ``cfg_clk``, and both domains see
+clock edges while both resets are asserted.
+
+Both clocks always run, so both resets are asserted and released
+synchronously through a two-stage synchronizer in each domain. A reset
+therefore reaches every flip-flop and every SRAM control pin on a clock
+edge, as a timed path, and cannot catch a table write half done. The SRAMs
+are not reset, and their contents survive a reset of either domain.
+
+Clock gates use ``sg13g2_slgcp_1`` behind the wrapper ``smc_clock_gate``,
+with the test enable driven from ``scan_en``. Wide registers that load
+rarely, such as merge slots, queue entries and crossbar buffer entries, sit
+behind clock gates.
+
+Scan
+----
+
+Each engine has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``). The top
+has eight chains at its ports; top chain ``2k+m`` runs from ``scan_in[2k+m]``
+through engine k's chains ``2m`` and ``2m+1`` and then a segment of top
+flip-flops to ``scan_out[2k+m]``, and the eight chains are within 10% of one
+another in length. A lockup latch sits wherever a chain passes between two
+clock-tree branches. The RTL declares the scan ports at both levels; the
+flops are swapped for scan flops after the floorplan and stitched by
+location after global placement.
