@@ -1,0 +1,171 @@
+# Supply bars, spine straps, strap-end jumpers and taps
+# No top shape crosses an engine. Every TopMetal1 strap end, of an engine or
+# of the spine, meets the bar of its own rail next to it directly, and passes
+# under the other rail's bar on a Metal5 jumper to reach its own.
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set ::dbu $dbu
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+set metal5 [$tech findLayer Metal5]
+set top_metal1 [$tech findLayer TopMetal1]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set ::wires [dict create VDD [odb::dbSWire_create $vdd ROUTED] VSS [odb::dbSWire_create $vss ROUTED]]
+proc draw {net layer x0 y0 x1 y1} {
+    if {$y0 > $y1} { lassign [list $y1 $y0] y0 y1 }
+    odb::dbSBox_create [dict get $::wires $net] $layer $x0 $y0 $x1 $y1 STRIPE
+}
+
+set die [$block getDieArea]
+set die_width [$die xMax]
+set die_height [$die yMax]
+set engine0 [[$block findInst u_engine0] getBBox]
+set engine1 [[$block findInst u_engine1] getBBox]
+set engine2 [[$block findInst u_engine2] getBBox]
+set spine_x0 [$engine0 xMax]
+set spine_x1 [$engine1 xMin]
+set south_y0 [$engine2 yMin]
+set south_y1 [$engine2 yMax]
+set north_y0 [$engine0 yMin]
+set north_y1 [$engine0 yMax]
+set keepout_x [expr {$die_width - [um $::env(TOP_KEEPOUT)]}]
+
+# Bar sizes
+# A strap end needs 2.4 um for its jumper via and 1.64 um of TopMetal1
+# spacing before the first bar, hence the 4.2 um landing strip.
+set landing [um 4.2]
+set via_strip [um 2.4]
+set overlap [um 4.0]
+set bar_gap [um 3.0]
+set margin_bar [um 24.0]
+set channel_gap [um 2.4]
+set channel_bar [expr {($north_y0 - $south_y1 - 2 * $landing - $channel_gap) / 2}]
+
+# Zones: for each boundary that strap ends meet, the direction away from
+# the straps, and the inner and outer bar as {net near far}.
+set south_inner [list VDD [expr {$south_y0 - $landing}] [expr {$south_y0 - $landing - $margin_bar}]]
+set south_outer [list VSS [expr {[lindex $south_inner 2] - $bar_gap}] [expr {[lindex $south_inner 2] - $bar_gap - $margin_bar}]]
+set north_inner [list VDD [expr {$north_y1 + $landing}] [expr {$north_y1 + $landing + $margin_bar}]]
+set north_outer [list VSS [expr {[lindex $north_inner 2] + $bar_gap}] [expr {[lindex $north_inner 2] + $bar_gap + $margin_bar}]]
+set channel_low [list VDD [expr {$south_y1 + $landing}] [expr {$south_y1 + $landing + $channel_bar}]]
+set channel_high [list VSS [expr {$north_y0 - $landing}] [expr {$north_y0 - $landing - $channel_bar}]]
+set zones [dict create \
+    $south_y0 [list -1 $south_inner $south_outer] \
+    $north_y1 [list 1 $north_inner $north_outer] \
+    $south_y1 [list 1 $channel_low [list VSS [lindex $channel_high 2] [lindex $channel_high 1]]] \
+    $north_y0 [list -1 $channel_high [list VDD [lindex $channel_low 2] [lindex $channel_low 1]]]]
+
+# Bars
+set west_end [expr {[$engine0 xMin] - [um 16]}]
+set east_end [expr {[$engine1 xMax] + [um 16]}]
+foreach {bar x0 x1} [list \
+    $south_inner [um 4] [expr {$die_width - [um 4]}] \
+    $south_outer [um 4] [expr {$die_width - [um 4]}] \
+    $channel_low $west_end $east_end \
+    $channel_high $west_end $east_end \
+    $north_inner [um 4] [expr {$keepout_x - [um 4]}] \
+    $north_outer [um 4] [expr {$keepout_x - [um 4]}]] {
+    lassign $bar net near far
+    draw $net $top_metal1 $x0 $near $x1 $far
+}
+
+# Spine straps on the engines' strap lattice, 12 um wide
+set lattice {}
+foreach shape [[[$block findInst u_engine0] findITerm VDD] getGeometries] {
+    lassign $shape layer box
+    if {[$layer getName] eq "TopMetal1"} {
+        lappend lattice [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set lattice [lsort -integer -unique $lattice]
+set vdd_pitch [expr {[lindex $lattice 1] - [lindex $lattice 0]}]
+set half_pitch [expr {$vdd_pitch / 2}]
+set strap_width [um 12.0]
+set first [expr {[lindex $lattice 0] + int(ceil(double($spine_x0 + [um 2] + $strap_width / 2 - [lindex $lattice 0]) / $half_pitch)) * $half_pitch}]
+set strap_ends {}
+for {set x $first} {$x + $strap_width / 2 <= $spine_x1 - [um 2]} {incr x $half_pitch} {
+    set net [expr {(($x - [lindex $lattice 0]) / $half_pitch) % 2 == 0 ? "VDD" : "VSS"}]
+    set x0 [expr {$x - $strap_width / 2}]
+    set x1 [expr {$x + $strap_width / 2}]
+    foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
+        draw $net $top_metal1 $x0 $y0 $x1 $y1
+        lappend strap_ends [list $net $x0 $x1 $y0] [list $net $x0 $x1 $y1]
+    }
+}
+
+# Metal5 straps across the spine, between the cell rails
+set row [um 3.78]
+set index 0
+foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
+    for {set y [expr {$y0 + $row / 2}]} {$y + [um 0.8] < $y1} {incr y [expr {4 * $row}]} {
+        set net [expr {$index % 2 == 0 ? "VDD" : "VSS"}]
+        draw $net $metal5 [expr {$spine_x0 + [um 1]}] [expr {$y - [um 0.8]}] [expr {$spine_x1 - [um 1]}] [expr {$y + [um 0.8]}]
+        incr index
+    }
+}
+
+# Engine strap ends, found on the engines' own supply pins
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "smc_engine"} { continue }
+    foreach net {VDD VSS} {
+        foreach shape [[$inst findITerm $net] getGeometries] {
+            lassign $shape layer box
+            if {[$layer getName] ne "TopMetal1"} { continue }
+            set edge [expr {[$box yMin] == [[$inst getBBox] yMin] ? [$box yMin] : [$box yMax]}]
+            lappend strap_ends [list $net [$box xMin] [$box xMax] $edge]
+        }
+    }
+}
+
+# Stubs and jumpers
+set jumpers 0
+foreach end $strap_ends {
+    lassign $end net x0 x1 edge
+    if {![dict exists $zones $edge]} {
+        utl::error FLW 921 "strap end at y [expr {double($edge) / $dbu}] um meets no bar"
+    }
+    lassign [dict get $zones $edge] direction inner outer
+    lassign $inner inner_net inner_near
+    lassign $outer outer_net outer_near
+    set into_pin [expr {$edge - $direction * [um 1.0]}]
+    if {$net eq $inner_net} {
+        draw $net $top_metal1 $x0 $into_pin $x1 [expr {$inner_near + $direction * [um 0.5]}]
+    } else {
+        draw $net $top_metal1 $x0 $into_pin $x1 [expr {$edge + $direction * $via_strip}]
+        draw $net $metal5 $x0 $edge $x1 [expr {$outer_near + $direction * $overlap}]
+        incr jumpers
+    }
+}
+utl::info FLW 922 "[llength $strap_ends] strap ends joined to the bars, $jumpers of them by Metal5 jumpers"
+
+# Taps
+# The chip's TopMetal2 lands on 30 um pads of the bars at the quarter points
+# of the north edge and the thirds of the south edge. They are the top's
+# supply pins.
+set pad [um 15.0]
+foreach net {VDD VSS} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setIoType INOUT
+    $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    set north [expr {$net eq "VDD" ? $north_inner : $north_outer}]
+    set south [expr {$net eq "VDD" ? $south_inner : $south_outer}]
+    foreach {fraction bar} [list 0.25 $north 0.5 $north 0.75 $north 0.333333 $south 0.666667 $south] {
+        lassign $bar bar_net near far
+        set x [expr {round($fraction * $die_width)}]
+        set bpin [odb::dbBPin_create $bterm]
+        if {$near > $far} { lassign [list $far $near] near far }
+        odb::dbBox_create $bpin $top_metal1 [expr {$x - $pad}] $near [expr {$x + $pad}] $far
+        $bpin setPlacementStatus FIRM
+    }
+}
+
+# Vias wherever shapes of one net overlap
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing
+add_pdn_connect -layers {Metal1 TopMetal1}
+add_pdn_connect -layers {Metal5 TopMetal1}
+pdngen
