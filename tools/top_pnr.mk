@@ -1,0 +1,47 @@
+# Top level layout through placement: laypnr runs the OpenROAD flow scripts
+# on the synthesized netlist, with the hooks in flow/top.
+
+TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_WORK ?= $(TOP_PROJECT)/build/top/flow
+TOP_CONFIG := $(TOP_PROJECT)/flow/top/config.mk
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tororo_smc/base
+
+# Four threads while other runs share the machine, eight when alone
+TOP_THREADS ?= 4
+
+# Synthesized top (smc_engine kept as a black box) and the placed engine's abstract
+TOP_NETLIST ?= $(TOP_PROJECT)/build/synth/tororo_smc/tororo_smc.v
+ENGINE_LEF ?= $(TOP_PROJECT)/build/engine/abstract/smc_engine.lef
+
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(TOP_CONFIG) \
+    WORK_HOME=$(TOP_WORK) \
+    OPENROAD_EXE=/usr/local/bin/laypnr \
+    NUM_CORES=$(TOP_THREADS) \
+    SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+    ENGINE_LEF=$(ENGINE_LEF)
+
+# The netlist is taken as given, so later calls must not redo the copy
+TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-def
+
+top-synth: $(TOP_NETLIST) $(ENGINE_LEF)
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) floorplan
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-def TOP_STAGES=2_floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-def TOP_STAGES="2_floorplan 3_place"
+
+# DEF beside each stage's database, for pictures and checks in other tools
+TOP_STAGES ?= 2_floorplan 3_place
+top-def:
+	for stage in $(TOP_STAGES); do \
+	    echo "read_db $(TOP_RESULTS)/$$stage.odb; write_def $(TOP_RESULTS)/$$stage.def" \
+	        > $(TOP_RESULTS)/write_$$stage.tcl; \
+	    /usr/local/bin/laypnr -threads $(TOP_THREADS) -exit $(TOP_RESULTS)/write_$$stage.tcl || exit 1; \
+	done
