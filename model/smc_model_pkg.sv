@@ -26,6 +26,8 @@ package smc_model_pkg;
   localparam int FANOUT_ENTRIES = 1024;
   localparam int PORT_NORTH = 4;
   localparam int PORT_SOUTH = 5;
+  localparam int LINK_CREDITS = 2;
+  localparam int ENGINE_CREDITS = 8;
 
   typedef struct packed {
     logic [11:0] free;

@@ -1,0 +1,1939 @@
+// Self-checking top-level testbench of tororo_smc
+
+`timescale 1ns/1ps
+
+module tororo_smc_tb;
+  import smc_model_pkg::*;
+
+  localparam int WATCHDOG_CYCLES_DEFAULT = 40000;
+  localparam int BAR_GRACE = 3;
+  localparam int ERROR_LIMIT = 20;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  // link partner states
+  localparam int LINK_DOWN = 0;
+  localparam int LINK_SYNC = 1;
+  localparam int LINK_UP = 2;
+  localparam int LINK_DRAIN = 3;
+
+  // register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_GROUP = 16'h0004;
+  localparam logic [15:0] ADDR_LINK = 16'h0008;
+  localparam logic [15:0] ADDR_LINKST = 16'h000C;
+  localparam logic [15:0] ADDR_BAR = 16'h0010;
+  localparam logic [15:0] ADDR_BISTC = 16'h0014;
+  localparam logic [15:0] ADDR_BISTS = 16'h0018;
+
+  function automatic logic [15:0] pointer_address(int engine, int neuron);
+    return 16'h8000 + 16'(engine * 16'h2000) + 16'(4 * neuron);
+  endfunction
+
+  function automatic logic [15:0] status_address(int engine);
+    return 16'h8800 + 16'(engine * 16'h2000);
+  endfunction
+
+  function automatic logic [15:0] entry_address(int engine, int entry);
+    return 16'h9000 + 16'(engine * 16'h2000) + 16'(4 * entry);
+  endfunction
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  wire  cfg_phase;
+  real  period_ns = 7.5;
+
+  // neuron cores
+  logic        core_spike_valid [4];
+  logic [8:0]  core_spike_id [4];
+  wire         core_spike_ready [4];
+  wire  [3:0]  core_axon_valid [4];
+  wire  [47:0] core_axon_id [4];
+  logic        core_axon_ready [4];
+  wire         core_step [4];
+  logic        core_done [4];
+
+  // mesh links, index 0 north and 1 south
+  wire         mesh_tx_valid [2];
+  wire  [95:0] mesh_tx_flit [2];
+  logic        mesh_tx_credit [2];
+  logic        mesh_tx_up [2];
+  logic        mesh_rx_valid [2];
+  logic [95:0] mesh_rx_flit [2];
+  wire         mesh_rx_credit [2];
+  wire         mesh_rx_up [2];
+
+  // barrier
+  logic bar_step = 1'b0;
+  wire  bar_done;
+
+  // register port
+  logic        s_axil_awvalid = 1'b0;
+  wire         s_axil_awready;
+  logic [15:0] s_axil_awaddr = '0;
+  logic        s_axil_wvalid = 1'b0;
+  wire         s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  wire         s_axil_bvalid;
+  logic        s_axil_bready = 1'b0;
+  wire  [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid = 1'b0;
+  wire         s_axil_arready;
+  logic [15:0] s_axil_araddr = '0;
+  wire         s_axil_rvalid;
+  logic        s_axil_rready = 1'b0;
+  wire  [31:0] s_axil_rdata;
+  wire  [1:0]  s_axil_rresp;
+
+  // test
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire  [7:0] scan_out;
+  logic       mbist_mode = 1'b0;
+  wire        mbist_done;
+  wire        mbist_fail;
+
+  tororo_smc dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .cfg_phase         (cfg_phase),
+    .core0_spike_valid (core_spike_valid[0]),
+    .core0_spike_id    (core_spike_id[0]),
+    .core0_spike_ready (core_spike_ready[0]),
+    .core0_axon_valid  (core_axon_valid[0]),
+    .core0_axon_id     (core_axon_id[0]),
+    .core0_axon_ready  (core_axon_ready[0]),
+    .core0_step        (core_step[0]),
+    .core0_done        (core_done[0]),
+    .core1_spike_valid (core_spike_valid[1]),
+    .core1_spike_id    (core_spike_id[1]),
+    .core1_spike_ready (core_spike_ready[1]),
+    .core1_axon_valid  (core_axon_valid[1]),
+    .core1_axon_id     (core_axon_id[1]),
+    .core1_axon_ready  (core_axon_ready[1]),
+    .core1_step        (core_step[1]),
+    .core1_done        (core_done[1]),
+    .core2_spike_valid (core_spike_valid[2]),
+    .core2_spike_id    (core_spike_id[2]),
+    .core2_spike_ready (core_spike_ready[2]),
+    .core2_axon_valid  (core_axon_valid[2]),
+    .core2_axon_id     (core_axon_id[2]),
+    .core2_axon_ready  (core_axon_ready[2]),
+    .core2_step        (core_step[2]),
+    .core2_done        (core_done[2]),
+    .core3_spike_valid (core_spike_valid[3]),
+    .core3_spike_id    (core_spike_id[3]),
+    .core3_spike_ready (core_spike_ready[3]),
+    .core3_axon_valid  (core_axon_valid[3]),
+    .core3_axon_id     (core_axon_id[3]),
+    .core3_axon_ready  (core_axon_ready[3]),
+    .core3_step        (core_step[3]),
+    .core3_done        (core_done[3]),
+    .mesh_n_tx_valid   (mesh_tx_valid[0]),
+    .mesh_n_tx_flit    (mesh_tx_flit[0]),
+    .mesh_n_tx_credit  (mesh_tx_credit[0]),
+    .mesh_n_tx_up      (mesh_tx_up[0]),
+    .mesh_n_rx_valid   (mesh_rx_valid[0]),
+    .mesh_n_rx_flit    (mesh_rx_flit[0]),
+    .mesh_n_rx_credit  (mesh_rx_credit[0]),
+    .mesh_n_rx_up      (mesh_rx_up[0]),
+    .mesh_s_tx_valid   (mesh_tx_valid[1]),
+    .mesh_s_tx_flit    (mesh_tx_flit[1]),
+    .mesh_s_tx_credit  (mesh_tx_credit[1]),
+    .mesh_s_tx_up      (mesh_tx_up[1]),
+    .mesh_s_rx_valid   (mesh_rx_valid[1]),
+    .mesh_s_rx_flit    (mesh_rx_flit[1]),
+    .mesh_s_rx_credit  (mesh_rx_credit[1]),
+    .mesh_s_rx_up      (mesh_rx_up[1]),
+    .bar_step          (bar_step),
+    .bar_done          (bar_done),
+    .s_axil_awvalid    (s_axil_awvalid),
+    .s_axil_awready    (s_axil_awready),
+    .s_axil_awaddr     (s_axil_awaddr),
+    .s_axil_wvalid     (s_axil_wvalid),
+    .s_axil_wready     (s_axil_wready),
+    .s_axil_wdata      (s_axil_wdata),
+    .s_axil_wstrb      (s_axil_wstrb),
+    .s_axil_bvalid     (s_axil_bvalid),
+    .s_axil_bready     (s_axil_bready),
+    .s_axil_bresp      (s_axil_bresp),
+    .s_axil_arvalid    (s_axil_arvalid),
+    .s_axil_arready    (s_axil_arready),
+    .s_axil_araddr     (s_axil_araddr),
+    .s_axil_rvalid     (s_axil_rvalid),
+    .s_axil_rready     (s_axil_rready),
+    .s_axil_rdata      (s_axil_rdata),
+    .s_axil_rresp      (s_axil_rresp),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .mbist_mode        (mbist_mode),
+    .mbist_done        (mbist_done),
+    .mbist_fail        (mbist_fail)
+  );
+
+  // Bench inputs change 1 ns after a rising edge and are sampled at the
+  // falling edge, where every transfer of the coming edge is known.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+    #1;
+  endtask
+
+  // errors
+  int    errors = 0;
+  int    cycle = 0;
+  int    watchdog_cycles = WATCHDOG_CYCLES_DEFAULT;
+  string test_name = "workload";
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string text);
+    $display("%0t ERROR cycle %0d: %s", $time, cycle, text);
+    errors++;
+  endfunction
+
+  // reference state
+  smc_engine_model engine_model [4];
+  logic [1:0] group_id = 2'd0;
+  logic [2:0] link_bits = 3'd0;
+
+  function automatic logic [3:0] core_id(int engine);
+    return {group_id, engine[1:0]};
+  endfunction
+
+  // expected flits at each core, by window
+  logic [63:0] expected_mask [4][64][$];
+  bit          flit_active [4];
+  logic [5:0]  active_window [4];
+  logic [63:0] active_mask [4];
+
+  // expected flits on each link, by source core
+  flit_t       expected_link [2][16][$];
+
+  // outstanding work for the barrier check
+  int started_cycle [$];
+  int old_started = 0;
+  int completed_items = 0;
+
+  function automatic void start_item();
+    started_cycle.push_back(cycle);
+  endfunction
+
+  function automatic void complete_item();
+    completed_items++;
+  endfunction
+
+  function automatic int old_outstanding();
+    while (started_cycle.size() != 0 && started_cycle[0] <= cycle - BAR_GRACE) begin
+      void'(started_cycle.pop_front());
+      old_started++;
+    end
+    return old_started - completed_items;
+  endfunction
+
+  function automatic int all_outstanding();
+    return old_outstanding() + started_cycle.size();
+  endfunction
+
+  // Every flit that the block sends to a port: a core's events or a link.
+  function automatic void expect_flit(flit_t flit, int from_link);
+    int port;
+    port = route(flit.dest, group_id, link_bits[2]);
+    if (port < 4) begin
+      expected_mask[port][flit.window].push_back(flit.mask);
+    end else begin
+      if (port - PORT_NORTH == from_link)
+        fail($sformatf("bench routes a flit from link %0d back to it", from_link));
+      expected_link[port - PORT_NORTH][flit.source].push_back(flit);
+    end
+    start_item();
+  endfunction
+
+  // spikes
+  int  spike_queue [4][$];
+  int  spike_gap_percent [4];
+  bit  spike_blocked [4];
+  int  accepted_spikes [4];
+  int  axon_ready_mode [4];
+  int  axon_ready_percent [4];
+  logic [3:0]  last_axon_valid [4];
+  logic [47:0] last_axon_id [4];
+  logic        last_axon_ready [4];
+  int  step_pulses [4];
+  logic last_core_step [4];
+  int  bar_steps = 0;
+
+  // workload figures
+  bit  measuring = 0;
+  int  window_start = -1;
+  int  window_length = 2000;
+  bit  first_event [4];
+  int  window_events [4];
+  int  window_flits [4];
+  int  delivered_flits [4];
+  int  total_events [4];
+
+  // Window of an engine's local flits, and the sender that a window stands for.
+  function automatic int engine_window(int engine, int index);
+    return 12 * engine + (index % 12);
+  endfunction
+
+  function automatic int window_engine(logic [5:0] window);
+    return int'(window) / 12;
+  endfunction
+
+  function automatic void accept_spike(int engine, int neuron);
+    flit_t flits[$];
+    engine_model[engine].spike(neuron, flits);
+    foreach (flits[index])
+      expect_flit(flits[index], -1);
+    accepted_spikes[engine]++;
+  endfunction
+
+  function automatic void check_transfer(int core, logic [3:0] valid, logic [47:0] ids);
+    int lanes;
+    int expected_lanes;
+    int bit_index;
+    logic [5:0] window;
+    lanes = 0;
+    case (valid)
+      4'b0001: lanes = 1;
+      4'b0011: lanes = 2;
+      4'b0111: lanes = 3;
+      4'b1111: lanes = 4;
+      default: begin
+        fail($sformatf("core %0d lanes %b not lowest first", core, valid));
+        return;
+      end
+    endcase
+    window = ids[11:6];
+    if (!flit_active[core]) begin
+      if (expected_mask[core][window].size() == 0) begin
+        fail($sformatf("core %0d unexpected event %h", core, ids[11:0]));
+        return;
+      end
+      active_mask[core] = expected_mask[core][window].pop_front();
+      active_window[core] = window;
+      flit_active[core] = 1'b1;
+    end
+    expected_lanes = popcount64(active_mask[core]);
+    if (expected_lanes > LANES)
+      expected_lanes = LANES;
+    if (lanes != expected_lanes)
+      fail($sformatf("core %0d gives %0d lanes where the flit has %0d left",
+                     core, lanes, popcount64(active_mask[core])));
+    for (int lane = 0; lane < lanes; lane++) begin
+      logic [11:0] axon;
+      axon = ids[12*lane +: 12];
+      bit_index = -1;
+      for (int search = 63; search >= 0; search--)
+        if (active_mask[core][search])
+          bit_index = search;
+      if (axon[11:6] != active_window[core] || bit_index < 0 || int'(axon[5:0]) != bit_index) begin
+        fail($sformatf("core %0d lane %0d axon %h, expected window %0d offset %0d",
+                       core, lane, axon, active_window[core], bit_index));
+        return;
+      end
+      active_mask[core][bit_index] = 1'b0;
+    end
+    total_events[core] += lanes;
+    if (measuring && cycle >= window_start && cycle < window_start + window_length)
+      window_events[core] += lanes;
+    if (active_mask[core] == '0) begin
+      flit_active[core] = 1'b0;
+      complete_item();
+      if (window_engine(active_window[core]) < 4) begin
+        delivered_flits[window_engine(active_window[core])]++;
+        if (measuring && cycle >= window_start && cycle < window_start + window_length)
+          window_flits[window_engine(active_window[core])]++;
+      end
+    end
+  endfunction
+
+  // link partners: the partner group's end of each link
+  int   partner_state [2];
+  int   partner_timer [2];
+  bit   partner_enable [2];
+  bit   partner_reset [2];
+  int   partner_credits [2];
+  int   partner_release_percent [2];
+  bit   partner_hold [2];
+  bit   partner_send_enable [2];
+  flit_t partner_buffer [2][$];
+  flit_t partner_inject [2][$];
+  logic last_dut_rx_up [2];
+  int   received_link_flits [2];
+  int   injected_link_flits [2];
+  int   max_partner_credits = 0;
+
+  // reset windows, in cycles
+  int core_reset_cycle = -1;
+  int cfg_reset_cycle = -1;
+
+  // sampled register port outputs at the last cfg_clk edge
+  logic        sampled_awready;
+  logic        sampled_wready;
+  logic        sampled_bvalid;
+  logic [1:0]  sampled_bresp;
+  logic        sampled_arready;
+  logic        sampled_rvalid;
+  logic [31:0] sampled_rdata;
+  logic [1:0]  sampled_rresp;
+
+  // barrier tracking
+  bit  done_flag [4];
+  int  last_step_cycle = -100;
+  bit  check_barrier = 1'b1;
+
+  // next values of the agent-driven inputs
+  logic        next_spike_valid [4];
+  logic [8:0]  next_spike_id [4];
+  logic        next_axon_ready [4];
+  logic        next_rx_valid [2];
+  logic [95:0] next_rx_flit [2];
+  logic        next_tx_credit [2];
+  logic        next_tx_up [2];
+
+  initial begin
+    for (int index = 0; index < 4; index++) begin
+      engine_model[index] = new(4'(index), 0);
+      core_spike_valid[index] = 1'b0;
+      core_spike_id[index] = '0;
+      core_axon_ready[index] = 1'b0;
+      core_done[index] = 1'b0;
+      next_spike_valid[index] = 1'b0;
+      next_spike_id[index] = '0;
+      next_axon_ready[index] = 1'b0;
+      spike_gap_percent[index] = 0;
+      spike_blocked[index] = 1'b0;
+      accepted_spikes[index] = 0;
+      axon_ready_mode[index] = 1;
+      axon_ready_percent[index] = 100;
+      last_axon_valid[index] = '0;
+      last_axon_id[index] = '0;
+      last_axon_ready[index] = 1'b0;
+      step_pulses[index] = 0;
+      last_core_step[index] = 1'b0;
+      first_event[index] = 1'b0;
+      window_events[index] = 0;
+      window_flits[index] = 0;
+      delivered_flits[index] = 0;
+      total_events[index] = 0;
+      flit_active[index] = 1'b0;
+      active_window[index] = '0;
+      active_mask[index] = '0;
+      done_flag[index] = 1'b0;
+    end
+    for (int link = 0; link < 2; link++) begin
+      mesh_tx_credit[link] = 1'b0;
+      mesh_tx_up[link] = 1'b0;
+      mesh_rx_valid[link] = 1'b0;
+      mesh_rx_flit[link] = '0;
+      next_rx_valid[link] = 1'b0;
+      next_rx_flit[link] = '0;
+      next_tx_credit[link] = 1'b0;
+      next_tx_up[link] = 1'b0;
+      partner_state[link] = LINK_DOWN;
+      partner_timer[link] = 0;
+      partner_enable[link] = 1'b0;
+      partner_reset[link] = 1'b0;
+      partner_credits[link] = 0;
+      partner_release_percent[link] = 100;
+      partner_hold[link] = 1'b0;
+      partner_send_enable[link] = 1'b1;
+      last_dut_rx_up[link] = 1'b0;
+      received_link_flits[link] = 0;
+      injected_link_flits[link] = 0;
+    end
+  end
+
+  // Drive the inputs that the agents decided at the last falling edge.
+  always @(posedge clk) begin
+    #1;
+    for (int index = 0; index < 4; index++) begin
+      core_spike_valid[index] = next_spike_valid[index];
+      core_spike_id[index] = next_spike_id[index];
+      core_axon_ready[index] = next_axon_ready[index];
+    end
+    for (int link = 0; link < 2; link++) begin
+      mesh_rx_valid[link] = next_rx_valid[link];
+      mesh_rx_flit[link] = next_rx_flit[link];
+      mesh_tx_credit[link] = next_tx_credit[link];
+      mesh_tx_up[link] = next_tx_up[link];
+    end
+  end
+
+  // core agents
+  task automatic core_agents();
+    for (int core = 0; core < 4; core++) begin
+      // spike handshake
+      if (core_spike_valid[core] && core_spike_ready[core] === 1'b1) begin
+        if (spike_blocked[core])
+          fail($sformatf("core %0d spike accepted while the engine must refuse it", core));
+        accept_spike(core, int'(core_spike_id[core]));
+        if (spike_queue[core].size() != 0)
+          void'(spike_queue[core].pop_front());
+      end
+      if (core_spike_ready[core] !== 1'b0 && core_spike_ready[core] !== 1'b1 && rst_n && cycle > 20)
+        fail($sformatf("core %0d spike ready unknown", core));
+
+      // axon transfers
+      if (last_axon_valid[core] != 0 && !last_axon_ready[core]
+          && (core_axon_valid[core] !== last_axon_valid[core]
+              || core_axon_id[core] !== last_axon_id[core]))
+        fail($sformatf("core %0d lanes changed while ready was low", core));
+      if (core_axon_ready[core] && core_axon_valid[core] !== 4'b0000) begin
+        if ($isunknown(core_axon_valid[core]) || $isunknown(core_axon_id[core]))
+          fail($sformatf("core %0d axon lanes unknown", core));
+        else
+          check_transfer(core, core_axon_valid[core], core_axon_id[core]);
+        if (!first_event[core]) begin
+          first_event[core] = 1'b1;
+          if (measuring && window_start < 0 && first_event[0] && first_event[1]
+              && first_event[2] && first_event[3])
+            window_start = cycle + 1;
+        end
+      end
+      last_axon_valid[core] = core_axon_valid[core];
+      last_axon_id[core] = core_axon_id[core];
+      last_axon_ready[core] = core_axon_ready[core];
+
+      // step tokens
+      if (core_step[core] === 1'b1) begin
+        if (last_core_step[core])
+          fail($sformatf("core %0d step token longer than one cycle", core));
+        step_pulses[core]++;
+      end
+      last_core_step[core] = core_step[core] === 1'b1;
+
+      // no transfer while the core domain is in reset
+      if (core_reset_cycle >= 0 && cycle - core_reset_cycle >= 3 && !rst_n) begin
+        if (core_spike_ready[core] !== 1'b0)
+          fail($sformatf("core %0d spike ready high during reset", core));
+        if (core_axon_valid[core] !== 4'b0000)
+          fail($sformatf("core %0d axon valid during reset", core));
+      end
+
+      // next spike
+      if (core_spike_valid[core] && !(core_spike_ready[core] === 1'b1)) begin
+        next_spike_valid[core] = 1'b1;
+      end else if (spike_queue[core].size() != 0 && rst_n
+                   && $urandom_range(99) >= spike_gap_percent[core]) begin
+        next_spike_valid[core] = 1'b1;
+        next_spike_id[core] = 9'(spike_queue[core][0]);
+      end else begin
+        next_spike_valid[core] = 1'b0;
+      end
+
+      // next axon ready
+      case (axon_ready_mode[core])
+        0: next_axon_ready[core] = 1'b0;
+        1: next_axon_ready[core] = 1'b1;
+        default: next_axon_ready[core] = $urandom_range(99) < axon_ready_percent[core];
+      endcase
+    end
+  endtask
+
+  // link agents
+  task automatic link_agents();
+    for (int link = 0; link < 2; link++) begin
+      flit_t flit;
+      bit dut_up;
+      dut_up = mesh_rx_up[link] === 1'b1;
+
+      // flit from the block
+      if (mesh_tx_valid[link] === 1'b1) begin
+        flit = mesh_tx_flit[link];
+        received_link_flits[link]++;
+        if (partner_state[link] == LINK_DOWN || mesh_tx_up[link] !== 1'b1)
+          fail($sformatf("link %0d flit sent while the partner is down", link));
+        if (partner_buffer[link].size() >= LINK_CREDITS)
+          fail($sformatf("link %0d flit sent without a credit", link));
+        if (expected_link[link][flit.source].size() == 0) begin
+          fail($sformatf("link %0d unexpected flit %h", link, flit));
+        end else if (expected_link[link][flit.source][0] !== flit) begin
+          fail($sformatf("link %0d flit %h, expected %h", link, flit,
+                         expected_link[link][flit.source][0]));
+          void'(expected_link[link][flit.source].pop_front());
+        end else begin
+          void'(expected_link[link][flit.source].pop_front());
+        end
+        partner_buffer[link].push_back(flit);
+      end else if (mesh_tx_valid[link] !== 1'b0 && rst_n && cycle > 20) begin
+        fail($sformatf("link %0d tx valid unknown", link));
+      end
+
+      // credit from the block
+      if (mesh_rx_credit[link] === 1'b1 && partner_state[link] == LINK_UP) begin
+        partner_credits[link]++;
+        if (partner_credits[link] > max_partner_credits)
+          max_partner_credits = partner_credits[link];
+        if (partner_credits[link] > LINK_CREDITS)
+          fail($sformatf("link %0d partner credit count %0d", link, partner_credits[link]));
+      end
+
+      // flit into the block, sent in this cycle
+      if (mesh_rx_valid[link]) begin
+        injected_link_flits[link]++;
+        expect_flit(mesh_rx_flit[link], link);
+      end
+
+      // no transfer while the core domain is in reset
+      if (core_reset_cycle >= 0 && cycle - core_reset_cycle >= 3 && !rst_n) begin
+        if (mesh_tx_valid[link] !== 1'b0 || mesh_rx_credit[link] !== 1'b0
+            || mesh_rx_up[link] !== 1'b0)
+          fail($sformatf("link %0d valid, credit or up high during reset", link));
+      end
+
+      // partner state machine, as the plan gives it
+      partner_timer[link]++;
+      if (partner_reset[link] || !partner_enable[link]) begin
+        if (partner_reset[link]) begin
+          for (int index = 0; index < partner_buffer[link].size(); index++)
+            complete_item();
+          partner_buffer[link].delete();
+          partner_inject[link].delete();
+        end
+        if (partner_state[link] != LINK_DOWN)
+          partner_timer[link] = 0;
+        partner_state[link] = LINK_DOWN;
+        partner_credits[link] = 0;
+      end else begin
+        case (partner_state[link])
+          LINK_DOWN:
+            if (partner_buffer[link].size() == 0 && partner_timer[link] >= 8) begin
+              partner_state[link] = LINK_SYNC;
+              partner_timer[link] = 0;
+            end
+          LINK_SYNC:
+            if (last_dut_rx_up[link] && !dut_up) begin
+              partner_state[link] = LINK_DRAIN;
+              partner_timer[link] = 0;
+            end else if (dut_up && partner_timer[link] >= 8) begin
+              partner_state[link] = LINK_UP;
+              partner_timer[link] = 0;
+              partner_credits[link] = LINK_CREDITS;
+            end
+          LINK_UP:
+            if (!dut_up) begin
+              partner_state[link] = LINK_DRAIN;
+              partner_timer[link] = 0;
+              partner_credits[link] = 0;
+            end
+          default:
+            if (partner_buffer[link].size() == 0 && partner_timer[link] >= 8) begin
+              partner_state[link] = LINK_SYNC;
+              partner_timer[link] = 0;
+            end
+        endcase
+      end
+      last_dut_rx_up[link] = dut_up;
+
+      // partner receiver frees an entry
+      next_tx_credit[link] = 1'b0;
+      if (partner_buffer[link].size() != 0 && !partner_hold[link] && !partner_reset[link]
+          && $urandom_range(99) < partner_release_percent[link]) begin
+        void'(partner_buffer[link].pop_front());
+        complete_item();
+        next_tx_credit[link] = 1'b1;
+      end
+
+      // partner sender
+      next_rx_valid[link] = 1'b0;
+      if (partner_state[link] == LINK_UP && partner_credits[link] > 0
+          && partner_inject[link].size() != 0 && partner_send_enable[link]
+          && $urandom_range(99) < 70) begin
+        next_rx_valid[link] = 1'b1;
+        next_rx_flit[link] = partner_inject[link].pop_front();
+        partner_credits[link]--;
+      end
+      next_tx_up[link] = partner_state[link] == LINK_SYNC || partner_state[link] == LINK_UP;
+    end
+  endtask
+
+  // barrier: bar_done never high while work or a done flag is missing
+  task automatic barrier_agent();
+    if (bar_step) begin
+      bar_steps++;
+      last_step_cycle = cycle;
+      for (int core = 0; core < 4; core++) begin
+        done_flag[core] = 1'b0;
+        engine_model[core].step();
+      end
+    end else begin
+      for (int core = 0; core < 4; core++)
+        if (core_done[core])
+          done_flag[core] = 1'b1;
+    end
+    if (check_barrier && bar_done === 1'b1 && rst_n && cycle - core_reset_cycle > 8) begin
+      if (old_outstanding() > 0)
+        fail($sformatf("bar_done high with %0d flits outstanding", old_outstanding()));
+      if (cycle - last_step_cycle >= BAR_GRACE
+          && !(done_flag[0] && done_flag[1] && done_flag[2] && done_flag[3]))
+        fail("bar_done high before every core reported done");
+    end
+  endtask
+
+  always @(negedge clk) begin
+    cycle++;
+    core_agents();
+    link_agents();
+    barrier_agent();
+    if (cfg_reset_cycle >= 0 && cycle - cfg_reset_cycle >= 3 && !cfg_rst_n
+        && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0
+            || s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail("register port ready or valid high during its reset");
+    if (errors >= ERROR_LIMIT) begin
+      $display("error limit reached");
+      finish_run();
+    end
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  // register port master, on the clk edges that are cfg_clk edges
+  task automatic cfg_edge();
+    do
+      @(negedge clk);
+    while (cfg_phase !== 1'b1);
+    sampled_awready = s_axil_awready;
+    sampled_wready = s_axil_wready;
+    sampled_bvalid = s_axil_bvalid;
+    sampled_bresp = s_axil_bresp;
+    sampled_arready = s_axil_arready;
+    sampled_rvalid = s_axil_rvalid;
+    sampled_rdata = s_axil_rdata;
+    sampled_rresp = s_axil_rresp;
+    @(posedge clk);
+    #1;
+  endtask
+
+  int write_taken_cycle = -1;
+  int read_taken_cycle = -1;
+
+  // The master sits in the configuration domain, so its own reset drops a
+  // transaction in progress.
+  task automatic abort_write();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic abort_read();
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic axi_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                           output logic [1:0] response);
+    int waited;
+    cfg_edge();
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    waited = 0;
+    do begin
+      cfg_edge();
+      waited++;
+      if (cfg_rst_n !== 1'b1) begin
+        abort_write();
+        response = 2'bxx;
+        return;
+      end
+      if (sampled_awready !== sampled_wready && !(sampled_awready === 1'b0 && sampled_wready === 1'b0))
+        fail($sformatf("write to %h: AWREADY %b and WREADY %b apart", address,
+                       sampled_awready, sampled_wready));
+    end while (!(sampled_awready === 1'b1 && sampled_wready === 1'b1) && waited < 2000);
+    write_taken_cycle = cycle;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    waited = 0;
+    do begin
+      cfg_edge();
+      waited++;
+      if (cfg_rst_n !== 1'b1) begin
+        abort_write();
+        response = 2'bxx;
+        return;
+      end
+    end while (sampled_bvalid !== 1'b1 && waited < 2000);
+    s_axil_bready = 1'b0;
+    response = sampled_bresp;
+    if (waited >= 2000) begin
+      fail($sformatf("write to %h: no response", address));
+      response = 2'bxx;
+    end
+  endtask
+
+  task automatic axi_read(logic [15:0] address, output logic [31:0] data,
+                          output logic [1:0] response);
+    int waited;
+    cfg_edge();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      cfg_edge();
+      waited++;
+      if (cfg_rst_n !== 1'b1) begin
+        abort_read();
+        response = 2'bxx;
+        return;
+      end
+    end while (sampled_arready !== 1'b1 && waited < 2000);
+    read_taken_cycle = cycle;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    waited = 0;
+    do begin
+      cfg_edge();
+      waited++;
+      if (cfg_rst_n !== 1'b1) begin
+        abort_read();
+        response = 2'bxx;
+        return;
+      end
+    end while (sampled_rvalid !== 1'b1 && waited < 2000);
+    s_axil_rready = 1'b0;
+    data = sampled_rdata;
+    response = sampled_rresp;
+    if (waited >= 2000) begin
+      fail($sformatf("read of %h: no response", address));
+      response = 2'bxx;
+    end
+  endtask
+
+  task automatic write_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                              logic [1:0] expected);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== expected)
+      fail($sformatf("write %h to %h strobe %b: response %b, expected %b",
+                     data, address, strobe, response, expected));
+  endtask
+
+  task automatic read_expect(logic [15:0] address, logic [31:0] expected,
+                             logic [1:0] expected_response = RESP_OKAY,
+                             logic [31:0] compare = 32'hffff_ffff);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== expected_response)
+      fail($sformatf("read of %h: response %b, expected %b", address, response,
+                     expected_response));
+    else if (expected_response == RESP_OKAY && (data & compare) !== (expected & compare))
+      fail($sformatf("read of %h: %h, expected %h (bits %h)", address, data, expected, compare));
+  endtask
+
+  task automatic read_value(logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("read of %h: response %b", address, response));
+  endtask
+
+  // configuration and tables
+  task automatic set_group(int group);
+    write_expect(ADDR_GROUP, 32'(group), 4'hf, RESP_OKAY);
+    group_id = 2'(group);
+    for (int engine = 0; engine < 4; engine++)
+      engine_model[engine].source = core_id(engine);
+  endtask
+
+  task automatic set_link(logic [2:0] bits);
+    write_expect(ADDR_LINK, 32'(bits), 4'hf, RESP_OKAY);
+    link_bits = bits;
+  endtask
+
+  task automatic write_pointer(int engine, int neuron, logic [31:0] word,
+                               logic [3:0] strobe = 4'hf);
+    write_expect(pointer_address(engine, neuron), word, strobe, RESP_OKAY);
+    engine_model[engine].write_pointer(neuron, word, strobe);
+  endtask
+
+  task automatic write_entry(int engine, int entry, logic [31:0] word,
+                             logic [3:0] strobe = 4'hf);
+    write_expect(entry_address(engine, entry), word, strobe, RESP_OKAY);
+    engine_model[engine].write_entry(entry, word, strobe);
+  endtask
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cycles(10);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cycles(6);
+  endtask
+
+  // Bring both partner ends up and wait for the block to take them.
+  task automatic links_up(bit north, bit south, bit bit0_south);
+    int waited;
+    partner_enable[0] = north;
+    partner_enable[1] = south;
+    set_link({bit0_south, south, north});
+    waited = 0;
+    while (((north && partner_state[0] != LINK_UP) || (south && partner_state[1] != LINK_UP))
+           && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 400)
+      fail("links did not come up");
+    cycles(12);
+  endtask
+
+  // Wait until every expected event and link flit has left the block.
+  task automatic wait_drained(int limit = 4000);
+    int waited = 0;
+    while ((all_outstanding() > 0 || spike_queue[0].size() != 0 || spike_queue[1].size() != 0
+            || spike_queue[2].size() != 0 || spike_queue[3].size() != 0
+            || partner_inject[0].size() != 0 || partner_inject[1].size() != 0)
+           && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic did not drain: %0d flits outstanding", all_outstanding()));
+    cycles(4);
+  endtask
+
+  task automatic check_empty();
+    for (int core = 0; core < 4; core++) begin
+      if (flit_active[core])
+        fail($sformatf("core %0d flit left unfinished", core));
+      for (int window = 0; window < 64; window++)
+        if (expected_mask[core][window].size() != 0)
+          fail($sformatf("core %0d window %0d: %0d flits missing", core, window,
+                         expected_mask[core][window].size()));
+    end
+    for (int link = 0; link < 2; link++)
+      for (int source = 0; source < 16; source++)
+        if (expected_link[link][source].size() != 0)
+          fail($sformatf("link %0d source %0d: %0d flits missing", link, source,
+                         expected_link[link][source].size()));
+  endtask
+
+  // Drop every expectation, after a core reset has lost the flits.
+  function automatic void flush_expected();
+    for (int core = 0; core < 4; core++) begin
+      flit_active[core] = 1'b0;
+      for (int window = 0; window < 64; window++)
+        expected_mask[core][window].delete();
+      spike_queue[core].delete();
+      engine_model[core].reset();
+    end
+    for (int link = 0; link < 2; link++)
+      for (int source = 0; source < 16; source++)
+        expected_link[link][source].delete();
+    started_cycle.delete();
+    old_started = 0;
+    completed_items = 0;
+    for (int link = 0; link < 2; link++)
+      for (int index = 0; index < partner_buffer[link].size(); index++)
+        start_item();
+    for (int core = 0; core < 4; core++)
+      done_flag[core] = 1'b0;
+    group_id = 2'd0;
+    link_bits = 3'd0;
+    for (int engine = 0; engine < 4; engine++)
+      engine_model[engine].source = core_id(engine);
+  endfunction
+
+  task automatic pulse_step();
+    bar_step = 1'b1;
+    cycles(1);
+    bar_step = 1'b0;
+  endtask
+
+  task automatic pulse_done(bit [3:0] cores);
+    for (int core = 0; core < 4; core++)
+      core_done[core] = cores[core];
+    cycles(1);
+    for (int core = 0; core < 4; core++)
+      core_done[core] = 1'b0;
+  endtask
+
+  task automatic wait_bar_done(bit expected, int limit, string where);
+    int waited = 0;
+    while (bar_done !== expected && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: bar_done not %b after %0d cycles", where, expected, limit));
+  endtask
+
+  // Workload tables: engine k, neuron n sends four axons to every core of
+  // the group, visiting the cores in the rotation k, k+1, k+2, k+3.
+  task automatic load_burst_tables(int neurons);
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int neuron = 0; neuron < neurons; neuron++) begin
+        write_pointer(engine, neuron, pointer_word(4 * neuron, 4));
+        for (int item = 0; item < 4; item++)
+          write_entry(engine, 4 * neuron + item,
+                      entry_word(int'(core_id((engine + item) % 4)),
+                                 engine_window(engine, neuron),
+                                 (7 * neuron + 13 * item + 3 * engine) % 60, 3));
+      end
+    end
+  endtask
+
+  // Tables with local and remote destinations: neuron n of engine k sends
+  // one range to a core of its own group and one over each link.
+  task automatic load_mixed_tables(int neurons);
+    logic [1:0] bit0_group;
+    logic [1:0] bit1_group;
+    bit0_group = group_id ^ 2'd1;
+    bit1_group = group_id ^ 2'd2;
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int neuron = 0; neuron < neurons; neuron++) begin
+        write_pointer(engine, neuron, pointer_word(3 * neuron, 3));
+        write_entry(engine, 3 * neuron,
+                    entry_word(int'(core_id((engine + neuron) % 4)),
+                               engine_window(engine, neuron), (5 * neuron) % 64, 5));
+        write_entry(engine, 3 * neuron + 1,
+                    entry_word(int'({bit0_group, 2'(neuron)}), neuron, 9 * engine, 2));
+        write_entry(engine, 3 * neuron + 2,
+                    entry_word(int'({bit1_group ^ 2'(neuron % 2), 2'(engine)}), 63 - neuron,
+                               (11 * neuron) % 64, 7));
+      end
+    end
+  endtask
+
+  // A flit that a partner group sends into the block. From the bit-0 link
+  // it is for this group or passes on to the bit-1 link; from the bit-1
+  // link it is always for this group.
+  function automatic flit_t partner_flit(int link, bit transit);
+    flit_t flit;
+    bit from_bit0;
+    from_bit0 = link == (link_bits[2] ? 1 : 0);
+    flit = {$urandom, $urandom, $urandom};
+    if ($urandom_range(1))
+      flit.mask = 64'(1) << $urandom_range(63) | 64'(1) << $urandom_range(63);
+    if (flit.mask == '0)
+      flit.mask = 64'h8000_0000_0000_0001;
+    if (from_bit0) begin
+      flit.source = {group_id ^ 2'd1, 2'($urandom_range(3))};
+      if (transit) begin
+        flit.dest = {group_id ^ 2'd2, 2'($urandom_range(3))};
+        flit.window = 6'($urandom_range(63));
+        return flit;
+      end
+    end else begin
+      flit.source = {group_id ^ 2'($urandom_range(2, 3)), 2'($urandom_range(3))};
+    end
+    flit.dest = {group_id, 2'($urandom_range(3))};
+    flit.window = 6'(48 + 8 * link + $urandom_range(7));
+    return flit;
+  endfunction
+
+  task automatic queue_spikes(int core, int count, int neurons);
+    for (int index = 0; index < count; index++)
+      spike_queue[core].push_back($urandom_range(neurons - 1));
+  endtask
+
+  // burst timestep
+  task automatic test_workload();
+    int neurons = 8;
+    int limit;
+    real start_ns;
+    real flit_rate;
+    real event_rate;
+    real rate;
+    watchdog_cycles = 12000;
+    load_burst_tables(neurons);
+    for (int core = 0; core < 4; core++)
+      for (int index = 0; index < 2600; index++)
+        spike_queue[core].push_back(index % neurons);
+    measuring = 1'b1;
+    limit = 0;
+    while (window_start < 0 && limit < 200) begin
+      cycles(1);
+      limit++;
+    end
+    if (window_start < 0)
+      fail("not every core received an event");
+    while (cycle < window_start)
+      cycles(1);
+    start_ns = $realtime;
+    while (cycle < window_start + window_length)
+      cycles(1);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    for (int core = 0; core < 4; core++)
+      spike_queue[core].delete();
+    wait_drained();
+    check_empty();
+    flit_rate = 1.0e9;
+    event_rate = 1.0e9;
+    for (int index = 0; index < 4; index++) begin
+      rate = real'(window_flits[index]) / real'(window_length);
+      if (rate < flit_rate)
+        flit_rate = rate;
+      rate = real'(window_events[index]) / real'(window_length);
+      if (rate < event_rate)
+        event_rate = rate;
+      if (delivered_flits[index] != 4 * accepted_spikes[index])
+        fail($sformatf("engine %0d: %0d flits delivered for %0d spikes", index,
+                       delivered_flits[index], accepted_spikes[index]));
+      $display("engine %0d: %0d spikes, %0d flits in the window; core %0d: %0d events",
+               index, accepted_spikes[index], window_flits[index], index, window_events[index]);
+    end
+    $display("FIGURE flit_rate %0.3f", flit_rate);
+    $display("FIGURE event_rate %0.3f", event_rate);
+    if (flit_rate < 1.0)
+      fail($sformatf("flit rate %0.3f below 1.0", flit_rate));
+    if (event_rate < 4.0)
+      fail($sformatf("event rate %0.3f below 4.0", event_rate));
+  endtask
+
+  // random tables and traffic over both links
+  task automatic test_random();
+    int group;
+    bit bit0_south;
+    logic [31:0] word;
+    logic [3:0] dest;
+    logic [5:0] window;
+    int bit0_link;
+    int bit1_link;
+    logic [31:0] status;
+    watchdog_cycles = 30000;
+    group = $urandom_range(3);
+    bit0_south = $urandom_range(1);
+    set_group(group);
+    links_up(1'b1, 1'b1, bit0_south);
+    bit0_link = bit0_south ? 1 : 0;
+    bit1_link = 1 - bit0_link;
+
+    // tables; neuron 15 wraps from entry 1022 to entry 1
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int neuron = 0; neuron < 16; neuron++)
+        write_pointer(engine, neuron,
+                      pointer_word(neuron == 15 ? 1022 : 4 * neuron,
+                                   neuron == 15 ? 4 : $urandom_range(4), 12'($urandom)));
+      for (int entry = 0; entry < 66; entry++) begin
+        int index;
+        index = entry < 64 ? entry : 958 + entry;
+        if (entry % 4 != 0 && $urandom_range(99) < 30) begin
+          // same core and window as the entry before: merged
+        end else if ($urandom_range(99) < 55) begin
+          dest = core_id($urandom_range(3));
+          window = 6'(engine_window(engine, $urandom_range(11)));
+        end else begin
+          dest = 4'($urandom_range(15));
+          if (dest[3:2] == group_id)
+            dest[3:2] = dest[3:2] ^ 2'(1 + $urandom_range(2));
+          window = 6'($urandom_range(63));
+        end
+        write_entry(engine, index, entry_word(dest, window, $urandom_range(63),
+                                              $urandom_range(99) < 70 ? $urandom_range(7)
+                                                                      : $urandom_range(63),
+                                              10'($urandom)));
+      end
+    end
+
+    // traffic with back-pressure on every side
+    for (int core = 0; core < 4; core++) begin
+      axon_ready_mode[core] = 2;
+      axon_ready_percent[core] = $urandom_range(50, 95);
+      spike_gap_percent[core] = $urandom_range(0, 60);
+      queue_spikes(core, 150, 16);
+    end
+    for (int link = 0; link < 2; link++)
+      partner_release_percent[link] = $urandom_range(20, 90);
+    for (int index = 0; index < 40; index++) begin
+      partner_inject[bit0_link].push_back(partner_flit(bit0_link, $urandom_range(99) < 35));
+      partner_inject[bit1_link].push_back(partner_flit(bit1_link, 1'b0));
+    end
+    wait_drained(20000);
+    check_empty();
+
+    // sticky clip flags
+    for (int engine = 0; engine < 4; engine++) begin
+      read_value(status_address(engine), status);
+      if (status[0] !== engine_model[engine].clip)
+        fail($sformatf("engine %0d STATUS.clip %b, expected %b", engine, status[0],
+                       engine_model[engine].clip));
+    end
+    $display("random: group %0d, spikes %0d %0d %0d %0d, link flits out %0d %0d, in %0d %0d",
+             group, accepted_spikes[0], accepted_spikes[1], accepted_spikes[2],
+             accepted_spikes[3], received_link_flits[0], received_link_flits[1],
+             injected_link_flits[0], injected_link_flits[1]);
+  endtask
+
+  // merge buffer cases
+  task automatic test_merge();
+    flit_t shallow[$];
+    flit_t deep[$];
+    int entry;
+    watchdog_cycles = 8000;
+
+    // two entries of one spike, core 1 window 5: axons 3-4 and 9-12
+    write_pointer(0, 0, pointer_word(0, 2));
+    write_entry(0, 0, entry_word(1, 5, 3, 1));
+    write_entry(0, 1, entry_word(1, 5, 9, 3));
+
+    // three entries for core 2 window 6 around one for core 3, one clipped
+    write_pointer(0, 1, pointer_word(2, 4));
+    write_entry(0, 2, entry_word(2, 6, 0, 0));
+    write_entry(0, 3, entry_word(3, 6, 5, 2));
+    write_entry(0, 4, entry_word(2, 6, 60, 7));
+    write_entry(0, 5, entry_word(2, 6, 10, 5));
+
+    // fourteen windows of core 3
+    write_pointer(0, 2, pointer_word(6, 14));
+    for (int index = 0; index < 14; index++)
+      write_entry(0, 6 + index, entry_word(3, 16 + index, index, index % 5));
+
+    // thirteen windows of core 1, then windows again after the buffer is full
+    entry = 20;
+    write_pointer(0, 3, pointer_word(entry, 16));
+    for (int index = 0; index < 13; index++)
+      write_entry(0, entry + index, entry_word(1, 30 + index, 2 * index, 1));
+    write_entry(0, entry + 13, entry_word(1, 42, 40, 3));
+    write_entry(0, entry + 14, entry_word(1, 30, 50, 0));
+    write_entry(0, entry + 15, entry_word(1, 30, 52, 2));
+
+    // the same single entry in two neurons, and a second range of that window
+    write_pointer(0, 4, pointer_word(40, 1));
+    write_pointer(0, 5, pointer_word(40, 1));
+    write_pointer(0, 6, pointer_word(41, 1));
+    write_entry(0, 40, entry_word(3, 50, 8, 3));
+    write_entry(0, 41, entry_word(3, 50, 20, 3));
+
+    // The last two lists must give the same flits at every depth.
+    for (int neuron = 2; neuron <= 3; neuron++) begin
+      engine_model[0].merge_depth = 4;
+      engine_model[0].spike_flits(neuron, shallow);
+      engine_model[0].merge_depth = 12;
+      engine_model[0].spike_flits(neuron, deep);
+      shallow.sort() with (item);
+      deep.sort() with (item);
+      if (shallow != deep)
+        fail($sformatf("bench: neuron %0d flits depend on the merge depth", neuron));
+    end
+    engine_model[0].merge_depth = 12;
+
+    for (int neuron = 0; neuron < 4; neuron++) begin
+      spike_queue[0].push_back(neuron);
+      wait_drained();
+    end
+    check_empty();
+
+    // Two spikes never merge, even when the core holds its events back.
+    axon_ready_mode[3] = 0;
+    for (int index = 0; index < 24; index++)
+      spike_queue[0].push_back(index % 3 == 2 ? 6 : 4 + index % 2);
+    cycles(300);
+    if (spike_queue[0].size() == 0)
+      fail("core 3 held back, yet every spike was taken: no back-pressure reached engine 0");
+    axon_ready_mode[3] = 1;
+    wait_drained();
+    check_empty();
+
+    // all four lists back to back
+    for (int neuron = 0; neuron < 7; neuron++)
+      spike_queue[0].push_back(neuron);
+    wait_drained();
+    check_empty();
+    read_expect(status_address(0), 32'h1);
+  endtask
+
+  // long axon back-pressure at one core
+  task automatic test_backpressure();
+    int taken;
+    watchdog_cycles = 12000;
+    load_burst_tables(4);
+    for (int core = 0; core < 4; core++)
+      queue_spikes(core, 400, 4);
+    axon_ready_mode[1] = 0;
+    cycles(1500);
+    taken = accepted_spikes[0] + accepted_spikes[1] + accepted_spikes[2] + accepted_spikes[3];
+    if (taken >= 1600)
+      fail("every spike taken while core 1 held its events back");
+    $display("backpressure: %0d spikes taken while core 1 was held", taken);
+    axon_ready_mode[1] = 1;
+    cycles(200);
+    axon_ready_mode[1] = 2;
+    axon_ready_percent[1] = 30;
+    wait_drained(8000);
+    check_empty();
+  endtask
+
+  // timestep barrier
+  task automatic test_barrier();
+    logic [31:0] word;
+    flit_t flit;
+    watchdog_cycles = 8000;
+    if (bar_done !== 1'b0)
+      fail("bar_done high after reset");
+
+    // two steps back to back
+    for (int step = 0; step < 3; step++) begin
+      pulse_step();
+      wait_bar_done(1'b0, 4, "step");
+      cycles(3);
+      pulse_done(4'b1111);
+      wait_bar_done(1'b1, 20, "all cores done");
+    end
+    pulse_step();
+    cycles(1);
+    pulse_done(4'b0101);
+    cycles(2);
+    pulse_step();
+    cycles(2);
+    pulse_done(4'b1010);
+    cycles(30);
+    if (bar_done !== 1'b0)
+      fail("bar_done high with flags of the step before");
+    pulse_done(4'b0101);
+    wait_bar_done(1'b1, 20, "second step done");
+
+    // last flit of a step to a core already done
+    write_pointer(0, 0, pointer_word(0, 1));
+    write_entry(0, 0, entry_word(1, 3, 12, 3));
+    pulse_step();
+    pulse_done(4'b0010);
+    axon_ready_mode[1] = 0;
+    spike_queue[0].push_back(0);
+    cycles(4);
+    pulse_done(4'b1101);
+    cycles(60);
+    if (bar_done !== 1'b0)
+      fail("bar_done high while core 1 still holds a flit");
+    axon_ready_mode[1] = 1;
+    wait_drained();
+    wait_bar_done(1'b1, 20, "flit to a done core delivered");
+
+    // a late flit from a link lowers bar_done until its events leave
+    links_up(1'b1, 1'b0, 1'b0);
+    wait_bar_done(1'b1, 20, "north link up");
+    axon_ready_mode[2] = 0;
+    flit = partner_flit(0, 1'b0);
+    flit.dest = core_id(2);
+    partner_inject[0].push_back(flit);
+    cycles(1);
+    while (partner_inject[0].size() != 0)
+      cycles(1);
+    wait_bar_done(1'b0, BAR_GRACE + 1, "late flit");
+    cycles(40);
+    if (bar_done !== 1'b0)
+      fail("bar_done high while a late flit waits at core 2");
+    axon_ready_mode[2] = 1;
+    wait_drained();
+    wait_bar_done(1'b1, 20, "late flit delivered");
+
+    // a link enabled while its partner is down, then both disabled
+    set_link(3'b011);
+    cycles(40);
+    wait_bar_done(1'b1, 20, "south enabled, partner down");
+    set_link(3'b000);
+    cycles(20);
+    wait_bar_done(1'b1, 20, "links disabled");
+
+    // the step wins over a done in the same cycle
+    bar_step = 1'b1;
+    core_done[0] = 1'b1;
+    cycles(1);
+    bar_step = 1'b0;
+    core_done[0] = 1'b0;
+    cycles(2);
+    pulse_done(4'b1110);
+    cycles(30);
+    if (bar_done !== 1'b0)
+      fail("a done in the step's own cycle was counted");
+    read_expect(ADDR_BAR, 32'h0000_00fe & 32'h0000_01ff, RESP_OKAY, 32'h0000_01ff);
+    pulse_done(4'b0001);
+    wait_bar_done(1'b1, 20, "done after the step");
+    pulse_done(4'b0001);
+    cycles(5);
+    if (bar_done !== 1'b1)
+      fail("a second done changed bar_done");
+    read_expect(ADDR_BAR, {22'd0, 1'(bar_steps % 2), 1'b1, 4'hf, 4'hf});
+    cycles(4);
+    for (int core = 0; core < 4; core++)
+      if (step_pulses[core] != bar_steps)
+        fail($sformatf("core %0d got %0d step tokens for %0d steps", core,
+                       step_pulses[core], bar_steps));
+  endtask
+
+  // register map
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [1:0] response;
+    flit_t flit;
+    watchdog_cycles = 12000;
+
+    // reset values
+    read_expect(ADDR_ID, 32'h534D_4331);
+    read_expect(ADDR_GROUP, 32'h0);
+    read_expect(ADDR_LINK, 32'h0);
+    read_expect(ADDR_LINKST, 32'h0);
+    read_expect(ADDR_BAR, 32'h0000_00f0);
+    read_expect(ADDR_BISTC, 32'h0);
+    read_expect(ADDR_BISTS, 32'h0);
+    for (int engine = 0; engine < 4; engine++)
+      read_expect(status_address(engine), 32'h0);
+
+    // read-write fields and read-only registers
+    write_expect(ADDR_GROUP, 32'hffff_ffff, 4'hf, RESP_OKAY);
+    read_expect(ADDR_GROUP, 32'h3);
+    write_expect(ADDR_GROUP, 32'h0000_0002, 4'hf, RESP_OKAY);
+    read_expect(ADDR_GROUP, 32'h2);
+    write_expect(ADDR_LINK, 32'hffff_fff8, 4'hf, RESP_OKAY);
+    read_expect(ADDR_LINK, 32'h0);
+    write_expect(ADDR_LINK, 32'h0000_0004, 4'hf, RESP_OKAY);
+    read_expect(ADDR_LINK, 32'h4);
+    write_expect(ADDR_ID, 32'h0, 4'hf, RESP_SLVERR);
+    write_expect(ADDR_BAR, 32'hffff_ffff, 4'hf, RESP_SLVERR);
+    write_expect(ADDR_BISTS, 32'hffff_ffff, 4'hf, RESP_SLVERR);
+    write_expect(ADDR_BISTC, 32'h0, 4'hf, RESP_OKAY);
+    read_expect(ADDR_ID, 32'h534D_4331);
+    read_expect(ADDR_BAR, 32'h0000_00f0);
+    read_expect(ADDR_BISTS, 32'h0);
+
+    // partial strobes: registers refuse them, tables honour them
+    write_expect(ADDR_GROUP, 32'h0000_0001, 4'b0001, RESP_SLVERR);
+    write_expect(ADDR_LINK, 32'h0000_0001, 4'b1110, RESP_SLVERR);
+    read_expect(ADDR_GROUP, 32'h2);
+    read_expect(ADDR_LINK, 32'h4);
+    write_pointer(1, 511, 32'hffff_ffff);
+    read_expect(pointer_address(1, 511), 32'hffff_ffff);
+    write_pointer(1, 511, 32'h1234_5678, 4'b0101);
+    read_expect(pointer_address(1, 511), 32'hff34_ff78);
+    write_entry(2, 1023, 32'h0000_0000);
+    write_entry(2, 1023, 32'hcafe_f00d, 4'b1000);
+    read_expect(entry_address(2, 1023), 32'hca00_0000);
+    write_entry(3, 512, 32'hdead_beef, 4'b0110);
+    read_expect(entry_address(3, 512), engine_model[3].fanout[512]);
+    for (int engine = 0; engine < 4; engine++) begin
+      write_pointer(engine, 17 + engine, 32'ha5a5_0000 + 32'(engine));
+      write_entry(engine, 700 + engine, 32'h5a5a_0000 + 32'(engine));
+    end
+    for (int engine = 0; engine < 4; engine++) begin
+      read_expect(pointer_address(engine, 17 + engine), 32'ha5a5_0000 + 32'(engine));
+      read_expect(entry_address(engine, 700 + engine), 32'h5a5a_0000 + 32'(engine));
+    end
+
+    // unmapped and unaligned addresses
+    begin
+      logic [15:0] unmapped [7];
+      unmapped = '{16'h001C, 16'h0100, 16'h7FFC, 16'h8804, 16'h8FFC, 16'hA804, 16'hE804};
+      foreach (unmapped[index]) begin
+        read_expect(unmapped[index], 32'h0, RESP_DECERR);
+        write_expect(unmapped[index], 32'h0, 4'hf, RESP_DECERR);
+      end
+    end
+    write_expect(ADDR_GROUP + 16'h2, 32'h0000_0003, 4'hf, RESP_SLVERR);
+    read_expect(ADDR_GROUP + 16'h1, 32'h0, RESP_SLVERR);
+    write_expect(pointer_address(1, 511) + 16'h1, 32'h0, 4'hf, RESP_SLVERR);
+    read_expect(entry_address(2, 1023) + 16'h3, 32'h0, RESP_SLVERR);
+    read_expect(ADDR_GROUP, 32'h2);
+    read_expect(pointer_address(1, 511), 32'hff34_ff78);
+
+    // write and read offered in one cycle: the write is served first
+    cfg_edge();
+    s_axil_awaddr = ADDR_GROUP;
+    s_axil_wdata = 32'h1;
+    s_axil_wstrb = 4'hf;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = ADDR_GROUP;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    begin
+      bit write_taken;
+      bit read_taken;
+      bit write_done;
+      bit read_done;
+      int waited;
+      write_taken = 0;
+      read_taken = 0;
+      write_done = 0;
+      read_done = 0;
+      waited = 0;
+      while (!(write_done && read_done) && waited < 400) begin
+        cfg_edge();
+        waited++;
+        if (sampled_arready === 1'b1 && !read_taken) begin
+          if (!write_taken && !(sampled_awready === 1'b1))
+            fail("read taken before the write offered with it");
+          read_taken = 1;
+          s_axil_arvalid = 1'b0;
+        end
+        if (sampled_awready === 1'b1 && sampled_wready === 1'b1 && !write_taken) begin
+          write_taken = 1;
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+        if (sampled_bvalid === 1'b1 && !write_done) begin
+          write_done = 1;
+          s_axil_bready = 1'b0;
+          if (sampled_bresp !== RESP_OKAY)
+            fail("write offered with a read: not OKAY");
+        end
+        if (sampled_rvalid === 1'b1 && !read_done) begin
+          read_done = 1;
+          s_axil_rready = 1'b0;
+          if (!write_done)
+            fail("read answered before the write offered with it");
+          if (sampled_rdata !== 32'h1 || sampled_rresp !== RESP_OKAY)
+            fail($sformatf("read offered with a write: %h %b, expected the new value 1",
+                           sampled_rdata, sampled_rresp));
+        end
+      end
+      if (waited >= 400)
+        fail("write and read offered together: no answer");
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+    end
+    group_id = 2'd1;
+    for (int engine = 0; engine < 4; engine++)
+      engine_model[engine].source = core_id(engine);
+
+    // drop bit: a flit that reaches a disabled receiver
+    set_link(3'b000);
+    flit = partner_flit(0, 1'b0);
+    cycles(20);
+    next_rx_flit[0] = flit;
+    next_rx_valid[0] = 1'b1;
+    @(posedge clk);
+    #2;
+    next_rx_valid[0] = 1'b0;
+    // the monitor counted it; a dropped flit is expected nowhere
+    for (int window = 0; window < 64; window++)
+      expected_mask[flit.dest[1:0]][window].delete();
+    completed_items++;
+    cycles(10);
+    read_expect(ADDR_LINKST, 32'h0000_0100, RESP_OKAY, 32'h0000_0300);
+    write_expect(ADDR_LINKST, 32'h0000_0000, 4'hf, RESP_OKAY);
+    read_expect(ADDR_LINKST, 32'h0000_0100, RESP_OKAY, 32'h0000_0300);
+    write_expect(ADDR_LINKST, 32'h0000_0100, 4'hf, RESP_OKAY);
+    read_expect(ADDR_LINKST, 32'h0000_0000, RESP_OKAY, 32'h0000_0300);
+    cycles(10);
+    if (core_axon_valid[flit.dest[1:0]] !== 4'b0000 || flit_active[flit.dest[1:0]])
+      fail("a dropped flit reached its core");
+
+    // link state bits
+    links_up(1'b1, 1'b1, 1'b0);
+    read_expect(ADDR_LINKST, 32'h0000_000f);
+
+    // table access during traffic
+    load_burst_tables(4);
+    write_pointer(0, 9, pointer_word(60, 1));
+    write_entry(0, 60, entry_word(2, 7, 61, 6));
+    for (int core = 0; core < 4; core++)
+      queue_spikes(core, 120, 4);
+    spike_queue[0].push_back(9);
+    for (int index = 0; index < 12; index++) begin
+      int engine;
+      engine = index % 4;
+      read_expect(pointer_address(engine, index % 4), engine_model[engine].pointer[index % 4]);
+      write_entry(engine, 800 + index, $urandom);
+      read_expect(entry_address(engine, 800 + index), engine_model[engine].fanout[800 + index]);
+    end
+    wait_drained();
+    check_empty();
+    read_expect(status_address(0), 32'h1);
+    write_expect(status_address(0), 32'h0, 4'hf, RESP_OKAY);
+    read_expect(status_address(0), 32'h1);
+    write_expect(status_address(0), 32'h1, 4'hf, RESP_OKAY);
+    read_expect(status_address(0), 32'h0);
+    read_expect(status_address(1), 32'h0);
+  endtask
+
+  // A write and a read caught by a core reset at each phase: each ends with
+  // OKAY or SLVERR, and the word is the old or the new one, never a mix.
+  task automatic reset_sweep();
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    logic [1:0] response;
+    int write_errors = 0;
+    int read_errors = 0;
+    for (int phase = 0; phase < 12; phase++) begin
+      old_word = engine_model[2].fanout[900 + phase];
+      new_word = ~old_word;
+      cfg_edge();
+      fork
+        axi_write(entry_address(2, 900 + phase), new_word, 4'hf, response);
+        begin
+          cycles(phase);
+          rst_n = 1'b0;
+          core_reset_cycle = cycle;
+          cycles(10);
+          rst_n = 1'b1;
+          flush_expected();
+        end
+      join
+      if (response == RESP_SLVERR)
+        write_errors++;
+      else if (response != RESP_OKAY)
+        fail($sformatf("write caught by reset at phase %0d: response %b", phase, response));
+      cycles(4);
+      read_value(entry_address(2, 900 + phase), data);
+      if (data !== new_word && !(response == RESP_SLVERR && data === old_word))
+        fail($sformatf("write caught by reset at phase %0d (%b): word %h, old %h, new %h",
+                       phase, response, data, old_word, new_word));
+      engine_model[2].fanout[900 + phase] = data;
+
+      cfg_edge();
+      fork
+        axi_read(entry_address(2, 900 + phase), data, response);
+        begin
+          cycles(phase);
+          rst_n = 1'b0;
+          core_reset_cycle = cycle;
+          cycles(10);
+          rst_n = 1'b1;
+          flush_expected();
+        end
+      join
+      if (response == RESP_SLVERR)
+        read_errors++;
+      else if (response != RESP_OKAY || data !== engine_model[2].fanout[900 + phase])
+        fail($sformatf("read caught by reset at phase %0d: %h %b", phase, data, response));
+      cycles(4);
+    end
+    $display("reset sweep: %0d writes and %0d reads of 12 ended with SLVERR", write_errors,
+             read_errors);
+    if (write_errors == 0 || read_errors == 0)
+      fail("no request was caught by the core reset");
+  endtask
+
+  // core clock domain reset alone
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    int released;
+    watchdog_cycles = 14000;
+    load_mixed_tables(8);
+    for (int index = 0; index < 12; index++)
+      write_entry(2, 900 + index, $urandom);
+    links_up(1'b1, 1'b1, 1'b0);
+
+    // mid-traffic, with the north partner holding its buffer and both sending
+    for (int core = 0; core < 4; core++) begin
+      axon_ready_mode[core] = 2;
+      axon_ready_percent[core] = 80;
+      queue_spikes(core, 400, 8);
+    end
+    for (int index = 0; index < 60; index++) begin
+      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+      partner_inject[1].push_back(partner_flit(1, 1'b0));
+    end
+    partner_hold[0] = 1'b1;
+    cycles(250);
+    if (partner_buffer[0].size() != LINK_CREDITS)
+      fail("north partner buffer not full before the reset");
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    cycles(4);
+
+    // the configuration domain serves its own register, holds the others
+    read_expect(ADDR_ID, 32'h534D_4331);
+    fork
+      begin
+        read_expect(ADDR_GROUP, 32'h0);
+        if (read_taken_cycle <= released)
+          fail("GROUP read taken while the core domain was in reset");
+      end
+      begin
+        released = 1 << 30;
+        cycles(16);
+        partner_hold[0] = 1'b0;
+        released = cycle;
+        rst_n = 1'b1;
+        flush_expected();
+        // spike in the first cycle after the reset
+        spike_queue[1].push_back(3);
+      end
+    join
+
+    // access in the first cycle after the reset
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    cycles(10);
+    fork
+      write_expect(entry_address(1, 990), 32'h0bad_cafe, 4'hf, RESP_OKAY);
+      begin
+        rst_n = 1'b1;
+        flush_expected();
+        spike_queue[2].push_back(5);
+      end
+    join
+    engine_model[1].fanout[990] = 32'h0bad_cafe;
+    read_expect(entry_address(1, 990), 32'h0bad_cafe);
+
+    // links come back with no credit count above two
+    links_up(1'b1, 1'b1, 1'b0);
+    for (int index = 0; index < 30; index++) begin
+      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+      partner_inject[1].push_back(partner_flit(1, 1'b0));
+    end
+    for (int core = 0; core < 4; core++)
+      queue_spikes(core, 60, 8);
+    wait_drained(6000);
+    check_empty();
+    read_expect(ADDR_GROUP, 32'h0);
+    read_expect(ADDR_LINK, 32'h3);
+
+    reset_sweep();
+    $display("reset_core: highest partner credit count %0d", max_partner_credits);
+  endtask
+
+  // configuration domain reset alone
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+    logic [1:0] response;
+    watchdog_cycles = 10000;
+    set_group(2);
+    load_mixed_tables(8);
+    links_up(1'b1, 1'b1, 1'b1);
+    for (int core = 0; core < 4; core++) begin
+      axon_ready_mode[core] = 2;
+      axon_ready_percent[core] = 85;
+      queue_spikes(core, 250, 8);
+    end
+    for (int index = 0; index < 60; index++) begin
+      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+      partner_inject[1].push_back(partner_flit(1, $urandom_range(1)));
+    end
+    cycles(150);
+
+    // the reset drops a read in progress
+    fork
+      axi_read(pointer_address(3, 2), data, response);
+      begin
+        cycles(3);
+        cfg_rst_n = 1'b0;
+        cfg_reset_cycle = cycle;
+        cycles(12);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    if (response !== 2'bxx)
+      fail($sformatf("read across a configuration reset ended with %b", response));
+
+    // access in the first cycle after the reset; routing kept
+    read_expect(ADDR_GROUP, 32'h2);
+    read_expect(ADDR_LINK, 32'h7);
+    read_expect(ADDR_ID, 32'h534D_4331);
+    read_expect(pointer_address(3, 2), engine_model[3].pointer[2]);
+
+    // once more while a table write is in flight
+    fork
+      axi_write(entry_address(0, 1000), 32'h7777_1111, 4'hf, response);
+      begin
+        cycles(2);
+        cfg_rst_n = 1'b0;
+        cfg_reset_cycle = cycle;
+        cycles(8);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    read_value(entry_address(0, 1000), data);
+    if (data !== 32'h7777_1111 && data !== engine_model[0].fanout[1000])
+      fail($sformatf("table write across a configuration reset left %h", data));
+    engine_model[0].fanout[1000] = data;
+    wait_drained(8000);
+    check_empty();
+    read_expect(ADDR_LINKST, 32'h0000_000f, RESP_OKAY, 32'h0000_030f);
+  endtask
+
+  // partner group reset with the block's link buffer full
+  task automatic test_link_reset();
+    int waited;
+    watchdog_cycles = 12000;
+    load_mixed_tables(8);
+    links_up(1'b1, 1'b1, 1'b0);
+
+    // north partner holds its buffer while flits queue up for it
+    partner_hold[0] = 1'b1;
+    for (int index = 0; index < 20; index++)
+      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+    for (int core = 0; core < 4; core++)
+      queue_spikes(core, 6, 8);
+    cycles(200);
+    if (partner_buffer[0].size() != LINK_CREDITS)
+      fail("north partner buffer not full");
+    if (expected_link[0][core_id(0)].size() + expected_link[0][core_id(1)].size()
+        + expected_link[0][core_id(2)].size() + expected_link[0][core_id(3)].size() == 0)
+      fail("no flit waits for the north link");
+
+    // partner group reset
+    partner_reset[0] = 1'b1;
+    cycles(12);
+    partner_reset[0] = 1'b0;
+    partner_hold[0] = 1'b0;
+    waited = 0;
+    while (partner_state[0] != LINK_UP && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 400)
+      fail("north link did not recover");
+    for (int index = 0; index < 20; index++)
+      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+    wait_drained(4000);
+    check_empty();
+
+    // south enable cleared and set again with flits waiting
+    partner_hold[1] = 1'b1;
+    for (int core = 0; core < 4; core++)
+      queue_spikes(core, 6, 8);
+    cycles(150);
+    if (partner_buffer[1].size() != LINK_CREDITS)
+      fail("south partner buffer not full");
+    set_link(3'b001);
+    cycles(20);
+    read_expect(ADDR_LINKST, 32'h0000_0003, RESP_OKAY, 32'h0000_000f);
+    partner_hold[1] = 1'b0;
+    cycles(40);
+    set_link(3'b011);
+    wait_drained(4000);
+    check_empty();
+    for (int index = 0; index < 10; index++)
+      partner_inject[1].push_back(partner_flit(1, 1'b0));
+    wait_drained(4000);
+    check_empty();
+    $display("link_reset: highest partner credit count %0d", max_partner_credits);
+  endtask
+
+  // memory BIST, from the port and from the register
+  task automatic bist_run(bit from_register, output int length);
+    int waited;
+    int start;
+    for (int core = 0; core < 4; core++)
+      for (int index = 0; index < 3; index++)
+        spike_queue[core].push_back(index);
+    start = cycle;
+    if (from_register)
+      write_expect(ADDR_BISTC, 32'h1, 4'hf, RESP_OKAY);
+    else
+      mbist_mode = 1'b1;
+    cycles(8);
+    for (int core = 0; core < 4; core++)
+      spike_blocked[core] = 1'b1;
+    read_expect(ADDR_BISTS, 32'h1, RESP_OKAY, 32'h7);
+    read_expect(pointer_address(1, 0), 32'h0, RESP_SLVERR);
+    write_expect(entry_address(2, 3), 32'h1, 4'hf, RESP_SLVERR);
+    if (from_register)
+      write_expect(ADDR_BISTC, 32'h1, 4'hf, RESP_OKAY);
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 30000) begin
+      cycles(1);
+      waited++;
+      if (waited == 200 && from_register)
+        write_expect(ADDR_BISTC, 32'h1, 4'hf, RESP_OKAY);
+    end
+    if (waited >= 30000)
+      fail("memory BIST did not finish");
+    length = cycle - start;
+    for (int core = 0; core < 4; core++)
+      spike_blocked[core] = 1'b0;
+    mbist_mode = 1'b0;
+    if (mbist_fail !== 1'b0)
+      fail("memory BIST reports a fault");
+    read_expect(ADDR_BISTS, 32'h2);
+    foreach (engine_model[engine]) begin
+      foreach (engine_model[engine].pointer[index])
+        engine_model[engine].pointer[index] = '0;
+      foreach (engine_model[engine].fanout[index])
+        engine_model[engine].fanout[index] = '0;
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_bist();
+    int first_length;
+    int second_length;
+    watchdog_cycles = 60000;
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail high after reset");
+    for (int engine = 0; engine < 4; engine++) begin
+      write_pointer(engine, 0, 32'hffff_ffff);
+      write_pointer(engine, 300, 32'h1357_9bdf);
+      write_entry(engine, 0, 32'hffff_ffff);
+      write_entry(engine, 1023, 32'h2468_ace0);
+    end
+    bist_run(1'b0, first_length);
+    for (int engine = 0; engine < 4; engine++) begin
+      read_expect(pointer_address(engine, 0), 32'h0);
+      read_expect(pointer_address(engine, 300), 32'h0);
+      read_expect(entry_address(engine, 0), 32'h0);
+      read_expect(entry_address(engine, 1023), 32'h0);
+    end
+    write_pointer(3, 7, 32'h0000_0401);
+    write_entry(3, 1, entry_word(0, 9, 1, 3));
+    spike_queue[3].push_back(7);
+    wait_drained();
+    check_empty();
+
+    bist_run(1'b1, second_length);
+    $display("bist: runs of %0d and %0d cycles", first_length, second_length);
+    if (second_length > first_length + 40 || second_length < first_length - 40)
+      fail("a start during a run changed its length");
+    read_expect(pointer_address(3, 7), 32'h0);
+    read_expect(entry_address(3, 1), 32'h0);
+    check_empty();
+  endtask
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    reset_all();
+    case (test_name)
+      "workload":     test_workload();
+      "random":       test_random();
+      "merge":        test_merge();
+      "backpressure": test_backpressure();
+      "barrier":      test_barrier();
+      "regs":         test_regs();
+      "reset_core":   test_reset_core();
+      "reset_cfg":    test_reset_cfg();
+      "link_reset":   test_link_reset();
+      "bist":         test_bist();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
