@@ -42,4 +42,23 @@ package smc_pkg;
   // request bus
   localparam int CSR_ADDR_W = 11;
 
+  // engine buffers
+  localparam int SKID_DEPTH = 4;
+  localparam int POINTER_QUEUE_DEPTH = 3;
+
+  // crossbar ports: engines 0 to 3, then the north and south links
+  localparam int ENGINES = 4;
+  localparam int XBAR_PORTS = 6;
+  localparam int NORTH_PORT = 4;
+  localparam int SOUTH_PORT = 5;
+
+  // register port
+  localparam int AXI_ADDR_W = 16;
+  localparam int REG_WORD_W = AXI_ADDR_W - 2;
+  localparam logic [31:0] ID_VALUE = 32'h534D_4331;
+
+  // memory BIST
+  localparam int BIST_ADDR_W = 8;
+  localparam int BIST_MEMORIES = 4;
+
 endpackage
