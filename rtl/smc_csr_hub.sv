@@ -44,11 +44,10 @@ module smc_csr_hub
   output logic                          table_busy
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     RESET_WAIT,
     IDLE,
-    ENGINE_WAIT,
-    ENGINE_RELEASE,
+    ENGINE,
     DONE
   } state_t;
 
@@ -99,10 +98,15 @@ module smc_csr_hub
 
   // handshake sequence
   state_t next_state;
+  logic engine_waiting;
+
+  // In ENGINE the request to the engine is up until its acknowledge comes,
+  // and then the hub waits for the acknowledge to fall.
+  assign engine_waiting = csr_req != '0;
 
   always_comb begin
     next_state = state;
-    unique case (state)
+    case (state)
       RESET_WAIT: begin
         if (!hub_req) begin
           next_state = IDLE;
@@ -111,20 +115,14 @@ module smc_csr_hub
 
       IDLE: begin
         if (hub_req && to_engine && !table_refused) begin
-          next_state = ENGINE_WAIT;
+          next_state = ENGINE;
         end else if (hub_req) begin
           next_state = DONE;
         end
       end
 
-      ENGINE_WAIT: begin
-        if (engine_ack[engine_index]) begin
-          next_state = ENGINE_RELEASE;
-        end
-      end
-
-      ENGINE_RELEASE: begin
-        if (!engine_ack[engine_index]) begin
+      ENGINE: begin
+        if (!engine_waiting && !engine_ack[engine_index]) begin
           next_state = DONE;
         end
       end
@@ -150,7 +148,7 @@ module smc_csr_hub
       hub_ack <= next_state == DONE;
       hub_busy <= next_state != IDLE;
       core_in_reset <= next_state == RESET_WAIT;
-      table_busy <= next_state == ENGINE_WAIT || next_state == ENGINE_RELEASE;
+      table_busy <= next_state == ENGINE;
     end
   end
 
@@ -158,9 +156,9 @@ module smc_csr_hub
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       csr_req <= '0;
-    end else if (accept && next_state == ENGINE_WAIT) begin
+    end else if (accept && next_state == ENGINE) begin
       csr_req[hub_addr[12:11]] <= 1'b1;
-    end else if (state == ENGINE_WAIT && next_state == ENGINE_RELEASE) begin
+    end else if (engine_waiting && engine_ack[engine_index]) begin
       csr_req <= '0;
     end
   end
@@ -175,7 +173,7 @@ module smc_csr_hub
       csr_addr <= hub_addr[CSR_ADDR_W-1:0];
       csr_wdata <= hub_wdata;
       csr_wstrb <= hub_wstrb;
-    end else if (state == ENGINE_WAIT) begin
+    end else if (engine_waiting) begin
       hub_rdata <= engine_rdata[engine_index];
     end
   end

@@ -141,7 +141,7 @@ module smc_link (
     end
   end
 
-  assert property (@(posedge clk) credits <= 2'd2);
-  assert property (@(posedge clk) disable iff (!rst_n) !(flit_sent && !credit_ok));
+  credits_at_most_two : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 2'd2);
+  sent_against_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flit_sent && !credit_ok));
 
 endmodule

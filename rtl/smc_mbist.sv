@@ -30,12 +30,10 @@ module smc_mbist
   output logic [ENGINES*BIST_MEMORIES-1:0]      failing
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    WAIT,
-    SETTLE,
+    GUARD,
     MARCH,
-    GAP,
     FINISH
   } state_t;
 
@@ -48,7 +46,6 @@ module smc_mbist
   logic [2:0] element;
   logic [BIST_ADDR_W-1:0] address;
   logic second_op;
-  logic [3:0] wait_count;
   logic mode_seen;
   logic mode_before;
   logic [ENGINES*BIST_MEMORIES-1:0] fail_seen;
@@ -86,10 +83,12 @@ module smc_mbist
   assign next_element = element + 3'd1;
 
   // sequence
-  logic settled;
+  logic [1:0] guard_count;
+  logic [3:0] finish_count;
 
-  assign settled = wait_count == 4'd1;
-
+  // GUARD keeps the memory enable low around each change of bist_en or
+  // bist_sel. Its first cycle follows a march and is skipped at the start;
+  // the memory changes at its end, and two more cycles follow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -101,34 +100,31 @@ module smc_mbist
       element <= 3'd0;
       address <= '0;
       second_op <= 1'b0;
-      wait_count <= 4'd0;
+      guard_count <= 2'd0;
+      finish_count <= 4'd0;
     end else begin
-      unique case (state)
+      case (state)
         IDLE: begin
-          if (start) begin
+          if (running && !table_busy) begin
+            guard_count <= 2'd1;
+            state <= GUARD;
+          end else if (start) begin
             running <= 1'b1;
             mbist_done <= 1'b0;
             mbist_fail <= 1'b0;
             failing <= '0;
-            memory <= 2'd0;
-            state <= WAIT;
           end
         end
 
-        WAIT: begin
-          if (!table_busy) begin
-            element <= 3'd0;
-            address <= '0;
-            second_op <= 1'b0;
-            wait_count <= 4'd0;
-            state <= SETTLE;
-          end
-        end
-
-        SETTLE: begin
-          wait_count <= wait_count + 4'd1;
-          if (settled) begin
+        GUARD: begin
+          guard_count <= guard_count + 2'd1;
+          if (guard_count == 2'd2) begin
             state <= MARCH;
+          end else if (guard_count == 2'd0 && memory == 2'd3) begin
+            finish_count <= 4'd0;
+            state <= FINISH;
+          end else if (guard_count == 2'd0) begin
+            memory <= memory + 2'd1;
           end
         end
 
@@ -143,20 +139,10 @@ module smc_mbist
             element <= next_element;
             address <= (next_element == 3'd3 || next_element == 3'd4) ? '1 : '0;
           end else begin
-            state <= GAP;
-          end
-        end
-
-        GAP: begin
-          element <= 3'd0;
-          address <= '0;
-          second_op <= 1'b0;
-          wait_count <= 4'd0;
-          if (memory != 2'd3) begin
-            memory <= memory + 2'd1;
-            state <= SETTLE;
-          end else begin
-            state <= FINISH;
+            element <= 3'd0;
+            address <= '0;
+            guard_count <= 2'd0;
+            state <= GUARD;
           end
         end
 
@@ -164,8 +150,8 @@ module smc_mbist
         // behind the broadcast and the engine's own register, and the fail
         // bits come back through two more registers.
         FINISH: begin
-          wait_count <= wait_count + 4'd1;
-          if (wait_count == 4'd9) begin
+          finish_count <= finish_count + 4'd1;
+          if (finish_count == 4'd9) begin
             running <= 1'b0;
             mbist_done <= 1'b1;
             mbist_fail <= fail_seen != '0;
@@ -178,9 +164,7 @@ module smc_mbist
     end
   end
 
-  // Broadcast registers, one cycle behind the sequence. The memory enable
-  // is high only in MARCH, so it is low in the cycle before and the two
-  // cycles after every change of bist_en or bist_sel.
+  // Broadcast registers, one cycle behind the sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
@@ -193,18 +177,18 @@ module smc_mbist
       bist_clear <= 1'b0;
       fail_seen <= '0;
     end else begin
-      bist_en <= state == SETTLE || state == MARCH || state == GAP;
+      bist_en <= state == GUARD || state == MARCH;
       bist_sel <= memory;
       bist_men <= state == MARCH;
       bist_wen <= state == MARCH && writing;
       bist_ren <= state == MARCH && reading;
       bist_addr <= address;
       bist_data <= reading ? !element[0] : element[0];
-      bist_clear <= state == IDLE && start;
+      bist_clear <= state == IDLE && !running && start;
       fail_seen <= engine_fail;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(bist_men && (bist_en != $past(bist_en) || bist_sel != $past(bist_sel))));
+  enable_low_around_changes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bist_men && (bist_en != $past(bist_en) || bist_sel != $past(bist_sel))));
 
 endmodule

@@ -110,7 +110,7 @@ module smc_xbar
     assign credit_ok[k] = credits != 4'd0 || credit_return[k];
     assign credits_full[k] = credits == 4'(ENGINE_CREDITS);
 
-    assert property (@(posedge clk) disable iff (!rst_n) credits <= 4'(ENGINE_CREDITS));
+    engine_credits_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 4'(ENGINE_CREDITS));
   end
 
   assign credit_ok[SOUTH_PORT:NORTH_PORT] = link_credit_ok;

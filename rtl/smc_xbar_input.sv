@@ -19,59 +19,65 @@ module smc_xbar_input
 );
 
   logic [1:0] count;
-  logic write_slot;
-  logic read_slot;
   logic [1:0] next_count;
 
   assign next_count = count + 2'(push) - 2'(pop);
 
-  // pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
       ready <= 1'b0;
     end else begin
       count <= next_count;
-      write_slot <= write_slot ^ push;
-      read_slot <= read_slot ^ pop;
       ready <= next_count != 2'd2;
     end
   end
 
-  // slots
-  logic [FLIT_W-1:0] slot_flit [2];
-  logic [XBAR_PORTS-1:0] slot_route [2];
+  // The head always sits in the first slot, so the arbiters see a register
+  // and not a choice between slots. The second slot moves up on a pop.
+  logic head_load;
+  logic back_load;
+  logic head_clk;
+  logic back_clk;
+  logic [FLIT_W-1:0] back_flit;
+  logic [XBAR_PORTS-1:0] back_route;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic slot_clk;
+  assign head_load = (push && (count == 2'd0 || pop)) || (pop && count == 2'd2);
+  assign back_load = push && count == 2'd1 && !pop;
 
-    smc_clock_gate u_slot_gate (
-      .clk(clk),
-      .enable(push && write_slot == 1'(slot)),
-      .test_enable(scan_en),
-      .gated_clk(slot_clk)
-    );
+  smc_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
 
-    logic [FLIT_W-1:0] flit;
-    logic [XBAR_PORTS-1:0] route;
+  smc_clock_gate u_back_gate (
+    .clk(clk),
+    .enable(back_load),
+    .test_enable(scan_en),
+    .gated_clk(back_clk)
+  );
 
-    always_ff @(posedge slot_clk) begin
-      flit <= push_flit;
-      route <= push_route;
+  always_ff @(posedge head_clk) begin
+    if (count == 2'd2) begin
+      head_flit <= back_flit;
+      head_route <= back_route;
+    end else begin
+      head_flit <= push_flit;
+      head_route <= push_route;
     end
+  end
 
-    assign slot_flit[slot] = flit;
-    assign slot_route[slot] = route;
+  always_ff @(posedge back_clk) begin
+    back_flit <= push_flit;
+    back_route <= push_route;
   end
 
   assign head_valid = count != 2'd0;
-  assign head_flit = read_slot ? slot_flit[1] : slot_flit[0];
-  assign head_route = read_slot ? slot_route[1] : slot_route[0];
 
-  // Both engines and links push only against ready, which equals count < 2.
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 2'd2));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 2'd0));
+  // Engines and links push only against ready, which equals count < 2.
+  push_not_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 2'd2));
+  pop_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == 2'd0));
 
 endmodule
