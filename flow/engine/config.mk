@@ -1,0 +1,74 @@
+# smc_engine partition, floorplan through detailed placement
+
+export DESIGN_NAME = smc_engine
+export DESIGN_NICKNAME = smc_engine
+export PLATFORM = ihp-sg13g2
+
+export ENGINE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(ENGINE_FLOW_DIR)/../..)
+export COMMON_FLOW_DIR := $(PROJECT_DIR)/flow/common
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Inputs
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/smc_engine.func.sdc
+export ENGINE_SDC := $(SDC_FILE)
+POINTER_BANK = RM_IHPSG13_1P_256x32_c2_bm_bist
+FANOUT_BANK = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(POINTER_BANK).lef $(SRAM_DIR)/lef/$(FANOUT_BANK).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(POINTER_BANK).gds $(SRAM_DIR)/gds/$(FANOUT_BANK).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(POINTER_BANK)_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/$(FANOUT_BANK)_slow_1p08V_125C.lib
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(POINTER_BANK)_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/$(FANOUT_BANK)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(POINTER_BANK)_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/$(FANOUT_BANK)_typ_1p20V_25C.lib
+export LOAD_ADDITIONAL_FILES = 0
+export CORNERS = slow fast
+
+# Outline
+# The core is 4:3 at 53% utilization, counting every flop at its scan twin's
+# area (doc/engine_floorplan.rst). The die adds a margin of two sites and
+# one row, which keeps the via stacks of the edge rails inside it.
+# The areas come from outline.tcl until the RTL is frozen, and are then
+# written here.
+export ENGINE_UTILIZATION = 0.53
+export ENGINE_ASPECT = 0.75
+export ENGINE_POINTER_BANK = $(POINTER_BANK)
+export ENGINE_FANOUT_BANK = $(FANOUT_BANK)
+export ENGINE_MARGIN_X = 0.96
+export ENGINE_MARGIN_Y = 3.78
+ENGINE_OUTLINE_FILE ?= $(PROJECT_DIR)/build/engine/outline.mk
+-include $(ENGINE_OUTLINE_FILE)
+export DIE_AREA = $(ENGINE_DIE_AREA)
+export CORE_AREA = $(ENGINE_CORE_AREA)
+
+# Floorplan
+export MAKE_TRACKS = $(ENGINE_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(ENGINE_FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macro_place.tcl
+# Channel between the north fan-out bank and the pointer row, used only
+# when the SRAM strips do not fit side by side
+export ENGINE_PIN_CHANNEL = 45.36
+export MACRO_PLACE_HALO = 0 0
+export REMOVE_ABC_BUFFERS = 1
+
+# Scan
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = 4
+export POST_TAPCELL_TCL = $(ENGINE_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW_DIR)/scan_stitch.tcl
+
+# Power grid
+export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(ENGINE_FLOW_DIR)/supply_pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
