@@ -9,9 +9,9 @@ set reports $::env(REPORTS_DIR)
 
 # Slack by corner
 foreach corner {slow fast} {
-    puts [format "place: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
-        [sta::worst_slack_corner $corner max] [sta::total_negative_slack_corner_cmd $corner max] \
-        [sta::worst_slack_corner $corner min]]
+    puts [format "place: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 
 # Worst paths
@@ -39,5 +39,5 @@ close $stream
 puts "place: [dict size $starts] start groups of failing endpoints, in 3_place_failing_starts.rpt"
 
 # Congestion
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -verbose -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports/3_place_congestion.rpt
