@@ -34,10 +34,13 @@ set north_y1 [$engine0 yMax]
 set keepout_x [expr {$die_width - [um $::env(TOP_KEEPOUT)]}]
 
 # Bar sizes
-# A strap end needs 2.4 um for its jumper via and 1.64 um of TopMetal1
-# spacing before the first bar, hence the 4.2 um landing strip.
-set landing [um 4.2]
-set via_strip [um 2.4]
+# A strap end needs 2.9 um for its jumper via and 1.64 um of TopMetal1
+# spacing before the first bar, hence the 4.6 um landing strip. The jumper
+# starts 1.2 um out, so that a cell rail on the boundary keeps the 0.6 um
+# spacing that wide Metal5 asks.
+set landing [um 4.6]
+set via_strip [um 2.9]
+set jumper_start [um 1.2]
 set overlap [um 4.0]
 set bar_gap [um 3.0]
 set margin_bar [um 24.0]
@@ -72,6 +75,35 @@ foreach {bar x0 x1} [list \
     draw $net $top_metal1 $x0 $near $x1 $far
 }
 
+# Strap ends
+# An end of the bar's own rail runs on in TopMetal1 into the inner bar. An
+# end of the other rail stops after its via strip and drops to a Metal5
+# jumper that passes under the inner bar into the outer one. The reach
+# returned is where the end's TopMetal1 must go.
+set ::strap_ends 0
+set ::jumpers 0
+proc reach {net x0 x1 edge} {
+    if {![dict exists $::zones $edge]} {
+        utl::error FLW 921 "strap end at y [expr {double($edge) / $::dbu}] um meets no bar"
+    }
+    lassign [dict get $::zones $edge] direction inner outer
+    lassign $inner inner_net inner_near
+    lassign $outer outer_net outer_near
+    incr ::strap_ends
+    if {$net eq $inner_net} {
+        return [expr {$inner_near + $direction * [um 0.5]}]
+    }
+    draw $net $::metal5 $x0 [expr {$edge + $direction * $::jumper_start}] \
+        $x1 [expr {$outer_near + $direction * $::overlap}]
+    incr ::jumpers
+    return [expr {$edge + $direction * $::via_strip}]
+}
+set ::zones $zones
+set ::metal5 $metal5
+set ::jumper_start $jumper_start
+set ::overlap $overlap
+set ::via_strip $via_strip
+
 # Spine straps on the engines' strap lattice, 12 um wide
 set lattice {}
 foreach shape [[[$block findInst u_engine0] findITerm VDD] getGeometries] {
@@ -85,14 +117,40 @@ set vdd_pitch [expr {[lindex $lattice 1] - [lindex $lattice 0]}]
 set half_pitch [expr {$vdd_pitch / 2}]
 set strap_width [um 12.0]
 set first [expr {[lindex $lattice 0] + int(ceil(double($spine_x0 + [um 2] + $strap_width / 2 - [lindex $lattice 0]) / $half_pitch)) * $half_pitch}]
-set strap_ends {}
 for {set x $first} {$x + $strap_width / 2 <= $spine_x1 - [um 2]} {incr x $half_pitch} {
     set net [expr {(($x - [lindex $lattice 0]) / $half_pitch) % 2 == 0 ? "VDD" : "VSS"}]
     set x0 [expr {$x - $strap_width / 2}]
     set x1 [expr {$x + $strap_width / 2}]
     foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
-        draw $net $top_metal1 $x0 $y0 $x1 $y1
-        lappend strap_ends [list $net $x0 $x1 $y0] [list $net $x0 $x1 $y1]
+        draw $net $top_metal1 $x0 [reach $net $x0 $x1 $y0] $x1 [reach $net $x0 $x1 $y1]
+    }
+}
+
+# Island straps
+# A VDD and a VSS strap, 4 um wide, run from each port buffer island to the
+# margin nearer to it and end there like an engine strap.
+set channel_middle [expr {($south_y1 + $north_y0) / 2}]
+set islands [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} { continue }
+    set key [list [$box xMin] [expr {[$box yMin] > $channel_middle}]]
+    if {[dict exists $islands $key]} {
+        lassign [dict get $islands $key] x0 x1 y0 y1
+        dict set islands $key [list $x0 $x1 [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set islands $key [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+}
+dict for {key island} $islands {
+    lassign $island x0 x1 y0 y1
+    foreach {net left} [list VDD [expr {$x0 + [um 1]}] VSS [expr {$x0 + [um 8]}]] {
+        set right [expr {$left + [um 4]}]
+        if {$y0 > $channel_middle} {
+            draw $net $top_metal1 $left [expr {$y0 - [um 1]}] $right [reach $net $left $right $north_y1]
+        } else {
+            draw $net $top_metal1 $left [reach $net $left $right $south_y0] $right [expr {$y1 + [um 1]}]
+        }
     }
 }
 
@@ -110,36 +168,23 @@ foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
 # Engine strap ends, found on the engines' own supply pins
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "smc_engine"} { continue }
+    set bottom [[$inst getBBox] yMin]
     foreach net {VDD VSS} {
         foreach shape [[$inst findITerm $net] getGeometries] {
             lassign $shape layer box
             if {[$layer getName] ne "TopMetal1"} { continue }
-            set edge [expr {[$box yMin] == [[$inst getBBox] yMin] ? [$box yMin] : [$box yMax]}]
-            lappend strap_ends [list $net [$box xMin] [$box xMax] $edge]
+            if {[$box yMin] == $bottom} {
+                set edge [$box yMin]
+                set into_pin [expr {$edge + [um 1]}]
+            } else {
+                set edge [$box yMax]
+                set into_pin [expr {$edge - [um 1]}]
+            }
+            draw $net $top_metal1 [$box xMin] $into_pin [$box xMax] [reach $net [$box xMin] [$box xMax] $edge]
         }
     }
 }
-
-# Stubs and jumpers
-set jumpers 0
-foreach end $strap_ends {
-    lassign $end net x0 x1 edge
-    if {![dict exists $zones $edge]} {
-        utl::error FLW 921 "strap end at y [expr {double($edge) / $dbu}] um meets no bar"
-    }
-    lassign [dict get $zones $edge] direction inner outer
-    lassign $inner inner_net inner_near
-    lassign $outer outer_net outer_near
-    set into_pin [expr {$edge - $direction * [um 1.0]}]
-    if {$net eq $inner_net} {
-        draw $net $top_metal1 $x0 $into_pin $x1 [expr {$inner_near + $direction * [um 0.5]}]
-    } else {
-        draw $net $top_metal1 $x0 $into_pin $x1 [expr {$edge + $direction * $via_strip}]
-        draw $net $metal5 $x0 $edge $x1 [expr {$outer_near + $direction * $overlap}]
-        incr jumpers
-    }
-}
-utl::info FLW 922 "[llength $strap_ends] strap ends joined to the bars, $jumpers of them by Metal5 jumpers"
+utl::info FLW 922 "$::strap_ends strap ends joined to the bars, $::jumpers of them by Metal5 jumpers"
 
 # Taps
 # The chip's TopMetal2 lands on 30 um pads of the bars at the quarter points

@@ -4,7 +4,7 @@ export DESIGN_NAME = tororo_smc
 export DESIGN_NICKNAME = tororo_smc
 export PLATFORM = ihp-sg13g2
 
-TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # Inputs
@@ -30,6 +30,9 @@ export TOP_AREA := $(shell tclsh $(TOP_FLOW_DIR)/die_size.tcl $(ENGINE_LEF))
 export DIE_AREA = $(TOP_AREA)
 export CORE_AREA = $(TOP_AREA)
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
@@ -41,8 +44,8 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bars.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1

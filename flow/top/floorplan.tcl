@@ -1,4 +1,4 @@
-# Top floorplan: engines in the corners, spine rows, keep-out and pins
+# Top floorplan: engines in the corners, spine rows and the keep-out
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -104,6 +104,46 @@ foreach {y0 y1} [list $south_y [expr {$south_y + $engine_height}] $north_y [expr
 utl::info FLW 906 [format "spine %.2f um wide, %d rows" \
     [expr {double($spine_x1 - $spine_x0) / $dbu}] $row_index]
 
+# Port buffer islands
+# Each core port gets its buffer between the die edge and its engine, in a
+# few rows beside the engine's core pins. The rows span the engine's core
+# pins and 20 um more each way, as the pin regions do.
+set island_width [um 40.0]
+set edge_clear [expr {6 * $site_width}]
+set island_rows 0
+foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
+    set inst [dict get $engines $name]
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+        if {![string match core_* [[$iterm getMTerm] getName]]} { continue }
+        set box [$iterm getBBox]
+        if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+        if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+    }
+    if {$low eq ""} {
+        utl::error FLW 909 "$name shows no core_* pins"
+    }
+    set y0 [expr {int(floor(double($low - [um 20]) / $row_height)) * $row_height}]
+    set y1 [expr {int(ceil(double($high + [um 20]) / $row_height)) * $row_height}]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set x0 $edge_clear
+        set x1 [expr {[$box xMin] - $site_width}]
+    } else {
+        set x0 [expr {[$box xMax] + $site_width}]
+        set x1 [expr {min($x0 + $island_width, $die_width - $edge_clear)}]
+    }
+    set sites [expr {($x1 - $x0) / $site_width}]
+    for {set y $y0} {$y < $y1} {incr y $row_height} {
+        set orient [expr {(($y / $row_height) % 2) == 0 ? "R0" : "MX"}]
+        odb::dbRow_create $block ROW_$row_index $site $x0 $y $orient HORIZONTAL $sites $site_width
+        incr row_index
+        incr island_rows
+    }
+}
+utl::info FLW 910 "$island_rows rows in four port buffer islands"
+
 # Process monitor keep-out
 # Only TopMetal2 may cross it, so every layer that the top uses is blocked.
 set keepout_x [expr {$die_width - $keepout}]
@@ -113,68 +153,3 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
         $keepout_x $keepout_y $die_width $die_height
 }
-
-# Pins
-proc pin_span {inst pattern} {
-    set low ""
-    set high ""
-    foreach iterm [$inst getITerms] {
-        if {![string match $pattern [[$iterm getMTerm] getName]]} { continue }
-        set box [$iterm getBBox]
-        if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
-        if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
-    }
-    if {$low eq ""} {
-        utl::error FLW 907 "[$inst getName] has no pins matching $pattern"
-    }
-    return [list $low $high]
-}
-proc port_names {pattern} {
-    set names {}
-    foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
-    }
-    return $names
-}
-proc region {side low high} {
-    return [format "%s:%.2f-%.2f" $side [expr {double($low) / $::dbu}] [expr {double($high) / $::dbu}]]
-}
-
-set edge_slack [um 20]
-set placed_ports {}
-foreach {pattern engine side} {core0_* u_engine0 left core2_* u_engine2 left core1_* u_engine1 right core3_* u_engine3 right} {
-    lassign [pin_span [dict get $engines $engine] core_*] low high
-    set low [expr {$low - $edge_slack}]
-    set high [expr {$high + $edge_slack}]
-    if {$side eq "right" && $high > $keepout_y} {
-        utl::error FLW 908 "$pattern would reach the keep-out"
-    }
-    set ports [port_names $pattern]
-    set_io_pin_constraint -pin_names $ports -region [region $side $low $high]
-    lappend placed_ports {*}$ports
-}
-
-set third [expr {($spine_x1 - $spine_x0) / 3}]
-set ports [port_names mesh_n_*]
-set_io_pin_constraint -pin_names $ports -region [region top $spine_x0 $spine_x1]
-lappend placed_ports {*}$ports
-set ports [port_names s_axil_*]
-set_io_pin_constraint -pin_names $ports -region [region bottom $spine_x0 [expr {$spine_x0 + $third}]]
-lappend placed_ports {*}$ports
-set ports [port_names mesh_s_*]
-set_io_pin_constraint -pin_names $ports -region [region bottom [expr {$spine_x0 + $third}] [expr {$spine_x1 - $third}]]
-lappend placed_ports {*}$ports
-
-# The barrier, clock, resets, phase and test ports take the east third of
-# the spine on the south edge.
-set other_ports {}
-foreach port [port_names *] {
-    if {[lsearch -exact $placed_ports $port] < 0} {
-        lappend other_ports $port
-    }
-}
-set_io_pin_constraint -pin_names $other_ports -region [region bottom [expr {$spine_x1 - $third}] $spine_x1]
-
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} \
-    -exclude [region top $keepout_x $die_width] \
-    -exclude [region right $keepout_y $die_height]
