@@ -45,3 +45,20 @@ top-def:
 	        > $(TOP_RESULTS)/write_$$stage.tcl; \
 	    /usr/local/bin/laypnr -threads $(TOP_THREADS) -exit $(TOP_RESULTS)/write_$$stage.tcl || exit 1; \
 	done
+
+# Slow-corner timing and congestion of the placed top
+top-report:
+	env RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/tororo_smc/base \
+	    TOP_FLOW_DIR=$(TOP_PROJECT)/flow/top ENGINE_SLOW_LIB=$(ENGINE_SLOW_LIB) \
+	    /usr/local/bin/laypnr -threads $(TOP_THREADS) -exit $(TOP_PROJECT)/flow/top/report_place.tcl \
+	    | tee $(TOP_WORK)/reports/ihp-sg13g2/tororo_smc/base/place_report.log
+
+# Placement again on the saved floorplan, after a change to placement alone
+top-replace:
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) clean_place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
+
+# Floorplan, grid and placement again, after a change to the floorplan or grid
+top-refloorplan:
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) clean_floorplan clean_place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
