@@ -93,12 +93,17 @@ engine-image:
 
 # Abstract of the placed engine for the top: the LEF and one timing view per
 # corner, each written in a session of its own so that no view takes another
-# corner's delays
+# corner's delays. The views come from a copy of the constraints without the
+# input drivers, whose lines name the slow library and so break the fast
+# session.
 engine-abstract:
 	mkdir -p $(ENGINE_ABSTRACT)
+	cp $(call engine_results,place)/3_place.odb $(call engine_results,place)/3_place_abstract.odb
+	grep -v '^set_driving_cell' $(call engine_results,place)/3_place.sdc \
+		> $(call engine_results,place)/3_place_abstract.sdc
 	for corner in slow fast; do \
 		$(call engine_flow,place,1) $(call engine_keep,place) do-generate_abstract \
-			ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+			ABSTRACT_SOURCE=3_place_abstract CORNERS=$$corner || exit 1; \
 		cp $(call engine_results,place)/smc_engine_$$corner.lib $(ENGINE_ABSTRACT)/ || exit 1; \
 	done
 	cp $(call engine_results,place)/smc_engine.lef $(ENGINE_ABSTRACT)/smc_engine.lef
