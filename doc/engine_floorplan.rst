@@ -1,0 +1,230 @@
+Engine floorplan and power grid
+===============================
+
+The engine partition ``smc_engine`` is a 4:3 rectangle with its four SRAMs
+along the north and south edges and the logic in the band between them.
+Spikes enter on the outer (west) edge and flits leave on the inner (east)
+edge, so the ingest side of the pipeline sits west and the merge buffer and
+``tx_`` register sit east. The same abstract is placed R0 in the west half of
+the top and mirrored (MY) in the east half.
+
+The scripts are in ``flow/engine`` (outline, SRAM placement, pins, grid,
+supply pins, scan hooks) and ``flow/common`` (scan swap and stitch, the
+placement checks, DEF and picture). ``flow/check_floorplan.tcl`` holds the
+placed design to the targets below.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at 53% utilization, where
+utilization is the standard-cell area after scan replacement plus the SRAM
+area, over the core area. Two corrections are made to the netlist's own cell
+area before dividing:
+
+- every flip-flop is counted at the area of its scan twin
+  (``sg13g2_dfrbpq_1`` 49.0 um2 becomes ``sg13g2_sdfrbpq_1`` 63.5 um2);
+- every pin tied to a constant is counted with a tie cell of its own,
+  because the floorplan step gives each tied pin one. Flops without a reset
+  have ``RESET_B`` tied high, so this is about one tie cell per flop.
+
+``flow/engine/outline.tcl`` prints the derivation. For the netlist of the
+first engine RTL (8,324 cells, ``MERGE_DEPTH`` 8, synthesized at the slow
+corner) it gave:
+
+======================================= ============
+item                                    area (um2)
+======================================= ============
+cells as synthesized (8,324)            163,200
+scan replacement of 2,144 flops         31,121
+tie cells (2,344 tied pins)             16,997
+SRAMs (2 x 416.64 x 118.78, 2 x 784.48  285,338
+x 118.78)
+used area                               496,656
+core at 53%                             937,086
+======================================= ============
+
+At 4:3 this is 1,117.9 x 838.4 um, which is rounded up to whole sites
+(0.48 um) and rows (3.78 um): a core of 1,117.92 x 839.16 um at 52.94%. The
+die adds 0.96 um at the sides and one row (3.78 um) at the top and bottom,
+so the via stacks of the outermost rails stay inside it: 1,119.84 x
+846.72 um. Until the RTL is frozen, ``make engine-outline`` recomputes the
+outline from each new netlist. At freeze the two areas are written into
+``flow/engine/config.mk``.
+
+SRAM placement
+--------------
+
+The SRAMs have all their pins on one long edge (the bottom edge in R0) and
+block Metal1 to Metal4. A pointer bank and a fan-out bank side by side need
+416.64 + 784.48 = 1,201.12 um. ``flow/engine/geometry.tcl`` chooses between
+two arrangements from the core width:
+
+- strips (core at least 1,201.12 um wide): pointer bank 0 and fan-out bank
+  0 along the north edge in R0, pointer bank 1 and fan-out bank 1 along the
+  south edge in MX, pointer banks at the west end and fan-out banks at the
+  east end, all pins facing the band;
+- stacked (narrower core): fan-out bank 0 alone along the north edge at the
+  east end (R0), both pointer banks in a second row flush with the west edge
+  behind a 45.36 um pin channel (R0), fan-out bank 1 alone along the south
+  edge at the east end (MX).
+
+With the count above the core is 1,117.92 um wide, 83 um short of the
+strip, so the stacked arrangement is used. The plan's estimate of 16,000
+cells would have given a core of about 1,240 um and the strips. The engine
+has half the planned cells at ``MERGE_DEPTH`` 8, and the width changes
+arrangement near 11,500 cells with the same share of flops.
+
+The macros are found by master name and sorted by instance name, so bank 0
+is the one under ``g_pointer_bank[0]`` or ``g_fanout_bank[0]``. Positions
+are computed from the core outline and snapped down to the site grid in x
+(0.48 um) and the track grid in y (0.42 um). That leaves each macro less
+than one site from the core edge it is meant to touch, so no row narrower
+than 14 um is left beside it. The macros are FIRM, so the macro placer that
+the flow runs afterwards skips them.
+
+Each macro has a hard placement halo of 2.88 um on its sides and 3.78 um
+(one row) on its pin edge, which keeps the pin access clear. In the strip
+arrangement the pockets between the two macros of a strip are closed to
+cells.
+
+The pin channel of the stacked arrangement carries the fan-out bank's nets
+east to the band and holds its 64 read-data registers. The bank has 344
+pins, but the BIST data and mask pins are broadcasts, so about 130 distinct
+nets leave it. 45.36 um (12 rows) gives 108 Metal3 tracks, which the global
+router uses at half capacity, plus Metal5 between the straps. The 64
+registers take about 4,100 um2 of the channel's 35,600 um2.
+
+Pins
+----
+
+``flow/engine/pins.tcl`` places every signal pin explicitly, on the 0.42 um
+track grid, alternating Metal3 and Metal5, within the band between the SRAMs
+and 10 um clear of its ends. A Metal5 slot within 1 um of a Metal5 power
+strap falls back to Metal3.
+
+============ ======================================================================
+edge         ports, south to north
+============ ======================================================================
+west (outer) ``core_axon_valid``, ``core_axon_id``, ``core_axon_ready``,
+             ``core_step``, ``core_done``, ``core_spike_ready``,
+             ``core_spike_valid``, ``core_spike_id``
+east (inner) ``bist_*``, ``csr_*``, ``rx_*``, ``src_core``, ``rst_n``, ``clk``,
+             ``test_mode``, ``scan_en``, ``tx_*``, ``bar_*``, ``scan_in``,
+             ``scan_out``
+============ ======================================================================
+
+``clk`` sits in the middle of the east edge, next to the crossbar side. A
+port that matches no group stops the floorplan.
+
+Power grid
+----------
+
+Structure
+~~~~~~~~~
+
+================= ========== =========== ========= ===================================
+layer             direction  width (um)  pitch     role
+================= ========== =========== ========= ===================================
+Metal1            horizontal 0.44        row       cell rails
+Metal5            horizontal 2.0         75.6      band straps, VDD and VSS 37.8 apart
+Metal5            horizontal 2.0         25.2      straps across each SRAM's Metal4
+                                                   pins (VDD!, VDDARRAY!, VSS!)
+TopMetal1         vertical   4.0         75.6      straps over the whole engine
+================= ========== =========== ========= ===================================
+
+The rails reach TopMetal1 through via stacks at each crossing. The Metal5
+band straps run halfway between two rails. A Metal5 strap over a rail, or
+one wider than 2.2 um between two rails, blocks those stacks, and the grid
+builder then cannot connect the rails under it. The SRAM straps join the
+Metal4 supply pins to TopMetal1. ``VDDARRAY!`` goes to ``VDD``.
+
+There are 14 VDD and 13 VSS TopMetal1 straps. The first VDD strap is placed
+so that both sets map onto themselves when the engine is mirrored, so the
+east engines present the same strap positions to the top as the west ones.
+Every TopMetal1 strap runs from the south die edge to the north die edge.
+The supply pins are 6 um long TopMetal1 shapes at both ends of each strap,
+and the grid builder's own pins are removed, so the engine is fed exactly
+where the top's bus bars land.
+
+Sizing
+~~~~~~
+
+The engine takes 0.6% of 1.2 V, 7.2 mV per rail at the workload's power.
+The power of the burst workload was estimated on the placed engine of run
+``engine_place_1`` with every input toggling at 0.25 per cycle and the SRAMs
+read every cycle. It gave 16.4 mW at the slow corner and 26.1 mW at the fast
+corner, of which the SRAMs take 5.1 and 9.5 mW. With 25% more for the clock
+tree and timing repair, the grid is sized for 32 mW, or 27 mA at 1.2 V. This
+is an estimate from assumed activity, and the IR and current-density report
+on the workload's own activity will replace it.
+
+Spread over the 0.938 mm2 core this is 2.9e-8 A/um2. The drops add up as
+follows:
+
+- TopMetal1 strap, fed from both ends: each carries a 75.6 um wide column,
+  2.2e-6 A/um over 839 um, at 0.021 / 4.0 = 0.0053 ohm/um. The drop at mid
+  length is 2.2e-6 x 0.0053 x 839^2 / 8 = 1.0 mV.
+- Metal1 rail between two straps of its net, fed from both sides: 1.1e-7
+  A/um at 0.135 / 0.44 = 0.31 ohm/um over 75.6 um gives 0.02 mV.
+- Via stack from Metal1 to TopMetal1: 8 uA through about 11 ohm gives
+  0.09 mV.
+
+That is about 1.1 mV, 15% of the engine's share. The SRAMs sit next to the
+feeding edges and add little. Current density is judged at 1.25 times the
+power, against 70% of the technology LEF's DC limits:
+
+=================== ================= ============== =========
+element             current           70% of limit   share
+=================== ================= ============== =========
+TopMetal1 strap end 1.1 mA            42 mA (4 um)   3%
+Metal1 rail at via  5 uA              0.31 mA        2%
+Via1 cut            1.3 uA            0.28 mA        under 1%
+SRAM Metal5 strap   about 0.1 mA      2.8 mA (2 um)  4%
+=================== ================= ============== =========
+
+TopMetal1 carries no signals in the engine, so its width costs nothing, and
+the Metal5 straps take about 5% of Metal5 in the band. The margins are
+large on purpose, because the top's own 1.0% share includes the bars that
+feed these strap ends.
+
+Scan
+----
+
+Flops are swapped for their scan twins by database edit after the SRAMs are
+placed and before the grid is built (``flow/common/scan_swap.tcl``), because
+the stock scan replacement crashes on IHP once the grid exists. After a
+first global placement, ``flow/common/scan_stitch.tcl`` orders the flops by
+clock net (the free clock and each clock gate's output), then in a snake
+over the placement, and cuts the order into four chains of equal length.
+Where a chain passes from one clock net to another, an ``sg13g2_dllrq_1``
+lockup latch with ``RESET_B`` tied high is clocked by the launching flop's
+clock. A chain never ends on a flop that samples an input port directly and
+feeds one flop, which is how the first stage of a synchronizer looks.
+``scan_en`` is left to timing repair, which builds its buffer tree.
+
+Placement
+---------
+
+Global placement runs at a target density of 0.55 and is routability driven.
+It is not timing driven. A timing-driven run (``engine_place_td`` in
+``runs/README.rst``) completed, but the repair inside the placer rewired the
+flops' outputs so that the floorplan check could no longer trace three of the
+four chains, and we keep the plain placement until that is understood.
+Timing repair and detailed placement follow. The flow runs at two corners, slow and fast, with the
+SRAMs' slow Liberty at the slow corner and their fast view, which is
+characterized at -55 C against the cells' -40 C, at the fast corner.
+
+Checks
+------
+
+``make engine-ci`` runs the flow through the first global placement at four
+threads and then two checks. The placement check fails on an unconstrained
+endpoint that is not reached only from ``scan_en`` or ``test_mode``, on an
+object query in the constraints that matches nothing, on a macro that is not
+fixed, inside the core, on the manufacturing and site grids, in R0 or MX and
+clear of the others, and on a supply pin that is not on ``VDD`` or ``VSS`` or
+a part of the grid that is cut off. The floorplan check holds utilization
+(0.52 to 0.545 after port buffering), the 4:3 outline, cells outside the
+keep-outs, pin edges, layers and band, macro orientation, routing layers and
+the four chains (traced from ``scan_in`` to ``scan_out``, lengths within one
+flop, a lockup latch at every change of clock net).
