@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that decided something, with its record in the file of the
+same name. Times are in ns and areas in um2. Figures at placement are taken
+with ideal clocks and placement parasitics, WNS and TNS at the slow corner
+and hold at the worse of the two corners.
+
+=================== ============== ======== ======== ======== ========== ========= =========
+run                 stage reached  WNS      TNS      hold     overflow   DRC count area
+=================== ============== ======== ======== ======== ========== ========= =========
+engine_place_1      placement      -0.168   -0.264   -0.514   0          n/a       496,797
+engine_place_td     placement      n/a      n/a      n/a      n/a        n/a       n/a
+=================== ============== ======== ======== ======== ========== ========= =========
