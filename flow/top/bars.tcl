@@ -166,6 +166,8 @@ foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
 }
 
 # Engine strap ends, found on the engines' own supply pins
+# Each stub abuts its pin at the engine's edge and never enters the outline,
+# which the abstract blocks on every layer.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "smc_engine"} { continue }
     set bottom [[$inst getBBox] yMin]
@@ -173,14 +175,8 @@ foreach inst [$block getInsts] {
         foreach shape [[$inst findITerm $net] getGeometries] {
             lassign $shape layer box
             if {[$layer getName] ne "TopMetal1"} { continue }
-            if {[$box yMin] == $bottom} {
-                set edge [$box yMin]
-                set into_pin [expr {$edge + [um 1]}]
-            } else {
-                set edge [$box yMax]
-                set into_pin [expr {$edge - [um 1]}]
-            }
-            draw $net $top_metal1 [$box xMin] $into_pin [$box xMax] [reach $net [$box xMin] [$box xMax] $edge]
+            set edge [expr {[$box yMin] == $bottom ? [$box yMin] : [$box yMax]}]
+            draw $net $top_metal1 [$box xMin] $edge [$box xMax] [reach $net [$box xMin] [$box xMax] $edge]
         }
     }
 }

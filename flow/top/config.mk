@@ -9,11 +9,12 @@ PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # Inputs
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/tororo_smc.func.sdc
-export ENGINE_LEF ?= $(PROJECT_DIR)/build/engine/smc_engine.lef
+export ENGINE_LEF ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine.lef
+export ENGINE_SLOW_LIB ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine_slow.lib
+export ENGINE_FAST_LIB ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine_fast.lib
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(ENGINE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(ENGINE_FAST_LIB)
-export ADDITIONAL_TYP_LIBS = $(ENGINE_TYP_LIB)
 export LOAD_ADDITIONAL_FILES = 0
 export CORNERS = slow fast
 
