@@ -9,9 +9,13 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tororo_smc/base
 # Four threads while other runs share the machine, eight when alone
 TOP_THREADS ?= 4
 
-# Synthesized top (smc_engine kept as a black box) and the placed engine's abstract
+# Synthesized top (smc_engine kept as a black box) and the placed engine's
+# abstract, as the engine's own make include writes it
 TOP_NETLIST ?= $(TOP_PROJECT)/build/synth/tororo_smc/tororo_smc.v
-ENGINE_LEF ?= $(TOP_PROJECT)/build/engine/abstract/smc_engine.lef
+TOP_ENGINE_ABSTRACT ?= $(TOP_PROJECT)/build/engine/abstract
+ENGINE_LEF ?= $(TOP_ENGINE_ABSTRACT)/smc_engine.lef
+ENGINE_SLOW_LIB ?= $(TOP_ENGINE_ABSTRACT)/smc_engine_slow.lib
+ENGINE_FAST_LIB ?= $(TOP_ENGINE_ABSTRACT)/smc_engine_fast.lib
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -19,15 +23,20 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=/usr/local/bin/laypnr \
     NUM_CORES=$(TOP_THREADS) \
     SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
-    ENGINE_LEF=$(ENGINE_LEF)
+    ENGINE_LEF=$(ENGINE_LEF) \
+    ENGINE_SLOW_LIB=$(ENGINE_SLOW_LIB) \
+    ENGINE_FAST_LIB=$(ENGINE_FAST_LIB)
 
 # The netlist is taken as given, so later calls must not redo the copy
 TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-def
 
-top-synth: $(TOP_NETLIST) $(ENGINE_LEF)
+top-synth: $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB)
 	$(TOP_FLOW) synth
+
+$(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB):
+	@echo "top: $@ is missing; the engine's abstract target writes it" && exit 1
 
 top-floorplan: top-synth
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) floorplan
