@@ -71,3 +71,11 @@ top-replace:
 top-refloorplan:
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) clean_floorplan clean_place
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
+
+# Floorplan and scan targets of the placed top; ENGINE_CHAIN_LENGTH counts
+# the engine's chains into the 10% balance
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+top-check:
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run \
+	    RUN_SCRIPT=$(TOP_PROJECT)/flow/top/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    FLOORPLAN_DB=$(TOP_CHECK_DB) ENGINE_CHAIN_LENGTH=$(ENGINE_CHAIN_LENGTH)
