@@ -10,7 +10,7 @@
 module smc_engine
   import smc_pkg::*;
 #(
-  parameter int MERGE_DEPTH = 8
+  parameter int MERGE_DEPTH = 12
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -67,6 +67,27 @@ module smc_engine
   // The chains are stitched into the netlist after placement.
   assign scan_out = 4'b0;
 
+  // Handshake and status outputs are held low from the first cycle of reset,
+  // one edge before the registers behind them clear, so no port takes a
+  // transfer while the engine is in reset.
+  logic             spike_ready;
+  logic [LANES-1:0] axon_valid;
+  logic             flit_valid;
+  logic             credit;
+  logic             ack;
+  logic [3:0]       memory_fail;
+  logic             step;
+  logic             done;
+
+  assign core_spike_ready = spike_ready & rst_n;
+  assign core_axon_valid = axon_valid & {LANES{rst_n}};
+  assign tx_valid = flit_valid & rst_n;
+  assign rx_credit = credit & rst_n;
+  assign csr_ack = ack & rst_n;
+  assign bist_fail = memory_fail & {4{rst_n}};
+  assign core_step = step & rst_n;
+  assign bar_core_done = done & rst_n;
+
   // pin registers
   logic [31:0] pointer_dout [2];
   logic [63:0] fanout_dout [2];
@@ -99,7 +120,7 @@ module smc_engine
     .bist_addr      (bist_addr),
     .bist_data      (bist_data),
     .bist_clear     (bist_clear),
-    .bist_fail      (bist_fail),
+    .bist_fail      (memory_fail),
     .active         (bist_active),
     .memory_bist_en (memory_bist_en),
     .memory_men     (memory_men),
@@ -131,7 +152,7 @@ module smc_engine
     .csr_addr        (csr_addr),
     .csr_wdata       (csr_wdata),
     .csr_wstrb       (csr_wstrb),
-    .csr_ack         (csr_ack),
+    .csr_ack         (ack),
     .csr_rdata       (csr_rdata),
     .bist_active     (bist_active),
     .access          (access),
@@ -164,7 +185,7 @@ module smc_engine
     .clk              (clk),
     .rst_n            (rst_n),
     .core_spike_valid (core_spike_valid),
-    .core_spike_ready (core_spike_ready),
+    .core_spike_ready (spike_ready),
     .core_spike_id    (core_spike_id),
     .bist_en          (bist_en),
     .read_allowed     (functional & pointer_room),
@@ -333,7 +354,7 @@ module smc_engine
     .entry_accept (entry_accept),
     .src_core     (src_core),
     .parity       (parity),
-    .tx_valid     (tx_valid),
+    .tx_valid     (flit_valid),
     .tx_ready     (tx_ready),
     .tx_flit      (tx_flit),
     .empty        (merge_empty)
@@ -346,8 +367,8 @@ module smc_engine
     .scan_en         (scan_en),
     .rx_valid        (rx_valid),
     .rx_flit         (rx_flit),
-    .rx_credit       (rx_credit),
-    .core_axon_valid (core_axon_valid),
+    .rx_credit       (credit),
+    .core_axon_valid (axon_valid),
     .core_axon_id    (core_axon_id),
     .core_axon_ready (core_axon_ready)
   );
@@ -355,15 +376,15 @@ module smc_engine
   // step, done and idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_step <= 1'b0;
-      bar_core_done <= 1'b0;
+      step <= 1'b0;
+      done <= 1'b0;
       parity <= 1'b0;
       bar_idle <= 1'b0;
     end else begin
-      core_step <= bar_step;
-      bar_core_done <= core_done;
+      step <= bar_step;
+      done <= core_done;
       parity <= parity ^ bar_step;
-      bar_idle <= ingest_empty & ~spike_accept & walker_empty & (skid_count == 3'd0) & ~entry_valid & merge_empty & ~tx_valid;
+      bar_idle <= ingest_empty & ~spike_accept & walker_empty & (skid_count == 3'd0) & ~entry_valid & merge_empty & ~flit_valid;
     end
   end
 

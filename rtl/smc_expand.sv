@@ -29,26 +29,26 @@ module smc_expand
 
   // queue
   logic [STORE_W-1:0] store [QUEUE_DEPTH];
-  logic [2:0]         read_slot;
-  logic [2:0]         write_slot;
-  logic [2:0]         used;
-  logic               queued;
-  logic               pop;
+  logic [QUEUE_DEPTH-1:0] read_slot;
+  logic [QUEUE_DEPTH-1:0] write_slot;
+  logic [QUEUE_DEPTH-1:0] filled;
+  logic                   queued;
+  logic                   pop;
 
-  assign queued = (used != 3'd0);
+  assign queued = |(filled & read_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used <= 3'd0;
-      read_slot <= 3'd0;
-      write_slot <= 3'd0;
+      filled <= '0;
+      read_slot <= QUEUE_DEPTH'(1);
+      write_slot <= QUEUE_DEPTH'(1);
     end else begin
-      used <= used + {2'b0, rx_valid} - {2'b0, pop};
+      filled <= (filled & ~(pop ? read_slot : '0)) | (rx_valid ? write_slot : '0);
       if (pop) begin
-        read_slot <= (read_slot == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : read_slot + 1'b1;
+        read_slot <= {read_slot[QUEUE_DEPTH-2:0], read_slot[QUEUE_DEPTH-1]};
       end
       if (rx_valid) begin
-        write_slot <= (write_slot == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : write_slot + 1'b1;
+        write_slot <= {write_slot[QUEUE_DEPTH-2:0], write_slot[QUEUE_DEPTH-1]};
       end
     end
   end
@@ -58,7 +58,7 @@ module smc_expand
 
     smc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rx_valid & (write_slot == 3'(i))),
+      .enable      (rx_valid & write_slot[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -70,6 +70,15 @@ module smc_expand
     end
 
     assign store[i] = flit;
+  end
+
+  logic [STORE_W-1:0] queue_out;
+
+  always_comb begin
+    queue_out = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_out = queue_out | (store[i] & {STORE_W{read_slot[i]}});
+    end
   end
 
   // head register: the bits of the head flit not yet on the lanes
@@ -106,7 +115,6 @@ module smc_expand
   logic [LANES-1:0]    group_valid;
   logic [OFFSET_W-1:0] group_offset [LANES];
   logic [MASK_W-1:0]   rest;
-  logic                flit_done;
 
   logic [3:0] below [MASK_W];
 
@@ -130,7 +138,24 @@ module smc_expand
   end
 
   assign group_valid = {LANES{head_valid}} & upto[MASK_W-1];
-  assign flit_done = ~|rest;
+
+  // Whether the head flit ends with the group on offer is kept in a register
+  // (head_few: four bits or fewer left), so the lane search does not also
+  // decide the refill. Its next value is counted from the flit that comes in,
+  // or from the current mask, whose rest has four bits or fewer when the mask
+  // has eight or fewer.
+  logic head_few;
+  logic [6:0] queue_bits;
+  logic [6:0] head_bits;
+
+  always_comb begin
+    queue_bits = '0;
+    head_bits = '0;
+    for (int i = 0; i < MASK_W; i++) begin
+      queue_bits = queue_bits + 7'(queue_out[i]);
+      head_bits = head_bits + 7'(head_mask[i]);
+    end
+  end
 
   // lanes
   logic lanes_free;
@@ -138,7 +163,7 @@ module smc_expand
   logic refill;
 
   assign lanes_free = ~core_axon_valid[0] | core_axon_ready;
-  assign refill = ~head_valid | (lanes_free & flit_done);
+  assign refill = ~head_valid | (lanes_free & head_few);
   assign pop = refill & queued;
 
   always_ff @(posedge clk) begin
@@ -150,7 +175,7 @@ module smc_expand
     end else begin
       if (lanes_free) begin
         core_axon_valid <= group_valid;
-        lanes_last <= head_valid & flit_done;
+        lanes_last <= head_valid & head_few;
       end
       if (refill) begin
         head_valid <= queued;
@@ -166,14 +191,16 @@ module smc_expand
       end
     end
     if (refill) begin
-      {head_window, head_mask} <= store[read_slot];
+      {head_window, head_mask} <= queue_out;
+      head_few <= (queue_bits <= 7'd4);
     end else if (lanes_free) begin
       head_mask <= rest;
+      head_few <= (head_bits <= 7'd8);
     end
   end
 
   // invariants
-  queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(rx_valid && !pop && used == 3'(QUEUE_DEPTH)));
+  queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(rx_valid && !pop && |(filled & write_slot)));
   flit_not_empty : assert property (@(posedge clk) disable iff (!rst_n) !(rx_valid && rx_flit[MASK_W-1:0] == '0));
 
 endmodule

@@ -70,8 +70,8 @@ module smc_walker
   logic [PTR_COUNT_W-1:0]   queue_count  [POINTER_QUEUE_DEPTH];
   logic [NEURON_W-1:0]      queue_neuron [POINTER_QUEUE_DEPTH];
   logic [1:0]               queue_used;
-  logic [1:0]               queue_head;
-  logic [1:0]               queue_tail;
+  logic [POINTER_QUEUE_DEPTH-1:0] queue_head;
+  logic [POINTER_QUEUE_DEPTH-1:0] queue_tail;
   logic                     queue_ready;
 
   assign queue_ready = (queue_used != 2'd0);
@@ -85,10 +85,25 @@ module smc_walker
   logic [PTR_COUNT_W-1:0]   next_count;
   logic [NEURON_W-1:0]      next_neuron;
 
+  logic [ENTRY_INDEX_W-1:0] head_start;
+  logic [PTR_COUNT_W-1:0]   head_count;
+  logic [NEURON_W-1:0]      head_neuron;
+
+  always_comb begin
+    head_start = '0;
+    head_count = '0;
+    head_neuron = '0;
+    for (int i = 0; i < POINTER_QUEUE_DEPTH; i++) begin
+      head_start = head_start | (queue_start[i] & {ENTRY_INDEX_W{queue_head[i]}});
+      head_count = head_count | (queue_count[i] & {PTR_COUNT_W{queue_head[i]}});
+      head_neuron = head_neuron | (queue_neuron[i] & {NEURON_W{queue_head[i]}});
+    end
+  end
+
   assign next_valid = queue_ready | read_e3_valid;
-  assign next_start = queue_ready ? queue_start[queue_head] : arrival_start;
-  assign next_count = queue_ready ? queue_count[queue_head] : arrival_count;
-  assign next_neuron = queue_ready ? queue_neuron[queue_head] : read_e3_id;
+  assign next_start = queue_ready ? head_start : arrival_start;
+  assign next_count = queue_ready ? head_count : arrival_count;
+  assign next_neuron = queue_ready ? head_neuron : read_e3_id;
 
   // walker
   logic                fanout_e4_valid;
@@ -101,6 +116,7 @@ module smc_walker
   logic [PTR_COUNT_W-1:0]   walk_left;
   logic [NEURON_W-1:0]      walk_neuron;
   logic                     walk_busy;
+  logic                     walk_last;
   logic                     skid_room;
   logic                     walk_go;
   logic                     take;
@@ -112,30 +128,37 @@ module smc_walker
   // Count the reads in E3 and E4 as if the skid buffer never drained, so
   // whatever the merge buffer does, every read has a place.
   assign skid_room = (skid_count + {2'b0, fanout_e4_valid} + {2'b0, arrival_valid}) < 3'(SKID_DEPTH);
-  assign walk_busy = (walk_left != '0);
   assign walk_go = walk_allowed & skid_room;
   assign take = walk_go & ~walk_busy & next_valid;
   assign issue = (walk_go & walk_busy) | (take & (next_count != '0));
   assign issue_index = walk_busy ? walk_index : next_start;
-  assign issue_last = walk_busy ? (walk_left == PTR_COUNT_W'(1)) : (next_count == PTR_COUNT_W'(1));
+  assign issue_last = walk_busy ? walk_last : (next_count == PTR_COUNT_W'(1));
   assign issue_neuron = walk_busy ? walk_neuron : next_neuron;
 
+  // entries left after this cycle's read, with its busy and last flags kept
+  // in registers of their own to keep the compares off the read address
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_left <= '0;
+      walk_busy <= 1'b0;
+      walk_last <= 1'b0;
     end else if (take) begin
       walk_left <= (next_count == '0) ? '0 : next_count - 1'b1;
+      walk_busy <= (next_count > PTR_COUNT_W'(1));
+      walk_last <= (next_count == PTR_COUNT_W'(2));
     end else if (issue) begin
       walk_left <= walk_left - 1'b1;
+      walk_busy <= ~walk_last;
+      walk_last <= (walk_left == PTR_COUNT_W'(2));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      walk_index <= issue_index + 1'b1;
-    end
     if (take) begin
+      walk_index <= next_start + 1'b1;
       walk_neuron <= next_neuron;
+    end else if (issue) begin
+      walk_index <= walk_index + 1'b1;
     end
   end
 
@@ -149,24 +172,26 @@ module smc_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_used <= 2'd0;
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
+      queue_head <= POINTER_QUEUE_DEPTH'(1);
+      queue_tail <= POINTER_QUEUE_DEPTH'(1);
     end else begin
       queue_used <= queue_used + {1'b0, queue_push} - {1'b0, queue_pop};
       if (queue_pop) begin
-        queue_head <= (queue_head == 2'(POINTER_QUEUE_DEPTH - 1)) ? 2'd0 : queue_head + 1'b1;
+        queue_head <= {queue_head[POINTER_QUEUE_DEPTH-2:0], queue_head[POINTER_QUEUE_DEPTH-1]};
       end
       if (queue_push) begin
-        queue_tail <= (queue_tail == 2'(POINTER_QUEUE_DEPTH - 1)) ? 2'd0 : queue_tail + 1'b1;
+        queue_tail <= {queue_tail[POINTER_QUEUE_DEPTH-2:0], queue_tail[POINTER_QUEUE_DEPTH-1]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_start[queue_tail] <= arrival_start;
-      queue_count[queue_tail] <= arrival_count;
-      queue_neuron[queue_tail] <= read_e3_id;
+    for (int i = 0; i < POINTER_QUEUE_DEPTH; i++) begin
+      if (queue_push & queue_tail[i]) begin
+        queue_start[i] <= arrival_start;
+        queue_count[i] <= arrival_count;
+        queue_neuron[i] <= read_e3_id;
+      end
     end
   end
 
