@@ -1,0 +1,311 @@
+Top floorplan, pins and power grid
+==================================
+
+The top ``tororo_smc`` places the hardened engine four times, one in each
+corner, and puts its own logic in a vertical spine between the west and east
+engines. Engine 0 sits in the northwest, 1 in the northeast, 2 in the
+southwest and 3 in the southeast. A 37.8 um channel separates the north and
+south engines, and a margin along the north and south edges carries the
+supply bars. The northeast corner holds the chip's process monitor, a 100 um
+square that only TopMetal2 crosses.
+
+The scripts are in ``flow/top``: ``die_size.tcl`` (outline), ``floorplan.tcl``
+(engines, rows, keep-out), ``pins.tcl``, ``pdn.tcl`` and ``bars.tcl`` (grid),
+``scan_stitch.tcl``, ``report_place.tcl``, ``check_floorplan_top.tcl`` and
+``picture.tcl``. ``tools/`` says how they are run.
+
+Outline
+-------
+
+The die is derived from the engine's abstract, so it follows the engine
+whenever the engine's outline changes. The height is two engines, the
+channel and two margins. The width is 1.5 times the height. The spine is
+what is left between the engines once the west margin and the east setback
+are taken off.
+
+=============================== ============ =====================================
+item                            size (um)    reason
+=============================== ============ =====================================
+engine (abstract)               1,119.84 x   engine floorplan document
+                                846.72
+channel                         37.80        10 rows, the largest row multiple
+                                             under the specification's 40 um
+north and south margins         64.26        17 rows: two 24 um bars, a 4.6 um
+                                             landing strip and a 3 um gap
+height                          1,859.76     2 x 846.72 + 37.80 + 2 x 64.26
+width                           2,789.76     1.5 x height, rounded up to a site
+west margin                     20.16        core pins and their port buffers
+east setback                    137.76       keep-out (100) plus room for the
+                                             core1 and core3 pins, set by the
+                                             strap lattice (below)
+spine, engine to engine         392.16       width less the rest
+=============================== ============ =====================================
+
+The die is 2,789.76 x 1,859.76 um (5.19 mm2). The first estimate of 3,010 x
+2,007 um assumed engines of about 1,230 x 920 um, and the smaller engine
+shrinks the top with it.
+
+Engines
+-------
+
+============ ================ =========== ====================================
+instance     origin (um)      orientation corner
+============ ================ =========== ====================================
+u_engine0    20.16, 948.78    R0          northwest
+u_engine1    1,532.16, 948.78 MY          northeast
+u_engine2    20.16, 64.26     R0          southwest
+u_engine3    1,532.16, 64.26  MY          southeast
+============ ================ =========== ====================================
+
+The engines are found by name and held FIRM. R0 puts an engine's core pins on
+its west edge and its crossbar pins on its east edge, so the mirrored east
+engines face their core pins to the east die edge and all four face their
+crossbar pins to the spine.
+
+The engine's TopMetal1 straps lie on a 37.8 um lattice (VDD and VSS in turn).
+``floorplan.tcl`` reads the lattice from the abstract's supply pins and moves
+the east engines by whole lattice steps from the nominal 135 um setback, so
+that the mirrored straps fall on the west engines' lattice. With the present
+abstract that gives 137.76 um and no misalignment. All four engines present
+their strap ends on one lattice, and the spine straps use it too.
+
+Keep-out
+--------
+
+A hard placement blockage and routing obstructions on Metal1 to TopMetal1
+cover the 100 x 100 um square at the northeast corner. The north bars stop
+4 um short of it. The nearest engine corner is 37.76 um from its west side.
+
+Rows
+----
+
+Rows exist only where the top's cells may go:
+
+- the spine, between the engines, in two blocks (south and north of the
+  channel), 448 rows of 391.2 um;
+- four port buffer islands, one beside each engine's core pins.
+
+There are no rows in the margins or the channel, where the bars run. A core
+port connects an engine pin to the die edge, and the flow puts a buffer on
+every port. Without the islands those buffers landed in the spine, and the
+core nets ran from the west edge round the engines to the spine and back.
+The islands span the engine's core pins and 20 um more each way. The west
+ones fill the 20.16 um margin (35 sites), the east ones are 40 um wide. They
+hold 276 rows.
+
+Pins
+----
+
+Pin regions are set by query of the port names before the flow places the
+pins. The core regions follow the engine's own ``core_*`` pins, so a port
+lands next to the engine pin it feeds.
+
+====== ================================== ====================================
+edge   ports                              region
+====== ================================== ====================================
+west   ``core0_*``                        beside engine 0's core pins, north
+                                          half
+west   ``core2_*``                        beside engine 2's core pins, south
+                                          half
+east   ``core1_*``                        beside engine 1's core pins, north
+                                          half, below the keep-out
+east   ``core3_*``                        beside engine 3's core pins, south
+                                          half
+north  ``mesh_n_*``                       the spine's width
+south  ``s_axil_*``                       west third of the spine
+south  ``mesh_s_*``                       middle third of the spine
+south  ``bar_*``, ``clk``, ``rst_n``,     east third of the spine
+       ``cfg_rst_n``, ``cfg_phase``,
+       ``test_mode``, ``scan_*``,
+       ``mbist_*``
+====== ================================== ====================================
+
+East and west pins are on Metal3, north and south pins on Metal2 and Metal4.
+A port that matches no group falls into the last south group, and the
+floorplan check then reports it.
+
+Power grid
+----------
+
+Structure
+~~~~~~~~~
+
+Supply comes from the chip's TopMetal2 at five taps per rail. The engines
+use TopMetal1 for their own straps and have a TopMetal1 supply pin at both
+ends of each strap. TopMetal1 runs north-south, and no top shape may cross
+an engine, so current spreads east-west in TopMetal1 bars of the top's own.
+
+=================== ========== ============ ==================================
+shape               layer      width (um)   where
+=================== ========== ============ ==================================
+north bars          TopMetal1  24 + 24      north margin, VDD inner, VSS
+                                            outer, 3 um apart
+south bars          TopMetal1  24 + 24      south margin, VDD inner, VSS
+                                            outer
+channel bars        TopMetal1  13.1 + 13.1  channel, VDD south, VSS north,
+                                            2.4 um apart
+spine straps        TopMetal1  12           37.8 um lattice, 5 VDD and 4 VSS,
+                                            north and south of the channel
+spine ties          Metal5     1.6          across the spine every 15.12 um,
+                                            VDD and VSS in turn, between rails
+cell rails          Metal1     0.44         spine and island rows
+island straps       TopMetal1  4            one per rail per island, to the
+                                            nearer margin
+jumpers             Metal5     strap width  under the inner bar, one per
+                                            strap end of the outer bar's rail
+=================== ========== ============ ==================================
+
+Every strap end, of an engine, of the spine or of an island, meets a 4.6 um
+landing strip before the first bar. An end of the inner bar's rail runs on
+in TopMetal1 into that bar. An end of the other rail stops 2.9 um out, drops
+through a TopVia1 array to a Metal5 jumper and passes under the inner bar
+into the outer one, where a 4 x 4 array takes it up again. In the channel
+the inner bar is the one nearer to the strap's engine. The current run has
+276 strap ends, 135 of them on jumpers. The jumper starts 1.2 um out from
+the boundary, so a cell rail that lies on the boundary keeps the spacing
+that wide Metal5 needs, and its via stack is built.
+
+Shapes of one net that overlap are joined by the grid builder, which is run
+a second time on the existing wires after ``bars.tcl`` has drawn them. The
+rails reach TopMetal1 through stacks at every crossing. The stub of an
+engine strap abuts the engine's pin at the edge and never enters the
+outline, which the abstract blocks on every layer.
+
+Taps
+~~~~
+
+The taps are 30 um long pads of the bars and are the top's supply pins
+(``VDD`` and ``VSS``, on TopMetal1). They are also the power sources of the
+IR analysis.
+
+====== ========================= ===========================
+rail   north edge, x (um)        south edge, x (um)
+====== ========================= ===========================
+VDD    697.44, 1,394.88,         929.92, 1,859.84
+       2,092.32 (inner bar)      (inner bar)
+VSS    the same x (outer bar)    the same x (outer bar)
+====== ========================= ===========================
+
+The middle north tap falls inside the spine, and the south taps lie 210 and
+328 um from its sides.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The engine floorplan document sizes the engine for 32 mW in the burst
+workload. For the top's own cells we ran ``report_power`` on the placed top
+of run ``top_place_1`` at the typical corner, with every input toggling at
+0.25 per cycle, which gave 14.8 mW. With 25% more for the clock tree and
+timing repair that is 18.5 mW. The block is sized for 4 x 32 + 18.5 = 146.5
+mW, 122 mA per rail at 1.2 V, and current density is judged at 1.25 times
+that (183 mW). These are estimates from assumed activity, and the IR run on the
+workload's own activity replaces them.
+
+Each engine draws half its 26.7 mA at its north strap ends and half at its
+south ones, 11.9 uA per um of edge. The top's 15.4 mA are spread over the
+spine.
+
+IR drop
+~~~~~~~
+
+The top's share is 1.0% of 1.2 V, 12 mV per rail, from the taps to every
+engine strap end and to its own cells. TopMetal1 has 0.021 ohm per square,
+so a 24 um bar has 0.88 mohm per um and a 13.1 um bar 1.6 mohm per um. A bar
+that feeds a uniform load from one end drops r x i x L^2 / 2.
+
+=============================================== ============ ==========
+path                                            drop (mV)    of 12 mV
+=============================================== ============ ==========
+north bar, tap at 697.44 to engine 0's west end 2.4          20%
+(677 um)
+north bar, tap at 2,092.32 to engine 1's east   1.6          13%
+end (560 um)
+south bar, tap at 929.92 to engine 2's west end 4.3          36%
+(910 um)
+south bar, taps to the spine (210 and 328 um,   about 5      40%
+about 17 mA each)
+spine straps, bar to channel (847 um, 60 um of  8 to 10      70 to 80%
+VDD or 48 um of VSS, 26.5 mA)
+channel bar, spine to the far end of either     24           200%
+half (1,120 um, 23.8 uA/um)
+=============================================== ============ ==========
+
+The margins meet the share with room to spare. The channel does not. Its
+bars can be at most 13.1 um wide in a 37.8 um channel, and they are fed only
+at the spine, 1,120 um from their far ends, through 847 um of spine strap.
+Counted as sinks at the strap ends, the channel ends of the engines see
+about 33 mV, 2.7%, against 12 mV. The engines' own TopMetal1 straps join
+their north and south pins (14 VDD straps of 4 um over 847 um, about 0.32
+ohm in parallel), so in silicon part of the channel-side current comes
+through the engine from the outer bars. Whether the sum of both levels stays
+within 2% then depends on a flat analysis with the engine's straps, which
+has not been run. Widening the channel would break the specification's
+40 um limit, and the west margin is too narrow for a riser. This is the main
+open point of the grid.
+
+Current density
+~~~~~~~~~~~~~~~
+
+At 1.25 times the estimate, against 70% of the technology LEF's DC limits
+(TopMetal1 15 mA/um, Metal5 2 mA/um, TopVia1 1.4 mA per cut):
+
+================================== ============ ============== ========
+element                            current      70% of limit   share
+================================== ============ ============== ========
+north bar beside the middle tap    at most 56   252 mA         22%
+                                   mA
+channel bar at the spine           33 mA        138 mA         24%
+spine strap (12 um)                6.6 to 8.3   126 mA         5 to 7%
+                                   mA
+engine strap stub (4 um)           1.2 mA       42 mA          3%
+Metal5 jumper (4 um)               1.2 mA       5.6 mA         21%
+TopVia1 at a stub, 4 cuts          1.2 mA       3.9 mA         31%
+================================== ============ ============== ========
+
+Scan
+----
+
+Top chain 2k+m runs from ``scan_in[2k+m]`` through engine k's chains 2m and
+2m+1, which the RTL wires, and then through a segment of top flops to
+``scan_out[2k+m]``. The top's flops are swapped for scan flops after the
+floorplan (``flow/common/scan_swap.tcl``). After global placement,
+``scan_stitch.tcl`` sorts them from north to south and cuts them into eight
+equal slabs. The four northern slabs go to engines 0 and 1 and the southern
+ones to engines 2 and 3, so each segment starts near its engine's scan pins.
+Within a slab the flops of one clock net stay together, in a snake of 20 um
+bands. A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high, clocked by
+the engine's clock) sits where each chain leaves its engine, and another
+wherever a segment passes from one clock net to another. What the engine
+chain drove in the netlist (the scan output port, or its buffer) moves to
+the last flop of the segment.
+
+In run ``top_place_1`` the 2,322 top flops form segments of 291 and 290
+flops with 62 lockup latches. With the engine's chains of 536 flops every top
+chain holds 1,362 or 1,363 flops.
+
+Placement
+---------
+
+Global placement is timing driven and routability driven at a target density
+of 0.45. The global-route capacity is reduced by 0.3 on Metal2 and Metal3 and
+by 0.15 on Metal4 to TopMetal1. The results of each run are in
+``runs/README.rst``.
+
+In run ``top_place_1`` 964 nets cross the channel line and 448 cross the
+middle of the north spine. The crossbar settles around the channel, where
+the links from all six ports meet. Vertical routing in the spine is the tight
+resource: Metal2 and Metal4 give about 800 tracks each across 391 um, and
+TopMetal1 loses about 7 of its 172 tracks to every spine strap.
+
+Checks
+------
+
+``check_floorplan_top.tcl`` holds the placed top to these targets and exits
+1 on any miss: the 3:2 outline, the engines' corners and orientations and
+fixed status, one x for north and south engines, a channel of at most 40 um,
+one strap lattice for all four engines, the keep-out (no instance or supply
+shape inside, blocked on Metal1 to TopMetal1), routing layers Metal2 to
+TopMetal1, no TopMetal2 shape and no supply shape over an engine, every
+port's edge and half, the ten taps, and the eight chains traced backwards
+from ``scan_out`` through their segment, lockup latch and both engine chains
+to ``scan_in``, with lengths within 10%.
