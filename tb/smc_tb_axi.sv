@@ -1,0 +1,200 @@
+// AXI4-Lite master of the top-level testbench, clocked on the clk edges that are cfg_clk edges
+
+`timescale 1ns/1ps
+
+interface smc_tb_axi_if (input logic clk);
+  logic        cfg_phase;
+  logic        cfg_rst_n;
+  logic        awvalid;
+  logic        awready;
+  logic [15:0] awaddr;
+  logic        wvalid;
+  logic        wready;
+  logic [31:0] wdata;
+  logic [3:0]  wstrb;
+  logic        bvalid;
+  logic        bready;
+  logic [1:0]  bresp;
+  logic        arvalid;
+  logic        arready;
+  logic [15:0] araddr;
+  logic        rvalid;
+  logic        rready;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+endinterface
+
+package smc_tb_axi_pkg;
+  import smc_tb_pkg::*;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+  localparam int RESPONSE_LIMIT = 2000;
+
+  class smc_tb_axi_master;
+    virtual smc_tb_axi_if bus;
+    logic        awready;
+    logic        wready;
+    logic        bvalid;
+    logic [1:0]  bresp;
+    logic        arready;
+    logic        rvalid;
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+    realtime     write_taken_time;
+    realtime     read_taken_time;
+    bit          aborted;
+
+    function new(virtual smc_tb_axi_if bus);
+      this.bus = bus;
+      write_taken_time = 0;
+      read_taken_time = 0;
+      bus.awvalid = 1'b0;
+      bus.awaddr = '0;
+      bus.wvalid = 1'b0;
+      bus.wdata = '0;
+      bus.wstrb = '0;
+      bus.bready = 1'b0;
+      bus.arvalid = 1'b0;
+      bus.araddr = '0;
+      bus.rready = 1'b0;
+    endfunction
+
+    // Return 1 ns after the next cfg_clk edge, with the outputs that the
+    // edge sampled.
+    task next_edge();
+      do
+        @(negedge bus.clk);
+      while (bus.cfg_phase !== 1'b1);
+      awready = bus.awready;
+      wready = bus.wready;
+      bvalid = bus.bvalid;
+      bresp = bus.bresp;
+      arready = bus.arready;
+      rvalid = bus.rvalid;
+      rdata = bus.rdata;
+      rresp = bus.rresp;
+      @(posedge bus.clk);
+      #1;
+    endtask
+
+    // The master sits in the configuration domain, so its own reset drops
+    // a transaction in progress, which then ends with aborted set.
+    function bit in_reset();
+      if (bus.cfg_rst_n === 1'b1)
+        return 1'b0;
+      aborted = 1'b1;
+      bus.awvalid = 1'b0;
+      bus.wvalid = 1'b0;
+      bus.bready = 1'b0;
+      bus.arvalid = 1'b0;
+      bus.rready = 1'b0;
+      return 1'b1;
+    endfunction
+
+    task write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+               output logic [1:0] response);
+      int waited;
+      response = 2'bxx;
+      aborted = 1'b0;
+      next_edge();
+      bus.awaddr = address;
+      bus.wdata = data;
+      bus.wstrb = strobe;
+      bus.awvalid = 1'b1;
+      bus.wvalid = 1'b1;
+      waited = 0;
+      do begin
+        next_edge();
+        waited++;
+        if (in_reset())
+          return;
+        if (awready !== wready)
+          smc_tb_report::fail($sformatf("write to %h: AWREADY %b and WREADY %b apart",
+                                        address, awready, wready));
+      end while (!(awready === 1'b1 && wready === 1'b1) && waited < RESPONSE_LIMIT);
+      write_taken_time = $realtime;
+      bus.awvalid = 1'b0;
+      bus.wvalid = 1'b0;
+      bus.bready = 1'b1;
+      waited = 0;
+      do begin
+        next_edge();
+        waited++;
+        if (in_reset())
+          return;
+      end while (bvalid !== 1'b1 && waited < RESPONSE_LIMIT);
+      bus.bready = 1'b0;
+      if (waited >= RESPONSE_LIMIT)
+        smc_tb_report::fail($sformatf("write to %h: no response", address));
+      else
+        response = bresp;
+    endtask
+
+    task read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+      int waited;
+      response = 2'bxx;
+      data = 'x;
+      aborted = 1'b0;
+      next_edge();
+      bus.araddr = address;
+      bus.arvalid = 1'b1;
+      waited = 0;
+      do begin
+        next_edge();
+        waited++;
+        if (in_reset())
+          return;
+      end while (arready !== 1'b1 && waited < RESPONSE_LIMIT);
+      read_taken_time = $realtime;
+      bus.arvalid = 1'b0;
+      bus.rready = 1'b1;
+      waited = 0;
+      do begin
+        next_edge();
+        waited++;
+        if (in_reset())
+          return;
+      end while (rvalid !== 1'b1 && waited < RESPONSE_LIMIT);
+      bus.rready = 1'b0;
+      if (waited >= RESPONSE_LIMIT) begin
+        smc_tb_report::fail($sformatf("read of %h: no response", address));
+      end else begin
+        data = rdata;
+        response = rresp;
+      end
+    endtask
+
+    task write_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                      logic [1:0] expected);
+      logic [1:0] response;
+      write(address, data, strobe, response);
+      if (response !== expected)
+        smc_tb_report::fail($sformatf("write %h to %h strobe %b: response %b, expected %b",
+                                      data, address, strobe, response, expected));
+    endtask
+
+    task read_expect(logic [15:0] address, logic [31:0] expected,
+                     logic [1:0] expected_response = RESP_OKAY,
+                     logic [31:0] compare = 32'hffff_ffff);
+      logic [31:0] data;
+      logic [1:0] response;
+      read(address, data, response);
+      if (response !== expected_response)
+        smc_tb_report::fail($sformatf("read of %h: response %b, expected %b", address,
+                                      response, expected_response));
+      else if (expected_response == RESP_OKAY && (data & compare) !== (expected & compare))
+        smc_tb_report::fail($sformatf("read of %h: %h, expected %h (bits %h)", address, data,
+                                      expected, compare));
+    endtask
+
+    task read_value(logic [15:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      read(address, data, response);
+      if (response !== RESP_OKAY)
+        smc_tb_report::fail($sformatf("read of %h: response %b", address, response));
+    endtask
+  endclass
+
+endpackage
