@@ -127,8 +127,9 @@ module smc_engine_tb_bench
     period_ns = 7.5;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
+    #(period_ns / 2.0);
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
+      clk = 1'b1;
       #(period_ns / 4.0) -> early_tick;
       #(period_ns / 4.0) clk = 1'b0;
       #0.001 -> drive_tick;
@@ -690,8 +691,8 @@ module smc_engine_tb_bench
     end
 
     if (rx_credit !== popped_previous)
-      fail($sformatf("rx_credit %b, a flit was %0s popped in the cycle before", rx_credit,
-                     popped_previous ? "" : "not"));
+      fail($sformatf("rx_credit %b, but %0s flit left the queue in the cycle before", rx_credit,
+                     popped_previous ? "a" : "no"));
     if (rx_credit) begin
       rx_credits++;
       credit_count++;
