@@ -67,6 +67,6 @@ module smc_xbar_output
     out_flit <= selected_flit;
   end
 
-  one_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
+  one_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
 
 endmodule
