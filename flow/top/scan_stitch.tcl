@@ -140,3 +140,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     utl::info FLW 933 "scan chain $chain: engine $engine chains [expr {2 * $half}] and [expr {2 * $half + 1}], then [llength $segment] top flops"
 }
 utl::info FLW 934 "$total top flops in 8 segments, $lockups lockup latches"
+
+# The latches and ties are new, so their supply pins join the grid here
+global_connect
