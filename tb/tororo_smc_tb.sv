@@ -1258,6 +1258,7 @@ module tororo_smc_tb;
     write_entry(2, 1023, 32'h0000_0000);
     write_entry(2, 1023, 32'hcafe_f00d, 4'b1000);
     axi.read_expect(entry_address(2, 1023), 32'hca00_0000);
+    write_entry(3, 512, 32'h0000_0000);
     write_entry(3, 512, 32'hdead_beef, 4'b0110);
     axi.read_expect(entry_address(3, 512), engine_model[3].fanout[512]);
     for (int engine = 0; engine < 4; engine++) begin
