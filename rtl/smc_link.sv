@@ -4,7 +4,9 @@
 // a partner that resets or is disabled never leaves a count wrong. Every
 // state stays at least eight cycles.
 
-module smc_link (
+module smc_link
+  import smc_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
   input  logic enable,
@@ -116,14 +118,14 @@ module smc_link (
     end else if (next_state != UP) begin
       credits <= 2'd0;
     end else if (state != UP) begin
-      credits <= 2'd2;
+      credits <= 2'(LINK_CREDITS);
     end else begin
       credits <= credits + 2'(credit_returned) - 2'(flit_sent);
     end
   end
 
   assign credit_ok = state == UP && (credits != 2'd0 || credit_returned);
-  assign credits_home = state != UP || credits == 2'd2;
+  assign credits_home = state != UP || credits == 2'(LINK_CREDITS);
 
   // receiver
   logic receiving;
@@ -141,7 +143,7 @@ module smc_link (
     end
   end
 
-  credits_at_most_two : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 2'd2);
+  credits_at_most_two : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 2'(LINK_CREDITS));
   sent_against_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flit_sent && !credit_ok));
 
 endmodule

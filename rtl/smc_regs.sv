@@ -171,7 +171,9 @@ module smc_regs
 
   // response data
   always_ff @(posedge cfg_clk) begin
-    if (state == ACCEPT) begin
+    if (!cfg_rst_n) begin
+      response <= RESP_OKAY;
+    end else if (state == ACCEPT) begin
       if (misaligned) begin
         response <= RESP_SLVERR;
       end else if (!mapped) begin
@@ -181,13 +183,20 @@ module smc_regs
       end else begin
         response <= RESP_OKAY;
       end
-      s_axil_rdata <= ID_VALUE;
     end else if (state == REQUEST) begin
       if (core_in_reset || hub_error) begin
         response <= RESP_SLVERR;
       end else begin
         response <= RESP_OKAY;
       end
+    end
+  end
+
+  // read data
+  always_ff @(posedge cfg_clk) begin
+    if (state == ACCEPT) begin
+      s_axil_rdata <= ID_VALUE;
+    end else if (state == REQUEST) begin
       s_axil_rdata <= hub_rdata;
     end
   end
