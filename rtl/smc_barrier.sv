@@ -48,6 +48,7 @@ module smc_barrier
       end else begin
         flags <= flags | done_seen;
       end
+      // bar_done falls in the cycle after a step, ahead of the cleared flags.
       bar_done <= flags == '1
                   && idle_seen == '1
                   && xbar_quiet

@@ -204,5 +204,4 @@ module smc_csr_hub
   assign link_drop_clear = {2{register_write && select_linkst}} & hub_wdata[9:8];
   assign bist_start = register_write && register_index == 3'd5 && hub_wdata[0];
 
-
 endmodule

@@ -1,8 +1,8 @@
 // Bring-up of one mesh link end, for both directions. The receiver reports
 // up in SYNC and UP, and takes flits in every state but DOWN. The sender
 // loads two credits when it enters UP and holds none in any other state, so
-// a partner that resets or is disabled never leaves a count wrong. Every
-// state stays at least eight cycles.
+// a partner that resets or is disabled never leaves a count wrong. DOWN,
+// SYNC and DRAIN each last at least eight cycles.
 
 module smc_link
   import smc_pkg::*;
