@@ -1,21 +1,4 @@
-// Transaction-level reference model of the Tororo-SMC tables, flits and routing
-//
-// Written from doc/interface.rst and doc/plan.rst alone, so it shares no
-// code with the RTL. The testbenches use it as follows.
-//
-//   pointer_word(start, count)                    32-bit pointer table word
-//   entry_word(dest, window, offset, length)      32-bit fan-out entry
-//   entry_mask(entry, clip)                       64-bit window mask, clip set
-//                                                 when the range runs past 63
-//   route(dest, group, bit0_south)                crossbar output of a core ID:
-//                                                 0-3 engine, PORT_NORTH, PORT_SOUTH
-//   lane_groups(mask, window, groups)             expansion of one flit into the
-//                                                 core's transfers, four events
-//                                                 at most, lowest axon first
-//   smc_engine_model                              one engine's tables and header
-//                                                 state; spike(neuron, flits)
-//                                                 gives a spike's flits in the
-//                                                 order the engine sends them
+// Reference model of the Tororo-SMC tables, flits and routing, shared by the testbenches
 
 package smc_model_pkg;
 
@@ -59,7 +42,7 @@ package smc_model_pkg;
     logic [11:0] axon [LANES];
   } lane_group_t;
 
-  // table words
+  // Table words as the register port writes them
   function automatic logic [31:0] pointer_word(int start, int count, logic [11:0] free = '0);
     pointer_t word;
     word.start = start[9:0];
@@ -79,7 +62,8 @@ package smc_model_pkg;
     return word;
   endfunction
 
-  // Axons offset to offset+length, cut at the end of the window.
+  // Mask of axons offset to offset+length, cut at bit 63; clip tells that
+  // the range ran past the window.
   function automatic logic [63:0] entry_mask(logic [31:0] word, output bit clip);
     entry_t entry;
     int last;
@@ -95,7 +79,8 @@ package smc_model_pkg;
     return mask;
   endfunction
 
-  // crossbar routing
+  // Crossbar output of a destination core: engine 0 to 3, PORT_NORTH or
+  // PORT_SOUTH
   function automatic int route(logic [3:0] dest, logic [1:0] group, bit bit0_south);
     if (dest[3:2] == group)
       return int'(dest[1:0]);
@@ -104,7 +89,8 @@ package smc_model_pkg;
     return bit0_south ? PORT_NORTH : PORT_SOUTH;
   endfunction
 
-  // expansion queue output
+  // The core transfers that one flit gives, four events at most, lowest
+  // axon first
   function automatic void lane_groups(logic [63:0] mask, logic [5:0] window,
                                       ref lane_group_t groups[$]);
     lane_group_t group;
@@ -132,11 +118,12 @@ package smc_model_pkg;
   endfunction
 
   // One engine: its own copy of the tables and the header state that the
-  // flits carry. spike() walks the list as the merge buffer does with an
-  // unblocked output, so a spike with more open windows than merge_depth
-  // gives early flits. Use a merge_depth of 0 for an unlimited buffer, and
-  // only lists whose flits are the same at every depth from 4 to 12 where the
-  // depth is not known.
+  // flits carry. spike() gives a spike's flits in the order the engine sends
+  // them. It walks the list as the merge buffer does with an unblocked
+  // output, so a spike with more open windows than merge_depth gives early
+  // flits. A merge_depth of 0 stands for an unlimited buffer. Where the depth
+  // is not known, use only lists whose flits are the same at every depth
+  // from 4 to 12.
   class smc_engine_model;
     logic [31:0] pointer [POINTER_WORDS];
     logic [31:0] fanout [FANOUT_ENTRIES];

@@ -189,6 +189,7 @@ module tororo_smc_tb;
 
   // errors
   int    cycle = 0;
+  bit    monitors_on = 1'b0;
   int    watchdog_cycles = WATCHDOG_CYCLES_DEFAULT;
   string test_name = "workload";
 
@@ -595,7 +596,7 @@ module tororo_smc_tb;
           fail($sformatf("link %0d valid, credit or up high during reset", link));
       end
 
-      // partner state machine, as the plan gives it
+      // partner link state machine
       partner_timer[link]++;
       if (partner_reset[link] || !partner_enable[link]) begin
         if (partner_reset[link]) begin
@@ -687,9 +688,13 @@ module tororo_smc_tb;
   always @(negedge clk) begin
     cycle++;
     smc_tb_report::cycle = cycle;
-    core_agents();
-    link_agents();
-    barrier_agent();
+
+    // Outputs mean nothing before the first reset has acted.
+    if (monitors_on) begin
+      core_agents();
+      link_agents();
+      barrier_agent();
+    end
     if (cfg_reset_cycle >= 0 && cycle - cfg_reset_cycle >= CFG_RESET_LATENCY && !cfg_rst_n
         && (axi_bus.awready !== 1'b0 || axi_bus.wready !== 1'b0 || axi_bus.bvalid !== 1'b0
             || axi_bus.arready !== 1'b0 || axi_bus.rvalid !== 1'b0))
@@ -733,6 +738,7 @@ module tororo_smc_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     cycles(10);
+    monitors_on = 1'b1;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     cycles(6);
@@ -1523,6 +1529,26 @@ module tororo_smc_tb;
     join
     engine_model[1].fanout[990] = 32'h0bad_cafe;
     axi.read_expect(entry_address(1, 990), 32'h0bad_cafe);
+
+    // a table write offered during the reset waits for its end
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    released = 1.0e12;
+    fork
+      begin
+        axi.write_expect(entry_address(1, 991), 32'h1234_abcd, 4'hf, RESP_OKAY);
+        if (axi.write_taken_time <= released)
+          fail("table write taken while the core domain was in reset");
+      end
+      begin
+        cycles(14);
+        released = $realtime;
+        rst_n = 1'b1;
+        flush_expected();
+      end
+    join
+    engine_model[1].fanout[991] = 32'h1234_abcd;
+    axi.read_expect(entry_address(1, 991), 32'h1234_abcd);
 
     // links come back with no credit count above two
     links_up(1'b1, 1'b1, 1'b0);
