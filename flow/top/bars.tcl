@@ -62,8 +62,12 @@ set zones [dict create \
     $north_y0 [list -1 $channel_high [list VDD [lindex $channel_low 2] [lindex $channel_low 1]]]]
 
 # Bars
-set west_end [expr {[$engine0 xMin] - [um 16]}]
-set east_end [expr {[$engine1 xMax] + [um 16]}]
+# The channel bars run as far as the edge risers (below), which stop 8 um
+# short of the keep-out.
+set west_x0 [um 4.0]
+set east_x1 [expr {$keepout_x - [um 8.0]}]
+set west_end $west_x0
+set east_end $east_x1
 foreach {bar x0 x1} [list \
     $south_inner [um 4] [expr {$die_width - [um 4]}] \
     $south_outer [um 4] [expr {$die_width - [um 4]}] \
@@ -126,30 +130,22 @@ for {set x $first} {$x + $strap_width / 2 <= $spine_x1 - [um 2]} {incr x $half_p
     }
 }
 
-# Island straps
-# A VDD and a VSS strap, 4 um wide, run from each port buffer island to the
-# margin nearer to it and end there like an engine strap.
-set channel_middle [expr {($south_y1 + $north_y0) / 2}]
-set islands [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} { continue }
-    set key [list [$box xMin] [expr {[$box yMin] > $channel_middle}]]
-    if {[dict exists $islands $key]} {
-        lassign [dict get $islands $key] x0 x1 y0 y1
-        dict set islands $key [list $x0 $x1 [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
-    } else {
-        dict set islands $key [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    }
-}
-dict for {key island} $islands {
-    lassign $island x0 x1 y0 y1
-    foreach {net left} [list VDD [expr {$x0 + [um 1]}] VSS [expr {$x0 + [um 8]}]] {
-        set right [expr {$left + [um 4]}]
-        if {$y0 > $channel_middle} {
-            draw $net $top_metal1 $left [expr {$y0 - [um 1]}] $right [reach $net $left $right $north_y1]
-        } else {
-            draw $net $top_metal1 $left [reach $net $left $right $south_y0] $right [expr {$y1 + [um 1]}]
+# Edge risers
+# A VDD and a VSS riser run up the west margin and the east strip from the
+# south bars to the north bars, with the channel bars joined on the way, so
+# the far ends of the channel bars are fed from the margins too. They cover
+# the port buffer islands, whose rails join them. The east ones stay west of
+# the keep-out, where the north bars end.
+set riser_gap [um 2.0]
+set tm1_space [um 1.64]
+set west_x1 [expr {[$engine0 xMin] - $tm1_space}]
+set east_x0 [expr {[$engine1 xMax] + $tm1_space}]
+foreach {x0 x1} [list $west_x0 $west_x1 $east_x0 $east_x1] {
+    set width [expr {($x1 - $x0 - $riser_gap) / 2 / [um 0.01] * [um 0.01]}]
+    foreach {net left} [list VDD $x0 VSS [expr {$x0 + $width + $riser_gap}]] {
+        set right [expr {$left + $width}]
+        foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
+            draw $net $top_metal1 $left [reach $net $left $right $y0] $right [reach $net $left $right $y1]
         }
     }
 }
