@@ -143,25 +143,26 @@ north bars          TopMetal1  24 + 24      north margin, VDD inner, VSS
 south bars          TopMetal1  24 + 24      south margin, VDD inner, VSS
                                             outer
 channel bars        TopMetal1  13.1 + 13.1  channel, VDD south, VSS north,
-                                            2.4 um apart
+                                            2.4 um apart, from riser to riser
 spine straps        TopMetal1  12           37.8 um lattice, 5 VDD and 4 VSS,
                                             north and south of the channel
 spine ties          Metal5     1.6          across the spine every 15.12 um,
                                             VDD and VSS in turn, between rails
 cell rails          Metal1     0.44         spine and island rows
-island straps       TopMetal1  4            one per rail per island, to the
-                                            nearer margin
+edge risers         TopMetal1  6.26 west,   a VDD and a VSS riser in the west
+                               13.06 east   margin and in the east strip, from
+                                            the south bars to the north bars
 jumpers             Metal5     strap width  under the inner bar, one per
                                             strap end of the outer bar's rail
 =================== ========== ============ ==================================
 
-Every strap end, of an engine, of the spine or of an island, meets a 4.6 um
+Every strap end, of an engine, of the spine or of a riser, meets a 4.6 um
 landing strip before the first bar. An end of the inner bar's rail runs on
 in TopMetal1 into that bar. An end of the other rail stops 2.9 um out, drops
 through a TopVia1 array to a Metal5 jumper and passes under the inner bar
 into the outer one, where a 4 x 4 array takes it up again. In the channel
-the inner bar is the one nearer to the strap's engine. The current run has
-276 strap ends, 135 of them on jumpers. The jumper starts 1.2 um out from
+the inner bar is the one nearer to the strap's engine. Run ``top_place_2``
+has 284 strap ends, 139 of them on jumpers. The jumper starts 1.2 um out from
 the boundary, so a cell rail that lies on the boundary keeps the spacing
 that wide Metal5 needs, and its via stack is built.
 
@@ -209,57 +210,79 @@ IR drop
 ~~~~~~~
 
 The top's share is 1.0% of 1.2 V, 12 mV per rail, from the taps to every
-engine strap end and to its own cells. TopMetal1 has 0.021 ohm per square,
-so a 24 um bar has 0.88 mohm per um and a 13.1 um bar 1.6 mohm per um. A bar
-that feeds a uniform load from one end drops r x i x L^2 / 2.
+engine strap end and to its own cells. ``flow/top/ir_estimate.tcl`` solves
+the placed grid with the ten taps as sources, each engine drawing 32 mW at
+its TopMetal1 strap ends and the top's cells their own power at 0.25 toggles
+per cycle (143 mW in all). This is how sign-off counts a hardened block.
 
-=============================================== ============ ==========
-path                                            drop (mV)    of 12 mV
-=============================================== ============ ==========
-north bar, tap at 697.44 to engine 0's west end 2.4          20%
+========================================= ============= =============
+figure (run ``top_place_2``)              VDD (mV)      VSS (mV)
+========================================= ============= =============
+worst engine strap end                    22.7 (1.89%)  26.7 (2.23%)
+worst top cell                            14.2          22.2
+worst port buffer island cell             under 5       under 5
+========================================= ============= =============
+
+Without the edge risers (run ``top_place_1``) the engines saw 42.1 and
+46.6 mV. The hand figures show where the drop comes from. TopMetal1 has
+0.021 ohm per square, so a 24 um bar has 0.88 mohm per um and a 13.1 um bar
+1.6 mohm per um. A bar that feeds a uniform load from one end drops
+r x i x L^2 / 2.
+
+=============================================== ============
+path, without risers                            drop (mV)
+=============================================== ============
+north bar, tap at 697.44 to engine 0's west end 2.4
 (677 um)
-north bar, tap at 2,092.32 to engine 1's east   1.6          13%
-end (560 um)
-south bar, tap at 929.92 to engine 2's west end 4.3          36%
+south bar, tap at 929.92 to engine 2's west end 4.3
 (910 um)
-south bar, taps to the spine (210 and 328 um,   about 5      40%
+south bar, taps to the spine (210 and 328 um,   about 5
 about 17 mA each)
-spine straps, bar to channel (847 um, 60 um of  8 to 10      70 to 80%
+spine straps, bar to channel (847 um, 60 um of  8 to 10
 VDD or 48 um of VSS, 26.5 mA)
-channel bar, spine to the far end of either     24           200%
+channel bar, spine to the far end of either     24
 half (1,120 um, 23.8 uA/um)
-=============================================== ============ ==========
+=============================================== ============
 
 The margins meet the share with room to spare. The channel does not. Its
-bars can be at most 13.1 um wide in a 37.8 um channel, and they are fed only
-at the spine, 1,120 um from their far ends, through 847 um of spine strap.
-Counted as sinks at the strap ends, the channel ends of the engines see
-about 33 mV, 2.7%, against 12 mV. The engines' own TopMetal1 straps join
-their north and south pins (14 VDD straps of 4 um over 847 um, about 0.32
-ohm in parallel), so in silicon part of the channel-side current comes
-through the engine from the outer bars. Whether the sum of both levels stays
-within 2% then depends on a flat analysis with the engine's straps, which
-has not been run. Widening the channel would break the specification's
-40 um limit, and the west margin is too narrow for a riser. This is the main
-open point of the grid.
+bars can be at most 13.1 um wide in a 37.8 um channel, and without the
+risers they are fed only at the spine, 1,120 um from their far ends, through
+847 um of spine strap. The risers feed the far ends from the margins, which
+halves the drop, but 22 to 27 mV is still about twice the share. Wider spine
+straps (20 um) took off only 2 to 3 mV more and blocked the spine's routing
+(2,723 gcell edges short of tracks), so they were not kept.
+
+The engines' own TopMetal1 straps join their north and south pins (14 VDD
+straps of 4 um over 847 um, about 0.32 ohm in parallel), so in silicon part
+of the channel-side current comes through the engine from the outer bars.
+The analysis above, like sign-off, draws each engine's power at its pins and
+does not see that path. Whether the two levels together stay within 2% needs
+a flat analysis with the engine's grid, which has not been run. Within the
+present rules (a channel of at most 40 um, TopMetal2 left to the chip, five
+taps per rail at the edges) the top's 1.0% is not reached at this power.
+This is the main open point of the grid.
 
 Current density
 ~~~~~~~~~~~~~~~
 
-At 1.25 times the estimate, against 70% of the technology LEF's DC limits
-(TopMetal1 15 mA/um, Metal5 2 mA/um, TopVia1 1.4 mA per cut):
+At 1.25 times the currents of run ``top_place_2``, against 70% of the
+technology LEF's DC limits (TopMetal1 15 mA/um, Metal5 2 mA/um, TopVia1
+1.4 mA per cut). The largest currents come from the IR estimate's current
+file, the others from the estimate above.
 
 ================================== ============ ============== ========
 element                            current      70% of limit   share
 ================================== ============ ============== ========
-north bar beside the middle tap    at most 56   252 mA         22%
-                                   mA
-channel bar at the spine           33 mA        138 mA         24%
-spine strap (12 um)                6.6 to 8.3   126 mA         5 to 7%
-                                   mA
+TopMetal1 channel bar at the spine 22.9 mA      138 mA         17%
+(13.1 um)
+Metal5 jumper of a spine strap     8.5 mA       16.8 mA        51%
+(12 um)
+Metal5 jumper of an east riser     7.4 mA       18.3 mA        40%
+(13.06 um)
+TopVia1 array at a west riser      2.1 mA       5.9 mA (6      35%
+jumper                                          cuts)
 engine strap stub (4 um)           1.2 mA       42 mA          3%
-Metal5 jumper (4 um)               1.2 mA       5.6 mA         21%
-TopVia1 at a stub, 4 cuts          1.2 mA       3.9 mA         31%
+TopVia1 at an engine stub, 4 cuts  1.2 mA       3.9 mA         31%
 ================================== ============ ============== ========
 
 Scan
@@ -277,7 +300,8 @@ bands. A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high, clocked by
 the engine's clock) sits where each chain leaves its engine, and another
 wherever a segment passes from one clock net to another. What the engine
 chain drove in the netlist (the scan output port, or its buffer) moves to
-the last flop of the segment.
+the last flop of the segment. The new latches and their ties are joined to
+the supply nets at the end of the stitch.
 
 In run ``top_place_1`` the 2,322 top flops form segments of 291 and 290
 flops with 62 lockup latches. With the engine's chains of 536 flops every top

@@ -13,4 +13,5 @@ engine_place_1      placement      -0.168   -0.264   -0.514   0          n/a    
 engine_place_td     placement      n/a      n/a      n/a      n/a        n/a       n/a
 top_place_standin   placement      n/a      n/a      n/a      0 (1,590)  n/a       n/a
 top_place_1         placement      -0.292   -1.078   n/a      0 (2,115)  n/a       226,228
+top_place_2         placement      -0.292   -1.078   n/a      0 (2,114)  n/a       225,938
 =================== ============== ======== ======== ======== ========== ========= =========
