@@ -52,7 +52,10 @@ module smc_regs
   } state_t;
 
   state_t state;
-  logic [AXI_ADDR_W-1:0] address;
+  logic [AXI_ADDR_W-1:0] write_address;
+  logic [AXI_ADDR_W-1:0] read_address;
+  logic [AXI_ADDR_W-1:0] accepted_address;
+  logic [REG_WORD_W-1:0] address;
   logic [31:0] write_data;
   logic [3:0] write_strobe;
   logic is_write;
@@ -71,6 +74,8 @@ module smc_regs
                    && (core_open || s_axil_araddr[AXI_ADDR_W-1:2] == '0);
 
   // address decode
+  assign accepted_address = is_write ? write_address : read_address;
+
   logic misaligned;
   logic low_block;
   logic [2:0] low_index;
@@ -83,13 +88,13 @@ module smc_regs
   logic is_register;
   logic static_error;
 
-  assign misaligned = address[1:0] != 2'b00;
-  assign low_block = address[AXI_ADDR_W-1:5] == '0;
-  assign low_index = address[4:2];
-  assign engine_block = address[AXI_ADDR_W-1];
-  assign engine_area = address[12:11];
+  assign misaligned = accepted_address[1:0] != 2'b00;
+  assign low_block = accepted_address[AXI_ADDR_W-1:5] == '0;
+  assign low_index = accepted_address[4:2];
+  assign engine_block = accepted_address[AXI_ADDR_W-1];
+  assign engine_area = accepted_address[12:11];
   assign is_id = low_block && low_index == 3'd0;
-  assign is_status = engine_block && engine_area == 2'b01 && address[10:2] == '0;
+  assign is_status = engine_block && engine_area == 2'b01 && accepted_address[10:2] == '0;
   assign mapped = (low_block && low_index != 3'd7)
                   || (engine_block && engine_area != 2'b01)
                   || is_status;
@@ -155,17 +160,18 @@ module smc_regs
   end
 
   // request capture
+  // Both addresses are taken as they come, so no port path waits for the
+  // admission decision. The one that was accepted moves on in ACCEPT.
   always_ff @(posedge cfg_clk) begin
     if (state == IDLE) begin
-      if (write_go) begin
-        address <= s_axil_awaddr;
-        is_write <= 1'b1;
-      end else begin
-        address <= s_axil_araddr;
-        is_write <= 1'b0;
-      end
+      write_address <= s_axil_awaddr;
+      read_address <= s_axil_araddr;
       write_data <= s_axil_wdata;
       write_strobe <= s_axil_wstrb;
+      is_write <= write_go;
+    end
+    if (state == ACCEPT) begin
+      address <= accepted_address[AXI_ADDR_W-1:2];
     end
   end
 
@@ -204,7 +210,7 @@ module smc_regs
   assign s_axil_bresp = response;
   assign s_axil_rresp = response;
   assign hub_write = is_write;
-  assign hub_addr = address[AXI_ADDR_W-1:2];
+  assign hub_addr = address;
   assign hub_wdata = write_data;
   assign hub_wstrb = write_strobe;
 
