@@ -378,11 +378,14 @@ module tororo_smc_tb;
   bit   partner_hold [2];
   bit   partner_send_enable [2];
   flit_t partner_buffer [2][$];
+  int   partner_arrival [2][$];
   flit_t partner_inject [2][$];
   logic last_dut_rx_up [2];
   int   received_link_flits [2];
   int   injected_link_flits [2];
   int   max_partner_credits = 0;
+  int   first_link_flit = -1;
+  int   last_link_flit = -1;
 
   // reset windows, in cycles
   int core_reset_cycle = -1;
@@ -556,6 +559,11 @@ module tororo_smc_tb;
       if (mesh_tx_valid[link] === 1'b1) begin
         flit = mesh_tx_flit[link];
         received_link_flits[link]++;
+        if (link == 0) begin
+          if (first_link_flit < 0)
+            first_link_flit = cycle;
+          last_link_flit = cycle;
+        end
         if (partner_state[link] == LINK_DOWN || mesh_tx_up[link] !== 1'b1)
           fail($sformatf("link %0d flit sent while the partner is down", link));
         if (partner_buffer[link].size() >= LINK_CREDITS)
@@ -570,6 +578,7 @@ module tororo_smc_tb;
           void'(expected_link[link][flit.source].pop_front());
         end
         partner_buffer[link].push_back(flit);
+        partner_arrival[link].push_back(cycle);
       end else if (mesh_tx_valid[link] !== 1'b0 && rst_n && cycle > 20) begin
         fail($sformatf("link %0d tx valid unknown", link));
       end
@@ -603,6 +612,7 @@ module tororo_smc_tb;
           for (int index = 0; index < partner_buffer[link].size(); index++)
             complete_item();
           partner_buffer[link].delete();
+          partner_arrival[link].delete();
           partner_inject[link].delete();
         end
         if (partner_state[link] != LINK_DOWN)
@@ -640,11 +650,14 @@ module tororo_smc_tb;
       end
       last_dut_rx_up[link] = dut_up;
 
-      // partner receiver frees an entry
+      // Partner receiver frees an entry, one cycle after it arrived at the
+      // earliest, as a buffer read into a register does.
       next_tx_credit[link] = 1'b0;
       if (partner_buffer[link].size() != 0 && !partner_hold[link] && !partner_reset[link]
+          && partner_arrival[link][0] < cycle
           && $urandom_range(99) < partner_release_percent[link]) begin
         void'(partner_buffer[link].pop_front());
+        void'(partner_arrival[link].pop_front());
         complete_item();
         next_tx_credit[link] = 1'b1;
       end
@@ -1641,6 +1654,18 @@ module tororo_smc_tb;
     watchdog_cycles = 12000;
     load_mixed_tables(8);
     links_up(1'b1, 1'b1, 1'b0);
+
+    // link rate with a backlog on both links
+    for (int core = 0; core < 4; core++)
+      queue_spikes(core, 25, 8);
+    first_link_flit = -1;
+    wait_drained(4000);
+    check_empty();
+    if (received_link_flits[0] > 1 && last_link_flit > first_link_flit)
+      $display("FIGURE link_rate %0.3f", real'(received_link_flits[0] - 1)
+                                         / real'(last_link_flit - first_link_flit));
+    else
+      fail("no flit left over the north link");
 
     // north partner holds its buffer while flits queue up for it
     partner_hold[0] = 1'b1;
