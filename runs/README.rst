@@ -14,4 +14,5 @@ engine_place_td     placement      n/a      n/a      n/a      n/a        n/a    
 top_place_standin   placement      n/a      n/a      n/a      0 (1,590)  n/a       n/a
 top_place_1         placement      -0.292   -1.078   n/a      0 (2,115)  n/a       226,228
 top_place_2         placement      -0.292   -1.078   n/a      0 (2,114)  n/a       225,938
+top_place_3         placement      -0.291   -1.072   n/a      0 (4,304)  n/a       226,729
 =================== ============== ======== ======== ======== ========== ========= =========
