@@ -1,0 +1,43 @@
+# Synthesis with gatesyn and equivalence with eqcheck
+
+SYNTH_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SYNTH_DIR ?= $(SYNTH_PROJECT)/build/synth
+EQ_DIR ?= $(SYNTH_PROJECT)/build/eq
+SYNTH_RTL = $(wildcard $(SYNTH_PROJECT)/rtl/*.sv)
+SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_PROJECT)/tools/synth.tcl $(SYNTH_PROJECT)/constraints/dont_use.txt
+
+# netlist of the engine placed with its chains, for the second proof
+ENGINE_SCAN_NETLIST ?= $(SYNTH_PROJECT)/build/engine/place/smc_engine_place.v
+
+.PHONY: synth-engine synth-top eqcheck-engine eqcheck-engine-scan
+
+# $(call synth_level,TOP) runs the synthesis script; a failed run leaves no netlist
+define synth_level
+	rm -f $(SYNTH_DIR)/$(1)/$(1).v
+	mkdir -p $(SYNTH_DIR)/$(1)
+	cd $(SYNTH_PROJECT) && gatesyn tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) \
+		> $(SYNTH_DIR)/$(1).log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1).log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/$(1).log
+endef
+
+$(SYNTH_DIR)/smc_engine/smc_engine.v: $(SYNTH_INPUTS) $(SYNTH_PROJECT)/constraints/smc_engine.func.sdc
+	$(call synth_level,smc_engine)
+
+$(SYNTH_DIR)/tororo_smc/tororo_smc.v: $(SYNTH_INPUTS) $(SYNTH_PROJECT)/constraints/tororo_smc.func.sdc
+	$(call synth_level,tororo_smc)
+
+synth-engine: $(SYNTH_DIR)/smc_engine/smc_engine.v
+
+synth-top: $(SYNTH_DIR)/tororo_smc/tororo_smc.v
+
+# Only exit 0 of eqcheck counts as a pass.
+eqcheck-engine: $(SYNTH_DIR)/smc_engine/smc_engine.v
+	$(SYNTH_PROJECT)/tools/eqcheck.sh smc_engine $(SYNTH_DIR)/smc_engine $(EQ_DIR)/smc_engine \
+		> $(EQ_DIR)/smc_engine.log 2>&1 || { tail -20 $(EQ_DIR)/smc_engine.log; exit 1; }
+	grep Verdict $(EQ_DIR)/smc_engine.log
+
+eqcheck-engine-scan: $(SYNTH_DIR)/smc_engine/smc_engine.v $(ENGINE_SCAN_NETLIST)
+	$(SYNTH_PROJECT)/tools/eqcheck.sh smc_engine $(SYNTH_DIR)/smc_engine $(EQ_DIR)/smc_engine_scan \
+		$(ENGINE_SCAN_NETLIST) > $(EQ_DIR)/smc_engine_scan.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/smc_engine_scan.log; exit 1; }
+	grep Verdict $(EQ_DIR)/smc_engine_scan.log
