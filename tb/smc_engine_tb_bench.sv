@@ -57,13 +57,18 @@ module smc_engine_tb_bench
   localparam int BIST_LATENCY = 6;
   localparam int READY_AFTER_RESET = 2;
 
-  // Run control
+  // Run control and counters
   string test_name;
   int seed;
   int errors;
   int cycle;
   int max_cycles;
   bit finished;
+  int accepted_count;
+  int departure_count;
+  int event_count;
+  int rx_taken_count;
+  int credit_count;
 
   // Random numbers of our own, so both simulators see the same stimulus
   int unsigned random_state;
@@ -153,7 +158,6 @@ module smc_engine_tb_bench
   bit entry_listed[1024];
   int listed_neurons[$];
   int burst_neurons[$];
-  int clip_neurons[$];
 
   function automatic logic [10:0] pointer_address(int neuron);
     return {2'b00, neuron[8:0]};
@@ -340,15 +344,10 @@ module smc_engine_tb_bench
     end
   end
 
-  // Counters and the monitor's state
+  // Monitor's state
   spike_record spikes[$];
   lane_group_t beats[$];
   bit beat_last[$];
-  int accepted_count;
-  int departure_count;
-  int event_count;
-  int rx_taken_count;
-  int credit_count;
   int last_accept_cycle;
   int last_departure_cycle;
   int last_event_cycle;
@@ -1700,6 +1699,13 @@ module smc_engine_tb_bench
     return entry_address(512 * (memory - 2) + 2 * address + half);
   endfunction
 
+  function automatic bit memory_listed(int memory, int address);
+    if (memory < 2)
+      return neuron_listed[256 * memory + address];
+    return entry_listed[512 * (memory - 2) + 2 * address] ||
+           entry_listed[512 * (memory - 2) + 2 * address + 1];
+  endfunction
+
   task automatic run_bist();
     int marked[4];
     int marked_half[4];
@@ -1708,9 +1714,17 @@ module smc_engine_tb_bench
     int stopped;
     logic [31:0] word;
 
-    // one set bit in a word of each memory, the rest of the word zero
+    put(3, 12, 4, 4);
+    put(7, 13, 9, 1);
+    held = stage_built(300);
+    load_staged();
+
+    // one set bit in a word of each memory, the rest of the word zero, away
+    // from the words of the list above
     for (int memory = 0; memory < 4; memory++) begin
-      marked[memory] = random_below(256);
+      do
+        marked[memory] = random_below(256);
+      while (memory_listed(memory, marked[memory]) || memory_listed(memory, marked[memory] ^ 1));
       marked_half[memory] = memory < 2 ? 0 : random_below(2);
       word = 32'b1 << (memory == 1 ? 31 : random_below(32));
       if (memory >= 2)
@@ -1720,10 +1734,6 @@ module smc_engine_tb_bench
       if (memory >= 2)
         csr_write_word(memory_address(memory, marked[memory] ^ 1, 1), 32'b0);
     end
-    put(3, 12, 4, 4);
-    put(7, 13, 9, 1);
-    held = stage_built(300);
-    load_staged();
     wait_cycles(10);
 
     // a single wrong bit fails exactly the memory under test
@@ -1805,11 +1815,14 @@ module smc_engine_tb_bench
   endtask
 
   // reset: mid-traffic resets, in-reset inputs, the first cycle after reset
-  task automatic apply_reset_with_inputs(int cycles);
+  task automatic apply_reset_with_inputs(int cycles, logic [3:0] next_source);
     @(negedge clk);
     rst_n = 1'b0;
     @(negedge clk);
     rx_force = 1'b1;
+    src_core = next_source;
+    model.source = next_source;
+    shadow.source = next_source;
     @(negedge clk);
     csr_write = 1'b1;
     csr_addr = pointer_address(listed_neurons[0]);
@@ -1864,7 +1877,7 @@ module smc_engine_tb_bench
       queue_rx(60, 0);
       wait_cycles(random_range(60, 160));
       spike_gap_percent = 0;
-      apply_reset_with_inputs(round + 1);
+      apply_reset_with_inputs(round + 1, 4'd5 << round);
       side_access_running = 1'b1;
       fork
         side_read(STATUS_ADDRESS);
@@ -1977,6 +1990,8 @@ module smc_engine_tb_bench
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
+    for (int index = 0; index < test_name.len(); index++)
+      random_state = random_state * 33 + test_name[index];
     if (random_state == 0)
       random_state = 1;
     errors = 0;
@@ -1989,7 +2004,19 @@ module smc_engine_tb_bench
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'b0;
-    src_core = random_word();
+    // Each run has its own source core, so both values of every header
+    // source bit appear over the runs.
+    case (test_name)
+      "latency": src_core = 4'd5;
+      "burst": src_core = 4'd10;
+      "merge": src_core = 4'd3;
+      "backpressure": src_core = 4'd12;
+      "csr": src_core = 4'd6;
+      "expand": src_core = 4'd9;
+      "bist": src_core = 4'd15;
+      "reset": src_core = 4'd0;
+      default: src_core = random_word();
+    endcase
     core_spike_valid = 1'b0;
     core_spike_id = '0;
     core_axon_ready = 1'b1;
