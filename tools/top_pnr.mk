@@ -30,7 +30,8 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # The netlist is taken as given, so later calls must not redo the copy
 TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-def
+.PHONY: top-synth top-floorplan top-place top-def top-report top-ir top-picture \
+    top-replace top-refloorplan top-check
 
 top-synth: $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB)
 	$(TOP_FLOW) synth
@@ -55,12 +56,31 @@ top-def:
 	    /usr/local/bin/laypnr -threads $(TOP_THREADS) -exit $(TOP_RESULTS)/write_$$stage.tcl || exit 1; \
 	done
 
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/tororo_smc/base
+
 # Slow-corner timing and congestion of the placed top
 top-report:
-	env RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/tororo_smc/base \
+	env RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_REPORTS) \
 	    TOP_FLOW_DIR=$(TOP_PROJECT)/flow/top ENGINE_SLOW_LIB=$(ENGINE_SLOW_LIB) \
 	    /usr/local/bin/laypnr -threads $(TOP_THREADS) -exit $(TOP_PROJECT)/flow/top/report_place.tcl \
-	    | tee $(TOP_WORK)/reports/ihp-sg13g2/tororo_smc/base/place_report.log
+	    > $(TOP_REPORTS)/place_report.log 2>&1; \
+	    status=$$?; cat $(TOP_REPORTS)/place_report.log; exit $$status
+
+# Static IR estimate of the placed grid; each engine draws ENGINE_MW, the
+# engine floorplan document's design figure
+ENGINE_MW ?= 32
+top-ir:
+	mkdir -p $(TOP_REPORTS)
+	env RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_REPORTS) ENGINE_MW=$(ENGINE_MW) \
+	    ENGINE_SLOW_LIB=$(ENGINE_SLOW_LIB) \
+	    /usr/local/bin/laypnr -threads $(TOP_THREADS) -exit $(TOP_PROJECT)/flow/top/ir_estimate.tcl \
+	    > $(TOP_REPORTS)/ir_estimate.log 2>&1; \
+	    status=$$?; grep -E "Net  |Worstcase IR|Percentage|Maximum current" $(TOP_REPORTS)/ir_estimate.log; exit $$status
+
+# Picture of the placed top, drawn by openroad from the DEF
+top-picture:
+	env QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/3_place.def PNG=$(TOP_WORK)/tororo_smc_place.png \
+	    ENGINE_LEF=$(ENGINE_LEF) openroad -exit $(TOP_PROJECT)/flow/top/picture.tcl
 
 # Placement again on the saved floorplan, after a change to placement alone
 top-replace:
@@ -72,9 +92,10 @@ top-refloorplan:
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) clean_floorplan clean_place
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
 
-# Floorplan and scan targets of the placed top; ENGINE_CHAIN_LENGTH counts
-# the engine's chains into the 10% balance
+# Floorplan and scan targets of the placed top; ENGINE_CHAIN_LENGTH, the
+# length of one engine chain, counts the engines into the 10% balance
 TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+ENGINE_CHAIN_LENGTH ?= 0
 top-check:
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run \
 	    RUN_SCRIPT=$(TOP_PROJECT)/flow/top/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan \
