@@ -347,7 +347,10 @@ if {$visited != $scan_total} {
 
 # The engines' chains are alike, so whole chains are within 10% when the
 # segments are, counted with two engine chains each
-set engine_chain [expr {[info exists ::env(ENGINE_CHAIN_LENGTH)] ? $::env(ENGINE_CHAIN_LENGTH) : 0}]
+set engine_chain 0
+if {[info exists ::env(ENGINE_CHAIN_LENGTH)] && $::env(ENGINE_CHAIN_LENGTH) ne ""} {
+    set engine_chain $::env(ENGINE_CHAIN_LENGTH)
+}
 if {[llength $segments] == 8} {
     set lengths {}
     foreach length $segments {
