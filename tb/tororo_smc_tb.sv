@@ -1215,7 +1215,7 @@ module tororo_smc_tb;
     cycles(30);
     if (bar_done !== 1'b0)
       fail("a done in the step's own cycle was counted");
-    axi.read_expect(ADDR_BAR, 32'h0000_00fe & 32'h0000_01ff, RESP_OKAY, 32'h0000_01ff);
+    axi.read_expect(ADDR_BAR, 32'h0000_00fe, RESP_OKAY, 32'h0000_01ff);
     pulse_done(4'b0001);
     wait_bar_done(1'b1, 20, "done after the step");
     pulse_done(4'b0001);
