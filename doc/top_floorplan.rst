@@ -11,8 +11,8 @@ square that only TopMetal2 crosses.
 
 The scripts are in ``flow/top``: ``die_size.tcl`` (outline), ``floorplan.tcl``
 (engines, rows, keep-out), ``pins.tcl``, ``pdn.tcl`` and ``bars.tcl`` (grid),
-``scan_stitch.tcl``, ``report_place.tcl``, ``check_floorplan_top.tcl`` and
-``picture.tcl``. ``tools/`` says how they are run.
+``scan_stitch.tcl``, ``report_place.tcl``, ``ir_estimate.tcl``,
+``check_floorplan_top.tcl`` and ``picture.tcl``. ``tools/`` says how they are run.
 
 Outline
 -------
@@ -311,9 +311,12 @@ Placement
 ---------
 
 Global placement is timing driven and routability driven at a target density
-of 0.45. The global-route capacity is reduced by 0.3 on Metal2 and Metal3 and
-by 0.15 on Metal4 to TopMetal1. The results of each run are in
-``runs/README.rst``.
+of 0.45, which gave less congestion than 0.35 or 0.55. The global-route
+capacity is reduced by 0.3 on Metal2 and Metal3 and by 0.15 on Metal4 to
+TopMetal1. The results of each run are in ``runs/README.rst``. Placed from
+the top's own synthesis (run ``top_place_3``), the worst slow-corner slack is
+-0.291 ns, at the engines' ``core_axon_ready`` pins, and the top's own paths
+keep at least 0.626 ns.
 
 In run ``top_place_1`` 964 nets cross the channel line and 448 cross the
 middle of the north spine. The crossbar settles around the channel, where
