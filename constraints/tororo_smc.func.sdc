@@ -5,9 +5,10 @@ create_clock -name clk -period 7.5 [get_ports clk]
 
 # configuration clock
 # The divider's clock gate passes the high phase of every second clk cycle,
-# so cfg_clk follows clk edges 1, 2 and 5. The clock is combinational so that
-# its latency is traced through the gate's clock arc only, never through the
-# phase register behind the enable.
+# so cfg_clk follows clk edges 1, 2 and 5. The gate cell has timing arcs to
+# its output from CLK alone, so the clock's latency never runs through the
+# phase register behind the enable, and no -combinational is needed (the
+# router refuses it beside -edges).
 set divider_gate {}
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
     if {[string match *divider_gate* [get_full_name $gate]]} {
@@ -17,7 +18,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
 if {[llength $divider_gate] != 1} {
     error "expected one divider clock gate, found [llength $divider_gate]"
 }
-create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} -combinational \
+create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins -of_objects $divider_gate -filter "direction == output"]
 
 # margins
