@@ -30,8 +30,9 @@ engine (abstract)               1,119.84 x   engine floorplan document
                                 846.72
 channel                         37.80        10 rows, the largest row multiple
                                              under the specification's 40 um
-north and south margins         64.26        17 rows: two 24 um bars, a 4.6 um
-                                             landing strip and a 3 um gap
+north and south margins         64.26        17 row heights: two 24 um bars,
+                                             a 4.6 um landing strip, a 3 um gap
+                                             and 8.66 um to the edge
 height                          1,859.76     2 x 846.72 + 37.80 + 2 x 64.26
 width                           2,789.76     1.5 x height, rounded up to a site
 west margin                     20.16        core pins and their port buffers
