@@ -9,6 +9,7 @@ PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # Inputs
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/tororo_smc.func.sdc
+export TOP_SDC := $(SDC_FILE)
 export ENGINE_LEF ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine.lef
 export ENGINE_SLOW_LIB ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine_slow.lib
 export ENGINE_FAST_LIB ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine_fast.lib
