@@ -31,7 +31,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-def top-report top-ir top-picture \
-    top-replace top-refloorplan top-check
+    top-replace top-refloorplan top-check top-place-checks
 
 top-synth: $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB)
 	$(TOP_FLOW) synth
@@ -100,3 +100,9 @@ top-check:
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run \
 	    RUN_SCRIPT=$(TOP_PROJECT)/flow/top/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    FLOORPLAN_DB=$(TOP_CHECK_DB) ENGINE_CHAIN_LENGTH=$(ENGINE_CHAIN_LENGTH)
+
+# Placement checks on the first global placement: unconstrained endpoints,
+# constraint queries that match nothing, macros and supplies
+top-place-checks:
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run \
+	    RUN_SCRIPT=$(TOP_PROJECT)/flow/top/place_checks.tcl RUN_LOG_NAME_STEM=place_checks
