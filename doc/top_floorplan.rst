@@ -328,6 +328,10 @@ TopMetal1 loses about 7 of its 172 tracks to every spine strap.
 Checks
 ------
 
+``place_checks.tcl`` runs the common placement checks on the first global
+placement: no unconstrained endpoint but those reached only from
+``scan_en`` and ``test_mode``, every object query of the constraints
+matched, the engines R0 or MY and legal, and both supplies connected.
 ``check_floorplan_top.tcl`` holds the placed top to these targets and exits
 1 on any miss: the 3:2 outline, the engines' corners and orientations and
 fixed status, one x for north and south engines, a channel of at most 40 um,

@@ -46,7 +46,21 @@ engine's view asks for 2.8 ns there. The top's own paths keep at least
 0.626 ns (the request hub's ``csr_req`` registers). ``make top-check``
 passes with chains of 1,366 and 1,367 flops.
 
+The placement checks of ``flow/common`` (``make top-place-checks``) could
+not read the constraints. Their probe answers every object query with
+nothing, and the file's own search for the divider's clock gate then stops:
+
+.. code-block:: text
+
+   check: sdc: .../func_f1_edges.sdc could not be read: expected one divider clock gate, found 0
+   check: FAIL, 1 faults
+
+The same checks passed on this database with the scratch constraints of run
+``top_place_1`` (no unconstrained endpoint, every query matched, engines R0
+and MY and legal, both supplies connected).
+
 The vertical congestion of the north spine is about twice that of the
 scratch netlist of run ``top_place_2``, but every gcell edge still has free
-tracks. The constraints' fault and the engine's ``core_axon_ready`` budget
+tracks. It lies in the 300 um above the channel, across the spine's whole
+width, where the crossbar sits. The constraints' fault and the engine's ``core_axon_ready`` budget
 are for their owners. The placement meets the stage's goal of -0.375 ns.
