@@ -1,7 +1,8 @@
 # Top level layout through placement: laypnr runs the OpenROAD flow scripts
 # on the synthesized netlist, with the hooks in flow/top.
 
-TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+TOP_PROJECT := $(abspath $(dir $(TOP_MAKEFILE))/..)
 TOP_WORK ?= $(TOP_PROJECT)/build/top/flow
 TOP_CONFIG := $(TOP_PROJECT)/flow/top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tororo_smc/base
@@ -41,11 +42,11 @@ $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB):
 
 top-floorplan: top-synth
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) floorplan
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-def TOP_STAGES=2_floorplan
+	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=2_floorplan
 
 top-place: top-floorplan
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) place
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-def TOP_STAGES="2_floorplan 3_place"
+	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES="2_floorplan 3_place"
 
 # DEF beside each stage's database, for pictures and checks in other tools
 TOP_STAGES ?= 2_floorplan 3_place
@@ -85,12 +86,12 @@ top-picture:
 # Placement again on the saved floorplan, after a change to placement alone
 top-replace:
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) clean_place
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
+	$(MAKE) -f $(TOP_MAKEFILE) top-place
 
 # Floorplan, grid and placement again, after a change to the floorplan or grid
 top-refloorplan:
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) clean_floorplan clean_place
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
+	$(MAKE) -f $(TOP_MAKEFILE) top-place
 
 # Floorplan and scan targets of the placed top; ENGINE_CHAIN_LENGTH, the
 # length of one engine chain, counts the engines into the 10% balance
