@@ -73,11 +73,11 @@ set_port_budget $config_clock {s_axil_*} 7.5 7.5
 set_port_budget $core_clock {cfg_phase test_mode scan_en scan_in* scan_out* mbist_*} 3.75 3.75
 
 # resets
-# rst_n and cfg_rst_n are asynchronous at the pins and in this mode only enter
-# two-stage synchronizers. Each keeps the half-period budget of the block's
-# other static inputs, and the bound below caps the route to the first stages
-# at the rest of one core period.
+# rst_n and cfg_rst_n keep the half-period budget of the other static pins.
 set_port_budget $core_clock {rst_n cfg_rst_n} 3.75 3.75
+# The resets are asynchronous at the pins and in this mode only enter
+# two-stage synchronizers, so a bound of one core period replaces the budget
+# on their route to the first stages.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizers take the resets at any phase, so there is no hold check.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
