@@ -1,0 +1,207 @@
+Timing constraints
+==================
+
+Tororo-SMC runs on one core clock, ``clk`` at 7.5 ns. The register port runs
+on ``cfg_clk``, which a clock gate in the top cuts out of ``clk`` on every
+other cycle, so the two clocks are synchronous and every path between them
+is timed. In scan shift the same port carries ``scan_clk`` at 40 ns. The
+constraints live in ``constraints/``, one file for each level and mode:
+
+============ ================================ ===================================
+mode         top                              engine
+============ ================================ ===================================
+``func``     ``tororo_smc.func.sdc``          ``smc_engine.func.sdc``
+``shift``    ``tororo_smc.shift.sdc``         ``smc_engine.shift.sdc``
+``mbist``    ``tororo_smc.mbist.sdc``         ``smc_engine.mbist.sdc``
+============ ================================ ===================================
+
+A BIST run can start in functional operation through ``BISTC``, and the BIST
+collar runs on ``clk``, so the ``mbist`` files read the ``func`` files
+unchanged. The mode exists so that sign-off times and loads the design with
+the BIST running.
+
+Clocks
+------
+
+========== ==================================== ======== ===============
+clock      source                               period   modes
+========== ==================================== ======== ===============
+clk        port ``clk``                         7.5 ns   func, mbist
+cfg_clk    output of the divider's clock gate   15 ns    func, mbist
+scan_clk   port ``clk``                         40 ns    shift
+========== ==================================== ======== ===============
+
+The divider's gate is an ``sg13g2_slgcp_1`` inside ``u_divider_gate`` of
+``smc_clock_div``. The top's SDC finds it by its cell type and by that
+instance name, and stops with an error unless it finds exactly one. The gate
+lets through the high phase of every second ``clk`` cycle, so ``cfg_clk`` is
+generated with edges 1, 2 and 5 of ``clk``: it rises with ``clk``, stays high
+for 3.75 ns and repeats every 15 ns. A divide-by-two waveform would claim a
+7.5 ns high phase that the gate never gives. The cell has timing arcs to its
+output from ``CLK`` only, so the clock's latency is the clock tree's and not
+the path through the phase register and the gate's enable.
+
+In ``shift`` the divider's gate is held open by ``test_mode``, so
+``scan_clk`` reaches the configuration domain as well and no generated clock
+is needed.
+
+Every clock gets 0.225 ns of setup uncertainty and 0.05 ns of hold
+uncertainty. Cells and nets are derated by 5% early and late
+(``set_timing_derate``). Every input, the clock port included, is driven by
+an ``sg13g2_buf_4``, and every output carries 10 fF.
+
+Modes
+-----
+
+========= ============= =========== ==================================================
+mode      ``test_mode`` ``scan_en`` effect
+========= ============= =========== ==================================================
+func      0             0           normal operation, ``mbist_mode`` a normal input
+shift     1             1           divider gate open, reset synchronizers bypassed,
+                                    SRAMs deselected, scan inputs selected, clock
+                                    gates open
+mbist     0             0           as func
+========= ============= =========== ==================================================
+
+These two case analyses are the only ones. No reset is held constant in any
+mode.
+
+Top port budgets
+----------------
+
+The budgets are the specification's and count from the mean clock arrival at
+the block's registers (``at_mean_arrival``). Every budget is applied as an
+input and output delay from 0 ns (``-min``) to the value below (``-max``).
+
+===================== ====================================================== ========= =========
+interface             ports                                                  clock     budget
+===================== ====================================================== ========= =========
+neuron cores          ``core0_*`` to ``core3_*``                             clk       3.0 ns
+mesh links            ``mesh_n_*``, ``mesh_s_*``                             clk       3.4 ns
+barrier               ``bar_step``, ``bar_done``                             clk       4.1 ns
+register port         ``s_axil_*``                                           cfg_clk   7.5 ns
+phase, test, BIST     ``cfg_phase``, ``test_mode``, ``scan_en``,             clk       3.75 ns
+                      ``scan_in``, ``scan_out``, ``mbist_*``
+resets                ``rst_n``, ``cfg_rst_n``                               clk       3.75 ns
+every port in shift   all but ``clk``                                        scan_clk  10 ns
+===================== ====================================================== ========= =========
+
+Resets
+~~~~~~
+
+``rst_n`` and ``cfg_rst_n`` arrive asynchronously and enter two-stage
+synchronizers (``u_core_reset`` and ``u_divider_reset`` on ``clk``,
+``u_cfg_reset`` on ``cfg_clk``). In ``func`` and ``mbist`` each keeps the
+3.75 ns input delay of the other static pins, and a ``set_max_delay 7.5
+-ignore_clock_latency`` from the two ports bounds their route to the first
+stages. The hold check from them is false, because a synchronizer takes its
+input at any phase. In ``shift`` the synchronizers are bypassed and the
+tester drives both resets on ``scan_clk``, so they are ordinary 10 ns inputs
+there, with hold.
+
+Note that synthesis builds the bypass choice in ``smc_reset_sync`` from
+gates with a redundant term (``reset_n_in & second_stage``), which keeps a
+structural path from ``rst_n`` to the whole reset tree that
+``test_mode = 0`` does not cut. The 7.5 ns bound covers that path too, and
+it passes on the synthesized netlist with 1.82 ns of slack in the router's
+timer, with ideal clocks. A
+multiplexer cell placed in the synchronizer's RTL would let case analysis
+remove it.
+
+Exceptions
+~~~~~~~~~~
+
+============================================== ========== ==========================================
+exception                                      modes      reason
+============================================== ========== ==========================================
+``set_case_analysis`` on ``test_mode``,        all        the mode's own settings (table above)
+``scan_en``
+``set_max_delay 7.5`` from ``rst_n``,          func,      asynchronous inputs into synchronizers
+``cfg_rst_n``                                  mbist
+``set_false_path -hold`` from ``rst_n``,       func,      asynchronous inputs into synchronizers
+``cfg_rst_n``                                  mbist
+============================================== ========== ==========================================
+
+There is no clock group and no multicycle path. The request bus between the
+register port and the core domain is a level handshake, but its paths are
+timed as single-cycle paths between ``cfg_clk`` and ``clk``, which costs
+nothing at these periods.
+
+Engine port budgets
+-------------------
+
+The engine is hardened alone, so its ports need budgets of their own. We
+derive them from the top's budgets and the top's wiring. The engines sit in
+the corners of the top with their core ports facing the die edge and their
+crossbar ports facing the spine. These budgets are the project's and go into
+the engine's sign-off configuration. They are not locked.
+
+Wire estimate
+~~~~~~~~~~~~~
+
+The kit's platform gives an average signal wire of 2.07 ohm/um and
+0.173 fF/um. A 750 um stage driven by an ``sg13g2_buf_8`` has 1.55 kohm and
+0.13 pF, which gives 0.24 ns in the buffer (slow Liberty, 0.17 ns input
+slew) and 0.10 ns in the wire (half of RC). The longest route between an
+engine pin and the top's logic in the spine, about 1.5 mm, therefore takes
+two stages and 0.69 ns, or 0.72 ns with the late derate. A ``sg13g2_dfrbpq_1``
+launches in about 0.46 ns at the slow corner with a light load.
+
+Core side
+~~~~~~~~~
+
+A core port reaches the engine through a port buffer and at most 150 um of
+wire, because the engines stand at most 135 um from their die edge. That
+takes about 0.25 ns, and we allow 0.4 ns. The engine's core ports therefore
+get the top's 3.0 ns plus 0.4 ns, in both directions.
+
+Crossbar side
+~~~~~~~~~~~~~
+
+The ``tx_``, ``rx_``, ``csr_``, ``bar_`` and ``bist_`` ports, ``src_core``
+and the synchronized ``rst_n`` are driven from registers in the top or read
+by registers there, through the spine. We split the 7.5 ns as follows.
+
+* Inputs are due 2.0 ns after the clock. The top needs about 1.2 ns to launch
+  and cross 1.5 mm, which leaves 0.8 ns for skew between the top's and the
+  engine's registers and for detours. The engine then has 5.275 ns after
+  uncertainty for the logic behind the pin.
+* Outputs are given 4.0 ns outside, so the engine has 3.275 ns after
+  uncertainty to reach its pin. Its crossbar-side outputs come from
+  registers. The top then has 4.0 ns for the same route back (0.72 ns), its
+  capture logic and setup.
+* The engine holds its handshake outputs (``tx_valid``, ``rx_credit``,
+  ``csr_ack``, ``bar_core_done``, ``bist_fail``) low with ``rst_n`` from the
+  first cycle of reset, so ``rst_n`` has combinational paths straight to
+  them. Such a path has 7.5 - 2.0 - 4.0 - 0.225 = 1.275 ns inside the engine.
+  At synthesis ``rst_n`` to ``rx_credit`` is the engine's latest path, met
+  with 0.02 ns to spare by the synthesis estimate, which counts a port buffer
+  at both ends. An earlier split of 2.0 and 4.5 ns left 0.775 ns and missed
+  there by 0.10 ns.
+
+Test ports
+~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are constant in every mode and ``scan_in`` and
+``scan_out`` carry no functional path, so their budgets matter only in
+``shift``. In ``func`` and ``mbist`` they take the top's half period plus
+1.0 ns for the spine. In ``shift`` every engine port takes the top's 10 ns plus
+the same 1.0 ns.
+
+=================================================== ========= ========= =========
+ports                                               input     output    modes
+=================================================== ========= ========= =========
+``core_*``                                          3.4 ns    3.4 ns    func, mbist
+``tx_*``, ``rx_*``, ``csr_*``, ``bar_*``,           2.0 ns    4.0 ns    func, mbist
+``bist_*``, ``src_core``, ``rst_n``
+``test_mode``, ``scan_en``, ``scan_in``,            4.75 ns   4.75 ns   func, mbist
+``scan_out``
+every port but ``clk``                              11 ns     11 ns     shift
+=================================================== ========= ========= =========
+
+Scan ports
+----------
+
+Both levels declare their scan ports in the RTL (``scan_in``, ``scan_out``
+and ``scan_en``), so the budgets above already cover the chains that the
+flow stitches, and no second SDC for added ports is needed.
