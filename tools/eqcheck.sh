@@ -48,6 +48,10 @@ fi
     echo "hints: ['in/stages']"
     if [ "$scan" = yes ]; then
         echo "constants: {scan_en: 0}"
+        # The stitch's lockup latches are clocked cells with no partner in
+        # the RTL, which the control rule refuses; they sit on the scan path
+        # alone, which scan_en at 0 shuts.
+        echo "control_rule: off"
     fi
     echo "threads: 4"
     echo "budget_wall_s: 1800"

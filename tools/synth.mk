@@ -7,6 +7,7 @@ SYNTH_RTL = $(wildcard $(SYNTH_PROJECT)/rtl/*.sv)
 SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_PROJECT)/tools/synth.tcl $(SYNTH_PROJECT)/constraints/dont_use.txt
 
 # netlist of the engine placed with its chains, for the second proof
+ENGINE_PLACED_DB ?= $(SYNTH_PROJECT)/build/engine/place/results/ihp-sg13g2/smc_engine/base/3_place.odb
 ENGINE_SCAN_NETLIST ?= $(SYNTH_PROJECT)/build/engine/place/smc_engine_place.v
 
 .PHONY: synth-engine synth-top eqcheck-engine eqcheck-engine-scan
@@ -41,3 +42,7 @@ eqcheck-engine-scan: $(SYNTH_DIR)/smc_engine/smc_engine.v $(ENGINE_SCAN_NETLIST)
 		$(ENGINE_SCAN_NETLIST) > $(EQ_DIR)/smc_engine_scan.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/smc_engine_scan.log; exit 1; }
 	grep Verdict $(EQ_DIR)/smc_engine_scan.log
+
+$(ENGINE_SCAN_NETLIST): $(ENGINE_PLACED_DB)
+	LAYOUT_DB=$< NETLIST=$@ laypnr -exit -no_init $(SYNTH_PROJECT)/tools/write_netlist.tcl \
+		> $@.log 2>&1 || { tail -5 $@.log; exit 1; }

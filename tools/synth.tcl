@@ -60,11 +60,13 @@ set_thread_count 4
 
 # constraints
 read_sdc -read_dir /opt/signoff $root/constraints/$top.func.sdc
-set clocks [lmap clock [all_clocks] {get_name $clock}]
+# A failed SDC command is only a warning here, so each clock is checked for
+# its source pin.
 set expected [expr {$top eq "tororo_smc" ? {clk cfg_clk} : {clk}}]
-foreach clock $expected {
-    if {$clock ni $clocks} {
-        error "the constraints did not create clock $clock"
+foreach name $expected {
+    set clock [get_clocks -quiet $name]
+    if {![llength $clock] || ![llength [get_property $clock sources]]} {
+        error "the constraints did not create clock $name on a pin"
     }
 }
 
