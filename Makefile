@@ -16,6 +16,8 @@ top: top-place
 model:
 	model/murphi/run.sh
 
+# The engine's include calls make on itself by the last name in
+# MAKEFILE_LIST, so it must come last.
 include tools/synth.mk
-include tools/engine_pnr.mk
 include tools/top_pnr.mk
+include tools/engine_pnr.mk
