@@ -1211,6 +1211,8 @@ module smc_engine_tb_bench
   // merge: entries of one spike share a flit, entries of two spikes never do
   task automatic run_merge();
     int merge_neurons[$];
+    int long_counts[$] = '{70, 130, 300, 600, 1023};
+    int long_neurons[$];
     int twin_start;
     int twin;
     int single;
@@ -1327,6 +1329,29 @@ module smc_engine_tb_bench
     // random order against random back-pressure
     tx_ready_percent = 50;
     queue_spikes(merge_neurons, 80);
+    wait_spikes_sent();
+    drain();
+
+    // long lists over a full table, with every bit of the count field used
+    for (int index = 0; index < FANOUT_ENTRIES; index++)
+      if (!entry_listed[index]) begin
+        stage_word(entry_address(index), entry(random_below(16), random_below(24),
+                                               random_below(64), random_below(16)));
+        entry_listed[index] = 1'b1;
+      end
+    foreach (long_counts[index]) begin
+      long_neurons.push_back(free_neuron());
+      stage_word(pointer_address(long_neurons[index]),
+                 pointer_word(random_below(FANOUT_ENTRIES), long_counts[index], random_word()));
+      neuron_listed[long_neurons[index]] = 1'b1;
+    end
+    load_staged();
+    foreach (long_neurons[index])
+      spike_and_drain(long_neurons[index]);
+    tx_ready_percent = 60;
+    spike_todo.push_back(long_neurons[0]);
+    spike_todo.push_back(merge_neurons[1]);
+    spike_todo.push_back(long_neurons[1]);
     wait_spikes_sent();
     drain();
     report_depths();
@@ -1482,9 +1507,11 @@ module smc_engine_tb_bench
     // STATUS.clip is sticky and cleared by writing 1
     put(1, 3, 60, 7);
     clipping = stage_built();
+    // STATUS shares its low address bits with pointer word 0, which must
+    // keep its value
     put(2, 4, 0, 63);
     put(2, 5, 63, 0);
-    clean = stage_built();
+    clean = stage_built(0);
     load_staged();
     csr_check(STATUS_ADDRESS);
     spike_and_drain(clean);
@@ -1493,10 +1520,13 @@ module smc_engine_tb_bench
     csr_check(STATUS_ADDRESS);
     csr_write_word(STATUS_ADDRESS, 32'hffff_fffe);
     csr_check(STATUS_ADDRESS);
+    csr_check(pointer_address(0));
     csr_write_word(STATUS_ADDRESS, 32'h0000_0001);
     csr_check(STATUS_ADDRESS);
+    csr_check(pointer_address(0));
     spike_and_drain(clean);
     csr_check(STATUS_ADDRESS);
+    csr_check(pointer_address(0));
 
     // table accesses against a burst: each costs the walker one cycle at most
     stage_burst_lists(32);
@@ -1782,12 +1812,23 @@ module smc_engine_tb_bench
     end
 
     // a spike accepted just before a run on another memory still sends its flits
-    for (int lead = 0; lead < 6; lead++) begin
-      spike_todo.push_back(held);
-      while (spike_todo.size() != 0 || core_spike_valid)
+    for (int lead = -1; lead < 6; lead++) begin
+      if (lead < 0) begin
+        // offered in the cycle bist_en rises, when a registered ready is
+        // still high
+        bist_men = 1'b0;
         @(negedge clk);
-      wait_cycles(lead);
-      bist_start(0);
+        bist_en = 1'b1;
+        bist_sel = 2'd0;
+        spike_todo.push_back(held);
+        @(negedge clk);
+      end else begin
+        spike_todo.push_back(held);
+        while (spike_todo.size() != 0 || core_spike_valid)
+          @(negedge clk);
+        wait_cycles(lead);
+        bist_start(0);
+      end
       for (int count = 0; count < 1 + 40 * (lead % 3); count++)
         bist_op(1'b0, marked[0] ^ 1, 1'b1);
       bist_stop();
