@@ -44,7 +44,7 @@ proc set_port_budget {clock ports input_delay output_delay} {
 set_port_budget $core_clock {core_*} 3.4 3.4
 
 # crossbar, request bus, barrier, BIST and reset, across the spine
-set_port_budget $core_clock {tx_* rx_* csr_* bar_* bist_* src_core* rst_n} 2.0 4.0
+set_port_budget $core_clock {tx_* rx_* csr_* bar_* bist_* src_core* rst_n} 2.0 3.0
 
 # test
 set_port_budget $core_clock {test_mode scan_en scan_in* scan_out*} 4.75 4.75

@@ -77,7 +77,8 @@ set_port_budget $core_clock {cfg_phase test_mode scan_en scan_in* scan_out* mbis
 set_port_budget $core_clock {rst_n cfg_rst_n} 3.75 3.75
 # The resets are asynchronous at the pins and in this mode only enter
 # two-stage synchronizers, so a bound of one core period replaces the budget
-# on their route to the first stages.
+# on their route to the first stages. The test-mode bypass behind each
+# synchronizer is a multiplexer cell, which test_mode's case analysis cuts.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizers take the resets at any phase, so there is no hold check.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
