@@ -70,6 +70,17 @@ foreach name $expected {
     }
 }
 
+# Without dont_touch the test-mode bypass behind each reset synchronizer is
+# built of gates with a redundant term, through which the reset ports reach
+# the reset trees whatever test_mode's case analysis says. Under dont_touch
+# each bypass is one multiplexer cell, checked after the build. Layout still
+# buffers these nets.
+set bypassed_resets {}
+if {$top eq "tororo_smc"} {
+    set bypassed_resets {core_reset_n cfg_reset_n divider_cfg_reset_n}
+    set_dont_touch [get_nets $bypassed_resets]
+}
+
 # The clock gates are instantiated and must stay, an always open one too.
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set_dont_touch $gates
@@ -77,6 +88,18 @@ puts "clock gates kept: [llength $gates]"
 
 # build
 synthesize -stages $out_dir/stages
+
+foreach name $bypassed_resets {
+    set net [get_nets -quiet $name]
+    set cell "no net"
+    if {[llength $net]} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set cell [get_property [get_cells -of_objects $driver] ref_name]
+    }
+    if {![string match sg13g2_mux2_* $cell]} {
+        error "the reset bypass driving $name is $cell, not a multiplexer cell"
+    }
+}
 
 # results
 write_netlist $out_dir/$top.v
