@@ -99,14 +99,19 @@ input at any phase. In ``shift`` the synchronizers are bypassed and the
 tester drives both resets on ``scan_clk``, so they are ordinary 10 ns inputs
 there, with hold.
 
-Note that synthesis builds the bypass choice in ``smc_reset_sync`` from
-gates with a redundant term (``reset_n_in & second_stage``), which keeps a
-structural path from ``rst_n`` to the whole reset tree that
-``test_mode = 0`` does not cut. The 7.5 ns bound covers that path too, and
-it passes on the synthesized netlist with 1.82 ns of slack in the router's
-timer, with ideal clocks. A
-multiplexer cell placed in the synchronizer's RTL would let case analysis
-remove it.
+Behind each synchronizer a test-mode bypass selects the reset port in
+``shift``. It must be a multiplexer cell for the timer to see that
+``test_mode = 0`` cuts the port off the reset tree. Left to itself, synthesis
+builds that choice from gates with a redundant term (``reset_n_in &
+second_stage``), and the ports then reach the whole reset tree, the engines'
+``rst_n`` included, in every mode. On the first synthesized top the path from
+``rst_n`` to an engine's ``rst_n`` pin had only 0.255 ns of slack against the
+7.5 ns bound, in the router's timer with ideal clocks. The synthesis script
+therefore keeps the three synchronizer output nets (``core_reset_n``,
+``cfg_reset_n``, ``divider_cfg_reset_n``) under ``dont_touch``, which makes
+each bypass one ``sg13g2_mux2`` cell, and it stops if one is anything else.
+A multiplexer cell placed in the synchronizer's RTL would do the same without
+that setting.
 
 Exceptions
 ~~~~~~~~~~
@@ -166,18 +171,19 @@ by registers there, through the spine. We split the 7.5 ns as follows.
   and cross 1.5 mm, which leaves 0.8 ns for skew between the top's and the
   engine's registers and for detours. The engine then has 5.275 ns after
   uncertainty for the logic behind the pin.
-* Outputs are given 4.0 ns outside, so the engine has 3.275 ns after
-  uncertainty to reach its pin. Its crossbar-side outputs come from
-  registers. The top then has 4.0 ns for the same route back (0.72 ns), its
-  capture logic and setup.
+* Outputs are given 3.0 ns outside. In the first synthesized top, every
+  crossbar-side engine output is captured by a register within about 1.0 ns
+  of logic, so the top needs the 0.72 ns route, that logic and a setup time,
+  about 1.9 ns. The engine keeps 4.275 ns after uncertainty, and its
+  crossbar-side outputs come from registers.
 * The engine holds its handshake outputs (``tx_valid``, ``rx_credit``,
   ``csr_ack``, ``bar_core_done``, ``bist_fail``) low with ``rst_n`` from the
   first cycle of reset, so ``rst_n`` has combinational paths straight to
-  them. Such a path has 7.5 - 2.0 - 4.0 - 0.225 = 1.275 ns inside the engine.
-  At synthesis ``rst_n`` to ``rx_credit`` is the engine's latest path, met
-  with 0.02 ns to spare by the synthesis estimate, which counts a port buffer
-  at both ends. An earlier split of 2.0 and 4.5 ns left 0.775 ns and missed
-  there by 0.10 ns.
+  them. Such a path has 7.5 - 2.0 - 3.0 - 0.225 = 2.275 ns inside the engine,
+  for an input buffer, the reset's fan-out, an AND gate and an output buffer.
+  This path decided the split, as ``runs/synthesis.rst`` records: with 4.5,
+  4.0 and 3.5 ns outside, it was the engine's worst path at synthesis or at
+  placement.
 
 Test ports
 ~~~~~~~~~~
@@ -192,7 +198,7 @@ the same 1.0 ns.
 ports                                               input     output    modes
 =================================================== ========= ========= =========
 ``core_*``                                          3.4 ns    3.4 ns    func, mbist
-``tx_*``, ``rx_*``, ``csr_*``, ``bar_*``,           2.0 ns    4.0 ns    func, mbist
+``tx_*``, ``rx_*``, ``csr_*``, ``bar_*``,           2.0 ns    3.0 ns    func, mbist
 ``bist_*``, ``src_core``, ``rst_n``
 ``test_mode``, ``scan_en``, ``scan_in``,            4.75 ns   4.75 ns   func, mbist
 ``scan_out``
