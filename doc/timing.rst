@@ -17,8 +17,8 @@ mode         top                              engine
 
 A BIST run can start in functional operation through ``BISTC``, and the BIST
 collar runs on ``clk``, so the ``mbist`` files read the ``func`` files
-unchanged. The mode exists so that sign-off times and loads the design with
-the BIST running.
+unchanged. The mode exists so that sign-off judges timing and power with the
+BIST running.
 
 Clocks
 ------
@@ -35,7 +35,7 @@ The divider's gate is an ``sg13g2_slgcp_1`` inside ``u_divider_gate`` of
 ``smc_clock_div``. The top's SDC finds it by its cell type and by that
 instance name, and stops with an error unless it finds exactly one. The gate
 lets through the high phase of every second ``clk`` cycle, so ``cfg_clk`` is
-generated with edges 1, 2 and 5 of ``clk``: it rises with ``clk``, stays high
+generated with edges 1, 2 and 5 of ``clk``. It rises with ``clk``, stays high
 for 3.75 ns and repeats every 15 ns. A divide-by-two waveform would claim a
 7.5 ns high phase that the gate never gives. The cell has timing arcs to its
 output from ``CLK`` only, so the clock's latency is the clock tree's and not
@@ -43,7 +43,9 @@ the path through the phase register and the gate's enable.
 
 In ``shift`` the divider's gate is held open by ``test_mode``, so
 ``scan_clk`` reaches the configuration domain as well and no generated clock
-is needed.
+is needed. The engine never sees ``cfg_clk``, so its files define ``clk`` in
+``func`` and ``mbist`` and ``scan_clk`` in ``shift``, both on its port
+``clk``.
 
 Every clock gets 0.225 ns of setup uncertainty and 0.05 ns of hold
 uncertainty. Cells and nets are derated by 5% early and late
