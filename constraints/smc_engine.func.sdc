@@ -12,7 +12,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # mode
-# Functional operation: the SRAMs are selected and scan is off.
+# Functional operation, with the SRAMs selected and scan off.
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off, which also leaves every clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
@@ -22,8 +22,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers
-# The engine's budgets are the top's plus the top's wiring; doc/timing.rst
-# derives them.
+# The budgets are the top's plus the top's wiring, as doc/timing.rst derives
+# them.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 

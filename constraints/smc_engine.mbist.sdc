@@ -1,5 +1,6 @@
 # smc_engine partition, memory BIST mode
 
-# The collar runs on the core clock while the rest of the engine stands, so
-# the mode takes the functional clocks, case analysis and port budgets.
+# The BIST collar runs on the core clock, and a run can start in functional
+# operation, so the mode takes the functional clocks, case analysis and port
+# budgets.
 source [file join [file dirname [file normalize [info script]]] smc_engine.func.sdc]

@@ -30,7 +30,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # mode
-# Functional operation: scan shift, the divider open and the reset bypass are off.
+# Functional operation, with scan, the divider bypass and the reset bypass off.
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off, which also leaves every clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
