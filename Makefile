@@ -1,7 +1,4 @@
-# Tororo-SMC build: synthesis, equivalence, layout and models
-#
-# The tool-specific rules are in tools/*.mk (tools/README.rst says which tool
-# runs each step). Every result goes to build/.
+# Tororo-SMC build
 
 .PHONY: all engine top model
 
@@ -16,7 +13,8 @@ top: top-place
 model:
 	model/murphi/run.sh
 
-# The engine's include calls make on itself by the last name in
+# Rules that name a tool live in tools/, whose README says which tool runs
+# each step. The engine's include calls make on itself by the last name in
 # MAKEFILE_LIST, so it must come last.
 include tools/synth.mk
 include tools/top_pnr.mk
