@@ -8,7 +8,7 @@ SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_PROJECT)/tools/synth.tcl $(SYNTH_PROJECT)/co
 
 # netlist of the engine placed with its chains, for the second proof
 ENGINE_PLACED_DB ?= $(SYNTH_PROJECT)/build/engine/place/results/ihp-sg13g2/smc_engine/base/3_place.odb
-ENGINE_SCAN_NETLIST ?= $(SYNTH_PROJECT)/build/engine/place/smc_engine_place.v
+ENGINE_SCAN_NETLIST ?= $(EQ_DIR)/smc_engine_place.v
 
 .PHONY: synth-engine synth-top eqcheck-engine eqcheck-engine-scan
 
