@@ -33,16 +33,19 @@ synth-top: $(SYNTH_DIR)/tororo_smc/tororo_smc.v
 
 # Only exit 0 of eqcheck counts as a pass.
 eqcheck-engine: $(SYNTH_DIR)/smc_engine/smc_engine.v
+	mkdir -p $(EQ_DIR)
 	$(SYNTH_PROJECT)/tools/eqcheck.sh smc_engine $(SYNTH_DIR)/smc_engine $(EQ_DIR)/smc_engine \
 		> $(EQ_DIR)/smc_engine.log 2>&1 || { tail -20 $(EQ_DIR)/smc_engine.log; exit 1; }
 	grep Verdict $(EQ_DIR)/smc_engine.log
 
 eqcheck-engine-scan: $(SYNTH_DIR)/smc_engine/smc_engine.v $(ENGINE_SCAN_NETLIST)
+	mkdir -p $(EQ_DIR)
 	$(SYNTH_PROJECT)/tools/eqcheck.sh smc_engine $(SYNTH_DIR)/smc_engine $(EQ_DIR)/smc_engine_scan \
 		$(ENGINE_SCAN_NETLIST) > $(EQ_DIR)/smc_engine_scan.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/smc_engine_scan.log; exit 1; }
 	grep Verdict $(EQ_DIR)/smc_engine_scan.log
 
 $(ENGINE_SCAN_NETLIST): $(ENGINE_PLACED_DB)
+	mkdir -p $(dir $@)
 	LAYOUT_DB=$< NETLIST=$@ laypnr -exit -no_init $(SYNTH_PROJECT)/tools/write_netlist.tcl \
 		> $@.log 2>&1 || { tail -5 $@.log; exit 1; }
