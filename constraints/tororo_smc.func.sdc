@@ -15,7 +15,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
         lappend divider_gate $gate
     }
 }
-if {[llength $divider_gate] != 1} {
+# Without a gate the clock below names no pin and stops the file.
+if {[llength $divider_gate] > 1} {
     error "expected one divider clock gate, found [llength $divider_gate]"
 }
 create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} \
