@@ -1348,10 +1348,13 @@ module smc_engine_tb_bench
     load_staged();
     foreach (long_neurons[index])
       spike_and_drain(long_neurons[index]);
+
+    // each long list waiting behind a short one, against back-pressure
     tx_ready_percent = 60;
-    spike_todo.push_back(long_neurons[0]);
-    spike_todo.push_back(merge_neurons[1]);
-    spike_todo.push_back(long_neurons[1]);
+    foreach (long_neurons[index]) begin
+      spike_todo.push_back(merge_neurons[1]);
+      spike_todo.push_back(long_neurons[index]);
+    end
     wait_spikes_sent();
     drain();
     report_depths();
