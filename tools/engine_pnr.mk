@@ -101,7 +101,7 @@ engine-abstract:
 	cp $(call engine_results,place)/3_place.odb $(call engine_results,place)/3_place_abstract.odb
 	grep -v '^set_driving_cell' $(call engine_results,place)/3_place.sdc \
 		> $(call engine_results,place)/3_place_abstract.sdc
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		$(call engine_flow,place,1) $(call engine_keep,place) do-generate_abstract \
 			ABSTRACT_SOURCE=3_place_abstract CORNERS=$$corner || exit 1; \
 		cp $(call engine_results,place)/smc_engine_$$corner.lib $(ENGINE_ABSTRACT)/ || exit 1; \
