@@ -1128,8 +1128,11 @@ module smc_engine_tb_bench
   endfunction
 
   // latency: a lone single-entry spike leaves within nine cycles
+  localparam int STREAM_WINDOW = 120;
+
   task automatic run_latency();
     int neurons[$];
+    int stream[$];
     int worst_offer = 0;
     int worst_leave = 0;
     int accepted_before;
@@ -1174,6 +1177,39 @@ module smc_engine_tb_bench
     $display("flit offered at most %0d cycles after acceptance", worst_offer);
     $display("FIGURE latency_cycles %0d", worst_leave);
     drain();
+
+    // back-to-back spikes of n entries: one spike every n cycles (every
+    // cycle with no entries) and, with entries, one flit every cycle
+    for (int length = 0; length <= 3; length++) begin
+      stream.delete();
+      for (int list = 0; list < 8; list++) begin
+        for (int item = 0; item < length; item++)
+          put(item, 8 * list + item, random_below(64), random_below(8));
+        stream.push_back(stage_built());
+      end
+      load_staged();
+      wait_cycles(10);
+      queue_spikes(stream, (STREAM_WINDOW + 40) / (length == 0 ? 1 : length) + 10);
+      accepted_before = accepted_count;
+      while (accepted_count == accepted_before)
+        @(negedge clk);
+      wait_cycles(16);
+      accepted_before = accepted_count;
+      departed_before = departure_count;
+      wait_cycles(STREAM_WINDOW);
+      accepted_at = accepted_count - accepted_before;
+      leave = departure_count - departed_before;
+      $display("%0d-entry spikes: %0d accepted and %0d flits sent in %0d cycles", length,
+               accepted_at, leave, STREAM_WINDOW);
+      if (accepted_at < STREAM_WINDOW / (length == 0 ? 1 : length))
+        fail($sformatf("%0d-entry spikes accepted %0d times in %0d cycles", length, accepted_at,
+                       STREAM_WINDOW));
+      if (length > 0 && leave < STREAM_WINDOW)
+        fail($sformatf("%0d-entry spikes gave %0d flits in %0d cycles", length, leave,
+                       STREAM_WINDOW));
+      spike_todo.delete();
+      drain();
+    end
   endtask
 
   // burst: one flit out and four events in every cycle
