@@ -163,6 +163,14 @@ and every crossbar output has all its credits home. A flit that arrives from
 a link lowers it again. The controller must start the next step only when
 the ``bar_done`` of every group is high in the same cycle.
 
+``bar_step`` in cycle t gives ``corek_step`` in cycle t+2, and ``bar_done``
+is low from cycle t+1 until the new step is complete. A ``corek_done``
+pulse reaches its flag three cycles later. A core must report done no
+earlier than the cycle after it sees ``corek_step``, and a done pulse in
+cycles t to t+2 is discarded. A core reset sets the four flags, so after
+power-up, or after a reset of one group alone, ``bar_done`` rises as soon as
+the group is idle and the controller can start the next step.
+
 AXI4-Lite register port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -246,8 +254,9 @@ address         name   type function
 0x000C          LINKST RO   bit 0 north receiver up, bit 1 north partner up,
                             bit 2 south receiver up, bit 3 south partner up;
                 W1C         bit 8 north drop, bit 9 south drop
-0x0010          BAR    RO   bits 3:0 core flags, bits 7:4 engine idle,
-                            bit 8 ``bar_done``, bit 9 timestep parity
+0x0010          BAR    RO   bits 3:0 core flags (1111 after reset),
+                            bits 7:4 engine idle, bit 8 ``bar_done``,
+                            bit 9 timestep parity
 0x0014          BISTC  WO   bit 0 ``start``: writing 1 starts a BIST run
 0x0018          BISTS  RO   bit 0 running, bit 1 done, bit 2 fail,
                             bits 31:16 failing memories
@@ -287,6 +296,8 @@ two inputs for one crossbar output           round-robin; flits of one input to 
                                              in order, order between inputs is free
 ``bar_step`` and ``core_done`` in one cycle  the step wins: the flag is cleared, the done is
                                              discarded (it belongs to the finished step)
+``core_done`` after ``bar_step``, up to the  discarded: it still belongs to the finished step,
+cycle where ``core_step`` is high            because the core has not yet seen the new token
 ``core_done`` of a core whose flag is set    no effect
 ``bar_step`` while ``bar_done`` is low       the flags are cleared as usual
 two entries of one spike, one core and       one flit carries both ranges

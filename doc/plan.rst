@@ -192,7 +192,14 @@ Barrier
 
 ``smc_barrier`` takes the step token ``bar_step``, clears its four core
 flags and floods the token to the cores, through the engines, as
-``core_step``. A core's one-cycle ``core_done`` pulse sets its flag.
+``core_step``. A core's one-cycle ``core_done`` pulse sets its flag. The
+step token and a done pulse travel through the same two registers, so a done
+that meets the token at the ports meets it at the flags too, and the token
+wins. A done that comes after the token but before the core has seen
+``core_step`` still belongs to the finished step and is dropped. A core reset
+sets the four flags: a group that is reset alone, or the whole chip after
+power-up, then reports done once it is idle, and the next step can start.
+The protocol model of the links found both rules (``doc/protocol_models.rst``).
 ``bar_done`` is a register, recomputed every cycle: it is high when all four
 flags are set, every engine is idle (ingest, walker, skid buffer, merge
 buffer and ``tx_`` register empty), every crossbar input buffer is empty, and
