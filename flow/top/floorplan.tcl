@@ -53,7 +53,11 @@ if {[llength $strap_x] >= 2} {
     if {$east_x + $engine_width > $die_width - $keepout - [um 20]} {
         set east_x [expr {$east_x - $strap_pitch}]
     }
-    set east_x [expr {int(floor(double($east_x) / $site_width)) * $site_width}]
+    # Only the manufacturing grid binds here: the engine's edge pins sit on
+    # horizontal layers, whose tracks do not depend on x, and snapping to
+    # the site width would pull the straps off the west engines' lattice.
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set east_x [expr {int(floor(double($east_x) / $grid)) * $grid}]
     set residual [expr {($east_x - $aligned) % $strap_pitch}]
     utl::info FLW 902 [format "east engines at x %.2f um, %.2f um in from the east edge, strap misalignment %.3f um" \
         [expr {double($east_x) / $dbu}] [expr {double($die_width - $east_x - $engine_width) / $dbu}] \

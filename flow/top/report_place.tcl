@@ -29,4 +29,6 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS)/place_con
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+    > $::env(REPORTS)/place_grt_setup_paths.rpt
 write_guides $::env(RESULTS)/3_place.guide
