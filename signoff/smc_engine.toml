@@ -23,3 +23,36 @@ sdc = ["constraints/smc_engine.shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/smc_engine.mbist.sdc"]
+
+# Port budgets of the engine, derived from the top's budgets and wiring in
+# doc/timing.rst. Core ports take the top's 3.0 ns plus the route from the
+# die edge; crossbar-side ports share the register-to-register path through
+# the spine with the top.
+[[timing.port]]
+name = ["core_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["tx_*", "rx_*", "csr_*", "bar_*", "bist_*", "src_core*", "rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.75]
+output_ns = [0.0, 4.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
