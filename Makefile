@@ -1,6 +1,6 @@
 # Tororo-SMC build
 
-.PHONY: all engine top model
+.PHONY: all engine top model ci
 
 all: synth-engine synth-top
 
@@ -8,6 +8,10 @@ all: synth-engine synth-top
 engine: engine-place
 
 top: top-place
+
+# the checks that CI runs
+ci:
+	.ci/checks.sh
 
 # protocol models, outside CI
 model:
