@@ -633,7 +633,8 @@ module smc_engine_tb_bench
       end else begin
         fail($sformatf("flit %s; expected of neuron %0d: %s", flit_text(flit), spikes[0].neuron,
                        spikes[0].expected_text()));
-        void'(spikes.pop_front());
+        if (!spikes[0].take_other_mask(flit) || spikes[0].finished())
+          void'(spikes.pop_front());
         matched = 1'b1;
       end
     end

@@ -15,10 +15,12 @@ package smc_engine_tb_pkg;
            left.source == right.source && left.neuron == right.neuron;
   endfunction
 
-  function automatic string flit_text(flit_t flit);
-    return $sformatf("dest %0d window %0d neuron %0d source %0d sequence %0d parity %0d mask %h",
-                     flit.dest, flit.window, flit.neuron, flit.source, flit.sequence_number,
-                     flit.parity, flit.mask);
+  function automatic string flit_text(flit_t flit, bit header = 1'b1);
+    string text = $sformatf("dest %0d window %0d neuron %0d source %0d mask %h", flit.dest,
+                            flit.window, flit.neuron, flit.source, flit.mask);
+    if (header)
+      text = {text, $sformatf(" sequence %0d parity %0d", flit.sequence_number, flit.parity)};
+    return text;
   endfunction
 
   // One possible outcome of a spike: its flits in sending order, and the
@@ -100,10 +102,29 @@ package smc_engine_tb_pkg;
       return 1'b1;
     endfunction
 
+    // After a wrong mask, goes on as if the expected flit had come, so
+    // that one fault is reported once.
+    function bit take_other_mask(flit_t flit);
+      spike_outcome kept[$];
+      flit_t expected;
+      foreach (outcomes[index])
+        if (outcomes[index].flits.size() > seen.size()) begin
+          expected = outcomes[index].flits[seen.size()];
+          if (expected.dest == flit.dest && expected.window == flit.window &&
+              expected.neuron == flit.neuron)
+            kept.push_back(outcomes[index]);
+        end
+      if (kept.size() == 0)
+        return 1'b0;
+      outcomes = kept;
+      seen.push_back(kept[0].flits[seen.size()]);
+      return 1'b1;
+    endfunction
+
     function string expected_text();
       if (outcomes.size() == 0 || outcomes[0].flits.size() <= seen.size())
         return "no further flit";
-      return flit_text(outcomes[0].flits[seen.size()]);
+      return flit_text(outcomes[0].flits[seen.size()], 1'b0);
     endfunction
   endclass
 
