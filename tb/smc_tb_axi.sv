@@ -45,11 +45,13 @@ package smc_tb_axi_pkg;
     realtime     write_taken_time;
     realtime     read_taken_time;
     bit          aborted;
+    int          ready_delay;
 
     function new(virtual smc_tb_axi_if bus);
       this.bus = bus;
       write_taken_time = 0;
       read_taken_time = 0;
+      ready_delay = 0;
       bus.awvalid = 1'b0;
       bus.awaddr = '0;
       bus.wvalid = 1'b0;
@@ -117,7 +119,7 @@ package smc_tb_axi_pkg;
       write_taken_time = $realtime;
       bus.awvalid = 1'b0;
       bus.wvalid = 1'b0;
-      bus.bready = 1'b1;
+      bus.bready = ready_delay == 0;
       waited = 0;
       do begin
         next_edge();
@@ -125,11 +127,34 @@ package smc_tb_axi_pkg;
         if (in_reset())
           return;
       end while (bvalid !== 1'b1 && waited < RESPONSE_LIMIT);
-      bus.bready = 1'b0;
-      if (waited >= RESPONSE_LIMIT)
+      if (waited >= RESPONSE_LIMIT) begin
+        bus.bready = 1'b0;
         smc_tb_report::fail($sformatf("write to %h: no response", address));
-      else
-        response = bresp;
+        return;
+      end
+      response = bresp;
+
+      // A held-back BREADY: the response must wait for it, unchanged.
+      if (ready_delay != 0) begin
+        repeat (ready_delay) begin
+          next_edge();
+          if (in_reset())
+            return;
+          if (bvalid !== 1'b1 || bresp !== response)
+            smc_tb_report::fail($sformatf("write to %h: BVALID %b BRESP %b before BREADY",
+                                          address, bvalid, bresp));
+        end
+        bus.bready = 1'b1;
+        next_edge();
+        if (bvalid !== 1'b1)
+          smc_tb_report::fail($sformatf("write to %h: BVALID fell before BREADY", address));
+        bus.bready = 1'b0;
+        next_edge();
+        if (bvalid !== 1'b0)
+          smc_tb_report::fail($sformatf("write to %h: BVALID held after its handshake",
+                                        address));
+      end
+      bus.bready = 1'b0;
     endtask
 
     task read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -149,7 +174,7 @@ package smc_tb_axi_pkg;
       end while (arready !== 1'b1 && waited < RESPONSE_LIMIT);
       read_taken_time = $realtime;
       bus.arvalid = 1'b0;
-      bus.rready = 1'b1;
+      bus.rready = ready_delay == 0;
       waited = 0;
       do begin
         next_edge();
@@ -157,13 +182,33 @@ package smc_tb_axi_pkg;
         if (in_reset())
           return;
       end while (rvalid !== 1'b1 && waited < RESPONSE_LIMIT);
-      bus.rready = 1'b0;
       if (waited >= RESPONSE_LIMIT) begin
+        bus.rready = 1'b0;
         smc_tb_report::fail($sformatf("read of %h: no response", address));
-      end else begin
-        data = rdata;
-        response = rresp;
+        return;
       end
+      data = rdata;
+      response = rresp;
+
+      if (ready_delay != 0) begin
+        repeat (ready_delay) begin
+          next_edge();
+          if (in_reset())
+            return;
+          if (rvalid !== 1'b1 || rresp !== response || rdata !== data)
+            smc_tb_report::fail($sformatf("read of %h: RVALID %b RRESP %b RDATA %h before RREADY",
+                                          address, rvalid, rresp, rdata));
+        end
+        bus.rready = 1'b1;
+        next_edge();
+        if (rvalid !== 1'b1)
+          smc_tb_report::fail($sformatf("read of %h: RVALID fell before RREADY", address));
+        bus.rready = 1'b0;
+        next_edge();
+        if (rvalid !== 1'b0)
+          smc_tb_report::fail($sformatf("read of %h: RVALID held after its handshake", address));
+      end
+      bus.rready = 1'b0;
     endtask
 
     task write_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,

@@ -10,10 +10,18 @@ module tororo_smc_tb;
   localparam int WATCHDOG_CYCLES_DEFAULT = 40000;
   localparam int BAR_GRACE = 3;
 
+  // bar_step in cycle t gives corek_step in t+2; a done reaches its flag
+  // three cycles after the port, and bar_done one cycle after the flags
+  localparam int STEP_DELAY = 2;
+  localparam int DONE_TO_BAR_DONE = 4;
+
   // A reset reaches the ports after two synchronizer stages and one output
   // register, in cycles of the domain's own clock.
   localparam int CORE_RESET_LATENCY = 4;
   localparam int CFG_RESET_LATENCY = 7;
+
+  // The divider sees both resets through two synchronizer stages on clk.
+  localparam int PHASE_LATENCY = 4;
 
   // mbist_done may follow the release of the engines by a few cycles
   localparam int BIST_END_GRACE = 8;
@@ -390,10 +398,14 @@ module tororo_smc_tb;
   // reset windows, in cycles
   int core_reset_cycle = -1;
   int cfg_reset_cycle = -1;
+  int both_reset_cycles = 0;
+  int divided_cycles = 0;
+  logic last_cfg_phase = 1'b0;
 
   // barrier tracking
   bit  done_flag [4];
   int  last_step_cycle = -100;
+  int  discarded_dones = 0;
   bit  check_barrier = 1'b1;
 
   // next values of the agent-driven inputs
@@ -433,7 +445,7 @@ module tororo_smc_tb;
       flit_active[index] = 1'b0;
       active_window[index] = '0;
       active_mask[index] = '0;
-      done_flag[index] = 1'b0;
+      done_flag[index] = 1'b1;
     end
     for (int link = 0; link < 2; link++) begin
       mesh_tx_credit[link] = 1'b0;
@@ -675,9 +687,14 @@ module tororo_smc_tb;
     end
   endtask
 
-  // barrier: bar_done never high while work or a done flag is missing
+  // Barrier: bar_done never high while work or a done flag is missing. A
+  // core reset sets the flags, and a done from the step's own cycle up to the
+  // cycle of core_step still belongs to the finished step.
   task automatic barrier_agent();
-    if (bar_step) begin
+    if (!rst_n) begin
+      for (int core = 0; core < 4; core++)
+        done_flag[core] = 1'b1;
+    end else if (bar_step) begin
       bar_steps++;
       last_step_cycle = cycle;
       for (int core = 0; core < 4; core++) begin
@@ -685,14 +702,25 @@ module tororo_smc_tb;
         engine_model[core].step();
       end
     end else begin
-      for (int core = 0; core < 4; core++)
-        if (core_done[core])
+      for (int core = 0; core < 4; core++) begin
+        if (core_done[core] && cycle - last_step_cycle <= STEP_DELAY)
+          discarded_dones++;
+        else if (core_done[core])
           done_flag[core] = 1'b1;
+      end
+    end
+    if (rst_n && cycle - core_reset_cycle > 8) begin
+      if (cycle == last_step_cycle + 1 && bar_done !== 1'b0)
+        fail("bar_done not low in the cycle after bar_step");
+      for (int core = 0; core < 4; core++)
+        if ((core_step[core] === 1'b1) != (cycle == last_step_cycle + STEP_DELAY))
+          fail($sformatf("core %0d step %b, %0d cycles after bar_step", core,
+                         core_step[core], cycle - last_step_cycle));
     end
     if (check_barrier && bar_done === 1'b1 && rst_n && cycle - core_reset_cycle > 8) begin
       if (old_outstanding() > 0)
         fail($sformatf("bar_done high with %0d flits outstanding", old_outstanding()));
-      if (cycle - last_step_cycle >= BAR_GRACE
+      if (cycle != last_step_cycle
           && !(done_flag[0] && done_flag[1] && done_flag[2] && done_flag[3]))
         fail("bar_done high before every core reported done");
     end
@@ -708,6 +736,21 @@ module tororo_smc_tb;
       link_agents();
       barrier_agent();
     end
+    // While both resets are held, cfg_clk follows clk, so cfg_phase is high
+    // in every cycle; otherwise it alternates.
+    if (!rst_n && !cfg_rst_n) begin
+      both_reset_cycles++;
+      divided_cycles = 0;
+    end else begin
+      both_reset_cycles = 0;
+      divided_cycles++;
+    end
+    if (both_reset_cycles > PHASE_LATENCY && axi_bus.cfg_phase !== 1'b1)
+      fail($sformatf("cfg_phase %b while both resets are held", axi_bus.cfg_phase));
+    if (divided_cycles > PHASE_LATENCY && axi_bus.cfg_phase !== ~last_cfg_phase)
+      fail($sformatf("cfg_phase %b in two cycles running", axi_bus.cfg_phase));
+    last_cfg_phase = axi_bus.cfg_phase;
+
     if (cfg_reset_cycle >= 0 && cycle - cfg_reset_cycle >= CFG_RESET_LATENCY && !cfg_rst_n
         && (axi_bus.awready !== 1'b0 || axi_bus.wready !== 1'b0 || axi_bus.bvalid !== 1'b0
             || axi_bus.arready !== 1'b0 || axi_bus.rvalid !== 1'b0))
@@ -824,7 +867,7 @@ module tororo_smc_tb;
       for (int index = 0; index < partner_buffer[link].size(); index++)
         start_item();
     for (int core = 0; core < 4; core++)
-      done_flag[core] = 1'b0;
+      done_flag[core] = 1'b1;
     group_id = 2'd0;
     link_bits = 3'd0;
     for (int engine = 0; engine < 4; engine++)
@@ -843,6 +886,38 @@ module tororo_smc_tb;
     cycles(1);
     for (int core = 0; core < 4; core++)
       core_done[core] = 1'b0;
+  endtask
+
+  // A step whose done pulse for the given cores comes offset cycles after
+  // bar_step
+  task automatic step_with_done(bit [3:0] cores, int offset);
+    bar_step = 1'b1;
+    for (int index = 0; index <= offset; index++) begin
+      for (int core = 0; core < 4; core++)
+        core_done[core] = index == offset && cores[core];
+      cycles(1);
+      bar_step = 1'b0;
+    end
+    for (int core = 0; core < 4; core++)
+      core_done[core] = 1'b0;
+  endtask
+
+  // Called in the cycle after the done pulse that completes an idle group:
+  // bar_done rises exactly DONE_TO_BAR_DONE cycles after that pulse.
+  task automatic bar_done_follows(string where);
+    for (int index = 1; index < DONE_TO_BAR_DONE; index++) begin
+      if (bar_done !== 1'b0)
+        fail($sformatf("%s: bar_done high %0d cycles after the last done", where, index));
+      cycles(1);
+    end
+    if (bar_done !== 1'b1)
+      fail($sformatf("%s: bar_done not high %0d cycles after the last done", where,
+                     DONE_TO_BAR_DONE));
+  endtask
+
+  task automatic last_done(bit [3:0] cores, string where);
+    pulse_done(cores);
+    bar_done_follows(where);
   endtask
 
   task automatic wait_bar_done(bit expected, int limit, string where);
@@ -1138,34 +1213,59 @@ module tororo_smc_tb;
     logic [31:0] word;
     flit_t flit;
     watchdog_cycles = 8000;
-    if (bar_done !== 1'b0)
-      fail("bar_done high after reset");
 
-    // two steps back to back
+    // The reset sets the flags, so the idle group reports done at once.
+    wait_bar_done(1'b1, 20, "after reset");
+    axi.read_expect(ADDR_BAR, 32'h0000_01ff);
+
+    // three steps back to back
     for (int step = 0; step < 3; step++) begin
       pulse_step();
-      wait_bar_done(1'b0, 4, "step");
-      cycles(3);
-      pulse_done(4'b1111);
-      wait_bar_done(1'b1, 20, "all cores done");
+      if (bar_done !== 1'b0)
+        fail("bar_done high in the cycle after bar_step");
+      cycles(STEP_DELAY);
+      last_done(4'b1111, "all cores done");
     end
+
+    // a step while bar_done is low clears the flags as usual
     pulse_step();
-    cycles(1);
+    cycles(STEP_DELAY);
     pulse_done(4'b0101);
     cycles(2);
     pulse_step();
-    cycles(2);
+    cycles(STEP_DELAY);
     pulse_done(4'b1010);
     cycles(30);
     if (bar_done !== 1'b0)
       fail("bar_done high with flags of the step before");
-    pulse_done(4'b0101);
-    wait_bar_done(1'b1, 20, "second step done");
+    last_done(4'b0101, "second step done");
+
+    // A done in the cycle after bar_step, or in the cycle of core_step, still
+    // belongs to the finished step. The first cycle after core_step counts.
+    for (int offset = 1; offset <= STEP_DELAY; offset++) begin
+      for (int core = 0; core < 4; core++) begin
+        step_with_done(4'(1 << core), offset);
+        if (offset < STEP_DELAY)
+          cycles(STEP_DELAY - offset);
+        pulse_done(~4'(1 << core));
+        cycles(30);
+        if (bar_done !== 1'b0)
+          fail($sformatf("core %0d done %0d cycles after bar_step was counted", core, offset));
+        axi.read_expect(ADDR_BAR, 32'hf & ~(32'h1 << core), RESP_OKAY, 32'h0000_010f);
+        last_done(4'(1 << core), "done repeated after core_step");
+      end
+    end
+    step_with_done(4'b1111, STEP_DELAY + 1);
+    bar_done_follows("done in the cycle after core_step");
+    if (discarded_dones != 8)
+      fail($sformatf("bench: %0d done pulses fell in the discard window, expected 8",
+                     discarded_dones));
 
     // last flit of a step to a core already done
     write_pointer(0, 0, pointer_word(0, 1));
     write_entry(0, 0, entry_word(1, 3, 12, 3));
     pulse_step();
+    cycles(STEP_DELAY);
     pulse_done(4'b0010);
     axon_ready_mode[1] = 0;
     spike_queue[0].push_back(0);
@@ -1242,7 +1342,7 @@ module tororo_smc_tb;
     axi.read_expect(ADDR_GROUP, 32'h0);
     axi.read_expect(ADDR_LINK, 32'h0);
     axi.read_expect(ADDR_LINKST, 32'h0);
-    axi.read_expect(ADDR_BAR, 32'h0000_00f0);
+    axi.read_expect(ADDR_BAR, 32'h0000_01ff);
     axi.read_expect(ADDR_BISTC, 32'h0);
     axi.read_expect(ADDR_BISTS, 32'h0);
     for (int engine = 0; engine < 4; engine++)
@@ -1262,7 +1362,7 @@ module tororo_smc_tb;
     axi.write_expect(ADDR_BISTS, 32'hffff_ffff, 4'hf, RESP_SLVERR);
     axi.write_expect(ADDR_BISTC, 32'h0, 4'hf, RESP_OKAY);
     axi.read_expect(ADDR_ID, 32'h534D_4331);
-    axi.read_expect(ADDR_BAR, 32'h0000_00f0);
+    axi.read_expect(ADDR_BAR, 32'h0000_01ff);
     axi.read_expect(ADDR_BISTS, 32'h0);
 
     // partial strobes: registers refuse them, tables honour them
@@ -1288,6 +1388,36 @@ module tororo_smc_tb;
       axi.read_expect(pointer_address(engine, 17 + engine), 32'ha5a5_0000 + 32'(engine));
       axi.read_expect(entry_address(engine, 700 + engine), 32'h5a5a_0000 + 32'(engine));
     end
+
+    // Both pointer banks and both halves of both fan-out banks of every
+    // engine, with a word and then its complement, so that every data bit is
+    // seen at 0 and at 1. The master holds BREADY and RREADY back for two
+    // edges after each response.
+    axi.ready_delay = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        int neurons [2];
+        int entries [4];
+        neurons = '{100 + engine, 300 + engine};
+        entries = '{2 * (50 + engine), 2 * (50 + engine) + 1, 512 + 2 * (60 + engine),
+                    513 + 2 * (60 + engine)};
+        foreach (neurons[index])
+          write_pointer(engine, neurons[index],
+                        {4'(engine), 4'(index), 24'ha5_c30f} ^ {32{pass[0]}});
+        foreach (entries[index])
+          write_entry(engine, entries[index],
+                      {4'(engine), 4'(index + 2), 24'h3c_5a96} ^ {32{pass[0]}});
+        foreach (neurons[index])
+          axi.read_expect(pointer_address(engine, neurons[index]),
+                          engine_model[engine].pointer[neurons[index]]);
+        foreach (entries[index])
+          axi.read_expect(entry_address(engine, entries[index]),
+                          engine_model[engine].fanout[entries[index]]);
+      end
+    end
+    axi.write_expect(ADDR_ID, 32'h0, 4'hf, RESP_SLVERR);
+    axi.read_expect(ADDR_ID + 16'h2, 32'h0, RESP_SLVERR);
+    axi.ready_delay = 0;
 
     // unmapped and unaligned addresses
     begin
