@@ -343,6 +343,15 @@ Engine partition ports
 ``smc_engine`` is hardened once and placed four times. It has no parameter
 that the top overrides.
 
+The engine's reset is the top's synchronized core reset. The core-side
+outputs ``core_spike_ready``, ``core_axon_valid`` and ``core_step`` are low
+in every cycle in which ``rst_n`` is low, the first one included. The
+crossbar-side outputs (``tx_valid``, ``rx_credit``, ``csr_ack``,
+``bar_core_done``, ``bist_fail``) come straight from registers and are low
+from the first edge of reset. The crossbar, request hub, barrier and BIST
+controller share the reset, so what those outputs carry in the first reset
+cycle is dropped at the same edge on both sides.
+
 ================== ===== ====== ================================================
 port               dir   width  function
 ================== ===== ====== ================================================

@@ -67,9 +67,12 @@ module smc_engine
   // The chains are stitched into the netlist after placement.
   assign scan_out = 4'b0;
 
-  // Handshake and status outputs are held low from the first cycle of reset,
-  // one edge before the registers behind them clear, so no port takes a
-  // transfer while the engine is in reset.
+  // The core-side handshake outputs are held low from the first cycle of
+  // reset, one edge before the registers behind them clear, so the core
+  // never hands over a spike or takes events while the engine is in reset.
+  // The crossbar side shares this reset and clears at the same edge, so its
+  // outputs come straight from their registers, which keeps the reset off
+  // the paths through the spine.
   logic             spike_ready;
   logic [LANES-1:0] axon_valid;
   logic             flit_valid;
@@ -81,12 +84,12 @@ module smc_engine
 
   assign core_spike_ready = spike_ready & rst_n;
   assign core_axon_valid = axon_valid & {LANES{rst_n}};
-  assign tx_valid = flit_valid & rst_n;
-  assign rx_credit = credit & rst_n;
-  assign csr_ack = ack & rst_n;
-  assign bist_fail = memory_fail & {4{rst_n}};
+  assign tx_valid = flit_valid;
+  assign rx_credit = credit;
+  assign csr_ack = ack;
+  assign bist_fail = memory_fail;
   assign core_step = step & rst_n;
-  assign bar_core_done = done & rst_n;
+  assign bar_core_done = done;
 
   // pin registers
   logic [31:0] pointer_dout [2];

@@ -474,19 +474,23 @@ module smc_engine_tb_bench
     string when;
     reset_cycles = prev_rst_n ? 1 : reset_cycles + 1;
     when = $sformatf("in reset cycle %0d", reset_cycles);
+    // Core-side outputs are low from the first reset cycle. The crossbar
+    // side shares the reset, so its outputs clear at the first edge.
     if (cycle > 2) begin
       if (core_spike_ready !== 1'b0)
         fail({"core_spike_ready not low ", when});
+      if (core_axon_valid !== 4'b0)
+        fail({"core_axon_valid not low ", when});
+      if (core_step !== 1'b0)
+        fail({"core_step not low ", when});
+    end
+    if (cycle > 2 && reset_cycles > 1) begin
       if (tx_valid !== 1'b0)
         fail({"tx_valid not low ", when});
       if (rx_credit !== 1'b0)
         fail({"rx_credit not low ", when});
-      if (core_axon_valid !== 4'b0)
-        fail({"core_axon_valid not low ", when});
       if (csr_ack !== 1'b0)
         fail({"csr_ack not low ", when});
-      if (core_step !== 1'b0)
-        fail({"core_step not low ", when});
       if (bar_core_done !== 1'b0)
         fail({"bar_core_done not low ", when});
       if (bist_fail !== 4'b0)
