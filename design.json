@@ -71,7 +71,9 @@
    "+test=reset_core",
    "+test=reset_cfg",
    "+test=link_reset",
-   "+test=bist"
+   "+test=bist",
+   "+test=group_reset",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/interface.rst",

@@ -275,6 +275,7 @@ module tororo_smc_tb;
 
   // spikes
   int  spike_queue [4][$];
+  bit  spikes_withdrawn = 1'b0;
   int  spike_gap_percent [4];
   bit  spike_blocked [4];
   int  blocked_spikes = 0;
@@ -541,7 +542,9 @@ module tororo_smc_tb;
       end
 
       // next spike
-      if (core_spike_valid[core] && !(core_spike_ready[core] === 1'b1)) begin
+      if (spikes_withdrawn) begin
+        next_spike_valid[core] = 1'b0;
+      end else if (core_spike_valid[core] && !(core_spike_ready[core] === 1'b1)) begin
         next_spike_valid[core] = 1'b1;
       end else if (spike_queue[core].size() != 0 && rst_n
                    && $urandom_range(99) >= spike_gap_percent[core]) begin
@@ -1849,6 +1852,193 @@ module tororo_smc_tb;
     $display("link_reset: highest partner credit count %0d", max_partner_credits);
   endtask
 
+  // Core reset of the group once its cores have reported done, while the
+  // partner group keeps flits for both links. The reset sets the flags, so
+  // bar_done rises as soon as the group is idle, and both links carry
+  // traffic again once they are enabled.
+  task automatic test_group_reset();
+    int sent_before [2];
+    int injected_before [2];
+    watchdog_cycles = 12000;
+    set_group(1);
+    load_mixed_tables(8);
+    links_up(1'b1, 1'b1, 1'b0);
+    wait_bar_done(1'b1, 20, "links up");
+
+    // a step with traffic both ways; every core reports done
+    pulse_step();
+    for (int core = 0; core < 4; core++)
+      queue_spikes(core, 40, 8);
+    for (int index = 0; index < 20; index++) begin
+      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+      partner_inject[1].push_back(partner_flit(1, 1'b0));
+    end
+    cycles(STEP_DELAY);
+    pulse_done(4'b1111);
+
+    // The north partner holds its buffer and both partners stop sending,
+    // so flits wait on both sides of the links.
+    partner_hold[0] = 1'b1;
+    partner_send_enable[0] = 1'b0;
+    partner_send_enable[1] = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+      partner_inject[1].push_back(partner_flit(1, 1'b0));
+    end
+    cycles(200);
+    if (partner_buffer[0].size() != LINK_CREDITS)
+      fail("north partner buffer not full before the reset");
+    if (partner_inject[0].size() == 0 || partner_inject[1].size() == 0)
+      fail("no partner flit waits for the links");
+    if (bar_done !== 1'b0)
+      fail("bar_done high while the north partner holds its buffer");
+
+    // The group reset; its cores are reset with it and withdraw their spikes.
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    spikes_withdrawn = 1'b1;
+    cycles(12);
+    partner_hold[0] = 1'b0;
+    rst_n = 1'b1;
+    flush_expected();
+    spikes_withdrawn = 1'b0;
+    wait_bar_done(1'b1, 30, "group idle after its reset");
+    if (discarded_dones != 0)
+      fail("bench: a done pulse fell in the discard window");
+    axi.read_expect(ADDR_BAR, 32'h0000_01ff);
+    axi.read_expect(ADDR_GROUP, 32'h0);
+    axi.read_expect(ADDR_LINK, 32'h0);
+
+    // routing again, then the partners' waiting flits and new traffic
+    sent_before = received_link_flits;
+    injected_before = injected_link_flits;
+    set_group(1);
+    links_up(1'b1, 1'b1, 1'b0);
+    partner_send_enable[0] = 1'b1;
+    partner_send_enable[1] = 1'b1;
+    for (int core = 0; core < 4; core++)
+      queue_spikes(core, 30, 8);
+    wait_drained(6000);
+    check_empty();
+    for (int link = 0; link < 2; link++)
+      if (received_link_flits[link] == sent_before[link]
+          || injected_link_flits[link] == injected_before[link])
+        fail($sformatf("link %0d carried no traffic after the reset", link));
+    wait_bar_done(1'b1, 20, "traffic after the reset delivered");
+
+    // the next step runs as usual
+    pulse_step();
+    cycles(STEP_DELAY);
+    last_done(4'b1111, "first step after the reset");
+    axi.read_expect(ADDR_BAR, 32'h0000_03ff);
+    $display("group_reset: link flits out %0d %0d, in %0d %0d; highest partner credit count %0d",
+             received_link_flits[0], received_link_flits[1], injected_link_flits[0],
+             injected_link_flits[1], max_partner_credits);
+  endtask
+
+  // Test mode bypasses the reset synchronizers, so a reset acts at the next
+  // edge, and opens the divider's gate, so cfg_clk equals clk.
+  task automatic test_test_mode();
+    int ready_cycles;
+    int waited;
+    bit read_done;
+    logic [31:0] data;
+    watchdog_cycles = 3000;
+    write_pointer(2, 300, 32'h1357_2468);
+    write_pointer(3, 7, pointer_word(12, 1));
+    write_entry(3, 12, entry_word(2, 9, 17, 2));
+    test_mode = 1'b1;
+    cycles(4);
+    for (int core = 0; core < 4; core++)
+      if (core_spike_ready[core] !== 1'b1)
+        fail($sformatf("core %0d spike ready low in test mode", core));
+
+    // core reset: in effect in the next cycle, and gone two cycles after
+    // its release, where the synchronizer would take three
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    cycles(1);
+    for (int core = 0; core < 4; core++)
+      if (core_spike_ready[core] !== 1'b0)
+        fail($sformatf("core %0d spike ready high in the cycle after a test-mode reset", core));
+    if (bar_done !== 1'b0)
+      fail("bar_done high in the cycle after a test-mode reset");
+    cycles(5);
+    rst_n = 1'b1;
+    flush_expected();
+    cycles(2);
+    for (int core = 0; core < 4; core++)
+      if (core_spike_ready[core] !== 1'b1)
+        fail($sformatf("core %0d spike ready low two cycles after a test-mode reset", core));
+
+    // configuration reset: an ID read offered with it is not taken
+    axi_bus.araddr = ADDR_ID;
+    axi_bus.arvalid = 1'b1;
+    axi_bus.rready = 1'b1;
+    cfg_rst_n = 1'b0;
+    cfg_reset_cycle = cycle;
+    for (int index = 0; index < 4; index++) begin
+      @(negedge clk);
+      if (axi_bus.arready !== 1'b0)
+        fail("ARREADY high during a test-mode configuration reset");
+      @(posedge clk);
+      #1;
+    end
+
+    // With cfg_clk at the clk rate, ARREADY lasts one clk cycle and the
+    // read ends within a few cycles.
+    cfg_rst_n = 1'b1;
+    ready_cycles = 0;
+    waited = 0;
+    data = '0;
+    while (axi_bus.rready && waited < 12) begin
+      @(negedge clk);
+      if (axi_bus.arready === 1'b1)
+        ready_cycles++;
+      read_done = axi_bus.rvalid === 1'b1;
+      if (read_done) begin
+        data = axi_bus.rdata;
+        if (axi_bus.rresp !== RESP_OKAY)
+          fail($sformatf("ID read in test mode: response %b", axi_bus.rresp));
+      end
+      @(posedge clk);
+      #1;
+      if (ready_cycles != 0)
+        axi_bus.arvalid = 1'b0;
+      if (read_done)
+        axi_bus.rready = 1'b0;
+      waited++;
+    end
+    if (ready_cycles != 1)
+      fail($sformatf("ARREADY high for %0d clk cycles in test mode", ready_cycles));
+    if (data !== 32'h534D_4331)
+      fail($sformatf("ID read in test mode gave %h after %0d cycles", data, waited));
+    axi_bus.arvalid = 1'b0;
+    axi_bus.rready = 1'b0;
+    @(negedge clk);
+    if (axi_bus.rvalid !== 1'b0)
+      fail("RVALID held after its handshake in test mode");
+    @(posedge clk);
+    #1;
+
+    // Leave test mode under both resets; the tables survive.
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    cfg_reset_cycle = cycle;
+    cycles(4);
+    test_mode = 1'b0;
+    cycles(8);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    flush_expected();
+    cycles(6);
+    axi.read_expect(pointer_address(2, 300), 32'h1357_2468);
+    spike_queue[3].push_back(7);
+    wait_drained();
+    check_empty();
+  endtask
+
   // memory BIST, from the port and from the register
   task automatic bist_run(bit from_register, output int length);
     int waited;
@@ -1957,6 +2147,8 @@ module tororo_smc_tb;
       "reset_cfg":    test_reset_cfg();
       "link_reset":   test_link_reset();
       "bist":         test_bist();
+      "group_reset":  test_group_reset();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
