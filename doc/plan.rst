@@ -29,7 +29,7 @@ pointer banks                        ``RM_IHPSG13_1P_256x32_c2_bm_bist``, two pe
                                      engine
 fan-out banks                        ``RM_IHPSG13_1P_256x64_c2_bm_bist``, two per
                                      engine
-merge buffer depth                   ``MERGE_DEPTH``, 4 to 12
+merge buffer depth                   ``MERGE_DEPTH``, 12 (legal 4 to 12)
 ==================================== ============================================
 
 Engine 0 sits in the northwest, 1 in the northeast, 2 in the southwest and 3
@@ -79,7 +79,9 @@ one entry per cycle.
 
 A table access from the request bus takes priority over the pipeline for one
 SRAM cycle and stalls the walker for that cycle. A read's data is returned
-from the pin register two cycles later.
+from the pin register two cycles later. A ``STATUS`` access takes the same
+single cycle. On the request bus the engine acknowledges five cycles after
+``csr_req`` rises and drops ``csr_ack`` two cycles after ``csr_req`` falls.
 
 Mask
 ~~~~
@@ -91,11 +93,13 @@ Merge buffer
 ~~~~~~~~~~~~
 
 The merge buffer holds up to ``MERGE_DEPTH`` open flits, each with its
-destination core, window, mask, the spike tag and the source neuron of the
-spike that opened it. In E6 an entry looks for an open flit of the same
-destination and window that belongs to the spike still being walked; a hit
-ORs its mask in, a miss allocates a slot. Entries of different spikes never
-merge, so every spike gives its own events whatever the back-pressure.
+destination core, window, mask and the source neuron of the spike that
+opened it. Slots are taken in a ring, so the head is always the oldest. In
+E6 an entry looks for an open slot of the same destination and window; a hit
+ORs its mask in, a miss allocates the tail slot. A spike's last entry closes
+every open slot, so only the spike being walked can have open slots and no
+spike tag needs to be stored. Entries of different spikes therefore never
+merge, and every spike gives its own events whatever the back-pressure.
 
 An open flit is held while its spike still has entries to come. Once the
 spike's last entry has passed E6, its flits become releasable, oldest first.
@@ -112,18 +116,23 @@ full rate at every depth from 4 to 12.
 Expansion queue
 ~~~~~~~~~~~~~~~
 
-Flits from the crossbar enter an 8-flit queue, on credit. The engine returns
-a credit on ``rx_credit`` for each flit that leaves the queue. The head flit
-gives up to four axon events per cycle, lowest axon first, onto lanes 0 to 3.
-A flit with four or fewer bits left is popped in the same cycle that its last
-events leave, so back-to-back four-axon flits give four events every cycle.
-``core_axon_ready`` holds the events.
+Flits from the crossbar enter an 8-flit queue, on credit: seven entries and
+the head register. The head flit gives up to four axon events per cycle,
+lowest axon first, onto lanes 0 to 3; one transfer carries the lanes of one
+flit only. A flit with four or fewer bits left is popped in the same cycle
+that its last events leave, so back-to-back four-axon flits give four events
+every cycle. ``core_axon_ready`` holds the events. The engine returns the
+flit's credit on ``rx_credit`` in the cycle after the core has taken its last
+events, so a credit is home only once nothing of its flit is left in the
+engine. The next lane group is worked out from registered state one cycle
+ahead, and the late ``core_axon_ready`` only selects it.
 
 Step parity and flit header
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine counts its sent flits modulo 256 into the header's ``sequence``
-field and toggles its ``parity`` bit at each ``bar_step``. ``core_step`` is
+field and toggles its ``parity`` bit at each ``bar_step``. Both are stamped
+when the flit moves into the ``tx_`` register. ``core_step`` is
 ``bar_step`` delayed by one register, and ``bar_core_done`` is ``core_done``
 delayed by one register.
 
@@ -219,12 +228,18 @@ serves ``ID`` itself and passes every other access over the request bus to
 the core clock domain, where ``smc_csr_hub`` serves the core-domain
 registers and forwards table and status accesses to the engines. The
 request bus is a level handshake, so neither side depends on the phase of
-``cfg_clk``.
+``cfg_clk``. Every address but ``ID`` counts as a core-domain address,
+unmapped ones included, and an address that is both unaligned and unmapped
+gives SLVERR.
 
 The core domain's reset state reaches the register port as a register
 output. While it shows reset, the port holds AWREADY and ARREADY low for
 core-domain addresses, and a request caught by a core reset ends with
-SLVERR.
+SLVERR. The status stays up until the hub has seen the request fall, so a
+short core reset can never leave a request hanging; the first access after a
+core reset therefore waits a few cycles for it. When a write is held back
+this way and a read of the ``ID`` register is offered at the same time, the
+read is served.
 
 BIST and test access
 ~~~~~~~~~~~~~~~~~~~~
@@ -236,12 +251,21 @@ block, so its SRAM current stays below the burst's. The sequence is
 addresses, with all bits of a word written and compared alike. The expected
 data is compared in each engine's collar. The run leaves the tables
 overwritten. It starts on a rising edge of ``mbist_mode`` or a write of
-``BISTC.start``.
+``BISTC.start``; ``mbist_mode`` held high through a reset counts as a rising
+edge, so a run starts after the reset. A run first waits for a table access
+already in flight. The memory enables are low in the cycle before and the two
+cycles after every change of ``bist_en`` or ``bist_sel``. A whole run takes
+about 10,300 cycles. ``STATUS`` accesses are still served during a run; table
+accesses get SLVERR. The engines drop ``core_spike_ready`` in the cycle after
+``bist_en`` rises, because ready is a register, and raise it again in the
+cycle after it falls.
 
-``smc_test`` decodes ``test_mode``. With it high, the divider's clock gate is
-forced open so ``cfg_clk`` equals ``clk``, the reset synchronizers are
-bypassed, and the SRAMs are deselected. ``scan_en`` drives the test enable of
-every clock gate.
+``test_mode`` acts where it is needed. With it high, the divider's clock
+gate is forced open so ``cfg_clk`` equals ``clk``, the reset synchronizers
+are bypassed through one multiplexer each, and the engines deselect their
+SRAMs (``A_MEN`` and ``A_BIST_EN`` low). ``scan_en`` drives the test enable of
+every clock gate. ``smc_test`` holds the scan routing between the top's
+ports and the engines' chains.
 
 Clocks and resets
 -----------------
@@ -254,7 +278,10 @@ of one domain alone never stops or shifts ``cfg_clk``, and both domains see
 clock edges while both resets are asserted.
 
 Both clocks always run, so both resets are asserted and released
-synchronously through a two-stage synchronizer in each domain. A reset
+synchronously through a two-stage synchronizer in each domain.
+``cfg_rst_n`` has two synchronizers: one on ``clk`` for the divider, which
+must see it while ``cfg_clk`` follows ``clk``, and one on ``cfg_clk`` for the
+register port. A reset
 therefore reaches every flip-flop and every SRAM control pin on a clock
 edge, as a timed path, and cannot catch a table write half done. The SRAMs
 are not reset, and their contents survive a reset of either domain.
@@ -275,3 +302,36 @@ another in length. A lockup latch sits wherever a chain passes between two
 clock-tree branches. The RTL declares the scan ports at both levels; the
 flops are swapped for scan flops after the floorplan and stitched by
 location after global placement.
+
+Size
+----
+
+The plan estimated 16,000 cells for the engine at ``MERGE_DEPTH`` 8 and
+14,000 for the top's own logic. The first synthesis (``runs/synthesis.rst``)
+counted far fewer: 8,841 engine cells at depth 8 and 10,086 at depth 12, and
+8,792 cells in the top. Every depth from 4 to 12 stays below 16,000, so the
+depth nearest the estimate is 12, which the RTL takes as its default. The
+planned size is corrected to the measured one, without padding or cutting
+function:
+
+=============== ====================== =================
+level           cells (first count)     registers
+=============== ====================== =================
+engine          10,086                  2,511
+top, own logic  8,792                   2,353
+unique          18,878
+as placed       49,136
+=============== ====================== =================
+
+The crossbar holds most of the top (about 7,200 cells), and the expansion
+queue and merge buffer most of the engine. The outlines follow from these
+counts, so both levels are smaller than the first estimate.
+
+Floorplan, power grid and timing
+--------------------------------
+
+The engine's outline, SRAM arrangement, pins and grid are derived in
+``doc/engine_floorplan.rst``, the top's outline, engine placement, keep-out,
+pins, bus bars and taps in ``doc/top_floorplan.rst``, and the clocks, modes
+and port budgets of both levels in ``doc/timing.rst``. The protocol models of
+the links and the barrier are in ``doc/protocol_models.rst``.

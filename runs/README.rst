@@ -15,4 +15,6 @@ top_place_standin   placement      n/a      n/a      n/a      0 (1,590)  n/a    
 top_place_1         placement      -0.292   -1.078   n/a      0 (2,115)  n/a       226,228
 top_place_2         placement      -0.292   -1.078   n/a      0 (2,114)  n/a       225,938
 top_place_3         placement      -0.291   -1.072   n/a      0 (4,304)  n/a       226,729
+engine_place_2      placement      -0.203   -0.203   -0.679   0 (127)    n/a       537,376
+top_place_4         placement      +0.158   0.000    n/a      0 (3,180)  n/a       220,453
 =================== ============== ======== ======== ======== ========== ========= =========
