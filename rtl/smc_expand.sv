@@ -25,7 +25,7 @@ module smc_expand
   // The head register holds one flit, so seven queue entries make up the
   // eight flits that the credits allow.
   localparam int QUEUE_DEPTH = ENGINE_CREDITS - 1;
-  localparam int STORE_W = WINDOW_W + MASK_W;
+  localparam int STORE_W = 1 + WINDOW_W + MASK_W;
 
   // queue
   logic [STORE_W-1:0] store [QUEUE_DEPTH];
@@ -53,6 +53,20 @@ module smc_expand
     end
   end
 
+  // A flit's bit count is taken as it arrives and kept with it, so a refill
+  // of the head register does not count the queue's output as well.
+  logic [6:0] rx_bits;
+  logic       rx_few;
+
+  always_comb begin
+    rx_bits = '0;
+    for (int i = 0; i < MASK_W; i++) begin
+      rx_bits = rx_bits + 7'(rx_flit[i]);
+    end
+  end
+
+  assign rx_few = rx_bits <= 7'd4;
+
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic entry_clk;
 
@@ -66,7 +80,7 @@ module smc_expand
     logic [STORE_W-1:0] flit;
 
     always_ff @(posedge entry_clk) begin
-      flit <= {rx_flit[FLIT_WINDOW_LSB +: WINDOW_W], rx_flit[MASK_W-1:0]};
+      flit <= {rx_few, rx_flit[FLIT_WINDOW_LSB +: WINDOW_W], rx_flit[MASK_W-1:0]};
     end
 
     assign store[i] = flit;
@@ -141,18 +155,15 @@ module smc_expand
 
   // Whether the head flit ends with the group on offer is kept in a register
   // (head_few: four bits or fewer left), so the lane search does not also
-  // decide the refill. Its next value is counted from the flit that comes in,
-  // or from the current mask, whose rest has four bits or fewer when the mask
+  // decide the refill. Its next value comes with the flit that is loaded, or
+  // from the current mask, whose rest has four bits or fewer when the mask
   // has eight or fewer.
   logic head_few;
-  logic [6:0] queue_bits;
   logic [6:0] head_bits;
 
   always_comb begin
-    queue_bits = '0;
     head_bits = '0;
     for (int i = 0; i < MASK_W; i++) begin
-      queue_bits = queue_bits + 7'(queue_out[i]);
       head_bits = head_bits + 7'(head_mask[i]);
     end
   end
@@ -191,8 +202,7 @@ module smc_expand
       end
     end
     if (refill) begin
-      {head_window, head_mask} <= queue_out;
-      head_few <= (queue_bits <= 7'd4);
+      {head_few, head_window, head_mask} <= queue_out;
     end else if (lanes_free) begin
       head_mask <= rest;
       head_few <= (head_bits <= 7'd8);
