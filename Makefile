@@ -1,6 +1,6 @@
 # Tororo-SMC build
 
-.PHONY: all engine top model ci
+.PHONY: all engine top model ci doc-picture
 
 all: synth-engine synth-top
 
@@ -12,6 +12,13 @@ top: top-place
 # the checks that CI runs
 ci:
 	.ci/checks.sh
+
+# The README's layout picture, drawn by openroad from the top's latest
+# placed DEF; the committed PNG is this target's output.
+doc-picture:
+	env QT_QPA_PLATFORM=offscreen DEF=build/top/flow/results/ihp-sg13g2/tororo_smc/base/3_place.def \
+		PNG=doc/images/tororo_smc_place.png ENGINE_LEF=build/engine/abstract/smc_engine.lef \
+		RESOLUTION=4.5 openroad -exit flow/top/picture.tcl
 
 # protocol models, outside CI
 model:
