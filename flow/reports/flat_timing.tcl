@@ -1,0 +1,101 @@
+# Flat timing of the top with all four engines, one mode and corner a session
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+
+# libraries of the corner
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
+switch $corner {
+    slow { set cell_view slow_1p08V_125C; set sram_view slow_1p08V_125C }
+    fast { set cell_view fast_1p32V_m40C; set sram_view fast_1p32V_m55C }
+    default { error "unknown corner $corner" }
+}
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
+foreach bank {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_lef $sram/lef/$bank.lef
+    read_liberty $sram/lib/${bank}_$sram_view.lib
+}
+
+# netlists
+# Each engine instance links to the engine's own netlist, so the engines'
+# abstract and its timing views play no part here. The linker gives each
+# copy a module of its own (smc_engine_u_engine1 and so on).
+read_verilog $::env(ENGINE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier tororo_smc
+
+set engines {u_engine0 u_engine1 u_engine2 u_engine3}
+foreach engine $engines {
+    set cell [get_cells $engine]
+    if {[llength $cell] != 1 || ![string match smc_engine* [get_property $cell ref_name]]} {
+        error "$engine is not linked to the engine's netlist"
+    }
+}
+
+# parasitics
+read_spef $::env(TOP_SPEF)
+foreach engine $engines {
+    read_spef -path $engine $::env(ENGINE_SPEF)
+}
+
+# constraints
+# Once both levels have a clock tree, the clocks are propagated and the port
+# budgets count from the mean arrival over every register of the block.
+if {$::env(FLAT_CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(PROJECT_DIR)/constraints/tororo_smc.$mode.sdc
+if {$::env(FLAT_CLOCK_TREE)} {
+    set_propagated_clock [all_clocks]
+}
+
+# annotation
+# Tie cells drive no timed path, and the estimate leaves their nets out.
+report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
+set missing {}
+foreach line [split [read [open $reports/annotation.rpt]] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 &&
+        [string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend missing $name
+}
+if {[llength $missing]} {
+    error "[llength $missing] drivers without parasitics, such as [lrange $missing 0 4]"
+}
+
+# slack
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+set summary [format "%-6s %-5s setup WNS %8.3f TNS %9.3f  hold WNS %8.3f TNS %9.3f" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts "flat $summary"
+set out [open $reports/summary.txt w]
+puts $out $summary
+close $out
+
+# worst paths
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/hold_paths.rpt
+report_checks -path_delay max -through [get_pins u_engine*/*] -group_path_count 5 \
+    -endpoint_path_count 1 -digits 3 > $reports/setup_paths_engine_ports.rpt
+report_checks -path_delay min -through [get_pins u_engine*/*] -group_path_count 5 \
+    -endpoint_path_count 1 -digits 3 > $reports/hold_paths_engine_ports.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+
+if {$setup_wns < 0 || $hold_wns < 0} {
+    puts "flat $mode $corner: FAIL, negative slack"
+    exit 1
+}
+puts "flat $mode $corner: PASS"
