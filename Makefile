@@ -29,4 +29,5 @@ model:
 # MAKEFILE_LIST, so it must come last.
 include tools/synth.mk
 include tools/top_pnr.mk
+include tools/reports.mk
 include tools/engine_pnr.mk
