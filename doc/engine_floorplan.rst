@@ -27,27 +27,27 @@ area before dividing:
   because the floorplan step gives each tied pin one. Flops without a reset
   have ``RESET_B`` tied high, so this is about one tie cell per flop.
 
-``flow/engine/outline.tcl`` prints the derivation. For the netlist of the
-first engine RTL (8,324 cells, ``MERGE_DEPTH`` 8, synthesized at the slow
-corner) it gave:
+``flow/engine/outline.tcl`` prints the derivation. For the netlist at
+``MERGE_DEPTH`` 12 (10,084 cells, 2,511 flops, synthesized at the slow
+corner) it gave, in run ``engine_place_2``:
 
 ======================================= ============
 item                                    area (um2)
 ======================================= ============
-cells as synthesized (8,324)            163,200
-scan replacement of 2,144 flops         31,121
-tie cells (2,344 tied pins)             16,997
+cells as synthesized (10,084)           195,932
+scan replacement of 2,511 flops         36,448
+tie cells (2,711 tied pins)             19,661
 SRAMs (2 x 416.64 x 118.78, 2 x 784.48  285,338
 x 118.78)
-used area                               496,656
-core at 53%                             937,086
+used area                               537,378
+core at 53%                             1,013,921
 ======================================= ============
 
-At 4:3 this is 1,117.9 x 838.4 um, which is rounded up to whole sites
-(0.48 um) and rows (3.78 um): a core of 1,117.92 x 839.16 um at 52.94%. The
+At 4:3 this is 1,162.7 x 872.0 um, which is rounded up to whole sites
+(0.48 um) and rows (3.78 um): a core of 1,163.04 x 873.18 um at 52.92%. The
 die adds 0.96 um at the sides and one row (3.78 um) at the top and bottom,
-so the via stacks of the outermost rails stay inside it: 1,119.84 x
-846.72 um. Until the RTL is frozen, ``make engine-outline`` recomputes the
+so the via stacks of the outermost rails stay inside it: 1,164.96 x
+880.74 um. Until the RTL is frozen, ``make engine-outline`` recomputes the
 outline from each new netlist. At freeze the two areas are written into
 ``flow/engine/config.mk``.
 
@@ -68,11 +68,23 @@ two arrangements from the core width:
   behind a 45.36 um pin channel (R0), fan-out bank 1 alone along the south
   edge at the east end (MX).
 
-With the count above the core is 1,117.92 um wide, 83 um short of the
-strip, so the stacked arrangement is used. The plan's estimate of 16,000
-cells would have given a core of about 1,240 um and the strips. The engine
-has half the planned cells at ``MERGE_DEPTH`` 8, and the width changes
-arrangement near 11,500 cells with the same share of flops.
+With the count above the core is 1,163.04 um wide, 38 um short of the
+strip, so the stacked arrangement is used. The netlist needs about 25 um2
+per cell once scan flops and tie cells are counted, so the strips would fit
+from about 11,500 cells with the same mix. Run ``engine_place_2`` placed the
+macros as follows (lower-left corners in engine coordinates):
+
+=============================== =========== ==================
+macro                           orientation position (um)
+=============================== =========== ==================
+fan-out bank 0                  R0          379.20, 758.10
+pointer bank 0                  R0          0.96, 593.88
+pointer bank 1                  R0          417.60, 593.88
+fan-out bank 1                  MX          379.20, 3.78
+=============================== =========== ==================
+
+The logic band between fan-out bank 1 and the pointer row runs from
+y = 122.56 to 593.88 um.
 
 The macros are found by master name and sorted by instance name, so bank 0
 is the one under ``g_pointer_bank[0]`` or ``g_fanout_bank[0]``. Positions
@@ -114,7 +126,8 @@ east (inner) ``bist_*``, ``csr_*``, ``rx_*``, ``src_core``, ``rst_n``, ``clk``,
 ============ ======================================================================
 
 ``clk`` sits in the middle of the east edge, next to the crossbar side. A
-port that matches no group stops the floorplan.
+port that matches no group stops the floorplan. In run ``engine_place_2``
+there are 66 pins on the west edge and 317 on the east edge.
 
 Power grid
 ----------
@@ -138,9 +151,11 @@ one wider than 2.2 um between two rails, blocks those stacks, and the grid
 builder then cannot connect the rails under it. The SRAM straps join the
 Metal4 supply pins to TopMetal1. ``VDDARRAY!`` goes to ``VDD``.
 
-There are 14 VDD and 13 VSS TopMetal1 straps. The first VDD strap is placed
-so that both sets map onto themselves when the engine is mirrored, so the
-east engines present the same strap positions to the top as the west ones.
+The 1,163.04 um core holds 15 VDD and 14 VSS TopMetal1 straps, which give
+30 VDD and 28 VSS supply pins in run ``engine_place_2``. The first VDD
+strap is placed so that both sets map onto themselves when the engine is
+mirrored, so the east engines present the same strap positions to the top
+as the west ones.
 Every TopMetal1 strap runs from the south die edge to the north die edge.
 The supply pins are 6 um long TopMetal1 shapes at both ends of each strap,
 and the grid builder's own pins are removed, so the engine is fed exactly
@@ -150,42 +165,62 @@ Sizing
 ~~~~~~
 
 The engine takes 0.6% of 1.2 V, 7.2 mV per rail at the workload's power.
-The power of the burst workload was estimated on the placed engine of run
-``engine_place_1`` with every input toggling at 0.25 per cycle and the SRAMs
-read every cycle. It gave 16.4 mW at the slow corner and 26.1 mW at the fast
-corner, of which the SRAMs take 5.1 and 9.5 mW. With 25% more for the clock
-tree and timing repair, the grid is sized for 32 mW, or 27 mA at 1.2 V. This
-is an estimate from assumed activity, and the IR and current-density report
-on the workload's own activity will replace it.
+The grid was sized for 32 mW in run ``engine_place_1``. ``report_power`` on
+that placed engine, with every input toggling at 0.25 per cycle and the
+SRAMs read every cycle, gave 16.4 mW at the slow corner and 26.1 mW at the
+fast corner, of which the SRAMs took 5.1 and 9.5 mW, and 25% was added for
+the clock tree and timing repair.
 
-Spread over the 0.938 mm2 core this is 2.9e-8 A/um2. The drops add up as
-follows:
+The engine at depth 12 draws more. We ran ``report_power`` again on the
+placed engine of run ``engine_place_2``, with 0.25 toggles per cycle at the
+inputs and the SRAMs' activity propagated from their control pins:
+
+=========================================== ========== ========== =========
+inputs                                      slow (mW)  fast (mW)  SRAMs,
+                                                                  fast (mW)
+=========================================== ========== ========== =========
+data inputs toggling, ``rst_n``,            22.0       35.1       11.6
+``test_mode``, ``scan_en`` and ``scan_in``
+held
+every input toggling                        30.6       51.0       16.4
+=========================================== ========== ========== =========
+
+With the same 25% the first row asks for 44 mW. The figures below and the
+top's IR estimate still use 32 mW. Every drop and current scales with power,
+so at 44 mW they are about 1.4 times larger. All of these are estimates from
+assumed activity, and the IR and current-density report on the workload's
+own activity will replace them.
+
+At 32 mW, 27 mA at 1.2 V spread over the 1.016 mm2 core gives 2.6e-8
+A/um2. The drops add up as follows:
 
 - TopMetal1 strap, fed from both ends: each carries a 75.6 um wide column,
-  2.2e-6 A/um over 839 um, at 0.021 / 4.0 = 0.0053 ohm/um. The drop at mid
-  length is 2.2e-6 x 0.0053 x 839^2 / 8 = 1.0 mV.
-- Metal1 rail between two straps of its net, fed from both sides: 1.1e-7
+  2.0e-6 A/um over 881 um, at 0.021 / 4.0 = 0.0053 ohm/um. The drop at mid
+  length is 2.0e-6 x 0.0053 x 881^2 / 8 = 1.0 mV.
+- Metal1 rail between two straps of its net, fed from both sides: 1.0e-7
   A/um at 0.135 / 0.44 = 0.31 ohm/um over 75.6 um gives 0.02 mV.
-- Via stack from Metal1 to TopMetal1: 8 uA through about 11 ohm gives
-  0.09 mV.
+- Via stack from Metal1 to TopMetal1: 7.5 uA through about 11 ohm gives
+  0.08 mV.
 
-That is about 1.1 mV, 15% of the engine's share. The SRAMs sit next to the
-feeding edges and add little. Current density is judged at 1.25 times the
-power, against 70% of the technology LEF's DC limits:
+That is about 1.1 mV, 15% of the engine's share, or 1.5 mV at 44 mW. The
+fan-out banks sit next to the feeding edges and the pointer row about
+170 um from the north one, so the SRAMs add little. Current density is
+judged at 1.25 times the power, against 70% of the technology LEF's DC
+limits:
 
 =================== ================= ============== =========
 element             current           70% of limit   share
 =================== ================= ============== =========
 TopMetal1 strap end 1.1 mA            42 mA (4 um)   3%
 Metal1 rail at via  5 uA              0.31 mA        2%
-Via1 cut            1.3 uA            0.28 mA        under 1%
+Via1 cut            1.2 uA            0.28 mA        under 1%
 SRAM Metal5 strap   about 0.1 mA      2.8 mA (2 um)  4%
 =================== ================= ============== =========
 
-TopMetal1 carries no signals in the engine, so its width costs nothing, and
-the Metal5 straps take about 5% of Metal5 in the band. The margins are
-large on purpose, because the top's own 1.0% share includes the bars that
-feed these strap ends.
+At 44 mW no share exceeds 6%. TopMetal1 carries no signals in the engine,
+so its width costs nothing, and the Metal5 straps take about 5% of Metal5
+in the band. The margins are large on purpose, because the top's own 1.0%
+share includes the bars that feed these strap ends.
 
 Scan
 ----
@@ -200,7 +235,9 @@ Where a chain passes from one clock net to another, an ``sg13g2_dllrq_1``
 lockup latch with ``RESET_B`` tied high is clocked by the launching flop's
 clock. A chain never ends on a flop that samples an input port directly and
 feeds one flop, which is how the first stage of a synchronizer looks.
-``scan_en`` is left to timing repair, which builds its buffer tree.
+``scan_en`` is left to timing repair, which builds its buffer tree. In run
+``engine_place_2`` the 2,511 flops form chains of 628, 628, 628 and 627
+flops, with 23 lockup latches over 24 clock nets.
 
 Placement
 ---------
@@ -227,4 +264,5 @@ a part of the grid that is cut off. The floorplan check holds utilization
 (0.52 to 0.545 after port buffering), the 4:3 outline, cells outside the
 keep-outs, pin edges, layers and band, macro orientation, routing layers and
 the four chains (traced from ``scan_in`` to ``scan_out``, lengths within one
-flop, a lockup latch at every change of clock net).
+flop, a lockup latch at every change of clock net). In run
+``engine_place_2`` both checks passed, with a utilization of 0.5292.
