@@ -26,25 +26,26 @@ are taken off.
 =============================== ============ =====================================
 item                            size (um)    reason
 =============================== ============ =====================================
-engine (abstract)               1,119.84 x   engine floorplan document
-                                846.72
+engine (abstract)               1,164.96 x   engine floorplan document
+                                880.74
 channel                         37.80        10 rows, the largest row multiple
                                              under the specification's 40 um
 north and south margins         64.26        17 row heights: two 24 um bars,
                                              a 4.6 um landing strip, a 3 um gap
                                              and 8.66 um to the edge
-height                          1,859.76     2 x 846.72 + 37.80 + 2 x 64.26
-width                           2,789.76     1.5 x height, rounded up to a site
+height                          1,927.80     2 x 880.74 + 37.80 + 2 x 64.26
+width                           2,892.00     1.5 x height, rounded up to a site
 west margin                     20.16        core pins and their port buffers
-east setback                    137.76       keep-out (100) plus room for the
-                                             core1 and core3 pins, set by the
-                                             strap lattice (below)
-spine, engine to engine         392.16       width less the rest
+east setback                    157.08       keep-out (100) plus at least 20 um
+                                             for the core1 and core3 pins, on
+                                             the strap lattice (below)
+spine, engine to engine         384.84       width less the rest
 =============================== ============ =====================================
 
-The die is 2,789.76 x 1,859.76 um (5.19 mm2). The first estimate of 3,010 x
-2,007 um assumed engines of about 1,230 x 920 um, and the smaller engine
-shrinks the top with it.
+The die is 2,892.00 x 1,927.80 um (5.58 mm2) in run ``top_place_4``, on the
+engine of run ``engine_place_2``. The first estimate of 3,010 x 2,007 um
+assumed engines of about 1,230 x 920 um, and the smaller engine shrinks the
+top with it.
 
 Engines
 -------
@@ -52,10 +53,10 @@ Engines
 ============ ================ =========== ====================================
 instance     origin (um)      orientation corner
 ============ ================ =========== ====================================
-u_engine0    20.16, 948.78    R0          northwest
-u_engine1    1,532.16, 948.78 MY          northeast
+u_engine0    20.16, 982.80    R0          northwest
+u_engine1    1,569.96, 982.80 MY          northeast
 u_engine2    20.16, 64.26     R0          southwest
-u_engine3    1,532.16, 64.26  MY          southeast
+u_engine3    1,569.96, 64.26  MY          southeast
 ============ ================ =========== ====================================
 
 The engines are found by name and held FIRM. R0 puts an engine's core pins on
@@ -66,16 +67,23 @@ crossbar pins to the spine.
 The engine's TopMetal1 straps lie on a 37.8 um lattice (VDD and VSS in turn).
 ``floorplan.tcl`` reads the lattice from the abstract's supply pins and moves
 the east engines by whole lattice steps from the nominal 135 um setback, so
-that the mirrored straps fall on the west engines' lattice. With the present
-abstract that gives 137.76 um and no misalignment. All four engines present
-their strap ends on one lattice, and the spine straps use it too.
+that the mirrored straps fall on the west engines' lattice. The nearest
+lattice position, 119.28 um, would leave less than 20 um between engine 1
+and the keep-out, so the engines go one step further west, to 157.08 um.
+The result is snapped to the manufacturing grid (0.005 um) and not to the
+site grid. The engine's edge pins are on horizontal layers, whose tracks do
+not depend on x, and a snap to the 0.48 um sites would pull the straps off
+the lattice (by 0.36 um on this abstract). ``floorplan.tcl`` reports no
+misalignment in run ``top_place_4``. All four engines present their strap
+ends on one lattice, and the spine straps use it too.
 
 Keep-out
 --------
 
 A hard placement blockage and routing obstructions on Metal1 to TopMetal1
-cover the 100 x 100 um square at the northeast corner. The north bars stop
-4 um short of it. The nearest engine corner is 37.76 um from its west side.
+cover the 100 x 100 um square at the northeast corner (x from 2,792.00 um,
+y from 1,827.80 um). The north bars stop 4 um short of it. The nearest
+engine corner is 57.08 um from its west side.
 
 Rows
 ----
@@ -83,7 +91,7 @@ Rows
 Rows exist only where the top's cells may go:
 
 - the spine, between the engines, in two blocks (south and north of the
-  channel), 448 rows of 391.2 um;
+  channel), 466 rows of 383.88 um;
 - four port buffer islands, one beside each engine's core pins.
 
 There are no rows in the margins or the channel, where the bars run. A core
@@ -145,25 +153,29 @@ south bars          TopMetal1  24 + 24      south margin, VDD inner, VSS
                                             outer
 channel bars        TopMetal1  13.1 + 13.1  channel, VDD south, VSS north,
                                             2.4 um apart, from riser to riser
-spine straps        TopMetal1  12           37.8 um lattice, 5 VDD and 4 VSS,
+spine straps        TopMetal1  12           37.8 um lattice, 5 VDD and 5 VSS,
                                             north and south of the channel
 spine ties          Metal5     1.6          across the spine every 15.12 um,
                                             VDD and VSS in turn, between rails
 cell rails          Metal1     0.44         spine and island rows
 edge risers         TopMetal1  6.26 west,   a VDD and a VSS riser in the west
-                               13.06 east   margin and in the east strip, from
+                               22.72 east   margin and in the east strip, from
                                             the south bars to the north bars
 jumpers             Metal5     strap width  under the inner bar, one per
                                             strap end of the outer bar's rail
 =================== ========== ============ ==================================
 
+The west risers share the 20.16 um west margin, and the east risers fill
+the strip between the east engines and a line 8 um short of the keep-out,
+which the 157.08 um setback makes 47.44 um wide.
+
 Every strap end, of an engine, of the spine or of a riser, meets a 4.6 um
 landing strip before the first bar. An end of the inner bar's rail runs on
 in TopMetal1 into that bar. An end of the other rail stops 2.9 um out, drops
-through a TopVia1 array to a Metal5 jumper and passes under the inner bar
-into the outer one, where a 4 x 4 array takes it up again. In the channel
-the inner bar is the one nearer to the strap's engine. Run ``top_place_2``
-has 284 strap ends, 139 of them on jumpers. The jumper starts 1.2 um out from
+through one row of TopVia1 cuts to a Metal5 jumper and passes under the
+inner bar into the outer one, where four rows of cuts take it up again. In the channel
+the inner bar is the one nearer to the strap's engine. Run ``top_place_4``
+has 288 strap ends, 142 of them on jumpers. The jumper starts 1.2 um out from
 the boundary, so a cell rail that lies on the boundary keeps the spacing
 that wide Metal5 needs, and its via stack is built.
 
@@ -183,78 +195,92 @@ IR analysis.
 ====== ========================= ===========================
 rail   north edge, x (um)        south edge, x (um)
 ====== ========================= ===========================
-VDD    697.44, 1,394.88,         929.92, 1,859.84
-       2,092.32 (inner bar)      (inner bar)
+VDD    723.00, 1,446.00,         964.00, 1,928.00
+       2,169.00 (inner bar)      (inner bar)
 VSS    the same x (outer bar)    the same x (outer bar)
 ====== ========================= ===========================
 
-The middle north tap falls inside the spine, and the south taps lie 210 and
-328 um from its sides.
+The middle north tap falls inside the spine, and the south taps lie 221 and
+358 um from its sides.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
 The engine floorplan document sizes the engine for 32 mW in the burst
-workload. For the top's own cells we ran ``report_power`` on the placed top
-of run ``top_place_1`` at the typical corner, with every input toggling at
-0.25 per cycle, which gave 14.8 mW. With 25% more for the clock tree and
-timing repair that is 18.5 mW. The block is sized for 4 x 32 + 18.5 = 146.5
-mW, 122 mA per rail at 1.2 V, and current density is judged at 1.25 times
-that (183 mW). These are estimates from assumed activity, and the IR run on the
-workload's own activity replaces them.
+workload, a figure from run ``engine_place_1``. For the top's own cells we
+ran ``report_power`` on the placed top of run ``top_place_4`` at the typical
+corner, with every input toggling at 0.25 per cycle, which gave 11.6 mW.
+With 25% more for the clock tree and timing repair that is 14.5 mW. The
+block is sized for 4 x 32 + 14.5 = 142.5 mW, 119 mA per rail at 1.2 V, and
+current density is judged at 1.25 times that (178 mW).
 
-Each engine draws half its 26.7 mA at its north strap ends and half at its
-south ones, 11.9 uA per um of edge. The top's 15.4 mA are spread over the
-spine.
+The engine at depth 12 draws more than the engine that the 32 mW came from.
+The engine floorplan document estimates 44 mW on the placed engine of run
+``engine_place_2``, which would make the block 190.5 mW. Both are estimates
+from assumed activity, and the IR run on the workload's own activity
+replaces them.
+
+At 32 mW each engine draws half its 26.7 mA at its north strap ends and
+half at its south ones, 11.4 uA per um of its 1,164.96 um edge. The top's
+12.1 mA are spread over the spine.
 
 IR drop
 ~~~~~~~
 
 The top's share is 1.0% of 1.2 V, 12 mV per rail, from the taps to every
 engine strap end and to its own cells. ``flow/top/ir_estimate.tcl`` solves
-the placed grid with the ten taps as sources, each engine drawing 32 mW at
-its TopMetal1 strap ends and the top's cells their own power at 0.25 toggles
-per cycle (143 mW in all). This is how sign-off counts a hardened block.
+the placed grid with the ten taps as sources, each engine drawing its power
+at its TopMetal1 strap ends and the top's cells their own power at 0.25
+toggles per cycle. This is how sign-off counts a hardened block. We ran it
+on the placed top of run ``top_place_4`` with 32 mW per engine (``make
+top-ir``, 140 mW in all), and once more with 44 mW per engine (``make top-ir
+ENGINE_MW=44``, 188 mW).
 
 ========================================= ============= =============
-figure (run ``top_place_2``)              VDD (mV)      VSS (mV)
+figure (run ``top_place_4``)              VDD (mV)      VSS (mV)
 ========================================= ============= =============
-worst engine strap end                    22.7 (1.89%)  26.7 (2.23%)
-worst top cell                            14.2          22.2
-worst port buffer island cell             under 5       under 5
+worst engine, 32 mW per engine            22.9 (1.91%)  25.8 (2.15%)
+worst spine cell, 32 mW per engine        9.2           13.2
+worst island cell, 32 mW per engine       14.0          18.2
+worst engine, 44 mW per engine            31.3 (2.61%)  35.1 (2.93%)
 ========================================= ============= =============
 
-Without the edge risers (run ``top_place_1``) the engines saw 42.1 and
-46.6 mV. The hand figures show where the drop comes from. TopMetal1 has
-0.021 ohm per square, so a 24 um bar has 0.88 mohm per um and a 13.1 um bar
-1.6 mohm per um. A bar that feeds a uniform load from one end drops
-r x i x L^2 / 2.
+The worst engines are engine 0 on VDD and engine 2 on VSS. The worst island
+cells lie in engine 0's island, about 250 um above the channel, where the
+west risers bring in the drop of the channel bars' far ends. Without the
+edge risers (grid of run ``top_place_1``, recorded in
+``runs/top_place_2.rst``) the engines saw 42.1 and 46.6 mV. The hand figures
+below show where the drop comes from, for the present outline at 32 mW per
+engine. TopMetal1 has 0.021 ohm per square, so a 24 um bar has 0.88 mohm
+per um and a 13.1 um bar 1.6 mohm per um. A bar that feeds a uniform load
+from one end drops r x i x L^2 / 2.
 
 =============================================== ============
 path, without risers                            drop (mV)
 =============================================== ============
-north bar, tap at 697.44 to engine 0's west end 2.4
-(677 um)
-south bar, tap at 929.92 to engine 2's west end 4.3
-(910 um)
-south bar, taps to the spine (210 and 328 um,   about 5
-about 17 mA each)
-spine straps, bar to channel (847 um, 60 um of  8 to 10
-VDD or 48 um of VSS, 26.5 mA)
-channel bar, spine to the far end of either     24
-half (1,120 um, 23.8 uA/um)
+north bar, tap at 723.00 to engine 0's west end 2.5
+(703 um)
+south bar, tap at 964.00 to engine 2's west end 4.5
+(944 um)
+south bar, taps to the spine (221 and 358 um,   3 to 5
+about 16 mA each)
+spine straps, bar to channel (881 um, 60 um of  about 8
+VDD or of VSS, 26.7 mA)
+channel bar, spine to the far end of either     26 to 27
+half (1,181 and 1,214 um, 22.9 uA/um)
 =============================================== ============
 
 The margins meet the share with room to spare. The channel does not. Its
 bars can be at most 13.1 um wide in a 37.8 um channel, and without the
-risers they are fed only at the spine, 1,120 um from their far ends, through
-847 um of spine strap. The risers feed the far ends from the margins, which
-halves the drop, but 22 to 27 mV is still about twice the share. Wider spine
-straps (20 um) took off only 2 to 3 mV more and blocked the spine's routing
-(2,723 gcell edges short of tracks), so they were not kept.
+risers they are fed only at the spine, about 1,200 um from their far ends,
+through 881 um of spine strap. The risers feed the far ends from the
+margins, which roughly halves the drop, but 23 to 26 mV is still about twice
+the share. Wider spine straps (20 um) took off only 2 to 3 mV more in run
+``top_place_2`` and blocked the spine's routing (2,723 gcell edges short of
+tracks), so they were not kept.
 
-The engines' own TopMetal1 straps join their north and south pins (14 VDD
-straps of 4 um over 847 um, about 0.32 ohm in parallel), so in silicon part
+The engines' own TopMetal1 straps join their north and south pins (15 VDD
+straps of 4 um over 881 um, about 0.31 ohm in parallel), so in silicon part
 of the channel-side current comes through the engine from the outer bars.
 The analysis above, like sign-off, draws each engine's power at its pins and
 does not see that path. Whether the two levels together stay within 2% needs
@@ -266,25 +292,39 @@ This is the main open point of the grid.
 Current density
 ~~~~~~~~~~~~~~~
 
-At 1.25 times the currents of run ``top_place_2``, against 70% of the
-technology LEF's DC limits (TopMetal1 15 mA/um, Metal5 2 mA/um, TopVia1
-1.4 mA per cut). The largest currents come from the IR estimate's current
-file, the others from the estimate above.
+At 1.25 times the currents of the 32 mW run of ``top_place_4``, against 70%
+of the technology LEF's DC limits (TopMetal1 15 mA/um, Metal5 2 mA/um,
+TopVia1 1.4 mA per cut). Every current comes from the IR estimate's current
+file. The analysis splits each via array into parallel resistors, so the
+current of an array is that of the wire it joins. Where a strap end drops
+onto its jumper the array has a single row of cuts, and that row carries the
+whole strap current.
 
 ================================== ============ ============== ========
 element                            current      70% of limit   share
 ================================== ============ ============== ========
-TopMetal1 channel bar at the spine 22.9 mA      138 mA         17%
+TopMetal1 channel bar at the spine 23.2 mA      138 mA         17%
 (13.1 um)
-Metal5 jumper of a spine strap     8.5 mA       16.8 mA        51%
+Metal5 jumper of a spine strap     6.6 mA       16.8 mA        39%
 (12 um)
-Metal5 jumper of an east riser     7.4 mA       18.3 mA        40%
-(13.06 um)
-TopVia1 array at a west riser      2.1 mA       5.9 mA (6      35%
-jumper                                          cuts)
+Metal5 jumper of an east riser     8.9 mA       31.8 mA        28%
+(22.72 um)
+Metal5 jumper of a west riser      5.7 mA       8.8 mA         65%
+(6.26 um)
+TopVia1 row at a west riser end    5.7 mA       5.9 mA (6      97%
+                                                cuts)
+TopVia1 row at a spine strap end   6.6 mA       12.7 mA (13    52%
+                                                cuts)
 engine strap stub (4 um)           1.2 mA       42 mA          3%
-TopVia1 at an engine stub, 4 cuts  1.2 mA       3.9 mA         31%
+TopVia1 row at an engine stub      1.2 mA       3.9 mA (4      30%
+                                                cuts)
 ================================== ============ ============== ========
+
+The single row of six cuts where a west riser drops onto its jumper is at
+the limit. At 44 mW per engine it carries 7.8 mA, a third over it, and the
+Metal5 jumper under it reaches 89%. The west risers are only 6.26 um wide
+because the west margin is 20.16 um, so a second row of cuts, a longer via
+strip or a wider margin would be needed there.
 
 Scan
 ----
@@ -304,26 +344,30 @@ chain drove in the netlist (the scan output port, or its buffer) moves to
 the last flop of the segment. The new latches and their ties are joined to
 the supply nets at the end of the stitch.
 
-In run ``top_place_1`` the 2,322 top flops form segments of 291 and 290
-flops with 62 lockup latches. With the engine's chains of 536 flops every top
-chain holds 1,362 or 1,363 flops.
+In run ``top_place_4`` the 2,355 top flops form segments of 295 and 294
+flops with 58 lockup latches. With the chains of run ``engine_place_2`` (628
+and 627 flops) every top chain holds 1,549 to 1,551 flops. That run's
+floorplan check counted the top segments alone, without the engine chain
+length.
 
 Placement
 ---------
 
 Global placement is timing driven and routability driven at a target density
-of 0.45, which gave less congestion than 0.35 or 0.55. The global-route
-capacity is reduced by 0.3 on Metal2 and Metal3 and by 0.15 on Metal4 to
-TopMetal1. The results of each run are in ``runs/README.rst``. Placed from
-the top's own synthesis (run ``top_place_3``), the worst slow-corner slack is
--0.291 ns, at the engines' ``core_axon_ready`` pins, and the top's own paths
-keep at least 0.626 ns.
+of 0.45, which gave less congestion than 0.35 or 0.55 in run
+``top_place_1``. The global-route capacity is reduced by 0.3 on Metal2 and
+Metal3 and by 0.15 on Metal4 to TopMetal1. The results of each run are in
+``runs/README.rst``. Placed from the top's own synthesis on the depth-12
+engine (run ``top_place_4``), the worst slow-corner slack is +0.158 ns. After global routing it is -0.315 ns,
+inside the crossbar, from an input buffer's count through the output
+arbiter to the 96-bit output register, and 2,667 gcell edges exceed the
+adjusted capacity by 3,180 tracks, all with free tracks.
 
 In run ``top_place_1`` 964 nets cross the channel line and 448 cross the
 middle of the north spine. The crossbar settles around the channel, where
 the links from all six ports meet. Vertical routing in the spine is the tight
-resource: Metal2 and Metal4 give about 800 tracks each across 391 um, and
-TopMetal1 loses about 7 of its 172 tracks to every spine strap.
+resource. Across the present 384.84 um, Metal2 and Metal4 give about 800
+tracks each, and TopMetal1 has 169, of which every spine strap takes about 7.
 
 Checks
 ------
@@ -340,4 +384,4 @@ shape inside, blocked on Metal1 to TopMetal1), routing layers Metal2 to
 TopMetal1, no TopMetal2 shape and no supply shape over an engine, every
 port's edge and half, the ten taps, and the eight chains traced backwards
 from ``scan_out`` through their segment, lockup latch and both engine chains
-to ``scan_in``, with lengths within 10%.
+to ``scan_in``, with lengths within 10%. It passed in run ``top_place_4``.
