@@ -157,10 +157,13 @@ launches in about 0.46 ns at the slow corner with a light load.
 Core side
 ~~~~~~~~~
 
-A core port reaches the engine through a port buffer and at most 150 um of
-wire, because the engines stand at most 135 um from their die edge. That
-takes about 0.25 ns, and we allow 0.4 ns. The engine's core ports therefore
-get the top's 3.0 ns plus 0.4 ns, in both directions.
+A core port reaches the engine through a port buffer and its wire. The west
+engines stand 20 um from their die edge and the east engines 157 um, so the
+route is at most about 200 um with the buffer's island. That takes about
+0.25 ns, and we allow 0.4 ns. The engine's core ports therefore get the
+top's 3.0 ns plus 0.4 ns, in both directions. In run ``top_place_4`` the
+port buffer and its wire take at most 0.18 ns into an engine and 0.23 ns out
+of one.
 
 Crossbar side
 ~~~~~~~~~~~~~
@@ -175,17 +178,57 @@ by registers there, through the spine. We split the 7.5 ns as follows.
   uncertainty for the logic behind the pin.
 * Outputs are given 3.0 ns outside. In the first synthesized top, every
   crossbar-side engine output is captured by a register within about 1.0 ns
-  of logic, so the top needs the 0.72 ns route, that logic and a setup time,
-  about 1.9 ns. The engine keeps 4.275 ns after uncertainty, and its
-  crossbar-side outputs come from registers.
-* The engine holds its handshake outputs (``tx_valid``, ``rx_credit``,
-  ``csr_ack``, ``bar_core_done``, ``bist_fail``) low with ``rst_n`` from the
-  first cycle of reset, so ``rst_n`` has combinational paths straight to
-  them. Such a path has 7.5 - 2.0 - 3.0 - 0.225 = 2.275 ns inside the engine,
-  for an input buffer, the reset's fan-out, an AND gate and an output buffer.
-  This path decided the split, as ``runs/synthesis.rst`` records: with 4.5,
-  4.0 and 3.5 ns outside, it was the engine's worst path at synthesis or at
-  placement.
+  of logic, so the top needs the 0.72 ns route, that logic and a setup
+  time, about 1.9 ns. The engine keeps 4.275 ns after uncertainty.
+
+Every crossbar-side output (``tx_valid``, ``tx_flit``, ``rx_credit``,
+``csr_ack``, ``csr_rdata``, ``bar_core_done``, ``bar_idle``, ``bist_fail``)
+comes straight from a register, with only a port buffer behind it. The
+crossbar, request hub, barrier and BIST controller share the engine's reset
+and clear at the same edge, so the handshake outputs need no reset gate
+(``doc/interface.rst``, Engine partition ports). No path from ``rst_n``
+reaches them, and the reset has no say in the 3.0 ns.
+
+This was not always so. While the reset gated those outputs, its paths to
+them had 7.5 - 2.0 - 3.0 - 0.225 = 2.275 ns inside the engine and set the
+split: with 4.5, 4.0 and 3.5 ns outside they were the engine's worst paths
+(``runs/synthesis.rst``), and at 3.0 ns they still failed at placement by
+0.533 ns (``runs/engine_place_2.rst``). With the gate gone, 3.0 ns is kept,
+because both sides now have room:
+
+============================================== ===========================
+figure                                         value
+============================================== ===========================
+clock to crossbar-side output pin, engine      0.70 to 1.45 ns
+(``engine_place_2``)
+slack at those outputs, engine                 2.82 ns or more
+(``engine_place_2``)
+top's worst path from an engine output,        1.73 ns + 0.39 ns setup
+``tx_valid`` to a crossbar input buffer
+(``top_place_4``)
+slack of that path, top (``top_place_4``)      4.15 ns
+============================================== ===========================
+
+The figures come from the router's timer on the placed database of each
+run, with ideal clocks, at the slow corner.
+
+The reset still gates the core-side handshake outputs
+(``core_spike_ready``, ``core_axon_valid``, ``core_step``), so that the core
+never sees a transfer during reset. That path runs from the 2.0 ns
+``rst_n`` input to a 3.4 ns core-side output and has 7.5 - 2.0 - 3.4 - 0.225
+= 1.875 ns inside the engine. In run ``engine_place_2`` it takes 1.848 ns
+(an input buffer, an inverter, two fan-out buffers, the gate and the output
+buffer) and keeps 0.027 ns, the tightest port path of the engine. In
+``top_place_4`` the synchronized reset reaches the engines' ``rst_n`` pins
+1.18 ns after the clock, well inside its 2.0 ns budget.
+
+In the same run the top delivers several engine inputs later than 2.0 ns:
+``bar_step`` at 2.22 ns, ``csr_wstrb``, ``csr_wdata``, ``bist_*`` and
+``csr_write`` at 2.51 to 3.14 ns, ``src_core`` at 3.29 ns and ``csr_addr``
+at 3.47 ns, all before timing repair. The engine keeps at least 3.7 ns at
+these inputs (``engine_place_2``), so the flat paths still pass with
+3.06 ns or more. The top must still be repaired into the budget, or these
+budgets raised, before the engine's own sign-off stands for the placed top.
 
 Test ports
 ~~~~~~~~~~
