@@ -35,8 +35,8 @@ the items that the sign-off command does not pass yet are not listed in
 | engine cells | ceiling 32,000 | 10,086 | `runs/synthesis.rst` |
 | top cells of its own | ceiling 28,000 | 8,792 | `runs/synthesis.rst` |
 | static IR drop, engine share | 0.6% | estimate only, see `doc/engine_floorplan.rst` | none measured |
-| static IR drop, top share | 1.0% | estimate 22.5 mV (1.9%) on VDD: missed | `top_place_3` estimate |
-| current density | under 70% of the LEF DC limit | estimate 51% worst | `top_place_3` estimate |
+| static IR drop, top share | 1.0% (12 mV) | estimate 22.9 mV VDD, 25.8 mV VSS at 32 mW per engine: missed | `top_place_4` estimate |
+| current density | under 70% of the LEF DC limit | estimate: one TopVia1 row at 97% of the limit: missed | `top_place_4` estimate |
 | sign-off | SIGNOFF PASS at both levels | not run as a whole yet | |
 
 The runs are listed in `runs/README.rst`, each with its record.
