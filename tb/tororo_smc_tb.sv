@@ -10,8 +10,7 @@ module tororo_smc_tb;
   localparam int WATCHDOG_CYCLES_DEFAULT = 40000;
   localparam int BAR_GRACE = 3;
 
-  // bar_step in cycle t gives corek_step in t+2; a done reaches its flag
-  // three cycles after the port, and bar_done one cycle after the flags
+  // step and done latencies at the ports
   localparam int STEP_DELAY = 2;
   localparam int DONE_TO_BAR_DONE = 4;
 
@@ -905,8 +904,8 @@ module tororo_smc_tb;
       core_done[core] = 1'b0;
   endtask
 
-  // Called in the cycle after the done pulse that completes an idle group:
-  // bar_done rises exactly DONE_TO_BAR_DONE cycles after that pulse.
+  // Called in the cycle after the last done pulse of an idle group, which
+  // must raise bar_done exactly DONE_TO_BAR_DONE cycles after the pulse.
   task automatic bar_done_follows(string where);
     for (int index = 1; index < DONE_TO_BAR_DONE; index++) begin
       if (bar_done !== 1'b0)
@@ -1243,9 +1242,9 @@ module tororo_smc_tb;
       fail("bar_done high with flags of the step before");
     last_done(4'b0101, "second step done");
 
-    // A done in the cycle after bar_step, or in the cycle of core_step, still
+    // A done from the cycle of bar_step up to the cycle of core_step still
     // belongs to the finished step. The first cycle after core_step counts.
-    for (int offset = 1; offset <= STEP_DELAY; offset++) begin
+    for (int offset = 0; offset <= STEP_DELAY; offset++) begin
       for (int core = 0; core < 4; core++) begin
         step_with_done(4'(1 << core), offset);
         if (offset < STEP_DELAY)
@@ -1260,9 +1259,9 @@ module tororo_smc_tb;
     end
     step_with_done(4'b1111, STEP_DELAY + 1);
     bar_done_follows("done in the cycle after core_step");
-    if (discarded_dones != 8)
-      fail($sformatf("bench: %0d done pulses fell in the discard window, expected 8",
-                     discarded_dones));
+    if (discarded_dones != 4 * STEP_DELAY)
+      fail($sformatf("bench: %0d done pulses fell after bar_step, expected %0d",
+                     discarded_dones, 4 * STEP_DELAY));
 
     // last flit of a step to a core already done
     write_pointer(0, 0, pointer_word(0, 1));
@@ -1865,7 +1864,7 @@ module tororo_smc_tb;
     links_up(1'b1, 1'b1, 1'b0);
     wait_bar_done(1'b1, 20, "links up");
 
-    // a step with traffic both ways; every core reports done
+    // a step with traffic both ways, then every core done
     pulse_step();
     for (int core = 0; core < 4; core++)
       queue_spikes(core, 40, 8);
@@ -1893,7 +1892,7 @@ module tororo_smc_tb;
     if (bar_done !== 1'b0)
       fail("bar_done high while the north partner holds its buffer");
 
-    // The group reset; its cores are reset with it and withdraw their spikes.
+    // The cores are reset with their group and withdraw their spikes.
     rst_n = 1'b0;
     core_reset_cycle = cycle;
     spikes_withdrawn = 1'b1;
@@ -1953,8 +1952,8 @@ module tororo_smc_tb;
       if (core_spike_ready[core] !== 1'b1)
         fail($sformatf("core %0d spike ready low in test mode", core));
 
-    // core reset: in effect in the next cycle, and gone two cycles after
-    // its release, where the synchronizer would take three
+    // A core reset acts in the next cycle and ends two cycles after its
+    // release, one cycle sooner than through the synchronizer.
     rst_n = 1'b0;
     core_reset_cycle = cycle;
     cycles(1);
@@ -1971,7 +1970,7 @@ module tororo_smc_tb;
       if (core_spike_ready[core] !== 1'b1)
         fail($sformatf("core %0d spike ready low two cycles after a test-mode reset", core));
 
-    // configuration reset: an ID read offered with it is not taken
+    // an ID read offered with a configuration reset is not taken
     axi_bus.araddr = ADDR_ID;
     axi_bus.arvalid = 1'b1;
     axi_bus.rready = 1'b1;
@@ -2021,7 +2020,7 @@ module tororo_smc_tb;
     @(posedge clk);
     #1;
 
-    // Leave test mode under both resets; the tables survive.
+    // leave test mode under both resets
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     core_reset_cycle = cycle;
