@@ -1,4 +1,4 @@
-# smc_engine partition, floorplan through detailed placement
+# smc_engine partition layout
 
 export DESIGN_NAME = smc_engine
 export DESIGN_NICKNAME = smc_engine
@@ -10,7 +10,10 @@ export COMMON_FLOW_DIR := $(PROJECT_DIR)/flow/common
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Inputs
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/smc_engine.func.sdc
+# The layout takes the functional constraints with scan_en and test_mode
+# free, so that repair also sees the shift paths into the scan inputs.
+export SDC_FILE ?= $(ENGINE_FLOW_DIR)/layout.sdc
+export ENGINE_FUNC_SDC = $(PROJECT_DIR)/constraints/smc_engine.func.sdc
 export ENGINE_SDC := $(SDC_FILE)
 POINTER_BANK = RM_IHPSG13_1P_256x32_c2_bm_bist
 FANOUT_BANK = RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -69,6 +72,24 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock tree
+# Liberty limits every net to a fanout of 8, the clock too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+# The port budgets count from the mean clock arrival, which exists only once
+# the tree is built, so repair runs in our own hook after the constraints
+# are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/cts_repair.tcl
+# Hold into the SRAM pins needs a margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/grt_report.tcl
+
+# Fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
