@@ -1,0 +1,123 @@
+// Shift a pseudo-random sequence through every chain and compare each scan output
+
+`timescale 1ns/1ps
+
+module scan_shift_check #(
+  parameter int CHAINS = 4
+) (
+  output logic              clk,
+  output logic [CHAINS-1:0] scan_in,
+  input  logic [CHAINS-1:0] scan_out
+);
+
+  localparam time PERIOD = 40ns;
+
+  int length [CHAINS];
+  bit invert [CHAINS];
+  logic [CHAINS-1:0] stimulus [];
+  logic [CHAINS-1:0] response [];
+  int cycles;
+  int failures;
+
+  initial begin
+    int chains;
+    int longest;
+    int word;
+    bit [31:0] state [CHAINS];
+
+    // chain lengths traced from the netlist
+    if (!$value$plusargs("chains=%d", chains) || chains != CHAINS) begin
+      $fatal(1, "SCAN FAIL: +chains must give %0d chains", CHAINS);
+    end
+    longest = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", k), length[k]) || length[k] < 1) begin
+        $fatal(1, "SCAN FAIL: no length for chain %0d", k);
+      end
+      if (!$value$plusargs($sformatf("invert%0d=%%d", k), word)) begin
+        word = 0;
+      end
+      invert[k] = word[0];
+      if (length[k] > longest) begin
+        longest = length[k];
+      end
+    end
+
+    // Twice the longest chain plus some, so every chain is loaded and
+    // emptied with known bits at least once.
+    cycles = 2 * longest + 64;
+    stimulus = new[cycles];
+    response = new[cycles];
+    for (int k = 0; k < CHAINS; k++) begin
+      state[k] = 32'h9E37_79B9 * (k + 1);
+    end
+    for (int n = 0; n < cycles; n++) begin
+      for (int k = 0; k < CHAINS; k++) begin
+        state[k] ^= state[k] << 13;
+        state[k] ^= state[k] >> 17;
+        state[k] ^= state[k] << 5;
+        stimulus[n][k] = state[k][0];
+      end
+    end
+
+    // Input 10 ns after the rising edge, output sampled 1 ns before the next
+    // one. The X before the first bit keeps the first known output bit at
+    // exactly the chain's length.
+    clk = 1'b0;
+    scan_in = 'x;
+    #(PERIOD);
+    for (int n = 0; n < cycles; n++) begin
+      clk = 1'b1;
+      #(PERIOD / 4);
+      scan_in = stimulus[n];
+      #(PERIOD / 4);
+      clk = 1'b0;
+      #(PERIOD / 2 - 1ns);
+      response[n] = scan_out;
+      #1ns;
+    end
+
+    // out[s] must be in[s - length]
+    failures = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      int first_known;
+      int mismatches;
+      int first_mismatch;
+      first_known = -1;
+      for (int s = 0; s < cycles && first_known < 0; s++) begin
+        if (!$isunknown(response[s][k])) begin
+          first_known = s;
+        end
+      end
+      mismatches = 0;
+      first_mismatch = -1;
+      for (int s = length[k]; s < cycles; s++) begin
+        if (response[s][k] !== (stimulus[s - length[k]][k] ^ invert[k])) begin
+          mismatches++;
+          if (first_mismatch < 0) begin
+            first_mismatch = s;
+          end
+        end
+      end
+      if (mismatches == 0 && first_known == length[k]) begin
+        $display("SCAN chain %0d: length %0d, %0d bits returned after %0d cycles, PASS",
+                 k, length[k], cycles - length[k], first_known);
+      end else begin
+        failures++;
+        $display("SCAN chain %0d: length %0d, %s, %0d of %0d bits wrong (first in cycle %0d), FAIL",
+                 k, length[k],
+                 first_known < 0 ? "no known bit" : $sformatf("first known bit after %0d cycles", first_known),
+                 mismatches, cycles - length[k], first_mismatch);
+      end
+    end
+
+    $display("SCAN %0d chains, %0d shift cycles of %0d ns", CHAINS, cycles, PERIOD / 1ns);
+    if (failures != 0) begin
+      $error("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
+    end else begin
+      $display("SCAN PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,195 @@
+// Four-state reset run of tororo_smc: every control output known after reset
+
+`timescale 1ns/1ps
+
+module tororo_smc_xcheck_tb;
+  import xcheck_pkg::*;
+
+  localparam time PERIOD = 7.5ns;
+  localparam int RESET_CYCLES = 16;
+  localparam int RUN_CYCLES = 200;
+
+  // The check starts halfway through the reset, once both synchronizers and
+  // the divider have seen enough edges to clear.
+  localparam int FIRST_CHECKED = RESET_CYCLES / 2;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic bar_step = 1'b0;
+  logic arvalid = 1'b0;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  logic        core_spike_ready [4];
+  logic [3:0]  core_axon_valid [4];
+  logic [47:0] core_axon_id [4];
+  logic        core_step [4];
+  logic        mesh_n_tx_valid, mesh_n_rx_credit, mesh_n_rx_up;
+  logic        mesh_s_tx_valid, mesh_s_rx_credit, mesh_s_rx_up;
+  logic [95:0] mesh_n_tx_flit, mesh_s_tx_flit;
+  logic        bar_done, cfg_phase, mbist_done, mbist_fail;
+  logic        awready, wready, bvalid, arready, rvalid;
+  logic [1:0]  bresp, rresp;
+  logic [31:0] rdata;
+  logic [7:0]  scan_out;
+
+  // idle inputs, test mode off
+  tororo_smc dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .cfg_phase         (cfg_phase),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (8'd0),
+    .scan_out          (scan_out),
+    .mbist_mode        (1'b0),
+    .mbist_done        (mbist_done),
+    .mbist_fail        (mbist_fail),
+    .core0_spike_valid (1'b0),
+    .core0_spike_id    (9'd0),
+    .core0_spike_ready (core_spike_ready[0]),
+    .core0_axon_valid  (core_axon_valid[0]),
+    .core0_axon_id     (core_axon_id[0]),
+    .core0_axon_ready  (1'b1),
+    .core0_step        (core_step[0]),
+    .core0_done        (1'b0),
+    .core1_spike_valid (1'b0),
+    .core1_spike_id    (9'd0),
+    .core1_spike_ready (core_spike_ready[1]),
+    .core1_axon_valid  (core_axon_valid[1]),
+    .core1_axon_id     (core_axon_id[1]),
+    .core1_axon_ready  (1'b1),
+    .core1_step        (core_step[1]),
+    .core1_done        (1'b0),
+    .core2_spike_valid (1'b0),
+    .core2_spike_id    (9'd0),
+    .core2_spike_ready (core_spike_ready[2]),
+    .core2_axon_valid  (core_axon_valid[2]),
+    .core2_axon_id     (core_axon_id[2]),
+    .core2_axon_ready  (1'b1),
+    .core2_step        (core_step[2]),
+    .core2_done        (1'b0),
+    .core3_spike_valid (1'b0),
+    .core3_spike_id    (9'd0),
+    .core3_spike_ready (core_spike_ready[3]),
+    .core3_axon_valid  (core_axon_valid[3]),
+    .core3_axon_id     (core_axon_id[3]),
+    .core3_axon_ready  (1'b1),
+    .core3_step        (core_step[3]),
+    .core3_done        (1'b0),
+    .mesh_n_tx_valid   (mesh_n_tx_valid),
+    .mesh_n_tx_flit    (mesh_n_tx_flit),
+    .mesh_n_tx_credit  (1'b0),
+    .mesh_n_tx_up      (1'b0),
+    .mesh_n_rx_valid   (1'b0),
+    .mesh_n_rx_flit    (96'd0),
+    .mesh_n_rx_credit  (mesh_n_rx_credit),
+    .mesh_n_rx_up      (mesh_n_rx_up),
+    .mesh_s_tx_valid   (mesh_s_tx_valid),
+    .mesh_s_tx_flit    (mesh_s_tx_flit),
+    .mesh_s_tx_credit  (1'b0),
+    .mesh_s_tx_up      (1'b0),
+    .mesh_s_rx_valid   (1'b0),
+    .mesh_s_rx_flit    (96'd0),
+    .mesh_s_rx_credit  (mesh_s_rx_credit),
+    .mesh_s_rx_up      (mesh_s_rx_up),
+    .bar_step          (bar_step),
+    .bar_done          (bar_done),
+    .s_axil_awvalid    (1'b0),
+    .s_axil_awready    (awready),
+    .s_axil_awaddr     (16'd0),
+    .s_axil_wvalid     (1'b0),
+    .s_axil_wready     (wready),
+    .s_axil_wdata      (32'd0),
+    .s_axil_wstrb      (4'd0),
+    .s_axil_bvalid     (bvalid),
+    .s_axil_bready     (1'b1),
+    .s_axil_bresp      (bresp),
+    .s_axil_arvalid    (arvalid),
+    .s_axil_arready    (arready),
+    .s_axil_araddr     (16'd0),
+    .s_axil_rvalid     (rvalid),
+    .s_axil_rready     (1'b1),
+    .s_axil_rdata      (rdata),
+    .s_axil_rresp      (rresp)
+  );
+
+  task automatic check_outputs(int cycle, bit counted);
+    for (int k = 0; k < 4; k++) begin
+      expect_known($sformatf("core%0d_spike_ready", k), core_spike_ready[k], cycle, counted);
+      expect_known($sformatf("core%0d_axon_valid", k), core_axon_valid[k], cycle, counted);
+      expect_known($sformatf("core%0d_step", k), core_step[k], cycle, counted);
+    end
+    expect_known("mesh_n_tx_valid", mesh_n_tx_valid, cycle, counted);
+    expect_known("mesh_n_rx_credit", mesh_n_rx_credit, cycle, counted);
+    expect_known("mesh_n_rx_up", mesh_n_rx_up, cycle, counted);
+    expect_known("mesh_s_tx_valid", mesh_s_tx_valid, cycle, counted);
+    expect_known("mesh_s_rx_credit", mesh_s_rx_credit, cycle, counted);
+    expect_known("mesh_s_rx_up", mesh_s_rx_up, cycle, counted);
+    expect_known("bar_done", bar_done, cycle, counted);
+    expect_known("cfg_phase", cfg_phase, cycle, counted);
+    expect_known("mbist_done", mbist_done, cycle, counted);
+    expect_known("mbist_fail", mbist_fail, cycle, counted);
+    expect_known("s_axil_awready", awready, cycle, counted);
+    expect_known("s_axil_wready", wready, cycle, counted);
+    expect_known("s_axil_bvalid", bvalid, cycle, counted);
+    expect_known("s_axil_bresp", bresp, cycle, counted);
+    expect_known("s_axil_arready", arready, cycle, counted);
+    expect_known("s_axil_rvalid", rvalid, cycle, counted);
+    expect_known("s_axil_rresp", rresp, cycle, counted);
+  endtask
+
+  // A step token and a read of the ID register after the reset, so that the
+  // checked cycles also hold a barrier step and a register port handshake.
+  // ARREADY is a cfg_clk register, so the read is taken at the end of a
+  // cycle in which it and cfg_phase are high.
+  initial begin
+    repeat (RESET_CYCLES + 20) @(posedge clk);
+    #1ns;
+    bar_step = 1'b1;
+    @(posedge clk);
+    #1ns;
+    bar_step = 1'b0;
+    repeat (10) @(posedge clk);
+    #1ns;
+    arvalid = 1'b1;
+    for (int wait_cycles = 0; !(cfg_phase && arready); wait_cycles++) begin
+      if (wait_cycles == 40) begin
+        $error("XCHECK FAIL: ARREADY did not rise");
+        break;
+      end
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #1ns;
+    arvalid = 1'b0;
+  end
+
+  // Both resets are released together, 2 ns after edge RESET_CYCLES. The
+  // outputs of cycle n are sampled 1 ns before edge n + 1.
+  initial begin
+    for (int cycle = 0; cycle < RESET_CYCLES + RUN_CYCLES; cycle++) begin
+      @(posedge clk);
+      if (cycle == RESET_CYCLES) begin
+        #2ns;
+        rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+        #(PERIOD - 3ns);
+      end else begin
+        #(PERIOD - 1ns);
+      end
+      check_outputs(cycle, cycle >= FIRST_CHECKED);
+    end
+    $display("XCHECK tororo_smc: resets released after edge %0d, outputs checked from cycle %0d to %0d",
+             RESET_CYCLES, FIRST_CHECKED, RESET_CYCLES + RUN_CYCLES - 1);
+    if (report() + expect_activity({"core0_step", "core3_step", "s_axil_arready", "s_axil_rvalid"}) != 0) begin
+      $error("XCHECK FAIL: a control output of tororo_smc is unknown");
+    end else begin
+      $display("XCHECK PASS");
+    end
+    $finish;
+  end
+
+endmodule
