@@ -30,4 +30,5 @@ model:
 include tools/synth.mk
 include tools/top_pnr.mk
 include tools/reports.mk
+include tools/sim.mk
 include tools/engine_pnr.mk
