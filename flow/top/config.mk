@@ -1,4 +1,4 @@
-# Tororo-SMC top level, floorplan through detailed placement
+# Tororo-SMC top level layout
 
 export DESIGN_NAME = tororo_smc
 export DESIGN_NICKNAME = tororo_smc
@@ -10,6 +10,7 @@ PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 # Inputs
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/tororo_smc.func.sdc
 export TOP_SDC := $(SDC_FILE)
+export TOP_LAYOUT_SDC = $(TOP_FLOW_DIR)/layout.sdc
 export ENGINE_LEF ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine.lef
 export ENGINE_SLOW_LIB ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine_slow.lib
 export ENGINE_FAST_LIB ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine_fast.lib
@@ -52,6 +53,41 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# Liberty limits every net to a fanout of 8, the clock too. The tree is
+# balanced to the clock tree delay that the engine's views give at their clk
+# pins.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+# The port budgets count from the mean clock arrival, which exists only once
+# the tree is built, so repair runs in our own hook after the constraints
+# are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna_cells.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_report.tcl
+
+# Fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final
+# The engine's layout is merged once the engine is routed; until then its
+# cell stays empty in the GDS.
+export ENGINE_GDS ?= $(PROJECT_DIR)/build/engine/final/smc_engine.gds
+ifneq ($(wildcard $(ENGINE_GDS)),)
+export ADDITIONAL_GDS = $(ENGINE_GDS)
+else
+# The platform sets this list after us, so it is overridden here.
+override export GDS_ALLOW_EMPTY = smc_engine
+endif
+# The grid is judged from the ten taps by ir_estimate.tcl and by sign-off,
+# so the final report's own drop analysis, which knows no sources, is left
+# out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -135,7 +135,9 @@ foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
         set x0 $edge_clear
         set x1 [expr {[$box xMin] - $site_width}]
     } else {
-        set x0 [expr {[$box xMax] + $site_width}]
+        # The east engines stand on the manufacturing grid only, so their
+        # islands start on the next whole site, where the fillers can go.
+        set x0 [expr {int(ceil(double([$box xMax] + $site_width) / $site_width)) * $site_width}]
         set x1 [expr {min($x0 + $island_width, $die_width - $edge_clear)}]
     }
     set sites [expr {($x1 - $x0) / $site_width}]
