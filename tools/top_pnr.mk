@@ -1,5 +1,5 @@
-# Top level layout through placement: laypnr runs the OpenROAD flow scripts
-# on the synthesized netlist, with the hooks in flow/top.
+# Top level layout: laypnr runs the OpenROAD flow scripts on the synthesized
+# netlist, with the hooks in flow/top.
 
 TOP_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 TOP_PROJECT := $(abspath $(dir $(TOP_MAKEFILE))/..)
@@ -7,8 +7,9 @@ TOP_WORK ?= $(TOP_PROJECT)/build/top/flow
 TOP_CONFIG := $(TOP_PROJECT)/flow/top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/tororo_smc/base
 
-# Four threads while other runs share the machine, eight when alone
-TOP_THREADS ?= 4
+# A run repeats exactly only at the thread count it was made with, and
+# another layout run shares the machine, so the count is pinned.
+TOP_THREADS = 6
 
 # Synthesized top (smc_engine kept as a black box) and the placed engine's
 # abstract, as the engine's own make include writes it
@@ -17,6 +18,7 @@ TOP_ENGINE_ABSTRACT ?= $(TOP_PROJECT)/build/engine/abstract
 ENGINE_LEF ?= $(TOP_ENGINE_ABSTRACT)/smc_engine.lef
 ENGINE_SLOW_LIB ?= $(TOP_ENGINE_ABSTRACT)/smc_engine_slow.lib
 ENGINE_FAST_LIB ?= $(TOP_ENGINE_ABSTRACT)/smc_engine_fast.lib
+ENGINE_GDS ?= $(TOP_PROJECT)/build/engine/final/smc_engine.gds
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -26,13 +28,21 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
     ENGINE_LEF=$(ENGINE_LEF) \
     ENGINE_SLOW_LIB=$(ENGINE_SLOW_LIB) \
-    ENGINE_FAST_LIB=$(ENGINE_FAST_LIB)
+    ENGINE_FAST_LIB=$(ENGINE_FAST_LIB) \
+    ENGINE_GDS=$(ENGINE_GDS) \
+    PNR_AIM_PARTS="$(TOP_AIM_PARTS)"
+
+# laypnr's repairs buffer nets against crosstalk from their neighbours, which
+# no limit of the specification asks for and which floods a top with
+# buffers, so that cure is off.
+TOP_AIM_PARTS = -noise_cures 0
 
 # The netlist is taken as given, so later calls must not redo the copy
 TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-def top-report top-ir top-picture \
-    top-replace top-refloorplan top-check top-place-checks
+    top-replace top-refloorplan top-check top-place-checks \
+    top-cts top-grt top-route top-final
 
 top-synth: $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB)
 	$(TOP_FLOW) synth
@@ -107,3 +117,48 @@ top-check:
 top-place-checks:
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run \
 	    RUN_SCRIPT=$(TOP_PROJECT)/flow/top/place_checks.tcl RUN_LOG_NAME_STEM=place_checks
+
+# Clock tree, routing and final stages
+# Each stage's database is a file target on the stage before it and on its
+# own hooks, so a change reruns the flow from the stage that it touches.
+TOP_FLOW_DIR = $(TOP_PROJECT)/flow/top
+TOP_FINAL = $(TOP_PROJECT)/build/top/final
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_FINAL)/tororo_smc.def $(TOP_FINAL)/tororo_smc.gds $(TOP_FINAL)/tororo_smc.v
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/cts_repair.tcl \
+    $(TOP_FLOW_DIR)/layout.sdc $(TOP_FLOW_DIR)/stage_report.tcl
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-cts
+	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/antenna_cells.tcl \
+    $(TOP_FLOW_DIR)/fastroute.tcl $(TOP_FLOW_DIR)/grt_report.tcl
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-grt
+	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=5_route
+
+# The final DEF and netlist come from the final report; the GDS merges the
+# engine's layout once it exists.
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(wildcard $(ENGINE_GDS))
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-gds
+
+$(TOP_FINAL)/tororo_smc.def: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TOP_FINAL)
+	cp $< $@
+
+$(TOP_FINAL)/tororo_smc.v: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.v $@
+
+$(TOP_FINAL)/tororo_smc.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_FINAL)
+	cp $< $@
