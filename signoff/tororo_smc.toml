@@ -16,7 +16,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "smc_engine"
 lef = "build/engine/abstract/smc_engine.lef"
 gds = "build/engine/final/smc_engine.gds"
-lib = { slow = "build/engine/abstract/smc_engine_slow.lib", fast = "build/engine/abstract/smc_engine_fast.lib" }
+lib = { slow = "build/engine/abstract/smc_engine_slow.lib", typical = "build/engine/abstract/smc_engine_typ.lib", fast = "build/engine/abstract/smc_engine_fast.lib" }
 
 [[mode]]
 name = "func"
