@@ -50,7 +50,7 @@ flow's ``6_final.spef``) on the run of ``make ir-report`` that took 53 s.
 level        workload power     worst drop VDD / VSS       worst density (% of LEF)
 ============ ======== ========= ========================= =========================
 engine       func     19.53 mW  5.42 / 9.90 mV (0.83%)    10.9 (Metal5, via pad)
-engine       mbist    26.22 mW  2.35 / 5.60 mV (0.47%)    about 11 (Metal5)
+engine       mbist    26.22 mW  2.35 / 5.60 mV (0.47%)    6.9 (Metal5, 2 um strap)
 top          func     94.86 mW  74.45 / 76.18 mV (6.35%)  41.7 (Metal5, via pad)
 top          mbist    112.61 mW 74.10 / 76.28 mV (6.36%)  41.7 (Metal5, via pad)
 ============ ======== ========= ========================= =========================
