@@ -13,6 +13,7 @@ FLOP = re.compile(r"sg13g2_(df|sdf|sed)")
 LATCH = re.compile(r"sg13g2_dl(l|h)")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
 INVERTER = re.compile(r"sg13g2_inv")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 
 
 class Module:
@@ -23,6 +24,7 @@ class Module:
         self.loads = {}          # net -> [(instance, pin bit)]
         self.assigns = {}        # net -> [net it drives]
         self.outputs = set()
+        self.drivers = {}        # net -> (instance, pin bit)
 
 
 def tokens(text):
@@ -111,8 +113,16 @@ def parse(paths):
         module.instances = {name: (cell, expand(modules, cell, pins))
                             for name, (cell, pins) in module.instances.items()}
         for name, (cell, pins) in module.instances.items():
+            child = modules.get(cell)
             for pin, net in pins.items():
-                module.loads.setdefault(net, []).append((name, pin))
+                if child:
+                    output = child.ports.get(pin.split("[")[0], ("input",))[0] == "output"
+                else:
+                    output = pin in OUTPUT_PINS
+                if output:
+                    module.drivers[net] = (name, pin)
+                else:
+                    module.loads.setdefault(net, []).append((name, pin))
     return modules
 
 
@@ -176,6 +186,7 @@ class Tracer:
     def trace(self, module, port, where=""):
         """Follow a chain from an input port to an output port."""
         flops = []
+        steps = []
         lockups = 0
         inverted = 0
         segments = []
@@ -192,12 +203,13 @@ class Tracer:
             inverted ^= flip
             if kind == "port":
                 return {"port": port, "end": target, "length": len(flops), "lockups": lockups,
-                        "inverted": inverted, "flops": flops, "segments": segments}
+                        "inverted": inverted, "flops": flops, "segments": segments, "steps": steps}
             if kind == "block":
                 instance, pin = target
                 cell, pins = module.instances[instance]
                 inner = self.trace(self.modules[cell], pin, f"{where}{instance}/")
                 flops.extend(inner["flops"])
+                steps.extend(inner["steps"])
                 lockups += inner["lockups"]
                 inverted ^= inner["inverted"]
                 segments.append({"block": f"{where}{instance}", "in": pin, "out": inner["end"],
@@ -209,17 +221,53 @@ class Tracer:
             name = f"{where}{target}"
             if kind == "latch":
                 lockups += 1
+                steps.append(("latch", name, None))
                 net = pins["Q"]
             else:
                 if name in flops:
                     raise ChainError(f"{where}{port}: the chain loops back to {name}")
                 flops.append(name)
+                steps.append(("flop", name, self.clock_root(module, where, pins["CLK"])))
                 if "Q" in pins:
                     net = pins["Q"]
                 else:
                     net = pins["Q_N"]
                     inverted ^= 1
             last = name
+
+
+    def clock_root(self, module, where, net):
+        """Where a flop's clock starts: a port of its own module or a cell that is
+        not a buffer. A block's flops therefore never share a root with the top's."""
+        while True:
+            sources = [source for source, targets in module.assigns.items() if net in targets]
+            if sources:
+                net = sources[0]
+                continue
+            if net not in module.drivers:
+                return f"{where}{net}"
+            driver, pin = module.drivers[net]
+            cell, pins = module.instances[driver]
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                net = pins["A"]
+            else:
+                return f"{where}{driver}"
+
+
+def unguarded_crossings(chain):
+    """Neighbouring flops on different clock roots with no lockup latch between them."""
+    crossings = []
+    previous = None
+    latched = False
+    for kind, name, root in chain["steps"]:
+        if kind == "latch":
+            latched = True
+            continue
+        if previous and previous[1] != root and not latched:
+            crossings.append(f"{previous[0]} ({previous[1]}) -> {name} ({root})")
+        previous = (name, root)
+        latched = False
+    return crossings
 
 
 class ChainError(Exception):
@@ -263,6 +311,8 @@ def trace_command(arguments):
             continue
         if chain["end"] != arguments.scan_out % index:
             errors.append(f"{chain['port']} ends at {chain['end']}")
+        for crossing in unguarded_crossings(chain):
+            errors.append(f"{chain['port']} changes clock with no lockup latch: {crossing}")
         chains.append(chain)
 
     # every flop on exactly one chain
@@ -288,7 +338,8 @@ def trace_command(arguments):
                            for part in chain["segments"])
         own = chain["length"] - sum(part["length"] for part in chain["segments"])
         detail = f" ({parts} + own {own})" if parts else ""
-        print(f"chain {chain['port']} -> {chain['end']}: {chain['length']} flops, "
+        roots = len({root for kind, name, root in chain["steps"] if kind == "flop"})
+        print(f"chain {chain['port']} -> {chain['end']}: {chain['length']} flops on {roots} clock root{'' if roots == 1 else 's'}, "
               f"{chain['lockups']} lockup latches, {'inverted' if chain['inverted'] else 'true'}{detail}")
     print(f"{len(every)} flops, {len(chained)} on chains")
     if spread is not None:
@@ -307,7 +358,8 @@ def trace_command(arguments):
 
 
 def break_command(arguments):
-    """Cut one chain and shorten another by one flop, in a copy of the netlist."""
+    """Cut one chain, shorten another by one flop and take the first lockup
+    latch out of a third, in a copy of the netlist."""
     with open(arguments.trace) as handle:
         chains = json.load(handle)["chains"]
     with open(arguments.netlist) as handle:
@@ -316,20 +368,31 @@ def break_command(arguments):
     module = modules[arguments.top]
     edits = []
 
-    # Cut: the flop in the middle of the first chain takes a net that nothing drives
+    # Cut: the flop in the middle of the chain takes a net that nothing drives
     cut = own_flops(chains[arguments.cut], module)
-    victim = cut[len(cut) // 2]
-    edits.append((victim, "scan_cut_open"))
+    edits.append((cut[len(cut) // 2], "SCD", "scan_cut_open"))
 
     # Skip: a flop takes the scan data of its predecessor's predecessor
     skip = own_flops(chains[arguments.skip], module)
     middle = len(skip) // 2
     previous = module.instances[skip[middle - 1]][1]
-    edits.append((skip[middle], previous["SCD"]))
+    edits.append((skip[middle], "SCD", previous["SCD"]))
 
-    for instance, net in edits:
-        text = set_pin(text, instance, "SCD", net)
-        print(f"{instance}: SCD now on {net}")
+    # Unlatch: the flop behind the latch takes the latch's input, and the
+    # latch is left on an undriven net
+    steps = chains[arguments.unlatch]["steps"]
+    for position, (kind, name, root) in enumerate(steps[:-1]):
+        follower = steps[position + 1][1]
+        if kind == "latch" and name in module.instances and follower in module.instances:
+            edits.append((follower, "SCD", module.instances[name][1]["D"]))
+            edits.append((name, "D", "scan_cut_open"))
+            break
+    else:
+        raise SystemExit(f"chain {arguments.unlatch} has no lockup latch of its own")
+
+    for instance, pin, net in edits:
+        text = set_pin(text, instance, pin, net)
+        print(f"{instance}: {pin} now on {net}")
     header = re.search(rf"module {re.escape(arguments.top)} \(.*?\);\n", text, flags=re.S)
     text = text[:header.end()] + " wire scan_cut_open;\n" + text[header.end():]
     with open(arguments.output, "w") as handle:
@@ -373,11 +436,12 @@ def main():
     trace.add_argument("--plusargs")
     trace.add_argument("netlist", nargs="+")
 
-    broken = commands.add_parser("break", help="write a copy with one chain cut and one shortened")
+    broken = commands.add_parser("break", help="write a copy with three chains broken")
     broken.add_argument("--top", required=True)
     broken.add_argument("--trace", required=True)
     broken.add_argument("--cut", type=int, default=1)
     broken.add_argument("--skip", type=int, default=2)
+    broken.add_argument("--unlatch", type=int, default=0)
     broken.add_argument("--output", required=True)
     broken.add_argument("netlist")
 
