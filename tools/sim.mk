@@ -63,14 +63,19 @@ define scan_trace
 		$(4) > $(1)/trace.log 2>&1; status=$$?; cat $(1)/trace.log; exit $$status
 endef
 
-# $(call scan_broken,DIR,TOP,CHAINS,CUT,SKIP,NETLIST,OTHER NETLISTS) cuts
-# chain CUT and shortens chain SKIP by one flop in a copy; the tracer and the
-# shift must both fail on exactly those two chains
+# $(call scan_broken,DIR,TOP,CHAINS,CUT SKIP UNLATCH,NETLIST,OTHER NETLISTS)
+# writes a copy in which chain CUT is cut, chain SKIP is one flop short and
+# chain UNLATCH passes a clock change without its lockup latch. The tracer
+# must report all three. The shift bench then runs on the copy.
 define scan_broken
-	$(SCAN_TRACE) break --top $(2) --trace $(1)/trace.json --cut $(4) --skip $(5) \
-		--output $(1)/broken.v $(6) > $(1)/broken.log 2>&1 || { cat $(1)/broken.log; exit 1; }
-	if $(SCAN_TRACE) trace --top $(2) --chains $(3) $(1)/broken.v $(7) > $(1)/broken_trace.log 2>&1; then \
+	$(SCAN_TRACE) break --top $(2) --trace $(1)/trace.json --cut $(word 1,$(4)) --skip $(word 2,$(4)) \
+		--unlatch $(word 3,$(4)) --output $(1)/broken.v $(5) > $(1)/broken.log 2>&1 \
+		|| { cat $(1)/broken.log; exit 1; }
+	if $(SCAN_TRACE) trace --top $(2) --chains $(3) $(1)/broken.v $(6) > $(1)/broken_trace.log 2>&1; then \
 		echo "$(2): the tracer passed the broken copy"; exit 1; fi
+	grep -q '^ERROR: scan_in\[$(word 1,$(4))\]: the chain stops' $(1)/broken_trace.log
+	grep -q '^ERROR: scan_in\[$(word 2,$(4))\]: the chain branches' $(1)/broken_trace.log
+	grep -q '^ERROR: scan_in\[$(word 3,$(4))\] changes clock with no lockup latch' $(1)/broken_trace.log
 	grep '^ERROR' $(1)/broken_trace.log | sed 's/^/    as expected: /'
 endef
 
@@ -82,17 +87,17 @@ scan-engine:
 	$(call sim_expect_pass,smc_engine_scan_tb,$(SCAN_DIR)/engine/shift.log,-nospecify \
 		-f $(SCAN_DIR)/engine/chains.f $(SCAN_BENCH) $(SIM_PROJECT)/tests/scan/smc_engine_scan_tb.sv \
 		$(SCAN_DIR)/engine/smc_engine.v,SCAN)
-	@echo "negative case: chain 1 cut, chain 2 one flop short"
-	$(call scan_broken,$(SCAN_DIR)/engine,smc_engine,4,1,2,$(SCAN_DIR)/engine/smc_engine.v,)
+	@echo "negative case: chain 1 cut, chain 2 one flop short, chain 0 without a lockup latch"
+	$(call scan_broken,$(SCAN_DIR)/engine,smc_engine,4,1 2 0,$(SCAN_DIR)/engine/smc_engine.v,)
 	$(call sim_expect_fail,smc_engine_scan_tb,$(SCAN_DIR)/engine/broken_shift.log,-nospecify \
 		-f $(SCAN_DIR)/engine/chains.f $(SCAN_BENCH) $(SIM_PROJECT)/tests/scan/smc_engine_scan_tb.sv \
 		$(SCAN_DIR)/engine/broken.v,SCAN,^SCAN chain 1: .*FAIL)
 	grep -Eq '^SCAN chain 2: .*FAIL' $(SCAN_DIR)/engine/broken_shift.log
-	test $$(grep -Ec '^SCAN chain [03]: .*PASS' $(SCAN_DIR)/engine/broken_shift.log) -eq 2
+	grep -Eq '^SCAN chain 3: .*PASS' $(SCAN_DIR)/engine/broken_shift.log
 	@echo "scan-engine: PASS"
 
-# The top's own flops are cut and shortened in chains 5 and 3, the engines'
-# chains are left whole.
+# The faults of the negative case sit in the top's own segments, and the
+# engines' chains are left whole.
 scan-top:
 	rm -rf $(SCAN_DIR)/top
 	mkdir -p $(SCAN_DIR)/top
@@ -102,13 +107,13 @@ scan-top:
 	$(call sim_expect_pass,tororo_smc_scan_tb,$(SCAN_DIR)/top/shift.log,-nospecify \
 		-f $(SCAN_DIR)/top/chains.f $(SCAN_BENCH) $(SIM_PROJECT)/tests/scan/tororo_smc_scan_tb.sv \
 		$(SCAN_DIR)/top/tororo_smc.v $(SCAN_DIR)/top/smc_engine.v,SCAN)
-	@echo "negative case: chain 5 cut, chain 3 one flop short"
-	$(call scan_broken,$(SCAN_DIR)/top,tororo_smc,8,5,3,$(SCAN_DIR)/top/tororo_smc.v,$(SCAN_DIR)/top/smc_engine.v)
+	@echo "negative case: chain 5 cut, chain 3 one flop short, chain 1 without a lockup latch"
+	$(call scan_broken,$(SCAN_DIR)/top,tororo_smc,8,5 3 1,$(SCAN_DIR)/top/tororo_smc.v,$(SCAN_DIR)/top/smc_engine.v)
 	$(call sim_expect_fail,tororo_smc_scan_tb,$(SCAN_DIR)/top/broken_shift.log,-nospecify \
 		-f $(SCAN_DIR)/top/chains.f $(SCAN_BENCH) $(SIM_PROJECT)/tests/scan/tororo_smc_scan_tb.sv \
 		$(SCAN_DIR)/top/broken.v $(SCAN_DIR)/top/smc_engine.v,SCAN,^SCAN chain 5: .*FAIL)
 	grep -Eq '^SCAN chain 3: .*FAIL' $(SCAN_DIR)/top/broken_shift.log
-	test $$(grep -Ec '^SCAN chain [012467]: .*PASS' $(SCAN_DIR)/top/broken_shift.log) -eq 6
+	test $$(grep -Ec '^SCAN chain [02467]: .*PASS' $(SCAN_DIR)/top/broken_shift.log) -eq 5
 	@echo "scan-top: PASS"
 
 # Four-state reset check
