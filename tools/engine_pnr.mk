@@ -1,8 +1,10 @@
-# Engine partition layout through placement: laypnr runs the OpenROAD flow
-# scripts on the synthesized netlist, with the hooks in flow/engine and
-# flow/common. Pictures come from openroad, which draws what laypnr cannot.
+# Engine partition layout: laypnr runs the OpenROAD flow scripts on the
+# synthesized netlist, with the hooks in flow/engine and flow/common, from
+# the floorplan to the routed GDS. Pictures come from openroad, which draws
+# what laypnr cannot.
 
-ENGINE_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ENGINE_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+ENGINE_PROJECT := $(abspath $(dir $(ENGINE_MAKEFILE))/..)
 ENGINE_WORK ?= $(ENGINE_PROJECT)/build/engine
 ENGINE_CONFIG := $(ENGINE_PROJECT)/flow/engine/config.mk
 ENGINE_NETLIST ?= $(ENGINE_PROJECT)/build/synth/smc_engine/smc_engine.v
@@ -12,8 +14,14 @@ ENGINE_VIEWER = openroad
 # A run repeats exactly only at the thread count it was made with, so each
 # target pins its own.
 ENGINE_CI_THREADS = 4
-ENGINE_PLACE_THREADS = 8
+ENGINE_PLACE_THREADS = 6
 ENGINE_SEED = 1
+
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it.
+# CTS_ARGS replaces the flow's own tree options, so the cluster size and
+# buffer distance of config.mk are repeated here.
+ENGINE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15
 
 # $(call engine_flow,VARIANT,THREADS) runs the flow in build/engine/VARIANT
 engine_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -24,7 +32,8 @@ engine_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OR_SEED=$(ENGINE_SEED) \
 	SYNTH_NETLIST_FILES=$(ENGINE_NETLIST) \
 	ENGINE_NETLIST=$(ENGINE_NETLIST) \
-	ENGINE_OUTLINE_FILE=$(ENGINE_OUTLINE)
+	ENGINE_OUTLINE_FILE=$(ENGINE_OUTLINE) \
+	CTS_ARGS="$(ENGINE_CTS_ARGS)"
 engine_results = $(ENGINE_WORK)/$(1)/results/ihp-sg13g2/smc_engine/base
 engine_reports = $(ENGINE_WORK)/$(1)/reports/ihp-sg13g2/smc_engine/base
 
@@ -40,7 +49,7 @@ ENGINE_OUTLINE = $(ENGINE_WORK)/outline.mk
 ENGINE_ABSTRACT = $(ENGINE_WORK)/abstract
 
 .PHONY: engine-outline engine-floorplan engine-ci engine-place engine-report \
-	engine-image engine-abstract
+	engine-image engine-placed engine-cts engine-grt engine-route engine-final engine-abstract
 
 # Outline from the netlist's area, until config.mk holds the frozen one
 $(ENGINE_OUTLINE): $(ENGINE_NETLIST) $(ENGINE_PROJECT)/flow/engine/outline.tcl
@@ -64,21 +73,38 @@ engine-ci: $(ENGINE_OUTLINE)
 		LEVEL=engine FLOORPLAN_LEGALIZE=1 FLOORPLAN_DB=$(call engine_results,ci)/3_3_place_gp.odb
 	$(call engine_def,ci,3_3_place_gp)
 
-# Floorplan, grid and scan replacement alone
-engine-floorplan: $(ENGINE_OUTLINE)
-	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) synth
-	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) floorplan
-	$(call engine_def,place,2_floorplan)
+ENGINE_RESULTS = $(call engine_results,place)
 
-# Detailed placement, with the floorplan check, the timing and congestion
-# report, and a picture
-engine-place: engine-floorplan
+# The flow copies the netlist with its old date, so its own synthesis step
+# would run again on every call and drag every later stage with it. A stamp
+# stands for the netlist's copy instead.
+ENGINE_NETLIST_STAMP = $(ENGINE_WORK)/place/netlist.stamp
+
+$(ENGINE_NETLIST_STAMP): $(ENGINE_NETLIST) $(ENGINE_OUTLINE) \
+		$(ENGINE_PROJECT)/flow/engine/layout.sdc $(ENGINE_PROJECT)/constraints/smc_engine.func.sdc
+	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) synth
+	touch $@
+
+# DEF beside a stage's database, rewritten only when the database changed
+$(ENGINE_RESULTS)/%.def: $(ENGINE_RESULTS)/%.odb
+	$(call engine_def,place,$*)
+
+# Floorplan, grid and scan replacement alone
+engine-floorplan: $(ENGINE_NETLIST_STAMP)
+	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) floorplan
+	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/2_floorplan.def
+
+# Detailed placement alone, and with the floorplan check, the timing and
+# congestion report, and a picture
+engine-placed: engine-floorplan
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) place
-	$(call engine_def,place,3_place)
+	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/3_place.def
+
+engine-place: engine-placed
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) run \
 		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		LEVEL=engine FLOORPLAN_DB=$(call engine_results,place)/3_place.odb
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) engine-report engine-image
+		LEVEL=engine FLOORPLAN_DB=$(ENGINE_RESULTS)/3_place.odb
+	$(MAKE) -f $(ENGINE_MAKEFILE) engine-report engine-image
 
 engine-report:
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) run \
@@ -88,22 +114,64 @@ engine-image:
 	QT_QPA_PLATFORM=offscreen $(call engine_flow,place,1) $(call engine_keep,place) \
 		OPENROAD_EXE=$$(command -v $(ENGINE_VIEWER)) run \
 		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
-		LAYOUT_DEF=$(call engine_results,place)/3_place.def \
+		LAYOUT_DEF=$(ENGINE_RESULTS)/3_place.def \
 		LAYOUT_PICTURE=$(ENGINE_WORK)/smc_engine_place.png PICTURE_RESOLUTION=1.0
 
-# Abstract of the placed engine for the top: the LEF and one timing view per
-# corner, each written in a session of its own so that no view takes another
-# corner's delays. The views come from a copy of the constraints without the
-# input drivers, whose lines name the slow library and so break the fast
-# session.
+# Clock tree with repair behind it, global route (with antenna repair),
+# detailed route and fill cells, and the final database with its extraction
+# and GDS. Each target lets the flow redo only the stages whose inputs
+# changed, and writes a DEF beside each stage's database.
+engine-cts: engine-placed
+	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) cts
+	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/4_cts.def
+
+engine-grt: engine-cts
+	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) grt
+	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/5_1_grt.def
+
+engine-route: engine-grt
+	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) route
+	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/5_route.def
+
+ENGINE_FINAL = $(ENGINE_WORK)/final
+
+engine-final: engine-route
+	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) finish
+	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) run \
+		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/engine/report_final.tcl RUN_LOG_NAME_STEM=report_final
+	mkdir -p $(ENGINE_FINAL)
+	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_FINAL)/smc_engine.def
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_FINAL)/smc_engine.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_FINAL)/smc_engine.v
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_FINAL)/smc_engine.sdc
+	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_FINAL)/smc_engine.spef
+	QT_QPA_PLATFORM=offscreen $(call engine_flow,place,1) $(call engine_keep,place) \
+		OPENROAD_EXE=$$(command -v $(ENGINE_VIEWER)) run \
+		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
+		LAYOUT_DEF=$(ENGINE_FINAL)/smc_engine.def \
+		LAYOUT_PICTURE=$(ENGINE_FINAL)/smc_engine.png PICTURE_RESOLUTION=1.0
+
+# Abstract for the top: the LEF and one timing view per corner, each written
+# in a session of its own so that no view takes another corner's delays. The
+# views come from a copy of the constraints without the input drivers, whose
+# lines name the slow library and so break the fast session. The routed
+# engine is taken, with its extracted parasitics, once it exists, and the
+# placed one before.
+ENGINE_ABSTRACT_STAGE = $(if $(wildcard $(ENGINE_RESULTS)/6_final.odb),6_final,3_place)
+
 engine-abstract:
 	mkdir -p $(ENGINE_ABSTRACT)
-	cp $(call engine_results,place)/3_place.odb $(call engine_results,place)/3_place_abstract.odb
-	grep -v '^set_driving_cell' $(call engine_results,place)/3_place.sdc \
-		> $(call engine_results,place)/3_place_abstract.sdc
+	cp $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE).odb \
+		$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE)_abstract.odb
+	grep -v '^set_driving_cell' $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE).sdc \
+		> $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE)_abstract.sdc
+	if [ -f $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE).spef ]; then \
+		cp $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE).spef \
+			$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE)_abstract.spef; fi
 	for corner in slow typ fast; do \
 		$(call engine_flow,place,1) $(call engine_keep,place) do-generate_abstract \
-			ABSTRACT_SOURCE=3_place_abstract CORNERS=$$corner || exit 1; \
-		cp $(call engine_results,place)/smc_engine_$$corner.lib $(ENGINE_ABSTRACT)/ || exit 1; \
+			ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_STAGE)_abstract CORNERS=$$corner || exit 1; \
+		cp $(ENGINE_RESULTS)/smc_engine_$$corner.lib $(ENGINE_ABSTRACT)/ || exit 1; \
 	done
-	cp $(call engine_results,place)/smc_engine.lef $(ENGINE_ABSTRACT)/smc_engine.lef
+	cp $(ENGINE_RESULTS)/smc_engine.lef $(ENGINE_ABSTRACT)/smc_engine.lef
+	echo "$(ENGINE_ABSTRACT_STAGE)" > $(ENGINE_ABSTRACT)/source.txt
