@@ -86,6 +86,7 @@ foreach {bar x0 x1} [list \
 # returned is where the end's TopMetal1 must go.
 set ::strap_ends 0
 set ::jumpers 0
+set ::jumper_spans {}
 proc reach {net x0 x1 edge} {
     if {![dict exists $::zones $edge]} {
         utl::error FLW 921 "strap end at y [expr {double($edge) / $::dbu}] um meets no bar"
@@ -99,6 +100,7 @@ proc reach {net x0 x1 edge} {
     }
     draw $net $::metal5 $x0 [expr {$edge + $direction * $::jumper_start}] \
         $x1 [expr {$outer_near + $direction * $::overlap}]
+    lappend ::jumper_spans [list $net $x0 $x1]
     incr ::jumpers
     return [expr {$edge + $direction * $::via_strip}]
 }
@@ -199,10 +201,55 @@ foreach net {VDD VSS} {
     }
 }
 
+# Channel bars backed on Metal2 to Metal5
+# Beside the spine the channel carries no signals, so each channel bar gets
+# a copy on every lower layer there. Four layers at 0.103 ohm per square add
+# about four fifths to the conductance of a TopMetal1 bar (0.021 ohm per
+# square). On Metal5 the copy leaves a gap round each jumper of the other
+# rail that passes under it.
+set backing_gap [um 1.0]
+set spans [list [expr {[$engine0 xMin] + $backing_gap}] [expr {$spine_x0 - $backing_gap}] \
+    [expr {$spine_x1 + $backing_gap}] [expr {[$engine1 xMax] - $backing_gap}]]
+foreach bar [list $channel_low $channel_high] {
+    lassign $bar net near far
+    foreach {x0 x1} $spans {
+        foreach layer_name {Metal2 Metal3 Metal4} {
+            draw $net [$tech findLayer $layer_name] $x0 $near $x1 $far
+        }
+        set pieces [list [list $x0 $x1]]
+        foreach jumper [lsort -integer -index 1 $::jumper_spans] {
+            lassign $jumper jumper_net jumper_x0 jumper_x1
+            if {$jumper_net eq $net} { continue }
+            set cut_x0 [expr {$jumper_x0 - $backing_gap}]
+            set cut_x1 [expr {$jumper_x1 + $backing_gap}]
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece piece_x0 piece_x1
+                if {$cut_x1 <= $piece_x0 || $cut_x0 >= $piece_x1} {
+                    lappend kept $piece
+                    continue
+                }
+                if {$cut_x0 > $piece_x0} { lappend kept [list $piece_x0 $cut_x0] }
+                if {$cut_x1 < $piece_x1} { lappend kept [list $cut_x1 $piece_x1] }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lassign $piece piece_x0 piece_x1
+            if {$piece_x1 - $piece_x0 > [um 2.0]} {
+                draw $net $metal5 $piece_x0 $near $piece_x1 $far
+            }
+        }
+    }
+}
+
 # Vias wherever shapes of one net overlap
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing
 add_pdn_connect -layers {Metal1 TopMetal1}
+add_pdn_connect -layers {Metal2 Metal3}
+add_pdn_connect -layers {Metal3 Metal4}
+add_pdn_connect -layers {Metal4 Metal5}
 add_pdn_connect -layers {Metal5 TopMetal1}
 pdngen

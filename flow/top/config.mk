@@ -56,9 +56,12 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # Liberty limits every net to a fanout of 8, the clock too. The tree is
 # balanced to the clock tree delay that the engine's views give at their clk
-# pins.
+# pins (1.42 to 1.93 ns at the slow corner), so the branch to the engines
+# sets the latency of the whole tree. No buffer distance is given: at 160 um
+# the engines' branch took 2.0 ns and the top's registers 3.6 ns, which the
+# reset inputs' 7.5 ns bound could not carry. The tree builder's own
+# spacing gave 0.77 and 2.2 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so repair runs in our own hook after the constraints
 # are read again.
