@@ -30,19 +30,15 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     ENGINE_SLOW_LIB=$(ENGINE_SLOW_LIB) \
     ENGINE_FAST_LIB=$(ENGINE_FAST_LIB) \
     ENGINE_GDS=$(ENGINE_GDS) \
-    PNR_AIM_PARTS="$(TOP_AIM_PARTS)"
-
-# laypnr's repairs buffer nets against crosstalk from their neighbours, which
-# no limit of the specification asks for and which floods a top with
-# buffers, so that cure is off.
-TOP_AIM_PARTS = -noise_cures 0
+    PRE_FLOORPLAN_TCL=$(TOP_PROJECT)/tools/top_pnr_settings.tcl \
+    PRE_CTS_TCL=$(TOP_PROJECT)/tools/top_pnr_settings.tcl
 
 # The netlist is taken as given, so later calls must not redo the copy
 TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-def top-report top-ir top-picture \
     top-replace top-refloorplan top-check top-place-checks \
-    top-cts top-grt top-route top-final
+    top-cts top-grt top-route top-final top-final-picture
 
 top-synth: $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB)
 	$(TOP_FLOW) synth
@@ -129,8 +125,8 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_FINAL)/tororo_smc.def $(TOP_FINAL)/tororo_smc.gds $(TOP_FINAL)/tororo_smc.v
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/cts_repair.tcl \
-    $(TOP_FLOW_DIR)/layout.sdc $(TOP_FLOW_DIR)/stage_report.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_FLOW_DIR)/cts_repair.tcl \
+    $(TOP_FLOW_DIR)/layout.sdc $(TOP_FLOW_DIR)/stage_report.tcl $(TOP_PROJECT)/tools/top_pnr_settings.tcl
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-cts
 	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=4_cts
 
@@ -162,3 +158,8 @@ $(TOP_FINAL)/tororo_smc.v: $(TOP_RESULTS)/6_final.def
 $(TOP_FINAL)/tororo_smc.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_FINAL)
 	cp $< $@
+
+# Picture of the routed top, drawn by openroad from the final DEF
+top-final-picture: $(TOP_FINAL)/tororo_smc.def
+	env QT_QPA_PLATFORM=offscreen DEF=$(TOP_FINAL)/tororo_smc.def PNG=$(TOP_FINAL)/tororo_smc.png \
+	    ENGINE_LEF=$(ENGINE_LEF) openroad -exit $(TOP_PROJECT)/flow/top/picture.tcl
