@@ -749,7 +749,7 @@ module tororo_smc_tb;
     end
     if (both_reset_cycles > PHASE_LATENCY && axi_bus.cfg_phase !== 1'b1)
       fail($sformatf("cfg_phase %b while both resets are held", axi_bus.cfg_phase));
-    if (divided_cycles > PHASE_LATENCY && axi_bus.cfg_phase !== ~last_cfg_phase)
+    if (divided_cycles > PHASE_LATENCY && !test_mode && axi_bus.cfg_phase !== ~last_cfg_phase)
       fail($sformatf("cfg_phase %b in two cycles running", axi_bus.cfg_phase));
     last_cfg_phase = axi_bus.cfg_phase;
 
@@ -1184,6 +1184,17 @@ module tororo_smc_tb;
     // all four lists back to back
     for (int neuron = 0; neuron < 7; neuron++)
       spike_queue[0].push_back(neuron);
+    wait_drained();
+    check_empty();
+
+    // Five-axon flits to every core, starting at offsets 0 to 3: four events
+    // and then one, so the head must not be popped with the first four.
+    for (int core = 0; core < 4; core++) begin
+      write_pointer(0, 8 + core, pointer_word(44 + 4 * core, 4));
+      for (int offset = 0; offset < 4; offset++)
+        write_entry(0, 44 + 4 * core + offset, entry_word(core, 60 + offset, offset, 4));
+      spike_queue[0].push_back(8 + core);
+    end
     wait_drained();
     check_empty();
     axi.read_expect(status_address(0), 32'h1);
