@@ -279,7 +279,7 @@ Table reads return the stored word. The free bits of pointer words and
 fan-out entries are stored as written.
 
 While a BIST run is in progress, table accesses give SLVERR and change
-nothing.
+nothing. ``STATUS`` and the other registers are served as usual.
 
 Where requests meet
 -------------------

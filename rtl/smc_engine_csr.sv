@@ -73,7 +73,9 @@ module smc_engine_csr
   logic read_ready;
   logic start;
 
-  assign start = request & ~csr_ack & ~access & ~read_wait & ~read_ready & ~bist_active;
+  // A table access waits for a BIST run to end; STATUS needs no SRAM and is
+  // served at once.
+  assign start = request & ~csr_ack & ~access & ~read_wait & ~read_ready & (~bist_active | to_status);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

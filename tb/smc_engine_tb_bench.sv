@@ -1825,6 +1825,11 @@ module smc_engine_tb_bench
       bist_clear_pulse();
     end
 
+    // STATUS needs no SRAM and is served while bist_en is high
+    bist_start(1);
+    csr_check(STATUS_ADDRESS);
+    bist_stop();
+
     // a mismatch just before the memory changes counts for the old one
     bist_start(2);
     bist_op(1'b0, marked[2], 1'b0);

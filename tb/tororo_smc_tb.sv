@@ -2077,6 +2077,10 @@ module tororo_smc_tb;
         spike_queue[core].push_back(index);
     axi.read_expect(pointer_address(1, 0), 32'h0, RESP_SLVERR);
     axi.write_expect(entry_address(2, 3), 32'h1, 4'hf, RESP_SLVERR);
+    // STATUS needs no SRAM, so it is served while the run goes on.
+    axi.read_expect(status_address(2), 32'h0, RESP_OKAY);
+    if (mbist_done !== 1'b0)
+      fail("a STATUS read during the BIST run waited for its end");
     if (from_register)
       axi.write_expect(ADDR_BISTC, 32'h1, 4'hf, RESP_OKAY);
     waited = 0;
