@@ -177,22 +177,22 @@ AXI4-Lite register port
 On the south edge, synchronous to ``cfg_clk``. External delay 7.5 ns of the
 15 ns period. 16-bit byte addresses and 32-bit data, no protection signals.
 
-========================================== ===== =====
-port                                       dir   width
-========================================== ===== =====
+========================================== ====== =====
+port                                       dir    width
+========================================== ====== =====
 s_axil_awvalid, s_axil_awready             in/out 1
-s_axil_awaddr                              in    16
+s_axil_awaddr                              in     16
 s_axil_wvalid, s_axil_wready               in/out 1
-s_axil_wdata                               in    32
-s_axil_wstrb                               in    4
+s_axil_wdata                               in     32
+s_axil_wstrb                               in     4
 s_axil_bvalid, s_axil_bready               out/in 1
-s_axil_bresp                               out   2
+s_axil_bresp                               out    2
 s_axil_arvalid, s_axil_arready             in/out 1
-s_axil_araddr                              in    16
+s_axil_araddr                              in     16
 s_axil_rvalid, s_axil_rready               out/in 1
-s_axil_rdata                               out   32
-s_axil_rresp                               out   2
-========================================== ===== =====
+s_axil_rdata                               out    32
+s_axil_rresp                               out    2
+========================================== ====== =====
 
 The port serves one transaction at a time. A write is taken when AWVALID and
 WVALID are both high: AWREADY and WREADY rise together for one cycle. A read

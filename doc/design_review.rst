@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second set of cases was taken in later. Each row gives the failing
+case as it stood in the plan, its severity, the fix that the plan or the
+specification (``doc/plan.rst``, ``doc/interface.rst``) now carries, and the
+test or run that covers it. Top-level bench runs are named ``top:NAME``
+(``+test=NAME`` of ``tororo_smc_tb``), engine bench runs ``engine:NAME``
+(``smc_engine_tb``), and the protocol models are those of
+``doc/protocol_models.rst``. The status column gives the result of the
+covering test or run on the present design: ``passed``, ``open`` where the
+run has not been made or has missed (below), or ``part`` where only some of
+it has run. DR-19 and DR-20 are the counterexamples of the protocol models.
+
+Open and partial items:
+
+- DR-05: the top's own IR report (``runs/ir_report.rst``) measures the
+  top's drop well above its 1.0% share at the workload's power, so the grid
+  fix of the plan is not yet enough. The sign-off ``ir`` check of both levels
+  has not run on the final layout yet.
+- DR-07: ``top:bist`` passes and BIST tests one memory per engine at a time,
+  but the IR report measures the engine's BIST power (26.2 mW) above its
+  burst power (19.5 mW), so the aim that BIST draws less than the burst is
+  not met in the engine; its drop stays inside the engine's share.
+- DR-12: ``top:reset_core`` asserts the core reset at every phase of a
+  table write and passes; recovery and removal in sign-off's timing have not
+  been run on the final layout yet.
+
+======= ======== ============================================================ ============================================================ ============================== =========
+finding severity failing case                                                 fix                                                          covered by                     status
+======= ======== ============================================================ ============================================================ ============================== =========
+DR-01   serious  One spike sends two entries to core 1, window 5. Slot 0 is   A lookup never matches the departing slot; an open flit is   engine:merge, top:merge,       passed
+                 allocated in E6 and leaves in E7 while the second entry      held until its spike has passed its last entry; the oldest   depth bench at 4 and 12
+                 matches it, so axons 9 to 12 are lost or 3 to 4 sent twice.  is released when all slots are held.
+DR-02   serious  The last flit of a step sits in a crossbar output register   ``bar_done`` needs every credit of every crossbar output     top:barrier, barrier model     passed
+                 while all cores are done and all buffers are empty, and      home, besides empty input buffers and idle engines.
+                 ``bar_done`` rises before core 1 has its events.
+DR-03   serious  After step s every core still holds done, so ``bar_done``    ``bar_step`` clears the core flags; a one-cycle              top:barrier                    passed
+                 stays high into step s+1.                                    ``core_done`` pulse sets a flag.
+DR-04   serious  The burst stays inside the group, so no flit is seen at a    Each four-event group is attributed to its sending engine by top:workload                   passed
+                 port and flits per engine cannot be counted.                 its window and checked against four times the accepted
+                                                                              spikes.
+DR-05   serious  TopMetal1 runs north-south, so each tap fed one engine       TopMetal1 bus bars per rail in the north margin, the south   top and engine IR runs, own    open
+                 strap and neither level's IR run saw the east-west spread.   margin and the channel; engine supply pins at strap ends;    IR and current report
+                                                                              east engines at one x.
+DR-06   serious  The fallback strip with both fan-out banks is 1,569 um wide, Fan-out banks alone along each edge and pointer banks as a   engine floorplan run,           passed
+                 wider than the 53% engine core of about 1,194 um.            second row, chosen at the first count.                       floorplan check
+DR-07   serious  March C- on all 16 memories draws about five times the       BIST tests one memory per engine at a time.                  top:bist, IR report in         open
+                 burst's SRAM power.                                                                                                       ``mbist``
+DR-08   serious  A group resets alone with two flits in its link buffer and   Link up signals and the DOWN, SYNC, UP and DRAIN states; a   top:reset_core,                passed
+                 its partner at zero credits; the flits are lost and the      sender loads two credits only entering UP.                   top:link_reset, link model
+                 partner's count later overflows the buffer.
+DR-09   serious  ``cfg_rst_n`` alone clears the group ID and a flit loops     Group ID, link map and enables sit in the core domain under  top:reset_cfg                  passed
+                 between two groups.                                          ``rst_n``.
+DR-10   serious  With the merge buffer full, entries already read sit in pin  A skid buffer behind the pin registers holds all reads in    engine:backpressure,            passed
+                 registers that have no enable and are overwritten.           flight; reads are issued against its free space.             top:backpressure, depth bench
+DR-11   serious  A core reset during an accepted table write leaves the AXI   Core-reset status in the register port holds AWREADY and     top:reset_core                 passed
+                 master without a response, and the divider stops             ARREADY low and ends a caught request with SLVERR; level
+                 ``cfg_clk``.                                                 handshake; divider reset only with both resets.
+DR-12   serious  Asynchronous reset assertion skews request and address       Both resets asserted and released synchronously.             top:reset_core, recovery and   part
+                 registers and a wrong table word is written.                                                                              removal in sign-off timing
+DR-13   minor    The mesh credit loop is four cycles, not three.              Stated as half a flit per cycle per link.                    top:random, link model         passed
+DR-14   minor    The north spine was 280 um wide for about 820 crossing       Top widened to about 3,010 x 2,007 um, east engines clear of top global route congestion    passed
+                 signals.                                                     the keep-out.
+DR-15   serious  Spikes A and B each send axon 5 to core 2. With the output   An entry matches only a slot held by its own spike, so       engine:merge, top:merge        passed
+                 held back, B's entry merges into A's flit and core 2 sees    spikes never merge.
+                 one event instead of two.
+DR-16   serious  Group B reports done; a late flit from group A then enters   ``bar_done`` is a registered level recomputed every cycle    top:barrier, barrier model     passed
+                 B's link buffer and A's credit returns, so both groups read  from all its conditions, so an arriving flit lowers it.
+                 done with B's queue still full.
+DR-17   serious  Sending group A resets while B's link buffer holds two of    The receiver sees the partner's up fall, drains the old      top:link_reset, link model     passed
+                 its flits; A comes back, sees B up, loads two credits and    session in DRAIN before it reports up again; the sender
+                 overflows the buffer.                                        loads credits only entering UP.
+DR-18   serious  A link left disabled holds its sender's count at zero, so    A link that is not UP counts as having its credits home      top:barrier, barrier model     passed
+                 the credits-home term never holds and ``bar_done`` never     when its output register is empty.
+                 rises.
+DR-19   serious  A group is reset alone after its cores reported done. Its    A core reset sets the four core flags, so the group reports  link model, top:group_reset    passed
+                 flags clear, no further done comes, and its ``bar_done``     done once it is idle.
+                 never rises, so the chip's controller waits for ever.
+DR-20   serious  A core repeats its done in the cycle after ``bar_step``.     The barrier drops done pulses that reach the ports from the  mesh model, top:barrier        passed
+                 The pulse reaches the flags after the step has cleared       cycle of ``bar_step`` up to the cycle of ``corek_step``.
+                 them and completes the new step before the core started.
+======= ======== ============================================================ ============================================================ ============================== =========
