@@ -29,3 +29,40 @@ sdc = ["constraints/tororo_smc.shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/tororo_smc.mbist.sdc"]
+
+# Scan flops replace the plain ones after the floorplan, and the chains are
+# stitched by location after placement, which rewires the scan outputs.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are made in the layout, after synthesis"
+
+# Lockup latches where a chain leaves an engine or changes clock branch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches of the scan chains, RESET_B tied high"
+
+# Both resets are asynchronous at the pins and enter two-stage
+# synchronizers. In shift the synchronizers are bypassed and the resets are
+# ordinary inputs on the shift clock.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+modes = ["func", "mbist"]
+reason = "core reset, synchronized on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.first_stage", "u_divider_reset.first_stage"]
+modes = ["func", "mbist"]
+reason = "configuration reset, synchronized on cfg_clk for the register port and on clk for the divider"
+
+# The chip's TopMetal2 lands on the ten taps: the quarter points of the
+# north bars and the thirds of the south bars.
+[power]
+sources.VDD = [["TopMetal1", 723.0, 1880.14], ["TopMetal1", 1446.0, 1880.14], ["TopMetal1", 2169.0, 1880.14], ["TopMetal1", 964.0, 47.66], ["TopMetal1", 1928.0, 47.66]]
+sources.VSS = [["TopMetal1", 723.0, 1907.14], ["TopMetal1", 1446.0, 1907.14], ["TopMetal1", 2169.0, 1907.14], ["TopMetal1", 964.0, 20.66], ["TopMetal1", 1928.0, 20.66]]
