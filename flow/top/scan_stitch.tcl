@@ -69,6 +69,37 @@ proc order_slab {slab} {
 set ::dbu $dbu
 set ::die_height [[$block getDieArea] yMax]
 
+# The common test for a first stage counts the flop's own scan input, which
+# the swap tied to its output, as a second load, and placement has put a
+# buffer behind each input port by now. So a flop whose data or reset pin a
+# port reaches, directly or through one buffer, counts as a synchronizer
+# stage here.
+proc port_reaches {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    return [expr {[$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0}]
+}
+proc synchronizer_stage {inst} {
+    if {[stitch_first_stage $inst]} {
+        return 1
+    }
+    foreach pin {D RESET_B} {
+        if {[port_reaches [stitch_term_net $inst $pin]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Slab to chain: north slabs take chains 0 to 3, south slabs 4 to 7
 set lockups 0
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -76,12 +107,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set half [expr {$chain % 2}]
     set segment [order_slab [lindex $slabs $chain]]
 
-    # A synchronizer's first stage must not end the chain
+    # A synchronizer's first stage must not end the chain, so the last flop
+    # that is no synchronizer stage moves to the end
     set last [expr {[llength $segment] - 1}]
-    for {set i $last} {$i > 0 && [stitch_first_stage [lindex $segment $i]]} {incr i -1} {}
-    if {$i != $last} {
+    if {[synchronizer_stage [lindex $segment $last]]} {
+        for {set i $last} {$i > 0 && [synchronizer_stage [lindex $segment $i]]} {incr i -1} {}
         set moved [lindex $segment $i]
-        set segment [linsert [lreplace $segment $i $i] 0 $moved]
+        set segment [concat [lreplace $segment $i $i] [list $moved]]
     }
 
     set engine_inst [$block findInst u_engine$engine]
