@@ -17,4 +17,6 @@ top_place_2         placement      -0.292   -1.078   n/a      0 (2,114)  n/a    
 top_place_3         placement      -0.291   -1.072   n/a      0 (4,304)  n/a       226,729
 engine_place_2      placement      -0.203   -0.203   -0.679   0 (127)    n/a       537,376
 top_place_4         placement      +0.158   0.000    n/a      0 (3,180)  n/a       220,453
+top_route_1         final          +0.771   0.000    +0.014   0 (1,833)  0         251,267
+top_route_2         final          +0.308   0.000    +0.027   0 (1,941)  0         257,655
 =================== ============== ======== ======== ======== ========== ========= =========
