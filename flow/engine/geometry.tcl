@@ -5,6 +5,10 @@ set ::engine_site_width 0.48
 set ::engine_track_pitch 0.42
 set ::engine_row_height 3.78
 
+# The two pointer banks of the stacked arrangement stand six sites apart.
+# Abutted, their shared edge broke rules M1.b and NW.b1 in the kit's DRC.
+set ::engine_pointer_gap 2.88
+
 proc engine_um {value} {
     return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
@@ -72,7 +76,7 @@ proc engine_geometry {} {
         set macros [list \
             $fanout0 $fanout_x $north_y R0 \
             $pointer0 $x0 $row_y R0 \
-            $pointer1 [expr {$x0 + $pointer_width}] $row_y R0 \
+            $pointer1 [expr {$x0 + $pointer_width + $::engine_pointer_gap}] $row_y R0 \
             $fanout1 $fanout_x $y0 MX]
         set band_top $row_y
     }
