@@ -75,6 +75,8 @@ engine-ci: $(ENGINE_OUTLINE)
 
 ENGINE_RESULTS = $(call engine_results,place)
 
+.SECONDEXPANSION:
+
 # The flow copies the netlist with its old date, so its own synthesis step
 # would run again on every call and drag every later stage with it. A stamp
 # stands for the netlist's copy instead.
@@ -85,18 +87,32 @@ $(ENGINE_NETLIST_STAMP): $(ENGINE_NETLIST) $(ENGINE_OUTLINE) \
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) synth
 	touch $@
 
+# The flow does not know our hook scripts, so a change to one of them
+# removes the databases of its stage, which the flow then builds again with
+# every stage after it.
+ENGINE_HOOKS_2 = $(addprefix $(ENGINE_PROJECT)/flow/engine/, geometry.tcl macro_place.tcl \
+	pins.tcl pdn.tcl supply_pins.tcl tracks.tcl scan_swap.tcl) \
+	$(addprefix $(ENGINE_PROJECT)/flow/common/, scan_swap.tcl scan_cells.tcl)
+ENGINE_HOOKS_3 = $(ENGINE_PROJECT)/flow/engine/scan_stitch.tcl $(ENGINE_PROJECT)/flow/common/scan_stitch.tcl
+ENGINE_HOOKS_4 = $(ENGINE_PROJECT)/flow/engine/cts_repair.tcl $(ENGINE_PROJECT)/flow/engine/timing_report.tcl
+ENGINE_HOOKS_5 = $(ENGINE_PROJECT)/flow/engine/fastroute.tcl $(ENGINE_PROJECT)/flow/engine/grt_report.tcl
+
+$(ENGINE_WORK)/place/hooks_%.stamp: $$(ENGINE_HOOKS_%)
+	rm -f $(ENGINE_RESULTS)/$*_*.odb
+	touch $@
+
 # DEF beside a stage's database, rewritten only when the database changed
 $(ENGINE_RESULTS)/%.def: $(ENGINE_RESULTS)/%.odb
 	$(call engine_def,place,$*)
 
 # Floorplan, grid and scan replacement alone
-engine-floorplan: $(ENGINE_NETLIST_STAMP)
+engine-floorplan: $(ENGINE_NETLIST_STAMP) $(ENGINE_WORK)/place/hooks_2.stamp
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) floorplan
 	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/2_floorplan.def
 
 # Detailed placement alone, and with the floorplan check, the timing and
 # congestion report, and a picture
-engine-placed: engine-floorplan
+engine-placed: engine-floorplan $(ENGINE_WORK)/place/hooks_3.stamp
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) place
 	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/3_place.def
 
@@ -121,11 +137,11 @@ engine-image:
 # detailed route and fill cells, and the final database with its extraction
 # and GDS. Each target lets the flow redo only the stages whose inputs
 # changed, and writes a DEF beside each stage's database.
-engine-cts: engine-placed
+engine-cts: engine-placed $(ENGINE_WORK)/place/hooks_4.stamp
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) cts
 	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/4_cts.def
 
-engine-grt: engine-cts
+engine-grt: engine-cts $(ENGINE_WORK)/place/hooks_5.stamp
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) grt
 	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/5_1_grt.def
 
