@@ -56,3 +56,32 @@ output_ns = [0.0, 11.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# Implementation
+# The flops become scan flops and are stitched into four chains after
+# synthesis. scan_out is tied low in the RTL and driven by the chains in the
+# layout, and scan_in is read only there.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and chain stitching happen on the placed database"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a chain passes from one clock net to another"
+
+# The expansion queue uses only the mask and the window of a received flit.
+# The crossbar delivers only flits whose destination is this engine's core,
+# and the engine reads no other header field.
+[[allow]]
+what = "unread_input"
+names = [
+    "rx_flit[64]", "rx_flit[65]", "rx_flit[66]", "rx_flit[67]", "rx_flit[74]", "rx_flit[75]",
+    "rx_flit[76]", "rx_flit[77]", "rx_flit[78]", "rx_flit[79]", "rx_flit[80]", "rx_flit[81]",
+    "rx_flit[82]", "rx_flit[83]", "rx_flit[84]", "rx_flit[85]", "rx_flit[86]", "rx_flit[87]",
+    "rx_flit[88]", "rx_flit[89]", "rx_flit[90]", "rx_flit[91]", "rx_flit[92]", "rx_flit[93]",
+    "rx_flit[94]", "rx_flit[95]"
+]
+reason = "flit header fields that the expansion queue does not use (destination, source, neuron, sequence, parity)"
