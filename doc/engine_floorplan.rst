@@ -64,9 +64,9 @@ two arrangements from the core width:
   south edge in MX, pointer banks at the west end and fan-out banks at the
   east end, all pins facing the band;
 - stacked (narrower core): fan-out bank 0 alone along the north edge at the
-  east end (R0), both pointer banks in a second row flush with the west edge
-  behind a 45.36 um pin channel (R0), fan-out bank 1 alone along the south
-  edge at the east end (MX).
+  east end (R0), both pointer banks 2.88 um apart in a second row flush
+  with the west edge behind a 45.36 um pin channel (R0), fan-out bank 1
+  alone along the south edge at the east end (MX).
 
 With the count above the core is 1,163.04 um wide, 38 um short of the
 strip, so the stacked arrangement is used. The netlist needs about 25 um2
@@ -84,7 +84,10 @@ fan-out bank 1                  MX          379.20, 3.78
 =============================== =========== ==================
 
 The logic band between fan-out bank 1 and the pointer row runs from
-y = 122.56 to 593.88 um.
+y = 122.56 to 593.88 um. Since run ``engine_route_2`` pointer bank 1 starts
+at x = 420.48 um. Abutted, the two pointer banks broke rules M1.b and NW.b1
+of the kit's DRC along their shared edge (``engine_route_1``), and the
+2.88 um gap is covered by their halos.
 
 The macros are found by master name and sorted by instance name, so bank 0
 is the one under ``g_pointer_bank[0]`` or ``g_fanout_bank[0]``. Positions
@@ -250,6 +253,42 @@ four chains, and we keep the plain placement until that is understood.
 Timing repair and detailed placement follow. The flow runs at two corners, slow and fast, with the
 SRAMs' slow Liberty at the slow corner and their fast view, which is
 characterized at -55 C against the cells' -40 C, at the fast corner.
+
+Clock tree and routing
+----------------------
+
+The layout is timed with the functional constraints, except that
+``scan_en`` and ``test_mode`` are left free (``flow/engine/layout.sdc``).
+The scan inputs of the flops are then timed at the core clock, so the chains
+get hold repair together with the functional paths, and the 40 ns shift mode
+keeps its margin at sign-off.
+
+Liberty limits every net to a fanout of 8, the clock included, so the leaf
+clusters of the tree hold at most eight sinks and buffers stand at most
+160 um apart. The skew of the tree is bounded at 0.15 ns, 2% of the period,
+because the registers on port paths must stay close to the mean clock
+arrival that the port budgets count from. On run ``engine_route_2`` the tree
+had 949 buffers and inverters over 2,549 sinks, 16 to 19 levels and a
+latency of 1.40 to 1.50 ns.
+
+The port budgets refer to the mean clock arrival, which only exists once the
+tree is built. The flow's own repair after the tree is therefore skipped,
+and ``flow/engine/cts_repair.tcl`` reads the constraints again before it
+repairs setup and hold. Hold is repaired to 0.1 ns, because the SRAM inputs
+need about 0.9 ns of hold at the slow corner and the margin shrinks once the
+wires are extracted. Global routing repeats the repair on the routed
+estimate and adds diodes where a net breaks the antenna rule, and detailed
+routing fixes what is left.
+
+Signals route on Metal2 to Metal5, with the global-route capacity of Metal2
+at 35% and of Metal3 at 50% because every cell and SRAM pin lands there.
+Fill cells close the rows after routing. They are plain fill cells, because
+the kit's decap cells break rule M1.b. No metal density fill is added.
+
+``make engine-final`` leaves the routed engine in ``build/engine/final``
+(DEF, GDS, netlist, constraints and parasitics), and ``make engine-abstract``
+writes the LEF and the slow, typical and fast timing views for the top from
+that database once it exists.
 
 Checks
 ------
