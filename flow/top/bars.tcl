@@ -62,12 +62,12 @@ set zones [dict create \
     $north_y0 [list -1 $channel_high [list VDD [lindex $channel_low 2] [lindex $channel_low 1]]]]
 
 # Bars
-# The channel bars run as far as the edge risers (below), which stop 8 um
-# short of the keep-out.
+# The channel bars run over the whole width, as the south bars do, to meet
+# the edge risers (below). The north bars stop short of the keep-out.
 set west_x0 [um 4.0]
 set east_x1 [expr {$keepout_x - [um 8.0]}]
 set west_end $west_x0
-set east_end $east_x1
+set east_end [expr {$die_width - [um 4.0]}]
 foreach {bar x0 x1} [list \
     $south_inner [um 4] [expr {$die_width - [um 4]}] \
     $south_outer [um 4] [expr {$die_width - [um 4]}] \
@@ -136,19 +136,25 @@ for {set x $first} {$x + $strap_width / 2 <= $spine_x1 - [um 2]} {incr x $half_p
 # A VDD and a VSS riser run up the west margin and the east strip from the
 # south bars to the north bars, with the channel bars joined on the way, so
 # the far ends of the channel bars are fed from the margins too. They cover
-# the port buffer islands, whose rails join them. The east ones stay west of
-# the keep-out, where the north bars end.
+# the port buffer islands, whose rails join them. The east ones stay west
+# of the keep-out, where the north bars end. South of the channel the
+# keep-out is far, so a second pair fills the strip from there to 4 um from
+# the edge.
 set riser_gap [um 2.0]
 set tm1_space [um 1.64]
 set west_x1 [expr {[$engine0 xMin] - $tm1_space}]
 set east_x0 [expr {[$engine1 xMax] + $tm1_space}]
-foreach {x0 x1} [list $west_x0 $west_x1 $east_x0 $east_x1] {
+set east_edge [expr {$die_width - [um 4.0]}]
+foreach {x0 y0 y1 x1} [list \
+    $west_x0 $south_y0 $south_y1 $west_x1 \
+    $west_x0 $north_y0 $north_y1 $west_x1 \
+    $east_x0 $south_y0 $south_y1 $east_x1 \
+    $east_x0 $north_y0 $north_y1 $east_x1 \
+    [expr {$east_x1 + $riser_gap}] $south_y0 $south_y1 $east_edge] {
     set width [expr {($x1 - $x0 - $riser_gap) / 2 / [um 0.01] * [um 0.01]}]
     foreach {net left} [list VDD $x0 VSS [expr {$x0 + $width + $riser_gap}]] {
         set right [expr {$left + $width}]
-        foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
-            draw $net $top_metal1 $left [reach $net $left $right $y0] $right [reach $net $left $right $y1]
-        }
+        draw $net $top_metal1 $left [reach $net $left $right $y0] $right [reach $net $left $right $y1]
     }
 }
 

@@ -26,7 +26,11 @@ export CORNERS = slow fast
 # is left between the west and east engines.
 export TOP_CHANNEL = 37.80
 export TOP_MARGIN_NS = 64.26
-export TOP_WEST_MARGIN = 20.16
+# The west margin carries the west risers of the grid as well as the port
+# buffers. At 40.32 um the risers are 16.34 um wide, and the east engines
+# move to the next position on the strap lattice, about 137 um from the
+# edge, so the spine keeps its width (doc/top_floorplan.rst, IR drop).
+export TOP_WEST_MARGIN = 40.32
 export TOP_EAST_SETBACK = 135.0
 export TOP_KEEPOUT = 100.0
 export TOP_AREA := $(shell tclsh $(TOP_FLOW_DIR)/die_size.tcl $(ENGINE_LEF))
