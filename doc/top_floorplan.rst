@@ -35,15 +35,18 @@ north and south margins         64.26        17 row heights: two 24 um bars,
                                              and 8.66 um to the edge
 height                          1,927.80     2 x 880.74 + 37.80 + 2 x 64.26
 width                           2,892.00     1.5 x height, rounded up to a site
-west margin                     20.16        core pins and their port buffers
-east setback                    157.08       keep-out (100) plus at least 20 um
+west margin                     40.32        core pins, their port buffers and
+                                             the west risers of the grid (IR
+                                             drop, below)
+east setback                    136.92       keep-out (100) plus at least 20 um
                                              for the core1 and core3 pins, on
                                              the strap lattice (below)
 spine, engine to engine         384.84       width less the rest
 =============================== ============ =====================================
 
 The die is 2,892.00 x 1,927.80 um (5.58 mm2) in run ``top_place_4``, on the
-engine of run ``engine_place_2``. The first estimate of 3,010 x 2,007 um
+engine of run ``engine_place_2``, and on the routed engine of run
+``top_route_3``. The first estimate of 3,010 x 2,007 um
 assumed engines of about 1,230 x 920 um, and the smaller engine shrinks the
 top with it.
 
@@ -53,10 +56,10 @@ Engines
 ============ ================ =========== ====================================
 instance     origin (um)      orientation corner
 ============ ================ =========== ====================================
-u_engine0    20.16, 982.80    R0          northwest
-u_engine1    1,569.96, 982.80 MY          northeast
-u_engine2    20.16, 64.26     R0          southwest
-u_engine3    1,569.96, 64.26  MY          southeast
+u_engine0    40.32, 982.80    R0          northwest
+u_engine1    1,590.12, 982.80 MY          northeast
+u_engine2    40.32, 64.26     R0          southwest
+u_engine3    1,590.12, 64.26  MY          southeast
 ============ ================ =========== ====================================
 
 The engines are found by name and held FIRM. R0 puts an engine's core pins on
@@ -67,9 +70,11 @@ crossbar pins to the spine.
 The engine's TopMetal1 straps lie on a 37.8 um lattice (VDD and VSS in turn).
 ``floorplan.tcl`` reads the lattice from the abstract's supply pins and moves
 the east engines by whole lattice steps from the nominal 135 um setback, so
-that the mirrored straps fall on the west engines' lattice. The nearest
-lattice position, 119.28 um, would leave less than 20 um between engine 1
-and the keep-out, so the engines go one step further west, to 157.08 um.
+that the mirrored straps fall on the west engines' lattice. With the
+40.32 um west margin the nearest lattice position is 136.92 um from the east
+edge, which leaves 36.92 um between engine 1 and the keep-out. (With the
+earlier 20.16 um margin the nearest one, 119.28 um, left less than 20 um,
+and the engines stood at 157.08 um.)
 The result is snapped to the manufacturing grid (0.005 um) and not to the
 site grid. The engine's edge pins are on horizontal layers, whose tracks do
 not depend on x, and a snap to the 0.48 um sites would pull the straps off
@@ -99,7 +104,7 @@ port connects an engine pin to the die edge, and the flow puts a buffer on
 every port. Without the islands those buffers landed in the spine, and the
 core nets ran from the west edge round the engines to the spine and back.
 The islands span the engine's core pins and 20 um more each way. The west
-ones fill the 20.16 um margin (35 sites), the east ones are 40 um wide. They
+ones fill the 40.32 um margin (77 sites), the east ones are 40 um wide. They
 hold 276 rows.
 
 Pins
@@ -158,16 +163,23 @@ spine straps        TopMetal1  12           37.8 um lattice, 5 VDD and 5 VSS,
 spine ties          Metal5     1.6          across the spine every 15.12 um,
                                             VDD and VSS in turn, between rails
 cell rails          Metal1     0.44         spine and island rows
-edge risers         TopMetal1  6.26 west,   a VDD and a VSS riser in the west
-                               22.72 east   margin and in the east strip, from
-                                            the south bars to the north bars
+edge risers         TopMetal1  16.34 west,  a VDD and a VSS riser in the west
+                               12.64 east,  margin and in the east strip, from
+                               50 south-    the south bars to the north bars,
+                               east         and a second pair south of the
+                                            channel to 4 um from the east edge
 jumpers             Metal5     strap width  under the inner bar, one per
                                             strap end of the outer bar's rail
+channel backing     Metal2 to  13.1         a copy of each channel bar beside
+                    Metal5                  the spine, Metal5 cut 1 um clear
+                                            of the other rail's jumpers
 =================== ========== ============ ==================================
 
-The west risers share the 20.16 um west margin, and the east risers fill
-the strip between the east engines and a line 8 um short of the keep-out,
-which the 157.08 um setback makes 47.44 um wide.
+The west risers share the 40.32 um west margin. The east risers fill the
+strip between the east engines and a line 8 um short of the keep-out, which
+the 136.92 um setback makes 27.28 um wide. South of the channel the
+keep-out is far away, so a second pair fills the rest of the strip, and the
+channel bars run to 4 um from the east edge to meet it.
 
 Every strap end, of an engine, of the spine or of a riser, meets a 4.6 um
 landing strip before the first bar. An end of the inner bar's rail runs on
@@ -289,6 +301,66 @@ present rules (a channel of at most 40 um, TopMetal2 left to the chip, five
 taps per rail at the edges) the top's 1.0% is not reached at this power.
 This is the main open point of the grid.
 
+Beside the spine the channel carries no signals, because every engine pin
+that the top wires faces the spine or the die edge. There each channel bar
+has a copy on Metal2, Metal3, Metal4 and Metal5, joined by via arrays. Each
+lower layer has 0.103 ohm per square against TopMetal1's 0.021, so a full
+copy adds 0.20 of the bar's conductance. Metal5 loses about a tenth of its
+length to the gaps round the other rail's jumpers. The 13.1 um bar then has
+0.89 mohm per um instead of 1.60. Fed from both ends, a uniform load sags by
+r x i x L^2 / 8, which for the 1,180 um half-bar at 22.9 uA/um falls from
+6.4 to 3.6 mV. ``make top-ir`` at 32 mW per engine gave 20.5 and 23.3 mV
+with the copies, against 22.9 and 25.8 mV without them (run
+``top_place_4``), on a placement of the same netlist and engine abstract.
+
+The measured gain (2.4 and 2.5 mV) is close to the hand figure. The rest of
+the drop lies in the feeds of the channel, which the copies do not touch.
+The channel's two ends are fed through 881 um of TopMetal1 upright from the
+margins' bars: 60 um of each rail in the spine straps of each half, and the
+edge risers. A 6.26 um west riser has 3.0 ohm over that length, so the west
+ends of the channel, under engines 0 and 2, were fed mostly from the spine,
+1,165 um away, and the west engines were the worst ones (22.9 mV against
+18.0 mV in the east, run ``top_place_4``).
+
+The west margin is therefore 40.32 um, which makes the west risers 16.34 um
+wide (1.1 ohm over 881 um). The spine keeps its width, because the east
+engines move with the west ones to the next position on the strap lattice,
+136.92 um from the east edge. That narrows the east risers north of the
+channel to 12.64 um, since they must stay 8 um short of the keep-out. South
+of the channel nothing stops them, so a second east pair of 50 um fills the
+strip to 4 um from the edge, and the channel bars run on to meet it. A
+wider west margin moves the east engines further east and narrows the
+north-east riser. At 19.53 mW per engine (below), on the abstract of the
+first routed engine, a 44.16 um margin gave 10.7 and 11.9 mV against 10.8
+and 12.0 mV at 40.32 um, no real change, and a 48.00 um margin 10.5 and
+15.2 mV. We
+kept 40.32 um, which leaves the north-east riser 12.64 um wide and the east
+engines nearest the plan's 135 um. The channel cannot grow past 40 um, and
+wider spine straps would take the spine's tracks.
+
+The figures below are from ``make top-ir`` on the placed top of run
+``top_route_3``, at the 32 mW design figure and at 19.53 mW, the power of
+the engine in the bench's sustained run that the IR report run measured
+(``runs/ir_report.rst``). The top's own cells take 0.25 toggles per cycle
+at every input in both.
+
+========================================= ============= =============
+worst engine                              VDD (mV)      VSS (mV)
+========================================= ============= =============
+bars alone, 20.16 um margin, 32 mW        22.9          25.8
+(``top_place_4``)
+with the copies, 20.16 um margin, 32 mW   20.5          23.3
+copies, 40.32 um margin and the second    17.2          19.1
+east pair, 32 mW
+the same, 19.53 mW                        10.7 (0.89%)  12.0 (1.00%)
+========================================= ============= =============
+
+At the measured workload power the top meets its 12 mV share on VDD and
+sits at it on VSS, where engine 2 is the worst. At the 32 mW design figure it
+still misses by 5 and 7 mV. Both rows are estimates: the top's cells run on
+an assumed activity, and sign-off counts each engine with the power of its
+own run.
+
 Current density
 ~~~~~~~~~~~~~~~
 
@@ -325,6 +397,11 @@ the limit. At 44 mW per engine it carries 7.8 mA, a third over it, and the
 Metal5 jumper under it reaches 89%. The west risers are only 6.26 um wide
 because the west margin is 20.16 um, so a second row of cuts, a longer via
 strip or a wider margin would be needed there.
+
+The 40.32 um margin of run ``top_route_3`` makes the west risers 16.34 um
+wide, and the single row where one drops onto its jumper has 18 cuts, which
+allow 17.6 mA at 70%. In the 32 mW estimate of that placement a west riser
+carries at most 6.24 mA (VSS), 7.8 mA at 1.25 times, so 44% of the limit.
 
 Scan
 ----
@@ -368,6 +445,54 @@ middle of the north spine. The crossbar settles around the channel, where
 the links from all six ports meet. Vertical routing in the spine is the tight
 resource. Across the present 384.84 um, Metal2 and Metal4 give about 800
 tracks each, and TopMetal1 has 169, of which every spine strap takes about 7.
+
+Clock tree and routing
+----------------------
+
+The clock tree is built on the placed top with leaves of at most 8 sinks,
+because Liberty's fanout limit of 8 binds clock nets too. The tree builder
+balances the engines' clock pins against the top's registers with the clock
+tree delay that the engine's timing views give for their ``clk`` pin (1.47
+to 1.76 ns at the slow corner, by slew, on the engine of run
+``top_route_3``). The engines are the farthest sinks
+from the ``clk`` port, so their branch sets the latency of the whole tree.
+With a buffer distance of 160 um that branch took 2.0 ns and the top's
+registers 3.6 ns (run ``top_route_2``). The resets' 7.5 ns bound from their
+ports counts the latency of the reference register into the input delay,
+so the long tree cost the reset inputs 0.28 ns. With the tree builder's own
+spacing the branch takes about 0.75 ns, and sign-off reads a mean latency
+of 2.62 ns at the top's registers in run ``top_route_3``.
+
+Behind the tree, ``cts_repair.tcl`` reads the constraints again, because the
+port budgets count from the mean clock arrival, which exists only now. It
+reads ``layout.sdc``, the functional constraints with ``scan_en`` free, so
+that the scan inputs of the flops and lockup latches are timed and get hold
+repair for the shift mode. ``test_mode`` stays at 0, because freeing it
+would time the reset ports through the bypass multiplexers into every reset
+pin. Setup and hold are then repaired with a hold margin of 0.05 ns.
+
+The engine's abstract has no antenna values, so the antenna check sees no
+gate at an engine input and no driver at an engine output. Before global
+routing ``antenna_cells.tcl`` puts an ``sg13g2_antennanp`` just outside
+the engine beside every engine input pin, and one beside every top gate
+that an engine drives, 1,957 in all, and legalizes them. The router's own
+antenna repair then treats the rest of each net.
+
+Global routing uses Metal2 to TopMetal1 with the capacity adjustments of the
+placement. No gcell edge is short of physical tracks. The tightest places
+are in the spine above the channel, where the crossbar's links meet, and at
+the spine edge of engine 1, at 113 to 121% of what detailed routing can fill
+over 0.5 to 0.8% of the die. Detailed routing ends with no violation after
+about six passes, in 15 to 26 s at six threads.
+Fill uses ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the decap
+cells break rule M1.b. The final stage writes the DEF, the netlist and a GDS
+into which the engine's routed GDS is merged.
+
+Two settings of the router are kept in the database from the floorplan on:
+its buffering against crosstalk from neighbouring nets is off, because no
+limit of ours asks for it and it floods a top with buffers, and every port
+keeps a buffer of its own, which sign-off's port check needs. Both are in
+``tools/``.
 
 Checks
 ------
