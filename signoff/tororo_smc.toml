@@ -1,6 +1,10 @@
 include = "signoff/tororo_smc.limits.toml"
 design = "design.json"
 
+# The decks read the whole merged GDS with its four engines and sixteen
+# SRAMs, so every tool gets twice its usual time.
+patience = 2
+
 [files]
 synth = "build/synth/tororo_smc/tororo_smc.v"
 def = "build/top/final/tororo_smc.def"
