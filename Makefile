@@ -1,6 +1,6 @@
 # Tororo-SMC build
 
-.PHONY: all engine top model ci doc-picture
+.PHONY: all engine top model ci signoff doc-picture
 
 all: synth-engine synth-top
 
@@ -11,7 +11,12 @@ top: top-place
 
 # the checks that CI runs
 ci:
-	.ci/checks.sh
+	flow/checks.sh ci
+
+# both levels rebuilt to GDS, their whole sign-off and the project's own
+# checks, outside CI
+signoff:
+	flow/checks.sh signoff
 
 # The README's layout picture, drawn by openroad from the top's latest
 # placed DEF; the committed PNG is this target's output.

@@ -1,0 +1,71 @@
+#!/bin/bash
+# Runs one set of checks, every step of it even after a failure, and ends
+# with a line that counts them. "ci": sign-off's function checks of both
+# levels, the engine's layout through global placement with its checks,
+# equivalence of that netlist, and the early constraint checks of each level.
+# "signoff": both levels rebuilt to GDS, the whole sign-off of each, and the
+# project's own checks on the final layouts.
+
+set -u
+cd "$(dirname "$0")/.."
+set_name=${1:-ci}
+log_dir=build/$set_name
+mkdir -p $log_dir
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > $log_dir/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 15 $log_dir/$name.log | sed 's/^/    /'
+    fi
+}
+
+case $set_name in
+ci)
+    step engine_function signoff run signoff/smc_engine.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/so_engine_function -j 4
+    step top_function signoff run signoff/tororo_smc.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/so_top_function -j 4
+    step synthesis make synth-engine synth-top
+    step engine_placement make engine-ci
+    step engine_equivalence make eqcheck-engine
+    step engine_placed_equivalence make eqcheck-engine-scan \
+        ENGINE_PLACED_DB=$PWD/build/engine/ci/results/ihp-sg13g2/smc_engine/base/3_3_place_gp.odb \
+        ENGINE_SCAN_NETLIST=$PWD/build/eq/smc_engine_ci.v
+    step engine_early signoff run signoff/smc_engine.toml \
+        --early build/engine/ci/results/ihp-sg13g2/smc_engine/base/3_3_place_gp.def \
+        --out build/ci/so_engine_early -j 4
+    step top_early signoff run signoff/tororo_smc.toml --early build/synth/tororo_smc/tororo_smc.v \
+        --out build/ci/so_top_early -j 4
+    ;;
+signoff)
+    step engine_layout make synth-engine engine-final engine-abstract
+    step top_layout make synth-top top-final
+    step engine_signoff signoff run signoff/smc_engine.toml --out build/signoff/smc_engine -j 8
+    step top_signoff signoff run signoff/tororo_smc.toml --out build/signoff/tororo_smc -j 8
+    step scan_engine make scan-engine
+    step scan_top make scan-top
+    step xcheck make xcheck
+    step flat_timing make flat-timing
+    step ir_report make ir-report
+    step design_figures make design-figures
+    ;;
+*)
+    echo "unknown set of checks: $set_name"
+    exit 2
+    ;;
+esac
+
+[ -z "$failures" ] || echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
