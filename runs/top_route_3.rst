@@ -72,5 +72,11 @@ size,structure,placement,crossings,grid,antenna,macros,routing``) passed
 structure with 65 listed latches, crossings, placement, grid, antenna and
 macros.
 
+Sign-off's antenna check cannot see the engine's pins, so the final GDS was
+also run through a stricter copy of the kit's antenna deck, which does not
+count a driver that only a higher metal joins. It found no marker in 17
+minutes, with the 1,957 diodes beside the engines' pins and loads in place.
+No run without the diodes was made.
+
 Not checked in this run: DRC, LVS, power and IR at sign-off, which the
 whole sign-off run takes.
