@@ -70,3 +70,10 @@ reason = "configuration reset, synchronized on cfg_clk for the register port and
 [power]
 sources.VDD = [["TopMetal1", 723.0, 1880.14], ["TopMetal1", 1446.0, 1880.14], ["TopMetal1", 2169.0, 1880.14], ["TopMetal1", 964.0, 47.66], ["TopMetal1", 1928.0, 47.66]]
 sources.VSS = [["TopMetal1", 723.0, 1907.14], ["TopMetal1", 1446.0, 1907.14], ["TopMetal1", 2169.0, 1907.14], ["TopMetal1", 964.0, 20.66], ["TopMetal1", 1928.0, 20.66]]
+
+# The kit's extra rules run on one core each over the whole merged GDS, and
+# took over half an hour on one engine alone. The engine's own run checks
+# them inside the engine, and a release of over 10,000 cells leaves them
+# out, so the top runs the main rules only.
+[decks]
+extra_rules = false
