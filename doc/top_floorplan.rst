@@ -12,7 +12,10 @@ square that only TopMetal2 crosses.
 The scripts are in ``flow/top``: ``die_size.tcl`` (outline), ``floorplan.tcl``
 (engines, rows, keep-out), ``pins.tcl``, ``pdn.tcl`` and ``bars.tcl`` (grid),
 ``scan_stitch.tcl``, ``report_place.tcl``, ``ir_estimate.tcl``,
-``check_floorplan_top.tcl`` and ``picture.tcl``. ``tools/`` says how they are run.
+``check_floorplan_top.tcl``, ``picture.tcl``, and for the clock tree and
+routing ``layout.sdc``, ``cts_repair.tcl``, ``antenna_cells.tcl``,
+``grt_report.tcl`` and ``stage_report.tcl``. ``tools/`` says how they are
+run.
 
 Outline
 -------
