@@ -17,6 +17,11 @@ run's final database.
 Clock tree and global route
 ---------------------------
 
+At placement, with ideal clocks, setup was met (+0.085 ns at the slow
+corner), and the reset gate's paths that failed by 0.900 ns in the first run
+passed without a change of ours, because the new netlist's placement sized
+their port buffer differently. Hold missed by 0.521 ns before any repair.
+
 .. code-block:: text
 
    Clock net "clk" has 2549 sinks.  Created 949 clock buffers.
