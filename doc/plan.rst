@@ -335,3 +335,25 @@ The engine's outline, SRAM arrangement, pins and grid are derived in
 pins, bus bars and taps in ``doc/top_floorplan.rst``, and the clocks, modes
 and port budgets of both levels in ``doc/timing.rst``. The protocol models of
 the links and the barrier are in ``doc/protocol_models.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f5d7312``; later RTL changes need a reason
+from a report, a review finding or a failing test. The outlines are fixed
+with it. The engine's core is 4:3 at 53% utilization, from the standard-cell
+area after scan replacement plus the SRAM area of the frozen netlist
+(``doc/engine_floorplan.rst``, run ``engine_route_2``). The top is 3:2, from
+two engines, the channel and the margins in height
+(``doc/top_floorplan.rst``).
+
+============ ============================ ============== =====================
+level        outline (um)                 area (um2)     note
+============ ============================ ============== =====================
+engine core  1,163.04 x 873.18            1,015,543      utilization 52.9%
+engine die   1,164.96 x 880.74            1,026,027
+top die      2,892.00 x 1,927.80          5,575,198      3:2
+============ ============================ ============== =====================
+
+``flow/engine/config.mk`` holds the engine's outline from the freeze on, and
+the top derives its die from the engine's abstract.

@@ -51,7 +51,8 @@ ENGINE_ABSTRACT = $(ENGINE_WORK)/abstract
 .PHONY: engine-outline engine-floorplan engine-ci engine-place engine-report \
 	engine-image engine-placed engine-cts engine-grt engine-route engine-final engine-abstract
 
-# Outline from the netlist's area, until config.mk holds the frozen one
+# Outline from the netlist's area, to compare with the frozen one in
+# config.mk
 $(ENGINE_OUTLINE): $(ENGINE_NETLIST) $(ENGINE_PROJECT)/flow/engine/outline.tcl
 	mkdir -p $(ENGINE_WORK)
 	$(call engine_flow,outline,1) ENGINE_OUTLINE_FILE=$@.new run \
@@ -62,7 +63,7 @@ engine-outline: $(ENGINE_OUTLINE)
 
 # Through the first global placement, with the placement checks and the
 # floorplan check, for CI
-engine-ci: $(ENGINE_OUTLINE)
+engine-ci:
 	$(call engine_flow,ci,$(ENGINE_CI_THREADS)) synth
 	$(call engine_flow,ci,$(ENGINE_CI_THREADS)) $(call engine_keep,ci) \
 		$(call engine_results,ci)/3_3_place_gp.odb
@@ -82,7 +83,7 @@ ENGINE_RESULTS = $(call engine_results,place)
 # stands for the netlist's copy instead.
 ENGINE_NETLIST_STAMP = $(ENGINE_WORK)/place/netlist.stamp
 
-$(ENGINE_NETLIST_STAMP): $(ENGINE_NETLIST) $(ENGINE_OUTLINE) \
+$(ENGINE_NETLIST_STAMP): $(ENGINE_NETLIST) $(ENGINE_CONFIG) \
 		$(ENGINE_PROJECT)/flow/engine/layout.sdc $(ENGINE_PROJECT)/constraints/smc_engine.func.sdc
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) synth
 	touch $@

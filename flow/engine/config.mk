@@ -33,18 +33,17 @@ export CORNERS = slow fast
 # The core is 4:3 at 53% utilization, counting every flop at its scan twin's
 # area (doc/engine_floorplan.rst). The die adds a margin of two sites and
 # one row, which keeps the via stacks of the edge rails inside it.
-# The areas come from outline.tcl until the RTL is frozen, and are then
-# written here.
+# The areas were given by outline.tcl for the netlist of the frozen RTL
+# (commit f5d7312, run engine_route_2) and are fixed here from the freeze
+# on; make engine-outline still prints the derivation for a new netlist.
 export ENGINE_UTILIZATION = 0.53
 export ENGINE_ASPECT = 0.75
 export ENGINE_POINTER_BANK = $(POINTER_BANK)
 export ENGINE_FANOUT_BANK = $(FANOUT_BANK)
 export ENGINE_MARGIN_X = 0.96
 export ENGINE_MARGIN_Y = 3.78
-ENGINE_OUTLINE_FILE ?= $(PROJECT_DIR)/build/engine/outline.mk
--include $(ENGINE_OUTLINE_FILE)
-export DIE_AREA = $(ENGINE_DIE_AREA)
-export CORE_AREA = $(ENGINE_CORE_AREA)
+export DIE_AREA = 0 0 1164.96 880.74
+export CORE_AREA = 0.96 3.78 1164.00 876.96
 
 # Floorplan
 export MAKE_TRACKS = $(ENGINE_FLOW_DIR)/tracks.tcl
