@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL was frozen at commit ``f5d7312``, after the runs up to
+``engine_route_2`` and ``top_route_3``; the engine's outline was fixed with it
+(``doc/plan.rst``, RTL freeze).
+
 One row per run that decided something, with its record in the file of the
 same name. Times are in ns and areas in um2. Figures at placement are taken
 with ideal clocks and placement parasitics, WNS and TNS at the slow corner
