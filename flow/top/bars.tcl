@@ -191,6 +191,9 @@ utl::info FLW 922 "$::strap_ends strap ends joined to the bars, $::jumpers of th
 # of the north edge and the thirds of the south edge. They are the top's
 # supply pins.
 set pad [um 15.0]
+# A third of the width is off the manufacturing grid, which the kit's DRC
+# fails on pin shapes, so each tap is snapped to it.
+set grid [$tech getManufacturingGrid]
 foreach net {VDD VSS} {
     set bterm [odb::dbBTerm_create [$block findNet $net] $net]
     $bterm setIoType INOUT
@@ -199,7 +202,7 @@ foreach net {VDD VSS} {
     set south [expr {$net eq "VDD" ? $south_inner : $south_outer}]
     foreach {fraction bar} [list 0.25 $north 0.5 $north 0.75 $north 0.333333 $south 0.666667 $south] {
         lassign $bar bar_net near far
-        set x [expr {round($fraction * $die_width)}]
+        set x [expr {round($fraction * $die_width / $grid) * $grid}]
         set bpin [odb::dbBPin_create $bterm]
         if {$near > $far} { lassign [list $far $near] near far }
         odb::dbBox_create $bpin $top_metal1 [expr {$x - $pad}] $near [expr {$x + $pad}] $far
