@@ -78,5 +78,47 @@ count a driver that only a higher metal joins. It found no marker in 17
 minutes, with the 1,957 diodes beside the engines' pins and loads in place.
 No run without the diodes was made.
 
-Not checked in this run: DRC, LVS, power and IR at sign-off, which the
-whole sign-off run takes.
+Whole sign-off run
+------------------
+
+``signoff run signoff/tororo_smc.toml`` ran once on this database after the
+engine's whole run had finished, with the kit's main DRC rules only and
+twice the tools' time (64 minutes). It ended ``SIGNOFF FAIL``: 26 checks
+passed, five failed.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  gatesim      0 of 24 items passed
+   FAIL  drc          3 of 5 items passed
+   ERROR lvs          10 of 11 items passed
+   FAIL  levels       0 of 1 items passed
+   ERROR record       0 of 1 items passed
+   figures: setup_slack_ns=0.29841 hold_slack_ns=0.013367 power_mw=86.377
+
+Sign-off's IR check counts each engine with the 19.33 mW of its own run and
+the top's cells with the workload's activity (86.4 mW in all), fed at the
+ten taps: 1.13 mV on VDD and 3.68 mV on VSS (0.31%), against the 12 mV
+share. Our placed estimate of the same grid gives 10.7 and 12.0 mV at
+nearly the same engine power. The two differ in the top's own power (0.25
+toggles per cycle against the workload) and in how the taps are modelled
+(20 um points against 24 um squares), and which of these makes the
+difference was not found. The verdict is sign-off's.
+
+The misses, each with its row in ``signoff/pending``:
+
+* gatesim: every run from a random start stops at 4 ns on the engine's
+  assertion ``ingest_no_overflow`` (``rtl/smc_ingest.sv``), because the
+  top's reset synchronizer starts at random and the engine can see its reset
+  released before any reset has acted. This belongs to the RTL.
+* drc: 12,288 ``metal1_pin_Offgrid`` markers, every one inside the kit's
+  SRAM cells in the engines, which the engine's own run takes as the kit's
+  black boxes, and 16 ``topmetal1_pin_Offgrid`` markers on the south taps,
+  which stood 1 nm off the grid at a third of the die width.
+  ``bars.tcl`` now snaps the taps to the grid; a floorplan with the fix puts
+  them at 964.000 and 1,928.000 um, but no routed database has it yet.
+* lvs and levels: the engine's sign-off folder was emptied by the engine's
+  own later runs while the top's run looked for it, and before that its
+  report said FAIL on its record check alone.
+* record: ``runs/signoff.csv`` has no row for the top yet.
