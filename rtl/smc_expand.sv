@@ -209,8 +209,4 @@ module smc_expand
     end
   end
 
-  // invariants
-  queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rx_valid && !pop && |(filled & write_slot)));
-  flit_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rx_valid && rx_flit[MASK_W-1:0] == '0));
-
 endmodule

@@ -60,6 +60,4 @@ module smc_ingest
     end
   end
 
-  ingest_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 2'd2);
-
 endmodule

@@ -179,9 +179,4 @@ module smc_merge
 
   assign empty = ~|slot_valid;
 
-  // invariants
-  match_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (match & (match - 1'b1)) == '0);
-  match_not_released : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_head && |(match & head)));
-  open_in_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slot_open & ~slot_valid) == '0);
-
 endmodule

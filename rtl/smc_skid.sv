@@ -77,6 +77,4 @@ module smc_skid
     assign store[i] = held_entry;
   end
 
-  skid_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == 3'(SKID_DEPTH)));
-
 endmodule

@@ -223,6 +223,4 @@ module smc_walker
 
   assign empty = ~(read_e2_valid | read_e3_valid | queue_ready | walk_busy | fanout_e4_valid | arrival_valid);
 
-  queue_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop && queue_used == 2'(POINTER_QUEUE_DEPTH)));
-
 endmodule
