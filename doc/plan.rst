@@ -357,3 +357,8 @@ top die      2,892.00 x 1,927.80          5,575,198      3:2
 
 ``flow/engine/config.mk`` holds the engine's outline from the freeze on, and
 the top derives its die from the engine's abstract.
+
+One RTL change came after the freeze, with a failing test as its reason:
+commit ``8bd7570`` took the engine's internal assertions out, because the top's
+gate-level runs from random starts stopped on them before any reset had
+acted. It changes no logic, and the synthesized netlist stays the same.
