@@ -15,10 +15,11 @@ and two 256x64 fan-out banks, 16 SRAMs in all.
 The picture is the top after placement (run `top_place_4`), drawn by
 `make doc-picture`.
 
-The design is **not signed off**. It has been placed at both levels; the
-clock trees, routing, GDS and the whole sign-off run are still to come, and
-the items that the sign-off command does not pass yet are not listed in
-`signoff/pending` until a whole run has been made.
+**Status.** Both levels are routed to GDS. The engine partition is signed
+off (SIGNOFF PASS, run `engine_route_2`). The top is **not signed off**: its
+misses stand in `signoff/pending`, and the project's own flat-timing and IR
+reports still find small misses (below). The RTL is frozen at commit
+`f5d7312` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -27,19 +28,26 @@ the items that the sign-off command does not pass yet are not listed in
 | flits per engine per cycle, burst | 1.0 | 1.000 | top bench `test=workload` |
 | axon events per core per cycle, burst | 4.0 | 4.000 | top bench `test=workload` |
 | single-entry spike, acceptance to flit out | 9 cycles at most | 8 | engine bench `test=latency` |
-| core clock, slow corner, at placement | WNS no worse than -0.375 ns at this stage | engine -0.203 ns; top +0.158 ns (-0.315 ns after global routing) | `engine_place_2`, `top_place_4` |
-| engine outline | 4:3 at 53% | 1,163.04 x 873.18 um core at 52.9% | `engine_place_2` |
-| top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_place_4` |
-| channel between partitions | 40 um or less | 37.80 um | `top_place_4` |
-| keep-out, northeast 100 um square | free of all but TopMetal2 | floorplan check passes | `top_place_4` |
-| engine cells | ceiling 32,000 | 10,086 | `runs/synthesis.rst` |
+| engine, setup and hold, every mode, slow and fast corners | 0 ns or more | +0.628 ns, +0.038 ns | `engine_route_2`, sign-off |
+| top, setup and hold, every mode, slow and fast corners | 0 ns or more | see `runs/top_route_4.rst` | `top_route_4`, sign-off |
+| flat timing across both levels | 0 ns or more | setup +0.363 ns; hold -0.047 ns (func), -0.159 ns (shift): missed | `make flat-timing`, `runs/flat_timing.rst` |
+| engine outline | 4:3 at 53% | 1,163.04 x 873.18 um core at 52.9% | `engine_route_2` |
+| top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_route_4` |
+| channel between partitions | 40 um or less | 37.80 um | `top_route_4` |
+| keep-out, northeast 100 um square | free of all but TopMetal2 | floorplan check passes | `top_route_4` |
+| static IR drop, engine share | 0.6% | sign-off 0.19%; own report 0.77% on VSS: missed by the own report | `engine_route_2`, `make ir-report` |
+| static IR drop, top share | 1.0% | own report 1.03% (func), 1.28% (BIST) on VSS: missed | `make ir-report`, `runs/ir_report.rst` |
+| current density | under 70% of the LEF DC limit at 1.25 times peak power | under 20% on every layer | `make ir-report` |
+| scan chains of the top | within 10% | 1,552 to 1,555 flops | `make scan-top`, `runs/scan_and_xcheck.rst` |
+| engine cells | ceiling 32,000 | 10,040 | sign-off `size` |
 | top cells of its own | ceiling 28,000 | 8,792 | `runs/synthesis.rst` |
-| static IR drop, engine share | 0.6% | estimate only, see `doc/engine_floorplan.rst` | none measured |
-| static IR drop, top share | 1.0% (12 mV) | estimate 22.9 mV VDD, 25.8 mV VSS at 32 mW per engine: missed | `top_place_4` estimate |
-| current density | under 70% of the LEF DC limit | estimate: one TopVia1 row at 97% of the limit: missed | `top_place_4` estimate |
-| sign-off | SIGNOFF PASS at both levels | not run as a whole yet | |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_route_2` |
+| top sign-off | SIGNOFF PASS | not passed; see `signoff/pending` | `top_route_4` |
 
-The runs are listed in `runs/README.rst`, each with its record.
+The own IR report and sign-off's `ir` check disagree on the same layouts
+(0.77% against 0.19% in the engine); the cause is not found yet and both
+figures are given. The runs are listed in `runs/README.rst`, each with its
+record.
 
 ## Layout of the repository
 
@@ -47,13 +55,13 @@ The runs are listed in `runs/README.rst`, each with its record.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/` | the reference model that the benches use, and the Murphi protocol models |
-| `tb/`, `tests/` | the top-level and engine benches, and the merge-depth runs |
+| `tb/`, `tests/` | the top-level and engine benches, the merge-depth runs, the scan shift and four-state benches |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
-| `flow/` | floorplan, pins, power grid, scan and placement scripts, hooks of the OpenROAD flow scripts |
+| `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts, hooks of the OpenROAD flow scripts, and the report scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configuration of each level and the specification's locked limits |
+| `signoff/` | the sign-off configuration of each level, the specification's locked limits and the pending list |
 | `doc/` | the plan (`plan.rst`), the interface, timing, floorplans, protocol models and the design review |
-| `runs/` | the run table and the records of decisive runs |
+| `runs/` | the run table, the records of decisive runs and the recorded sign-off figures |
 
 ## Building and testing
 
@@ -73,5 +81,8 @@ constraint checks, equivalence of the engine's synthesized and placed
 netlists with the RTL, and the early sign-off of both levels. It ends with a
 line `N passed, N failed`.
 
-Other targets: `make synth-engine synth-top`, `make engine-place
-engine-abstract`, `make top-place top-check`, `make model` (outside CI).
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of each
+and the project's own checks (scan shift through every chain, the four-state
+reset check, flat timing, the IR and current-density report, and the
+utilization, skew and latency figures). It runs outside CI and takes about
+two hours. `make model` runs the protocol models (outside CI).
