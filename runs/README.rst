@@ -26,4 +26,5 @@ top_route_2         final          +0.308   0.000    +0.027   0 (1,941)  0      
 engine_route_1      routed         +0.451   0.000    +0.011   0 (97)     103       554,154
 top_route_3         final          +0.298   0.000    +0.013   0 (5,355)  0         260,400
 engine_route_2      routed         +0.628   0.000    +0.038   0 (44)     0         555,065
+top_route_4         final          +0.298   0.000    +0.013   0 (5,355)  12,288    260,394
 =================== ============== ======== ======== ======== ========== ========= =========
