@@ -24,7 +24,7 @@ top_place_4         placement      +0.158   0.000    n/a      0 (3,180)  n/a    
 top_route_1         final          +0.771   0.000    +0.014   0 (1,833)  0         251,267
 top_route_2         final          +0.308   0.000    +0.027   0 (1,941)  0         257,655
 engine_route_1      routed         +0.451   0.000    +0.011   0 (97)     103       554,154
-top_route_3         final          +0.298   0.000    +0.013   0 (5,355)  0         260,400
+top_route_3         final          +0.298   0.000    +0.013   0 (5,355)  12,304    260,400
 engine_route_2      routed         +0.628   0.000    +0.038   0 (44)     0         555,065
 top_route_4         final          +0.298   0.000    +0.013   0 (5,355)  12,288    260,394
 =================== ============== ======== ======== ======== ========== ========= =========

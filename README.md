@@ -29,7 +29,7 @@ reports still find small misses (below). The RTL is frozen at commit
 | axon events per core per cycle, burst | 4.0 | 4.000 | top bench `test=workload` |
 | single-entry spike, acceptance to flit out | 9 cycles at most | 8 | engine bench `test=latency` |
 | engine, setup and hold, every mode, slow and fast corners | 0 ns or more | +0.628 ns, +0.038 ns | `engine_route_2`, sign-off |
-| top, setup and hold, every mode, slow and fast corners | 0 ns or more | see `runs/top_route_4.rst` | `top_route_4`, sign-off |
+| top, setup and hold, every mode, slow and fast corners | 0 ns or more | +0.298 ns, +0.013 ns | `top_route_4`, sign-off |
 | flat timing across both levels | 0 ns or more | setup +0.363 ns; hold -0.047 ns (func), -0.159 ns (shift): missed | `make flat-timing`, `runs/flat_timing.rst` |
 | engine outline | 4:3 at 53% | 1,163.04 x 873.18 um core at 52.9% | `engine_route_2` |
 | top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_route_4` |
@@ -42,7 +42,7 @@ reports still find small misses (below). The RTL is frozen at commit
 | engine cells | ceiling 32,000 | 10,040 | sign-off `size` |
 | top cells of its own | ceiling 28,000 | 8,792 | `runs/synthesis.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_route_2` |
-| top sign-off | SIGNOFF PASS | not passed; see `signoff/pending` | `top_route_4` |
+| top sign-off | SIGNOFF PASS | FAIL: 27 checks pass; lvs and levels ran before the engine's report existed (both pass when run after it); DRC markers only inside the kit's SRAMs (tool row) | `top_route_4` |
 
 The own IR report and sign-off's `ir` check disagree on the same layouts
 (0.77% against 0.19% in the engine); the cause is not found yet and both
