@@ -40,3 +40,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline fixed at RTL freeze: a 4:3 core at 53% utilization of the frozen
+# netlist, 1,164.96 x 880.74 um of die.
+[[goal]]
+figure = "die_area_um2"
+min = 1025000
+max = 1027000

@@ -103,3 +103,9 @@ min = 1.0
 [[goal]]
 figure = "bench_event_rate"
 min = 4.0
+
+# Outline fixed at RTL freeze: a 3:2 die of two engines, the channel and the
+# margins in height, 2,892.00 x 1,927.80 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5576000
