@@ -10,7 +10,7 @@ SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_PROJECT)/tools/synth.tcl $(SYNTH_PROJECT)/co
 ENGINE_PLACED_DB ?= $(SYNTH_PROJECT)/build/engine/place/results/ihp-sg13g2/smc_engine/base/3_place.odb
 ENGINE_SCAN_NETLIST ?= $(EQ_DIR)/smc_engine_place.v
 
-.PHONY: synth-engine synth-top eqcheck-engine eqcheck-engine-scan
+.PHONY: synth-engine synth-top equivalence-engine equivalence-engine-scan
 
 # $(call synth_level,TOP) runs the synthesis script; a failed run leaves no netlist
 define synth_level
@@ -32,13 +32,13 @@ synth-engine: $(SYNTH_DIR)/smc_engine/smc_engine.v
 synth-top: $(SYNTH_DIR)/tororo_smc/tororo_smc.v
 
 # Only exit 0 of eqcheck counts as a pass.
-eqcheck-engine: $(SYNTH_DIR)/smc_engine/smc_engine.v
+equivalence-engine: $(SYNTH_DIR)/smc_engine/smc_engine.v
 	mkdir -p $(EQ_DIR)
 	$(SYNTH_PROJECT)/tools/eqcheck.sh smc_engine $(SYNTH_DIR)/smc_engine $(EQ_DIR)/smc_engine \
 		> $(EQ_DIR)/smc_engine.log 2>&1 || { tail -20 $(EQ_DIR)/smc_engine.log; exit 1; }
 	grep Verdict $(EQ_DIR)/smc_engine.log
 
-eqcheck-engine-scan: $(SYNTH_DIR)/smc_engine/smc_engine.v $(ENGINE_SCAN_NETLIST)
+equivalence-engine-scan: $(SYNTH_DIR)/smc_engine/smc_engine.v $(ENGINE_SCAN_NETLIST)
 	mkdir -p $(EQ_DIR)
 	$(SYNTH_PROJECT)/tools/eqcheck.sh smc_engine $(SYNTH_DIR)/smc_engine $(EQ_DIR)/smc_engine_scan \
 		$(ENGINE_SCAN_NETLIST) > $(EQ_DIR)/smc_engine_scan.log 2>&1 \
