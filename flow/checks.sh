@@ -38,8 +38,8 @@ ci)
         --out build/ci/so_top_function -j 4
     step synthesis make synth-engine synth-top
     step engine_placement make engine-ci
-    step engine_equivalence make eqcheck-engine
-    step engine_placed_equivalence make eqcheck-engine-scan \
+    step engine_equivalence make equivalence-engine
+    step engine_placed_equivalence make equivalence-engine-scan \
         ENGINE_PLACED_DB=$PWD/build/engine/ci/results/ihp-sg13g2/smc_engine/base/3_3_place_gp.odb \
         ENGINE_SCAN_NETLIST=$PWD/build/eq/smc_engine_ci.v
     step engine_early signoff run signoff/smc_engine.toml \

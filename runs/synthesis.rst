@@ -33,12 +33,16 @@ At depth 12 the engine's latest paths by the estimate are the expansion
 queue's lane selection and the reset's combinational paths to the handshake
 outputs:
 
-.. code-block:: text
+============================================ ================================ ===============
+start                                        end                              slack (ns)
+============================================ ================================ ===============
+``u_expand.head_mask[1]``                    ``u_expand.core_axon_id[37]``    +0.035
+``rst_n``                                    ``csr_ack``                      +0.081
+``u_expand.read_slot[5]``                    ``u_expand.head_few``            +0.119
+``rst_n``                                    ``core_spike_ready``             +0.167
+============================================ ================================ ===============
 
-   Path from u_expand.head_mask[1]$_DFFE_PP_/Q to u_expand.core_axon_id[37]$_DFFE_PP_/D: ... slack 0.035
-   Path from rst_n to csr_ack: starts at 1.233, arrives at 3.205, is needed at 3.286, slack 0.081
-   Path from u_expand.read_slot[5]$_SDFFE_PP0P_/Q to u_expand.head_few$_DFFE_PP_/D: ... slack 0.119
-   Path from rst_n to core_spike_ready: starts at 1.233, arrives at 2.746, is needed at 2.913, slack 0.167
+The two reset paths start at 1.233 ns and arrive at 3.205 ns and 2.746 ns.
 
 With ideal clocks and wires by fan-out alone (``results.txt``), the lane
 selection in ``u_expand`` (``head_mask`` to ``core_axon_id``, about 25
@@ -108,27 +112,25 @@ leaves. That still has to be shown after timing repair.
 Equivalence
 -----------
 
-eqcheck proved the engine netlist equal to its RTL (``make eqcheck-engine``,
-exit 0, about 5 s):
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
+The equivalence checker proved the engine netlist equal to its RTL
+(``make equivalence-engine``, exit 0, about 5 s). The proof left the
+registers free, and its certificate was accepted by the checker's own proof
+checker.
 
 To see the check fail, one ``sg13g2_nand2_1`` of the netlist was changed to an
-``sg13g2_nor2_1``. eqcheck then found a difference at ``csr_rdata[0]`` and
+``sg13g2_nor2_1``. The checker then found a difference at ``csr_rdata[0]`` and
 ended with exit 1, and the make target fails on that.
 
-The scan variant (``make eqcheck-engine-scan``) proved the engine placed from
+The scan variant (``make equivalence-engine-scan``) proved the engine placed from
 the 3.0 ns netlist equal to the RTL, with ``scan_en`` held at 0 and
 ``scan_out`` removed (exit 0, about 4 s). The placement's floorplan check
 counted chains of 628, 628, 628 and 627 of the 2,511 scan flops. The first
 attempt ended with exit 2 (no answer) on the chains' lockup latches, which
-the control rule refuses, so the scan job sets ``control_rule: off``. Run on
-a netlist placed from an earlier synthesis, made before the RTL gated the
-handshake outputs with the reset, the same check found differences at exactly
-those outputs (``bar_core_done``, ``bist_fail`` and 12 more) and ended with
-exit 1.
+the checker's rule for clocked control cells refuses, so the scan job turns
+that rule off. Run on a netlist placed from an earlier synthesis, made before
+the RTL gated the handshake outputs with the reset, the same check found
+differences at exactly those outputs (``bar_core_done``, ``bist_fail`` and 12
+more) and ended with exit 1.
 
 What was not checked
 --------------------
