@@ -64,9 +64,9 @@ flat-timing: flat-timing-views
 	mkdir -p $(REPORTS_WORK)/flat
 	rm -f $(REPORTS_WORK)/flat/summary.txt $(REPORTS_WORK)/flat/failed.txt
 	@for corner in $(FLAT_CORNERS); do \
-	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$$corner,$(dir $(REPORTS_ENGINE_PLACED))); \
+	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$${corner},$(dir $(REPORTS_ENGINE_PLACED))); \
 	    engine_netlist=$$netlist; engine_spef=$$spef; \
-	    $(call reports_views,tororo_smc,$(REPORTS_TOP_FINAL),$$corner,$(dir $(REPORTS_TOP_PLACED))); \
+	    $(call reports_views,tororo_smc,$(REPORTS_TOP_FINAL),$${corner},$(dir $(REPORTS_TOP_PLACED))); \
 	    top_netlist=$$netlist; top_spef=$$spef; \
 	    clock_tree=0; \
 	    if [ -f $(REPORTS_ENGINE_FINAL)/smc_engine.v ] && [ -f $(REPORTS_TOP_FINAL)/tororo_smc.v ]; then clock_tree=1; fi; \
