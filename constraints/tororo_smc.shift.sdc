@@ -19,15 +19,18 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive while it shifts, because with the
+# synchronizers bypassed a reset would clear every chain. The top's scan
+# bench asserts that rst_n and cfg_rst_n stay high while scan_en is high.
+set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers
-# Every port has a quarter of the shift period. The resets are ordinary
-# inputs here, because the tester drives them on the shift clock and the
-# synchronizers are bypassed.
+# Every port has a quarter of the shift period. The resets keep a budget
+# too, although the case analysis above holds them.
 source /opt/signoff/sdc.tcl
 set shift_clock [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
