@@ -1,4 +1,4 @@
-// Shift a pseudo-random sequence through every chain and compare each scan output
+// Scan shift driver: a pseudo-random sequence through every chain, compared at each scan output
 
 `timescale 1ns/1ps
 
@@ -6,11 +6,31 @@ module scan_shift_check #(
   parameter int CHAINS = 4
 ) (
   output logic              clk,
+  output logic              rst_n,
+  output logic              cfg_rst_n,
+  output logic              test_mode,
+  output logic              scan_en,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
 );
 
   localparam time PERIOD = 40ns;
+
+  // Shift mode holds both resets high by case analysis, because the tester
+  // keeps them released while scan_en is high. A reset that moves in shift
+  // breaks that promise, even where the chains survive it.
+  int protocol_errors = 0;
+
+  always @(scan_en, rst_n, cfg_rst_n) begin
+    if (scan_en !== 1'b0) begin
+      resets_released: assert (rst_n === 1'b1 && cfg_rst_n === 1'b1)
+      else begin
+        protocol_errors++;
+        $error("SCAN FAIL: rst_n %b and cfg_rst_n %b while scan_en is %b at %0.1f ns", rst_n,
+               cfg_rst_n, scan_en, $realtime);
+      end
+    end
+  end
 
   int length [CHAINS];
   bit invert [CHAINS];
@@ -23,6 +43,7 @@ module scan_shift_check #(
     int chains;
     int longest;
     int word;
+    int reset_pulse;
     bit [31:0] state [CHAINS];
 
     // chain lengths traced from the netlist
@@ -60,16 +81,27 @@ module scan_shift_check #(
       end
     end
 
+    // +reset_pulse=N lowers rst_n for one edge after shift cycle N, as a
+    // tester that breaks the shift protocol would.
+    if (!$value$plusargs("reset_pulse=%d", reset_pulse)) begin
+      reset_pulse = -1;
+    end
+
     // Input 10 ns after the rising edge, output sampled 1 ns before the next
     // one. The X before the first bit keeps the first known output bit at
     // exactly the chain's length.
     clk = 1'b0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
     scan_in = 'x;
     #(PERIOD);
     for (int n = 0; n < cycles; n++) begin
       clk = 1'b1;
       #(PERIOD / 4);
       scan_in = stimulus[n];
+      rst_n = n != reset_pulse;
       #(PERIOD / 4);
       clk = 1'b0;
       #(PERIOD / 2 - 1ns);
@@ -112,9 +144,13 @@ module scan_shift_check #(
     end
 
     $display("SCAN %0d chains, %0d shift cycles of %0d ns", CHAINS, cycles, PERIOD / 1ns);
+    if (protocol_errors != 0) begin
+      $error("SCAN FAIL: %0d reset changes while scan_en was high", protocol_errors);
+    end
     if (failures != 0) begin
       $error("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
-    end else begin
+    end
+    if (protocol_errors == 0 && failures == 0) begin
       $display("SCAN PASS");
     end
     $finish;

@@ -5,22 +5,21 @@
 module smc_engine_scan_tb;
 
   logic       clk;
+  logic       rst_n;
+  logic       cfg_rst_n;
+  logic       test_mode;
+  logic       scan_en;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
 
-  scan_shift_check #(.CHAINS(4)) u_check (
-    .clk      (clk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
-  );
+  scan_shift_check #(.CHAINS(4)) u_check (.*);
 
-  // Shift mode: test mode and scan enable high, reset released. Every
-  // functional input is held at 0.
+  // every functional input at 0
   smc_engine dut (
     .clk              (clk),
-    .rst_n            (1'b1),
-    .test_mode        (1'b1),
-    .scan_en          (1'b1),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .scan_in          (scan_in),
     .scan_out         (scan_out),
     .src_core         (4'd0),

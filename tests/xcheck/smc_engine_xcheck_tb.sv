@@ -5,20 +5,10 @@
 module smc_engine_xcheck_tb;
   import xcheck_pkg::*;
 
-  localparam time PERIOD = 7.5ns;
-  localparam int RESET_CYCLES = 16;
-  localparam int RUN_CYCLES = 200;
-
-  // The engine's reset is already synchronized, so only the first edge of
-  // the reset is left unchecked.
-  localparam int FIRST_CHECKED = 1;
-
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic bar_step = 1'b0;
-  logic csr_req = 1'b0;
-
-  always #(PERIOD / 2) clk = ~clk;
+  logic clk;
+  logic rst_n;
+  logic bar_step;
+  logic csr_req;
 
   logic        core_spike_ready;
   logic [3:0]  core_axon_valid;
@@ -33,6 +23,22 @@ module smc_engine_xcheck_tb;
   logic        bar_idle;
   logic [3:0]  bist_fail;
   logic [3:0]  scan_out;
+
+  // The engine's reset is already synchronized, so only the first edge of
+  // the reset is left unchecked.
+  xcheck_driver #(
+    .NAME          ("smc_engine"),
+    .ACK_NAME      ("csr_ack"),
+    .ACTIVE        ("core_step csr_ack"),
+    .FIRST_CHECKED (1),
+    .RELEASE_DELAY (1ns)
+  ) u_driver (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .bar_step (bar_step),
+    .request  (csr_req),
+    .ack      (csr_ack)
+  );
 
   // idle inputs, test mode off
   smc_engine dut (
@@ -90,53 +96,8 @@ module smc_engine_xcheck_tb;
     expect_known("bist_fail", bist_fail, cycle, counted);
   endtask
 
-  // A step token and a STATUS read after the reset, so that the checked
-  // cycles also hold a step and a request bus handshake
-  initial begin
-    repeat (RESET_CYCLES + 20) @(posedge clk);
-    #1ns;
-    bar_step = 1'b1;
-    @(posedge clk);
-    #1ns;
-    bar_step = 1'b0;
-    repeat (10) @(posedge clk);
-    #1ns;
-    csr_req = 1'b1;
-    for (int wait_cycles = 0; csr_ack !== 1'b1; wait_cycles++) begin
-      if (wait_cycles == 40) begin
-        $error("XCHECK FAIL: csr_ack did not rise");
-        break;
-      end
-      @(negedge clk);
-    end
-    @(posedge clk);
-    #1ns;
-    csr_req = 1'b0;
-  end
-
-  // The reset is released 1 ns after edge RESET_CYCLES, as the top's
-  // synchronizer would release it. The outputs of cycle n are sampled 1 ns
-  // before edge n + 1.
-  initial begin
-    for (int cycle = 0; cycle < RESET_CYCLES + RUN_CYCLES; cycle++) begin
-      @(posedge clk);
-      if (cycle == RESET_CYCLES) begin
-        #1ns;
-        rst_n = 1'b1;
-        #(PERIOD - 2ns);
-      end else begin
-        #(PERIOD - 1ns);
-      end
-      check_outputs(cycle, cycle >= FIRST_CHECKED);
-    end
-    $display("XCHECK smc_engine: reset released after edge %0d, outputs checked from cycle %0d to %0d",
-             RESET_CYCLES, FIRST_CHECKED, RESET_CYCLES + RUN_CYCLES - 1);
-    if (report() + expect_activity({"core_step", "csr_ack"}) != 0) begin
-      $error("XCHECK FAIL: a control output of smc_engine is unknown");
-    end else begin
-      $display("XCHECK PASS");
-    end
-    $finish;
+  always @(u_driver.sample) begin
+    check_outputs(u_driver.cycle, u_driver.counted);
   end
 
 endmodule

@@ -5,21 +5,10 @@
 module tororo_smc_xcheck_tb;
   import xcheck_pkg::*;
 
-  localparam time PERIOD = 7.5ns;
-  localparam int RESET_CYCLES = 16;
-  localparam int RUN_CYCLES = 200;
-
-  // The check starts halfway through the reset, once both synchronizers and
-  // the divider have seen enough edges to clear.
-  localparam int FIRST_CHECKED = RESET_CYCLES / 2;
-
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic bar_step = 1'b0;
-  logic arvalid = 1'b0;
-
-  always #(PERIOD / 2) clk = ~clk;
+  logic clk;
+  logic rst_n;
+  logic bar_step;
+  logic arvalid;
 
   logic        core_spike_ready [4];
   logic [3:0]  core_axon_valid [4];
@@ -34,11 +23,29 @@ module tororo_smc_xcheck_tb;
   logic [31:0] rdata;
   logic [7:0]  scan_out;
 
+  // The check starts halfway through the reset, once both synchronizers and
+  // the divider have seen enough edges to clear. ARREADY is a cfg_clk
+  // register, so the read is taken at the end of a cycle in which it and
+  // cfg_phase are high. Both resets are released together.
+  xcheck_driver #(
+    .NAME          ("tororo_smc"),
+    .ACK_NAME      ("ARREADY"),
+    .ACTIVE        ("core0_step core3_step s_axil_arready s_axil_rvalid"),
+    .FIRST_CHECKED (8),
+    .RELEASE_DELAY (2ns)
+  ) u_driver (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .bar_step (bar_step),
+    .request  (arvalid),
+    .ack      (cfg_phase && arready)
+  );
+
   // idle inputs, test mode off
   tororo_smc dut (
     .clk               (clk),
     .rst_n             (rst_n),
-    .cfg_rst_n         (cfg_rst_n),
+    .cfg_rst_n         (rst_n),
     .cfg_phase         (cfg_phase),
     .test_mode         (1'b0),
     .scan_en           (1'b0),
@@ -141,55 +148,8 @@ module tororo_smc_xcheck_tb;
     expect_known("s_axil_rresp", rresp, cycle, counted);
   endtask
 
-  // A step token and a read of the ID register after the reset, so that the
-  // checked cycles also hold a barrier step and a register port handshake.
-  // ARREADY is a cfg_clk register, so the read is taken at the end of a
-  // cycle in which it and cfg_phase are high.
-  initial begin
-    repeat (RESET_CYCLES + 20) @(posedge clk);
-    #1ns;
-    bar_step = 1'b1;
-    @(posedge clk);
-    #1ns;
-    bar_step = 1'b0;
-    repeat (10) @(posedge clk);
-    #1ns;
-    arvalid = 1'b1;
-    for (int wait_cycles = 0; !(cfg_phase && arready); wait_cycles++) begin
-      if (wait_cycles == 40) begin
-        $error("XCHECK FAIL: ARREADY did not rise");
-        break;
-      end
-      @(negedge clk);
-    end
-    @(posedge clk);
-    #1ns;
-    arvalid = 1'b0;
-  end
-
-  // Both resets are released together, 2 ns after edge RESET_CYCLES. The
-  // outputs of cycle n are sampled 1 ns before edge n + 1.
-  initial begin
-    for (int cycle = 0; cycle < RESET_CYCLES + RUN_CYCLES; cycle++) begin
-      @(posedge clk);
-      if (cycle == RESET_CYCLES) begin
-        #2ns;
-        rst_n = 1'b1;
-        cfg_rst_n = 1'b1;
-        #(PERIOD - 3ns);
-      end else begin
-        #(PERIOD - 1ns);
-      end
-      check_outputs(cycle, cycle >= FIRST_CHECKED);
-    end
-    $display("XCHECK tororo_smc: resets released after edge %0d, outputs checked from cycle %0d to %0d",
-             RESET_CYCLES, FIRST_CHECKED, RESET_CYCLES + RUN_CYCLES - 1);
-    if (report() + expect_activity({"core0_step", "core3_step", "s_axil_arready", "s_axil_rvalid"}) != 0) begin
-      $error("XCHECK FAIL: a control output of tororo_smc is unknown");
-    end else begin
-      $display("XCHECK PASS");
-    end
-    $finish;
+  always @(u_driver.sample) begin
+    check_outputs(u_driver.cycle, u_driver.counted);
   end
 
 endmodule

@@ -55,13 +55,24 @@ package xcheck_pkg;
     return failing;
   endfunction
 
-  // The stimulus must have moved the outputs that it aims at
-  function automatic int expect_activity(string names [$]);
+  // The stimulus must have moved the outputs that it aims at, given as
+  // names apart by spaces
+  function automatic int expect_activity(string names);
     int missing = 0;
-    foreach (names[i]) begin
-      if (!high_cycles.exists(names[i]) || high_cycles[names[i]] == 0) begin
+    int start = 0;
+    string name;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != " ") begin
+        continue;
+      end
+      name = names.substr(start, i - 1);
+      start = i + 1;
+      if (name.len() == 0) begin
+        continue;
+      end
+      if (!high_cycles.exists(name) || high_cycles[name] == 0) begin
         missing++;
-        $display("XCHECK %s never rose, so the stimulus did not act, FAIL", names[i]);
+        $display("XCHECK %s never rose, so the stimulus did not act, FAIL", name);
       end
     end
     return missing;
