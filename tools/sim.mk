@@ -1,4 +1,4 @@
-# Scan shift on the netlists and the four-state reset check on the RTL, in poppy
+# Scan shift and memory BIST on the final netlists and the four-state reset check on the RTL, in poppy
 
 SIM_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIM_TIMEOUT = 600
@@ -31,30 +31,34 @@ define sim_expect_fail
 	if $(call sim_run,$(1),$(2),$(3)); then \
 		grep '^$(4) ' $(2); echo "$(1): the broken copy passed"; exit 1; fi
 	grep -Eq '$(5)' $(2) || { tail -25 $(2); echo "$(1): the broken copy failed, but not as expected"; exit 1; }
-	grep '^$(4) .*FAIL' $(2) | sed 's/^/    as expected: /'
+	grep -E '^$(4) .*FAIL|$(5)' $(2) | sed 's/^/    as expected: /'
 endef
 
-.PHONY: scan-engine scan-top xcheck
+.PHONY: scan-engine scan-top bist-netlist xcheck
+
+# Runs go to one folder. The netlist checks take the final netlists of both
+# levels, or those named, as in make scan-top NETLIST_TOP=.../6_final.v
+SIM_DIR = $(SIM_PROJECT)/build/h_sim
+NETLIST_ENGINE ?= $(SIM_PROJECT)/build/engine/final/smc_engine.v
+NETLIST_TOP ?= $(SIM_PROJECT)/build/top/final/tororo_smc.v
+
+# $(call netlist_copy,NETLIST,DIR) copies a netlist into the run, so that a
+# layout rebuilt meanwhile cannot change it halfway
+define netlist_copy
+	test -s "$(1)" || { echo "no netlist '$(1)'"; exit 1; }
+	cp $(1) $(2)/
+	echo "netlist $(1), written $$(date -u -r $(1) '+%F %T UTC'), md5 $$(md5sum < $(2)/$(notdir $(1)) | cut -c1-12)"
+endef
+
+# The register port's master of the top-level testbench, and the top with
+# its functional ports idle
+SIM_ACCESS = $(addprefix $(SIM_PROJECT)/,model/smc_model_pkg.sv tb/smc_tb_pkg.sv tb/smc_tb_axi.sv \
+	tests/scan/tororo_smc_test_access.sv)
 
 # Scan shift
-# The latest database of each level is taken unless one is named, as in
-# make scan-engine SCAN_ENGINE_DB=.../5_route.odb
-SCAN_DIR = $(SIM_PROJECT)/build/scan
+SCAN_DIR = $(SIM_DIR)/scan
 SCAN_TRACE = python3 $(SIM_PROJECT)/tests/scan/chains.py
 SCAN_BENCH = $(SIM_PROJECT)/tests/scan/scan_shift_check.sv
-SCAN_STAGES = 6_final 5_route 4_cts 3_place
-scan_latest = $(firstword $(foreach stage,$(SCAN_STAGES),$(wildcard $(1)/$(stage).odb)))
-SCAN_ENGINE_DB ?= $(call scan_latest,$(SIM_PROJECT)/build/engine/place/results/ihp-sg13g2/smc_engine/base)
-SCAN_TOP_DB ?= $(call scan_latest,$(SIM_PROJECT)/build/top/flow/results/ihp-sg13g2/tororo_smc/base)
-
-# $(call scan_netlist,DB,NETLIST) writes the netlist of a database with laypnr
-define scan_netlist
-	test -f "$(1)" || { echo "no database '$(1)'"; exit 1; }
-	echo "netlist from $(1)"
-	LAYOUT_DB=$(1) NETLIST=$(2) timeout $(SIM_TIMEOUT) laypnr -exit -no_init \
-		$(SIM_PROJECT)/tools/write_netlist.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
-	test -s $(2) || { echo "no netlist written from $(1)"; exit 1; }
-endef
 
 # $(call scan_trace,DIR,TOP,CHAINS,NETLISTS) traces every chain and writes
 # their lengths as the bench's arguments
@@ -82,7 +86,7 @@ endef
 scan-engine:
 	rm -rf $(SCAN_DIR)/engine
 	mkdir -p $(SCAN_DIR)/engine
-	$(call scan_netlist,$(SCAN_ENGINE_DB),$(SCAN_DIR)/engine/smc_engine.v)
+	$(call netlist_copy,$(NETLIST_ENGINE),$(SCAN_DIR)/engine)
 	$(call scan_trace,$(SCAN_DIR)/engine,smc_engine,4,$(SCAN_DIR)/engine/smc_engine.v)
 	$(call sim_expect_pass,smc_engine_scan_tb,$(SCAN_DIR)/engine/shift.log,-nospecify \
 		-f $(SCAN_DIR)/engine/chains.f $(SCAN_BENCH) $(SIM_PROJECT)/tests/scan/smc_engine_scan_tb.sv \
@@ -97,28 +101,71 @@ scan-engine:
 	@echo "scan-engine: PASS"
 
 # The faults of the negative case sit in the top's own segments, and the
-# engines' chains are left whole.
+# engines' chains are left whole. A second negative case pulses rst_n in
+# shift, which the bench's reset assertion must catch.
+SCAN_TOP_FILES = -nospecify -f $(SCAN_DIR)/top/chains.f $(SIM_ACCESS) $(SCAN_BENCH) \
+	$(SIM_PROJECT)/tests/scan/tororo_smc_scan_tb.sv
+
 scan-top:
 	rm -rf $(SCAN_DIR)/top
 	mkdir -p $(SCAN_DIR)/top
-	$(call scan_netlist,$(SCAN_ENGINE_DB),$(SCAN_DIR)/top/smc_engine.v)
-	$(call scan_netlist,$(SCAN_TOP_DB),$(SCAN_DIR)/top/tororo_smc.v)
+	$(call netlist_copy,$(NETLIST_ENGINE),$(SCAN_DIR)/top)
+	$(call netlist_copy,$(NETLIST_TOP),$(SCAN_DIR)/top)
 	$(call scan_trace,$(SCAN_DIR)/top,tororo_smc,8,$(SCAN_DIR)/top/tororo_smc.v $(SCAN_DIR)/top/smc_engine.v)
-	$(call sim_expect_pass,tororo_smc_scan_tb,$(SCAN_DIR)/top/shift.log,-nospecify \
-		-f $(SCAN_DIR)/top/chains.f $(SCAN_BENCH) $(SIM_PROJECT)/tests/scan/tororo_smc_scan_tb.sv \
+	$(call sim_expect_pass,tororo_smc_scan_tb,$(SCAN_DIR)/top/shift.log,$(SCAN_TOP_FILES) \
 		$(SCAN_DIR)/top/tororo_smc.v $(SCAN_DIR)/top/smc_engine.v,SCAN)
 	@echo "negative case: chain 5 cut, chain 3 one flop short, chain 1 without a lockup latch"
 	$(call scan_broken,$(SCAN_DIR)/top,tororo_smc,8,5 3 1,$(SCAN_DIR)/top/tororo_smc.v,$(SCAN_DIR)/top/smc_engine.v)
-	$(call sim_expect_fail,tororo_smc_scan_tb,$(SCAN_DIR)/top/broken_shift.log,-nospecify \
-		-f $(SCAN_DIR)/top/chains.f $(SCAN_BENCH) $(SIM_PROJECT)/tests/scan/tororo_smc_scan_tb.sv \
+	$(call sim_expect_fail,tororo_smc_scan_tb,$(SCAN_DIR)/top/broken_shift.log,$(SCAN_TOP_FILES) \
 		$(SCAN_DIR)/top/broken.v $(SCAN_DIR)/top/smc_engine.v,SCAN,^SCAN chain 5: .*FAIL)
 	grep -Eq '^SCAN chain 3: .*FAIL' $(SCAN_DIR)/top/broken_shift.log
 	test $$(grep -Ec '^SCAN chain [02467]: .*PASS' $(SCAN_DIR)/top/broken_shift.log) -eq 5
+	@echo "negative case: rst_n low for one edge in shift cycle 700"
+	$(call sim_expect_fail,tororo_smc_scan_tb,$(SCAN_DIR)/top/reset_pulse.log,$(SCAN_TOP_FILES) \
+		$(SCAN_DIR)/top/tororo_smc.v $(SCAN_DIR)/top/smc_engine.v +reset_pulse=700,SCAN,SCAN FAIL: rst_n 0 and cfg_rst_n 1 while scan_en is 1)
 	@echo "scan-top: PASS"
 
+# Memory BIST
+# The runs start once from mbist_mode and once from BISTC with no fault.
+# Then each of the 16 memories gets one read data bit stuck, at 0 or 1 in
+# turn, and the bench checks mbist_fail and the memory that BISTS names.
+BIST_DIR = $(SIM_DIR)/bist
+BIST_FILES = -nospecify $(SIM_ACCESS) $(SIM_PROJECT)/tests/bist/tororo_smc_bist_tb.sv \
+	$(BIST_DIR)/tororo_smc.v $(BIST_DIR)/smc_engine.v
+BIST_BITS = 3 17 40 58 11 29 5 63 24 2 47 36 19 8 61 50
+
+bist-netlist:
+	rm -rf $(BIST_DIR)
+	mkdir -p $(BIST_DIR)
+	$(call netlist_copy,$(NETLIST_ENGINE),$(BIST_DIR))
+	$(call netlist_copy,$(NETLIST_TOP),$(BIST_DIR))
+	$(call sim_expect_pass,tororo_smc_bist_tb,$(BIST_DIR)/clean_port.log,$(BIST_FILES) +start=port,BIST)
+	$(call sim_expect_pass,tororo_smc_bist_tb,$(BIST_DIR)/clean_register.log,$(BIST_FILES) +start=register,BIST)
+	set -- $(BIST_BITS); \
+	for memory in $$(seq 0 15); do \
+		engine=$$((memory / 4)); bank=$$((memory % 4)); \
+		bit=$$1; shift; [ $$bank -lt 2 ] && bit=$$((bit % 32)); \
+		start=port; [ $$((memory / 2 % 2)) -eq 1 ] && start=register; \
+		log=$(BIST_DIR)/fault_$${engine}_$${bank}.log; \
+		$(call sim_run,tororo_smc_bist_tb,$$log,$(BIST_FILES) +start=$$start +stuck_engine=$$engine \
+			+stuck_memory=$$bank +stuck_bit=$$bit +stuck_value=$$((memory % 2))) \
+			|| { tail -25 $$log; echo "engine $$engine memory $$bank: the run failed, see $$log"; exit 1; }; \
+		grep -q '^BIST PASS$$' $$log || { tail -25 $$log; echo "no BIST PASS in $$log"; exit 1; }; \
+		grep -h '^BIST fault\|^BIST run' $$log | paste -sd' '; \
+	done
+	@echo "negative case: a stuck bit in memory 0 of engine 1, with a clean run expected"
+	$(call sim_expect_fail,tororo_smc_bist_tb,$(BIST_DIR)/unexpected_fault.log,$(BIST_FILES) \
+		+start=port +stuck_engine=1 +stuck_memory=0 +stuck_bit=9 +stuck_value=1 +expect_status=00000002,BIST,mbist_fail 1 after the run)
+	grep -q 'BISTS 00100006 after the run started from the port, expected 00000002' $(BIST_DIR)/unexpected_fault.log
+	@echo "negative case: a stuck bit in memory 1 of engine 3, with memory 2 expected"
+	$(call sim_expect_fail,tororo_smc_bist_tb,$(BIST_DIR)/wrong_memory.log,$(BIST_FILES) \
+		+start=register +stuck_engine=3 +stuck_memory=1 +stuck_bit=30 +stuck_value=0 +expect_status=40000006,BIST,BISTS 20000006 after the run started from the register, expected 40000006)
+	@echo "bist-netlist: PASS"
+
 # Four-state reset check
-XCHECK_DIR = $(SIM_PROJECT)/build/xcheck
+XCHECK_DIR = $(SIM_DIR)/xcheck
 XCHECK_BENCH = $(SIM_PROJECT)/tests/xcheck
+XCHECK_SHARED = $(XCHECK_BENCH)/xcheck_pkg.sv $(XCHECK_BENCH)/xcheck_driver.sv
 XCHECK_RTL_FILES = smc_pkg.sv $(filter-out smc_pkg.sv,$(sort $(notdir $(wildcard $(SIM_PROJECT)/rtl/*.sv))))
 xcheck_rtl = $(addprefix $(1)/,$(XCHECK_RTL_FILES))
 
@@ -135,16 +182,16 @@ endef
 xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
-	$(call sim_expect_pass,tororo_smc_xcheck_tb,$(XCHECK_DIR)/tororo_smc.log,$(XCHECK_BENCH)/xcheck_pkg.sv \
+	$(call sim_expect_pass,tororo_smc_xcheck_tb,$(XCHECK_DIR)/tororo_smc.log,$(XCHECK_SHARED) \
 		$(XCHECK_BENCH)/tororo_smc_xcheck_tb.sv $(call xcheck_rtl,$(SIM_PROJECT)/rtl),XCHECK)
-	$(call sim_expect_pass,smc_engine_xcheck_tb,$(XCHECK_DIR)/smc_engine.log,$(XCHECK_BENCH)/xcheck_pkg.sv \
+	$(call sim_expect_pass,smc_engine_xcheck_tb,$(XCHECK_DIR)/smc_engine.log,$(XCHECK_SHARED) \
 		$(XCHECK_BENCH)/smc_engine_xcheck_tb.sv $(call xcheck_rtl,$(SIM_PROJECT)/rtl),XCHECK)
 	@echo "negative case: the register port's BVALID without its reset"
 	$(call xcheck_drop,smc_regs.sv,s_axil_bvalid <= 1.b0;)
-	$(call sim_expect_fail,tororo_smc_xcheck_tb,$(XCHECK_DIR)/broken_tororo_smc.log,$(XCHECK_BENCH)/xcheck_pkg.sv \
+	$(call sim_expect_fail,tororo_smc_xcheck_tb,$(XCHECK_DIR)/broken_tororo_smc.log,$(XCHECK_SHARED) \
 		$(XCHECK_BENCH)/tororo_smc_xcheck_tb.sv $(call xcheck_rtl,$(XCHECK_DIR)/broken_smc_regs),XCHECK,^XCHECK s_axil_bvalid: .*FAIL)
 	@echo "negative case: the merge buffer's tx_valid without its reset"
 	$(call xcheck_drop,smc_merge.sv,tx_valid <= 1.b0;)
-	$(call sim_expect_fail,smc_engine_xcheck_tb,$(XCHECK_DIR)/broken_smc_engine.log,$(XCHECK_BENCH)/xcheck_pkg.sv \
+	$(call sim_expect_fail,smc_engine_xcheck_tb,$(XCHECK_DIR)/broken_smc_engine.log,$(XCHECK_SHARED) \
 		$(XCHECK_BENCH)/smc_engine_xcheck_tb.sv $(call xcheck_rtl,$(XCHECK_DIR)/broken_smc_merge),XCHECK,^XCHECK tx_valid: .*FAIL)
 	@echo "xcheck: PASS"
