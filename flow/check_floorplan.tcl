@@ -26,34 +26,8 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-}
-read_db $::env(FLOORPLAN_DB)
-source $::env(COMMON_FLOW_DIR)/scan_cells.tcl
-
-# A global placement is legalized here, in this session only, so that cells
-# are judged where the detailed placer will put them.
-if {[info exists ::env(FLOORPLAN_LEGALIZE)] && $::env(FLOORPLAN_LEGALIZE)} {
-    detailed_placement
-}
-
-set block [ord::get_db_block]
-set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set die [$block getDieArea]
+source [file join $::env(COMMON_FLOW_DIR) floorplan_checks.tcl]
 set core [$block getCoreArea]
-set faults 0
-
-proc miss {text} {
-    puts "floorplan: MISS $text"
-    incr ::faults
-}
-
-proc um {value} {
-    return [expr {$value / $::dbu}]
-}
 
 # Utilization and outline
 set cell_area 0.0
@@ -207,13 +181,6 @@ proc buffered_nets {net} {
     return $nets
 }
 
-set scan_masters [dict values $::scan_twin]
-set scan_total 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
-        incr scan_total
-    }
-}
 set lengths {}
 set visited 0
 for {set k 0} {$k < [dict get $target chains]} {incr k} {
@@ -292,8 +259,4 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc:
     miss "chains are unbalanced: $lengths"
 }
 
-if {$faults > 0} {
-    puts "floorplan: FAIL, $faults misses"
-    exit 1
-}
-puts "floorplan: PASS"
+floorplan_verdict

@@ -1,26 +1,7 @@
 # Holds the placed top to its floorplan and scan targets. Run on a placed
 # database (FLOORPLAN_DB) with the flow's variables set; exits 1 on any miss.
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-}
-read_db $::env(FLOORPLAN_DB)
-
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [expr {double([$tech getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-set faults 0
-
-proc miss {text} {
-    puts "floorplan: MISS $text"
-    incr ::faults
-}
-proc um {value} {
-    return [expr {$value / $::dbu}]
-}
+source [file join [file dirname [info script]] .. common floorplan_checks.tcl]
 proc corners {box} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -244,8 +225,6 @@ foreach net {VDD VSS} {
 
 # Scan: chain 2k+m from scan_in[2k+m] through engine k's chains 2m and 2m+1,
 # a lockup latch, and a top segment to scan_out[2k+m], traced backwards
-source [file join [file dirname [info script]] .. common scan_cells.tcl]
-set scan_masters [dict values $::scan_twin]
 proc driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
@@ -269,12 +248,6 @@ proc through_buffers {net} {
     }
 }
 set segments {}
-set scan_total 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
-        incr scan_total
-    }
-}
 set visited 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set engine u_engine[expr {$chain / 2}]
@@ -364,8 +337,4 @@ if {[llength $segments] == 8} {
     }
 }
 
-if {$faults > 0} {
-    puts "floorplan: $faults misses"
-    exit 1
-}
-puts "floorplan: top passes"
+floorplan_verdict
