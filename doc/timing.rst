@@ -61,12 +61,15 @@ mode      ``test_mode`` ``scan_en`` effect
 func      0             0           normal operation, ``mbist_mode`` a normal input
 shift     1             1           divider gate open, reset synchronizers bypassed,
                                     SRAMs deselected, scan inputs selected, clock
-                                    gates open
+                                    gates open, ``rst_n`` and ``cfg_rst_n`` held at 1
 mbist     0             0           as func
 ========= ============= =========== ==================================================
 
-These two case analyses are the only ones. No reset is held constant in any
-mode.
+Besides these two, only ``shift`` holds the resets, at 1. The tester keeps
+both resets inactive while it shifts, because with the synchronizers bypassed
+a reset would clear every chain, and the top's scan bench asserts that
+``rst_n`` and ``cfg_rst_n`` stay high whenever ``scan_en`` is high. In
+``func`` and ``mbist`` no reset is held.
 
 Top port budgets
 ----------------
@@ -97,9 +100,9 @@ synchronizers (``u_core_reset`` and ``u_divider_reset`` on ``clk``,
 3.75 ns input delay of the other static pins, and a ``set_max_delay 7.5
 -ignore_clock_latency`` from the two ports bounds their route to the first
 stages. The hold check from them is false, because a synchronizer takes its
-input at any phase. In ``shift`` the synchronizers are bypassed and the
-tester drives both resets on ``scan_clk``, so they are ordinary 10 ns inputs
-there, with hold.
+input at any phase. In ``shift`` the synchronizers are bypassed and both
+resets are held at 1 (Modes, above). They keep the 10 ns budget there, but no
+path starts from them.
 
 Behind each synchronizer a test-mode bypass selects the reset port in
 ``shift``. It must be a multiplexer cell for the timer to see that
@@ -123,6 +126,8 @@ exception                                      modes      reason
 ============================================== ========== ==========================================
 ``set_case_analysis`` on ``test_mode``,        all        the mode's own settings (table above)
 ``scan_en``
+``set_case_analysis 1`` on ``rst_n``,          shift      resets held inactive by the tester while
+``cfg_rst_n``                                             it shifts, asserted by the scan bench
 ``set_max_delay 7.5`` from ``rst_n``,          func,      asynchronous inputs into synchronizers
 ``cfg_rst_n``                                  mbist
 ``set_false_path -hold`` from ``rst_n``,       func,      asynchronous inputs into synchronizers
@@ -133,6 +138,35 @@ There is no clock group and no multicycle path. The request bus between the
 register port and the core domain is a level handshake, but its paths are
 timed as single-cycle paths between ``cfg_clk`` and ``clk``, which costs
 nothing at these periods.
+
+Port budgets across the levels
+------------------------------
+
+Sign-off times the top alone, with each engine as its timing view, so the
+top's ``at_mean_arrival`` averages only the top's own registers. Flat timing
+of the whole block (``make flat-timing``) averages every register, the
+engines' included, and that is the reference chip integration sees. The two
+differ. The engines' registers are clocked about 0.5 ns ahead of the top's
+own at the slow corner, because the engines' internal tree (1.51 ns in the
+engine's sign-off) plus the top's branch to their ``clk`` pins is shorter
+than the top's tree to its registers (2.62 ns in ``top_route_4``):
+
+================================================ ============ ============
+reference at the slow corner (``top_route_4``)   top alone    flat
+================================================ ============ ============
+mean clock arrival                               2.62 ns      2.09 ns
+arrival at a south link input register           2.60 ns      2.60 ns
+================================================ ============ ============
+
+An input launched at the flat reference therefore reaches the top's input
+registers about 0.5 ns earlier than the top's own timing assumes, which cost
+0.047 ns of hold at ``mesh_s_rx_flit`` in ``top_route_4``. Setup moves the
+other way and gains the same amount. The top's layout constraints
+(``flow/top/layout.sdc``, read only by the flow's repair after the clock
+tree) therefore set every input's ``-min`` delay to -0.5 ns against the top's
+own mean, so that the repair pads the inputs for the flat reference. The
+sign-off constraints keep ``-min`` at 0 ns, and flat timing checks the
+result in every mode at both corners (``runs/top_route_5.rst``).
 
 Engine port budgets
 -------------------
