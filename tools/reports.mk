@@ -62,7 +62,7 @@ FLAT_CORNERS ?= slow fast
 # runs, and the target fails if any of them failed or missed
 flat-timing: flat-timing-views
 	mkdir -p $(REPORTS_WORK)/flat
-	rm -f $(REPORTS_WORK)/flat/summary.txt $(REPORTS_WORK)/flat/failed.txt
+	rm -f $(REPORTS_WORK)/flat/summary.txt $(REPORTS_WORK)/flat/arrival.txt $(REPORTS_WORK)/flat/failed.txt
 	@for corner in $(FLAT_CORNERS); do \
 	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$${corner},$(dir $(REPORTS_ENGINE_PLACED))); \
 	    engine_netlist=$$netlist; engine_spef=$$spef; \
@@ -83,10 +83,12 @@ flat-timing: flat-timing-views
 	        grep "^flat .*: \(PASS\|FAIL\)\|^Error" $(REPORTS_WORK)/flat/$${mode}_$$corner.log; \
 	        cat $(REPORTS_WORK)/flat/$${mode}_$$corner/summary.txt >> $(REPORTS_WORK)/flat/summary.txt 2>/dev/null \
 	            || echo "$$mode $$corner: no result" >> $(REPORTS_WORK)/flat/summary.txt; \
+	        cat $(REPORTS_WORK)/flat/$${mode}_$$corner/arrival.txt >> $(REPORTS_WORK)/flat/arrival.txt 2>/dev/null; \
 	        [ $$status -eq 0 ] || echo "$$mode $$corner" >> $(REPORTS_WORK)/flat/failed.txt; \
 	    done; \
 	done
 	@echo "flat timing, ns:"; cat $(REPORTS_WORK)/flat/summary.txt
+	@echo "clock arrival, ns:"; cat $(REPORTS_WORK)/flat/arrival.txt
 	@if [ -f $(REPORTS_WORK)/flat/failed.txt ]; then \
 	    echo "flat timing FAIL in" $$(paste -sd, $(REPORTS_WORK)/flat/failed.txt); exit 1; \
 	else echo "flat timing PASS"; fi

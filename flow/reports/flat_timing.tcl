@@ -55,6 +55,16 @@ if {$::env(FLAT_CLOCK_TREE)} {
     set_propagated_clock [all_clocks]
 }
 
+# mean clock arrival, the latency the chip balances to
+set out [open $reports/arrival.txt w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set line [format "%-6s %-5s %-9s mean arrival %6.3f ns" $mode $corner $name [mean_clock_arrival $name]]
+    puts "flat $line"
+    puts $out $line
+}
+close $out
+
 # annotation
 # Tie cells drive no timed path, and the estimate leaves their nets out.
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
