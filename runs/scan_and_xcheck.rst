@@ -5,11 +5,19 @@ These are the project's own checks that sign-off does not make: a shift
 through every scan chain of the engine and top netlists, and a four-state
 run of the RTL of both levels in which no control output may be unknown
 after reset. The simulator runs both, through ``make scan-engine``, ``make
-scan-top`` and ``make xcheck`` (``tools/README.rst`` lists their steps). The
-figures below come from one run of the three targets on the routed
-databases, ``6_final.odb`` of the engine (``build/engine/place``) and of the
-top (``build/top/flow``), at commit ``a3961b9``. The targets took 9 s, 16 s
-and 1 s.
+scan-top`` and ``make xcheck`` (``tools/README.rst`` lists their steps).
+
+The scan targets read the final netlists, ``build/engine/final/smc_engine.v``
+and ``build/top/final/tororo_smc.v``, and copy them into the run folder
+first, so that a layout rebuilt meanwhile cannot change them halfway. Until
+commit ``98d1808`` they had the router write a netlist from each level's
+latest database instead (``6_final.odb`` once routed). Those netlists held
+the same logic plus the physical cells (antenna diodes, fill and taps).
+
+The figures below come from one run of the three targets at commit
+``CHANGEME`` on the engine netlist of 18:20 UTC (md5 ``cefc919492bf``) and
+the top netlist of 22:05 UTC (md5 ``c7e3faa10c2f``). The targets took 4 s,
+12 s and 1 s.
 
 Scan shift
 ----------
@@ -23,6 +31,11 @@ sequence of twice the longest chain plus 64 bits into every chain. Each
 traced length, and its first known bit must come after exactly that many
 cycles, because every flop starts at X.
 
+Both levels use one driver and check (``tests/scan/scan_shift_check.sv``),
+and each bench holds only its instance. The top's bench reaches the netlist
+through ``tests/scan/tororo_smc_test_access.sv``, the top with its functional
+ports idle, which the memory BIST bench also uses.
+
 =========== ======== ======== ================ =============== ==============
 level       chain    flops    lockup latches   bits compared   result
 =========== ======== ======== ================ =============== ==============
@@ -31,15 +44,16 @@ engine      1        630      0                694             pass
 engine      2        629      9                695             pass
 engine      3        629      7                695             pass
 top         0        1,555    13               1,619           pass
-top         1        1,553    22               1,621           pass
+top         1        1,553    23               1,621           pass
 top         2        1,555    16               1,619           pass
-top         3        1,552    28               1,622           pass
-top         4        1,554    15               1,620           pass
+top         3        1,552    29               1,622           pass
+top         4        1,554    17               1,620           pass
 top         5        1,552    25               1,622           pass
-top         6        1,554    13               1,620           pass
+top         6        1,554    14               1,620           pass
 top         7        1,552    20               1,622           pass
 =========== ======== ======== ================ =============== ==============
 
+The engine run shifts 1,324 cycles and the top run 3,174, at 40 ns.
 Each top chain holds two engine chains (630 and 630 flops, or 629 and 629)
 and 294 or 295 of the top's own flops. All 2,518 flops of the engine and all
 12,427 flops of the top with its engines lie on exactly one chain. The top's
@@ -51,7 +65,11 @@ chain into the top's segment needs one, and has one.
 Earlier runs of the same checks on the placed databases passed as well. The
 engine then had 2,511 flops (chains of 628, 628, 628 and 627) and the top chains
 were 1,549 to 1,551 long. The engine after its clock tree and the top after
-its clock tree gave the same lengths as the routed run.
+its clock tree gave the same lengths as the routed run. The run on the
+routed databases at commit ``a3961b9`` had the same lengths, with 13, 22, 16,
+28, 15, 25, 13 and 20 lockup latches in the top's chains. The top's layout
+has been rebuilt since, and its final netlist now has one or two more
+latches in chains 1, 3, 4 and 6.
 
 Negative case
 ~~~~~~~~~~~~~
@@ -63,8 +81,8 @@ unless both report what follows.
 ========= ==================================== ========================================= ===========================
 level     fault                                tracer                                    shift
 ========= ==================================== ========================================= ===========================
-engine    chain 1 cut in the middle            the chain stops after ``u_skid.count[2]`` no known bit, 694 of 694
-                                                                                         wrong
+engine    chain 1 cut in the middle            the chain stops after                     no known bit, 694 of 694
+                                               ``u_walker.arrival_valid``                wrong
 engine    chain 2 skips one flop               the chain branches                        first bit after 628
                                                                                          cycles, 357 of 695 wrong
 engine    chain 0 bypasses a lockup latch      clock changes with no lockup latch        passes
@@ -78,6 +96,32 @@ top       chain 1 bypasses the latch behind    clock changes with no lockup latc
 
 The shift has no delays, so it cannot see a missing lockup latch, and only
 the tracer catches that fault. The other chains of the copies pass.
+
+Resets in shift
+~~~~~~~~~~~~~~~
+
+The shift-mode constraints hold ``rst_n`` and ``cfg_rst_n`` at 1 by case
+analysis, on the promise that the tester keeps both released while
+``scan_en`` is high. The shift bench now drives ``test_mode``, ``scan_en``
+and both resets itself, and an immediate assertion fails the run whenever a
+reset is low or unknown while ``scan_en`` is not 0. It acts at every change
+of the three signals, not only at clock edges.
+
+``make scan-top`` ends with a run that lowers ``rst_n`` for one edge after
+shift cycle 700 (``+reset_pulse=700``), which must fail with that assertion:
+
+.. code-block:: text
+
+   negative case: rst_n low for one edge in shift cycle 700
+       as expected: ERROR: .../tests/scan/scan_shift_check.sv:29: SCAN FAIL: rst_n 0 and cfg_rst_n 1 while scan_en is 1 at 28050.0 ns
+
+All eight chains still passed in that run, and again in a trial run, with a
+copy of the bench in the build folder, that held both resets low for 200
+shift cycles. Every reset in this design is
+synchronous and enters the flops through their data input, which the scan
+multiplexer bypasses while ``scan_en`` is high, so a reset in shift does not
+clear the chains of this netlist. The assertion therefore guards the
+tester's protocol that the constraints rely on, not the chains' contents.
 
 Four-state reset check
 ----------------------
@@ -106,7 +150,12 @@ from cycle 0. The bench also checks that the stimulus acted: ``core_step``
 of every core rose once, ``s_axil_arready`` and ``s_axil_rvalid`` were high
 in 2 cycles each, and the engine's ``csr_ack`` was high in 3.
 
-For the negative case the target copies ``rtl/`` into ``build/xcheck`` with
+The two benches share their clock, reset release, stimulus and sampling in
+``tests/xcheck/xcheck_driver.sv``, and each keeps only its instance and its
+list of outputs. The run after that change gave the figures above and the
+negative cases below unchanged.
+
+For the negative case the target copies ``rtl/`` into ``build/h_sim/xcheck`` with
 one reset statement taken out. Without the reset of ``s_axil_bvalid`` in
 ``smc_regs.sv`` the top run fails on ``s_axil_bvalid``, which is unknown in
 41 of 208 checked cycles, until the ``ID`` read sets it. Without the reset
@@ -117,7 +166,8 @@ What was not checked
 --------------------
 
 The shift runs on the netlists without delays, so hold in shift mode is left
-to timing sign-off. No capture cycle (``scan_en`` low) and no pattern from
+to timing sign-off. The reset assertion was shown to fail only for
+``rst_n``, and the engine's bench has no ``cfg_rst_n``. No capture cycle (``scan_en`` low) and no pattern from
 an ATPG tool was run. The reset check uses idle inputs beyond the step token
 and the register read, so no spike passes through the engines, whose tables
 are unknown after reset. Data outputs (axon IDs, flits, read data) are not
