@@ -54,7 +54,8 @@ module tororo_smc_bist_tb;
   logic [63:0] stuck_mask;
   logic [63:0] stuck_level;
 
-  // The read data wider than a pointer bank is cut to its 32 bits.
+  // The force takes the model's read register with one bit replaced. A
+  // pointer bank's 32-bit output takes the low half of the 64-bit masks.
   `define STUCK_OUTPUT(ENGINE, MACRO) \
     force u_access.dut.ENGINE.MACRO .A_DOUT = \
       u_access.dut.ENGINE.MACRO .i_SRAM_1P_behavioral_bm_bist.dr_r & ~stuck_mask | stuck_level
@@ -99,8 +100,8 @@ module tororo_smc_bist_tb;
     smc_tb_report::cycle = cycle;
   end
 
-  // One run from its start to mbist_done. The status is read once while the
-  // run goes on and once after it, and mbist_done must stay low in between.
+  // One run from its start to mbist_done, with the status read once while
+  // the run goes on and once after it
   task automatic bist_run(string start, logic [31:0] expected_status, output int length);
     int started;
     int waited;
@@ -115,8 +116,9 @@ module tororo_smc_bist_tb;
     end
     repeat (8) @(posedge clk);
     axi.read_value(ADDR_BISTS, status);
-    if (status[2:0] !== 3'b001) begin
-      smc_tb_report::fail($sformatf("BISTS %h during the run started from the %s", status, start));
+    if (status[2:0] !== 3'b001 || mbist_done !== 1'b0) begin
+      smc_tb_report::fail($sformatf("BISTS %h and mbist_done %b during the run started from the %s",
+                                    status, mbist_done, start));
     end
     for (waited = 0; mbist_done !== 1'b1 && waited < RUN_LIMIT; waited++) begin
       @(posedge clk);

@@ -16,9 +16,9 @@ module scan_shift_check #(
 
   localparam time PERIOD = 40ns;
 
-  // Shift mode holds both resets high by case analysis, because the tester
-  // keeps them released while scan_en is high. A reset that moves in shift
-  // breaks that promise, even where the chains survive it.
+  // The shift-mode constraints hold both resets at 1 by case analysis,
+  // because the tester keeps them released while scan_en is high. A reset
+  // that moves in shift breaks that promise, even where the chains survive.
   int protocol_errors = 0;
 
   always @(scan_en, rst_n, cfg_rst_n) begin
