@@ -24,6 +24,18 @@ module tororo_smc_tb;
 
   // mbist_done may follow the release of the engines by a few cycles
   localparam int BIST_END_GRACE = 8;
+
+  // A BIST run from a rise of mbist_mode: two cycles to see the rise, two
+  // GUARD cycles, 4 x 2,560 March C- cycles (256 words x 10 operations),
+  // three GUARD cycles before each of memories 1 to 3, one before FINISH,
+  // and ten FINISH cycles for the last compare and the fail bits to come
+  // back, counted from the first cycle of mbist_mode to that of mbist_done.
+  localparam int BIST_PORT_CYCLES = 2 + 3 + 4 * 2560 + 3 * 3 + 1 + 10;
+  // A run started while a table access is in flight waits for the hub to
+  // end the access: it then leaves IDLE one cycle before BVALID rises, where
+  // a rise of mbist_mode makes it leave IDLE three cycles later. From the
+  // first cycle of BVALID to that of mbist_done.
+  localparam int BIST_AFTER_ACCESS_CYCLES = BIST_PORT_CYCLES - 4;
   localparam int ERROR_LIMIT = 20;
 
   // link partner states
@@ -731,6 +743,7 @@ module tororo_smc_tb;
   always @(negedge clk) begin
     cycle++;
     smc_tb_report::cycle = cycle;
+    bist_ports();
 
     // Outputs mean nothing before the first reset has acted.
     if (monitors_on) begin
@@ -790,6 +803,25 @@ module tororo_smc_tb;
                              logic [3:0] strobe = 4'hf);
     axi.write_expect(entry_address(engine, entry), word, strobe, RESP_OKAY);
     engine_model[engine].write_entry(entry, word, strobe);
+  endtask
+
+  // A table write does not read its SRAM (REN is low), so the engine answers
+  // it with the bank's output as the last read left it, and s_axil_rdata
+  // holds that word with the write's response.
+  task automatic write_pointer_held(int engine, int neuron, logic [31:0] word,
+                                    logic [31:0] held, string where);
+    write_pointer(engine, neuron, word);
+    if (axi.rdata !== held)
+      fail($sformatf("%s: write of engine %0d pointer %0d left RDATA %h, not %h",
+                     where, engine, neuron, axi.rdata, held));
+  endtask
+
+  task automatic write_entry_held(int engine, int entry, logic [31:0] word,
+                                  logic [31:0] held, string where);
+    write_entry(engine, entry, word);
+    if (axi.rdata !== held)
+      fail($sformatf("%s: write of engine %0d entry %0d left RDATA %h, not %h",
+                     where, engine, entry, axi.rdata, held));
   endtask
 
   task automatic reset_all();
@@ -1432,6 +1464,28 @@ module tororo_smc_tb;
     axi.read_expect(ADDR_ID + 16'h2, 32'h0, RESP_SLVERR);
     axi.ready_delay = 0;
 
+    // A write leaves the bank's output as its last read left it: in every
+    // bank and fan-out half of every engine, a read of one word and then a
+    // write of another, with the read word in RDATA after the write.
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        int neuron;
+        neuron = 256 * bank + 60 + 2 * engine;
+        write_pointer(engine, neuron, {8'(engine), 8'(bank), 16'h3c96});
+        axi.read_expect(pointer_address(engine, neuron), engine_model[engine].pointer[neuron]);
+        write_pointer_held(engine, neuron + 1, ~engine_model[engine].pointer[neuron],
+                           engine_model[engine].pointer[neuron], "regs");
+      end
+      for (int part = 0; part < 4; part++) begin
+        int entry;
+        entry = 512 * (part / 2) + 2 * (20 + 2 * engine) + part % 2;
+        write_entry(engine, entry, {8'(engine), 8'(part), 16'h69c3});
+        axi.read_expect(entry_address(engine, entry), engine_model[engine].fanout[entry]);
+        write_entry_held(engine, entry + 2, ~engine_model[engine].fanout[entry],
+                         engine_model[engine].fanout[entry], "regs");
+      end
+    end
+
     // unmapped and unaligned addresses
     begin
       logic [15:0] unmapped [7];
@@ -2049,6 +2103,38 @@ module tororo_smc_tb;
     check_empty();
   endtask
 
+  // BIST timing at the ports: the cycle in which mbist_mode was first seen
+  // high, the first cycle of mbist_done after it, and the first cycle of
+  // each write response
+  int   bist_mode_cycle = -1;
+  int   bist_done_cycle = -1;
+  int   bvalid_cycle = -1;
+  logic last_mbist_mode = 1'b0;
+  logic last_mbist_done = 1'b0;
+  logic last_bvalid = 1'b0;
+
+  function automatic void bist_ports();
+    if (mbist_mode === 1'b1 && last_mbist_mode !== 1'b1)
+      bist_mode_cycle = cycle;
+    if (mbist_done === 1'b1 && last_mbist_done !== 1'b1)
+      bist_done_cycle = cycle;
+    if (axi_bus.bvalid === 1'b1 && last_bvalid !== 1'b1)
+      bvalid_cycle = cycle;
+    last_mbist_mode = mbist_mode;
+    last_mbist_done = mbist_done;
+    last_bvalid = axi_bus.bvalid;
+  endfunction
+
+  task automatic wait_bist_done(int limit, string where);
+    int waited = 0;
+    while (bist_done_cycle <= bist_mode_cycle && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: memory BIST did not finish", where));
+  endtask
+
   // memory BIST, from the port and from the register
   task automatic bist_run(bit from_register, output int length);
     int waited;
@@ -2064,12 +2150,7 @@ module tororo_smc_tb;
     axi.read_expect(ADDR_BISTS, 32'h1, RESP_OKAY, 32'h7);
 
     // The run leaves every word at 0, so a spike taken as it ends sends nothing.
-    foreach (engine_model[engine]) begin
-      foreach (engine_model[engine].pointer[index])
-        engine_model[engine].pointer[index] = '0;
-      foreach (engine_model[engine].fanout[index])
-        engine_model[engine].fanout[index] = '0;
-    end
+    tables_cleared();
     blocked_spikes = 0;
     first_blocked_spike = -1;
     for (int core = 0; core < 4; core++)
@@ -2093,6 +2174,16 @@ module tororo_smc_tb;
     if (waited >= 30000)
       fail("memory BIST did not finish");
     length = cycle - start;
+    // The port monitor takes mbist_done at the coming falling edge.
+    if (!from_register)
+      fork
+        begin
+          wait (bist_done_cycle > bist_mode_cycle);
+          if (bist_done_cycle - bist_mode_cycle != BIST_PORT_CYCLES)
+            fail($sformatf("a BIST run from mbist_mode took %0d cycles, not %0d",
+                           bist_done_cycle - bist_mode_cycle, BIST_PORT_CYCLES));
+        end
+      join_none
     for (int core = 0; core < 4; core++)
       spike_blocked[core] = 1'b0;
     if (blocked_spikes != 0) begin
@@ -2108,12 +2199,72 @@ module tororo_smc_tb;
     wait_drained();
   endtask
 
+  // A whole BIST run leaves every table word at 0.
+  function automatic void tables_cleared();
+    foreach (engine_model[engine]) begin
+      foreach (engine_model[engine].pointer[index])
+        engine_model[engine].pointer[index] = '0;
+      foreach (engine_model[engine].fanout[index])
+        engine_model[engine].fanout[index] = '0;
+    end
+  endfunction
+
+  // A run cut by a core reset in the second element of memory 0, up(r0,w1),
+  // leaves each engine's pointer bank 0 with the output of its last read,
+  // which is 0 whether the last cycle was a read or a write: a write does not
+  // read (A_BIST_REN low), so the answer to the next table write of that
+  // bank is 0. Two runs, cut one cycle apart, so that one of them ends on a
+  // write.
+  task automatic bist_cut_by_reset(int cut);
+    mbist_mode = 1'b1;
+    cycles(cut);
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    mbist_mode = 1'b0;
+    cycles(10);
+    rst_n = 1'b1;
+    flush_expected();
+    cycles(6);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high after a run cut by a reset");
+    for (int engine = 0; engine < 4; engine++)
+      write_pointer_held(engine, 200 + engine, 32'h0f0f_f0f0, 32'h0,
+                         $sformatf("after a BIST run cut at %0d cycles", cut));
+  endtask
+
+  // A run started while a table write is in flight waits for the write to
+  // end, and the write is served.
+  task automatic bist_during_access();
+    logic [1:0] response;
+    fork
+      axi.write(pointer_address(1, 5), 32'h1234_5678, 4'hf, response);
+      begin
+        @(negedge axi_bus.awvalid);
+        mbist_mode = 1'b1;
+      end
+    join
+    if (response !== RESP_OKAY)
+      fail($sformatf("a table write in flight as mbist_mode rose: response %b", response));
+    wait_bist_done(30000, "a BIST run started during a table write");
+    mbist_mode = 1'b0;
+    if (bist_done_cycle != bvalid_cycle + BIST_AFTER_ACCESS_CYCLES)
+      fail($sformatf("a BIST run during a table write: mbist_done %0d cycles after BVALID, not %0d",
+                     bist_done_cycle - bvalid_cycle, BIST_AFTER_ACCESS_CYCLES));
+    if (mbist_fail !== 1'b0)
+      fail("memory BIST started during a table write reports a fault");
+    tables_cleared();
+    axi.read_expect(pointer_address(1, 5), 32'h0);
+  endtask
+
   task automatic test_bist();
     int first_length;
     int second_length;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       fail("mbist_done or mbist_fail high after reset");
+    bist_cut_by_reset(400);
+    bist_cut_by_reset(401);
+    bist_during_access();
     for (int engine = 0; engine < 4; engine++) begin
       write_pointer(engine, 0, 32'hffff_ffff);
       write_pointer(engine, 300, 32'h1357_9bdf);
