@@ -44,6 +44,7 @@ module scan_shift_check #(
     int longest;
     int word;
     int reset_pulse;
+    int cfg_reset_pulse;
     bit [31:0] state [CHAINS];
 
     // chain lengths traced from the netlist
@@ -81,10 +82,14 @@ module scan_shift_check #(
       end
     end
 
-    // +reset_pulse=N lowers rst_n for one edge after shift cycle N, as a
-    // tester that breaks the shift protocol would.
+    // +reset_pulse=N lowers rst_n for one edge after shift cycle N, and
+    // +cfg_reset_pulse=N lowers cfg_rst_n, as a tester that breaks the
+    // shift protocol would.
     if (!$value$plusargs("reset_pulse=%d", reset_pulse)) begin
       reset_pulse = -1;
+    end
+    if (!$value$plusargs("cfg_reset_pulse=%d", cfg_reset_pulse)) begin
+      cfg_reset_pulse = -1;
     end
 
     // Input 10 ns after the rising edge, output sampled 1 ns before the next
@@ -102,6 +107,7 @@ module scan_shift_check #(
       #(PERIOD / 4);
       scan_in = stimulus[n];
       rst_n = n != reset_pulse;
+      cfg_rst_n = n != cfg_reset_pulse;
       #(PERIOD / 4);
       clk = 1'b0;
       #(PERIOD / 2 - 1ns);
@@ -145,7 +151,7 @@ module scan_shift_check #(
 
     $display("SCAN %0d chains, %0d shift cycles of %0d ns", CHAINS, cycles, PERIOD / 1ns);
     if (protocol_errors != 0) begin
-      $error("SCAN FAIL: %0d reset changes while scan_en was high", protocol_errors);
+      $error("SCAN FAIL: the reset assertion failed %0d times", protocol_errors);
     end
     if (failures != 0) begin
       $error("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
