@@ -101,8 +101,8 @@ scan-engine:
 	@echo "scan-engine: PASS"
 
 # The faults of the negative case sit in the top's own segments, and the
-# engines' chains are left whole. A second negative case pulses rst_n in
-# shift, which the bench's reset assertion must catch.
+# engines' chains are left whole. A second negative case pulses each reset
+# in shift, which the bench's reset assertion must catch.
 SCAN_TOP_FILES = -nospecify -f $(SCAN_DIR)/top/chains.f $(SIM_ACCESS) $(SCAN_BENCH) \
 	$(SIM_PROJECT)/tests/scan/tororo_smc_scan_tb.sv
 
@@ -120,9 +120,12 @@ scan-top:
 		$(SCAN_DIR)/top/broken.v $(SCAN_DIR)/top/smc_engine.v,SCAN,^SCAN chain 5: .*FAIL)
 	grep -Eq '^SCAN chain 3: .*FAIL' $(SCAN_DIR)/top/broken_shift.log
 	test $$(grep -Ec '^SCAN chain [02467]: .*PASS' $(SCAN_DIR)/top/broken_shift.log) -eq 5
-	@echo "negative case: rst_n low for one edge in shift cycle 700"
+	@echo "negative case: rst_n low for one edge after shift cycle 700, cfg_rst_n after 1400"
 	$(call sim_expect_fail,tororo_smc_scan_tb,$(SCAN_DIR)/top/reset_pulse.log,$(SCAN_TOP_FILES) \
-		$(SCAN_DIR)/top/tororo_smc.v $(SCAN_DIR)/top/smc_engine.v +reset_pulse=700,SCAN,SCAN FAIL: rst_n 0 and cfg_rst_n 1 while scan_en is 1)
+		$(SCAN_DIR)/top/tororo_smc.v $(SCAN_DIR)/top/smc_engine.v +reset_pulse=700 +cfg_reset_pulse=1400,SCAN,SCAN FAIL: (rst_n [01] and cfg_rst_n [01] while|the reset assertion failed))
+	grep -q 'SCAN FAIL: rst_n 0 and cfg_rst_n 1 while scan_en is 1' $(SCAN_DIR)/top/reset_pulse.log
+	grep -q 'SCAN FAIL: rst_n 1 and cfg_rst_n 0 while scan_en is 1' $(SCAN_DIR)/top/reset_pulse.log
+	grep -q 'SCAN FAIL: the reset assertion failed 2 times' $(SCAN_DIR)/top/reset_pulse.log
 	@echo "scan-top: PASS"
 
 # Memory BIST
