@@ -145,14 +145,14 @@ bist-netlist:
 	$(call sim_expect_pass,tororo_smc_bist_tb,$(BIST_DIR)/clean_port.log,$(BIST_FILES) +start=port,BIST)
 	$(call sim_expect_pass,tororo_smc_bist_tb,$(BIST_DIR)/clean_register.log,$(BIST_FILES) +start=register,BIST)
 	set -- $(BIST_BITS); \
-	for memory in $$(seq 0 15); do \
-		engine=$$((memory / 4)); bank=$$((memory % 4)); \
-		bit=$$1; shift; [ $$bank -lt 2 ] && bit=$$((bit % 32)); \
-		start=port; [ $$((memory / 2 % 2)) -eq 1 ] && start=register; \
-		log=$(BIST_DIR)/fault_$${engine}_$${bank}.log; \
+	for index in $$(seq 0 15); do \
+		engine=$$((index / 4)); memory=$$((index % 4)); \
+		bit=$$1; shift; [ $$memory -lt 2 ] && bit=$$((bit % 32)); \
+		start=port; [ $$((index / 2 % 2)) -eq 1 ] && start=register; \
+		log=$(BIST_DIR)/fault_$${engine}_$${memory}.log; \
 		$(call sim_run,tororo_smc_bist_tb,$$log,$(BIST_FILES) +start=$$start +stuck_engine=$$engine \
-			+stuck_memory=$$bank +stuck_bit=$$bit +stuck_value=$$((memory % 2))) \
-			|| { tail -25 $$log; echo "engine $$engine memory $$bank: the run failed, see $$log"; exit 1; }; \
+			+stuck_memory=$$memory +stuck_bit=$$bit +stuck_value=$$((index % 2))) \
+			|| { tail -25 $$log; echo "engine $$engine memory $$memory: the run failed, see $$log"; exit 1; }; \
 		grep -q '^BIST PASS$$' $$log || { tail -25 $$log; echo "no BIST PASS in $$log"; exit 1; }; \
 		grep -h '^BIST fault\|^BIST run' $$log | paste -sd' '; \
 	done
@@ -162,7 +162,7 @@ bist-netlist:
 	grep -q 'BISTS 00100006 after the run started from the port, expected 00000002' $(BIST_DIR)/unexpected_fault.log
 	@echo "negative case: a stuck bit in memory 1 of engine 3, with memory 2 expected"
 	$(call sim_expect_fail,tororo_smc_bist_tb,$(BIST_DIR)/wrong_memory.log,$(BIST_FILES) \
-		+start=register +stuck_engine=3 +stuck_memory=1 +stuck_bit=30 +stuck_value=0 +expect_status=40000006,BIST,BISTS 20000006 after the run started from the register, expected 40000006)
+		+start=register +stuck_engine=3 +stuck_memory=1 +stuck_bit=30 +stuck_value=0 +expect_status=40000006,BIST,BISTS 20000006 after the run started from the register. expected 40000006)
 	@echo "bist-netlist: PASS"
 
 # Four-state reset check
