@@ -23,7 +23,8 @@ Each run resets the block for 16 cycles and then checks, in this order:
   ``BISTS`` reads 0;
 * the run starts from a rising edge of ``mbist_mode``, held high until
   ``mbist_done``, or from a write of 1 to ``BISTC``;
-* 8 cycles after the start, ``BISTS`` bits 2:0 read 001 (running);
+* 8 cycles after the start, ``BISTS`` bits 2:0 read 001 (running) and
+  ``mbist_done`` is low;
 * ``mbist_done`` rises within 15,000 cycles;
 * ``mbist_fail`` and the whole ``BISTS`` word then match the expectation:
   0x0000_0002 for a clean run, and 0x0000_0006 with exactly bit 16 + 4k + m

@@ -108,12 +108,15 @@ reset is low or unknown while ``scan_en`` is not 0. It acts at every change
 of the three signals, not only at clock edges.
 
 ``make scan-top`` ends with a run that lowers ``rst_n`` for one edge after
-shift cycle 700 (``+reset_pulse=700``), which must fail with that assertion:
+shift cycle 700 and ``cfg_rst_n`` after cycle 1400 (``+reset_pulse=700
++cfg_reset_pulse=1400``), which must fail on that assertion for both:
 
 .. code-block:: text
 
-   negative case: rst_n low for one edge in shift cycle 700
+   negative case: rst_n low for one edge after shift cycle 700, cfg_rst_n after 1400
        as expected: ERROR: .../tests/scan/scan_shift_check.sv:29: SCAN FAIL: rst_n 0 and cfg_rst_n 1 while scan_en is 1 at 28050.0 ns
+       as expected: ERROR: .../tests/scan/scan_shift_check.sv:29: SCAN FAIL: rst_n 1 and cfg_rst_n 0 while scan_en is 1 at 56050.0 ns
+       as expected: ERROR: .../tests/scan/scan_shift_check.sv:154: SCAN FAIL: the reset assertion failed 2 times
 
 All eight chains still passed in that run, and again in a trial run, with a
 copy of the bench in the build folder, that held both resets low for 200
@@ -166,8 +169,8 @@ What was not checked
 --------------------
 
 The shift runs on the netlists without delays, so hold in shift mode is left
-to timing sign-off. The reset assertion was shown to fail only for
-``rst_n``, and the engine's bench has no ``cfg_rst_n``. No capture cycle (``scan_en`` low) and no pattern from
+to timing sign-off. The reset assertion was seen to fail only in the top's
+bench. The engine's bench shares it, but has no ``cfg_rst_n``. No capture cycle (``scan_en`` low) and no pattern from
 an ATPG tool was run. The reset check uses idle inputs beyond the step token
 and the register read, so no spike passes through the engines, whose tables
 are unknown after reset. Data outputs (axon IDs, flits, read data) are not
