@@ -40,9 +40,9 @@ reads both as 0 and as 1, so any bit of any memory can be chosen.
 Results
 -------
 
-One run of the target at commit ``CHANGEME`` on the engine netlist of 18:20
+One run of the target at commit ``cb14007`` on the engine netlist of 18:20
 UTC (md5 ``cefc919492bf``) and the top netlist of 22:05 UTC (md5
-``c7e3faa10c2f``) took 59 s, about 3 s a run. Cycles count from the
+``c7e3faa10c2f``) took 71 s for its 20 runs. Cycles count from the
 cycle before the start to ``mbist_done``, so a start through the register
 port includes its AXI4-Lite write.
 

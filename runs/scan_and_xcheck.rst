@@ -15,9 +15,9 @@ latest database instead (``6_final.odb`` once routed). Those netlists held
 the same logic plus the physical cells (antenna diodes, fill and taps).
 
 The figures below come from one run of the three targets at commit
-``CHANGEME`` on the engine netlist of 18:20 UTC (md5 ``cefc919492bf``) and
+``cb14007`` on the engine netlist of 18:20 UTC (md5 ``cefc919492bf``) and
 the top netlist of 22:05 UTC (md5 ``c7e3faa10c2f``). The targets took 4 s,
-12 s and 1 s.
+11 s and under 1 s.
 
 Scan shift
 ----------
