@@ -25,6 +25,10 @@ doc-picture:
 		PNG=doc/images/tororo_smc_place.png ENGINE_LEF=build/engine/abstract/smc_engine.lef \
 		RESOLUTION=4.5 openroad -exit flow/top/picture.tcl
 
+# hand-off views of both levels, under build/handoff
+.PHONY: handoff
+handoff: handoff-engine handoff-top
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
@@ -36,4 +40,5 @@ include tools/synth.mk
 include tools/top_pnr.mk
 include tools/reports.mk
 include tools/sim.mk
+include tools/handoff.mk
 include tools/engine_pnr.mk
