@@ -85,3 +85,15 @@ names = [
     "rx_flit[94]", "rx_flit[95]"
 ]
 reason = "flit header fields that the expansion queue does not use (destination, source, neuron, sequence, parity)"
+
+# Hand-off views
+# The committed abstract and timing models must equal the ones that make
+# handoff-engine writes from this layout, which are the top's own views of
+# the engine with the project's first line.
+[[rebuilt]]
+committed = "views/engine/smc_engine.lef"
+built = "build/handoff/engine/smc_engine.lef"
+
+[[rebuilt]]
+committed = "views/engine/smc_engine_*.lib"
+built = "build/handoff/engine/smc_engine_*.lib"
