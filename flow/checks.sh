@@ -3,8 +3,8 @@
 # with a line that counts them. "ci": sign-off's function checks of both
 # levels, the engine's layout through global placement with its checks,
 # equivalence of that netlist, and the early constraint checks of each level.
-# "signoff": both levels rebuilt to GDS, the whole sign-off of each, and the
-# project's own checks on the final layouts.
+# "signoff": both levels rebuilt to GDS with their hand-off views, the whole
+# sign-off of each, and the project's own checks on the final layouts.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -51,6 +51,7 @@ ci)
 signoff)
     step engine_layout make synth-engine engine-final engine-abstract
     step top_layout make synth-top top-final
+    step handoff make handoff
     step engine_signoff signoff run signoff/smc_engine.toml --out build/signoff/smc_engine -j 8
     step top_signoff signoff run signoff/tororo_smc.toml --out build/signoff/tororo_smc -j 8
     step scan_engine make scan-engine
