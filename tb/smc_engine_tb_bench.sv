@@ -1704,10 +1704,7 @@ module smc_engine_tb_bench
   endtask
 
   task automatic bist_stop();
-    bist_men = 1'b0;
-    bist_wen = 1'b0;
-    bist_ren = 1'b0;
-    @(negedge clk);
+    bist_pause();
     bist_en = 1'b0;
     @(negedge clk);
   endtask

@@ -95,9 +95,92 @@ package smc_tb_axi_pkg;
       return 1'b1;
     endfunction
 
+    // The stages that a transaction waits for, an edge at a time
+    typedef enum {WRITE_TAKEN, WRITE_ANSWERED, READ_TAKEN, READ_ANSWERED} stage_t;
+
+    function bit reached(stage_t stage);
+      case (stage)
+        WRITE_TAKEN:    return awready === 1'b1 && wready === 1'b1;
+        WRITE_ANSWERED: return bvalid === 1'b1;
+        READ_TAKEN:     return arready === 1'b1;
+        default:        return rvalid === 1'b1;
+      endcase
+    endfunction
+
+    // Wait until the stage is reached or RESPONSE_LIMIT edges have passed.
+    // live is 0 where the master's reset dropped the transaction.
+    task await_stage(stage_t stage, string what, output bit live, output int waited);
+      live = 1'b0;
+      waited = 0;
+      do begin
+        next_edge();
+        waited++;
+        if (in_reset())
+          return;
+        if (stage == WRITE_TAKEN && awready !== wready)
+          smc_tb_report::fail($sformatf("%s: AWREADY %b and WREADY %b apart",
+                                        what, awready, wready));
+      end while (!reached(stage) && waited < RESPONSE_LIMIT);
+      live = 1'b1;
+    endtask
+
+    // Wait for BVALID or RVALID; a missing response fails.
+    task await_response(bit is_write, string what, output bit live);
+      int waited;
+      await_stage(is_write ? WRITE_ANSWERED : READ_ANSWERED, what, live, waited);
+      if (live && waited >= RESPONSE_LIMIT) begin
+        set_ready(is_write, 1'b0);
+        smc_tb_report::fail($sformatf("%s: no response", what));
+        live = 1'b0;
+      end
+    endtask
+
+    task set_ready(bit is_write, logic ready);
+      if (is_write)
+        bus.bready = ready;
+      else
+        bus.rready = ready;
+    endtask
+
+    function logic response_valid(bit is_write);
+      return is_write ? bvalid : rvalid;
+    endfunction
+
+    // A held-back BREADY or RREADY: the response must wait for it,
+    // unchanged, and leave at its handshake.
+    task hold_response(bit is_write, string what, logic [1:0] response, logic [31:0] data,
+                       output bit live);
+      string channel;
+      channel = is_write ? "B" : "R";
+      live = 1'b0;
+      repeat (ready_delay) begin
+        next_edge();
+        if (in_reset())
+          return;
+        if (is_write && (bvalid !== 1'b1 || bresp !== response))
+          smc_tb_report::fail($sformatf("%s: BVALID %b BRESP %b before BREADY",
+                                        what, bvalid, bresp));
+        if (!is_write && (rvalid !== 1'b1 || rresp !== response || rdata !== data))
+          smc_tb_report::fail($sformatf("%s: RVALID %b RRESP %b RDATA %h before RREADY",
+                                        what, rvalid, rresp, rdata));
+      end
+      set_ready(is_write, 1'b1);
+      next_edge();
+      if (response_valid(is_write) !== 1'b1)
+        smc_tb_report::fail($sformatf("%s: %sVALID fell before %sREADY", what, channel, channel));
+      set_ready(is_write, 1'b0);
+      next_edge();
+      if (response_valid(is_write) !== 1'b0)
+        smc_tb_report::fail($sformatf("%s: %sVALID held after its handshake", what, channel));
+      live = 1'b1;
+    endtask
+
     task write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
                output logic [1:0] response);
+      string what;
+      bit live;
       int waited;
+      what = $sformatf("write to %h", address);
       response = 2'bxx;
       aborted = 1'b0;
       next_edge();
@@ -106,107 +189,51 @@ package smc_tb_axi_pkg;
       bus.wstrb = strobe;
       bus.awvalid = 1'b1;
       bus.wvalid = 1'b1;
-      waited = 0;
-      do begin
-        next_edge();
-        waited++;
-        if (in_reset())
-          return;
-        if (awready !== wready)
-          smc_tb_report::fail($sformatf("write to %h: AWREADY %b and WREADY %b apart",
-                                        address, awready, wready));
-      end while (!(awready === 1'b1 && wready === 1'b1) && waited < RESPONSE_LIMIT);
+      await_stage(WRITE_TAKEN, what, live, waited);
+      if (!live)
+        return;
       write_taken_time = $realtime;
       bus.awvalid = 1'b0;
       bus.wvalid = 1'b0;
       bus.bready = ready_delay == 0;
-      waited = 0;
-      do begin
-        next_edge();
-        waited++;
-        if (in_reset())
-          return;
-      end while (bvalid !== 1'b1 && waited < RESPONSE_LIMIT);
-      if (waited >= RESPONSE_LIMIT) begin
-        bus.bready = 1'b0;
-        smc_tb_report::fail($sformatf("write to %h: no response", address));
+      await_response(1'b1, what, live);
+      if (!live)
         return;
-      end
       response = bresp;
-
-      // A held-back BREADY: the response must wait for it, unchanged.
       if (ready_delay != 0) begin
-        repeat (ready_delay) begin
-          next_edge();
-          if (in_reset())
-            return;
-          if (bvalid !== 1'b1 || bresp !== response)
-            smc_tb_report::fail($sformatf("write to %h: BVALID %b BRESP %b before BREADY",
-                                          address, bvalid, bresp));
-        end
-        bus.bready = 1'b1;
-        next_edge();
-        if (bvalid !== 1'b1)
-          smc_tb_report::fail($sformatf("write to %h: BVALID fell before BREADY", address));
-        bus.bready = 1'b0;
-        next_edge();
-        if (bvalid !== 1'b0)
-          smc_tb_report::fail($sformatf("write to %h: BVALID held after its handshake",
-                                        address));
+        hold_response(1'b1, what, response, 'x, live);
+        if (!live)
+          return;
       end
       bus.bready = 1'b0;
     endtask
 
     task read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+      string what;
+      bit live;
       int waited;
+      what = $sformatf("read of %h", address);
       response = 2'bxx;
       data = 'x;
       aborted = 1'b0;
       next_edge();
       bus.araddr = address;
       bus.arvalid = 1'b1;
-      waited = 0;
-      do begin
-        next_edge();
-        waited++;
-        if (in_reset())
-          return;
-      end while (arready !== 1'b1 && waited < RESPONSE_LIMIT);
+      await_stage(READ_TAKEN, what, live, waited);
+      if (!live)
+        return;
       read_taken_time = $realtime;
       bus.arvalid = 1'b0;
       bus.rready = ready_delay == 0;
-      waited = 0;
-      do begin
-        next_edge();
-        waited++;
-        if (in_reset())
-          return;
-      end while (rvalid !== 1'b1 && waited < RESPONSE_LIMIT);
-      if (waited >= RESPONSE_LIMIT) begin
-        bus.rready = 1'b0;
-        smc_tb_report::fail($sformatf("read of %h: no response", address));
+      await_response(1'b0, what, live);
+      if (!live)
         return;
-      end
       data = rdata;
       response = rresp;
-
       if (ready_delay != 0) begin
-        repeat (ready_delay) begin
-          next_edge();
-          if (in_reset())
-            return;
-          if (rvalid !== 1'b1 || rresp !== response || rdata !== data)
-            smc_tb_report::fail($sformatf("read of %h: RVALID %b RRESP %b RDATA %h before RREADY",
-                                          address, rvalid, rresp, rdata));
-        end
-        bus.rready = 1'b1;
-        next_edge();
-        if (rvalid !== 1'b1)
-          smc_tb_report::fail($sformatf("read of %h: RVALID fell before RREADY", address));
-        bus.rready = 1'b0;
-        next_edge();
-        if (rvalid !== 1'b0)
-          smc_tb_report::fail($sformatf("read of %h: RVALID held after its handshake", address));
+        hold_response(1'b0, what, response, data, live);
+        if (!live)
+          return;
       end
       bus.rready = 1'b0;
     endtask

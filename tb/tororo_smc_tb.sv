@@ -808,21 +808,10 @@ module tororo_smc_tb;
   // A table write does not read its SRAM (REN is low), so the engine answers
   // it with the bank's output as the last read left it, and s_axil_rdata
   // holds that word with the write's response.
-  task automatic write_pointer_held(int engine, int neuron, logic [31:0] word,
-                                    logic [31:0] held, string where);
-    write_pointer(engine, neuron, word);
+  function automatic void expect_held(logic [31:0] held, string where);
     if (axi.rdata !== held)
-      fail($sformatf("%s: write of engine %0d pointer %0d left RDATA %h, not %h",
-                     where, engine, neuron, axi.rdata, held));
-  endtask
-
-  task automatic write_entry_held(int engine, int entry, logic [31:0] word,
-                                  logic [31:0] held, string where);
-    write_entry(engine, entry, word);
-    if (axi.rdata !== held)
-      fail($sformatf("%s: write of engine %0d entry %0d left RDATA %h, not %h",
-                     where, engine, entry, axi.rdata, held));
-  endtask
+      fail($sformatf("%s left RDATA %h, not %h", where, axi.rdata, held));
+  endfunction
 
   task automatic reset_all();
     rst_n = 1'b0;
@@ -832,6 +821,22 @@ module tororo_smc_tb;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     cycles(6);
+  endtask
+
+  // A core reset from now on: rst_n low, and the cycle noted for the
+  // monitors.
+  function automatic void assert_core_reset();
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+  endfunction
+
+  // A core reset held for the given cycles, after which the expectations
+  // that it lost are dropped.
+  task automatic core_reset(int hold);
+    assert_core_reset();
+    cycles(hold);
+    rst_n = 1'b1;
+    flush_expected();
   endtask
 
   // Bring both partner ends up and wait for the block to take them.
@@ -1473,16 +1478,18 @@ module tororo_smc_tb;
         neuron = 256 * bank + 60 + 2 * engine;
         write_pointer(engine, neuron, {8'(engine), 8'(bank), 16'h3c96});
         axi.read_expect(pointer_address(engine, neuron), engine_model[engine].pointer[neuron]);
-        write_pointer_held(engine, neuron + 1, ~engine_model[engine].pointer[neuron],
-                           engine_model[engine].pointer[neuron], "regs");
+        write_pointer(engine, neuron + 1, ~engine_model[engine].pointer[neuron]);
+        expect_held(engine_model[engine].pointer[neuron],
+                    $sformatf("regs: write of engine %0d pointer %0d", engine, neuron + 1));
       end
       for (int part = 0; part < 4; part++) begin
         int entry;
         entry = 512 * (part / 2) + 2 * (20 + 2 * engine) + part % 2;
         write_entry(engine, entry, {8'(engine), 8'(part), 16'h69c3});
         axi.read_expect(entry_address(engine, entry), engine_model[engine].fanout[entry]);
-        write_entry_held(engine, entry + 2, ~engine_model[engine].fanout[entry],
-                         engine_model[engine].fanout[entry], "regs");
+        write_entry(engine, entry + 2, ~engine_model[engine].fanout[entry]);
+        expect_held(engine_model[engine].fanout[entry],
+                    $sformatf("regs: write of engine %0d entry %0d", engine, entry + 2));
       end
     end
 
@@ -1634,11 +1641,7 @@ module tororo_smc_tb;
         axi.write(entry_address(2, 900 + phase), new_word, 4'hf, response);
         begin
           cycles(phase);
-          rst_n = 1'b0;
-          core_reset_cycle = cycle;
-          cycles(10);
-          rst_n = 1'b1;
-          flush_expected();
+          core_reset(10);
         end
       join
       if (response == RESP_SLVERR)
@@ -1657,11 +1660,7 @@ module tororo_smc_tb;
         axi.read(entry_address(2, 900 + phase), data, response);
         begin
           cycles(phase);
-          rst_n = 1'b0;
-          core_reset_cycle = cycle;
-          cycles(10);
-          rst_n = 1'b1;
-          flush_expected();
+          core_reset(10);
         end
       join
       if (response == RESP_SLVERR)
@@ -1701,8 +1700,7 @@ module tororo_smc_tb;
     cycles(250);
     if (partner_buffer[0].size() != LINK_CREDITS)
       fail("north partner buffer not full before the reset");
-    rst_n = 1'b0;
-    core_reset_cycle = cycle;
+    assert_core_reset();
     cycles(4);
 
     // the configuration domain serves its own register, holds the others
@@ -1726,8 +1724,7 @@ module tororo_smc_tb;
     join
 
     // access in the first cycle after the reset
-    rst_n = 1'b0;
-    core_reset_cycle = cycle;
+    assert_core_reset();
     cycles(10);
     fork
       axi.write_expect(entry_address(1, 990), 32'h0bad_cafe, 4'hf, RESP_OKAY);
@@ -1741,8 +1738,7 @@ module tororo_smc_tb;
     axi.read_expect(entry_address(1, 990), 32'h0bad_cafe);
 
     // a table write offered during the reset waits for its end
-    rst_n = 1'b0;
-    core_reset_cycle = cycle;
+    assert_core_reset();
     released = 1.0e12;
     fork
       begin
@@ -1958,8 +1954,7 @@ module tororo_smc_tb;
       fail("bar_done high while the north partner holds its buffer");
 
     // The cores are reset with their group and withdraw their spikes.
-    rst_n = 1'b0;
-    core_reset_cycle = cycle;
+    assert_core_reset();
     spikes_withdrawn = 1'b1;
     cycles(12);
     partner_hold[0] = 1'b0;
@@ -2019,8 +2014,7 @@ module tororo_smc_tb;
 
     // A core reset acts in the next cycle and ends two cycles after its
     // release, one cycle sooner than through the synchronizer.
-    rst_n = 1'b0;
-    core_reset_cycle = cycle;
+    assert_core_reset();
     cycles(1);
     for (int core = 0; core < 4; core++)
       if (core_spike_ready[core] !== 1'b0)
@@ -2218,18 +2212,16 @@ module tororo_smc_tb;
   task automatic bist_cut_by_reset(int cut);
     mbist_mode = 1'b1;
     cycles(cut);
-    rst_n = 1'b0;
-    core_reset_cycle = cycle;
     mbist_mode = 1'b0;
-    cycles(10);
-    rst_n = 1'b1;
-    flush_expected();
+    core_reset(10);
     cycles(6);
     if (mbist_done !== 1'b0)
       fail("mbist_done high after a run cut by a reset");
-    for (int engine = 0; engine < 4; engine++)
-      write_pointer_held(engine, 200 + engine, 32'h0f0f_f0f0, 32'h0,
-                         $sformatf("after a BIST run cut at %0d cycles", cut));
+    for (int engine = 0; engine < 4; engine++) begin
+      write_pointer(engine, 200 + engine, 32'h0f0f_f0f0);
+      expect_held(32'h0, $sformatf("after a BIST run cut at %0d cycles: write of engine %0d pointer %0d",
+                                   cut, engine, 200 + engine));
+    end
   endtask
 
   // A run started while a table write is in flight waits for the write to

@@ -24,6 +24,7 @@ sources+=(
   model/smc_model_pkg.sv
   tb/smc_engine_tb_pkg.sv
   tb/smc_engine_tb_bench.sv
+  tb/smc_engine_checks.sv
   tests/depth/smc_engine_depth_tb.sv
 )
 
@@ -32,7 +33,7 @@ for depth in $depths; do
   objects=$work/depth$depth
   rm -rf "$objects"
   mkdir -p "$objects"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 -Itb \
       --top-module smc_engine_depth_tb -GDEPTH="$depth" --Mdir "$objects" \
       "${sources[@]}" > "$objects/build.log" 2>&1; then
     echo "depth $depth: build failed, see $objects/build.log"
