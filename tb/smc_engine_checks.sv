@@ -1,24 +1,12 @@
-// The engine's internal invariants, checked from the bench side and bound
-// into the engine's modules, so that the RTL and its netlists stay as frozen
-// (commit 8bd7570 took these assertions out of rtl/).
-//
-// A check judges only once its own module has seen a reset complete: rst_n
-// low at a clock edge and then high at a later one. Before that the
-// registers hold whatever the start gave them: sign-off's gate-level runs
-// start every register at random, and at the top the engine sees its reset
-// only through the top's synchronizer, which itself starts at random. After
-// that, a check is off while rst_n is not high, as the assertions were.
-//
-// The binds name the engine's submodules, never smc_engine itself. Where the
-// engine is a flat netlist (the engine's own gate-level runs) or the design
-// is sign-off's flat mutated copy (mutants), these modules stand only as
-// unused RTL beside it, so the binds compile and check nothing there.
+// Engine invariants, bound into the engine's submodules
 
 `timescale 1ns/1ps
 
-// armed rises at the first clock edge at which rst_n is high after an edge
-// at which it was low. Its own state starts known, whatever the start of the
-// design's registers.
+// Each check waits for its module's first completed reset (rst_n low at one
+// edge, high at a later one), because a gate-level run starts every register
+// at random and the engine at the top sees its reset only through the top's
+// synchronizer. The binds name submodules only, so they find no instance
+// where the engine is a flat netlist and check nothing there.
 module smc_check_armed (
   input  logic clk,
   input  logic rst_n,
@@ -39,7 +27,7 @@ module smc_check_armed (
   end
 endmodule
 
-// ingest: the two-entry spike buffer never holds more than two
+// ingest buffer
 module smc_ingest_checks (
   input logic       clk,
   input logic       rst_n,
@@ -53,7 +41,7 @@ module smc_ingest_checks (
     count <= 2'd2);
 endmodule
 
-// walker: no pointer word is queued into a full queue
+// pointer queue
 module smc_walker_checks #(
   parameter int DEPTH = 3
 ) (
@@ -71,7 +59,7 @@ module smc_walker_checks #(
     !(queue_push && !queue_pop && queue_used == 2'(DEPTH)));
 endmodule
 
-// skid buffer: no entry arrives at a full buffer
+// skid buffer
 module smc_skid_checks #(
   parameter int DEPTH = 4
 ) (
@@ -89,8 +77,7 @@ module smc_skid_checks #(
     !(push && !pop && count == 3'(DEPTH)));
 endmodule
 
-// merge buffer: an entry matches one open slot at most, never the slot that
-// leaves in the same cycle, and only a valid slot is open
+// merge buffer
 module smc_merge_checks #(
   parameter int DEPTH = 8
 ) (
@@ -114,8 +101,7 @@ module smc_merge_checks #(
     (slot_open & ~slot_valid) == '0);
 endmodule
 
-// expansion queue: a received flit never meets a full queue, and never
-// carries an empty mask
+// expansion queue
 module smc_expand_checks #(
   parameter int DEPTH = 7,
   parameter int MASK_W = 64,
@@ -139,6 +125,7 @@ module smc_expand_checks #(
     !(rx_valid && rx_flit[MASK_W-1:0] == '0));
 endmodule
 
+// binds
 bind smc_ingest smc_ingest_checks u_checks (
   .clk   (clk),
   .rst_n (rst_n),

@@ -1,6 +1,4 @@
-// The engine's ports as signals of a bench top, shared by tb/smc_engine_tb.sv
-// and tests/depth/smc_engine_depth_tb.sv, which join the engine and the
-// bench module by name with (.*).
+// engine ports, for the testbench tops
 
   logic        clk;
   logic        rst_n;

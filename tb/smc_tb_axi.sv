@@ -95,7 +95,7 @@ package smc_tb_axi_pkg;
       return 1'b1;
     endfunction
 
-    // The stages that a transaction waits for, an edge at a time
+    // transaction stages
     typedef enum {WRITE_TAKEN, WRITE_ANSWERED, READ_TAKEN, READ_ANSWERED} stage_t;
 
     function bit reached(stage_t stage);
@@ -107,8 +107,7 @@ package smc_tb_axi_pkg;
       endcase
     endfunction
 
-    // Wait until the stage is reached or RESPONSE_LIMIT edges have passed.
-    // live is 0 where the master's reset dropped the transaction.
+    // live is 0 where the master's own reset dropped the transaction
     task await_stage(stage_t stage, string what, output bit live, output int waited);
       live = 1'b0;
       waited = 0;
@@ -124,7 +123,7 @@ package smc_tb_axi_pkg;
       live = 1'b1;
     endtask
 
-    // Wait for BVALID or RVALID; a missing response fails.
+    // response wait
     task await_response(bit is_write, string what, output bit live);
       int waited;
       await_stage(is_write ? WRITE_ANSWERED : READ_ANSWERED, what, live, waited);
@@ -146,8 +145,7 @@ package smc_tb_axi_pkg;
       return is_write ? bvalid : rvalid;
     endfunction
 
-    // A held-back BREADY or RREADY: the response must wait for it,
-    // unchanged, and leave at its handshake.
+    // A held-back BREADY or RREADY: the response must wait for it, unchanged.
     task hold_response(bit is_write, string what, logic [1:0] response, logic [31:0] data,
                        output bit live);
       string channel;

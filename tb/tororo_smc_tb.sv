@@ -25,16 +25,13 @@ module tororo_smc_tb;
   // mbist_done may follow the release of the engines by a few cycles
   localparam int BIST_END_GRACE = 8;
 
-  // A BIST run from a rise of mbist_mode: two cycles to see the rise, two
-  // GUARD cycles, 4 x 2,560 March C- cycles (256 words x 10 operations),
-  // three GUARD cycles before each of memories 1 to 3, one before FINISH,
-  // and ten FINISH cycles for the last compare and the fail bits to come
-  // back, counted from the first cycle of mbist_mode to that of mbist_done.
+  // BIST run from mbist_mode to mbist_done: 2 cycles to see the rise, 3 to
+  // leave GUARD, 10 March C- operations on each word of four 256-word
+  // memories, 3 GUARD cycles before each later memory, 1 into FINISH and
+  // 10 in it.
   localparam int BIST_PORT_CYCLES = 2 + 3 + 4 * 2560 + 3 * 3 + 1 + 10;
-  // A run started while a table access is in flight waits for the hub to
-  // end the access: it then leaves IDLE one cycle before BVALID rises, where
-  // a rise of mbist_mode makes it leave IDLE three cycles later. From the
-  // first cycle of BVALID to that of mbist_done.
+  // A run started during a table access waits for the hub, which lets it go
+  // one cycle before BVALID rises. Counted from BVALID.
   localparam int BIST_AFTER_ACCESS_CYCLES = BIST_PORT_CYCLES - 4;
   localparam int ERROR_LIMIT = 20;
 
@@ -805,9 +802,8 @@ module tororo_smc_tb;
     engine_model[engine].write_entry(entry, word, strobe);
   endtask
 
-  // A table write does not read its SRAM (REN is low), so the engine answers
-  // it with the bank's output as the last read left it, and s_axil_rdata
-  // holds that word with the write's response.
+  // A table write keeps REN low, so its response leaves the bank's last read
+  // word in RDATA.
   function automatic void expect_held(logic [31:0] held, string where);
     if (axi.rdata !== held)
       fail($sformatf("%s left RDATA %h, not %h", where, axi.rdata, held));
@@ -823,15 +819,12 @@ module tororo_smc_tb;
     cycles(6);
   endtask
 
-  // A core reset from now on: rst_n low, and the cycle noted for the
-  // monitors.
+  // core reset
   function automatic void assert_core_reset();
     rst_n = 1'b0;
     core_reset_cycle = cycle;
   endfunction
 
-  // A core reset held for the given cycles, after which the expectations
-  // that it lost are dropped.
   task automatic core_reset(int hold);
     assert_core_reset();
     cycles(hold);
@@ -1469,9 +1462,7 @@ module tororo_smc_tb;
     axi.read_expect(ADDR_ID + 16'h2, 32'h0, RESP_SLVERR);
     axi.ready_delay = 0;
 
-    // A write leaves the bank's output as its last read left it: in every
-    // bank and fan-out half of every engine, a read of one word and then a
-    // write of another, with the read word in RDATA after the write.
+    // write after read, every bank and half
     for (int engine = 0; engine < 4; engine++) begin
       for (int bank = 0; bank < 2; bank++) begin
         int neuron;
@@ -2097,9 +2088,7 @@ module tororo_smc_tb;
     check_empty();
   endtask
 
-  // BIST timing at the ports: the cycle in which mbist_mode was first seen
-  // high, the first cycle of mbist_done after it, and the first cycle of
-  // each write response
+  // BIST timing at the ports
   int   bist_mode_cycle = -1;
   int   bist_done_cycle = -1;
   int   bvalid_cycle = -1;
@@ -2193,7 +2182,7 @@ module tororo_smc_tb;
     wait_drained();
   endtask
 
-  // A whole BIST run leaves every table word at 0.
+  // tables after a whole BIST run
   function automatic void tables_cleared();
     foreach (engine_model[engine]) begin
       foreach (engine_model[engine].pointer[index])
@@ -2203,12 +2192,9 @@ module tororo_smc_tb;
     end
   endfunction
 
-  // A run cut by a core reset in the second element of memory 0, up(r0,w1),
-  // leaves each engine's pointer bank 0 with the output of its last read,
-  // which is 0 whether the last cycle was a read or a write: a write does not
-  // read (A_BIST_REN low), so the answer to the next table write of that
-  // bank is 0. Two runs, cut one cycle apart, so that one of them ends on a
-  // write.
+  // A run cut by a core reset in up(r0,w1) of memory 0 leaves the last read
+  // word, 0, on the output of pointer bank 0, because a BIST write does not
+  // read. The two cuts lie one cycle apart, so one of them ends on a write.
   task automatic bist_cut_by_reset(int cut);
     mbist_mode = 1'b1;
     cycles(cut);
@@ -2224,8 +2210,7 @@ module tororo_smc_tb;
     end
   endtask
 
-  // A run started while a table write is in flight waits for the write to
-  // end, and the write is served.
+  // BIST start during a table write
   task automatic bist_during_access();
     logic [1:0] response;
     fork

@@ -1,22 +1,12 @@
 #!/bin/bash
-# Negative runs of the engine checks that tb/smc_engine_checks.sv binds into
-# the engine's modules. For each check, the engine bench (+test=burst) and
-# the top bench (+test=workload, engine 2) run with that check's signals
-# forced for one edge by tests/cases/smc_engine_checks_neg.sv; each run must
-# fail, and its first failed assertion must be that check. The run with no
-# force (+check=none) must pass.
-#
-#   tests/cases/engine_checks.sh            in Verilator, as sign-off builds
-#   SIM=poppy tests/cases/engine_checks.sh  in poppy, four-state
-#
-# RTL_DIR may name another copy of the RTL; WORK the build folder.
+# Negative runs of the bound engine checks in Verilator, each of which must
+# stop on its own check; RTL_DIR may name a changed copy of the RTL
 set -u
 cd "$(dirname "$0")/../.."
 
 : "${PDK_ROOT:?PDK_ROOT must point at the process kits}"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sim=${SIM:-verilator}
-work=${WORK:-build/tb_checks/$sim}
+work=${WORK:-build/tb_checks}
 rtl=${RTL_DIR:-rtl}
 
 checks="ingest_no_overflow walker_queue_no_overflow skid_no_overflow match_one_hot
@@ -54,27 +44,16 @@ top_bench=(model/smc_model_pkg.sv tb/smc_tb_pkg.sv tb/smc_tb_axi.sv tb/smc_engin
 
 failed=0
 
-# run TOP LOG PLUSARGS...: one run, exit status as the simulator gives it
+# one run of a built top
 run() {
   local top=$1 log=$2
   shift 2
-  if [ "$sim" = poppy ]; then
-    local files
-    if [ "$top" = smc_engine_checks_neg ]; then files=("${engine_bench[@]}"); else files=("${top_bench[@]}"); fi
-    timeout 600 poppy sim -DFUNCTIONAL --threads 4 --build-threads 4 -Itb --top "$top" \
-      "${design[@]}" "${files[@]}" "${models[@]}" "$@" +period_ns=7.5 > "$log" 2>&1
-  else
-    timeout 600 "$work/$top/obj/$top" "$@" +period_ns=7.5 > "$log" 2>&1
-  fi
+  timeout 600 "$work/$top/obj/$top" "$@" +period_ns=7.5 > "$log" 2>&1
 }
 
 # the instance and label of the first failed assertion in a log
 first_failure() {
-  if [ "$sim" = poppy ]; then
-    grep -m1 -A1 'concurrent assertion failed' "$1" | sed -n 's/.*Scope: *//p'
-  else
-    grep -m1 'Assertion failed in' "$1" | sed -n 's/.*Assertion failed in \([^:]*\):.*/\1/p'
-  fi
+  grep -m1 'Assertion failed in' "$1" | sed -n 's/.*Assertion failed in \([^:]*\):.*/\1/p'
 }
 
 for top in smc_engine_checks_neg tororo_smc_checks_neg; do
@@ -83,16 +62,14 @@ for top in smc_engine_checks_neg tororo_smc_checks_neg; do
   else
     test=workload; where=tb.dut.u_engine2; files=("${top_bench[@]}")
   fi
+  rm -rf "$work/$top"
   mkdir -p "$work/$top"
-  if [ "$sim" = verilator ]; then
-    rm -rf "$work/$top/obj"
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 -Itb \
-        --x-initial unique --x-assign unique --top-module "$top" --Mdir "$work/$top/obj" -o "$top" \
-        "${models[@]}" "${design[@]}" "${files[@]}" > "$work/$top/build.log" 2>&1; then
-      echo "$top: build failed, see $work/$top/build.log"
-      failed=1
-      continue
-    fi
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 -Itb \
+      --x-initial unique --x-assign unique --top-module "$top" --Mdir "$work/$top/obj" -o "$top" \
+      "${models[@]}" "${design[@]}" "${files[@]}" > "$work/$top/build.log" 2>&1; then
+    echo "$top: build failed, see $work/$top/build.log"
+    failed=1
+    continue
   fi
 
   log=$work/$top/none.log
@@ -109,10 +86,9 @@ for top in smc_engine_checks_neg tororo_smc_checks_neg; do
     run "$top" "$log" +test=$test +check="$check"
     status=$?
     first=$(first_failure "$log")
-    count=$(grep -c -e 'Assertion failed in' -e 'concurrent assertion failed' "$log")
     expected="$top.$where.$(scope_of "$check")"
     if [ $status -ne 0 ] && [ "$first" = "$expected" ]; then
-      echo "$top $check: fails as expected on $first ($count failed assertions)"
+      echo "$top $check: fails as expected on $first"
     else
       echo "$top $check: FAIL (exit $status, first failed assertion '$first', expected '$expected'), see $log"
       failed=1

@@ -1,18 +1,11 @@
-// Negative runs of the engine checks bound from tb/smc_engine_checks.sv: the
-// bench runs as usual, and once the engine has left its first reset, one
-// check's signals are forced to a state that breaks it at one clock edge:
-// registers are released at the falling edge before that edge, so that they
-// hold the forced value through it and take their next value at it, and
-// combinational signals and inputs at the edge after it. The run must then
-// fail on that check first; a state that the force leaves broken may fail it
-// again. +check=NAME picks the check; tests/cases/engine_checks.sh runs them.
-//
-// smc_engine_checks_neg wraps the engine bench, tororo_smc_checks_neg the
-// top bench, with the checks of engine 2.
+// Engine checks forced to fail, in the engine and top testbenches
 
 `timescale 1ns/1ps
 
-// $(ENGINE) is the engine instance, $(CLK) its clock and $(RST) its reset.
+// One check's signals are forced for one edge, after the engine's first
+// reset. Registers are released at the falling edge before that edge, so
+// that they take their next value at it; combinational signals and inputs
+// are released after it.
 `define SMC_CHECKS_PROVOKE(ENGINE, CLK, RST) \
   string check = ""; \
   initial begin \
