@@ -32,7 +32,7 @@ finding severity failing case                                                 fi
 ======= ======== ============================================================ ============================================================ ============================== =========
 DR-01   serious  One spike sends two entries to core 1, window 5. Slot 0 is   A lookup never matches the departing slot; an open flit is   engine:merge, top:merge,       passed
                  allocated in E6 and leaves in E7 while the second entry      held until its spike has passed its last entry; the oldest   depth bench at 4 and 12
-                 matches it, so axons 9 to 12 are lost or 3 to 4 sent twice.  is released when all slots are held.
+                 matches it, so axons 9 to 12 are lost or 3 to 4 sent twice.  is released when all slots are held.                         bound check match_not_released
 DR-02   serious  The last flit of a step sits in a crossbar output register   ``bar_done`` needs every credit of every crossbar output     top:barrier, barrier model     passed
                  while all cores are done and all buffers are empty, and      home, besides empty input buffers and idle engines.
                  ``bar_done`` rises before core 1 has its events.
@@ -55,6 +55,7 @@ DR-09   serious  ``cfg_rst_n`` alone clears the group ID and a flit loops     Gr
                  between two groups.                                          ``rst_n``.
 DR-10   serious  With the merge buffer full, entries already read sit in pin  A skid buffer behind the pin registers holds all reads in    engine:backpressure,            passed
                  registers that have no enable and are overwritten.           flight; reads are issued against its free space.             top:backpressure, depth bench
+                                                                                                                                           bound check skid_no_overflow
 DR-11   serious  A core reset during an accepted table write leaves the AXI   Core-reset status in the register port holds AWREADY and     top:reset_core                 passed
                  master without a response, and the divider stops             ARREADY low and ends a caught request with SLVERR; level
                  ``cfg_clk``.                                                 handshake; divider reset only with both resets.
