@@ -94,15 +94,29 @@ flat-timing: flat-timing-views
 	else echo "flat timing PASS"; fi
 
 # IR drop and current density of both levels in the workload and in memory
-# BIST. The activity comes from the simulator's dump of each bench run,
-# renamed to the netlists' flat names; the workload is read over the
-# window that its run prints, and the BIST run whole. IR_ACTIVITY=0.25
-# takes a stated input activity in place of the dumps, as an estimate.
+# BIST. The solver is sign-off's (openroad's analyze_power_grid), because
+# laypnr's own solver models the rails and pins differently and gave 2.97
+# against sign-off's 1.78 mV on the engine with the same power, sources and
+# resistances. In the workload each level takes sign-off's instance powers,
+# so its figures are sign-off's. BIST power comes from the bench's bist
+# dump, renamed to the netlists' flat names, instance by instance at the
+# typical corner as sign-off takes it, and the top counts each engine copy
+# at its own figure.
 REPORTS_POPPY = poppy sim -f $(REPORTS_WORK)/sim/files.f --top tororo_smc_tb +period_ns=7.5
-IR_ACTIVITY ?=
+REPORTS_SOLVER = openroad -no_splash -threads 4 -exit
 IR_WORKLOADS ?= func mbist
+IR_PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+IR_LEFS = $(IR_PLATFORM_LEF)/sg13g2_tech.lef $(IR_PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(IR_PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+IR_ENGINE_DEF ?= $(REPORTS_ENGINE_FINAL)/smc_engine.def
+REPORTS_ENGINE_DB = $(firstword $(wildcard $(dir $(REPORTS_ENGINE_PLACED))6_final.odb) $(REPORTS_ENGINE_PLACED))
+REPORTS_TOP_DB = $(firstword $(wildcard $(dir $(REPORTS_TOP_PLACED))6_final.odb) $(REPORTS_TOP_PLACED))
+REPORTS_ENGINE_SPEF = $(if $(filter %6_final.odb,$(REPORTS_ENGINE_DB)),$(dir $(REPORTS_ENGINE_PLACED))6_final.spef,$(REPORTS_WORK)/views/smc_engine.spef)
+REPORTS_TOP_SPEF = $(if $(filter %6_final.odb,$(REPORTS_TOP_DB)),$(dir $(REPORTS_TOP_PLACED))6_final.spef,$(REPORTS_WORK)/views/tororo_smc.spef)
+IR_TOP_DEF ?= $(REPORTS_TOP_FINAL)/tororo_smc.def
 
-.PHONY: ir-report ir-activity
+.PHONY: ir-activity ir-power ir-signoff-power ir-report ir-grid
 
 ir-activity:
 	mkdir -p $(REPORTS_WORK)/sim
@@ -114,50 +128,101 @@ ir-activity:
 	     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
 	  echo model/smc_model_pkg.sv; echo tb/smc_tb_pkg.sv; echo tb/smc_tb_axi.sv; echo tb/tororo_smc_tb.sv; \
 	} > $(REPORTS_WORK)/sim/files.f
-	for run in workload bist; do \
-	    $(REPORTS_POPPY) +test=$$run -vcd $(REPORTS_WORK)/sim/$$run.vcd > $(REPORTS_WORK)/sim/$$run.log 2>&1 \
-	        || { tail -5 $(REPORTS_WORK)/sim/$$run.log; exit 1; }; \
-	    grep -q "^BENCH PASS" $(REPORTS_WORK)/sim/$$run.log || { echo "$$run: no BENCH PASS"; exit 1; }; \
-	    env VCD_DESIGN_SCOPE=tororo_smc_tb.dut VCD_IN=$(REPORTS_WORK)/sim/$$run.vcd \
-	        VCD_OUT=$(REPORTS_WORK)/sim/$${run}_flat.vcd \
-	        $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/vcd_scopes.tcl || exit 1; \
-	done
+	$(REPORTS_POPPY) +test=bist -vcd $(REPORTS_WORK)/sim/bist.vcd > $(REPORTS_WORK)/sim/bist.log 2>&1 \
+	    || { tail -5 $(REPORTS_WORK)/sim/bist.log; exit 1; }
+	grep -q "^BENCH PASS" $(REPORTS_WORK)/sim/bist.log || { echo "bist: no BENCH PASS"; exit 1; }
+	env VCD_DESIGN_SCOPE=tororo_smc_tb.dut VCD_IN=$(REPORTS_WORK)/sim/bist.vcd VCD_OUT=$(REPORTS_WORK)/sim/bist_flat.vcd \
+	    $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/vcd_scopes.tcl
 
-# $(call ir_level,LEVEL,WORKLOAD,DB,SDC,SPEF,SHARE,MORE) runs one level and workload
+# BIST instance powers: the engine first, whose copies' figures the top takes
+ir-power: flat-timing-views ir-activity
+	rm -rf $(REPORTS_WORK)/ir/power
+	mkdir -p $(REPORTS_WORK)/ir/power
+	env IR_LEVEL=engine IR_REPORTS=$(REPORTS_WORK)/ir/power/engine IR_DB=$(REPORTS_ENGINE_DB) \
+	    IR_SDC=$(REPORTS_PROJECT)/constraints/smc_engine.mbist.sdc IR_SPEF=$(REPORTS_ENGINE_SPEF) \
+	    IR_VCD=$(REPORTS_WORK)/sim/bist_flat.vcd IR_VCD_SCOPE=tororo_smc_tb/dut IR_VCD_BEGIN= IR_VCD_END= \
+	    IR_VCD_NOTE="the whole bist run of the bench" \
+	    $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/ir_power.tcl > $(REPORTS_WORK)/ir/power/engine.log 2>&1 \
+	    || { tail -5 $(REPORTS_WORK)/ir/power/engine.log; exit 1; }
+	env IR_LEVEL=top IR_REPORTS=$(REPORTS_WORK)/ir/power/top IR_DB=$(REPORTS_TOP_DB) \
+	    IR_SDC=$(REPORTS_PROJECT)/constraints/tororo_smc.mbist.sdc IR_SPEF=$(REPORTS_TOP_SPEF) \
+	    IR_ENGINE_LIB=$(REPORTS_ENGINE_ABSTRACT)/smc_engine_typ.lib IR_ENGINE_POWER=$(REPORTS_WORK)/ir/power/engine/engine_power.tsv \
+	    IR_VCD=$(REPORTS_WORK)/sim/bist_flat.vcd IR_VCD_SCOPE=tororo_smc_tb/dut IR_VCD_BEGIN= IR_VCD_END= \
+	    IR_VCD_NOTE="the whole bist run of the bench" \
+	    $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/ir_power.tcl > $(REPORTS_WORK)/ir/power/top.log 2>&1 \
+	    || { tail -5 $(REPORTS_WORK)/ir/power/top.log; exit 1; }
+	@grep -h "^power" $(REPORTS_WORK)/ir/power/engine.log $(REPORTS_WORK)/ir/power/top.log
+
+# Sign-off's workload powers: its instance table of each level, and at the
+# top every engine copy at the engine's own sign-off figure. They are copied,
+# so that a sign-off run that empties its folder leaves the last ones here.
+IR_SIGNOFF_ENGINE ?= $(REPORTS_SIGNOFF)/smc_engine
+IR_SIGNOFF_TOP ?= $(REPORTS_SIGNOFF)/tororo_smc
+
+ir-signoff-power:
+	mkdir -p $(REPORTS_WORK)/ir/power
+	cp $(IR_SIGNOFF_ENGINE)/power/instances.tsv $(REPORTS_WORK)/ir/power/signoff_engine.tsv
+	cp $(IR_SIGNOFF_TOP)/power/instances.tsv $(REPORTS_WORK)/ir/power/signoff_top.tsv
+	python3 -c "import json; watts = json.load(open('$(IR_SIGNOFF_ENGINE)/report.json'))['figures']['power_mw'] / 1e3; \
+	    print('instance\tcell\ttotal_w'); [print(f'u_engine{n}\tsmc_engine\t{watts}') for n in range(4)]" \
+	    > $(REPORTS_WORK)/ir/power/signoff_engines.tsv
+
+IR_ENGINE_FUNC_POWER = $(REPORTS_WORK)/ir/power/signoff_engine.tsv
+IR_TOP_FUNC_POWER = $(REPORTS_WORK)/ir/power/signoff_top.tsv $(REPORTS_WORK)/ir/power/signoff_engines.tsv
+
+# $(call ir_level,LEVEL,WORKLOAD,DEF,SHARE,POWER TABLES,POWER NOTE,CONFIG,MORE)
 ir_level = \
-	case $(2) in func) run=workload ;; mbist) run=bist ;; *) echo "no run for $(2)"; exit 1 ;; esac; dump=$(REPORTS_WORK)/sim/$${run}_flat.vcd; begin=""; end=""; \
-	if [ "$(2)" = func ]; then \
-	    begin=$$(awk '/FIGURE window_start_ns/ {printf "%d", $$3 * 1000}' $(REPORTS_WORK)/sim/$$run.log); \
-	    end=$$(awk '/FIGURE window_end_ns/ {printf "%d", $$3 * 1000}' $(REPORTS_WORK)/sim/$$run.log); \
-	    note="the $$run run of the bench, $$begin to $$end ps"; \
-	else note="the whole $$run run of the bench"; fi; \
-	if [ -n "$(IR_ACTIVITY)" ]; then dump=""; fi; \
 	rm -rf $(REPORTS_WORK)/ir/$(1)_$(2); \
-	env IR_LEVEL=$(1) IR_WORKLOAD=$(2) IR_REPORTS=$(REPORTS_WORK)/ir/$(1)_$(2) IR_SHARE_PCT=$(6) \
-	    IR_DB=$(3) IR_SDC=$(4) IR_SPEF=$(5) IR_VCD=$$dump IR_VCD_SCOPE=tororo_smc_tb/dut \
-	    IR_VCD_BEGIN=$$begin IR_VCD_END=$$end IR_VCD_NOTE="$$note" IR_ACTIVITY=$(IR_ACTIVITY) $(7) \
-	    $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/ir_report.tcl > $(REPORTS_WORK)/ir/$(1)_$(2).log 2>&1; \
+	env IR_LEVEL=$(1) IR_WORKLOAD=$(2) IR_REPORTS=$(REPORTS_WORK)/ir/$(1)_$(2) IR_SHARE_PCT=$(4) \
+	    IR_LEFS="$(IR_LEFS) $(if $(filter top,$(1)),$(REPORTS_ENGINE_ABSTRACT)/smc_engine.lef)" \
+	    IR_DEF=$(3) IR_POWER="$(5)" IR_POWER_NOTE="$(6)" IR_CONFIG=$(7) $(8) \
+	    $(REPORTS_SOLVER) $(REPORTS_PROJECT)/flow/reports/ir_report.tcl > $(REPORTS_WORK)/ir/$(1)_$(2).log 2>&1; \
 	status=$$?; \
 	echo; echo "== $(1), $(2) =="; \
-	cat $(REPORTS_WORK)/ir/$(1)_$(2)/ir_report.txt 2>/dev/null || grep "^Error" $(REPORTS_WORK)/ir/$(1)_$(2).log; \
+	cat $(REPORTS_WORK)/ir/$(1)_$(2)/ir_report.txt 2>/dev/null; grep "^Error" $(REPORTS_WORK)/ir/$(1)_$(2).log; \
 	[ $$status -eq 0 ] || echo "$(1) $(2)" >> $(REPORTS_WORK)/ir/failed.txt
 
-REPORTS_ENGINE_DB = $(firstword $(wildcard $(dir $(REPORTS_ENGINE_PLACED))6_final.odb) $(REPORTS_ENGINE_PLACED))
-REPORTS_TOP_DB = $(firstword $(wildcard $(dir $(REPORTS_TOP_PLACED))6_final.odb) $(REPORTS_TOP_PLACED))
-REPORTS_ENGINE_SPEF = $(if $(filter %6_final.odb,$(REPORTS_ENGINE_DB)),$(dir $(REPORTS_ENGINE_PLACED))6_final.spef,$(REPORTS_WORK)/views/smc_engine.spef)
-REPORTS_TOP_SPEF = $(if $(filter %6_final.odb,$(REPORTS_TOP_DB)),$(dir $(REPORTS_TOP_PLACED))6_final.spef,$(REPORTS_WORK)/views/tororo_smc.spef)
+IR_ENGINE_CONFIG = $(REPORTS_PROJECT)/signoff/smc_engine.toml
+IR_TOP_CONFIG = $(REPORTS_PROJECT)/signoff/tororo_smc.toml
+IR_FUNC_NOTE = sign-off's power run of the workload
+IR_MBIST_NOTE = the whole bist run of the bench
 
-ir-report: flat-timing-views $(if $(IR_ACTIVITY),,ir-activity)
-	mkdir -p $(REPORTS_WORK)/ir
+# Both levels, every workload; each run goes on after a failure and the
+# target fails if any did
+ir-report: ir-signoff-power ir-power
 	rm -f $(REPORTS_WORK)/ir/failed.txt
-	@echo "engine $(REPORTS_ENGINE_DB) $(REPORTS_ENGINE_SPEF)"; echo "top $(REPORTS_TOP_DB) $(REPORTS_TOP_SPEF)"
-	@for workload in $(IR_WORKLOADS); do \
-	    $(call ir_level,engine,$$workload,$(REPORTS_ENGINE_DB),$(REPORTS_PROJECT)/constraints/smc_engine.func.sdc,$(REPORTS_ENGINE_SPEF),0.6); \
-	    $(call ir_level,top,$$workload,$(REPORTS_TOP_DB),$(REPORTS_PROJECT)/constraints/tororo_smc.func.sdc,$(REPORTS_TOP_SPEF),1.0,IR_ENGINE_LIB=$(REPORTS_ENGINE_ABSTRACT)/smc_engine_typ.lib IR_ENGINE_POWER=$(REPORTS_WORK)/ir/engine_$$workload/engine_power.tsv); \
-	done
+	@echo "engine $(IR_ENGINE_DEF)"; echo "top $(IR_TOP_DEF)"
+	@$(call ir_level,engine,func,$(IR_ENGINE_DEF),0.6,$(IR_ENGINE_FUNC_POWER),$(IR_FUNC_NOTE),$(IR_ENGINE_CONFIG))
+	@$(call ir_level,engine,mbist,$(IR_ENGINE_DEF),0.6,$(REPORTS_WORK)/ir/power/engine/instances.tsv,$(IR_MBIST_NOTE),$(IR_ENGINE_CONFIG))
+	@$(call ir_level,top,func,$(IR_TOP_DEF),1.0,$(IR_TOP_FUNC_POWER),$(IR_FUNC_NOTE),$(IR_TOP_CONFIG))
+	@$(call ir_level,top,mbist,$(IR_TOP_DEF),1.0,$(REPORTS_WORK)/ir/power/top/instances.tsv,$(IR_MBIST_NOTE),$(IR_TOP_CONFIG))
 	@if [ -f $(REPORTS_WORK)/ir/failed.txt ]; then \
 	    echo "ir report FAIL in" $$(paste -sd, $(REPORTS_WORK)/ir/failed.txt); exit 1; \
 	else echo "ir report PASS"; fi
+
+# Worst drop of the top's rails in both workloads on any top layout, for
+# judging grid changes: make ir-grid IR_GRID=path/to/tororo_smc.def (or a
+# flow database, which is written out as DEF first). The BIST powers come
+# from the last ir-power run.
+IR_GRID ?= $(IR_TOP_DEF)
+
+ir-grid: ir-signoff-power
+	mkdir -p $(REPORTS_WORK)/ir/grid
+	test -f $(REPORTS_WORK)/ir/power/top/instances.tsv || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) ir-power REPORTS_WORK=$(REPORTS_WORK)
+	@def=$(IR_GRID); \
+	case $$def in *.odb) \
+	    echo 'read_db $$::env(GRID_DB); write_def $$::env(GRID_DEF)' > $(REPORTS_WORK)/ir/grid/to_def.tcl; \
+	    env GRID_DB=$$def GRID_DEF=$(REPORTS_WORK)/ir/grid/grid.def $(REPORTS_PNR) $(REPORTS_WORK)/ir/grid/to_def.tcl \
+	        > $(REPORTS_WORK)/ir/grid/to_def.log 2>&1 || { tail -5 $(REPORTS_WORK)/ir/grid/to_def.log; exit 1; }; \
+	    def=$(REPORTS_WORK)/ir/grid/grid.def ;; esac; \
+	for workload in func mbist; do \
+	    if [ $$workload = func ]; then power="$(IR_TOP_FUNC_POWER)"; else power=$(REPORTS_WORK)/ir/power/top/instances.tsv; fi; \
+	    env IR_LEVEL=top IR_WORKLOAD=$$workload IR_REPORTS=$(REPORTS_WORK)/ir/grid/$$workload IR_SHARE_PCT=1.0 IR_QUICK=1 \
+	        IR_LEFS="$(IR_LEFS) $(REPORTS_ENGINE_ABSTRACT)/smc_engine.lef" IR_DEF=$$def IR_POWER="$$power" \
+	        IR_POWER_NOTE=$$workload IR_CONFIG=$(IR_TOP_CONFIG) \
+	        $(REPORTS_SOLVER) $(REPORTS_PROJECT)/flow/reports/ir_report.tcl > $(REPORTS_WORK)/ir/grid/$$workload.log 2>&1; \
+	    grep "^ir top.*\(: V\|power \|sha256 of its\|ESTIMATE\)" $(REPORTS_WORK)/ir/grid/$$workload.log || grep "^Error" $(REPORTS_WORK)/ir/grid/$$workload.log; \
+	done
 
 # Utilization as the plan defines it, and once a level has a clock tree the
 # skew and insertion delay at its registers, per clock and corner
