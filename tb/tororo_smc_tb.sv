@@ -1008,6 +1008,25 @@ module tororo_smc_tb;
       spike_queue[core].push_back($urandom_range(neurons - 1));
   endtask
 
+  // every core slow to take its events, with spikes to send
+  task automatic busy_cores(int ready_percent, int spikes);
+    for (int core = 0; core < 4; core++) begin
+      axon_ready_mode[core] = 2;
+      axon_ready_percent[core] = ready_percent;
+      queue_spikes(core, spikes, 8);
+    end
+  endtask
+
+  // partner flits on both links, or on the north link alone
+  function automatic void inject_partner_flits(int count, bit south = 1'b1,
+                                               bit south_transit = 1'b0);
+    for (int index = 0; index < count; index++) begin
+      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+      if (south)
+        partner_inject[1].push_back(partner_flit(1, south_transit ? 1'($urandom_range(1)) : 1'b0));
+    end
+  endfunction
+
   // burst timestep
   task automatic test_workload();
     int neurons = 8;
@@ -1678,15 +1697,8 @@ module tororo_smc_tb;
     links_up(1'b1, 1'b1, 1'b0);
 
     // mid-traffic, with the north partner holding its buffer and both sending
-    for (int core = 0; core < 4; core++) begin
-      axon_ready_mode[core] = 2;
-      axon_ready_percent[core] = 80;
-      queue_spikes(core, 400, 8);
-    end
-    for (int index = 0; index < 60; index++) begin
-      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
-      partner_inject[1].push_back(partner_flit(1, 1'b0));
-    end
+    busy_cores(80, 400);
+    inject_partner_flits(60);
     partner_hold[0] = 1'b1;
     cycles(250);
     if (partner_buffer[0].size() != LINK_CREDITS)
@@ -1749,10 +1761,7 @@ module tororo_smc_tb;
 
     // links come back with no credit count above two
     links_up(1'b1, 1'b1, 1'b0);
-    for (int index = 0; index < 30; index++) begin
-      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
-      partner_inject[1].push_back(partner_flit(1, 1'b0));
-    end
+    inject_partner_flits(30);
     for (int core = 0; core < 4; core++)
       queue_spikes(core, 60, 8);
     wait_drained(6000);
@@ -1772,15 +1781,8 @@ module tororo_smc_tb;
     set_group(2);
     load_mixed_tables(8);
     links_up(1'b1, 1'b1, 1'b1);
-    for (int core = 0; core < 4; core++) begin
-      axon_ready_mode[core] = 2;
-      axon_ready_percent[core] = 85;
-      queue_spikes(core, 250, 8);
-    end
-    for (int index = 0; index < 60; index++) begin
-      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
-      partner_inject[1].push_back(partner_flit(1, $urandom_range(1)));
-    end
+    busy_cores(85, 250);
+    inject_partner_flits(60, 1'b1, 1'b1);
     cycles(150);
 
     // the reset meets a read at each phase
@@ -1853,8 +1855,7 @@ module tororo_smc_tb;
 
     // north partner holds its buffer while flits queue up for it
     partner_hold[0] = 1'b1;
-    for (int index = 0; index < 20; index++)
-      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+    inject_partner_flits(20, 1'b0);
     for (int core = 0; core < 4; core++)
       queue_spikes(core, 6, 8);
     cycles(200);
@@ -1876,8 +1877,7 @@ module tororo_smc_tb;
     end
     if (waited >= 400)
       fail("north link did not recover");
-    for (int index = 0; index < 20; index++)
-      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
+    inject_partner_flits(20, 1'b0);
     wait_drained(4000);
     check_empty();
 
@@ -1920,10 +1920,7 @@ module tororo_smc_tb;
     pulse_step();
     for (int core = 0; core < 4; core++)
       queue_spikes(core, 40, 8);
-    for (int index = 0; index < 20; index++) begin
-      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
-      partner_inject[1].push_back(partner_flit(1, 1'b0));
-    end
+    inject_partner_flits(20);
     cycles(STEP_DELAY);
     pulse_done(4'b1111);
 
@@ -1932,10 +1929,7 @@ module tororo_smc_tb;
     partner_hold[0] = 1'b1;
     partner_send_enable[0] = 1'b0;
     partner_send_enable[1] = 1'b0;
-    for (int index = 0; index < 8; index++) begin
-      partner_inject[0].push_back(partner_flit(0, $urandom_range(1)));
-      partner_inject[1].push_back(partner_flit(1, 1'b0));
-    end
+    inject_partner_flits(8);
     cycles(200);
     if (partner_buffer[0].size() != LINK_CREDITS)
       fail("north partner buffer not full before the reset");
