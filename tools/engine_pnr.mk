@@ -172,9 +172,10 @@ engine-final: engine-route
 # in a session of its own so that no view takes another corner's delays. The
 # views come from a copy of the constraints without the input drivers, whose
 # lines name the slow library and so break the fast session. The routed
-# engine is taken, with its extracted parasitics, once it exists, and the
-# placed one before.
+# engine is taken with the parasitics of each view's own corner, extracted
+# as for the hand-off, once it exists, and the placed one before.
 ENGINE_ABSTRACT_STAGE = $(if $(wildcard $(ENGINE_RESULTS)/6_final.odb),6_final,3_place)
+ENGINE_ABSTRACT_SPEF = $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE)_abstract
 
 engine-abstract:
 	mkdir -p $(ENGINE_ABSTRACT)
@@ -182,10 +183,16 @@ engine-abstract:
 		$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE)_abstract.odb
 	grep -v '^set_driving_cell' $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE).sdc \
 		> $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE)_abstract.sdc
-	if [ -f $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE).spef ]; then \
-		cp $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE).spef \
-			$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_STAGE)_abstract.spef; fi
+	rm -f $(ENGINE_ABSTRACT_SPEF).spef $(ENGINE_ABSTRACT_SPEF)_*.spef
+	if [ $(ENGINE_ABSTRACT_STAGE) = 6_final ]; then \
+		env HANDOFF_DB=$(ENGINE_RESULTS)/6_final.odb HANDOFF_SPEF_STEM=$(ENGINE_ABSTRACT_SPEF) \
+			$(ENGINE_PNR) -threads 4 -exit $(ENGINE_PROJECT)/flow/handoff/parasitics.tcl \
+			> $(ENGINE_ABSTRACT)/parasitics.log 2>&1 || { tail -20 $(ENGINE_ABSTRACT)/parasitics.log; exit 1; }; \
+	fi
 	for corner in slow typ fast; do \
+		if [ -f $(ENGINE_ABSTRACT_SPEF)_$$corner.spef ]; then \
+			cp $(ENGINE_ABSTRACT_SPEF)_$$corner.spef $(ENGINE_ABSTRACT_SPEF).spef || exit 1; \
+		fi; \
 		$(call engine_flow,place,1) $(call engine_keep,place) do-generate_abstract \
 			ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_STAGE)_abstract CORNERS=$$corner || exit 1; \
 		cp $(ENGINE_RESULTS)/smc_engine_$$corner.lib $(ENGINE_ABSTRACT)/ || exit 1; \

@@ -125,6 +125,17 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_FINAL)/tororo_smc.def $(TOP_FINAL)/tororo_smc.gds $(TOP_FINAL)/tororo_smc.v
 
+# Floorplan, grid and placement, from the netlist, the engine's views and
+# the floorplan scripts
+TOP_PLACE_INPUTS = $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB) $(TOP_CONFIG) \
+    $(TOP_PROJECT)/constraints/tororo_smc.func.sdc $(TOP_PROJECT)/tools/top_pnr_settings.tcl \
+    $(addprefix $(TOP_FLOW_DIR)/, die_size.tcl floorplan.tcl pins.tcl tracks.tcl pdn.tcl bars.tcl \
+        scan_swap.tcl scan_stitch.tcl fastroute.tcl) \
+    $(addprefix $(TOP_PROJECT)/flow/common/, scan_cells.tcl scan_swap.tcl scan_stitch.tcl)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_PLACE_INPUTS)
+	$(MAKE) -f $(TOP_MAKEFILE) top-refloorplan
+
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_FLOW_DIR)/cts_repair.tcl \
     $(TOP_FLOW_DIR)/layout.sdc $(TOP_FLOW_DIR)/stage_report.tcl $(TOP_PROJECT)/tools/top_pnr_settings.tcl
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-cts
