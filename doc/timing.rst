@@ -160,13 +160,22 @@ arrival at a south link input register           2.60 ns      2.60 ns
 
 An input launched at the flat reference therefore reaches the top's input
 registers about 0.5 ns earlier than the top's own timing assumes, which cost
-0.047 ns of hold at ``mesh_s_rx_flit`` in ``top_route_4``. Setup moves the
-other way and gains the same amount. The top's layout constraints
-(``flow/top/layout.sdc``, read only by the flow's repair after the clock
-tree) therefore set every input's ``-min`` delay to -0.5 ns against the top's
-own mean, so that the repair pads the inputs for the flat reference. The
-sign-off constraints keep ``-min`` at 0 ns, and flat timing checks the
-result in every mode at both corners (``runs/top_route_5.rst``).
+0.047 ns of hold at ``mesh_s_rx_flit`` in ``top_route_4``. An output is due
+earlier by the same amount, which costs setup. In the final layout the gap
+is 0.41 ns at the slow corner (2.21 against 2.62 ns) and 0.13 ns at the fast
+one (0.93 against 1.05 ns).
+
+The top's layout constraints (``flow/top/layout.sdc``, read only by the
+flow's repair after the clock tree) therefore move the port windows towards
+the flat reference: every input's ``-min`` delay becomes -0.5 ns and every
+output's ``-max`` delay grows by 0.5 ns, so the repair pads inputs for hold
+and meets outputs for setup as the whole block sees them. Output ``-min``
+becomes +0.1 ns, which eases output hold by less than the fast corner's
+0.13 ns gap. Without that, the repair put hold delay on engine outputs that
+the top's own reference asked for, and flat setup at the slow corner missed
+by 0.126 ns (``top_route_6``). The sign-off constraints keep the budgets as
+the specification gives them, and flat timing checks the result in every
+mode at both corners (``runs/top_route_7.rst``).
 
 Engine port budgets
 -------------------
