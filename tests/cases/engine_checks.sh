@@ -40,7 +40,7 @@ done
 engine_bench=(model/smc_model_pkg.sv tb/smc_engine_tb_pkg.sv tb/smc_engine_tb_bench.sv
   tb/smc_engine_checks.sv tb/smc_engine_tb.sv tests/cases/smc_engine_checks_neg.sv)
 top_bench=(model/smc_model_pkg.sv tb/smc_tb_pkg.sv tb/smc_tb_axi.sv tb/smc_engine_checks.sv
-  tb/tororo_smc_tb.sv tests/cases/smc_engine_checks_neg.sv)
+  tb/tororo_smc_tb.sv tests/cases/tororo_smc_checks_neg.sv)
 
 failed=0
 
@@ -64,7 +64,7 @@ for top in smc_engine_checks_neg tororo_smc_checks_neg; do
   fi
   rm -rf "$work/$top"
   mkdir -p "$work/$top"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 -Itb \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 -Itb -Itests/cases \
       --x-initial unique --x-assign unique --top-module "$top" --Mdir "$work/$top/obj" -o "$top" \
       "${models[@]}" "${design[@]}" "${files[@]}" > "$work/$top/build.log" 2>&1; then
     echo "$top: build failed, see $work/$top/build.log"
