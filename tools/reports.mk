@@ -104,7 +104,7 @@ flat-timing: flat-timing-views
 # at its own figure.
 REPORTS_POPPY = poppy sim -f $(REPORTS_WORK)/sim/files.f --top tororo_smc_tb +period_ns=7.5
 REPORTS_SOLVER = openroad -no_splash -threads 4 -exit
-IR_WORKLOADS ?= func mbist
+IR_LEFT_OUT ?=
 IR_PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 IR_LEFS = $(IR_PLATFORM_LEF)/sg13g2_tech.lef $(IR_PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
@@ -136,7 +136,7 @@ ir-activity:
 
 # BIST instance powers: the engine first, whose copies' figures the top takes
 ir-power: flat-timing-views ir-activity
-	rm -rf $(REPORTS_WORK)/ir/power
+	rm -rf $(REPORTS_WORK)/ir/power/engine $(REPORTS_WORK)/ir/power/top
 	mkdir -p $(REPORTS_WORK)/ir/power
 	env IR_LEVEL=engine IR_REPORTS=$(REPORTS_WORK)/ir/power/engine IR_DB=$(REPORTS_ENGINE_DB) \
 	    IR_SDC=$(REPORTS_PROJECT)/constraints/smc_engine.mbist.sdc IR_SPEF=$(REPORTS_ENGINE_SPEF) \
@@ -175,7 +175,7 @@ ir_level = \
 	rm -rf $(REPORTS_WORK)/ir/$(1)_$(2); \
 	env IR_LEVEL=$(1) IR_WORKLOAD=$(2) IR_REPORTS=$(REPORTS_WORK)/ir/$(1)_$(2) IR_SHARE_PCT=$(4) \
 	    IR_LEFS="$(IR_LEFS) $(if $(filter top,$(1)),$(REPORTS_ENGINE_ABSTRACT)/smc_engine.lef)" \
-	    IR_DEF=$(3) IR_POWER="$(5)" IR_POWER_NOTE="$(6)" IR_CONFIG=$(7) $(8) \
+	    IR_DEF=$(3) IR_POWER="$(5)" IR_POWER_NOTE="$(6)" IR_CONFIG=$(7) IR_LEFT_OUT=$(IR_LEFT_OUT) $(8) \
 	    $(REPORTS_SOLVER) $(REPORTS_PROJECT)/flow/reports/ir_report.tcl > $(REPORTS_WORK)/ir/$(1)_$(2).log 2>&1; \
 	status=$$?; \
 	echo; echo "== $(1), $(2) =="; \
