@@ -99,12 +99,14 @@ dict for {name watts} $watts_of {
     set power [expr {$power + $watts}]
 }
 if {$power <= 0} { error "no instance of the layout has power in $::env(IR_POWER)" }
-# A quick look at a changed layout takes the tables of the last one, whose
-# repair buffers may have other names, so it only counts what is left out.
+# A changed layout may be taken with the tables of the last one, whose
+# repair buffers can have other names. The power that is left out is then
+# stated, and every figure is an estimate.
 set unknown_note ""
+set left_out [expr {$quick || ([info exists ::env(IR_LEFT_OUT)] && $::env(IR_LEFT_OUT) eq "1")}]
 if {$unknown_watts > 0.001 * $power} {
     set unknown_note "$unknown instances with [format %.3f [expr {$unknown_watts * 1e3}]] mW are not in the layout"
-    if {!$quick} { error $unknown_note }
+    if {!$left_out} { error $unknown_note }
 }
 foreach net [$block getNets] {
     if {[$net getSigType] eq "POWER"} { set_pdnsim_net_voltage -net [$net getName] -voltage $supply }
