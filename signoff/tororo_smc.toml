@@ -77,3 +77,14 @@ sources.VSS = [["TopMetal1", 723.0, 1907.14], ["TopMetal1", 1446.0, 1907.14], ["
 # out, so the top runs the main rules only.
 [decks]
 extra_rules = false
+
+# Hand-off views
+# The committed abstract and timing models must equal the ones that make
+# handoff-top writes from this layout.
+[[rebuilt]]
+committed = "views/top/tororo_smc.lef"
+built = "build/handoff/top/tororo_smc.lef"
+
+[[rebuilt]]
+committed = "views/top/tororo_smc_*.lib"
+built = "build/handoff/top/tororo_smc_*.lib"
