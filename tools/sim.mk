@@ -198,3 +198,74 @@ xcheck:
 	$(call sim_expect_fail,smc_engine_xcheck_tb,$(XCHECK_DIR)/broken_smc_engine.log,$(XCHECK_SHARED) \
 		$(XCHECK_BENCH)/smc_engine_xcheck_tb.sv $(call xcheck_rtl,$(XCHECK_DIR)/broken_smc_merge),XCHECK,^XCHECK tx_valid: .*FAIL)
 	@echo "xcheck: PASS"
+
+# Testbenches with the bound engine checks
+# Every run of each testbench in four states, and the negative cases in
+# tests/cases, each of which must stop first on its own check. The runs are
+# the plusargs of design.json and designs/smc_engine.json.
+BENCH_DIR ?= $(SIM_PROJECT)/build/bench
+bench_runs = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+BENCH_ENGINE_FILES = $(call xcheck_rtl,$(SIM_PROJECT)/rtl) $(addprefix $(SIM_PROJECT)/,model/smc_model_pkg.sv \
+	tb/smc_engine_tb_pkg.sv tb/smc_engine_tb_bench.sv tb/smc_engine_checks.sv tb/smc_engine_tb.sv)
+BENCH_TOP_FILES = $(call xcheck_rtl,$(SIM_PROJECT)/rtl) $(addprefix $(SIM_PROJECT)/,model/smc_model_pkg.sv \
+	tb/smc_tb_pkg.sv tb/smc_tb_axi.sv tb/smc_engine_checks.sv tb/tororo_smc_tb.sv)
+ENGINE_CHECKS = ingest_no_overflow:u_ingest.u_checks.ingest_no_overflow \
+	walker_queue_no_overflow:u_walker.u_checks.queue_no_overflow \
+	skid_no_overflow:u_skid.u_checks.skid_no_overflow \
+	match_one_hot:u_merge.u_checks.match_one_hot \
+	match_not_released:u_merge.u_checks.match_not_released \
+	open_in_valid:u_merge.u_checks.open_in_valid \
+	expand_queue_no_overflow:u_expand.u_checks.queue_no_overflow \
+	flit_not_empty:u_expand.u_checks.flit_not_empty
+
+# $(call bench_all,TOP,DIR,FILES,RUNS) runs each plusarg in RUNS and fails
+# at the end if any run did not exit 0 with BENCH PASS
+define bench_all
+	test -n "$(PDK_ROOT)" -a -d "$(SIM_KIT)" || { echo "PDK_ROOT does not lead to the IHP kit"; exit 1; }
+	rm -rf $(2)
+	mkdir -p $(2)
+	status=0; for run in $(4); do \
+		log=$(2)/$${run#+test=}.log; \
+		if $(call sim_run,$(1),$$log,-I$(SIM_PROJECT)/tb $(3) $$run +period_ns=7.5) \
+				&& grep -q '^BENCH PASS$$' $$log; then \
+			echo "$(1) $$run: pass"; \
+		else \
+			echo "$(1) $$run: FAIL, see $$log"; status=1; \
+		fi; \
+	done; exit $$status
+endef
+
+# $(call bench_checks,TOP,DIR,FILES,RUN,ENGINE) runs TOP with no force, which
+# must pass, and once for each check, whose first failed assertion must be
+# that check in ENGINE
+define bench_checks
+	test -n "$(PDK_ROOT)" -a -d "$(SIM_KIT)" || { echo "PDK_ROOT does not lead to the IHP kit"; exit 1; }
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(call sim_expect_pass,$(1),$(2)/none.log,-I$(SIM_PROJECT)/tb -I$(SIM_PROJECT)/tests/cases $(3) +$(4) +check=none +period_ns=7.5,BENCH)
+	! grep -q 'concurrent assertion failed' $(2)/none.log
+	status=0; for pair in $(ENGINE_CHECKS); do \
+		check=$${pair%%:*}; expected=$(1).$(5).$${pair#*:}; log=$(2)/$$check.log; \
+		if $(call sim_run,$(1),$$log,-I$(SIM_PROJECT)/tb -I$(SIM_PROJECT)/tests/cases $(3) +$(4) +check=$$check +period_ns=7.5); then \
+			echo "$(1) $$check: the run passed"; status=1; continue; fi; \
+		first=$$(grep -m1 -A1 'concurrent assertion failed' $$log | sed -n 's/.*Scope: *//p'); \
+		if [ "$$first" = "$$expected" ]; then \
+			echo "$(1) $$check: fails as expected, $$(grep -c 'concurrent assertion failed' $$log) times on $$first"; \
+		else \
+			echo "$(1) $$check: first failed assertion '$$first', not $$expected, see $$log"; status=1; \
+		fi; \
+	done; exit $$status
+endef
+
+.PHONY: bench-engine bench-top engine-checks
+
+bench-engine:
+	$(call bench_all,smc_engine_tb,$(BENCH_DIR)/engine,$(BENCH_ENGINE_FILES),$(call bench_runs,$(SIM_PROJECT)/designs/smc_engine.json))
+
+bench-top:
+	$(call bench_all,tororo_smc_tb,$(BENCH_DIR)/top,$(BENCH_TOP_FILES),$(call bench_runs,$(SIM_PROJECT)/design.json))
+
+engine-checks:
+	$(call bench_checks,smc_engine_checks_neg,$(BENCH_DIR)/checks_engine,$(BENCH_ENGINE_FILES) $(SIM_PROJECT)/tests/cases/smc_engine_checks_neg.sv,test=burst,tb.dut)
+	$(call bench_checks,tororo_smc_checks_neg,$(BENCH_DIR)/checks_top,$(BENCH_TOP_FILES) $(SIM_PROJECT)/tests/cases/tororo_smc_checks_neg.sv,test=workload,tb.dut.u_engine2)
+	@echo "engine-checks: PASS"
