@@ -13,6 +13,16 @@ supply pins, scan hooks) and ``flow/common`` (scan swap and stitch, the
 placement checks, DEF and picture). ``flow/check_floorplan.tcl`` holds the
 placed design to the targets below.
 
+.. image:: images/smc_engine_routed.png
+   :alt: Routed engine: fan-out banks along the north and south edges, the
+         pointer banks below the north one, TopMetal1 straps north to south
+
+The picture shows the routed engine of run ``engine_route_2`` (``make
+doc-pictures``), R0 as it stands in the west half of the top: fan-out bank 0
+along the north edge with the two pointer banks below it, fan-out bank 1
+along the south edge, the core pins on the west edge and the crossbar pins
+on the east edge.
+
 Outline
 -------
 

@@ -4,7 +4,9 @@
 # levels, the engine's layout through global placement with its checks,
 # equivalence of that netlist, and the early constraint checks of each level.
 # "signoff": both levels rebuilt to GDS with their hand-off views, the whole
-# sign-off of each, and the project's own checks on the final layouts.
+# sign-off of each, and the project's own checks on the final layouts. The
+# engine's sign-off must end before the top's starts, because the top's
+# drc, lvs and levels read the engine's finished report.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -54,8 +56,10 @@ signoff)
     step handoff make handoff
     step engine_signoff signoff run signoff/smc_engine.toml --out build/signoff/smc_engine -j 8
     step top_signoff signoff run signoff/tororo_smc.toml --out build/signoff/tororo_smc -j 8
+    step engine_model make engine-model-check
     step scan_engine make scan-engine
     step scan_top make scan-top
+    step bist_netlist make bist-netlist
     step xcheck make xcheck
     step flat_timing make flat-timing
     step ir_report make ir-report
