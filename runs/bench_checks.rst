@@ -230,7 +230,7 @@ command                                                                       re
 ``tests/cases/engine_checks.sh``                                              pass, 18 of 18
 ``make bench-engine``, ``make bench-top``                                     pass, 9 of 9 and 12 of 12
 ``make engine-checks``                                                        pass, 18 of 18
+``make bist-netlist``, ``make scan-top``, which use the AXI master            pass
 ============================================================================= =========================
 
-The whole sign-off of either level was not run, and neither was the scan or
-BIST netlist simulation, which this change does not touch.
+The whole sign-off of either level was not run.
