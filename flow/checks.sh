@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs one set of checks, every step of it even after a failure, and ends
 # with a line that counts them. "ci": sign-off's function checks of both
-# levels, the engine's layout through global placement with its checks,
+# levels, every testbench run again with the engine's bound checks and their
+# negative runs, the engine's layout through global placement with its checks,
 # equivalence of that netlist, and the early constraint checks of each level.
 # "signoff": both levels rebuilt to GDS with their hand-off views, the whole
 # sign-off of each, and the project's own checks on the final layouts. The
@@ -38,6 +39,8 @@ ci)
         --out build/ci/so_engine_function -j 4
     step top_function signoff run signoff/tororo_smc.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/so_top_function -j 4
+    step bound_checks make bench-engine bench-top engine-checks
+    step bound_checks_verilator env WORK=build/ci/bound_checks tests/cases/engine_checks.sh
     step synthesis make synth-engine synth-top
     step engine_placement make engine-ci
     step engine_equivalence make equivalence-engine

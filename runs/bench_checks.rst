@@ -135,8 +135,11 @@ file in the testbench lists of ``design.json`` and
             fail bench/inside: 5 places where the bench reaches inside the design:
             tb/smc_engine_checks.sv:129 bind smc_ingest, ...
 
-Neither list names the file, so that the design check, which CI runs on
-every landing, keeps passing. The checks run in the depth testbench
+Sign-off's bench is kept to the ports, as its design check asks, and
+neither list names the file, so that the design check, which CI runs on
+every landing, keeps passing. CI runs the bound checks instead
+(``flow/checks.sh``, steps ``bound_checks`` and
+``bound_checks_verilator``). The checks run in the depth testbench
 (``tests/depth/run.sh``), in ``make bench-engine`` and ``make bench-top``,
 which run every testbench run in the simulator with the checks bound, and in
 the negative runs below. To judge sign-off's runs with them, we ran a copy of
