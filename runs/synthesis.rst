@@ -88,8 +88,8 @@ estimate slack         -0.10 ns     +0.02 ns     +0.03 ns     +0.04 ns
 placement WNS, slow    n/a          -1.061 ns    -0.838 ns    -0.533 ns
 placement TNS, slow    n/a          -8.188 ns    -5.560 ns    -2.913 ns
 worst path             rst_n to     rst_n to     rst_n to     rst_n to
-                       csr_ack      rx_credit    bar_core_\   rx_credit
-                                                 done
+                       csr_ack      rx_credit    bar_core\    rx_credit
+                                                 _done
 ====================== ============ ============ ============ ============
 
 In the 3.0 ns placement the failing endpoints start at ``rst_n`` (8) and at
