@@ -196,7 +196,9 @@ proc load_shapes {net} {
     }
 }
 
-# width of the widest supply shape that holds the whole piece
+# width of the widest supply shape that holds the whole piece; the solver
+# joins nodes inside a wide shape askew, and such a piece takes the shape's
+# smaller side
 proc piece_width {layer x0 y0 x1 y1} {
     set key [bin_key $layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     if {![dict exists $::wires $key]} { return "" }
@@ -206,10 +208,31 @@ proc piece_width {layer x0 y0 x1 y1} {
         lassign $shape a b c d
         if {min($x0, $x1) < $a - $eps || max($x0, $x1) > $c + $eps} continue
         if {min($y0, $y1) < $b - $eps || max($y0, $y1) > $d + $eps} continue
-        set width [expr {$y0 == $y1 ? $d - $b : $c - $a}]
+        if {$x0 != $x1 && $y0 != $y1} {
+            set width [expr {min($c - $a, $d - $b)}]
+        } else {
+            set width [expr {$y0 == $y1 ? $d - $b : $c - $a}]
+        }
         if {$best eq "" || $width > $best} { set best $width }
     }
-    return $best
+    if {$best ne ""} { return $best }
+
+    # A piece from a strap into a crossing bar lies in two shapes, and takes
+    # the narrower.
+    set sides {}
+    foreach {x y} [list $x0 $y0 $x1 $y1] {
+        set side ""
+        set key [bin_key $layer $x $y]
+        if {![dict exists $::wires $key]} { return "" }
+        foreach shape [dict get $::wires $key] {
+            lassign $shape a b c d
+            if {$x < $a - $eps || $x > $c + $eps || $y < $b - $eps || $y > $d + $eps} continue
+            set side [expr {$side eq "" ? min($c - $a, $d - $b) : max($side, min($c - $a, $d - $b))}]
+        }
+        if {$side eq ""} { return "" }
+        lappend sides $side
+    }
+    return [tcl::mathfunc::min {*}$sides]
 }
 
 # binary heap of {drop node tap}
@@ -348,8 +371,10 @@ foreach net {VDD VSS} {
     # The solver's current file gives each piece's ends and current, and
     # its network listing the resistance. A strap's density takes the width
     # of the supply shape that holds the piece, and a via's the cuts that
-    # its resistance gives. Pieces that lie in no supply shape are cell pins
-    # and the solver's joins between them, and are counted only.
+    # its resistance gives. The LEF states a cut layer's limit per square
+    # micron of cut, which is how it is judged; the figure per cut is shown
+    # too. Pieces that lie in no supply shape are cell pins and the solver's
+    # joins between them, and are counted only.
     set listing $reports/$net.network.sp
     file delete $listing
     catch {write_pg_spice -net $net -vsrc $reports/$net.sources.csv $listing} message
@@ -412,8 +437,7 @@ foreach net {VDD VSS} {
         }
         set amps [expr {abs($amps)}]
         if {$layer0 eq $layer1} {
-            set width ""
-            if {$x0 == $x1 || $y0 == $y1} { set width [piece_width $layer0 $x0 $y0 $x1 $y1] }
+            set width [piece_width $layer0 $x0 $y0 $x1 $y1]
             if {$width eq ""} {
                 incr pin_pieces
                 set pin_amps [expr {max($pin_amps, $amps)}]
@@ -429,10 +453,10 @@ foreach net {VDD VSS} {
             set lower [expr {[lsearch $metal_order $layer0] < [lsearch $metal_order $layer1] ? $layer0 : $layer1}]
             set cut [lindex $cut_order [lsearch $metal_order $lower]]
             set cuts [expr {[dict get $cut_ohms $cut] / $ohms}]
-            set share [expr {$amps * 1e3 * $peak_factor / $cuts / [dict get $limit $cut]}]
+            set per_cut [expr {$amps * 1e3 * $peak_factor / $cuts / [dict get $limit $cut]}]
+            set share [expr {$per_cut / [dict get $cut_area $cut]}]
             if {![dict exists $via_density $cut] || $share > [lindex [dict get $via_density $cut] 0]} {
-                dict set via_density $cut [list $share [format "%.0f cuts at %.1f, %.1f" $cuts $x0 $y0] \
-                    [expr {$share / [dict get $cut_area $cut]}]]
+                dict set via_density $cut [list $share [format "%.0f cuts at %.1f, %.1f" $cuts $x0 $y0] $per_cut]
             }
         }
         dict lappend edges $node0 [list $node1 [expr {$amps * $ohms}] $amps $ohms]
@@ -593,23 +617,24 @@ foreach net {VDD VSS} {
                 set drop_where [format "%.1f, %.1f" $x $y]
             }
             set density_text "-"
-            set where ""
+            set where "no strap"
             if {[dict exists $strap_density $metal]} {
                 lassign [dict get $strap_density $metal] share where
                 set density_text [format %.1f [expr {$share * 100}]]
+                set where "strap $where"
                 if {$share > $density_allowed} {
                     lappend failures "$net $metal strap at [format %.0f [expr {$share * 100}]]% of its limit"
                 }
             }
-            say [format "  %-10s %15s  %-16s %27s  strap %s" $metal $drop_text $drop_where $density_text $where]
+            say [format "  %-10s %15s  %-16s %27s  %s" $metal $drop_text $drop_where $density_text $where]
         }
         if {$cut ne "" && [dict exists $via_density $cut]} {
-            lassign [dict get $via_density $cut] share where area_share
+            lassign [dict get $via_density $cut] share where per_cut
             if {$share > $density_allowed} {
                 lappend failures "$net $cut via at [format %.0f [expr {$share * 100}]]% of its limit"
             }
-            say [format "  %-10s %15s  %-16s %27.1f  via %s (%.0f%% if per um2 of cut)" $cut - "" \
-                [expr {$share * 100}] $where [expr {$area_share * 100}]]
+            say [format "  %-10s %15s  %-16s %27.1f  via %s (%.1f%% taken per cut)" $cut - "" \
+                [expr {$share * 100}] $where [expr {$per_cut * 100}]]
         }
     }
 }
