@@ -159,23 +159,32 @@ arrival at a south link input register           2.60 ns      2.60 ns
 ================================================ ============ ============
 
 An input launched at the flat reference therefore reaches the top's input
-registers about 0.5 ns earlier than the top's own timing assumes, which cost
-0.047 ns of hold at ``mesh_s_rx_flit`` in ``top_route_4``. An output is due
-earlier by the same amount, which costs setup. In the final layout the gap
-is 0.41 ns at the slow corner (2.21 against 2.62 ns) and 0.13 ns at the fast
-one (0.93 against 1.05 ns).
+registers earlier than the top's own timing assumes, which cost 0.047 ns of
+hold at ``mesh_s_rx_flit`` in ``top_route_4``. An output is due earlier by
+the same amount, which costs setup. The gap follows the clock tree:
+
+==================== ============ ============ ============ ============
+run                  slow, top    slow, flat   fast, top    fast, flat
+==================== ============ ============ ============ ============
+``top_route_4``      2.62 ns      2.09 ns      1.05 ns      not run
+``top_route_6``      2.62 ns      2.21 ns      1.05 ns      0.93 ns
+``top_route_7``      2.54 ns      2.26 ns      1.01 ns      0.93 ns
+==================== ============ ============ ============ ============
 
 The top's layout constraints (``flow/top/layout.sdc``, read only by the
 flow's repair after the clock tree) therefore move the port windows towards
 the flat reference: every input's ``-min`` delay becomes -0.5 ns and every
 output's ``-max`` delay grows by 0.5 ns, so the repair pads inputs for hold
 and meets outputs for setup as the whole block sees them. Output ``-min``
-becomes +0.1 ns, which eases output hold by less than the fast corner's
-0.13 ns gap. Without that, the repair put hold delay on engine outputs that
-the top's own reference asked for, and flat setup at the slow corner missed
-by 0.126 ns (``top_route_6``). The sign-off constraints keep the budgets as
-the specification gives them, and flat timing checks the result in every
-mode at both corners (``runs/top_route_7.rst``).
+becomes +0.1 ns, about the gap at the fast corner, which eases output hold.
+Without that, the repair put hold delay on engine outputs that the top's own
+reference asked for, and flat setup at the slow corner missed by 0.126 ns
+(``top_route_6``). One value serves both corners because the flow repairs
+them in one session, so the inputs are padded more than the fast corner
+needs. The sign-off constraints keep the budgets as the specification gives
+them, and flat timing checks the result in every mode at both corners: in
+``top_route_7`` its worst hold is +0.045 ns at the fast corner and its worst
+setup +0.322 ns at the slow one (``runs/flat_timing.rst``).
 
 Engine port budgets
 -------------------

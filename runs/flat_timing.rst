@@ -50,30 +50,53 @@ Final databases
 ---------------
 
 Once both levels had a final netlist (``build/engine/final/smc_engine.v``,
-``build/top/final/tororo_smc.v``) the target took those, the engine's final
-SPEF and the top flow's ``6_final.spef``, with propagated clocks. The six
-sessions took 26 s.
+``build/top/final/tororo_smc.v``) the target took those with propagated
+clocks. The first final run, on ``top_route_3``, read the flow's single
+extraction at both corners and missed hold at the top's outputs by up to
+0.262 ns, because the budgets counted from a mean that the engines'
+registers pull earlier. On ``top_route_4`` the misses were at the inputs:
+-0.047 ns in ``func`` and -0.159 ns in ``shift`` (``runs/top_route_5.rst``
+has the paths). That run's engine SPEF was the typical one at both corners,
+because the corner's name ran into the next character of the make
+include's file pattern.
+
+The final run (``make flat-timing`` after the whole sign-off of
+``top_route_7``) took each level's sign-off extraction of the corner
+(``build/signoff/NAME/parasitics/CORNER.spef``). The twelve sessions took
+about 2 minutes.
 
 ====== ====== ========= ========= ========= ==========
 mode   corner setup WNS setup TNS hold WNS  hold TNS
 ====== ====== ========= ========= ========= ==========
-func   slow   0.328     0.000     -0.262    -9.814
-shift  slow   16.945    0.000     -0.262    -14.436
-mbist  slow   0.328     0.000     -0.262    -9.814
-func   fast   2.303     0.000     -0.142    -7.635
-shift  fast   18.593    0.000     -0.142    -11.163
-mbist  fast   2.303     0.000     -0.142    -7.635
+func   slow   0.322     0.000     0.129     0.000
+shift  slow   18.114    0.000     0.310     0.000
+mbist  slow   0.322     0.000     0.129     0.000
+func   fast   2.217     0.000     0.045     0.000
+shift  fast   19.180    0.000     0.095     0.000
+mbist  fast   2.217     0.000     0.045     0.000
 ====== ====== ========= ========= ========= ==========
 
-Setup is met in every mode. Hold fails at the top's output ports, such as
-``cfg_phase`` from ``u_clock_div.phase`` (clock arrival 1.810 ns at the
-launching flop against a reference of 2.626 ns) and the north mesh link's
-``mesh_n_tx_flit``. The port budgets count from the mean clock arrival at
-the registers, and in the flat design that mean includes the engines'
-registers, which the top's tree reaches later than its own. The top alone
-takes its mean over its own registers, so this miss is seen only here. It
-is an open point for the top's clock tree or for where the budgets count
-from.
+Every mode passes at both corners. The fix was the top's layout constraints,
+which move the port windows by the gap between the two references
+(``doc/timing.rst``, Port budgets across the levels), and, in ``shift``, the
+resets held at 1.
+
+The script also prints the mean clock arrival over every register of the
+block, which chip integration balances to (``doc/integration.rst``):
+
+====== ====== ========== ==========
+mode   corner clock      mean (ns)
+====== ====== ========== ==========
+func   slow   clk        2.256
+func   slow   cfg_clk    2.503
+shift  slow   scan_clk   2.259
+func   fast   clk        0.930
+func   fast   cfg_clk    0.982
+shift  fast   scan_clk   0.931
+====== ====== ========== ==========
+
+The top alone (sign-off of ``top_route_7``) has its mean at 2.535 ns at the
+slow corner, 0.28 ns later than the block's.
 
 Failing on a bad input
 ----------------------
@@ -86,7 +109,4 @@ Not checked
 -----------
 
 The placed run used one set of estimated parasitics for both corners. The
-final run used the flow's single extraction for both corners, because
-sign-off's per-corner SPEF (``build/signoff/NAME/parasitics/``) did not
-exist yet. The target takes those when they are newer than the final
-netlist.
+typical corner is not timed flat.

@@ -11,13 +11,14 @@ unset_case_analysis [get_ports scan_en]
 
 # Ports against the whole block
 # Flat timing counts the port budgets from the mean clock arrival over every
-# register of the block. The engines' registers pull that mean 0.41 ns ahead
-# of the top's own registers at the slow corner and 0.13 ns at the fast one
-# (doc/timing.rst, Port budgets across the levels), and the top alone cannot
-# see them. Its repair therefore takes input hold from a launch 0.5 ns
-# earlier, and output setup from a capture 0.5 ns earlier. Output hold is
-# eased by only 0.1 ns, less than the fast corner gives, so the repair adds
-# no hold delay on outputs that the whole block does not need.
+# register of the block. The engines' registers pull that mean 0.3 to 0.4 ns
+# ahead of the top's own registers at the slow corner and about 0.1 ns at
+# the fast one (doc/timing.rst, Port budgets across the levels), and the top
+# alone cannot see them. Its repair therefore takes input hold from a launch
+# 0.5 ns earlier, and output setup from a capture 0.5 ns earlier. Output
+# hold is eased by only 0.1 ns, about what the fast corner gives, so the
+# repair adds little hold delay on outputs that the whole block does not
+# need; flat timing checks the outcome.
 set input_hold_lead 0.5
 set_input_delay {*}$core_clock -min -$input_hold_lead \
     [get_ports -filter "direction == input" {core* mesh_* bar_* cfg_phase mbist_*}]
