@@ -113,3 +113,28 @@ of the RTL (the netlist is unchanged), the whole run on this layout gave:
 Static drop 2.22 mV (0.19%) against the engine's 0.6%, clock skew 0.155 ns,
 port registers within 0.079 ns of the mean arrival, no DRC marker. The run
 took 43 minutes at eight threads.
+
+Second whole run
+~~~~~~~~~~~~~~~~
+
+The layout was run once more, whole, with the configuration as it now
+stands: the outline goal on ``die_area_um2``, the ``[[rebuilt]]`` check of
+the committed views (``views/engine``, which now take each corner's own
+parasitics) and the testbench with its new checks. It ran at commit
+``bff19b3``, at four threads, into its own folder, so that the report that
+the top's run read stayed in place. It took 45 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 5 s
+   PASS  coverage     3 of 3 items passed, 506 s
+   PASS  lvs          11 of 11 items passed, 516 s
+   PASS  ir           2 of 2 items passed, 1494 s
+   PASS  mutants      2 of 2 items passed, 1703 s
+   PASS  drc          3 of 3 items passed, 2682 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS smc_engine: 31 passed; not applicable: frozen, levels, faults
+
+Every recorded figure was met again. Coverage is 100% of lines and branches
+and every drawn mutant was caught (30 of 30, and 20 of 20 in control
+logic).
