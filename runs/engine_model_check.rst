@@ -96,8 +96,9 @@ top's hold slack, fast (margin)     0.079          0.060
 
 The current views overstate the top's setup slack at the slow corner by
 about 34 ps and its hold slack at the fast corner by about 19 ps. The
-engine's abstract target should read a SPEF for each corner. It was not
-changed here, and the top was not rebuilt with other views.
+engine's abstract target was then changed to read a SPEF for each corner,
+and the top was rebuilt on those views (``top_route_6`` and
+``top_route_7``); the section below checks the final pair.
 
 Flat with the top's own constraints
 -----------------------------------
@@ -123,6 +124,33 @@ reference, not from the engine's model, and they do not appear in the flat
 session, which takes the model's references.
 Everything is still met flat (``make flat-timing`` on the same top, func and
 slow: setup 0.062 ns, hold 0.129 ns).
+
+Final views and layout
+----------------------
+
+The check ran again after the whole sign-off of the final top
+(``top_route_7``), on sign-off's export of both levels and the engine's
+per-corner views. All six cases passed. The mbist figures equal func's.
+
+=============================== ======== ======== ======== ========
+class                           func     func     shift    shift
+                                slow     fast     slow     fast
+=============================== ======== ======== ======== ========
+setup, inputs into the engine   0.000    -0.014   0.000    -0.014
+setup, outputs of the engine    0.029    0.034    0.029    0.034
+setup, through the engine       -0.002   0.006    0.008    0.028
+setup, top only                 0.001    0.022    0.001    0.000
+setup margin                    0.083    2.128    18.117   19.209
+hold, inputs into the engine    0.034    0.038    0.034    0.038
+hold, outputs of the engine     0.002    -0.009   0.002    -0.009
+hold, through the engine        0.006    -0.002   -0.004   -0.024
+hold, top only                  0.012    0.006    0.012    0.006
+hold margin                     0.255    0.082    0.257    0.084
+=============================== ======== ======== ======== ========
+
+The largest error is now 0.038 ns (hold into the engine at the fast corner,
+``u_engine1/csr_addr[1]``) against a margin of 0.082 ns, and 0.034 ns in
+setup against 0.083 ns. Every class keeps at least half its margin.
 
 Failing on a bad input
 ----------------------
