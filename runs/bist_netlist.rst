@@ -40,9 +40,11 @@ reads both as 0 and as 1, so any bit of any memory can be chosen.
 Results
 -------
 
-One run of the target at commit ``cb14007`` on the engine netlist of 18:20
-UTC (md5 ``cefc919492bf``) and the top netlist of 22:05 UTC (md5
-``c7e3faa10c2f``) took 71 s for its 20 runs. Cycles count from the
+One run of the target at commit ``84d982f`` on the engine netlist of 18:20
+UTC (md5 ``cefc919492bf``) and the top netlist of 22:38 UTC (md5
+``2131416d410f``), the top's final layout, took 143 s for its 20 runs on a
+busy machine. Runs on the top netlists of 22:05 and 22:31 UTC gave the same
+table. Cycles count from the
 cycle before the start to ``mbist_done``, so a start through the register
 port includes its AXI4-Lite write.
 

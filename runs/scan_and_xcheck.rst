@@ -15,9 +15,9 @@ latest database instead (``6_final.odb`` once routed). Those netlists held
 the same logic plus the physical cells (antenna diodes, fill and taps).
 
 The figures below come from one run of the three targets at commit
-``cb14007`` on the engine netlist of 18:20 UTC (md5 ``cefc919492bf``) and
-the top netlist of 22:05 UTC (md5 ``c7e3faa10c2f``). The targets took 4 s,
-11 s and under 1 s.
+``84d982f`` on the engine netlist of 18:20 UTC (md5 ``cefc919492bf``) and
+the top netlist of 22:38 UTC (md5 ``2131416d410f``), the top's final layout.
+The targets took 6 s, 23 s and 1 s on a busy machine.
 
 Scan shift
 ----------
@@ -43,12 +43,12 @@ engine      0        630      7                694             pass
 engine      1        630      0                694             pass
 engine      2        629      9                695             pass
 engine      3        629      7                695             pass
-top         0        1,555    13               1,619           pass
+top         0        1,555    14               1,619           pass
 top         1        1,553    23               1,621           pass
-top         2        1,555    16               1,619           pass
-top         3        1,552    29               1,622           pass
+top         2        1,555    17               1,619           pass
+top         3        1,552    26               1,622           pass
 top         4        1,554    17               1,620           pass
-top         5        1,552    25               1,622           pass
+top         5        1,552    26               1,622           pass
 top         6        1,554    14               1,620           pass
 top         7        1,552    20               1,622           pass
 =========== ======== ======== ================ =============== ==============
@@ -68,8 +68,9 @@ were 1,549 to 1,551 long. The engine after its clock tree and the top after
 its clock tree gave the same lengths as the routed run. The run on the
 routed databases at commit ``a3961b9`` had the same lengths, with 13, 22, 16,
 28, 15, 25, 13 and 20 lockup latches in the top's chains. The top's layout
-has been rebuilt since, and its final netlist now has one or two more
-latches in chains 1, 3, 4 and 6.
+has been rebuilt since, which moved the latch counts by one or two in every
+chain but 7 and left the lengths as they were. Runs on the top netlists of
+22:05 and 22:31 UTC passed as well.
 
 Negative case
 ~~~~~~~~~~~~~
