@@ -19,9 +19,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# The tester holds both resets inactive while it shifts, because with the
-# synchronizers bypassed a reset would clear every chain. The top's scan
-# bench asserts that rst_n and cfg_rst_n stay high while scan_en is high.
+# The tester holds both resets inactive while it shifts. The resets reach
+# the flops only through their data inputs, which the scan multiplexers
+# deselect here, so their paths in this mode end at pins that capture
+# nothing. The top's scan bench asserts that rst_n and cfg_rst_n stay high
+# while scan_en is high.
 set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # drivers and loads

@@ -66,9 +66,15 @@ mbist     0             0           as func
 ========= ============= =========== ==================================================
 
 Besides these two, only ``shift`` holds the resets, at 1. The tester keeps
-both resets inactive while it shifts, because with the synchronizers bypassed
-a reset would clear every chain, and the top's scan bench asserts that
-``rst_n`` and ``cfg_rst_n`` stay high whenever ``scan_en`` is high. In
+both resets inactive while it shifts, and the top's scan bench asserts that
+``rst_n`` and ``cfg_rst_n`` stay high whenever ``scan_en`` is high. Every
+reset in the design is synchronous and reaches the flops through their data
+inputs, which the scan multiplexers deselect in ``shift``, so a reset path
+in this mode ends at a pin that captures nothing. Without the case analysis
+those paths were timed for hold into the synchronizers' first stages and
+missed by 0.159 ns in flat timing (``top_route_4``). The shift run of the
+final netlist with one-cycle reset pulses still moves every chain intact
+(``runs/scan_and_xcheck.rst``), so the case analysis hides no fault. In
 ``func`` and ``mbist`` no reset is held.
 
 Top port budgets

@@ -37,9 +37,11 @@ Fix
   also listed ``scan_en`` and gave 2,424 hold endpoints, every flop's scan
   enable among them; ``scan_en``, ``test_mode`` and ``scan_in`` were taken out.
 * The shift constraints hold ``rst_n`` and ``cfg_rst_n`` at 1 by case
-  analysis, because the tester keeps both resets inactive while it shifts
-  (with the synchronizers bypassed a reset would clear every chain). The
-  top's scan bench asserts it (``runs/scan_and_xcheck.rst``).
+  analysis, because the tester keeps both resets inactive while it shifts.
+  The resets reach the flops only through their data inputs, which the scan
+  multiplexers deselect in shift, so those hold checks ended at pins that
+  capture nothing. The top's scan bench asserts that both resets stay high
+  while ``scan_en`` is high (``runs/scan_and_xcheck.rst``).
 
 The run restarted from the tree (``make top-final``, six threads).
 
