@@ -268,7 +268,12 @@ address         name   type function
 Fields not listed read as 0 and ignore writes. All RW registers reset to 0.
 ``BISTC`` reads as 0. In ``BISTS``, bit 16+4k+m stands for memory m of
 engine k (m = 0 and 1 pointer banks 0 and 1, m = 2 and 3 fan-out banks 0 and
-1). ``LINKST`` is written only to clear its drop bits; writing 1 to a drop
+1). Bits 1 and 2 are ``mbist_done`` and ``mbist_fail``. A start clears
+bits 1, 2 and 31:16 and the two ports, which stay low while the run goes on
+and take the run's result in the cycle where bit 0 falls. ``mbist_mode`` is
+sampled at every ``clk`` edge, and a start needs it low at one sampled edge
+and high at the next, so it must stay high for at least one ``clk`` cycle;
+it may stay high after that. ``LINKST`` is written only to clear its drop bits; writing 1 to a drop
 bit clears it and writing 0 leaves it.
 
 GROUP and LINK are held under ``rst_n``, so a configuration reset alone
