@@ -27,4 +27,19 @@ engine_route_1      routed         +0.451   0.000    +0.011   0 (97)     103    
 top_route_3         final          +0.298   0.000    +0.013   0 (5,355)  12,304    260,400
 engine_route_2      routed         +0.628   0.000    +0.038   0 (44)     0         555,065
 top_route_4         final          +0.298   0.000    +0.013   0 (5,355)  12,288    260,394
+top_route_5         final          +0.168   0.000    +0.079   0          0         280,080
+top_route_6         final          +0.024   0.000    +0.114   0          n/a       n/a
+top_route_7         final          +0.085   0.000    +0.092   0          0         276,438
 =================== ============== ======== ======== ======== ========== ========= =========
+
+From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
+``top_route_5`` and ``top_route_6``, the whole run for ``top_route_7``),
+overflow is what global routing left, and the area is the top's own cells
+from sign-off. ``top_route_6`` was judged by timing alone. The records of
+the project's own checks across the levels are ``flat_timing.rst``,
+``ir_report.rst``, ``engine_model_check.rst``, ``scan_and_xcheck.rst``,
+``bist_netlist.rst``, ``bench_checks.rst`` and ``handoff.rst``.
+
+Both levels are signed off: ``engine_route_2`` (whole run at commit
+``bff19b3``) and ``top_route_7`` (whole run at commit ``df2220d``) each
+ended SIGNOFF PASS.
