@@ -1,19 +1,303 @@
 IR drop and current density by tap and layer
 ============================================
 
-Working notes
--------------
+Each level's grid is held to its share of the specification's static drop
+and to its current-density limit. The drop limit is 2% per rail at 1.25
+times peak power, shared between the levels: the engine takes 0.6% and the
+top 1.0% of the 1.2 V supply at the workload's power, which is 0.75% and
+1.25% at 1.25 times. Current density must stay under 70% of the technology
+LEF's DC limit at 1.25 times the power. ``make ir-report`` judges both levels
+in the workload (``func``) and in memory BIST (``mbist``). For each rail it
+prints the worst drop, each tap's current with the worst drop among the pins
+that it feeds, and for each layer the worst node drop, the worst strap and
+the worst via.
 
-The worst drop of the top's rails in the workload and in memory BIST, the
-way sign-off computes it, on any top layout::
+Checking a grid change
+----------------------
+
+The worst drop of the top's rails in both workloads, computed as sign-off
+computes it, on any top layout::
 
     make ir-grid REPORTS_WORK=build/NAME IR_GRID=path/to/tororo_smc.def
 
 ``IR_GRID`` may also name a flow database (``6_final.odb``), which is written
-out as DEF first. The run takes about three minutes. The workload takes
-sign-off's instance powers of the top (copied from ``build/signoff/tororo_smc``,
-or from ``IR_SIGNOFF_TOP=FOLDER``) with each engine at the engine's sign-off
-power, and BIST takes the last ``make ir-power`` tables. Instances that a new
-layout lacks are left out and the line is marked ``ESTIMATE``.
+out as DEF first. A run takes about three minutes. The workload takes the
+top's instance powers from its last sign-off power run (``IR_SIGNOFF_TOP``,
+by default ``build/signoff/tororo_smc``) with every engine at the engine's
+sign-off power, and BIST takes the tables of the last ``make ir-power``.
+Instances that the new layout lacks are left out, and the run says so in a
+line marked ``ESTIMATE``. It judges drop alone, and ``make ir-report`` the
+densities too. On the top layout of 22:31 it printed (each line cut after
+the place of the worst pin)::
 
-The full record follows once the final runs are done.
+    ir top func: VDD: worst drop 1.08 mV (0.090%), 1.35 mV at 1.25 times, against 15.00 mV; at FILLER_59_3282 at 1577.3, 291.1
+    ir top func: VSS: worst drop 3.67 mV (0.306%), 4.59 mV at 1.25 times, against 15.00 mV; at u_engine2 at 622.8, 504.6
+    ir top mbist: VDD: worst drop 1.06 mV (0.088%), 1.32 mV at 1.25 times, against 15.00 mV; at FILLER_59_3282 at 1577.3, 291.1
+    ir top mbist: VSS: worst drop 4.90 mV (0.408%), 6.12 mV at 1.25 times, against 15.00 mV; at u_engine2 at 622.8, 504.6
+
+How the figures are made
+------------------------
+
+The solver is the one that sign-off runs, OpenROAD's ``analyze_power_grid``.
+It reads the DEF that sign-off reads with the kit's LEF, so every layer has
+the LEF's resistance, and the script stops if any layer in the database
+differs. Power is given to the solver instance by instance from a table.
+
+* In the workload the table is sign-off's own power run of the level
+  (``power/instances.tsv``), and at the top each engine copy counts at the
+  engine's sign-off power (19.33 mW), as in sign-off's IR check. The
+  workload figures are therefore sign-off's.
+* In BIST the table is ours (``flow/reports/ir_power.tcl``). The bench's
+  ``bist`` run is dumped by the simulator, renamed to the netlists' flat
+  names and read by the timer at the typical corner, with the flow's SPEF
+  and the mode's SDC. The engine takes the copy that draws most, and the top
+  counts each copy at its own figure.
+
+The engine is fed at its 30 VDD and 28 VSS TopMetal1 pins, each as a square
+as wide as the pin. The top is fed at the five points per rail of its
+sign-off configuration, each as a square as wide as the TopMetal1 shape under
+it (24 um).
+
+The tap and layer figures come from the same solution. The solver writes the
+current in every piece of its network, and its network listing
+(``write_pg_spice``, which lists every resistor and then stops with an error
+that the script catches) gives every piece's resistance. Walking out from
+the sources along the least sum of |I| x R gives each node's exact drop,
+because some path to every node follows the current all the way and any
+other path only adds. The walk is checked against the solver at every cell
+pin and agrees within 0.011 mV on both levels. A node counts for the tap of
+least resistance to it. A strap's density uses the width of the supply shape
+that holds the piece. A via's cut count is the cut resistance over the
+piece's resistance, and its density is judged per square micron of cut,
+which is how the LEF states a cut layer's limit. The figure per cut is
+printed beside it. Pieces that lie in no supply shape are cell pins and the
+solver's joins to them. They are counted and not judged.
+
+Why the report disagreed with sign-off
+--------------------------------------
+
+The earlier report gave the engine's VSS 9.26 mV at a flop near (1154, 616),
+against sign-off's 1.78 mV near (1161, 329). We took the engine's final
+layout and changed one factor at a time from the report's setup towards
+sign-off's.
+
+==== ================================================================ ========= =========
+step setup                                                             VSS (mV)  VDD (mV)
+==== ================================================================ ========= =========
+0    earlier report: laypnr's solver on the flow database, power from  9.26      4.35
+     the top bench's workload window (busiest engine), sources by file
+1    layer resistances from the LEF instead of the flow database       1.87      1.46
+2    sign-off's instance powers instead of the bench's dump            2.97      2.07
+3    fed at the supply pins instead of a source file                   2.97      2.07
+4    the DEF that sign-off reads instead of the flow database          2.97      2.07
+5    OpenROAD's solver instead of laypnr's                             1.79      2.22
+6    fed through a source file again, as the report now is             1.78      2.22
+--   sign-off's IR check                                               1.78      2.22
+==== ================================================================ ========= =========
+
+The main cause is the layer resistance. The flow database holds the
+extraction's values as each layer's resistance, and laypnr's solver takes
+them from there. Sign-off takes the LEF's.
+
+========== ============== ============
+layer      flow database  LEF (ohm)
+========== ============== ============
+Metal1     1.367          0.135
+Metal2     0.507          0.103
+Metal3     0.309          0.103
+Metal4     0.126          0.103
+Metal5     0.137          0.103
+Via1-Via4  2.0            20
+TopVia1    0.4            4.0
+========== ============== ============
+
+With ten times the LEF's Metal1 resistance, the rails east of the last via
+stack dominate the drop. The engine's last VSS stack stands at x = 1073.9 um,
+and the rails run another 91 um to the east edge, where the flop sat. The
+earlier report's grid nodes stayed under 0.7 mV because laypnr's solver puts
+rail nodes only at the via stacks, so the rail east of the last stack showed
+only at the pins. With sign-off's powers and the database's resistances the
+drop would have been 17.0 mV on VSS and 8.41 mV on VDD.
+
+The second cause is the solver. With the same powers, sources, resistances
+and DEF, laypnr's solver gives 2.97 and 2.07 mV where sign-off's gives 1.78
+and 2.22 mV. It models the engine's VSS with 26,617 pieces against 96,637,
+keeping rail nodes only at the via stacks, while sign-off's solver splits the
+rails at every cell pin and takes the cells' supply pins as part of the
+grid. We now run OpenROAD's solver for this report, because laypnr's was
+seen to differ.
+
+The power's spread moves the drop as well (step 2), although the totals
+agree (19.56 against 19.33 mW). Sign-off's run puts more power in the port
+buffers along the east edge, where the worst pins are. Note that sign-off
+takes the engine's power from the first run of its bench (``+test=latency``),
+because no run is named ``workload`` and ``signoff/smc_engine.toml`` names
+none in ``[power]``. The specification asks for the burst workload.
+
+Sign-off's solver also sets the engine's worst VDD pin. Its network takes
+the VDD rail at y = 325.08 um through a Metal1 piece 5 nm wide and 0.96 um
+long at x = 1142.59 um (25.9 ohm), although the rail is one 0.44 um shape
+from x = 1 um to 1164 um. The pins east of that piece read about 1.06 mV more
+than those west of it, so the solver's worst VDD figure is pessimistic there.
+
+On the top the report's workload figures, on the layout of 20:26 that
+sign-off's IR probe read and with sign-off's powers of that layout, were VDD
+1.13 mV and VSS 3.68 mV at 86.38 mW. Sign-off's probe gave VDD 1.13 mV and
+VSS 3.68 mV at 86.4 mW.
+
+Results
+-------
+
+The figures below are from ``make ir-report`` with
+``IR_SIGNOFF_TOP=build/so_probe/top_ir0 IR_LEFT_OUT=1``, on these layouts:
+
+====== ============================== ================= ==========================
+level  DEF                            written (UTC)     sha256 of SPECIALNETS
+====== ============================== ================= ==========================
+engine ``build/engine/final``         2026-12-20 18:20  ``de0b103d99d2a480...``
+top    ``build/top/final``            2026-12-20 22:38  ``9f2c63a60e1aa563...``
+====== ============================== ================= ==========================
+
+The engine's DEF has the sha256 ``eb3c345ba1eb0429...`` that sign-off's
+report gives for it. The top's grid section has the same digest as that of
+the layout that sign-off's IR probe read (its ``layout/final.def``, written
+from the top of 20:26), so both ran on one grid. The digest is that of the
+lines from ``SPECIALNETS`` to ``END SPECIALNETS`` of the DEF
+(``sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' FILE | sha256sum``).
+
+Worst drop per rail, at the workload's power and at 1.25 times, against the
+level's share:
+
+====== ======== ========= ============ ============ ========== =========================
+level  workload power     VDD (mV)     VSS (mV)     limit (mV) worst density (% of limit)
+====== ======== ========= ============ ============ ========== =========================
+engine func     19.33 mW  2.22 / 2.78  1.78 / 2.22  7.2 / 9.0  39.8 (Via1, VSS)
+engine mbist    26.48 mW  1.04 / 1.30  1.02 / 1.28  7.2 / 9.0  30.4 (TopVia1, VSS)
+top    func     85.84 mW  1.12 / 1.40  3.67 / 4.59  12.0 / 15.0 222 (TopVia1, VSS)
+top    mbist    111.00 mW 1.20 / 1.49  4.90 / 6.13  12.0 / 15.0 297 (TopVia1, VSS)
+====== ======== ========= ============ ============ ========== =========================
+
+Both engine workloads pass. The engine's worst pins lie at the east edge
+(1162.6, 325 to 329), east of the last via stacks, in the workload, and in
+the middle of the block in BIST. Its 30 VDD taps carry 0.23 to 0.77 mA each
+in the workload and its 28 VSS taps 0.27 to 0.81 mA. The south taps nearest
+the east edge feed the worst pins. The engine's VSS in the workload, per
+layer (density at 1.25 times):
+
+========== =============== ============ ===================================
+layer      worst drop (mV) density (%)  worst strap or via
+========== =============== ============ ===================================
+Metal1     1.77            20.6         0.44 um rail at 1091.3, 321.3
+Via1                       39.8         10 cuts at 1075.6, 321.3
+Metal2     1.14                         no strap
+Via2                       39.8         10 cuts at 1073.9, 321.3
+Metal3     1.05                         no strap
+Via3                       39.8         10 cuts at 1073.9, 321.3
+Metal4     0.96            1.7          2.81 um strap at 390.5, 55.5
+Via4                       39.8         10 cuts at 1073.9, 321.3
+Metal5     0.87            2.4          2.00 um strap at 397.6, 22.7
+TopVia1                    17.1         4 cuts at 469.1, 22.7
+TopMetal1  0.83            1.7          4.00 um strap at 1073.9, 9.0
+========== =============== ============ ===================================
+
+Both top workloads meet the drop share with a wide margin, and both fail on
+current density in one place. The top's worst VSS drop is at the pins of
+``u_engine2``, which the solver takes as one sink at the engine's supply
+pins. The engine's own drop adds to it (1.78 mV in the workload and 1.02 mV
+in BIST, at the worst pin rather than under that sink), which still leaves
+both rails well inside 1.6% in all. The top's VSS per tap:
+
+====== ========= ========= ============== ============== ============== ==============
+tap    x (um)    y (um)    func (mA)      func fed (mV)  mbist (mA)     mbist fed (mV)
+====== ========= ========= ============== ============== ============== ==============
+VSS 0  723.00    1,907.14  14.468         3.37           19.077         4.45
+VSS 1  1,446.00  1,907.14  10.518         2.66           13.183         3.21
+VSS 2  2,169.00  1,907.14  13.531         3.15           17.753         4.14
+VSS 3  964.00    20.66     16.762         3.67           21.540         4.90
+VSS 4  1,928.00  20.66     16.254         3.44           20.940         4.57
+====== ========= ========= ============== ============== ============== ==============
+
+The VDD taps carry 5.1 to 18.2 mA in the workload and 6.0 to 23.2 mA in
+BIST. The middle north tap (1,446 um) carries least on both rails. The
+top's VSS in BIST, per layer (density at 1.25 times):
+
+========== =============== ============ ===================================
+layer      worst drop (mV) density (%)  worst strap or via
+========== =============== ============ ===================================
+Metal1     4.90            11.0         0.44 um rail at 1281.7, 899.6
+Via1                       20.7         2 cuts at 1424.0, 1081.1
+Metal2     4.47            1.2          13.10 um bar at 1650.4, 977.4
+Via2                       14.5         6 cuts at 1410.9, 1081.1
+Metal3     4.47            1.5          13.10 um bar at 1642.9, 976.5
+Via3                       14.1         6 cuts at 1410.9, 1081.1
+Metal4     4.47            1.5          13.10 um bar at 1642.7, 968.3
+Via4                       15.9         20 cuts at 1678.3, 965.4
+Metal5     4.62            36.7         4.00 um strap at 963.0, 38.3
+TopVia1                    296.9        4 cuts at 963.0, 62.2
+TopMetal1  4.90            6.7          2.90 um strap at 963.0, 64.7
+========== =============== ============ ===================================
+
+The miss is at the south VSS tap at 964 um. The VSS tap pads lie south of
+the VDD tap bar, so each reaches the TopMetal1 grid over a Metal5 jumper
+(x = 963 um, y = 28.7 to 63.1 um, 4 um wide). The jumper takes the pad's
+current down through a 4 x 4 TopVia1 array at its south end and back up
+through a 1 x 4 array at its north end, into a short 2.9 um TopMetal1 piece.
+That array carries 1.76 mA in the workload and 2.35 mA in BIST, which at 1.25
+times is 222% and 297% of the LEF's limit per square micron of cut (39% and
+52% taken per cut). A 4 x 4 array at the north end as well would take it to
+about 56% and 74%, so the BIST case needs more cuts still, or a second
+jumper. The grid is being reworked in ``flow/top/bars.tcl``, and the target
+fails until then.
+
+Failing on a bad input
+----------------------
+
+A damaged solution stops the script. One voltage in a copy of the engine's
+VDD solution was changed to ``1.1987x`` and the copy was read with
+``IR_SOLUTION``; the run ended with exit 1 and::
+
+    Error: ir_report.tcl, 615 .../bad/solution/VDD.voltage.csv: unread line "FILLER_107_1671,VDD,Metal1,803.5200,408.2400,1.1987x"
+
+With the engine's share set to 0.15% (``IR_SHARE_PCT=0.15``) on the engine's
+workload, the run ended with exit 1 and::
+
+    ir engine func: FAIL: VDD drop 2.22 mV
+
+A missing power table also stops it (``couldn't open .../signoff_engine.tsv``),
+which is how the first run of the present target ended. ``make ir-report``
+runs every level and workload and fails at the end if any of them failed.
+The final run is one such case: it ended ``ir report FAIL in top func,top
+mbist`` with exit 2, on the TopVia1 density above.
+
+Not checked
+-----------
+
+* The engine's workload power is sign-off's, which comes from the engine
+  bench's ``latency`` run rather than the burst workload that the
+  specification names. Naming the burst run in the engine's ``[power]``
+  table would make sign-off and this report take the right one.
+* The top's workload power is sign-off's run on the top layout of 20:26.
+  The layout of 22:38 has the same grid but was placed and repaired again,
+  so 32,734 of that table's instances are not found by name and are left
+  out. Most are fillers, and their 0.54 mW is in 534 buffers, 181 inverters
+  and 50 scan lockup latches, and the new layout's own
+  repair buffers draw nothing. The top's workload figures are therefore
+  estimates (``IR_LEFT_OUT=1``). On the layout of 20:26, where every name
+  matched, the report gave sign-off's figures exactly.
+* BIST power rests on the RTL simulation's dump renamed to the netlists'
+  names. About 8,500 pins of an engine are named in it and the timer carries
+  the activity through the logic between them, whereas sign-off simulates
+  the final netlist and counts every pin.
+* The LEF gives a cut layer's limit per square micron of cut. We judge vias
+  that way, and print the figure per cut beside it, which is about 28 times
+  lower for Via1 to Via4 and 6 times lower for TopVia1.
+* A strap's width is that of the widest supply shape that holds the piece.
+  Where a via pad and a strap overlap, the pad's width can be taken. Pieces
+  in cell pins (at most 0.072 mA on the engine) are not judged.
+* The network listing comes from ``write_pg_spice``, which stops with an
+  error after listing the resistors. Every piece of the current file was
+  found in it on both levels, and the walk agreed with the solver at every
+  pin within 0.011 mV.
+* Temperature derating of the DC limits, dynamic drop, and current density
+  in signal nets were not checked. Power is at the typical corner only, as
+  sign-off takes it.
