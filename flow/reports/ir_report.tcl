@@ -442,7 +442,6 @@ foreach net {VDD VSS} {
                 incr pin_pieces
                 set pin_amps [expr {max($pin_amps, $amps)}]
             } elseif {$x0 != $x1 || $y0 != $y1} {
-                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
                 set share [expr {$amps * 1e3 * $peak_factor / $width / [dict get $limit $layer0]}]
                 if {![dict exists $strap_density $layer0] || $share > [lindex [dict get $strap_density $layer0] 0]} {
                     dict set strap_density $layer0 [list $share [format "%.2f um wide at %.1f, %.1f" \
@@ -530,12 +529,6 @@ foreach net {VDD VSS} {
                 heap_push [list [expr {$ohms + [lindex $link 3]}] $next $tap]
             }
         }
-    }
-
-    if {[info exists ::env(IR_DEBUG)]} {
-        set dump [open $reports/$net.walk.csv w]
-        dict for {node drop} $drop_of { puts $dump "$node,$drop,[dict get $tap_of $node]" }
-        close $dump
     }
 
     # the walk held to the solver at every pin
