@@ -1,7 +1,7 @@
 # The project's own reports across the levels: flat timing, the IR and
 # current-density report, and the design figures. laypnr runs the scripts
-# in flow/reports. Each level is taken at its final database once it has
-# one, and at its placement before.
+# in flow/reports, except the IR solver below. Each level is taken at its
+# final database once it has one, and at its placement before.
 
 REPORTS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 REPORTS_WORK ?= $(REPORTS_PROJECT)/build/reports
