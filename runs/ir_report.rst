@@ -62,9 +62,9 @@ The tap and layer figures come from the same solution. The solver writes the
 current in every piece of its network, and its network listing
 (``write_pg_spice``, which lists every resistor and then stops with an error
 that the script catches) gives every piece's resistance. Walking out from
-the sources along the least sum of |I| x R gives each node's exact drop,
-because some path to every node follows the current all the way and any
-other path only adds. The walk is checked against the solver at every cell
+the sources along the least sum of current times resistance gives each
+node's exact drop, because some path to every node follows the current all
+the way and any other path only adds. The walk is checked against the solver at every cell
 pin and agrees within 0.011 mV on both levels. A node counts for the tap of
 least resistance to it. A strap's density uses the width of the supply shape
 that holds the piece. A via's cut count is the cut resistance over the
@@ -81,19 +81,20 @@ against sign-off's 1.78 mV near (1161, 329). We took the engine's final
 layout and changed one factor at a time from the report's setup towards
 sign-off's.
 
-==== ================================================================ ========= =========
-step setup                                                             VSS (mV)  VDD (mV)
-==== ================================================================ ========= =========
-0    earlier report: laypnr's solver on the flow database, power from  9.26      4.35
-     the top bench's workload window (busiest engine), sources by file
-1    layer resistances from the LEF instead of the flow database       1.87      1.46
-2    sign-off's instance powers instead of the bench's dump            2.97      2.07
-3    fed at the supply pins instead of a source file                   2.97      2.07
-4    the DEF that sign-off reads instead of the flow database          2.97      2.07
-5    OpenROAD's solver instead of laypnr's                             1.79      2.22
-6    fed through a source file again, as the report now is             1.78      2.22
---   sign-off's IR check                                               1.78      2.22
-==== ================================================================ ========= =========
+==== ================================================================== ======== ========
+step setup                                                              VSS (mV) VDD (mV)
+==== ================================================================== ======== ========
+0    earlier report: laypnr's solver on the flow database, with power   9.26     4.35
+     from the top bench's workload window (busiest engine), fed by a
+     source file
+1    layer resistances from the LEF instead of the flow database        1.87     1.46
+2    sign-off's instance powers instead of the bench's dump             2.97     2.07
+3    fed at the supply pins instead of a source file                    2.97     2.07
+4    the DEF that sign-off reads instead of the flow database           2.97     2.07
+5    OpenROAD's solver instead of laypnr's                              1.79     2.22
+6    fed through a source file again, as the report now is              1.78     2.22
+so   sign-off's IR check                                                1.78     2.22
+==== ================================================================== ======== ========
 
 The main cause is the layer resistance. The flow database holds the
 extraction's values as each layer's resistance, and laypnr's solver takes
@@ -128,8 +129,9 @@ grid. We now run OpenROAD's solver for this report, because laypnr's was
 seen to differ.
 
 The power's spread moves the drop as well (step 2), although the totals
-agree (19.56 against 19.33 mW). Sign-off's run puts more power in the port
-buffers along the east edge, where the worst pins are. Note that sign-off
+agree (19.56 against 19.33 mW). Sign-off's run has 6.90 mW in registers,
+2.61 mW in logic, 2.86 mW in the clock tree and 6.95 mW in the SRAMs, where
+the bench's dump gave 5.60, 4.02, 3.64 and 6.29 mW. Note that sign-off
 takes the engine's power from the first run of its bench (``+test=latency``),
 because no run is named ``workload`` and ``signoff/smc_engine.toml`` names
 none in ``[power]``. The specification asks for the burst workload.
@@ -168,14 +170,14 @@ lines from ``SPECIALNETS`` to ``END SPECIALNETS`` of the DEF
 Worst drop per rail, at the workload's power and at 1.25 times, against the
 level's share:
 
-====== ======== ========= ============ ============ ========== =========================
-level  workload power     VDD (mV)     VSS (mV)     limit (mV) worst density (% of limit)
-====== ======== ========= ============ ============ ========== =========================
-engine func     19.33 mW  2.22 / 2.78  1.78 / 2.22  7.2 / 9.0  39.8 (Via1, VSS)
-engine mbist    26.48 mW  1.04 / 1.30  1.02 / 1.28  7.2 / 9.0  30.4 (TopVia1, VSS)
-top    func     85.84 mW  1.12 / 1.40  3.67 / 4.59  12.0 / 15.0 222 (TopVia1, VSS)
-top    mbist    111.00 mW 1.20 / 1.49  4.90 / 6.13  12.0 / 15.0 297 (TopVia1, VSS)
-====== ======== ========= ============ ============ ========== =========================
+====== ======== ========== ============ ============ =========== =========================
+level  workload power      VDD (mV)     VSS (mV)     limit (mV)  worst density (% of limit)
+====== ======== ========== ============ ============ =========== =========================
+engine func     19.33 mW   2.22 / 2.78  1.78 / 2.22  7.2 / 9.0   39.8 (Via1, VSS)
+engine mbist    26.48 mW   1.04 / 1.30  1.02 / 1.28  7.2 / 9.0   30.4 (TopVia1, VSS)
+top    func     85.84 mW   1.12 / 1.40  3.67 / 4.59  12.0 / 15.0 222 (TopVia1, VSS)
+top    mbist    111.00 mW  1.20 / 1.49  4.90 / 6.13  12.0 / 15.0 297 (TopVia1, VSS)
+====== ======== ========== ============ ============ =========== =========================
 
 Both engine workloads pass. The engine's worst pins lie at the east edge
 (1162.6, 325 to 329), east of the last via stacks, in the workload, and in
