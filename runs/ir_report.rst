@@ -65,7 +65,7 @@ that the script catches) gives every piece's resistance. Walking out from
 the sources along the least sum of current times resistance gives each
 node's exact drop, because some path to every node follows the current all
 the way and any other path only adds. The walk is checked against the solver at every cell
-pin and agrees within 0.011 mV on both levels. A node counts for the tap of
+pin and agrees within 0.014 mV on both levels. A node counts for the tap of
 least resistance to it. A strap's density uses the width of the supply shape
 that holds the piece. A via's cut count is the cut resistance over the
 piece's resistance, and its density is judged per square micron of cut,
@@ -150,8 +150,9 @@ VSS 3.68 mV at 86.4 mW.
 Results
 -------
 
-The figures below are from ``make ir-report`` with
-``IR_SIGNOFF_TOP=build/so_probe/top_ir0 IR_LEFT_OUT=1``, on these layouts:
+The figures below are from one run of ``make ir-report`` with
+``IR_SIGNOFF_TOP=build/so_probe/top_ir0 IR_LEFT_OUT=1`` (42 minutes), on
+these layouts:
 
 ====== ============================== ================= ==========================
 level  DEF                            written (UTC)     sha256 of SPECIALNETS
@@ -239,16 +240,16 @@ TopVia1                    296.9        4 cuts at 963.0, 62.2
 TopMetal1  4.90            6.7          2.90 um strap at 963.0, 64.7
 ========== =============== ============ ===================================
 
-The miss is at the south VSS tap at 964 um. The VSS tap pads lie south of
-the VDD tap bar, so each reaches the TopMetal1 grid over a Metal5 jumper
-(x = 963 um, y = 28.7 to 63.1 um, 4 um wide). The jumper takes the pad's
-current down through a 4 x 4 TopVia1 array at its south end and back up
-through a 1 x 4 array at its north end, into a short 2.9 um TopMetal1 piece.
-That array carries 1.76 mA in the workload and 2.35 mA in BIST, which at 1.25
-times is 222% and 297% of the LEF's limit per square micron of cut (39% and
-52% taken per cut). A 4 x 4 array at the north end as well would take it to
-about 56% and 74%, so the BIST case needs more cuts still, or a second
-jumper. The grid is being reworked in ``flow/top/bars.tcl``, and the target
+The miss is at the south VSS tap at 964 um. The south VSS taps lie south of
+the VDD tap bar and reach the TopMetal1 grid over Metal5 jumpers, 4 um wide
+from y = 28.7 to 63.1 um, each with a 4 x 4 TopVia1 array at its south end
+and a 1 x 4 array at its north end (28 jumpers on the two taps). The jumper
+right under the tap (x = 963 um) carries most. Its north array carries
+1.76 mA in the workload and 2.35 mA in BIST, which at 1.25 times is 222% and
+297% of the LEF's limit per square micron of cut (39% and 52% taken per
+cut). A 4 x 4 array there as well would take it to about 56% and 74% if the
+current stayed the same, so BIST needs more cuts still or more jumpers near
+the tap. The grid is being reworked in ``flow/top/bars.tcl``, and the target
 fails until then.
 
 Failing on a bad input
@@ -265,9 +266,9 @@ workload, the run ended with exit 1 and::
 
     ir engine func: FAIL: VDD drop 2.22 mV
 
-A missing power table also stops it (``couldn't open .../signoff_engine.tsv``),
-which is how the first run of the present target ended. ``make ir-report``
-runs every level and workload and fails at the end if any of them failed.
+A missing power table also stops it (``couldn't open .../signoff_engine.tsv``,
+seen when a target removed the copied tables). ``make ir-report`` runs every
+level and workload and fails at the end if any of them failed.
 The final run is one such case: it ended ``ir report FAIL in top func,top
 mbist`` with exit 2, on the TopVia1 density above.
 
@@ -282,8 +283,8 @@ Not checked
   The layout of 22:38 has the same grid but was placed and repaired again,
   so 32,734 of that table's instances are not found by name and are left
   out. Most are fillers, and their 0.54 mW is in 534 buffers, 181 inverters
-  and 50 scan lockup latches, and the new layout's own
-  repair buffers draw nothing. The top's workload figures are therefore
+  and 50 scan lockup latches. The new layout's own repair buffers draw
+  nothing. The top's workload figures are therefore
   estimates (``IR_LEFT_OUT=1``). On the layout of 20:26, where every name
   matched, the report gave sign-off's figures exactly.
 * BIST power rests on the RTL simulation's dump renamed to the netlists'
@@ -299,7 +300,7 @@ Not checked
 * The network listing comes from ``write_pg_spice``, which stops with an
   error after listing the resistors. Every piece of the current file was
   found in it on both levels, and the walk agreed with the solver at every
-  pin within 0.011 mV.
+  pin within 0.014 mV.
 * Temperature derating of the DC limits, dynamic drop, and current density
   in signal nets were not checked. Power is at the typical corner only, as
   sign-off takes it.
