@@ -84,21 +84,21 @@ sign-off's.
 ==== ================================================================== ======== ========
 step setup                                                              VSS (mV) VDD (mV)
 ==== ================================================================== ======== ========
-0    earlier report: laypnr's solver on the flow database, with power   9.26     4.35
-     from the top bench's workload window (busiest engine), fed by a
-     source file
+0    earlier report: the router's solver on the flow database, with     9.26     4.35
+     power from the top bench's workload window (busiest engine), fed
+     by a source file
 1    layer resistances from the LEF instead of the flow database        1.87     1.46
 2    sign-off's instance powers instead of the bench's dump             2.97     2.07
 3    fed at the supply pins instead of a source file                    2.97     2.07
 4    the DEF that sign-off reads instead of the flow database           2.97     2.07
-5    OpenROAD's solver instead of laypnr's                              1.79     2.22
+5    OpenROAD's solver instead of the router's                          1.79     2.22
 6    fed through a source file again, as the report now is              1.78     2.22
-so   sign-off's IR check                                                1.78     2.22
+ref  sign-off's IR check                                                1.78     2.22
 ==== ================================================================== ======== ========
 
 The main cause is the layer resistance. The flow database holds the
-extraction's values as each layer's resistance, and laypnr's solver takes
-them from there. Sign-off takes the LEF's.
+extraction's values as each layer's resistance, and the router's solver
+takes them from there. Sign-off takes the LEF's.
 
 ========== ============== ============
 layer      flow database  LEF (ohm)
@@ -115,18 +115,18 @@ TopVia1    0.4            4.0
 With ten times the LEF's Metal1 resistance, the rails east of the last via
 stack dominate the drop. The engine's last VSS stack stands at x = 1073.9 um,
 and the rails run another 91 um to the east edge, where the flop sat. The
-earlier report's grid nodes stayed under 0.7 mV because laypnr's solver puts
-rail nodes only at the via stacks, so the rail east of the last stack showed
-only at the pins. With sign-off's powers and the database's resistances the
+earlier report's grid nodes stayed under 0.7 mV because the router's solver
+puts rail nodes only at the via stacks, so the rail east of the last stack
+showed only at the pins. With sign-off's powers and the database's resistances the
 drop would have been 17.0 mV on VSS and 8.41 mV on VDD.
 
 The second cause is the solver. With the same powers, sources, resistances
-and DEF, laypnr's solver gives 2.97 and 2.07 mV where sign-off's gives 1.78
-and 2.22 mV. It models the engine's VSS with 26,617 pieces against 96,637,
+and DEF, the router's solver gives 2.97 and 2.07 mV where sign-off's gives
+1.78 and 2.22 mV. It models the engine's VSS with 26,617 pieces against 96,637,
 keeping rail nodes only at the via stacks, while sign-off's solver splits the
 rails at every cell pin and takes the cells' supply pins as part of the
-grid. We now run OpenROAD's solver for this report, because laypnr's was
-seen to differ.
+grid. We now run OpenROAD's solver for this report, because the router's was
+seen to differ (``tools/`` names both).
 
 The power's spread moves the drop as well (step 2), although the totals
 agree (19.56 against 19.33 mW). Sign-off's run has 6.90 mW in registers,
