@@ -12,6 +12,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Power from the sustained burst, the engine's part of the specification's
+# heaviest load: one flit out and four events in every cycle.
+[power]
+workload = "test=burst"
+from_ns = "burst_window_start_ns"
+to_ns = "burst_window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/smc_engine.func.sdc"]

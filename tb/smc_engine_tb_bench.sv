@@ -1223,6 +1223,7 @@ module smc_engine_tb_bench
     int events;
     real flit_rate;
     real event_rate;
+    real start_ns;
     localparam int WINDOW = 1200;
     stage_burst_lists(64);
     load_staged();
@@ -1237,9 +1238,13 @@ module smc_engine_tb_bench
     wait_cycles(32);
     departed = departure_count;
     events = event_count;
+    start_ns = $realtime;
     wait_cycles(WINDOW);
     flit_rate = rate(departure_count - departed, WINDOW);
     event_rate = rate(event_count - events, WINDOW);
+    // the sustained window, whose activity gives the engine's power
+    $display("FIGURE burst_window_start_ns %0.1f", start_ns);
+    $display("FIGURE burst_window_end_ns %0.1f", $realtime);
     $display("FIGURE engine_flit_rate %.3f", flit_rate);
     $display("FIGURE engine_event_rate %.3f", event_rate);
     if (flit_rate < 1.0)
