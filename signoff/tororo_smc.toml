@@ -68,8 +68,8 @@ reason = "configuration reset, synchronized on cfg_clk for the register port and
 # The chip's TopMetal2 lands on the ten taps: the quarter points of the
 # north bars and the thirds of the south bars.
 [power]
-sources.VDD = [["TopMetal1", 723.0, 1880.14], ["TopMetal1", 1446.0, 1880.14], ["TopMetal1", 2169.0, 1880.14], ["TopMetal1", 964.0, 47.66], ["TopMetal1", 1928.0, 47.66]]
-sources.VSS = [["TopMetal1", 723.0, 1907.14], ["TopMetal1", 1446.0, 1907.14], ["TopMetal1", 2169.0, 1907.14], ["TopMetal1", 964.0, 20.66], ["TopMetal1", 1928.0, 20.66]]
+sources.VDD = [["TopMetal1", 723.0, 1884.24], ["TopMetal1", 1446.0, 1884.24], ["TopMetal1", 2169.0, 1884.24], ["TopMetal1", 964.0, 43.56], ["TopMetal1", 1928.0, 43.56]]
+sources.VSS = [["TopMetal1", 723.0, 1911.24], ["TopMetal1", 1446.0, 1911.24], ["TopMetal1", 2169.0, 1911.24], ["TopMetal1", 964.0, 16.56], ["TopMetal1", 1928.0, 16.56]]
 
 # The kit's extra rules run on one core each over the whole merged GDS, and
 # took over half an hour on one engine alone. The engine's own run checks

@@ -34,14 +34,18 @@ set north_y1 [$engine0 yMax]
 set keepout_x [expr {$die_width - [um $::env(TOP_KEEPOUT)]}]
 
 # Bar sizes
-# A strap end needs 2.9 um for its jumper via and 1.64 um of TopMetal1
-# spacing before the first bar, hence the 4.6 um landing strip. The jumper
-# starts 1.2 um out, so that a cell rail on the boundary keeps the 0.6 um
-# spacing that wide Metal5 asks.
-set landing [um 4.6]
-set via_strip [um 2.9]
+# A strap end that drops to a jumper needs six rows of TopVia1 cuts at each
+# end of the jumper: the jumper under a south VSS tap carries 2.35 mA in
+# BIST, which at 1.25 times took a single row of four to three times the
+# LEF's limit per square micron of cut (runs/ir_report.rst). Six rows take
+# 7.0 um of strap end and 6.0 um of overlap into the outer bar, and the
+# strap end keeps 1.64 um of TopMetal1 spacing before the first bar, hence
+# the 8.7 um landing strip. The jumper starts 1.2 um out, so that a cell
+# rail on the boundary keeps the 0.6 um spacing that wide Metal5 asks.
+set landing [um 8.7]
+set via_strip [um 7.0]
 set jumper_start [um 1.2]
-set overlap [um 4.0]
+set overlap [um 6.0]
 set bar_gap [um 3.0]
 set margin_bar [um 24.0]
 set channel_gap [um 2.4]
@@ -171,7 +175,14 @@ foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
 
 # Engine strap ends, found on the engines' own supply pins
 # Each stub abuts its pin at the engine's edge and never enters the outline,
-# which the abstract blocks on every layer.
+# which the abstract blocks on every layer. A stub that drops to a jumper
+# widens to 8 um, twice its pin, once it is 1.7 um clear of the outline, so
+# that each end of the jumper holds eight columns of cuts: with four, the
+# row nearest a south VSS tap still took 80% of the TopVia1 limit in BIST at
+# 1.25 times. Next to the outline the abstract's TopMetal1 blockage allows
+# only the pin's own width.
+set jumper_width [um 8.0]
+set widen_clear [um 1.7]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "smc_engine"} { continue }
     set bottom [[$inst getBBox] yMin]
@@ -180,7 +191,19 @@ foreach inst [$block getInsts] {
             lassign $shape layer box
             if {[$layer getName] ne "TopMetal1"} { continue }
             set edge [expr {[$box yMin] == $bottom ? [$box yMin] : [$box yMax]}]
-            draw $net $top_metal1 [$box xMin] $edge [$box xMax] [reach $net [$box xMin] [$box xMax] $edge]
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            lassign [dict get $zones $edge] direction inner
+            if {$net eq [lindex $inner 0]} {
+                draw $net $top_metal1 $x0 $edge $x1 [reach $net $x0 $x1 $edge]
+                continue
+            }
+            set centre [expr {($x0 + $x1) / 2}]
+            set wide_x0 [expr {$centre - $jumper_width / 2}]
+            set wide_x1 [expr {$centre + $jumper_width / 2}]
+            set end [reach $net $wide_x0 $wide_x1 $edge]
+            draw $net $top_metal1 $x0 $edge $x1 $end
+            draw $net $top_metal1 $wide_x0 [expr {$edge + $direction * $widen_clear}] $wide_x1 $end
         }
     }
 }
