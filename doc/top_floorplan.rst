@@ -184,15 +184,26 @@ the 136.92 um setback makes 27.28 um wide. South of the channel the
 keep-out is far away, so a second pair fills the rest of the strip, and the
 channel bars run to 4 um from the east edge to meet it.
 
-Every strap end, of an engine, of the spine or of a riser, meets a 4.6 um
+Every strap end, of an engine, of the spine or of a riser, meets an 8.7 um
 landing strip before the first bar. An end of the inner bar's rail runs on
-in TopMetal1 into that bar. An end of the other rail stops 2.9 um out, drops
-through one row of TopVia1 cuts to a Metal5 jumper and passes under the
-inner bar into the outer one, where four rows of cuts take it up again. In the channel
-the inner bar is the one nearer to the strap's engine. Run ``top_place_4``
-has 288 strap ends, 142 of them on jumpers. The jumper starts 1.2 um out from
-the boundary, so a cell rail that lies on the boundary keeps the spacing
-that wide Metal5 needs, and its via stack is built.
+in TopMetal1 into that bar. An end of the other rail stops 7.0 um out, drops
+through six rows of TopVia1 cuts to a Metal5 jumper and passes under the
+inner bar into the outer one, where it overlaps by 6.0 um and six rows of
+cuts take it up again. An engine's stub of that kind widens from its pin's
+4 um to 8 um once it is 1.7 um clear of the engine, where the abstract's
+TopMetal1 blockage ends, and its jumper is 8 um wide. In the channel the
+inner bar is the one nearer to the strap's engine. The jumper starts 1.2 um
+out from the boundary, so a cell rail that lies on the boundary keeps the
+spacing that wide Metal5 needs, and its via stack is built.
+
+The landing strip was 4.6 um, with one row of four cuts at the jumper's
+upper end and four rows at its lower end, until run ``top_route_8``. The
+jumper under the south VSS tap at 964 um then carried 2.35 mA in BIST,
+which at 1.25 times took its single row to 297% of the LEF's TopVia1 limit
+per square micron of cut. With six rows on the wider stubs the worst TopVia1
+is 54.9% (``runs/ir_report.rst``). The bars moved 4.1 um towards the die
+edges with the wider strip, and the channel bars narrowed from 13.1 to 9.0
+um.
 
 Shapes of one net that overlap are joined by the grid builder, which is run
 a second time on the existing wires after ``bars.tcl`` has drawn them. The
