@@ -34,8 +34,8 @@ engine (abstract)               1,164.96 x   engine floorplan document
 channel                         37.80        10 rows, the largest row multiple
                                              under the specification's 40 um
 north and south margins         64.26        17 row heights: two 24 um bars,
-                                             a 4.6 um landing strip, a 3 um gap
-                                             and 8.66 um to the edge
+                                             an 8.7 um landing strip, a 3 um
+                                             gap and 4.56 um to the edge
 height                          1,927.80     2 x 880.74 + 37.80 + 2 x 64.26
 width                           2,892.00     1.5 x height, rounded up to a site
 west margin                     40.32        core pins, their port buffers and
@@ -253,6 +253,16 @@ half at its south ones, 11.4 uA per um of its 1,164.96 um edge. The top's
 IR drop
 ~~~~~~~
 
+The final figures are much lower than the estimates of this section. The
+estimate script solves with the layer resistances that the flow database
+holds, which are the extraction's (Metal1 ten times the LEF's 0.135 ohm per
+square), and with a solver that keeps rail nodes only at the via stacks.
+Sign-off's IR check and the project's report, which both solve with the
+LEF's resistances in OpenROAD's solver, give the final top (``top_route_8``)
+a worst drop of about 0.3% in the workload and 0.19% in BIST, against its
+1.0% share (``runs/ir_report.rst`` gives the cause in steps). The estimates
+below are kept because they chose the grid's structure.
+
 The top's share is 1.0% of 1.2 V, 12 mV per rail, from the taps to every
 engine strap end and to its own cells. ``flow/top/ir_estimate.tcl`` solves
 the placed grid with the ten taps as sources, each engine drawing its power
@@ -416,6 +426,14 @@ The 40.32 um margin of run ``top_route_3`` makes the west risers 16.34 um
 wide, and the single row where one drops onto its jumper has 18 cuts, which
 allow 17.6 mA at 70%. In the 32 mW estimate of that placement a west riser
 carries at most 6.24 mA (VSS), 7.8 mA at 1.25 times, so 44% of the limit.
+
+These figures take a cut's limit per cut. The LEF states a cut layer's
+limit per square micron of cut (1.4 mA/um2 for TopVia1, 0.25 mA for one
+0.42 um cut), and the project's report judges it so. On the routed top of
+``top_route_7`` the engine stub's single row under the south VSS tap at
+964 um then carried 297% of the limit in BIST at 1.25 times. The landing
+strip, the stubs and the jumpers were enlarged for six rows of eight cuts
+(Structure, above), and the worst TopVia1 of ``top_route_8`` is 54.9%.
 
 Scan
 ----
