@@ -187,9 +187,9 @@ channel bars run to 4 um from the east edge to meet it.
 Every strap end, of an engine, of the spine or of a riser, meets an 8.7 um
 landing strip before the first bar. An end of the inner bar's rail runs on
 in TopMetal1 into that bar. An end of the other rail stops 7.0 um out, drops
-through six rows of TopVia1 cuts to a Metal5 jumper and passes under the
-inner bar into the outer one, where it overlaps by 6.0 um and six rows of
-cuts take it up again. An engine's stub of that kind widens from its pin's
+through five rows of nine TopVia1 cuts to a Metal5 jumper and passes under
+the inner bar into the outer one, where it overlaps by 6.0 um and six rows
+of nine cuts take it up again. An engine's stub of that kind widens from its pin's
 4 um to 8 um once it is 1.7 um clear of the engine, where the abstract's
 TopMetal1 blockage ends, and its jumper is 8 um wide. In the channel the
 inner bar is the one nearer to the strap's engine. The jumper starts 1.2 um
@@ -200,8 +200,8 @@ The landing strip was 4.6 um, with one row of four cuts at the jumper's
 upper end and four rows at its lower end, until run ``top_route_8``. The
 jumper under the south VSS tap at 964 um then carried 2.35 mA in BIST,
 which at 1.25 times took its single row to 297% of the LEF's TopVia1 limit
-per square micron of cut. With six rows on the wider stubs the worst TopVia1
-is 54.9% (``runs/ir_report.rst``). The bars moved 4.1 um towards the die
+per square micron of cut. With five and six rows of nine on the wider stubs
+the worst TopVia1 is 54.9% (``runs/ir_report.rst``). The bars moved 4.1 um towards the die
 edges with the wider strip, and the channel bars narrowed from 13.1 to 9.0
 um.
 
@@ -432,8 +432,9 @@ limit per square micron of cut (1.4 mA/um2 for TopVia1, 0.25 mA for one
 0.42 um cut), and the project's report judges it so. On the routed top of
 ``top_route_7`` the engine stub's single row under the south VSS tap at
 964 um then carried 297% of the limit in BIST at 1.25 times. The landing
-strip, the stubs and the jumpers were enlarged for six rows of eight cuts
-(Structure, above), and the worst TopVia1 of ``top_route_8`` is 54.9%.
+strip, the stubs and the jumpers were enlarged for five and six rows of
+nine cuts (Structure, above), and the worst TopVia1 of ``top_route_8`` is
+54.9%.
 
 Scan
 ----

@@ -34,11 +34,11 @@ set north_y1 [$engine0 yMax]
 set keepout_x [expr {$die_width - [um $::env(TOP_KEEPOUT)]}]
 
 # Bar sizes
-# A strap end that drops to a jumper needs six rows of TopVia1 cuts at each
-# end of the jumper: the jumper under a south VSS tap carries 2.35 mA in
-# BIST, which at 1.25 times took a single row of four to three times the
-# LEF's limit per square micron of cut (runs/ir_report.rst). Six rows take
-# 7.0 um of strap end and 6.0 um of overlap into the outer bar, and the
+# A strap end that drops to a jumper needs several rows of TopVia1 cuts at
+# each end of the jumper: the jumper under a south VSS tap carries 2.35 mA
+# in BIST, which at 1.25 times took a single row of four to three times the
+# LEF's limit per square micron of cut (runs/ir_report.rst). A 7.0 um strap
+# end holds five rows and a 6.0 um overlap into the outer bar six, and the
 # strap end keeps 1.64 um of TopMetal1 spacing before the first bar, hence
 # the 8.7 um landing strip. The jumper starts 1.2 um out, so that a cell
 # rail on the boundary keeps the 0.6 um spacing that wide Metal5 asks.
@@ -177,7 +177,7 @@ foreach {y0 y1} [list $south_y0 $south_y1 $north_y0 $north_y1] {
 # Each stub abuts its pin at the engine's edge and never enters the outline,
 # which the abstract blocks on every layer. A stub that drops to a jumper
 # widens to 8 um, twice its pin, once it is 1.7 um clear of the outline, so
-# that each end of the jumper holds eight columns of cuts: with four, the
+# that each end of the jumper holds nine columns of cuts: with four, the
 # row nearest a south VSS tap still took 80% of the TopVia1 limit in BIST at
 # 1.25 times. Next to the outline the abstract's TopMetal1 blockage allows
 # only the pin's own width.
