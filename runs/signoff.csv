@@ -1,5 +1,7 @@
 name,figure,value
 smc_engine,bench_backpressure_flit_rate,1
+smc_engine,bench_burst_window_end_ns,29302.5
+smc_engine,bench_burst_window_start_ns,20302.5
 smc_engine,bench_engine_event_rate,4
 smc_engine,bench_engine_flit_rate,1
 smc_engine,bench_expand_event_rate,4
@@ -11,7 +13,7 @@ smc_engine,excepted_endpoints,0
 smc_engine,exceptions,4
 smc_engine,hold_slack_ns,0.037695
 smc_engine,period_ns,7.5
-smc_engine,power_mw,19.3265
+smc_engine,power_mw,28.587
 smc_engine,setup_slack_ns,0.62819
 smc_engine,synth_cells,10040
 smc_engine,timed_endpoints,17395
