@@ -30,10 +30,12 @@ top_route_4         final          +0.298   0.000    +0.013   0 (5,355)  12,288 
 top_route_5         final          +0.168   0.000    +0.079   0          0         280,080
 top_route_6         final          +0.024   0.000    +0.114   0          n/a       n/a
 top_route_7         final          +0.085   0.000    +0.092   0          0         276,438
+top_route_8         final          +0.165   0.000    +0.114   0          0         279,655
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
-``top_route_5`` and ``top_route_6``, the whole run for ``top_route_7``),
+``top_route_5`` and ``top_route_6``, the whole run for ``top_route_7`` and
+``top_route_8``),
 overflow is what global routing left, and the area is the top's own cells
 from sign-off. ``top_route_6`` was judged by timing alone. The records of
 the project's own checks across the levels are ``flat_timing.rst``,
@@ -41,5 +43,7 @@ the project's own checks across the levels are ``flat_timing.rst``,
 ``bist_netlist.rst``, ``bench_checks.rst`` and ``handoff.rst``.
 
 Both levels are signed off: ``engine_route_2`` (whole run at commit
-``bff19b3``) and ``top_route_7`` (whole run at commit ``df2220d``) each
-ended SIGNOFF PASS.
+``a430a8c``, with the engine's power from its burst window) and
+``top_route_8`` (whole run at commit ``1108fa6``) each ended SIGNOFF PASS.
+``top_route_7`` passed sign-off too, but the project's current-density
+check failed on it.

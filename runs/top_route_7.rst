@@ -1,5 +1,5 @@
-Final top: port windows of the whole block, and its whole sign-off
-==================================================================
+Top with port windows of the whole block, and its whole sign-off
+================================================================
 
 This run keeps the placement of ``top_route_6`` (the engine's per-corner
 views) and redoes the tree, its repair and the routing (``make top-final``,
@@ -59,9 +59,8 @@ mutants, all and control            93%, 90%         not run          100%, 100%
 =================================== ================ ================ ================
 
 The hold padding of the ports costs 16,000 um2 of cell area (6%) against
-``top_route_4``. The own checks on this layout all pass: flat timing in
-every mode at both corners (``runs/flat_timing.rst``), the engine model
-check (``runs/engine_model_check.rst``), the IR and current-density report
-(``runs/ir_report.rst``), the scan shift and the memory BIST on the final
-netlists (``runs/scan_and_xcheck.rst``, ``runs/bist_netlist.rst``) and the
-design figures.
+``top_route_4``. On this layout flat timing passed in every mode at both
+corners, the engine model check passed, and the scan shift and the memory
+BIST on the netlists passed. The IR and current-density report passed every
+drop share but failed current density at the TopVia1 cuts of the jumpers
+under the south VSS taps, which ``top_route_8`` fixes.
