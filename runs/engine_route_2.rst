@@ -138,3 +138,25 @@ the top's run read stayed in place. It took 45 minutes:
 Every recorded figure was met again. Coverage is 100% of lines and branches
 and every drawn mutant was caught (30 of 30, and 20 of 20 in control
 logic).
+
+Third whole run: power from the burst window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off had taken the engine's power from the first run of its testbench
+(``+test=latency``), because no run is named ``workload`` and the
+configuration named none. The configuration now names ``test=burst`` and
+its sustained window (``burst_window_start_ns`` to ``burst_window_end_ns``,
+which the testbench prints), the engine's part of the heaviest load. The run
+at commit ``a430a8c`` (eight threads, into the standard folder, with
+``--record``) gave:
+
+.. code-block:: text
+
+   figures: ... power_mw=28.587 ... setup_slack_ns=0.62819 hold_slack_ns=0.037695 ...
+   PASS  ir           2 of 2 items passed, 532 s
+   PASS  drc          3 of 3 items passed, 3338 s
+   SIGNOFF PASS smc_engine: 30 passed; not applicable: frozen, levels, faults, record
+
+The engine draws 28.59 mW in its burst window against 19.33 mW in the
+latency run, and its static drop is 1.94 mV (0.16%). The top counts each
+engine copy at 28.59 mW since.
