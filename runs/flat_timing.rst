@@ -60,20 +60,27 @@ has the paths). That run's engine SPEF was the typical one at both corners,
 because the corner's name ran into the next character of the make
 include's file pattern.
 
-The final run (``make flat-timing`` after the whole sign-off of
-``top_route_7``) took each level's sign-off extraction of the corner
-(``build/signoff/NAME/parasitics/CORNER.spef``). The twelve sessions took
-about 2 minutes.
+The run after the whole sign-off of ``top_route_7`` took each level's
+sign-off extraction of the corner (``build/signoff/NAME/parasitics/``) and
+passed every mode at both corners (func: setup +0.322 ns slow, hold
++0.045 ns fast). The final run, after the whole sign-off of ``top_route_8``,
+first stopped in every session on one driver without parasitics,
+``_07256_/Y``. That inverter's net has no load in the final netlist: the
+repair moved its loads and left the cell, and the extraction writes no wire
+for the net. Sign-off's checks do not object to it. The script now lists a
+driver whose net has no load and leaves it out, as it already did for tie
+cells, and stops as before on any other driver without parasitics. The
+twelve sessions took about 2 minutes:
 
 ====== ====== ========= ========= ========= ==========
 mode   corner setup WNS setup TNS hold WNS  hold TNS
 ====== ====== ========= ========= ========= ==========
-func   slow   0.322     0.000     0.129     0.000
-shift  slow   18.114    0.000     0.310     0.000
-mbist  slow   0.322     0.000     0.129     0.000
-func   fast   2.217     0.000     0.045     0.000
-shift  fast   19.180    0.000     0.095     0.000
-mbist  fast   2.217     0.000     0.045     0.000
+func   slow   0.428     0.000     0.129     0.000
+shift  slow   18.079    0.000     0.310     0.000
+mbist  slow   0.428     0.000     0.129     0.000
+func   fast   2.262     0.000     0.045     0.000
+shift  fast   19.172    0.000     0.095     0.000
+mbist  fast   2.262     0.000     0.045     0.000
 ====== ====== ========= ========= ========= ==========
 
 Every mode passes at both corners. The fix was the top's layout constraints,
@@ -87,16 +94,16 @@ block, which chip integration balances to (``doc/integration.rst``):
 ====== ====== ========== ==========
 mode   corner clock      mean (ns)
 ====== ====== ========== ==========
-func   slow   clk        2.256
-func   slow   cfg_clk    2.503
-shift  slow   scan_clk   2.259
-func   fast   clk        0.930
-func   fast   cfg_clk    0.982
-shift  fast   scan_clk   0.931
+func   slow   clk        2.233
+func   slow   cfg_clk    2.497
+shift  slow   scan_clk   2.236
+func   fast   clk        0.933
+func   fast   cfg_clk    1.012
+shift  fast   scan_clk   0.934
 ====== ====== ========== ==========
 
-The top alone (sign-off of ``top_route_7``) has its mean at 2.535 ns at the
-slow corner, 0.28 ns later than the block's.
+The top alone (sign-off of ``top_route_8``) has its mean at 2.497 ns at the
+slow corner, 0.26 ns later than the block's.
 
 Failing on a bad input
 ----------------------

@@ -66,16 +66,29 @@ foreach clock [all_clocks] {
 close $out
 
 # annotation
-# Tie cells drive no timed path, and the estimate leaves their nets out.
+# Tie cells drive no timed path, and the estimate leaves their nets out. A
+# driver whose net has no load has no wire to extract and starts no path;
+# such drivers are listed and left out.
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set missing {}
+set unloaded {}
 foreach line [split [read [open $reports/annotation.rpt]] "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1 &&
         [string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] == 1 && [llength $net] == 1 &&
+        [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
+        [llength [get_ports -quiet -of_objects $net]] == 0} {
+        lappend unloaded $name
+        continue
+    }
     lappend missing $name
+}
+if {[llength $unloaded]} {
+    puts "flat $mode $corner: [llength $unloaded] drivers with no load left out: [lrange $unloaded 0 9]"
 }
 if {[llength $missing]} {
     error "[llength $missing] drivers without parasitics, such as [lrange $missing 0 4]"
