@@ -16,8 +16,10 @@ the same logic plus the physical cells (antenna diodes, fill and taps).
 
 The figures below come from one run of the three targets at commit
 ``84d982f`` on the engine netlist of 18:20 UTC (md5 ``cefc919492bf``) and
-the top netlist of 22:38 UTC (md5 ``2131416d410f``), the top's final layout.
-The targets took 6 s, 23 s and 1 s on a busy machine.
+the top netlist of 22:38 UTC (md5 ``2131416d410f``, ``top_route_7``). The
+targets took 6 s, 23 s and 1 s on a busy machine. They ran again, with the
+same chain lengths and results, on the final top netlist of 00:36 UTC
+(md5 ``978ae83dec62``, ``top_route_8``) at commit ``f75673b``.
 
 Scan shift
 ----------
@@ -70,7 +72,7 @@ routed databases at commit ``a3961b9`` had the same lengths, with 13, 22, 16,
 28, 15, 25, 13 and 20 lockup latches in the top's chains. The top's layout
 has been rebuilt since, which moved the latch counts by one or two in every
 chain but 7 and left the lengths as they were. Runs on the top netlists of
-22:05 and 22:31 UTC passed as well.
+22:05, 22:31 and 00:36 UTC passed as well.
 
 Negative case
 ~~~~~~~~~~~~~
