@@ -361,4 +361,10 @@ the top derives its die from the engine's abstract.
 One RTL change came after the freeze, with a failing test as its reason:
 commit ``8bd7570`` took the engine's internal assertions out, because the top's
 gate-level runs from random starts stopped on them before any reset had
-acted. It changes no logic, and the synthesized netlist stays the same.
+acted. It changes no logic, and the synthesized netlist stays the same. The
+same eight assertions now live in the testbench (``tb/smc_engine_checks.sv``),
+bound into the engine's modules and armed only after each module has seen a
+reset, and both testbenches run them (``runs/bench_checks.rst``). After the
+freeze the layouts changed only in the top's port repair, its grid and the
+engine's timing views, with the reasons in ``runs/top_route_5.rst`` to
+``runs/top_route_8.rst``; the RTL did not change again.

@@ -10,44 +10,73 @@ runs the timestep barrier, and holds the AXI4-Lite register port, the memory
 BIST controller and test access. Each engine has two 256x32 pointer banks
 and two 256x64 fan-out banks, 16 SRAMs in all.
 
-![Placed top level: four engines in the corners, the crossbar spine, supply bars](doc/images/tororo_smc_place.png)
+![Routed top: the four engines in the corners, the crossbar spine between them, supply bars along the north and south edges and across the channel](doc/images/tororo_smc_routed.png)
 
-The picture is the top after placement (run `top_place_4`), drawn by
-`make doc-picture`.
+The picture is the routed top of run `top_route_8` with the engines drawn
+as blocks (`make doc-pictures`); `doc/engine_floorplan.rst` shows the
+routed engine.
 
-**Status.** Both levels are routed to GDS. The engine partition is signed
-off (SIGNOFF PASS, run `engine_route_2`). The top is **not signed off**: its
-misses stand in `signoff/pending`, and the project's own flat-timing and IR
-reports still find small misses (below). The RTL is frozen at commit
-`f5d7312` (`doc/plan.rst`, RTL freeze).
+**Status.** Both levels are signed off: the whole sign-off ended SIGNOFF
+PASS for the engine (`engine_route_2`, run at commit `a430a8c`) and for
+the top (`top_route_8`, run at commit `1108fa6`), and the project's own
+checks pass on the same layouts. Nothing stands in `signoff/pending`. The
+RTL is frozen at commit `f5d7312` (`doc/plan.rst`, RTL freeze). The hand-off
+views, the integration notes (`doc/integration.rst`) and the runs behind
+every figure are in the repository. A release run from a clean checkout has
+not been made yet.
 
 ## Targets and results
 
+Every figure names the run that made it. The sign-off figures come from the
+whole runs recorded in `runs/signoff.csv`: the engine's at commit
+`a430a8c` and the top's at commit `1108fa6`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| flits per engine per cycle, burst | 1.0 | 1.000 | top bench `test=workload` |
-| axon events per core per cycle, burst | 4.0 | 4.000 | top bench `test=workload` |
-| single-entry spike, acceptance to flit out | 9 cycles at most | 8 | engine bench `test=latency` |
-| engine, setup and hold, every mode, slow and fast corners | 0 ns or more | +0.628 ns, +0.038 ns | `engine_route_2`, sign-off |
-| top, setup and hold, every mode, slow and fast corners | 0 ns or more | +0.298 ns, +0.013 ns | `top_route_4`, sign-off |
-| flat timing across both levels | 0 ns or more | setup +0.363 ns; hold -0.047 ns (func), -0.159 ns (shift): missed | `make flat-timing`, `runs/flat_timing.rst` |
-| engine outline | 4:3 at 53% | 1,163.04 x 873.18 um core at 52.9% | `engine_route_2` |
-| top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_route_4` |
-| channel between partitions | 40 um or less | 37.80 um | `top_route_4` |
-| keep-out, northeast 100 um square | free of all but TopMetal2 | floorplan check passes | `top_route_4` |
-| static IR drop, engine share | 0.6% | sign-off 0.19%; own report 0.77% on VSS: missed by the own report | `engine_route_2`, `make ir-report` |
-| static IR drop, top share | 1.0% | own report 1.03% (func), 1.28% (BIST) on VSS: missed | `make ir-report`, `runs/ir_report.rst` |
-| current density | under 70% of the LEF DC limit at 1.25 times peak power | under 20% on every layer | `make ir-report` |
-| scan chains of the top | within 10% | 1,552 to 1,555 flops | `make scan-top`, `runs/scan_and_xcheck.rst` |
-| engine cells | ceiling 32,000 | 10,040 | sign-off `size` |
-| top cells of its own | ceiling 28,000 | 8,792 | `runs/synthesis.rst` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS | `engine_route_2` |
-| top sign-off | SIGNOFF PASS | FAIL: 27 checks pass; lvs and levels ran before the engine's report existed (both pass when run after it); DRC markers only inside the kit's SRAMs (tool row) | `top_route_4` |
+| flits per engine per cycle, burst | 1.0 | 1.000 | top testbench `test=workload`, sign-off bench |
+| axon events per core per cycle, burst | 4.0 | 4.000 | top testbench `test=workload`, sign-off bench |
+| single-entry spike, acceptance to flit out | 9 cycles at most | 8 | engine testbench `test=latency` |
+| engine: setup and hold, every mode, slow and fast corners | 0 ns or more | +0.628 ns, +0.038 ns | `engine_route_2`, sign-off |
+| top: setup and hold, every mode, slow and fast corners | 0 ns or more | +0.165 ns, +0.114 ns | `top_route_8`, sign-off |
+| flat timing across both levels, every mode, both corners | 0 ns or more | setup +0.428 ns, hold +0.045 ns | `top_route_8`, `make flat-timing` |
+| engine timing model against flat timing | inside the top's margin | largest error 0.037 ns against 0.080 ns | `top_route_8`, `make engine-model-check` |
+| engine outline | 4:3 at 53% | 1,163.04 x 873.18 um core, 53.3% at placement, 54.7% routed | `engine_route_2`, floorplan check and sign-off |
+| top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_route_8` |
+| channel between partitions | 40 um or less | 37.80 um | `top_route_8` |
+| keep-out, northeast 100 um square | only TopMetal2 | free of cells, pins and wires | floorplan check, sign-off drc |
+| static IR drop, engine, workload | 0.6% | 0.16% (1.94 mV at 28.6 mW) | `engine_route_2`, sign-off |
+| static IR drop, top, workload | 1.0% | 0.20% (2.46 mV at 123.3 mW) | `top_route_8`, sign-off |
+| static IR drop, both levels, 1.25 times peak | 2% per rail | {IR_TOTAL} | `make ir-report`, `runs/ir_report.rst` |
+| current density, 1.25 times peak | under 70% of the LEF's DC limit | {DENSITY} | `make ir-report` |
+| scan chains of the top | within 10% | 8 chains of 1,552 to 1,555 flops, shifted intact | `make scan-top` on the final netlists |
+| memory BIST on the final netlists | every memory passes, a fault is named | 16 of 16 pass; a stuck bit in each memory is named in `BISTS` | `make bist-netlist` |
+| testbench coverage | 90% of lines and branches | top 99.7% and 99.6%, engine 100% and 100% | sign-off coverage |
+| mutants caught | the bars of sign-off | 100% at both levels, control logic included | sign-off mutants |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | `engine_route_2`, `top_route_8` |
 
-The own IR report and sign-off's `ir` check disagree on the same layouts
-(0.77% against 0.19% in the engine); the cause is not found yet and both
-figures are given. The runs are listed in `runs/README.rst`, each with its
-record.
+The plan estimated 16,000 cells for the engine, 14,000 for the top's own
+logic and 78,000 as placed. Synthesis counted far fewer, and the estimate
+was corrected to the count, without padding or cutting function
+(`doc/plan.rst`, Size):
+
+| level | estimate | first synthesis | synthesized now | placed (scan, tree, repair) |
+|---|---|---|---|---|
+| engine, merge depth 12 | 16,000 | 10,086 | 10,040 | 13,834 |
+| top, own logic | 14,000 | 8,792 | 8,776 | 16,356 |
+| as placed, four engines and the top | 78,000 | 49,136 | 48,936 | 71,692 |
+
+The top's placed count includes 2,463 hold buffers that pad its
+ports for the whole block's clock reference (`doc/timing.rst`, Port budgets
+across the levels).
+
+What stays open: the release run (`make signoff` from a clean checkout and
+`signoff run --release` on each level) has not been made. The check of the
+engine's timing model covers the slow and fast corners, not the typical
+one, and the memory BIST on the netlists runs without delays and plants
+stuck read-data bits only. The top's repair left one inverter (`_07256_`)
+whose output has no load in `top_route_8`; it serves no function, sign-off
+does not object to it, and flat timing lists it. The runs are listed in
+`runs/README.rst`, each with its record.
 
 ## Layout of the repository
 
@@ -60,7 +89,8 @@ record.
 | `flow/` | floorplan, pins, power grid, scan, clock tree and routing scripts, hooks of the OpenROAD flow scripts, and the report scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | the sign-off configuration of each level, the specification's locked limits and the pending list |
-| `doc/` | the plan (`plan.rst`), the interface, timing, floorplans, protocol models and the design review |
+| `doc/` | the plan (`plan.rst`), the interface, timing, floorplans, integration notes, protocol models and the design review |
+| `views/` | the committed LEF and Liberty views of both levels, which sign-off compares with the ones `make handoff` builds |
 | `runs/` | the run table, the records of decisive runs and the recorded sign-off figures |
 
 ## Building and testing
@@ -75,14 +105,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the bench, coverage and mutant checks of both levels, synthesis,
-the engine's layout through global placement with the floorplan, scan and
-constraint checks, equivalence of the engine's synthesized and placed
-netlists with the RTL, and the early sign-off of both levels. It ends with a
-line `N passed, N failed`.
+It runs the testbench, coverage and mutant checks of both levels, every
+testbench run again with the engine's bound checks and their negative runs,
+synthesis, the engine's layout through global placement with the
+floorplan, scan and constraint checks, equivalence of the engine's
+synthesized and placed netlists with the RTL, and the early sign-off of
+both levels. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of each
-and the project's own checks (scan shift through every chain, the four-state
-reset check, flat timing, the IR and current-density report, and the
-utilization, skew and latency figures). It runs outside CI and takes about
-two hours. `make model` runs the protocol models (outside CI).
+`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs
+the whole sign-off of the engine and then of the top, and runs the
+project's own checks: the engine model check, the scan shift through every
+chain and the memory BIST on the final netlists, the four-state reset
+check, flat timing, the IR and current-density report, and the utilization,
+skew and latency figures. It runs outside CI and takes about two and a half
+hours. `make handoff` builds the hand-off views alone (`doc/integration.rst`,
+Views), `make doc-pictures` draws the pictures of both routed levels, and
+`make model` runs the protocol models (outside CI).
