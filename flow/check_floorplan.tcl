@@ -113,17 +113,7 @@ foreach term [$block getBTerms] {
     foreach pin $pins {
         foreach box [$pin getBoxes] {
             set layer [[$box getTechLayer] getName]
-            if {[$box xMin] == [$die xMin]} {
-                set side west
-            } elseif {[$box xMax] == [$die xMax]} {
-                set side east
-            } elseif {[$box yMin] == [$die yMin]} {
-                set side south
-            } elseif {[$box yMax] == [$die yMax]} {
-                set side north
-            } else {
-                set side inside
-            }
+            set side [pin_side $box]
             if {$supply} {
                 if {$layer ne [dict get $target supply_layer] || $side ni [dict get $target supply_sides]} {
                     miss "supply pin of $name on $layer, $side edge"

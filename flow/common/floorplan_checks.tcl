@@ -38,6 +38,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# die edge that a pin shape touches
+proc pin_side {box} {
+    if {[$box xMin] == [$::die xMin]} { return west }
+    if {[$box xMax] == [$::die xMax]} { return east }
+    if {[$box yMin] == [$::die yMin]} { return south }
+    if {[$box yMax] == [$::die yMax]} { return north }
+    return inside
+}
+
 proc floorplan_verdict {} {
     if {$::faults > 0} {
         puts "floorplan: FAIL, $::faults misses"

@@ -154,15 +154,8 @@ foreach term [$block getBTerms] {
     set box [lindex [[lindex $pins 0] getBoxes] 0]
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$box xMin] == [$die xMin]} {
-        set side west
-    } elseif {[$box xMax] == [$die xMax]} {
-        set side east
-    } elseif {[$box yMin] == [$die yMin]} {
-        set side south
-    } elseif {[$box yMax] == [$die yMax]} {
-        set side north
-    } else {
+    set side [pin_side $box]
+    if {$side eq "inside"} {
         miss "port $name is not on the die edge"
         continue
     }
