@@ -150,107 +150,92 @@ VSS 3.68 mV at 86.4 mW.
 Results
 -------
 
-The figures below are from one run of ``make ir-report`` with
-``IR_SIGNOFF_TOP=build/so_probe/top_ir0 IR_LEFT_OUT=1`` (42 minutes), on
-these layouts:
+The final figures are from one run of ``make ir-report`` (35 minutes), after
+the whole sign-off of both levels on the final layouts, with no estimate:
+every instance of each power table was found in its layout.
 
 ====== ============================== ================= ==========================
 level  DEF                            written (UTC)     sha256 of SPECIALNETS
 ====== ============================== ================= ==========================
 engine ``build/engine/final``         2026-12-20 18:20  ``de0b103d99d2a480...``
-top    ``build/top/final``            2026-12-20 22:38  ``9f2c63a60e1aa563...``
+top    ``build/top/final``            2026-12-21 00:35  ``3f98162fae8ce9ce...``
 ====== ============================== ================= ==========================
 
-The engine's DEF has the sha256 ``eb3c345ba1eb0429...`` that sign-off's
-report gives for it. The top's grid section has the same digest as that of
-the layout that sign-off's IR probe read (its ``layout/final.def``, written
-from the top of 20:26), so both ran on one grid. The digest is that of the
-lines from ``SPECIALNETS`` to ``END SPECIALNETS`` of the DEF
+Sign-off's passing runs read the same grids: the SPECIALNETS sections of
+their ``layout/final.def`` (engine ``engine_route_2`` at commit ``a430a8c``,
+top ``top_route_8`` at commit ``1108fa6``) have the same digests. The digest
+is that of the lines from ``SPECIALNETS`` to ``END SPECIALNETS`` of the DEF
 (``sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' FILE | sha256sum``).
 
-Worst drop per rail, at the workload's power and at 1.25 times, against the
-level's share:
+The workload's power is sign-off's: the engine's from its burst window
+(28.59 mW), and the top's own cells from the top's workload with each engine
+copy at the engine's figure. BIST power is the testbench's ``bist`` run.
+Worst drop per rail, at the power and at 1.25 times, against the level's
+share:
 
 ====== ======== ========== ============ ============ =========== =========================
 level  workload power      VDD (mV)     VSS (mV)     limit (mV)  worst density (% of limit)
 ====== ======== ========== ============ ============ =========== =========================
-engine func     19.33 mW   2.22 / 2.78  1.78 / 2.22  7.2 / 9.0   39.8 (Via1, VSS)
+engine func     28.59 mW   1.40 / 1.74  1.94 / 2.42  7.2 / 9.0   43.2 (Via3 and Via4, VSS)
 engine mbist    26.48 mW   1.04 / 1.30  1.02 / 1.28  7.2 / 9.0   30.4 (TopVia1, VSS)
-top    func     85.84 mW   1.12 / 1.40  3.67 / 4.59  12.0 / 15.0 222 (TopVia1, VSS)
-top    mbist    111.00 mW  1.20 / 1.49  4.90 / 6.13  12.0 / 15.0 297 (TopVia1, VSS)
+top    func     123.32 mW  1.17 / 1.47  2.46 / 3.07  12.0 / 15.0 60.3 (TopVia1, VSS)
+top    mbist    111.09 mW  1.20 / 1.50  2.24 / 2.80  12.0 / 15.0 55.0 (TopVia1, VSS)
 ====== ======== ========== ============ ============ =========== =========================
 
-Both engine workloads pass. The engine's worst pins lie at the east edge
-(1162.6, 325 to 329), east of the last via stacks, in the workload, and in
-the middle of the block in BIST. Its 30 VDD taps carry 0.23 to 0.77 mA each
-in the workload and its 28 VSS taps 0.27 to 0.81 mA. The south taps nearest
-the east edge feed the worst pins. The engine's VSS in the workload, per
-layer (density at 1.25 times):
-
-========== =============== ============ ===================================
-layer      worst drop (mV) density (%)  worst strap or via
-========== =============== ============ ===================================
-Metal1     1.77            20.6         0.44 um rail at 1091.3, 321.3
-Via1                       39.8         10 cuts at 1075.6, 321.3
-Metal2     1.14                         no strap
-Via2                       39.8         10 cuts at 1073.9, 321.3
-Metal3     1.05                         no strap
-Via3                       39.8         10 cuts at 1073.9, 321.3
-Metal4     0.96            1.7          2.81 um strap at 390.5, 55.5
-Via4                       39.8         10 cuts at 1073.9, 321.3
-Metal5     0.87            2.4          2.00 um strap at 397.6, 22.7
-TopVia1                    17.1         4 cuts at 469.1, 22.7
-TopMetal1  0.83            1.7          4.00 um strap at 1073.9, 9.0
-========== =============== ============ ===================================
-
-Both top workloads meet the drop share with a wide margin, and both fail on
-current density in one place. The top's worst VSS drop is at the pins of
+Every rail of both levels passes its drop share and every strap and via
+stays under 70% of its limit, in both workloads at 1.25 times. The drops of
+the two levels add: at 1.25 times the worst is 2.42 + 3.07 = 5.49 mV
+(0.46%) in the workload and 1.28 + 2.80 = 4.08 mV (0.34%) in BIST, against
+the 2% (24 mV) that the specification allows per rail, which leaves 1.54%
+of it to the chip's own grid. The top's worst VSS drop is at the pins of
 ``u_engine2``, which the solver takes as one sink at the engine's supply
-pins. The engine's own drop adds to it (1.78 mV in the workload and 1.02 mV
-in BIST, at the worst pin rather than under that sink), which still leaves
-both rails well inside 1.6% in all. The top's VSS per tap:
+pins.
 
-====== ========= ========= ============== ============== ============== ==============
-tap    x (um)    y (um)    func (mA)      func fed (mV)  mbist (mA)     mbist fed (mV)
-====== ========= ========= ============== ============== ============== ==============
-VSS 0  723.00    1,907.14  14.468         3.37           19.077         4.45
-VSS 1  1,446.00  1,907.14  10.518         2.66           13.183         3.21
-VSS 2  2,169.00  1,907.14  13.531         3.15           17.753         4.14
-VSS 3  964.00    20.66     16.762         3.67           21.540         4.90
-VSS 4  1,928.00  20.66     16.254         3.44           20.940         4.57
-====== ========= ========= ============== ============== ============== ==============
+The engine's worst pins lie at the east edge (1149 to 1163, 238 to 329), east
+of the last via stacks, in the workload, and in the middle of the block in
+BIST. The top's VSS in BIST, per tap:
 
-The VDD taps carry 5.1 to 18.2 mA in the workload and 6.0 to 23.2 mA in
-BIST. The middle north tap (1,446 um) carries least on both rails. The
-top's VSS in BIST, per layer (density at 1.25 times):
+====== ========= ========= ============== ==================
+tap    x (um)    y (um)    current (mA)   worst drop fed (mV)
+====== ========= ========= ============== ==================
+VSS 0  723.00    1,911.24  20.770         2.15
+VSS 1  1,446.00  1,911.24  10.980         1.61
+VSS 2  2,169.00  1,911.24  19.298         2.00
+VSS 3  964.00    16.56     20.961         2.24
+VSS 4  1,928.00  16.56     20.560         2.07
+====== ========= ========= ============== ==================
+
+and per layer (density at 1.25 times):
 
 ========== =============== ============ ===================================
 layer      worst drop (mV) density (%)  worst strap or via
 ========== =============== ============ ===================================
-Metal1     4.90            11.0         0.44 um rail at 1281.7, 899.6
-Via1                       20.7         2 cuts at 1424.0, 1081.1
-Metal2     4.47            1.2          13.10 um bar at 1650.4, 977.4
-Via2                       14.5         6 cuts at 1410.9, 1081.1
-Metal3     4.47            1.5          13.10 um bar at 1642.9, 976.5
-Via3                       14.1         6 cuts at 1410.9, 1081.1
-Metal4     4.47            1.5          13.10 um bar at 1642.7, 968.3
-Via4                       15.9         20 cuts at 1678.3, 965.4
-Metal5     4.62            36.7         4.00 um strap at 963.0, 38.3
-TopVia1                    296.9        4 cuts at 963.0, 62.2
-TopMetal1  4.90            6.7          2.90 um strap at 963.0, 64.7
+Metal1     2.24            10.4         0.44 um rail at 1304.7, 1005.5
+Via1                       20.0         3 cuts at 1270.3, 884.5
+Metal2     2.16            0.7          9.00 um bar at 1644.6, 972.5
+Via2                       12.1         6 cuts at 1335.3, 884.5
+Metal3     2.16            0.9          9.00 um bar at 1645.3, 972.0
+Via3                       11.9         6 cuts at 1335.3, 884.5
+Metal4     2.16            1.0          9.00 um bar at 1640.3, 972.5
+Via4                       12.0         5 cuts at 1337.7, 884.5
+Metal5     2.23            28.4         8.00 um jumper at 965.5, 42.1
+TopVia1                    55.0         6 cuts at 965.5, 58.2
+TopMetal1  2.24            3.6          24.00 um bar at 1914.3, 20.0
 ========== =============== ============ ===================================
 
-The miss is at the south VSS tap at 964 um. The south VSS taps lie south of
-the VDD tap bar and reach the TopMetal1 grid over Metal5 jumpers, 4 um wide
-from y = 28.7 to 63.1 um, each with a 4 x 4 TopVia1 array at its south end
-and a 1 x 4 array at its north end (28 jumpers on the two taps). The jumper
-right under the tap (x = 963 um) carries most. Its north array carries
-1.76 mA in the workload and 2.35 mA in BIST, which at 1.25 times is 222% and
-297% of the LEF's limit per square micron of cut (39% and 52% taken per
-cut). A 4 x 4 array there as well would take it to about 56% and 74% if the
-current stayed the same, so BIST needs more cuts still or more jumpers near
-the tap. The grid is being reworked in ``flow/top/bars.tcl``, and the target
-fails until then.
+The VDD taps carry 6.8 to 23.2 mA in BIST, and the middle north tap
+(1,446 um) carries least on both rails. ``build/reports/ir/LEVEL_WORKLOAD``
+holds the full report of each run, with both rails' taps and layers.
+
+On the top of ``top_route_7`` the same report passed every drop share but
+failed density: the jumper under the south VSS tap at 964 um joined its
+engine strap through one row of four TopVia1 cuts, which carried 1.76 mA in
+the workload and 2.35 mA in BIST, 222% and 297% of the LEF's limit per
+square micron of cut at 1.25 times (39% and 52% taken per cut). The grid was
+changed for ``top_route_8`` (``runs/top_route_8.rst``): five and six rows of
+nine cuts at the two ends of every such jumper. That run's BIST check on the
+grid alone gave 54.9%, and the worst VSS drop in BIST fell from 4.90 to
+2.24 mV.
 
 Failing on a bad input
 ----------------------
@@ -268,25 +253,17 @@ workload, the run ended with exit 1 and::
 
 A missing power table also stops it (``couldn't open .../signoff_engine.tsv``,
 seen when a target removed the copied tables). ``make ir-report`` runs every
-level and workload and fails at the end if any of them failed.
-The final run is one such case: it ended ``ir report FAIL in top func,top
-mbist`` with exit 2, on the TopVia1 density above.
+level and workload and fails at the end if any of them failed. The run on
+``top_route_7`` was one such case: it ended ``ir report FAIL in top
+func,top mbist`` with exit 2, on the TopVia1 density above.
 
 Not checked
 -----------
 
-* The engine's workload power is sign-off's, which comes from the engine
-  bench's ``latency`` run rather than the burst workload that the
-  specification names. Naming the burst run in the engine's ``[power]``
-  table would make sign-off and this report take the right one.
-* The top's workload power is sign-off's run on the top layout of 20:26.
-  The layout of 22:38 has the same grid but was placed and repaired again,
-  so 32,734 of that table's instances are not found by name and are left
-  out. Most are fillers, and their 0.54 mW is in 534 buffers, 181 inverters
-  and 50 scan lockup latches. The new layout's own repair buffers draw
-  nothing. The top's workload figures are therefore
-  estimates (``IR_LEFT_OUT=1``). On the layout of 20:26, where every name
-  matched, the report gave sign-off's figures exactly.
+* The engine's workload power comes from its own testbench's burst window,
+  which draws more than the engines do in the top's workload (about
+  19.5 mW each in the top testbench's dump), so the top's figures are on
+  the safe side.
 * BIST power rests on the RTL simulation's dump renamed to the netlists'
   names. About 8,500 pins of an engine are named in it and the timer carries
   the activity through the logic between them, whereas sign-off simulates

@@ -46,8 +46,8 @@ whole runs recorded in `runs/signoff.csv`: the engine's at commit
 | keep-out, northeast 100 um square | only TopMetal2 | free of cells, pins and wires | floorplan check, sign-off drc |
 | static IR drop, engine, workload | 0.6% | 0.16% (1.94 mV at 28.6 mW) | `engine_route_2`, sign-off |
 | static IR drop, top, workload | 1.0% | 0.20% (2.46 mV at 123.3 mW) | `top_route_8`, sign-off |
-| static IR drop, both levels, 1.25 times peak | 2% per rail | {IR_TOTAL} | `make ir-report`, `runs/ir_report.rst` |
-| current density, 1.25 times peak | under 70% of the LEF's DC limit | {DENSITY} | `make ir-report` |
+| static IR drop, both levels, 1.25 times peak | 2% per rail | engine and top add to 0.46% in the workload, 0.34% in BIST (5.49 and 4.08 mV) | `make ir-report`, `runs/ir_report.rst` |
+| current density, 1.25 times peak | under 70% of the LEF's DC limit | 60.3% at worst (TopVia1, top, workload); 55.0% in BIST | `make ir-report` |
 | scan chains of the top | within 10% | 8 chains of 1,552 to 1,555 flops, shifted intact | `make scan-top` on the final netlists |
 | memory BIST on the final netlists | every memory passes, a fault is named | 16 of 16 pass; a stuck bit in each memory is named in `BISTS` | `make bist-netlist` |
 | testbench coverage | 90% of lines and branches | top 99.7% and 99.6%, engine 100% and 100% | sign-off coverage |
