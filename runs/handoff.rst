@@ -51,9 +51,14 @@ took 18 s. The committed ``views/engine`` is a copy made by ``make
 handoff-views-engine``, and ``signoff run signoff/smc_engine.toml --only
 rebuilt`` passed 4 of 4 (the LEF equal, and no Liberty entry different).
 
-The top's views were built once with ``make handoff-top`` (19 s), into a
-scratch folder, from the top routed at 22:05. The top is still being
-rebuilt, so they are not committed. The GDS check found what it must:
+The top's views were first built with ``make handoff-top`` (19 s), into a
+scratch folder, from the top routed at 22:05. The engine's views were then
+rewritten with each corner's own parasitics (``runs/top_route_6.rst``), and
+``views/engine`` with them. The top's views of the final layout,
+``top_route_8``, were built with ``make handoff-top`` and committed with
+``make handoff-views-top``, and the top's whole sign-off of that layout
+passed its ``rebuilt`` check (4 of 4). On the first build the GDS check
+found what it must:
 
 .. code-block:: text
 
