@@ -65,9 +65,10 @@ was corrected to the count, without padding or cutting function
 | top, own logic | 14,000 | 8,792 | 8,776 | 16,356 |
 | as placed, four engines and the top | 78,000 | 49,136 | 48,936 | 71,692 |
 
-The top's placed count includes 2,463 hold buffers that pad its
-ports for the whole block's clock reference (`doc/timing.rst`, Port budgets
-across the levels).
+The top's placed count includes 2,463 hold buffers, most of them padding
+its input ports for the whole block's clock reference (`doc/timing.rst`,
+Port budgets across the levels); `top_route_4`, before that padding, had
+912.
 
 What stays open: the release run (`make signoff` from a clean checkout and
 `signoff run --release` on each level) has not been made. The check of the
