@@ -1,26 +1,12 @@
 # Flat timing of the top with all four engines, one mode and corner a session
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
 
 # libraries of the corner
-# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
-switch $corner {
-    slow { set cell_view slow_1p08V_125C; set sram_view slow_1p08V_125C }
-    fast { set cell_view fast_1p32V_m40C; set sram_view fast_1p32V_m55C }
-    default { error "unknown corner $corner" }
-}
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
-foreach bank {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-    read_lef $sram/lef/$bank.lef
-    read_liberty $sram/lib/${bank}_$sram_view.lib
-}
+source [file join [file dirname [info script]] .. common corner_libraries.tcl]
 
 # netlists
 # Each engine instance links to the engine's own netlist, so the engines'
