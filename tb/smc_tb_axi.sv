@@ -24,6 +24,26 @@ interface smc_tb_axi_if (input logic clk);
   logic [1:0]  rresp;
 endinterface
 
+// the top's AXI4-Lite ports on a bus of this interface
+`define SMC_TB_AXIL_PORTS(bus) \
+    .s_axil_awvalid    (bus.awvalid), \
+    .s_axil_awready    (bus.awready), \
+    .s_axil_awaddr     (bus.awaddr), \
+    .s_axil_wvalid     (bus.wvalid), \
+    .s_axil_wready     (bus.wready), \
+    .s_axil_wdata      (bus.wdata), \
+    .s_axil_wstrb      (bus.wstrb), \
+    .s_axil_bvalid     (bus.bvalid), \
+    .s_axil_bready     (bus.bready), \
+    .s_axil_bresp      (bus.bresp), \
+    .s_axil_arvalid    (bus.arvalid), \
+    .s_axil_arready    (bus.arready), \
+    .s_axil_araddr     (bus.araddr), \
+    .s_axil_rvalid     (bus.rvalid), \
+    .s_axil_rready     (bus.rready), \
+    .s_axil_rdata      (bus.rdata), \
+    .s_axil_rresp      (bus.rresp)
+
 package smc_tb_axi_pkg;
   import smc_tb_pkg::*;
 

@@ -78,23 +78,7 @@ module tororo_smc_test_access (
     .mesh_s_rx_up      (),
     .bar_step          (1'b0),
     .bar_done          (),
-    .s_axil_awvalid    (axi_bus.awvalid),
-    .s_axil_awready    (axi_bus.awready),
-    .s_axil_awaddr     (axi_bus.awaddr),
-    .s_axil_wvalid     (axi_bus.wvalid),
-    .s_axil_wready     (axi_bus.wready),
-    .s_axil_wdata      (axi_bus.wdata),
-    .s_axil_wstrb      (axi_bus.wstrb),
-    .s_axil_bvalid     (axi_bus.bvalid),
-    .s_axil_bready     (axi_bus.bready),
-    .s_axil_bresp      (axi_bus.bresp),
-    .s_axil_arvalid    (axi_bus.arvalid),
-    .s_axil_arready    (axi_bus.arready),
-    .s_axil_araddr     (axi_bus.araddr),
-    .s_axil_rvalid     (axi_bus.rvalid),
-    .s_axil_rready     (axi_bus.rready),
-    .s_axil_rdata      (axi_bus.rdata),
-    .s_axil_rresp      (axi_bus.rresp)
+    `SMC_TB_AXIL_PORTS(axi_bus)
   );
 
 endmodule
