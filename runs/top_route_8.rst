@@ -1,5 +1,5 @@
 Final top: jumper cuts for the south taps, and its whole sign-off
-================================================================
+=================================================================
 
 The IR report on ``top_route_7`` (``runs/ir_report.rst``) passed every drop
 share but failed current density in one place: the Metal5 jumper under the
