@@ -13,6 +13,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 repair_timing_helper
+
+# The timing-driven placement and the repair can rewrite a gate's loads and
+# leave the gate driving nothing (one inverter in the control hub). Such
+# cells are removed so that every placed cell serves the function.
+eliminate_dead_logic
 detailed_placement
 check_placement -verbose
 
