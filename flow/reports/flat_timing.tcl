@@ -53,8 +53,7 @@ close $out
 
 # annotation
 # Tie cells drive no timed path, and the estimate leaves their nets out. A
-# driver whose net has no load has no wire to extract and starts no path;
-# such drivers are listed and left out.
+# driver whose net has no load serves no function, so it fails the run.
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set missing {}
 set unloaded {}
@@ -74,7 +73,7 @@ foreach line [split [read [open $reports/annotation.rpt]] "\n"] {
     lappend missing $name
 }
 if {[llength $unloaded]} {
-    puts "flat $mode $corner: [llength $unloaded] drivers with no load left out: [lrange $unloaded 0 9]"
+    error "[llength $unloaded] drivers with no load, such as [lrange $unloaded 0 4]"
 }
 if {[llength $missing]} {
     error "[llength $missing] drivers without parasitics, such as [lrange $missing 0 4]"
