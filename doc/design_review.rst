@@ -84,7 +84,7 @@ DR-20   serious  A core repeats its done in the cycle after ``bar_step``.     Th
                  The pulse reaches the flags after the step has cleared       cycle of ``bar_step`` up to the cycle of ``corek_step``.
                  them and completes the new step before the core started.
 DR-21   serious  An input launched at the block's mean clock arrival, which   The flow's repair takes the port windows from the block's    flat timing, every mode and    passed
-                 the engines' registers pull 0.3 to 0.5 ns ahead of the top's reference: inputs padded for hold, outputs met for setup 0.5 corner (``top_route_8``)
+                 the engines' registers pull 0.3 to 0.5 ns ahead of the top's reference: inputs padded for hold, outputs met for setup 0.5 corner (``top_route_9``)
                  own, reaches the south link's input buffer too early. Flat   ns early (``doc/timing.rst``, Port budgets across the
                  timing missed hold there by 0.047 ns while the top alone     levels).
                  passed.

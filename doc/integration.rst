@@ -24,7 +24,7 @@ Pins
 Signal pins lie on the die edge on Metal2 to Metal4, with the pin's centre
 0.36 um inside the edge. Positions below are the range of pin centres along
 the edge, in um from the die's lower left corner, as placed in the final
-layout (run ``top_route_8``).
+layout (run ``top_route_9``).
 
 ===== ============================================= ================ =========================
 edge  ports                                         layers           position along the edge
@@ -104,8 +104,8 @@ latency:
 ======= ============ ============ ===================================
 clock   slow corner  fast corner  source
 ======= ============ ============ ===================================
-clk     2.233 ns     0.933 ns     flat timing, run ``top_route_8``
-cfg_clk 2.497 ns     1.012 ns     flat timing, run ``top_route_8``
+clk     2.270 ns     0.947 ns     flat timing, run ``top_route_9``
+cfg_clk 2.517 ns     1.017 ns     flat timing, run ``top_route_9``
 ======= ============ ============ ===================================
 
 Resets
@@ -152,7 +152,7 @@ The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
 shifted on ``clk`` with ``test_mode`` and ``scan_en`` high and both resets
 high. Chain 2k+m runs through engine k's chains 2m and 2m+1 and then a
 segment of the top. Every chain holds 1,552 to 1,555 flops in run
-``top_route_8``, so a full load takes 1,555 shift cycles.
+``top_route_9``, so a full load takes 1,555 shift cycles.
 
 The memory BIST starts on a rising edge of ``mbist_mode`` or a write of 1
 to ``BISTC``. It tests the 16 SRAMs, one memory of each engine at a time,

@@ -365,6 +365,7 @@ acted. It changes no logic, and the synthesized netlist stays the same. The
 same eight assertions now live in the testbench (``tb/smc_engine_checks.sv``),
 bound into the engine's modules and armed only after each module has seen a
 reset, and both testbenches run them (``runs/bench_checks.rst``). After the
-freeze the layouts changed only in the top's port repair, its grid and the
-engine's timing views, with the reasons in ``runs/top_route_5.rst`` to
-``runs/top_route_8.rst``; the RTL did not change again.
+freeze the layouts changed only in the top's port repair, its grid, the
+engine's timing views and the removal of a gate that the top's placement
+left without loads, with the reasons in ``runs/top_route_5.rst`` to
+``runs/top_route_9.rst``; the RTL did not change again.

@@ -176,6 +176,7 @@ run                  slow, top    slow, flat   fast, top    fast, flat
 ``top_route_6``      2.62 ns      2.21 ns      1.05 ns      0.93 ns
 ``top_route_7``      2.54 ns      2.26 ns      1.01 ns      0.93 ns
 ``top_route_8``      2.50 ns      2.23 ns      1.02 ns      0.93 ns
+``top_route_9``      2.52 ns      2.27 ns      1.03 ns      0.95 ns
 ==================== ============ ============ ============ ============
 
 The top's layout constraints (``flow/top/layout.sdc``, read only by the
@@ -190,8 +191,8 @@ reference asked for, and flat setup at the slow corner missed by 0.126 ns
 them in one session, so the inputs are padded more than the fast corner
 needs. The sign-off constraints keep the budgets as the specification gives
 them, and flat timing checks the result in every mode at both corners: in
-``top_route_8`` its worst hold is +0.045 ns at the fast corner and its worst
-setup +0.428 ns at the slow one (``runs/flat_timing.rst``).
+``top_route_9`` its worst hold is +0.045 ns at the fast corner and its worst
+setup +0.483 ns at the slow one (``runs/flat_timing.rst``).
 
 Engine port budgets
 -------------------

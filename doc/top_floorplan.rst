@@ -258,8 +258,8 @@ estimate script solves with the layer resistances that the flow database
 holds, which are the extraction's (Metal1 ten times the LEF's 0.135 ohm per
 square), and with a solver that keeps rail nodes only at the via stacks.
 Sign-off's IR check and the project's report, which both solve with the
-LEF's resistances in OpenROAD's solver, give the final top (``top_route_8``)
-a worst drop of about 0.3% in the workload and 0.19% in BIST, against its
+LEF's resistances in OpenROAD's solver, give the final top (``top_route_9``)
+a worst drop of 0.21% in the workload and 0.19% in BIST, against its
 1.0% share (``runs/ir_report.rst`` gives the cause in steps). The estimates
 below are kept because they chose the grid's structure.
 
@@ -433,8 +433,8 @@ limit per square micron of cut (1.4 mA/um2 for TopVia1, 0.25 mA for one
 ``top_route_7`` the engine stub's single row under the south VSS tap at
 964 um then carried 297% of the limit in BIST at 1.25 times. The landing
 strip, the stubs and the jumpers were enlarged for five and six rows of
-nine cuts (Structure, above), and the worst TopVia1 of ``top_route_8`` is
-54.9%.
+nine cuts (Structure, above). The worst TopVia1 of the final top,
+``top_route_9``, is at 60.3% in the workload and 55.0% in BIST.
 
 Scan
 ----

@@ -31,6 +31,7 @@ top_route_5         final          +0.168   0.000    +0.079   0          0      
 top_route_6         final          +0.024   0.000    +0.114   0          n/a       n/a
 top_route_7         final          +0.085   0.000    +0.092   0          0         276,438
 top_route_8         final          +0.165   0.000    +0.114   0          0         279,655
+top_route_9         final          +0.179   0.000    +0.114   0          0         279,468
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for

@@ -43,9 +43,10 @@ Results
 One run of the target at commit ``84d982f`` on the engine netlist of 18:20
 UTC (md5 ``cefc919492bf``) and the top netlist of 22:38 UTC (md5
 ``2131416d410f``, ``top_route_7``) took 143 s for its 20 runs on a busy
-machine. Runs on the top netlists of 22:05 and 22:31 UTC, and on the final
-one of 00:36 UTC (md5 ``978ae83dec62``, ``top_route_8``, at commit
-``f75673b``), gave the same table. Cycles count from the
+machine. Runs on the top netlists of 22:05 and 22:31 UTC, on the one of
+00:36 UTC (md5 ``978ae83dec62``, ``top_route_8``, at commit ``f75673b``)
+and on the final one of 03:44 UTC (md5 ``9a6b058ad13a``, ``top_route_9``,
+at commit ``bb235dc``) gave the same table. Cycles count from the
 cycle before the start to ``mbist_done``, so a start through the register
 port includes its AXI4-Lite write.
 

@@ -128,10 +128,10 @@ slow: setup 0.062 ns, hold 0.129 ns).
 Final views and layout
 ----------------------
 
-The check ran again after the whole sign-off of ``top_route_7`` and once
-more after that of the final top, ``top_route_8``, each time on sign-off's
+The check ran again after the whole sign-offs of ``top_route_7``,
+``top_route_8`` and the final top, ``top_route_9``, each time on sign-off's
 export of both levels and the engine's per-corner views. Every case passed
-both times. The table is ``top_route_8``'s; the mbist figures equal func's.
+each time. The table is ``top_route_9``'s; the mbist figures equal func's.
 
 =============================== ======== ======== ======== ========
 class                           func     func     shift    shift
@@ -139,19 +139,21 @@ class                           func     func     shift    shift
 =============================== ======== ======== ======== ========
 setup, inputs into the engine   0.001    -0.014   0.001    -0.014
 setup, outputs of the engine    0.029    0.034    0.029    0.034
-setup, through the engine       -0.002   0.007    0.008    0.029
-setup, top only                 0.001    0.031    0.001    0.000
-setup margin                    0.162    2.174    18.082   19.201
-hold, inputs into the engine    0.033    0.037    0.033    0.037
+setup, through the engine       -0.002   0.006    0.008    0.029
+setup, top only                 0.019    0.001    0.000    0.000
+setup margin                    0.176    2.177    18.065   19.202
+hold, inputs into the engine    0.034    0.038    0.034    0.038
 hold, outputs of the engine     0.003    -0.009   0.003    -0.009
-hold, through the engine        0.005    -0.003   -0.004   -0.024
+hold, through the engine        0.004    -0.002   -0.004   -0.024
 hold, top only                  0.010    0.005    0.010    0.005
-hold margin                     0.271    0.080    0.271    0.081
+hold margin                     0.288    0.088    0.289    0.089
 =============================== ======== ======== ======== ========
 
-The largest error is now 0.037 ns (hold into the engine at the fast corner,
-``u_engine1/csr_addr[1]``) against a margin of 0.080 ns, and 0.034 ns in
-setup against 0.162 ns. Every class keeps more than half its margin.
+The largest error is 0.038 ns (hold into the engine at the fast corner,
+``u_engine1/csr_addr[1]``) against a margin of 0.088 ns, and 0.034 ns in
+setup against 0.176 ns. Every class keeps more than half its margin. On
+``top_route_8`` the same figures were 0.037 against 0.080 ns and 0.034
+against 0.162 ns.
 
 Failing on a bad input
 ----------------------

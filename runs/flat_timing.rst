@@ -63,23 +63,30 @@ include's file pattern.
 The run after the whole sign-off of ``top_route_7`` took each level's
 sign-off extraction of the corner (``build/signoff/NAME/parasitics/``) and
 passed every mode at both corners (func: setup +0.322 ns slow, hold
-+0.045 ns fast). The final run, after the whole sign-off of ``top_route_8``,
++0.045 ns fast). The run after the whole sign-off of ``top_route_8``
 first stopped in every session on one driver without parasitics,
 ``_07256_/Y``. That inverter's net has no load in the final netlist: the
-repair moved its loads and left the cell, and the extraction writes no wire
-for the net. Sign-off's checks do not object to it. The script now lists a
-driver whose net has no load and leaves it out, as it already did for tie
-cells, and stops as before on any other driver without parasitics. The
-twelve sessions took about 2 minutes:
+placement rewrote its loads and left the cell, and the extraction writes no
+wire for the net. Sign-off's checks do not object to it. The script now
+fails on a driver whose net has no load, since such a cell serves no
+function, and still stops on any other driver without parasitics. On
+``top_route_8`` it failed in all six sessions::
+
+   Error: flat_timing.tcl, 77 1 drivers with no load, such as _07256_/Y
+   flat timing FAIL in func slow,shift slow,mbist slow,func fast,shift fast,mbist fast
+
+The top's repair hook now removes such cells (``runs/top_route_9.rst``).
+The final run, after the whole sign-off of ``top_route_9``, passed. Its
+twelve sessions took about 30 seconds:
 
 ====== ====== ========= ========= ========= ==========
 mode   corner setup WNS setup TNS hold WNS  hold TNS
 ====== ====== ========= ========= ========= ==========
-func   slow   0.428     0.000     0.129     0.000
-shift  slow   18.079    0.000     0.310     0.000
-mbist  slow   0.428     0.000     0.129     0.000
+func   slow   0.483     0.000     0.129     0.000
+shift  slow   18.061    0.000     0.310     0.000
+mbist  slow   0.483     0.000     0.129     0.000
 func   fast   2.262     0.000     0.045     0.000
-shift  fast   19.172    0.000     0.095     0.000
+shift  fast   19.173    0.000     0.095     0.000
 mbist  fast   2.262     0.000     0.045     0.000
 ====== ====== ========= ========= ========= ==========
 
@@ -94,16 +101,16 @@ block, which chip integration balances to (``doc/integration.rst``):
 ====== ====== ========== ==========
 mode   corner clock      mean (ns)
 ====== ====== ========== ==========
-func   slow   clk        2.233
-func   slow   cfg_clk    2.497
-shift  slow   scan_clk   2.236
-func   fast   clk        0.933
-func   fast   cfg_clk    1.012
-shift  fast   scan_clk   0.934
+func   slow   clk        2.270
+func   slow   cfg_clk    2.517
+shift  slow   scan_clk   2.273
+func   fast   clk        0.947
+func   fast   cfg_clk    1.017
+shift  fast   scan_clk   0.948
 ====== ====== ========== ==========
 
-The top alone (sign-off of ``top_route_8``) has its mean at 2.497 ns at the
-slow corner, 0.26 ns later than the block's.
+The top alone (sign-off of ``top_route_9``) has its mean ``clk`` arrival at
+2.523 ns at the slow corner, 0.25 ns later than the block's.
 
 Failing on a bad input
 ----------------------

@@ -18,8 +18,10 @@ The figures below come from one run of the three targets at commit
 ``84d982f`` on the engine netlist of 18:20 UTC (md5 ``cefc919492bf``) and
 the top netlist of 22:38 UTC (md5 ``2131416d410f``, ``top_route_7``). The
 targets took 6 s, 23 s and 1 s on a busy machine. They ran again, with the
-same chain lengths and results, on the final top netlist of 00:36 UTC
-(md5 ``978ae83dec62``, ``top_route_8``) at commit ``f75673b``.
+same chain lengths and results, on the top netlist of 00:36 UTC (md5
+``978ae83dec62``, ``top_route_8``) at commit ``f75673b``, and on the final
+top netlist of 03:44 UTC (md5 ``9a6b058ad13a``, ``top_route_9``) at commit
+``bb235dc``.
 
 Scan shift
 ----------
