@@ -35,16 +35,19 @@ top_route_9         final          +0.179   0.000    +0.114   0          0      
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
-``top_route_5`` and ``top_route_6``, the whole run for ``top_route_7`` and
-``top_route_8``),
+``top_route_5`` and ``top_route_6``, the whole run from ``top_route_7`` on),
 overflow is what global routing left, and the area is the top's own cells
 from sign-off. ``top_route_6`` was judged by timing alone. The records of
 the project's own checks across the levels are ``flat_timing.rst``,
 ``ir_report.rst``, ``engine_model_check.rst``, ``scan_and_xcheck.rst``,
 ``bist_netlist.rst``, ``bench_checks.rst`` and ``handoff.rst``.
 
-Both levels are signed off: ``engine_route_2`` (whole run at commit
-``a430a8c``, with the engine's power from its burst window) and
-``top_route_8`` (whole run at commit ``1108fa6``) each ended SIGNOFF PASS.
-``top_route_7`` passed sign-off too, but the project's current-density
-check failed on it.
+Both levels are signed off on ``engine_route_2`` and ``top_route_9``. The
+release run (``release_1_0.rst``) rebuilt both from a clean checkout of
+commit ``bb235dc`` with ``make signoff``, byte for byte in DEF and netlist,
+and ended SIGNOFF PASS at both levels with every project check passing;
+``signoff run --release`` passed on each level. Earlier whole runs that
+passed were ``engine_route_2`` at commit ``a430a8c`` and ``top_route_8`` at
+``1108fa6``. ``top_route_7`` passed sign-off too, but the project's
+current-density check failed on it, and ``top_route_8`` kept one inverter
+without loads (``top_route_9.rst``).

@@ -12,24 +12,26 @@ and two 256x64 fan-out banks, 16 SRAMs in all.
 
 ![Routed top: the four engines in the corners, the crossbar spine between them, supply bars along the north and south edges and across the channel](doc/images/tororo_smc_routed.png)
 
-The picture is the routed top of run `top_route_8` with the engines drawn
+The picture is the routed top of run `top_route_9` with the engines drawn
 as blocks (`make doc-pictures`); `doc/engine_floorplan.rst` shows the
 routed engine.
 
-**Status.** Both levels are signed off: the whole sign-off ended SIGNOFF
-PASS for the engine (`engine_route_2`, run at commit `a430a8c`) and for
-the top (`top_route_8`, run at commit `1108fa6`), and the project's own
-checks pass on the same layouts. Nothing stands in `signoff/pending`. The
-RTL is frozen at commit `f5d7312` (`doc/plan.rst`, RTL freeze). The hand-off
+**Status.** Release 1.0 is built from commit `bb235dc`. A clean checkout
+of that commit ran `make signoff`: both levels rebuilt to GDS with their
+hand-off views, the whole sign-off ended SIGNOFF PASS for the engine
+(`engine_route_2`) and for the top (`top_route_9`), and every project check
+passed. `signoff run --release` then passed on each level
+(`runs/release_1_0.rst`). Nothing stands in `signoff/pending`. The RTL is
+frozen at commit `f5d7312` (`doc/plan.rst`, RTL freeze). The hand-off
 views, the integration notes (`doc/integration.rst`) and the runs behind
-every figure are in the repository. A release run from a clean checkout has
-not been made yet.
+every figure are in the repository.
 
 ## Targets and results
 
-Every figure names the run that made it. The sign-off figures come from the
-whole runs recorded in `runs/signoff.csv`: the engine's at commit
-`a430a8c` and the top's at commit `1108fa6`.
+Every figure names the run that made it. The figures are those of the
+release run (`make signoff` on a clean checkout of commit `bb235dc`),
+which rebuilt the layouts `engine_route_2` and `top_route_9` byte for byte
+and whose sign-off figures equal those recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,22 +39,22 @@ whole runs recorded in `runs/signoff.csv`: the engine's at commit
 | axon events per core per cycle, burst | 4.0 | 4.000 | top testbench `test=workload`, sign-off bench |
 | single-entry spike, acceptance to flit out | 9 cycles at most | 8 | engine testbench `test=latency` |
 | engine: setup and hold, every mode, slow and fast corners | 0 ns or more | +0.628 ns, +0.038 ns | `engine_route_2`, sign-off |
-| top: setup and hold, every mode, slow and fast corners | 0 ns or more | +0.165 ns, +0.114 ns | `top_route_8`, sign-off |
-| flat timing across both levels, every mode, both corners | 0 ns or more | setup +0.428 ns, hold +0.045 ns | `top_route_8`, `make flat-timing` |
-| engine timing model against flat timing | inside the top's margin | largest error 0.037 ns against 0.080 ns | `top_route_8`, `make engine-model-check` |
+| top: setup and hold, every mode, slow and fast corners | 0 ns or more | +0.179 ns, +0.114 ns | `top_route_9`, sign-off |
+| flat timing across both levels, every mode, both corners | 0 ns or more | setup +0.483 ns, hold +0.045 ns | `top_route_9`, `make flat-timing` |
+| engine timing model against flat timing | inside the top's margin | largest error 0.038 ns against 0.088 ns | `top_route_9`, `make engine-model-check` |
 | engine outline | 4:3 at 53% | 1,163.04 x 873.18 um core, 53.3% at placement, 54.7% routed | `engine_route_2`, floorplan check and sign-off |
-| top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_route_8` |
-| channel between partitions | 40 um or less | 37.80 um | `top_route_8` |
+| top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_route_9` |
+| channel between partitions | 40 um or less | 37.80 um | `top_route_9` |
 | keep-out, northeast 100 um square | only TopMetal2 | free of cells, pins and wires | floorplan check, sign-off drc |
 | static IR drop, engine, workload | 0.6% | 0.16% (1.94 mV at 28.6 mW) | `engine_route_2`, sign-off |
-| static IR drop, top, workload | 1.0% | 0.20% (2.46 mV at 123.3 mW) | `top_route_8`, sign-off |
+| static IR drop, top, workload | 1.0% | 0.20% (2.46 mV at 123.3 mW) | `top_route_9`, sign-off |
 | static IR drop, both levels, 1.25 times peak | 2% per rail | engine and top add to 0.46% in the workload, 0.34% in BIST (5.49 and 4.08 mV) | `make ir-report`, `runs/ir_report.rst` |
 | current density, 1.25 times peak | under 70% of the LEF's DC limit | 60.3% at worst (TopVia1, top, workload); 55.0% in BIST | `make ir-report` |
 | scan chains of the top | within 10% | 8 chains of 1,552 to 1,555 flops, shifted intact | `make scan-top` on the final netlists |
 | memory BIST on the final netlists | every memory passes, a fault is named | 16 of 16 pass; a stuck bit in each memory is named in `BISTS` | `make bist-netlist` |
 | testbench coverage | 90% of lines and branches | top 99.7% and 99.6%, engine 100% and 100% | sign-off coverage |
 | mutants caught | the bars of sign-off | 100% at both levels, control logic included | sign-off mutants |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | `engine_route_2`, `top_route_8` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, and `--release` passed on each | release run, `runs/release_1_0.rst` |
 
 The plan estimated 16,000 cells for the engine, 14,000 for the top's own
 logic and 78,000 as placed. Synthesis counted far fewer, and the estimate
@@ -62,22 +64,19 @@ was corrected to the count, without padding or cutting function
 | level | estimate | first synthesis | synthesized now | placed (scan, tree, repair) |
 |---|---|---|---|---|
 | engine, merge depth 12 | 16,000 | 10,086 | 10,040 | 13,834 |
-| top, own logic | 14,000 | 8,792 | 8,776 | 16,356 |
-| as placed, four engines and the top | 78,000 | 49,136 | 48,936 | 71,692 |
+| top, own logic | 14,000 | 8,792 | 8,776 | 16,438 |
+| as placed, four engines and the top | 78,000 | 49,136 | 48,936 | 71,774 |
 
-The top's placed count includes 2,463 hold buffers, most of them padding
+The top's placed count includes 2,467 hold buffers, most of them padding
 its input ports for the whole block's clock reference (`doc/timing.rst`,
 Port budgets across the levels); `top_route_4`, before that padding, had
 912.
 
-What stays open: the release run (`make signoff` from a clean checkout and
-`signoff run --release` on each level) has not been made. The check of the
-engine's timing model covers the slow and fast corners, not the typical
-one, and the memory BIST on the netlists runs without delays and plants
-stuck read-data bits only. The top's repair left one inverter (`_07256_`)
-whose output has no load in `top_route_8`; it serves no function, sign-off
-does not object to it, and flat timing lists it. The runs are listed in
-`runs/README.rst`, each with its record.
+What stays open: the check of the engine's timing model covers the slow
+and fast corners, not the typical one, and the memory BIST on the netlists
+runs without delays and plants stuck read-data bits only. The BIST power
+that the IR report uses comes from the testbench's RTL run. The runs are
+listed in `runs/README.rst`, each with its record.
 
 ## Layout of the repository
 
@@ -118,7 +117,7 @@ the whole sign-off of the engine and then of the top, and runs the
 project's own checks: the engine model check, the scan shift through every
 chain and the memory BIST on the final netlists, the four-state reset
 check, flat timing, the IR and current-density report, and the utilization,
-skew and latency figures. It runs outside CI and takes about two and a half
-hours. `make handoff` builds the hand-off views alone (`doc/integration.rst`,
+skew and latency figures. It runs outside CI and took 107 minutes in the
+release run (`runs/release_1_0.rst`). `make handoff` builds the hand-off views alone (`doc/integration.rst`,
 Views), `make doc-pictures` draws the pictures of both routed levels, and
 `make model` runs the protocol models (outside CI).
