@@ -18,7 +18,7 @@ REPORTS_ENGINE_PLACED ?= $(REPORTS_PROJECT)/build/engine/place/results/ihp-sg13g
 REPORTS_TOP_PLACED ?= $(REPORTS_PROJECT)/build/top/flow/results/ihp-sg13g2/tororo_smc/base/3_place.odb
 REPORTS_ENGINE_ABSTRACT ?= $(REPORTS_PROJECT)/build/engine/abstract
 
-.PHONY: flat-timing flat-timing-views
+.PHONY: flat-timing flat-timing-views clock-report
 
 # Netlist and placement-estimated SPEF of each placed level that has no
 # final view yet
@@ -92,6 +92,26 @@ flat-timing: flat-timing-views
 	@if [ -f $(REPORTS_WORK)/flat/failed.txt ]; then \
 	    echo "flat timing FAIL in" $$(paste -sd, $(REPORTS_WORK)/flat/failed.txt); exit 1; \
 	else echo "flat timing PASS"; fi
+
+# Clock arrival by branch, engine crossbar pins against the engine's
+# budgets and the top's hold buffers by place, on the same views as flat
+# timing, one corner a session
+CLOCK_CORNERS ?= slow fast
+clock-report: flat-timing-views
+	mkdir -p $(REPORTS_WORK)/clock
+	@for corner in $(CLOCK_CORNERS); do \
+	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$${corner},$(dir $(REPORTS_ENGINE_PLACED))); \
+	    engine_netlist=$$netlist; engine_spef=$$spef; \
+	    $(call reports_views,tororo_smc,$(REPORTS_TOP_FINAL),$${corner},$(dir $(REPORTS_TOP_PLACED))); \
+	    rm -rf $(REPORTS_WORK)/clock/$$corner; \
+	    env PROJECT_DIR=$(REPORTS_PROJECT) CLOCK_CORNER=$$corner CLOCK_REPORTS=$(REPORTS_WORK)/clock/$$corner \
+	        TOP_NETLIST=$$netlist TOP_SPEF=$$spef ENGINE_NETLIST=$$engine_netlist ENGINE_SPEF=$$engine_spef \
+	        $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/clock_report.tcl \
+	        > $(REPORTS_WORK)/clock/$$corner.log 2>&1 \
+	        || { grep "^Error" $(REPORTS_WORK)/clock/$$corner.log; tail -3 $(REPORTS_WORK)/clock/$$corner.log; exit 1; }; \
+	    echo "top $$netlist $$spef, engine $$engine_netlist $$engine_spef"; \
+	    cat $(REPORTS_WORK)/clock/$$corner/arrival.txt $(REPORTS_WORK)/clock/$$corner/hold_buffers.txt; \
+	done
 
 # IR drop and current density of both levels in the workload and in memory
 # BIST. The solver is sign-off's (openroad's analyze_power_grid), because
