@@ -1,6 +1,6 @@
 # Tororo-SMC build
 
-.PHONY: all engine top model ci signoff doc-picture doc-pictures
+.PHONY: all engine top model ci signoff doc-picture doc-pictures top-extra-drc
 
 all: synth-engine synth-top
 
@@ -44,6 +44,21 @@ doc-pictures:
 		ADDITIONAL_LEFS="$(PICTURE_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PICTURE_SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
 		LAYOUT_DEF=build/engine/final/smc_engine.def LAYOUT_PICTURE=doc/images/smc_engine_routed.png \
 		PICTURE_RESOLUTION=1.4 openroad -exit flow/common/picture.tcl
+
+# The kit's extra DRC rules on the final top, with the engines as sign-off
+# takes them. They take about an hour, so the top's own sign-off leaves them
+# out and this target runs them on a copy of the layout, from a copy of the
+# configuration that differs in that one setting.
+EXTRA_DRC_WORK = build/extra_drc
+top-extra-drc:
+	rm -rf $(EXTRA_DRC_WORK)
+	mkdir -p $(EXTRA_DRC_WORK)
+	cp build/top/final/tororo_smc.def build/top/final/tororo_smc.gds $(EXTRA_DRC_WORK)/
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/top/final/|"$(EXTRA_DRC_WORK)/|' \
+		signoff/tororo_smc.toml > $(EXTRA_DRC_WORK)/tororo_smc.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC_WORK)/tororo_smc.toml
+	test $$(grep -c '"$(EXTRA_DRC_WORK)/tororo_smc' $(EXTRA_DRC_WORK)/tororo_smc.toml) -eq 2
+	signoff run $(EXTRA_DRC_WORK)/tororo_smc.toml --only drc --out $(EXTRA_DRC_WORK)/signoff -j 4
 
 # protocol models, outside CI
 model:

@@ -5,6 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 switch $corner {
     slow { set cell_view slow_1p08V_125C; set sram_view slow_1p08V_125C; set volts 1.08; set degrees 125 }
+    typ { set cell_view typ_1p20V_25C; set sram_view typ_1p20V_25C; set volts 1.20; set degrees 25 }
     fast { set cell_view fast_1p32V_m40C; set sram_view fast_1p32V_m55C; set volts 1.32; set degrees -40 }
     default { error "unknown corner $corner" }
 }

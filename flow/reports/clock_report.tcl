@@ -1,0 +1,256 @@
+# Clock arrival by branch, hold buffers by place and engine port timing
+# across the levels, one corner a session
+#
+# The block's mean arrival is the reference that chip integration balances
+# to; the top's own mean is what the top's sign-off counts its port budgets
+# from. We read both on the flat design, split the top's registers by the
+# branch of the tree that clocks them, and time each engine crossbar pin
+# against the engine's own budgets from the block's mean.
+
+set corner $::env(CLOCK_CORNER)
+set reports $::env(CLOCK_REPORTS)
+file mkdir $reports
+
+source [file join [file dirname [info script]] .. common corner_libraries.tcl]
+source [file join [file dirname [info script]] .. common flat_design.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/tororo_smc.func.sdc
+set_propagated_clock [all_clocks]
+
+# The midpoint of the early and late rising arrival, which is the arrival
+# without the 5% derates; the block's mean is taken the same way.
+proc arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    foreach value [list $late $early] {
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+    }
+    return [expr {($late + $early) / 2.0}]
+}
+
+proc mean {values} {
+    if {![llength $values]} { return 0.0 }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc spread {values} {
+    return [format "%6.3f %6.3f %6.3f" [mean $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Walks from a register's clock pin back to the clock port and returns the
+# clock gates on the way, nearest first. Buffers and inverters are passed
+# through; any other cell on the clock path stops the report.
+proc clock_gates_above {pin} {
+    set gates {}
+    while 1 {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            if {[llength [get_ports -quiet -of_objects $net]]} { return $gates }
+            error "clock net [get_full_name $net] has no driver"
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        switch -glob $master {
+            sg13g2_buf_* - sg13g2_inv_* { set pin [get_pins [get_full_name $cell]/A] }
+            sg13g2_slgcp_* - sg13g2_lgcp_* {
+                lappend gates [get_full_name $cell]
+                set pin [get_pins [get_full_name $cell]/CLK]
+            }
+            default { error "clock path through $master [get_full_name $cell]" }
+        }
+    }
+}
+
+# Registers of the top and of the engines, by clock
+set out [open $reports/arrival.txt w]
+puts $out "# corner $corner: clock arrival in ns, mean min max"
+set top_mean() 0
+foreach clock {clk cfg_clk} {
+    set top {}
+    set engine {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[regexp {^u_engine[0-3]/} [get_full_name $pin]]} {
+            lappend engine [arrival $pin]
+        } else {
+            lappend top [arrival $pin]
+        }
+    }
+    set block [mean_clock_arrival $clock]
+    set all_mean [mean [concat $top $engine]]
+    if {abs($all_mean - $block) > 0.005} {
+        error "mean over every register of $clock is $all_mean, not the block mean $block"
+    }
+    puts $out [format "%-8s block mean %6.3f  top registers %5d %s  engine registers %5d %s  gap %6.3f" \
+        $clock $block [llength $top] [spread $top] [llength $engine] \
+        [expr {[llength $engine] ? [spread $engine] : "     -      -      -"}] \
+        [expr {[mean $top] - $block}]]
+    set block_mean($clock) $block
+}
+puts $out [format "cfg_clk block mean against clk: %6.3f" \
+    [expr {$block_mean(cfg_clk) - $block_mean(clk)}]]
+
+# Engine clock pins
+puts $out "\n# engine clock pins, ns"
+foreach engine $engines {
+    puts $out [format "%-12s %6.3f" $engine/clk [arrival [get_pins $engine/clk]]]
+}
+
+# Top registers by branch
+# The divider gate makes cfg_clk; every other gate is a register group's
+# enable. A register behind no gate is clocked straight from the tree.
+array set branch {}
+foreach pin [all_registers -clock_pins] {
+    if {[regexp {^u_engine[0-3]/} [get_full_name $pin]]} continue
+    set gates [clock_gates_above $pin]
+    if {![llength $gates]} {
+        set name "free"
+    } elseif {[string match *divider_gate* [lindex $gates end]]} {
+        set name "divider [lindex $gates 0]"
+    } else {
+        set name "gated [lindex $gates 0]"
+    }
+    lappend branch($name) [arrival $pin]
+}
+puts $out "\n# top registers by branch: count, arrival mean min max; gate input and output"
+foreach name [lsort [array names branch]] {
+    set gate_times ""
+    set gate [lindex $name 1]
+    if {$gate ne ""} {
+        set gate_times [format "  gate CLK %6.3f GCLK %6.3f" \
+            [arrival [get_pins $gate/CLK]] [arrival [get_pins $gate/GCLK]]]
+    }
+    puts $out [format "%-44s %5d %s%s" $name [llength $branch($name)] [spread $branch($name)] $gate_times]
+}
+
+# Root
+# The first buffers below the port, which every branch shares
+set port_net [get_nets -of_objects [get_ports clk]]
+puts $out "\n# root"
+puts $out [format "port clk %6.3f" [arrival [get_ports clk]]]
+foreach load [get_pins -of_objects $port_net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    puts $out [format "%-40s in %6.3f out %6.3f" [get_full_name $cell] [arrival $load] [arrival $output]]
+}
+close $out
+
+# Engine crossbar pins against the engine's budgets
+# An input's delay outside the engine is its latest arrival at the pin less
+# the block's mean; an output's is the time from the pin to the capturing
+# register, the period less the latest required time at the pin, plus the
+# mean. Core-side and clock pins are left out.
+set out [open $reports/engine_ports.txt w]
+puts $out "# corner $corner: engine crossbar pins from the block's clk mean $block_mean(clk) ns"
+puts $out "# pin direction outside_ns budget_ns margin_ns"
+set period 7.5
+foreach engine $engines {
+    foreach pin [get_pins $engine/*] {
+        set name [string range [get_full_name $pin] [string length $engine/] end]
+        if {![regexp {^(tx_|rx_|csr_|bar_|bist_|src_core|rst_n)} $name]} continue
+        set direction [get_property $pin direction]
+        set late [get_property $pin arrival_max_rise]
+        set late_fall [get_property $pin arrival_max_fall]
+        if {![string is double -strict $late] || abs($late) > 1e6} continue
+        if {[string is double -strict $late_fall] && abs($late_fall) < 1e6 && $late_fall > $late} {
+            set late $late_fall
+        }
+        if {$direction eq "input"} {
+            set outside [expr {$late - $block_mean(clk)}]
+            set budget 2.0
+        } else {
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+            set outside [expr {$period + $block_mean(clk) - ($late + $slack)}]
+            set budget 3.0
+        }
+        puts $out [format "%-28s %-6s %6.3f %4.1f %7.3f" $engine/$name $direction $outside $budget \
+            [expr {$budget - $outside}]]
+    }
+}
+close $out
+
+# Hold buffers of the top by place
+# A buffer is counted at the first place its chain reaches: an input port
+# upstream, an output port or an engine pin downstream, an engine pin
+# upstream, a scan input downstream; the rest are internal.
+proc chain_ends {pin direction} {
+    set seen {}
+    set todo [list $pin]
+    set ends {}
+    while {[llength $todo]} {
+        set todo [lassign $todo pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        foreach port [get_ports -quiet -of_objects $net] {
+            lappend ends "port [get_property $port direction]"
+        }
+        set filter [expr {$direction eq "down" ? "direction == input" : "direction == output"}]
+        foreach next [get_pins -quiet -of_objects $net -filter $filter] {
+            set cell [get_cells -of_objects $next]
+            set cell_name [get_full_name $cell]
+            if {$cell_name in $seen} continue
+            lappend seen $cell_name
+            set master [get_property $cell ref_name]
+            if {[regexp {^u_engine[0-3]$} $cell_name]} {
+                lappend ends engine
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                set onward [get_pins -of_objects $cell \
+                    -filter [expr {$direction eq "down" ? "direction == output" : "direction == input"}]]
+                lappend todo {*}$onward
+            } elseif {$direction eq "down" &&
+                      [lsearch -exact {SCD} [get_property $next lib_pin_name]] >= 0} {
+                lappend ends scan
+            } elseif {$direction eq "down" && [string match scan_lockup_* [get_name $cell]]} {
+                lappend ends scan
+            } else {
+                lappend ends cell
+            }
+        }
+    }
+    return $ends
+}
+
+array set place {}
+set count 0
+foreach cell [get_cells hold*] {
+    incr count
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set up [chain_ends $input up]
+    set down [chain_ends $output down]
+    if {"port input" in $up} {
+        set where "port input"
+    } elseif {"port output" in $down} {
+        set where "port output"
+    } elseif {"engine" in $down || "engine" in $up} {
+        set where "engine pin"
+    } elseif {"scan" in $down} {
+        set where "scan path"
+    } else {
+        set where "internal"
+    }
+    lappend place($where) [get_property $cell ref_name]
+}
+set out [open $reports/hold_buffers.txt w]
+puts $out "# hold buffers of the top by place: count, cell area um2"
+set total_area 0.0
+foreach where {"port input" "port output" "engine pin" "scan path" "internal"} {
+    set cells [expr {[info exists place($where)] ? $place($where) : {}}]
+    set area 0.0
+    foreach master $cells {
+        set area [expr {$area + [get_property [get_lib_cells */$master] area]}]
+    }
+    set total_area [expr {$total_area + $area}]
+    puts $out [format "%-12s %5d %9.1f" $where [llength $cells] $area]
+}
+puts $out [format "%-12s %5d %9.1f" total $count $total_area]
+close $out
+
+foreach file {arrival.txt engine_ports.txt hold_buffers.txt} {
+    puts "clock report $corner: $reports/$file"
+}
