@@ -132,9 +132,10 @@ MODEL_ENGINE_NETLIST ?= $(MODEL_SIGNOFF)/smc_engine/layout/final.v
 MODEL_ENGINE_PARASITICS ?= $(MODEL_SIGNOFF)/smc_engine/parasitics
 MODEL_ENGINE_LEF ?= $(HANDOFF_PROJECT)/build/engine/abstract/smc_engine.lef
 MODEL_ENGINE_LIB_slow ?= $(HANDOFF_PROJECT)/build/engine/abstract/smc_engine_slow.lib
+MODEL_ENGINE_LIB_typ ?= $(HANDOFF_PROJECT)/build/engine/abstract/smc_engine_typ.lib
 MODEL_ENGINE_LIB_fast ?= $(HANDOFF_PROJECT)/build/engine/abstract/smc_engine_fast.lib
 MODEL_MODES ?= func shift mbist
-MODEL_CORNERS ?= slow fast
+MODEL_CORNERS ?= slow typ fast
 
 # $(call model_session,VIEW,TABLE,MORE) runs one session for the shell's
 # mode, corner and folder
@@ -150,6 +151,7 @@ engine-model-check:
 	@for corner in $(MODEL_CORNERS); do \
 	    case $$corner in \
 	        slow) extraction=slow_1p08V_125C; engine_lib=$(MODEL_ENGINE_LIB_slow) ;; \
+	        typ) extraction=typ_1p20V_25C; engine_lib=$(MODEL_ENGINE_LIB_typ) ;; \
 	        fast) extraction=fast_1p32V_m40C; engine_lib=$(MODEL_ENGINE_LIB_fast) ;; \
 	        *) echo "unknown corner $$corner"; exit 1 ;; \
 	    esac; \
