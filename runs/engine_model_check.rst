@@ -4,7 +4,8 @@ Engine timing model in the top
 Sign-off times the top with the engine's Liberty in all four engine
 instances, so the top's slack is only as good as that model. ``make
 engine-model-check`` times the top three times for each mode (func, shift,
-mbist) at the slow and fast corners, on the same netlists and parasitics:
+mbist) at the slow, typical and fast corners, on the same netlists and
+parasitics:
 
 * with the engine's Liberty, as sign-off does (the model session);
 * flat, with the engine's netlist and SPEF in each instance and the model
@@ -133,27 +134,46 @@ The check ran again after the whole sign-offs of ``top_route_7``,
 export of both levels and the engine's per-corner views. Every case passed
 each time. The table is ``top_route_9``'s; the mbist figures equal func's.
 
-=============================== ======== ======== ======== ========
-class                           func     func     shift    shift
-                                slow     fast     slow     fast
-=============================== ======== ======== ======== ========
-setup, inputs into the engine   0.001    -0.014   0.001    -0.014
-setup, outputs of the engine    0.029    0.034    0.029    0.034
-setup, through the engine       -0.002   0.006    0.008    0.029
-setup, top only                 0.019    0.001    0.000    0.000
-setup margin                    0.176    2.177    18.065   19.202
-hold, inputs into the engine    0.034    0.038    0.034    0.038
-hold, outputs of the engine     0.003    -0.009   0.003    -0.009
-hold, through the engine        0.004    -0.002   -0.004   -0.024
-hold, top only                  0.010    0.005    0.010    0.005
-hold margin                     0.288    0.088    0.289    0.089
-=============================== ======== ======== ======== ========
+The typical columns come from the check with the typical corner added, run
+on 21 December 2026 at 07:29 UTC (about three and a half minutes, all nine
+cases passed) on the same inputs: sign-off's export of ``top_route_9``
+(03:45) and of ``engine_route_2`` (00:20) with their typical SPEF
+(``typ_1p20V_25C.spef``), and the engine's views in ``build/engine/abstract``
+whose hashes sign-off's inputs list. That run's slow and fast figures equal
+those below to the last digit.
+
+=============================== ======== ======== ======== ======== ======== ========
+class                           func     func     func     shift    shift    shift
+                                slow     typ      fast     slow     typ      fast
+=============================== ======== ======== ======== ======== ======== ========
+setup, inputs into the engine   0.001    -0.011   -0.014   0.001    -0.011   -0.014
+setup, outputs of the engine    0.029    0.033    0.034    0.029    0.033    0.034
+setup, through the engine       -0.002   0.003    0.006    0.008    0.021    0.029
+setup, top only                 0.019    0.021    0.001    0.000    0.000    0.000
+setup margin                    0.176    1.623    2.177    18.065   18.797   19.202
+hold, inputs into the engine    0.034    0.037    0.038    0.034    0.037    0.038
+hold, outputs of the engine     0.003    -0.010   -0.009   0.003    -0.010   -0.009
+hold, through the engine        0.004    -0.000   -0.002   -0.004   -0.017   -0.024
+hold, top only                  0.010    0.007    0.005    0.010    0.007    0.005
+hold margin                     0.288    0.150    0.088    0.289    0.151    0.089
+=============================== ======== ======== ======== ======== ======== ========
 
 The largest error is 0.038 ns (hold into the engine at the fast corner,
 ``u_engine1/csr_addr[1]``) against a margin of 0.088 ns, and 0.034 ns in
 setup against 0.176 ns. Every class keeps more than half its margin. On
 ``top_route_8`` the same figures were 0.037 against 0.080 ns and 0.034
 against 0.162 ns.
+
+At the typical corner every case passed and every class keeps more than
+half its margin. The largest error is 0.037 ns in hold into the engine, at
+the same pin as at the other corners (``u_engine1/csr_addr[1]``), against a
+margin of 0.150 ns, and 0.033 ns in setup (``u_engine1/bar_idle``) against
+1.623 ns. No class's error at typical is more than 2 ps above the larger of
+its slow and fast errors (setup, top only: 0.021 against 0.019 ns). The
+model session's worst slack at typical in func, setup 1.623 and hold
+0.150 ns, compares with sign-off's 1.625 and 0.197 ns; its hold margin is
+the smaller, as at the other two corners (0.288 against 0.347 ns slow,
+0.088 against 0.114 ns fast).
 
 Failing on a bad input
 ----------------------
@@ -172,10 +192,18 @@ failed in every class, for example::
    u_engine2/rx_flit[51], over the top's 0.069 ns
    engine model check func slow: FAIL
 
+With the typical corner added, the slow Liberty given as the typical one
+(``MODEL_ENGINE_LIB_typ``) stopped the model session of every mode at
+typical before timing, while slow and fast passed, and the target failed::
+
+   Error: engine_model_timing.tcl, 43 .../smc_engine_slow.lib is characterized
+   at 1.08 V and 125.0 C, not at the typ corner's 1.20 V and 25 C
+   engine model check FAIL in func typ,shift typ,mbist typ
+
 Not checked
 -----------
 
-The typical corner was not compared. A pin is judged by its worst path, so a
-model error on a less critical path through the same pin is not seen. Paths
-inside the engines are left to the engine's own sign-off. The top's own
-timing model was not checked against flat timing.
+A pin is judged by its worst path, so a model error on a less critical path
+through the same pin is not seen. Paths inside the engines are left to the
+engine's own sign-off. The top's own timing model was not checked against
+flat timing.
