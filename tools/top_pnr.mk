@@ -31,7 +31,8 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     ENGINE_FAST_LIB=$(ENGINE_FAST_LIB) \
     ENGINE_GDS=$(ENGINE_GDS) \
     PRE_FLOORPLAN_TCL=$(TOP_PROJECT)/tools/top_pnr_settings.tcl \
-    PRE_CTS_TCL=$(TOP_PROJECT)/tools/top_pnr_settings.tcl
+    PRE_CTS_TCL=$(TOP_PROJECT)/tools/top_pnr_settings.tcl \
+    PRE_GLOBAL_ROUTE_TCL=$(TOP_PROJECT)/tools/top_grt_hook.tcl
 
 # The netlist is taken as given, so later calls must not redo the copy
 TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -136,12 +137,12 @@ TOP_PLACE_INPUTS = $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST
 $(TOP_RESULTS)/3_place.odb: $(TOP_PLACE_INPUTS)
 	$(MAKE) -f $(TOP_MAKEFILE) top-refloorplan
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_FLOW_DIR)/cts_repair.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/clock_trim.tcl \
     $(TOP_FLOW_DIR)/layout.sdc $(TOP_FLOW_DIR)/stage_report.tcl $(TOP_PROJECT)/tools/top_pnr_settings.tcl
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-cts
 	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=4_cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/antenna_cells.tcl \
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/antenna_cells.tcl $(TOP_PROJECT)/tools/top_grt_hook.tcl \
     $(TOP_FLOW_DIR)/fastroute.tcl $(TOP_FLOW_DIR)/grt_report.tcl
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-grt
 	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=5_1_grt
