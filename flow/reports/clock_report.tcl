@@ -90,6 +90,10 @@ foreach clock {clk cfg_clk} {
         [expr {[llength $engine] ? [spread $engine] : "     -      -      -"}] \
         [expr {[mean $top] - $block}]]
     set block_mean($clock) $block
+    set top_gap($clock) [expr {[mean $top] - $block}]
+    if {[llength $engine]} {
+        set engine_mean [mean $engine]
+    }
 }
 puts $out [format "cfg_clk block mean against clk: %6.3f" \
     [expr {$block_mean(cfg_clk) - $block_mean(clk)}]]
@@ -127,6 +131,28 @@ foreach name [lsort [array names branch]] {
     puts $out [format "%-44s %5d %s%s" $name [llength $branch($name)] [spread $branch($name)] $gate_times]
 }
 
+# Aims of one clock reference
+# The top's registers and the block agree for both clocks, cfg_clk stays
+# with clk, the block's latency stays near release 1.0's, and the engines'
+# clock tree delay is the one the layout trimmed the top to.
+set engine_pin_mean [mean [lmap engine $engines {arrival [get_pins $engine/clk]}]]
+set aims [list \
+    "top against block, clk" [expr {abs($top_gap(clk))}] [dict get {slow 0.10 fast 0.07} $corner] \
+    "top against block, cfg_clk" [expr {abs($top_gap(cfg_clk))}] [dict get {slow 0.10 fast 0.07} $corner] \
+    "cfg_clk block mean against clk" [expr {abs($block_mean(cfg_clk) - $block_mean(clk))}] 0.10 \
+    "clk block mean against 1.0" [expr {abs($block_mean(clk) - [dict get {slow 2.270 fast 0.947} $corner])}] 0.10]
+if {$corner eq "slow"} {
+    lappend aims "engine clock tree delay against the layout's" \
+        [expr {abs($engine_mean - $engine_pin_mean - $::env(TOP_ENGINE_CLOCK_NS))}] 0.02
+}
+puts $out "\n# aims: figure, ns, bound"
+set missed {}
+foreach {name value bound} $aims {
+    set verdict [expr {$value <= $bound ? "met" : "MISSED"}]
+    puts $out [format "%-46s %6.3f %5.2f %s" $name $value $bound $verdict]
+    if {$verdict ne "met"} { lappend missed $name }
+}
+
 # Root
 # The first buffers below the port, which every branch shares
 set port_net [get_nets -of_objects [get_ports clk]]
@@ -146,7 +172,7 @@ close $out
 # mean. Core-side and clock pins are left out.
 set out [open $reports/engine_ports.txt w]
 puts $out "# corner $corner: engine crossbar pins from the block's clk mean $block_mean(clk) ns"
-puts $out "# pin direction outside_ns budget_ns margin_ns"
+puts $out "# pin direction outside_ns budget_ns margin_ns earliest_input_ns"
 set period 7.5
 foreach engine $engines {
     foreach pin [get_pins $engine/*] {
@@ -159,17 +185,24 @@ foreach engine $engines {
         if {[string is double -strict $late_fall] && abs($late_fall) < 1e6 && $late_fall > $late} {
             set late $late_fall
         }
+        set early -
         if {$direction eq "input"} {
             set outside [expr {$late - $block_mean(clk)}]
             set budget 2.0
+            set earliest [get_property $pin arrival_min_rise]
+            set earliest_fall [get_property $pin arrival_min_fall]
+            if {[string is double -strict $earliest_fall] && $earliest_fall < $earliest} {
+                set earliest $earliest_fall
+            }
+            set early [format %.3f [expr {$earliest - $block_mean(clk)}]]
         } else {
             set slack [get_property $pin slack_max]
             if {![string is double -strict $slack] || abs($slack) > 1e6} continue
             set outside [expr {$period + $block_mean(clk) - ($late + $slack)}]
             set budget 3.0
         }
-        puts $out [format "%-28s %-6s %6.3f %4.1f %7.3f" $engine/$name $direction $outside $budget \
-            [expr {$budget - $outside}]]
+        puts $out [format "%-28s %-6s %6.3f %4.1f %7.3f %7s" $engine/$name $direction $outside $budget \
+            [expr {$budget - $outside}] $early]
     }
 }
 close $out
@@ -254,3 +287,8 @@ close $out
 foreach file {arrival.txt engine_ports.txt hold_buffers.txt} {
     puts "clock report $corner: $reports/$file"
 }
+if {[llength $missed]} {
+    puts "clock report $corner: FAIL, missed [join $missed {, }]"
+    exit 1
+}
+puts "clock report $corner: PASS"

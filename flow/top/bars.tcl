@@ -146,6 +146,22 @@ for {set x $first} {$x + $strap_width / 2 <= $spine_x1 - [um 2]} {incr x $half_p
 # the edge.
 set riser_gap [um 2.0]
 set tm1_space [um 1.64]
+
+# The kit's extra rules want a slit in any Metal5 or TopMetal1 wider than
+# 30 um. A riser wider than 25 um, with its Metal5 jumper, is drawn as equal
+# stripes 2 um apart instead.
+proc stripes {left right} {
+    set widest [um 25.0]
+    set slit [um 2.0]
+    set count [expr {int(ceil(double($right - $left + $slit) / ($widest + $slit)))}]
+    set width [expr {($right - $left - ($count - 1) * $slit) / $count / [um 0.01] * [um 0.01]}]
+    set bounds {}
+    for {set index 0} {$index < $count} {incr index} {
+        set stripe_left [expr {$left + $index * ($width + $slit)}]
+        lappend bounds $stripe_left [expr {$stripe_left + $width}]
+    }
+    return $bounds
+}
 set west_x1 [expr {[$engine0 xMin] - $tm1_space}]
 set east_x0 [expr {[$engine1 xMax] + $tm1_space}]
 set east_edge [expr {$die_width - [um 4.0]}]
@@ -157,8 +173,10 @@ foreach {x0 y0 y1 x1} [list \
     [expr {$east_x1 + $riser_gap}] $south_y0 $south_y1 $east_edge] {
     set width [expr {($x1 - $x0 - $riser_gap) / 2 / [um 0.01] * [um 0.01]}]
     foreach {net left} [list VDD $x0 VSS [expr {$x0 + $width + $riser_gap}]] {
-        set right [expr {$left + $width}]
-        draw $net $top_metal1 $left [reach $net $left $right $y0] $right [reach $net $left $right $y1]
+        foreach {stripe_left stripe_right} [stripes $left [expr {$left + $width}]] {
+            draw $net $top_metal1 $stripe_left [reach $net $stripe_left $stripe_right $y0] \
+                $stripe_right [reach $net $stripe_left $stripe_right $y1]
+        }
     }
 }
 

@@ -58,14 +58,19 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# Liberty limits every net to a fanout of 8, the clock too. The tree is
-# balanced to the clock tree delay that the engine's views give at their clk
-# pins (1.42 to 1.93 ns at the slow corner), so the branch to the engines
-# sets the latency of the whole tree. No buffer distance is given: at 160 um
-# the engines' branch took 2.0 ns and the top's registers 3.6 ns, which the
-# reset inputs' 7.5 ns bound could not carry. The tree builder's own
-# spacing gave 0.77 and 2.2 ns.
+# Liberty limits every net to a fanout of 8, the clock too. No buffer
+# distance is given: at 160 um the engines' branch took 2.0 ns and the top's
+# registers 3.6 ns, which the reset inputs' 7.5 ns bound could not carry.
+# The tree builder's own spacing gave 0.77 and 2.2 ns.
 export CTS_CLUSTER_SIZE = 8
+# The tree builder balances the top's registers against the latest register
+# in the engine's timing view, so clock_trim.tcl then takes buffers out of
+# the top's trunk until the top's registers meet the engines' mean: the
+# engines' pin arrival plus TOP_ENGINE_CLOCK_NS. That is the mean delay from
+# an engine's clk pin to its registers at the slow corner without derates,
+# read by the clock report on the engine's final layout (doc/timing.rst,
+# Port budgets across the levels).
+export TOP_ENGINE_CLOCK_NS = 1.49
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so repair runs in our own hook after the constraints
 # are read again.

@@ -1,5 +1,8 @@
 # Repair behind the clock tree
 
+# Trunk of the top to the engines' mean arrival
+source $::env(TOP_FLOW_DIR)/clock_trim.tcl
+
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again. The
 # flow has unset SDC_FILE by this step.
