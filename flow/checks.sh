@@ -65,6 +65,7 @@ signoff)
     step bist_netlist make bist-netlist
     step xcheck make xcheck
     step flat_timing make flat-timing
+    step clock_report make clock-report
     step ir_report make ir-report
     step design_figures make design-figures
     ;;
