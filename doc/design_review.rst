@@ -2,7 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and a second set of cases was taken in later. Each row gives the failing
+and a second set of cases was taken in later. The change of the clock plan
+for release 1.1 (one clock reference across the levels, ``doc/timing.rst``)
+was reviewed in the same way before its first layout run: DR-25 to DR-29
+are the cases the changed plan set itself, DR-30 to DR-35 that review's
+findings. Each row gives the failing
 case as it stood in the plan, its severity, the fix that the plan or the
 specification (``doc/plan.rst``, ``doc/interface.rst``) now carries, and the
 test or run that covers it. Top-level bench runs are named ``top:NAME``
@@ -14,8 +18,8 @@ run has not been made or has missed (below), or ``part`` where only some of
 it has run. DR-19 and DR-20 are the counterexamples of the protocol models.
 
 Since the first full pass, sign-off and the project's own checks have run
-on the final layouts, and every row below has passed. Two rows keep a
-remark:
+on the final layouts, and every row below has passed but DR-29 and DR-35,
+which are met in part. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -25,8 +29,9 @@ remark:
   activity (an RTL dump against sign-off's gate-level run). The IR target
   was therefore also met at 1.25 times the BIST power on both levels
   (``runs/ir_report.rst``), and the BIST sequence was left as it is.
-- DR-23: the check of the engine's timing model compares it with flat timing
-  at the slow and fast corners only.
+- DR-29 and DR-35: the engine crossbar inputs that the top delivers after
+  the engine's 2.0 ns budget are measured and recorded, not repaired. Flat
+  timing passes the whole paths.
 
 ======= ======== ============================================================ ============================================================ ============================== =========
 finding severity failing case                                                 fix                                                          covered by                     status
@@ -97,4 +102,53 @@ DR-23   serious  The engine's slow timing view, written from the typical      Ea
 DR-24   serious  The jumper under a south VSS tap joins its engine strap      Longer strap ends and overlaps, and stubs widened to 8 um,   make ir-report (mbist, 1.25    passed
                  through one row of four TopVia1 cuts and carries 2.35 mA in  give five and six rows of nine cuts at the two ends.         times)
                  BIST, 297% of the cut limit at 1.25 times.
+DR-25   serious  The engine's view gives 1.38 to 1.55 ns of clock tree at the The cause is read from each branch's arrival: the tree       make clock-report before and   passed
+                 slew the top delivers, so balancing to the view's register   builder balances the top against the view's latest register  after
+                 mean would remove at most 0.1 of the 0.31 ns by which the    and a margin of its own, through an sg13g2_buf_1 and an      (runs/clock_baseline.rst,
+                 top's registers trail the engines'.                          sg13g2_buf_2 on the top's own trunk. The trunk is trimmed by top_route_10)
+                                                                              the measured difference.
+DR-26   serious  The register port's budgets count from cfg_clk's mean (2.517 cfg_clk joins the aim: its block mean within 0.10 ns of      make clock-report (aims), flat passed
+                 ns slow, 1.017 ns fast) while the chip's master runs on clk  clk's. The divider's gate hangs below the trimmed trunk, so  timing
+                 (2.270, 0.947 ns). Without the lead the fast-corner hold at  cfg_clk moves with the top's registers.
+                 those inputs is about 0.02 ns short and flat timing,
+                 counting from the same mean, cannot see it.
+DR-27   medium   Delaying the engines to meet the top moves the block's mean  The top's registers are brought to the engines; a move of    make clock-report (block       passed
+                 from 2.270/0.947 ns to about 2.52/1.03 ns, so a chip         the block's clk latency of more than 0.10 ns would be stated latency against 1.0's)
+                 balanced to the integration notes sees every input 0.25 ns   as an interface change.
+                 early for hold.
+DR-28   medium   The 912 hold buffers of top_route_4 had no lead, the 0.5 ns  The fast-corner gap is bounded at 0.07 ns; the lead is one   make clock-report (hold        passed
+                 lead added about 1,500, and with references 0.08 ns apart at figure (0.04 ns, inputs only) sized to the flat shortfall;   buffers by place), flat timing
+                 the fast corner flat hold would be about +0.03 ns, under the hold buffers are counted by where they sit.                  fast hold
+                 +0.045 ns bar. One layout constraint file repairs both
+                 corners.
+DR-29   medium   At top_place_4 the top delivered bar_step, csr_*, bist_* and Each engine crossbar pin's arrival is recorded against the   make clock-report              part
+                 src_core to the engines at 2.22 to 3.47 ns against the       engine's budgets from the block's mean, at both corners,     (engine_ports),
+                 engine's 2.0 ns input budget, and moving the top's registers before and after. The inputs that stay over 2.0 ns are an    runs/top_route_10.rst
+                 takes setup from engine-to-top paths.                        open item.
+DR-30   serious  cfg_clk has only the top's registers, so trimming the top    The move is stated as an interface change of the register    flat timing of the release     passed
+                 moves its published latency from 2.517 to about 2.29 ns      port, and the integration notes take both clocks' latencies  run, integration notes
+                 (slow) and 1.017 to about 0.98 ns (fast); a master set up    from flat timing of the release layout.
+                 against the old figures sees the register port's outputs
+                 early.
+DR-31   serious  The trim's one-load rule may leave only one small buffer,    Each change (removal or another drive strength) is timed and clock_trim.tcl in every top    passed
+                 and a removed repeater can cost as much wire delay as it     taken back before one is kept, the flow stops on a gap over  run, make clock-report in make
+                 saves; the flow then ends normally with the gap missed,      0.10 ns, and the clock report fails on any aim missed on the signoff
+                 which sign-off, timing the top against its own mean, cannot  routed layouts.
+                 see.
+DR-32   medium   A 0.07 ns fast aim against the repair's 0.05 ns hold margin  The aims hold for either sign; the lead is sized to the      flat timing fast hold at the   passed
+                 leaves about -0.02 ns at a top input in flat timing, a lead  shortfall that flat timing shows and goes to the side the    ports, hold-buffer count
+                 as large as the slow gap costs about 300 buffers, and a top  gap points to.
+                 left early at the fast corner loses output hold, which an
+                 input lead cannot mend.
+DR-33   medium   TOP_ENGINE_CLOCK_NS (1.49 ns) holds for one pin slew and one The trim takes the derates off before it measures. The clock make clock-report (engine      passed
+                 engine layout and is measured without derates, while the     report measures the engines' delay again on every routed top clock tree delay aim)
+                 flow's session carries the 5% derates: the measured gap      and fails beyond 0.02 ns.
+                 would read 0.39 ns late or 0.21 ns early.
+DR-34   minor    If the trim ran after the constraints are read again, the    The clock step runs the tree builder, the trim, a second     CTS log of top_route_10; sign- passed
+                 port windows would count from the untrimmed 2.52 ns while    read of the layout constraints and then the repair, in that  off clock latency against the
+                 the registers sit at about 2.2 ns, and hold repair at the    order.                                                       clock report
+                 ports would fall short.
+DR-35   minor    The crossbar-pin table times only the latest input against   The table also gives each input's earliest arrival against   make clock-report              part
+                 2.0 ns and fails on known top inputs (csr_addr at 3.47 ns),  its 0 ns minimum. It records and does not judge; the inputs  (engine_ports), README open
+                 which the trim cannot bring inside the budget.               over 2.0 ns stay open.                                       items
 ======= ======== ============================================================ ============================================================ ============================== =========

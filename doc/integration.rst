@@ -24,7 +24,7 @@ Pins
 Signal pins lie on the die edge on Metal2 to Metal4, with the pin's centre
 0.36 um inside the edge. Positions below are the range of pin centres along
 the edge, in um from the die's lower left corner, as placed in the final
-layout (run ``top_route_9``).
+layout (run ``top_route_10``, the same as ``top_route_9``).
 
 ===== ============================================= ================ =========================
 edge  ports                                         layers           position along the edge
@@ -104,9 +104,17 @@ latency:
 ======= ============ ============ ===================================
 clock   slow corner  fast corner  source
 ======= ============ ============ ===================================
-clk     2.270 ns     0.947 ns     flat timing, run ``top_route_9``
-cfg_clk 2.517 ns     1.017 ns     flat timing, run ``top_route_9``
+clk     2.244 ns     0.938 ns     flat timing, run ``top_route_10``
+cfg_clk 2.276 ns     0.945 ns     flat timing, run ``top_route_10``
 ======= ============ ============ ===================================
+
+Since release 1.1 the top's own registers are clocked with the engines',
+so both clocks share one reference within 0.04 ns. ``clk`` moved by 0.026
+ns at the slow corner and 0.009 ns at the fast one from release 1.0 (2.270
+and 0.947 ns). ``cfg_clk``, which clocks only the top's register port,
+moved from 2.517 and 1.017 ns, 0.241 and 0.072 ns earlier. That is an
+interface change of the register port: a master timed against the old
+figures sees the port's outputs change up to 0.24 ns earlier than before.
 
 Resets
 ------
@@ -152,7 +160,7 @@ The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
 shifted on ``clk`` with ``test_mode`` and ``scan_en`` high and both resets
 high. Chain 2k+m runs through engine k's chains 2m and 2m+1 and then a
 segment of the top. Every chain holds 1,552 to 1,555 flops in run
-``top_route_9``, so a full load takes 1,555 shift cycles.
+``top_route_10``, so a full load takes 1,555 shift cycles.
 
 The memory BIST starts on a rising edge of ``mbist_mode`` or a write of 1
 to ``BISTC``. It tests the 16 SRAMs, one memory of each engine at a time,

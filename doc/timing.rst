@@ -151,48 +151,150 @@ Port budgets across the levels
 Sign-off times the top alone, with each engine as its timing view, so the
 top's ``at_mean_arrival`` averages only the top's own registers. Flat timing
 of the whole block (``make flat-timing``) averages every register, the
-engines' included, and that is the reference chip integration sees. The two
-differ. The engines' registers are clocked about 0.5 ns ahead of the top's
-own at the slow corner, because the engines' internal tree (1.51 ns in the
-engine's sign-off) plus the top's branch to their ``clk`` pins is shorter
-than the top's tree to its registers (2.62 ns in ``top_route_4``):
+engines' included, and that is the reference chip integration sees. The
+engines hold about 10,200 of the block's 12,600 registers, so the block's
+mean is close to theirs. The block has one clock reference only when the
+top's registers are clocked at the engines' mean arrival, for ``clk`` and for
+``cfg_clk``.
 
-================================================ ============ ============
-reference at the slow corner (``top_route_4``)   top alone    flat
-================================================ ============ ============
-mean clock arrival                               2.62 ns      2.09 ns
-arrival at a south link input register           2.60 ns      2.60 ns
-================================================ ============ ============
+How the gap arose
+~~~~~~~~~~~~~~~~~
 
-An input launched at the flat reference therefore reaches the top's input
-registers earlier than the top's own timing assumes, which cost 0.047 ns of
-hold at ``mesh_s_rx_flit`` in ``top_route_4``. An output is due earlier by
-the same amount, which costs setup. The gap follows the clock tree:
+The tree builder sees an engine as one clock pin with the clock tree delay
+of its timing view behind it. The view gives the earliest and the latest
+register (1.38 and 1.55 ns at the slow corner at the pin's 0.07 ns slew),
+and the builder balances the top's registers against the latest one and a
+margin of its own. In ``top_route_9`` the engines' ``clk`` pins are reached at
+0.73 ns and the top's registers at 2.52 ns, 1.79 ns later, while the engines'
+registers sit 1.49 ns behind their pin on average (``make clock-report``,
+slow corner, without derates). The top's registers are therefore clocked
+0.31 ns after the engines' at the slow corner and 0.10 ns at the fast one.
 
-==================== ============ ============ ============ ============
-run                  slow, top    slow, flat   fast, top    fast, flat
-==================== ============ ============ ============ ============
-``top_route_4``      2.62 ns      2.09 ns      1.05 ns      not run
-``top_route_6``      2.62 ns      2.21 ns      1.05 ns      0.93 ns
-``top_route_7``      2.54 ns      2.26 ns      1.01 ns      0.93 ns
-``top_route_8``      2.50 ns      2.23 ns      1.02 ns      0.93 ns
-``top_route_9``      2.52 ns      2.27 ns      1.03 ns      0.95 ns
-==================== ============ ============ ============ ============
+The whole top hangs below one trunk of the tree. It leaves the engines'
+branch 0.52 ns after the port (late arrival) and passes an
+``sg13g2_buf_1``, an ``sg13g2_buf_2`` and an ``sg13g2_buf_8``, each with one
+load, before it splits towards the clock gates and the free registers. The
+small cells are there only to delay the top to the balance point. The
+divider's gate hangs below the same trunk, so ``cfg_clk`` carries the same
+gap (``runs/clock_baseline.rst``).
 
-The top's layout constraints (``flow/top/layout.sdc``, read only by the
-flow's repair after the clock tree) therefore move the port windows towards
-the flat reference: every input's ``-min`` delay becomes -0.5 ns and every
-output's ``-max`` delay grows by 0.5 ns, so the repair pads inputs for hold
-and meets outputs for setup as the whole block sees them. Output ``-min``
-becomes +0.1 ns, about the gap at the fast corner, which eases output hold.
-Without that, the repair put hold delay on engine outputs that the top's own
-reference asked for, and flat setup at the slow corner missed by 0.126 ns
-(``top_route_6``). One value serves both corners because the flow repairs
-them in one session, so the inputs are padded more than the fast corner
-needs. The sign-off constraints keep the budgets as the specification gives
-them, and flat timing checks the result in every mode at both corners: in
-``top_route_9`` its worst hold is +0.045 ns at the fast corner and its worst
-setup +0.483 ns at the slow one (``runs/flat_timing.rst``).
+The fix
+~~~~~~~
+
+The clock tree step now runs in this order: the tree builder, then
+``flow/top/clock_trim.tcl``, then the layout constraints are read again, so
+that the port budgets count from the trimmed tree, then the repair.
+
+The trim measures the top's registers against the engines' mean, that is
+the engines' pin arrival plus ``TOP_ENGINE_CLOCK_NS``, at the slow corner
+with the derates taken off. The trunk is found by query: the cells above
+every register of the top and above no engine pin. Only its non-inverting
+buffers with one load are changed, so the tree below keeps its balance. In
+each step the script takes each such buffer out, and gives it each other
+drive strength, times the result and takes the change back, and then keeps
+the one change that leaves the smallest gap. A buffer's own stage delay
+foretells the gain of its removal poorly, because the driver above then
+drives the longer wire: the first version removed an ``sg13g2_buf_1`` of
+0.22 ns and gained 0.18 ns. The script stops the flow if the trunk holds
+no such buffer or if the gap left is over 0.10 ns, and it prints the
+figure before and after. In ``top_route_10`` it took out the first
+``sg13g2_buf_1`` and made the ``sg13g2_buf_2`` after it an
+``sg13g2_buf_4``, which took the gap from 0.258 to 0.008 ns with
+estimated wires.
+
+``TOP_ENGINE_CLOCK_NS`` is 1.49 ns, the mean clock tree delay from an
+engine's ``clk`` pin to its registers at the slow corner without derates,
+as the clock report reads it in the flat design on the engine's final
+layout ``engine_route_2``. The engine's own sign-off gives 1.51 ns from its
+port, with a driving cell in front. The figure belongs to the engine's
+layout and to the slew at its pin, so the clock report measures it again on
+every routed top and fails if it differs by more than 0.02 ns. The
+correction is judged at the slow corner, because the flow's session holds
+both corners and its fast arrivals mix in slow delays. At the fast corner
+a weak buffer's share of the delay is smaller, so the same cells take out
+less, and the clock report checks the fast corner on the routed layout.
+
+With the trunk corrected the engines keep their arrival, so the block's
+``clk`` latency stays near 2.27 ns at the slow corner and 0.95 ns at the
+fast one. Bringing the engines to the top instead would move the block's
+mean to about 2.52 ns, and a chip balanced to the integration notes would
+see every input 0.25 ns early for hold. ``cfg_clk`` has only the top's
+registers, so its latency moves with them, from 2.517 to about 2.29 ns at
+the slow corner. That is an interface change of the register port, stated
+in the integration notes with the new figures from flat timing.
+
+The aims, each checked by ``make clock-report`` on the routed layouts:
+
+=============================================== =========================
+figure                                          aim
+=============================================== =========================
+top's mean against the block's, ``clk`` and     0.10 ns or less (slow),
+``cfg_clk``, either sign                        0.07 ns or less (fast)
+``cfg_clk``'s block mean against ``clk``'s      0.10 ns or less
+block latency, ``clk``                          within 0.10 ns of 2.270
+                                                (slow) and 0.947 (fast)
+engines' clock tree delay against               0.02 ns or less (slow)
+``TOP_ENGINE_CLOCK_NS``
+hold buffers of the top                         1,000 or fewer
+=============================================== =========================
+
+Constraints of the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one reference the top's layout constraints (``flow/top/layout.sdc``,
+read only by the flow's repair after the clock tree) are the functional
+constraints with ``scan_en`` free, so that shift paths keep their hold
+repair. They move no port window. Before, a lead of 0.5 ns on every port
+covered the gap: every input's ``-min`` delay was -0.5 ns and every
+output's ``-max`` delay 0.5 ns larger. The repair answered it with hold
+delay on every input, 2,467 hold buffers in ``top_route_9`` against 912 in
+``top_route_4``, which had no lead.
+
+One lead remains, on the inputs' hold. Its size is derived below.
+
+What remains of the gap still counts against the top, in one direction or
+the other. If the top's registers are late, an input launched at the
+block's mean reaches them early by the gap, which the top's own hold repair
+does not see. If they are early, an output leaves early by the gap, which
+costs the chip hold. At the fast corner the repair's hold margin is 0.05
+ns. If flat timing then misses hold at a port, or falls below the worst
+hold inside the engines (+0.045 ns), the layout constraints take one lead
+for both corners, since the flow repairs both in one session. It is sized
+to the shortfall that flat timing shows, at most the larger measured gap,
+and goes on the inputs' ``-min`` delay when the top is late and on the
+outputs' ``-min`` delay when it is early. A lead costs about 30 hold
+buffers for every 10 ps, by the step from 912 to 2,467 buffers. An output
+that is due earlier by the gap costs setup, against a flat slack of
+0.48 ns.
+
+The first routed layout with the trim and no lead left the top's
+registers 0.024 ns after the block's mean at the fast corner, and the
+repair's 0.05 ns margin at the south link's inputs came out at 0.042 ns
+once extracted. Flat hold there was +0.018 ns, 0.027 ns short of the
++0.045 ns that the engines' own paths set. The inputs' ``-min`` delay
+therefore opens 0.04 ns early in the layout constraints, the shortfall with
+13 ps in hand, below the larger gap of 0.077 ns. With it flat hold at the
+ports is no worse than inside the engines, and the top carries 320 hold
+buffers.
+
+The engines' crossbar pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Moving the top's registers earlier moves the paths between the engines and
+the top. A path from an engine output to a top register loses the gap in
+setup, and a path from a top register into an engine gains it. The clock
+report times every crossbar pin of each engine against the engine's own
+budgets (2.0 ns in, 3.0 ns out, below) from the block's mean, at both
+corners, and gives each input's earliest arrival against its 0 ns minimum.
+In release 1.0 fifteen groups of inputs, the register port's and the BIST
+controller's among them, arrive after 2.0 ns by up to 1.99 ns, because the
+top's repair times the engine by its view and never sees the engine's
+budget. With the top's registers clocked earlier, the engines' ``tx_valid``
+output also takes more than its 3.0 ns outside the engine (3.34 ns in
+``top_route_10``). The flat paths through all of them pass, but the
+engine's sign-off does not stand for them. That stays open, and the
+records give the table before and after (``runs/clock_baseline.rst``,
+``runs/top_route_10.rst``).
 
 Engine port budgets
 -------------------

@@ -168,8 +168,8 @@ spine ties          Metal5     1.6          across the spine every 15.12 um,
 cell rails          Metal1     0.44         spine and island rows
 edge risers         TopMetal1  16.34 west,  a VDD and a VSS riser in the west
                                12.64 east,  margin and in the east strip, from
-                               50 south-    the south bars to the north bars,
-                               east         and a second pair south of the
+                               2 x 24.00    the south bars to the north bars,
+                               south-east   and a second pair south of the
                                             channel to 4 um from the east edge
 jumpers             Metal5     strap width  under the inner bar, one per
                                             strap end of the outer bar's rail
@@ -182,7 +182,10 @@ The west risers share the 40.32 um west margin. The east risers fill the
 strip between the east engines and a line 8 um short of the keep-out, which
 the 136.92 um setback makes 27.28 um wide. South of the channel the
 keep-out is far away, so a second pair fills the rest of the strip, and the
-channel bars run to 4 um from the east edge to meet it.
+channel bars run to 4 um from the east edge to meet it. Each riser of that
+pair would be 50 um wide, and the kit's extra DRC rules want a slit in any
+Metal5 or TopMetal1 wider than 30 um, so each is drawn as two stripes of
+24 um with a 2 um slit, and so is its Metal5 jumper.
 
 Every strap end, of an engine, of the spine or of a riser, meets an 8.7 um
 landing strip before the first bar. An end of the inner bar's rail runs on
@@ -485,24 +488,34 @@ Clock tree and routing
 The clock tree is built on the placed top with leaves of at most 8 sinks,
 because Liberty's fanout limit of 8 binds clock nets too. The tree builder
 balances the engines' clock pins against the top's registers with the clock
-tree delay that the engine's timing views give for their ``clk`` pin (1.47
-to 1.76 ns at the slow corner, by slew, on the engine of run
-``top_route_3``). The engines are the farthest sinks
-from the ``clk`` port, so their branch sets the latency of the whole tree.
-With a buffer distance of 160 um that branch took 2.0 ns and the top's
-registers 3.6 ns (run ``top_route_2``). The resets' 7.5 ns bound from their
-ports counts the latency of the reference register into the input delay,
-so the long tree cost the reset inputs 0.28 ns. With the tree builder's own
-spacing the branch takes about 0.75 ns, and sign-off reads a mean latency
-of 2.62 ns at the top's registers in run ``top_route_3``.
+tree delay that the engine's timing views give for their ``clk`` pin, and
+takes the latest register of the view with a margin of its own. The
+engines are the farthest sinks from the ``clk`` port, and their branch
+leaves the root after three cells, at about 0.75 ns. The top's registers
+all hang below one trunk that carries small buffers to delay them to the
+builder's balance point, 0.26 ns after the engines' registers at the slow
+corner. With a buffer distance of 160 um the engines' branch took 2.0 ns
+and the top's registers 3.6 ns (run ``top_route_2``), which the resets'
+7.5 ns bound could not carry, so the builder keeps its own spacing.
 
-Behind the tree, ``cts_repair.tcl`` reads the constraints again, because the
-port budgets count from the mean clock arrival, which exists only now. It
-reads ``layout.sdc``, the functional constraints with ``scan_en`` free, so
-that the scan inputs of the flops and lockup latches are timed and get hold
-repair for the shift mode. ``test_mode`` stays at 0, because freeing it
-would time the reset ports through the bypass multiplexers into every reset
-pin. Setup and hold are then repaired with a hold margin of 0.05 ns.
+The clock step then runs in this order. ``clock_trim.tcl`` takes the top's
+trunk back to the engines' mean arrival (``doc/timing.rst``, Port budgets
+across the levels). It times each removal and each other drive strength of
+the trunk's one-load buffers and keeps the best, step by step. In
+``top_route_10`` it took out the ``sg13g2_buf_1`` and gave the
+``sg13g2_buf_2`` after it the drive of an ``sg13g2_buf_4``, which moved the
+top from 0.26 to 0.01 ns after the engines with estimated wires.
+``cts_repair.tcl`` then reads the constraints again, because the port
+budgets count from the mean clock arrival, which exists only now. It reads
+``layout.sdc``, the functional constraints with ``scan_en`` free, so that
+the scan inputs of the flops and lockup latches are timed and get hold
+repair for the shift mode, and with a 0.04 ns hold lead on the inputs.
+``test_mode`` stays at 0, because freeing it would time the reset ports
+through the bypass multiplexers into every reset pin. Setup and hold are
+then repaired with a hold margin of 0.05 ns. The repair pads only the ends
+that miss that margin, here and again after global routing, because by
+default it kept slack in hand at ends that already met it and put 841
+buffers on the engines' output paths that sign-off did not need.
 
 The engine's abstract has no antenna values, so the antenna check sees no
 gate at an engine input and no driver at an engine output. Before global
