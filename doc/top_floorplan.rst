@@ -261,8 +261,8 @@ estimate script solves with the layer resistances that the flow database
 holds, which are the extraction's (Metal1 ten times the LEF's 0.135 ohm per
 square), and with a solver that keeps rail nodes only at the via stacks.
 Sign-off's IR check and the project's report, which both solve with the
-LEF's resistances in OpenROAD's solver, give the final top (``top_route_9``)
-a worst drop of 0.21% in the workload and 0.19% in BIST, against its
+LEF's resistances in OpenROAD's solver, give the final top (``top_route_10``)
+a worst drop of 0.20% in the workload and 0.19% in BIST, against its
 1.0% share (``runs/ir_report.rst`` gives the cause in steps). The estimates
 below are kept because they chose the grid's structure.
 
@@ -437,7 +437,7 @@ limit per square micron of cut (1.4 mA/um2 for TopVia1, 0.25 mA for one
 964 um then carried 297% of the limit in BIST at 1.25 times. The landing
 strip, the stubs and the jumpers were enlarged for five and six rows of
 nine cuts (Structure, above). The worst TopVia1 of the final top,
-``top_route_9``, is at 60.3% in the workload and 55.0% in BIST.
+``top_route_10``, is at 60.2% in the workload and 55.0% in BIST.
 
 Scan
 ----

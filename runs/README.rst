@@ -32,12 +32,15 @@ top_route_6         final          +0.024   0.000    +0.114   0          n/a    
 top_route_7         final          +0.085   0.000    +0.092   0          0         276,438
 top_route_8         final          +0.165   0.000    +0.114   0          0         279,655
 top_route_9         final          +0.179   0.000    +0.114   0          0         279,468
+top_route_10        final          +0.644   0.000    +0.089   0          0         250,538
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
 ``top_route_5`` and ``top_route_6``, the whole run from ``top_route_7`` on),
 overflow is what global routing left, and the area is the top's own cells
-from sign-off. ``top_route_6`` was judged by timing alone. The records of
+from sign-off. ``top_route_6`` was judged by timing alone. ``clock_baseline.rst`` measures the clock
+arrival across the levels on ``top_route_9``, before ``top_route_10``
+brought the top's registers to the engines'. The records of
 the project's own checks across the levels are ``flat_timing.rst``,
 ``ir_report.rst``, ``engine_model_check.rst``, ``scan_and_xcheck.rst``,
 ``bist_netlist.rst``, ``bench_checks.rst`` and ``handoff.rst``.

@@ -45,8 +45,10 @@ UTC (md5 ``cefc919492bf``) and the top netlist of 22:38 UTC (md5
 ``2131416d410f``, ``top_route_7``) took 143 s for its 20 runs on a busy
 machine. Runs on the top netlists of 22:05 and 22:31 UTC, on the one of
 00:36 UTC (md5 ``978ae83dec62``, ``top_route_8``, at commit ``f75673b``)
-and on the final one of 03:44 UTC (md5 ``9a6b058ad13a``, ``top_route_9``,
-at commit ``bb235dc``) gave the same table. Cycles count from the
+on the one of 03:44 UTC (md5 ``9a6b058ad13a``, ``top_route_9``, at commit
+``bb235dc``) and on the final one of 08:16 UTC on 21 December (md5
+``4b40b7e0a43e``, ``top_route_10``, at commit ``07081d4``) gave the same
+table. Cycles count from the
 cycle before the start to ``mbist_done``, so a start through the register
 port includes its AXI4-Lite write.
 

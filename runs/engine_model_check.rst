@@ -175,6 +175,37 @@ model session's worst slack at typical in func, setup 1.623 and hold
 the smaller, as at the other two corners (0.288 against 0.347 ns slow,
 0.088 against 0.114 ns fast).
 
+One clock reference
+-------------------
+
+After the whole sign-off of ``top_route_10`` (``runs/top_route_10.rst``)
+the check ran at all three corners on sign-off's export of that top and of
+``engine_route_2``, with the same engine views, in about four minutes. All
+nine cases passed; mbist equals func:
+
+=============================== ======== ======== ======== ======== ======== ========
+class                           func     func     func     shift    shift    shift
+                                slow     typ      fast     slow     typ      fast
+=============================== ======== ======== ======== ======== ======== ========
+setup, inputs into the engine   0.001    -0.011   -0.014   0.001    -0.011   -0.014
+setup, outputs of the engine    0.029    0.033    0.034    0.029    0.033    0.034
+setup, through the engine       -0.002   0.003    0.006    0.008    0.021    0.029
+setup, top only                 0.008    0.024    0.029    0.003    0.000    0.000
+setup margin                    0.643    1.859    2.480    17.799   18.648   19.114
+hold, inputs into the engine    0.039    0.038    0.039    0.039    0.038    0.039
+hold, outputs of the engine     0.002    -0.010   -0.010   0.002    -0.010   -0.010
+hold, through the engine        0.010    -0.000   -0.003   -0.004   -0.017   -0.024
+hold, top only                  0.010    0.007    0.005    0.010    0.007    0.005
+hold margin                     0.296    0.160    0.078    0.304    0.170    0.089
+=============================== ======== ======== ======== ======== ======== ========
+
+The largest error is 0.039 ns in hold into the engine at the fast corner
+(``u_engine1/csr_addr[7]``) against a margin of 0.078 ns, and 0.038 ns
+against 0.160 ns at the typical corner. The margin at the fast corner is
+smaller than before (0.088 ns), because the top's hold now ends nearer the
+repair's margin with 320 hold buffers in place of 2,467, and the model's
+largest error is about the same.
+
 Failing on a bad input
 ----------------------
 

@@ -112,6 +112,33 @@ shift  fast   scan_clk   0.948
 The top alone (sign-off of ``top_route_9``) has its mean ``clk`` arrival at
 2.523 ns at the slow corner, 0.25 ns later than the block's.
 
+One clock reference
+-------------------
+
+``top_route_10`` brings the top's registers to the engines' mean arrival
+and drops the 0.5 ns lead of the layout constraints (``runs/top_route_10.rst``).
+The script now loads both netlists through ``flow/common/flat_design.tcl``,
+which the clock report shares; on ``top_route_9`` it gave the same figures
+as above. After the whole sign-off of ``top_route_10``, in about 30 seconds:
+
+====== ====== ========= ========= ========= ==========
+mode   corner setup WNS setup TNS hold WNS  hold TNS
+====== ====== ========= ========= ========= ==========
+func   slow   0.634     0.000     0.129     0.000
+shift  slow   17.795    0.000     0.266     0.000
+mbist  slow   0.634     0.000     0.129     0.000
+func   fast   2.519     0.000     0.045     0.000
+shift  fast   19.085    0.000     0.072     0.000
+mbist  fast   2.519     0.000     0.045     0.000
+====== ====== ========= ========= ========= ==========
+
+The worst hold is still the engine's own path into its fan-out bank
+(``u_csr.request_wdata[17]``, +0.045 ns). The worst setup runs from the
+top's reset synchronizer (``u_core_reset.second_stage``) through engine 1's
+reset gate to ``core1_spike_ready``. The block's mean arrival is 2.244 ns for ``clk`` and 2.276 ns for
+``cfg_clk`` at the slow corner, 0.938 and 0.945 ns at the fast one, and the
+top alone has 2.282 ns (sign-off), 0.04 ns from the block's.
+
 Failing on a bad input
 ----------------------
 

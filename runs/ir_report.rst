@@ -150,23 +150,24 @@ VSS 3.68 mV at 86.4 mW.
 Results
 -------
 
-The final figures are from one run of ``make ir-report`` (28 minutes), after
+The final figures are from one run of ``make ir-report`` (26 minutes), after
 the whole sign-off of both levels on the final layouts (engine
-``engine_route_2``, top ``top_route_9``), with no estimate: every instance
+``engine_route_2``, top ``top_route_10``), with no estimate: every instance
 of each power table was found in its layout.
 
 ====== ============================== ================= ==========================
 level  DEF                            written (UTC)     sha256 of SPECIALNETS
 ====== ============================== ================= ==========================
 engine ``build/engine/final``         2026-12-20 18:20  ``de0b103d99d2a480...``
-top    ``build/top/final``            2026-12-21 03:44  ``3f98162fae8ce9ce...``
+top    ``build/top/final``            2026-12-21 08:16  ``f3340c360ad95a08...``
 ====== ============================== ================= ==========================
 
 Sign-off's passing runs read the same grids: the SPECIALNETS sections of
 their ``layout/final.def`` (engine ``engine_route_2`` at commit ``a430a8c``,
-top ``top_route_9`` on the tree of commit ``9e39a15``) have the same
-digests. The top's grid is the one of ``top_route_8``, whose DEF had the
-same digest: removing one inverter changed no supply shape. The digest
+top ``top_route_10`` at commit ``b86cd54``) have the same digests. The
+top's grid changed from ``top_route_9`` (``3f98162f...``) only in the east
+risers south of the channel, which are now drawn as two stripes each for
+the kit's slit rule (``runs/top_route_10.rst``). The digest
 is that of the lines from ``SPECIALNETS`` to ``END SPECIALNETS`` of the DEF
 (``sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' FILE | sha256sum``).
 
@@ -181,8 +182,8 @@ level  workload power      VDD (mV)     VSS (mV)     limit (mV)  worst density (
 ====== ======== ========== ============ ============ =========== =========================
 engine func     28.59 mW   1.40 / 1.74  1.94 / 2.42  7.2 / 9.0   43.2 (Via3 and Via4, VSS)
 engine mbist    26.48 mW   1.04 / 1.30  1.02 / 1.28  7.2 / 9.0   30.4 (TopVia1, VSS)
-top    func     123.33 mW  1.17 / 1.47  2.46 / 3.07  12.0 / 15.0 60.3 (TopVia1, VSS)
-top    mbist    111.08 mW  1.20 / 1.51  2.24 / 2.80  12.0 / 15.0 55.0 (TopVia1, VSS)
+top    func     123.19 mW  1.18 / 1.48  2.45 / 3.07  12.0 / 15.0 60.2 (TopVia1, VSS)
+top    mbist    111.07 mW  1.16 / 1.46  2.24 / 2.80  12.0 / 15.0 55.0 (TopVia1, VSS)
 ====== ======== ========== ============ ============ =========== =========================
 
 Every rail of both levels passes its drop share and every strap and via
@@ -201,11 +202,11 @@ BIST. The top's VSS in BIST, per tap:
 ====== ========= ========= ============== ==================
 tap    x (um)    y (um)    current (mA)   worst drop fed (mV)
 ====== ========= ========= ============== ==================
-VSS 0  723.00    1,911.24  20.770         2.15
-VSS 1  1,446.00  1,911.24  10.980         1.61
-VSS 2  2,169.00  1,911.24  19.298         2.00
-VSS 3  964.00    16.56     20.961         2.24
-VSS 4  1,928.00  16.56     20.560         2.07
+VSS 0  723.00    1,911.24  20.769         2.15
+VSS 1  1,446.00  1,911.24  10.979         1.61
+VSS 2  2,169.00  1,911.24  19.296         2.00
+VSS 3  964.00    16.56     20.955         2.24
+VSS 4  1,928.00  16.56     20.550         2.07
 ====== ========= ========= ============== ==================
 
 and per layer (density at 1.25 times):
@@ -213,14 +214,14 @@ and per layer (density at 1.25 times):
 ========== =============== ============ ===================================
 layer      worst drop (mV) density (%)  worst strap or via
 ========== =============== ============ ===================================
-Metal1     2.24            10.6         0.44 um rail at 1304.7, 1005.5
-Via1                       20.8         5 cuts at 1271.5, 884.5
+Metal1     2.24            11.0         0.44 um rail at 1304.7, 1005.5
+Via1                       18.7         2 cuts at 1334.9, 1005.5
 Metal2     2.16            0.7          9.00 um bar at 1644.6, 972.5
-Via2                       12.3         5 cuts at 1269.5, 884.5
+Via2                       12.2         6 cuts at 1335.3, 884.5
 Metal3     2.16            0.9          9.00 um bar at 1645.3, 972.0
-Via3                       11.4         6 cuts at 1335.3, 884.5
+Via3                       12.0         6 cuts at 1335.3, 884.5
 Metal4     2.16            1.0          9.00 um bar at 1640.3, 972.5
-Via4                       11.5         5 cuts at 1337.7, 884.5
+Via4                       12.1         5 cuts at 1337.7, 884.5
 Metal5     2.23            28.4         8.00 um jumper at 965.5, 42.1
 TopVia1                    55.0         6 cuts at 965.5, 58.2
 TopMetal1  2.24            3.6          24.00 um bar at 1914.3, 20.0

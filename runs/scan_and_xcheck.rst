@@ -21,7 +21,8 @@ targets took 6 s, 23 s and 1 s on a busy machine. They ran again, with the
 same chain lengths and results, on the top netlist of 00:36 UTC (md5
 ``978ae83dec62``, ``top_route_8``) at commit ``f75673b``, and on the final
 top netlist of 03:44 UTC (md5 ``9a6b058ad13a``, ``top_route_9``) at commit
-``bb235dc``.
+``bb235dc``, and on the top netlist of 08:16 UTC on 21 December (md5
+``4b40b7e0a43e``, ``top_route_10``) at commit ``07081d4``.
 
 Scan shift
 ----------

@@ -193,4 +193,15 @@ with the engines as black boxes, and found three markers::
 
 They are the two 50 um east risers south of the channel and the Metal5
 jumper at the foot of one of them, which ``flow/top/bars.tcl`` now draws
-as stripes.
+as stripes. On ``top_route_10`` the same run passed, in 21 minutes at four
+threads::
+
+   PASS  drc          3 of 3 items passed, 1257 s
+           note: black boxes, not checked inside: smc_engine (passed in build/signoff/smc_engine/report.json)
+           note: density was not checked
+
+The engines were black boxes there, as in sign-off, and the engine's own
+release run leaves the extra rules out above 10,000 cells, so inside the
+engine they rest on the engine's whole sign-off run of ``engine_route_2``,
+which ran them. No metal fill was added and the density rules were not
+run.
