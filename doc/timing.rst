@@ -273,9 +273,10 @@ repair's 0.05 ns margin at the south link's inputs came out at 0.042 ns
 once extracted. Flat hold there was +0.018 ns, 0.027 ns short of the
 +0.045 ns that the engines' own paths set. The inputs' ``-min`` delay
 therefore opens 0.04 ns early in the layout constraints, the shortfall with
-13 ps in hand, below the larger gap of 0.077 ns. With it flat hold at the
-ports is no worse than inside the engines, and the top carries 320 hold
-buffers.
+13 ps in hand. That is below the larger gap of that run (0.077 ns, slow)
+and equal to the larger gap of the final layout (0.040 ns, slow, against
+0.018 ns fast). With it flat hold at the ports is no worse than inside the
+engines, and the top carries 320 hold buffers (``top_route_10``).
 
 The engines' crossbar pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
