@@ -4,18 +4,18 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and a second set of cases was taken in later. The change of the clock plan
 for release 1.1 (one clock reference across the levels, ``doc/timing.rst``)
-was reviewed in the same way before its first layout run: DR-25 to DR-29
-are the cases the changed plan set itself, DR-30 to DR-35 that review's
-findings. Each row gives the failing
-case as it stood in the plan, its severity, the fix that the plan or the
-specification (``doc/plan.rst``, ``doc/interface.rst``) now carries, and the
-test or run that covers it. Top-level bench runs are named ``top:NAME``
-(``+test=NAME`` of ``tororo_smc_tb``), engine bench runs ``engine:NAME``
-(``smc_engine_tb``), and the protocol models are those of
-``doc/protocol_models.rst``. The status column gives the result of the
-covering test or run on the present design: ``passed``, ``open`` where the
-run has not been made or has missed (below), or ``part`` where only some of
-it has run. DR-19 and DR-20 are the counterexamples of the protocol models.
+was reviewed in the same way before its first layout run: DR-25 to DR-29 are
+the cases the changed plan set itself, DR-30 to DR-35 that review's
+findings. Each row gives the failing case as it stood in the plan, its
+severity, the fix that the plan or the specification (``doc/plan.rst``,
+``doc/interface.rst``) now carries, and the test or run that covers it.
+Top-level bench runs are named ``top:NAME`` (``+test=NAME`` of
+``tororo_smc_tb``), engine bench runs ``engine:NAME`` (``smc_engine_tb``),
+and the protocol models are those of ``doc/protocol_models.rst``. The status
+column gives the result of the covering test or run on the present design:
+``passed``, ``open`` where the run has not been made or has missed (below),
+or ``part`` where only some of it has run. DR-19 and DR-20 are the
+counterexamples of the protocol models.
 
 Since the first full pass, sign-off and the project's own checks have run
 on the final layouts, and every row below has passed but DR-29 and DR-35,
@@ -126,10 +126,10 @@ DR-29   medium   At top_place_4 the top delivered bar_step, csr_*, bist_* and Ea
                  engine's 2.0 ns input budget, and moving the top's registers before and after. The inputs that stay over 2.0 ns are an    runs/top_route_10.rst
                  takes setup from engine-to-top paths.                        open item.
 DR-30   serious  cfg_clk has only the top's registers, so trimming the top    The move is stated as an interface change of the register    flat timing of the release     passed
-                 moves its published latency from 2.517 to about 2.29 ns      port, and the integration notes take both clocks' latencies  run, integration notes
-                 (slow) and 1.017 to about 0.98 ns (fast); a master set up    from flat timing of the release layout.
-                 against the old figures sees the register port's outputs
-                 early.
+                 moves its published latency (2.517 ns slow, 1.017 ns fast)   port, and the integration notes take both clocks' latencies  run, integration notes
+                 by about the delay taken out, a quarter of a nanosecond at   from flat timing of the final layout (cfg_clk now 2.276 and
+                 the slow corner; a master set up against the old figures     0.945 ns).
+                 sees the register port's outputs early.
 DR-31   serious  The trim's one-load rule may leave only one small buffer,    Each change (removal or another drive strength) is timed and clock_trim.tcl in every top    passed
                  and a removed repeater can cost as much wire delay as it     taken back before one is kept, the flow stops on a gap over  run, make clock-report in make
                  saves; the flow then ends normally with the gap missed,      0.10 ns, and the clock report fails on any aim missed on the signoff
