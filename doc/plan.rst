@@ -286,6 +286,11 @@ therefore reaches every flip-flop and every SRAM control pin on a clock
 edge, as a timed path, and cannot catch a table write half done. The SRAMs
 are not reset, and their contents survive a reset of either domain.
 
+Both clocks share one reference across the levels: the top's own
+registers are clocked at the engines' mean arrival, so the block's mean,
+which chip integration balances to, and the top's own mean agree
+(``doc/timing.rst``, Port budgets across the levels).
+
 Clock gates use ``sg13g2_slgcp_1`` behind the wrapper ``smc_clock_gate``,
 with the test enable driven from ``scan_en``. Wide registers that load
 rarely, such as merge slots, queue entries and crossbar buffer entries, sit
@@ -366,6 +371,7 @@ same eight assertions now live in the testbench (``tb/smc_engine_checks.sv``),
 bound into the engine's modules and armed only after each module has seen a
 reset, and both testbenches run them (``runs/bench_checks.rst``). After the
 freeze the layouts changed only in the top's port repair, its grid, the
-engine's timing views and the removal of a gate that the top's placement
-left without loads, with the reasons in ``runs/top_route_5.rst`` to
-``runs/top_route_9.rst``; the RTL did not change again.
+engine's timing views, the removal of a gate that the top's placement
+left without loads and, for release 1.1, the trim of the top's clock trunk
+to the engines' arrival, with the reasons in ``runs/top_route_5.rst`` to
+``runs/top_route_10.rst``; the RTL did not change again.
