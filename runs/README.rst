@@ -45,12 +45,16 @@ the project's own checks across the levels are ``flat_timing.rst``,
 ``ir_report.rst``, ``engine_model_check.rst``, ``scan_and_xcheck.rst``,
 ``bist_netlist.rst``, ``bench_checks.rst`` and ``handoff.rst``.
 
-Both levels are signed off on ``engine_route_2`` and ``top_route_9``. The
-release run (``release_1_0.rst``) rebuilt both from a clean checkout of
-commit ``bb235dc`` with ``make signoff``, byte for byte in DEF and netlist,
-and ended SIGNOFF PASS at both levels with every project check passing;
-``signoff run --release`` passed on each level. Earlier whole runs that
-passed were ``engine_route_2`` at commit ``a430a8c`` and ``top_route_8`` at
+Both levels are signed off on ``engine_route_2`` and ``top_route_10``
+(release 1.1). The release run (``release_1_1.rst``) rebuilt both from a
+clean checkout of commit ``341b19d`` with ``make signoff``, byte for byte
+in the final netlists, and ended SIGNOFF PASS at both levels with every
+project check passing; ``signoff run --release`` passed on each level. An
+earlier clean run of ``f9940b2`` failed the top's ``record`` check only,
+because the figures of ``top_route_10`` were not yet recorded. Release 1.0
+was signed off on ``engine_route_2`` and ``top_route_9``
+(``release_1_0.rst``). Earlier whole runs that passed were
+``engine_route_2`` at commit ``a430a8c`` and ``top_route_8`` at
 ``1108fa6``. ``top_route_7`` passed sign-off too, but the project's
 current-density check failed on it, and ``top_route_8`` kept one inverter
 without loads (``top_route_9.rst``).
