@@ -45,8 +45,8 @@ design_figures    3         utilization, skew and latency figures
 ================= ========= =====================================================
 
 The engine's release run (below) shared the machine with the top's
-sign-off, and the top's release run with the IR report, so those two steps
-took longer than alone.
+sign-off, and the top's release run with the IR report and the start of
+the rebuild of release 1.0, so those steps took longer than alone.
 
 The final netlist of each level is byte for byte that of ``engine_route_2``
 and ``top_route_10`` in the working build (md5 of the top's netlist
@@ -129,6 +129,21 @@ wrote ``release: true``:
    SIGNOFF PASS tororo_smc: 32 passed; not applicable: frozen, faults
 
 Nothing is pending in ``signoff/pending``, and no ``tool:`` row was needed.
+
+Release 1.0 from its commit
+---------------------------
+
+While the release runs went on, commit ``bb235dc`` (release 1.0) was
+cloned into another empty folder beside the same locked limits, and
+``make signoff`` was run there too. It ended ``13 passed, 0 failed`` after
+108 minutes, with SIGNOFF PASS at both levels, the lock compared (3 of 3
+items) and the record check passing. Its final netlists are byte for byte
+those of ``runs/release_1_0.rst`` (md5 of the top's ``9a6b058ad13a``, of the
+engine's ``cefc919492bf``), and its top figures are 1.0's: setup +0.179 ns,
+hold +0.114 ns, cell area 2.7947e+05 um2 (279,468 um2 in the
+record), power 123.33 mW, and every project check passed. Release 1.0
+therefore still builds from its commit. No ``--release`` run was made on it
+this time.
 
 Release 1.0 against 1.1
 -----------------------

@@ -33,6 +33,8 @@ RTL freeze).
 
 Release 1.0 stays buildable from commit `bb235dc`: check that commit out
 into an empty folder and run `make signoff` there (`runs/release_1_0.rst`).
+Run so beside the release 1.1 run, it again passed with the same final
+netlists (`runs/release_1_1.rst`, Release 1.0 from its commit).
 
 ## Targets and results
 
