@@ -60,6 +60,28 @@ top-extra-drc:
 	test $$(grep -c '"$(EXTRA_DRC_WORK)/tororo_smc' $(EXTRA_DRC_WORK)/tororo_smc.toml) -eq 2
 	signoff run $(EXTRA_DRC_WORK)/tororo_smc.toml --only drc --out $(EXTRA_DRC_WORK)/signoff -j 4
 
+# Step count ECO of release 1.2: the patches under eco/step_count are applied
+# to a copy of the sources, constraints, synthesis script, testbench and
+# model, so that rtl/, tb/ and model/ keep release 1.1's content.
+ECO_WORK = build/eco/step_count
+ECO_SOURCES = $(ECO_WORK)/src
+ECO_PATCHES = $(sort $(wildcard eco/step_count/*.patch))
+ECO_COPIED = $(wildcard rtl/*.sv constraints/* tb/*.sv tb/*.svh model/*.sv) tools/synth.tcl
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_COPIED)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)/rtl $(ECO_SOURCES)/constraints $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $(ECO_SOURCES)/tools
+	cp rtl/*.sv $(ECO_SOURCES)/rtl/
+	cp constraints/* $(ECO_SOURCES)/constraints/
+	cp tb/*.sv tb/*.svh $(ECO_SOURCES)/tb/
+	cp model/*.sv $(ECO_SOURCES)/model/
+	cp tools/synth.tcl $(ECO_SOURCES)/tools/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
@@ -72,4 +94,5 @@ include tools/top_pnr.mk
 include tools/reports.mk
 include tools/sim.mk
 include tools/handoff.mk
+include tools/eco.mk
 include tools/engine_pnr.mk

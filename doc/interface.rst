@@ -256,7 +256,7 @@ address         name   type function
                 W1C         bit 8 north drop, bit 9 south drop
 0x0010          BAR    RO   bits 3:0 core flags (1111 after reset),
                             bits 7:4 engine idle, bit 8 ``bar_done``,
-                            bit 9 timestep parity
+                            bit 9 timestep parity, bits 31:16 ``steps``
 0x0014          BISTC  WO   bit 0 ``start``: writing 1 starts a BIST run
 0x0018          BISTS  RO   bit 0 running, bit 1 done, bit 2 fail,
                             bits 31:16 failing memories
@@ -266,6 +266,18 @@ address         name   type function
 =============== ====== ==== ===============================================
 
 Fields not listed read as 0 and ignore writes. All RW registers reset to 0.
+
+``BAR.steps`` is the number of step tokens that the barrier has taken since
+the last core reset, modulo 65,536. It wraps from 0xFFFF to 0 and is 0 after
+a core reset. Bit 16 is the count's bit 0, so it always equals bit 9. A
+token on ``bar_step`` in cycle t is counted at the clock edge that ends cycle
+t+1, so the new count stands from cycle t+2 on, the cycle in which
+``corek_step`` is high. A register read takes its data in the core clock
+cycle that starts at the ``cfg_clk`` edge where its address handshake
+completes (ARVALID and ARREADY both high). A read whose data is taken in
+cycle t+2 or later returns the new count, and one taken in cycle t+1 or
+earlier the old one. For example, a read taken in the very cycle of the
+token (t) returns the count without it.
 ``BISTC`` reads as 0. In ``BISTS``, bit 16+4k+m stands for memory m of
 engine k (m = 0 and 1 pointer banks 0 and 1, m = 2 and 3 fan-out banks 0 and
 1). Bits 1 and 2 are ``mbist_done`` and ``mbist_fail``. A start clears
@@ -309,6 +321,8 @@ two entries of one spike, one core and       one flit carries both ranges
 window
 entries of two spikes, one core and window   two flits, one per spike, whatever the back-pressure
 BIST start while a run is in progress        ignored
+``bar_step`` and a ``BAR`` read whose data   the read returns the count without that token;
+is taken in the same or the next cycle       a read taken two cycles later includes it
 BISTC start and ``mbist_mode`` rise together one run
 access in the first cycle after a reset      served normally
 ============================================ =================================================
@@ -330,8 +344,9 @@ event                            outcome
 ``cfg_rst_n`` alone              the AXI4-Lite port drops any transaction in
                                  progress and gives no response for it; a table or
                                  register access already passed to the core domain
-                                 completes there. Routing, link state and traffic go
-                                 on; ``cfg_clk`` runs on unchanged
+                                 completes there. Routing, link state, traffic and
+                                 the core-domain registers (``BAR.steps`` included)
+                                 go on; ``cfg_clk`` runs on unchanged
 both                             everything above; ``cfg_clk`` follows ``clk``
                                  while both are asserted and divides again after
 ================================ ==================================================
