@@ -1,0 +1,134 @@
+Step count ECO: testbench and reference model
+=============================================
+
+Release 1.2 adds ``BAR.steps`` (bits 31:16) to the released top. The
+testbench side of that change is ``eco/step_count/bench.patch``, which
+``make eco-sources`` applies to copies of ``tb/`` and ``model/`` beside the
+patched RTL. It was written from the interface specification (Registers,
+Where requests meet, Resets), and the locked bench and model stay as they
+are.
+
+Without the patch, two runs of the top bench fail on the patched RTL at
+their first ``BAR`` read, because the read now carries the count::
+
+   run/test=barrier: ERROR cycle 1004: read of 0010: 001401ff, expected 000001ff
+   run/test=group_reset: ERROR cycle 3530: read of 0010: 000103ff, expected 000003ff
+
+Model and checks
+----------------
+
+The reference model gains a step count (``smc_barrier_model``), which a
+core reset clears. The bench feeds it every token it gives on ``bar_step``
+and lets a token reach the count two cycles later. It also notes the cycle
+in which each read takes its data, which is the cycle after the
+``cfg_clk`` edge of the address handshake, and keeps the model's count of
+that cycle. Every ``BAR`` read then compares bits 31:16 with that count
+and bit 16 with bit 9. The patch adds no run. The new checks sit in the
+existing ones:
+
+================ ==============================================================
+run              what it adds
+================ ==============================================================
+``barrier``      The count after each group of steps. A token given in the very
+                 cycle where a read takes its data, which must return the old
+                 count. Then 65,536 tokens, one every other cycle, without
+                 waiting for ``bar_done``, while ``BAR`` is read back to back.
+                 The count reads 0xFFFF before the wrap, 0 after it and its
+                 starting value at the end. The train slips by one cycle
+                 halfway, so reads meet tokens at both phases of ``cfg_clk``
+                 and the bench fails unless some reads took their data in the
+                 cycle of a token and one and two cycles after it (6,553,
+                 6,554 and 6,553 reads).
+``reset_core``   Five steps before the traffic, then the core reset in
+                 mid-traffic. A ``BAR`` read offered during the reset must not be
+                 taken before the release, and returns a count of 0. It takes
+                 its data 6 cycles after ``rst_n`` rises.
+``reset_cfg``    Seven steps before the traffic. After the reset sweep, with
+                 traffic still outstanding, a ``BAR`` read is offered during a
+                 configuration reset and must return 7 once it is taken. It
+                 takes its data 8 cycles after ``cfg_rst_n`` rises.
+``regs``,        The existing ``BAR`` reads now also check the count (0 after
+``group_reset``  reset, 1 after the step that follows the group's reset).
+================ ==============================================================
+
+Steps are given before the traffic starts, because a token changes the
+parity of the flits in flight and the bench can't tell which flits see it.
+
+The barrier monitor kept only the cycle of the last token. With a token
+every other cycle that rejected a correct ``core_step``, so it now keeps a
+short history of tokens. A second change came from the new read in
+``reset_core``. It moved the second core reset by a few cycles, so the reset
+caught core 1 with lanes valid and ready low. The monitor flagged
+``core 1 lanes changed while ready was low``. A core reset loses the flits
+in the block, so that check is now left out while ``rst_n`` is low.
+
+Run time
+--------
+
+Sign-off gives all runs together 40 s. The wrap adds 131,072 cycles to
+``barrier``, which now takes 132,202 cycles.
+
+=================================== ======================= ======================
+figure                              before (``so_bench_0``) after (``so_bench_1``)
+=================================== ======================= ======================
+``rtl_simulation_s``                2.885 s                 8.439 s
+bench check, build included         37.8 s                  44.0 s
+longest run                         32,698 cycles (bist)    132,202 cycles (barrier)
+=================================== ======================= ======================
+
+Before the patch, ``barrier`` and ``group_reset`` stopped at their first
+failed read (1,008 and 3,530 cycles), so the "before" figure is low. The run
+with coverage and mutants gave 8.739 s.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/tororo_smc_step_count.toml --only
+design,bench,coverage,mutants`` on the patched RTL (``so_mut_1``):
+
+======================== =========================== ===========
+item                     result                      bar
+======================== =========================== ===========
+lines                    99.71 % (690 of 692)        90 %
+branches                 99.63 % (271 of 272)        90 %
+mutants, all modules     30 of 30 (3 equivalent)     85 %
+mutants, control logic   20 of 20                    70 %
+======================== =========================== ===========
+
+The uncovered lines are ``smc_link.sv`` lines 74 and 75.
+The draw held no mutant in ``u_barrier.steps``, and its one mutant in the
+hub's read word (``engine_waiting`` stuck at 0, for ``hub_rdata``) was caught.
+Mutants 11 (``select_bar``) and 18 (``step_after``) were caught by
+``group_reset``.
+
+Broken copies
+-------------
+
+To see the new checks fail, we ran all twelve runs in the simulator on three
+copies of the patched RTL outside the repository, each with one fault in
+``smc_barrier``.
+
+================================= ============== ======================================================
+fault                             failing runs   first failure
+================================= ============== ======================================================
+count cleared only when both      reset_core     read of BAR: steps 0004, expected 0000
+resets are asserted, not by the
+core reset alone
+count also cleared by the         reset_cfg      read of BAR: steps 0001, expected 0007
+configuration reset
+count and its bit 9 one cycle     barrier        read of BAR: steps 0017, expected 0018
+late (new count from t+3)
+================================= ============== ======================================================
+
+Every other run passed on each copy. A copy that never clears the count
+fails in every run that reads ``BAR`` in the simulator, because the
+count then starts unknown.
+
+Not checked
+-----------
+
+The bench gives tokens one cycle apart at the closest, because the interface
+defines ``bar_step`` as a one-cycle token. Tokens on consecutive cycles are
+not tested. The number of cycles until a read is taken after a reset is
+printed but not bounded, because the interface gives no figure for it. The
+gate-level runs of the patched bench were not run here.
