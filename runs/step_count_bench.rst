@@ -101,6 +101,14 @@ hub's read word (``engine_waiting`` stuck at 0, for ``hub_rdata``) was caught.
 Mutants 11 (``select_bar``) and 18 (``step_after``) were caught by
 ``group_reset``.
 
+To reach the new logic, we also drew with ``--seed 7`` (``so_mut_2``). It
+caught 27 of 30 over all modules and 15 of 20 in control logic, above both
+bars. Its mutant 94 (``engine_step`` inverted as the condition of the
+``steps`` update) was caught by ``group_reset``. The eight survivors of that
+draw all lie in logic of release 1.1 (the expansion queue, the south link,
+the walker, the BIST controller and the hub's write strobe), and none in
+the count or the ``BAR`` read word. They were not followed up here.
+
 Broken copies
 -------------
 
