@@ -132,11 +132,81 @@ Every other run passed on each copy. A copy that never clears the count
 fails in every run that reads ``BAR`` in the simulator, because the
 count then starts unknown.
 
+First cycle after a reset, and steps during a configuration reset
+------------------------------------------------------------------
+
+Two cases of the interface were still untested, and both now sit in
+existing runs. A third addition sweeps a lone token across a read.
+
+================ ==============================================================
+run              what it adds
+================ ==============================================================
+``group_reset``  A second core reset of the idle group at the end, with a token
+                 in the first cycle after it. That is the third cycle with
+                 ``rst_n`` high, because the synchronizer's second stage
+                 releases at the second edge. ``BAR`` must read 0x03FF with a
+                 count of 1, and ``bar_done`` must stay low until the cores
+                 report done. The monitor checks ``bar_done`` low one cycle
+                 after the token and ``corek_step`` two cycles after it.
+``reset_cfg``    Three tokens at both phases of ``cfg_clk`` while
+                 ``cfg_rst_n`` alone is low, after the traffic has drained. A
+                 ``BAR`` read after the reset must return 10 (7 before).
+``barrier``      Twelve reads, each with one lone token, whose data cycles
+                 fall 5 cycles before to 6 cycles after the token. Reads from
+                 2 cycles after the token on must include it, and the bench
+                 fails unless every offset from -3 to +3 was seen.
+================ ==============================================================
+
+The wrap's train already meets reads at 0, 1 and 2 cycles after a token, but
+with a token every other cycle each read also has tokens at the other
+offsets, so the sweep uses lone tokens.
+
+To be sure that the token in ``group_reset`` falls in the first cycle after
+the reset, we moved it one cycle earlier in a scratch copy of the bench. The
+patched RTL then ignored it, as it must for a token during the reset, and the
+run failed with ``core 0 step 0, 2 cycles after bar_step``.
+
+``signoff run signoff/tororo_smc_step_count.toml --only
+design,bench,coverage,mutants`` passed all four checks (``so_bench2_1``):
+
+=================================== ======================= ======================
+figure                              ``so_bench_1``          ``so_bench2_1``
+=================================== ======================= ======================
+``rtl_simulation_s`` (limit 40 s)   8.439 s                 7.030 s
+bench check, build included         44.0 s                  48.0 s
+``barrier``                         132,202 cycles          132,410 cycles
+``reset_cfg``                       5,958 cycles            5,992 cycles
+``group_reset``                     3,530 cycles            3,586 cycles
+=================================== ======================= ======================
+
+``so_bench2_1`` also ran coverage and mutants, as ``so_mut_1`` did (8.739 s).
+Its coverage (690 of 692 lines, 271 of 272 branches) and mutants (30 of 30
+caught with 3 equivalent, 20 of 20 in control logic) match ``so_mut_1``.
+We then ran all twelve runs in the simulator on the patched RTL and on three
+broken copies of it outside the repository. The patched RTL passed every run.
+
+================================= ============== ======================================================
+fault                             failing runs   first failure
+================================= ============== ======================================================
+count held while the              reset_cfg      read of BAR: steps 0007, expected 000a
+configuration reset is asserted
+token in the first cycle after a  group_reset    read of BAR: 000001ff, expected 03ff in bits 15:0,
+core reset not counted (flags and                and steps 0000, expected 0001
+``corek_step`` as usual)
+count one cycle early (new count  barrier        read of BAR: steps 001b, expected 001a (cycle 1,170,
+from t+1)                                        the sweep's read 1 cycle after its token)
+================================= ============== ======================================================
+
+Every other run passed on each copy. The bench before this change passed all
+twelve runs on the first two copies, and caught the third only in the train,
+at cycle 66,598.
+
 Not checked
 -----------
 
 The bench gives tokens one cycle apart at the closest, because the interface
 defines ``bar_step`` as a one-cycle token. Tokens on consecutive cycles are
-not tested. The number of cycles until a read is taken after a reset is
-printed but not bounded, because the interface gives no figure for it. The
+not tested, and the bench gives no token in the last cycle of a core
+reset. The number of cycles until a read is taken after a reset is printed
+but not bounded, because the interface gives no figure for it. The
 gate-level runs of the patched bench were not run here.

@@ -203,7 +203,7 @@
  
      // a late flit from a link lowers bar_done until its events leave
      links_up(1'b1, 1'b0, 1'b0);
-@@ -1361,14 +1429,16 @@
+@@ -1361,14 +1429,17 @@
      cycles(30);
      if (bar_done !== 1'b0)
        fail("a done in the step's own cycle was counted");
@@ -218,11 +218,12 @@
 -    axi.read_expect(ADDR_BAR, {22'd0, 1'(bar_steps % 2), 1'b1, 4'hf, 4'hf});
 +    read_bar({6'd0, 1'(bar_steps % 2), 1'b1, 4'hf, 4'hf});
 +    step_meets_read();
++    step_read_sweep();
 +    step_count_wrap();
      cycles(4);
      for (int core = 0; core < 4; core++)
        if (step_pulses[core] != bar_steps)
-@@ -1376,6 +1446,87 @@
+@@ -1376,6 +1447,129 @@
                         step_pulses[core], bar_steps));
    endtask
  
@@ -249,6 +250,48 @@
 +    check_steps();
 +    pulse_done(4'b1111);
 +    wait_bar_done(1'b1, 20, "token with a BAR read");
++  endtask
++
++  // A lone token at each offset of a BAR read's data cycle from the token,
++  // -3 to +3 cycles. Only reads from offset 2 on include the token.
++  task automatic step_read_sweep();
++    logic [15:0] old_steps;
++    int token_cycle;
++    int offset;
++    int lowest = 1000;
++    int highest = -1000;
++    bit offset_seen [-3:3];
++    for (offset = -3; offset <= 3; offset++)
++      offset_seen[offset] = 1'b0;
++
++    for (int delay = 0; delay < 12; delay++) begin
++      old_steps = barrier_model.steps;
++      axi.next_edge();
++      fork
++        read_bar(16'h0, 16'h0);
++        begin
++          cycles(delay);
++          token_cycle = cycle + 1;
++          pulse_step();
++        end
++      join
++      offset = read_data_cycle - token_cycle;
++      lowest = offset < lowest ? offset : lowest;
++      highest = offset > highest ? offset : highest;
++      if (offset >= -3 && offset <= 3)
++        offset_seen[offset] = 1'b1;
++      if (read_steps !== old_steps + 16'(offset >= STEP_DELAY))
++        fail($sformatf("bench: count %h for a read %0d cycles after a token, %h before it",
++                       read_steps, offset, old_steps));
++      cycles(STEP_DELAY);
++      pulse_done(4'b1111);
++      wait_bar_done(1'b1, 20, "lone token and a BAR read");
++    end
++
++    $display("barrier: lone tokens met BAR reads at offsets %0d to %0d", lowest, highest);
++    for (offset = -3; offset <= 3; offset++)
++      if (!offset_seen[offset])
++        fail($sformatf("bench: no BAR read took its data %0d cycles after a lone token", offset));
 +  endtask
 +
 +  // Tokens every other cycle, without waiting for bar_done. The train slips
@@ -310,7 +353,7 @@
    // register map
    task automatic test_regs();
      logic [31:0] data;
-@@ -1388,7 +1539,7 @@
+@@ -1388,7 +1582,7 @@
      axi.read_expect(ADDR_GROUP, 32'h0);
      axi.read_expect(ADDR_LINK, 32'h0);
      axi.read_expect(ADDR_LINKST, 32'h0);
@@ -319,7 +362,7 @@
      axi.read_expect(ADDR_BISTC, 32'h0);
      axi.read_expect(ADDR_BISTS, 32'h0);
      for (int engine = 0; engine < 4; engine++)
-@@ -1408,7 +1559,7 @@
+@@ -1408,7 +1602,7 @@
      axi.write_expect(ADDR_BISTS, 32'hffff_ffff, 4'hf, RESP_SLVERR);
      axi.write_expect(ADDR_BISTC, 32'h0, 4'hf, RESP_OKAY);
      axi.read_expect(ADDR_ID, 32'h534D_4331);
@@ -328,7 +371,7 @@
      axi.read_expect(ADDR_BISTS, 32'h0);
  
      // partial strobes: registers refuse them, tables honour them
-@@ -1669,16 +1820,31 @@
+@@ -1669,16 +1863,31 @@
        fail("no request was caught by the core reset");
    endtask
  
@@ -360,7 +403,7 @@
  
      // mid-traffic, with the north partner holding its buffer and both sending
      busy_cores(80, 400);
-@@ -1690,10 +1856,20 @@
+@@ -1690,10 +1899,20 @@
      assert_core_reset();
      cycles(4);
  
@@ -382,7 +425,7 @@
          axi.read_expect(ADDR_GROUP, 32'h0);
          if (axi.read_taken_time <= released)
            fail("GROUP read taken while the core domain was in reset");
-@@ -1703,6 +1879,7 @@
+@@ -1703,6 +1922,7 @@
          cycles(16);
          partner_hold[0] = 1'b0;
          released = $realtime;
@@ -390,10 +433,11 @@
          rst_n = 1'b1;
          flush_expected();
          // spike in the first cycle after the reset
-@@ -1761,10 +1938,13 @@
+@@ -1761,10 +1981,14 @@
    task automatic test_reset_cfg();
      logic [31:0] data;
      logic [1:0] response;
++    logic [15:0] old_steps;
 +    realtime released;
 +    int release_cycle;
      watchdog_cycles = 10000;
@@ -404,7 +448,7 @@
      busy_cores(85, 250);
      inject_partner_flits(60, 1'b1, 1'b1);
      cycles(150);
-@@ -1792,6 +1972,29 @@
+@@ -1792,6 +2016,29 @@
        axi.read_expect(pointer_address(3, 7 - phase), engine_model[3].pointer[7 - phase]);
      end
  
@@ -434,7 +478,33 @@
      // access in the first cycle after the reset; routing kept
      axi.read_expect(ADDR_GROUP, 32'h2);
      axi.read_expect(ADDR_LINK, 32'h7);
-@@ -1933,7 +2136,7 @@
+@@ -1816,6 +2063,25 @@
+     wait_drained(8000);
+     check_empty();
+     axi.read_expect(ADDR_LINKST, 32'h0000_000f, RESP_OKAY, 32'h0000_030f);
++
++    // Tokens during a configuration reset, at both phases of cfg_clk, are
++    // counted, because the core domain goes on. A BAR read after the reset
++    // returns them.
++    old_steps = barrier_model.steps;
++    cfg_rst_n = 1'b0;
++    cfg_reset_cycle = cycle;
++    for (int step = 0; step < 3; step++) begin
++      cycles(3 + step);
++      pulse_step();
++    end
++    cycles(4);
++    cfg_rst_n = 1'b1;
++    read_bar(16'h0, 16'h0);
++    if (read_steps !== old_steps + 16'd3)
++      fail($sformatf("bench: count %h after three steps during the configuration reset, %h before",
++                     read_steps, old_steps));
++    pulse_done(4'b1111);
++    wait_bar_done(1'b1, 20, "steps during a configuration reset");
+   endtask
+ 
+   // partner group reset with the block's link buffer full
+@@ -1933,7 +2199,7 @@
      wait_bar_done(1'b1, 30, "group idle after its reset");
      if (discarded_dones != 0)
        fail("bench: a done pulse fell in the discard window");
@@ -443,7 +513,7 @@
      axi.read_expect(ADDR_GROUP, 32'h0);
      axi.read_expect(ADDR_LINK, 32'h0);
  
-@@ -1958,7 +2161,7 @@
+@@ -1958,10 +2224,29 @@
      pulse_step();
      cycles(STEP_DELAY);
      last_done(4'b1111, "first step after the reset");
@@ -452,3 +522,25 @@
      $display("group_reset: link flits out %0d %0d, in %0d %0d; highest partner credit count %0d",
               received_link_flits[0], received_link_flits[1], injected_link_flits[0],
               injected_link_flits[1], max_partner_credits);
++
++    // A second reset of the idle group, with a token in the first cycle
++    // after it. The synchronizer releases the core domain at the second edge
++    // after rst_n rises, so that is the third cycle with rst_n high. The
++    // token is counted and clears the flags that the reset set.
++    assert_core_reset();
++    cycles(10);
++    rst_n = 1'b1;
++    flush_expected();
++    cycles(2);
++    pulse_step();
++    cycles(30);
++    if (bar_done !== 1'b0)
++      fail("bar_done high before the cores reported the step after the reset");
++    last_done(4'b1111, "token in the first cycle after the reset");
++    read_bar(16'h03ff);
++    if (read_steps !== 16'd1)
++      fail($sformatf("bench: count %h after a token in the first cycle after the reset",
++                     read_steps));
+   endtask
+ 
+   // Test mode bypasses the reset synchronizers, so a reset acts at the next
