@@ -12,6 +12,8 @@ REPORTS_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 REPORTS_ENGINE_FINAL ?= $(REPORTS_PROJECT)/build/engine/final
 REPORTS_TOP_FINAL ?= $(REPORTS_PROJECT)/build/top/final
 REPORTS_SIGNOFF ?= $(REPORTS_PROJECT)/build/signoff
+REPORTS_SIGNOFF_ENGINE ?= $(REPORTS_SIGNOFF)/smc_engine
+REPORTS_SIGNOFF_TOP ?= $(REPORTS_SIGNOFF)/tororo_smc
 
 # Placed databases, used until a level is final
 REPORTS_ENGINE_PLACED ?= $(REPORTS_PROJECT)/build/engine/place/results/ihp-sg13g2/smc_engine/base/3_place.odb
@@ -40,15 +42,15 @@ flat-timing-views:
 	        || { tail -5 $(REPORTS_WORK)/views/tororo_smc.log; exit 1; }; \
 	fi
 
-# $(call reports_views,LEVEL,FINAL_FOLDER,CORNER,RESULTS) sets netlist and
-# spef for one level in the shell: the final netlist with sign-off's
-# extraction of the corner when that is newer, else the final SPEF (or the
-# flow's own beside the final database), else the placed views
+# $(call reports_views,LEVEL,FINAL_FOLDER,CORNER,RESULTS,SIGNOFF_FOLDER) sets
+# netlist and spef for one level in the shell: the final netlist with
+# sign-off's extraction of the corner when that is newer, else the final
+# SPEF (or the flow's own beside the final database), else the placed views
 reports_views = \
 	if [ -f $(2)/$(1).v ]; then \
 	    netlist=$(2)/$(1).v; spef=$(2)/$(1).spef; \
 	    [ -f $$spef ] || spef=$(4)/6_final.spef; \
-	    for extracted in $(REPORTS_SIGNOFF)/$(1)/parasitics/$(3)_*.spef; do \
+	    for extracted in $(5)/parasitics/$(3)_*.spef; do \
 	        if [ -f $$extracted ] && [ $$extracted -nt $$netlist ]; then spef=$$extracted; fi; \
 	    done; \
 	else \
@@ -57,6 +59,8 @@ reports_views = \
 
 FLAT_MODES ?= func shift mbist
 FLAT_CORNERS ?= slow fast
+FLAT_SETUP_MIN_NS ?= 0
+FLAT_HOLD_MIN_NS ?= 0
 
 # Setup and hold of every mode and corner, one session each; every session
 # runs, and the target fails if any of them failed or missed
@@ -64,9 +68,9 @@ flat-timing: flat-timing-views
 	mkdir -p $(REPORTS_WORK)/flat
 	rm -f $(REPORTS_WORK)/flat/summary.txt $(REPORTS_WORK)/flat/arrival.txt $(REPORTS_WORK)/flat/failed.txt
 	@for corner in $(FLAT_CORNERS); do \
-	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$${corner},$(dir $(REPORTS_ENGINE_PLACED))); \
+	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$${corner},$(dir $(REPORTS_ENGINE_PLACED)),$(REPORTS_SIGNOFF_ENGINE)); \
 	    engine_netlist=$$netlist; engine_spef=$$spef; \
-	    $(call reports_views,tororo_smc,$(REPORTS_TOP_FINAL),$${corner},$(dir $(REPORTS_TOP_PLACED))); \
+	    $(call reports_views,tororo_smc,$(REPORTS_TOP_FINAL),$${corner},$(dir $(REPORTS_TOP_PLACED)),$(REPORTS_SIGNOFF_TOP)); \
 	    top_netlist=$$netlist; top_spef=$$spef; \
 	    clock_tree=0; \
 	    if [ -f $(REPORTS_ENGINE_FINAL)/smc_engine.v ] && [ -f $(REPORTS_TOP_FINAL)/tororo_smc.v ]; then clock_tree=1; fi; \
@@ -75,6 +79,7 @@ flat-timing: flat-timing-views
 	        rm -rf $(REPORTS_WORK)/flat/$${mode}_$$corner; \
 	        env PROJECT_DIR=$(REPORTS_PROJECT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	            FLAT_REPORTS=$(REPORTS_WORK)/flat/$${mode}_$$corner FLAT_CLOCK_TREE=$$clock_tree \
+	            FLAT_SETUP_MIN_NS=$(FLAT_SETUP_MIN_NS) FLAT_HOLD_MIN_NS=$(FLAT_HOLD_MIN_NS) \
 	            TOP_NETLIST=$$top_netlist TOP_SPEF=$$top_spef \
 	            ENGINE_NETLIST=$$engine_netlist ENGINE_SPEF=$$engine_spef \
 	            $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/flat_timing.tcl \
@@ -103,9 +108,9 @@ clock-report: flat-timing-views
 	rm -f $(REPORTS_WORK)/clock/failed.txt
 	@test -n "$(CLOCK_ENGINE_DELAY)" || { echo "flow/top/config.mk sets no TOP_ENGINE_CLOCK_NS"; exit 1; }
 	@for corner in $(CLOCK_CORNERS); do \
-	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$${corner},$(dir $(REPORTS_ENGINE_PLACED))); \
+	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$${corner},$(dir $(REPORTS_ENGINE_PLACED)),$(REPORTS_SIGNOFF_ENGINE)); \
 	    engine_netlist=$$netlist; engine_spef=$$spef; \
-	    $(call reports_views,tororo_smc,$(REPORTS_TOP_FINAL),$${corner},$(dir $(REPORTS_TOP_PLACED))); \
+	    $(call reports_views,tororo_smc,$(REPORTS_TOP_FINAL),$${corner},$(dir $(REPORTS_TOP_PLACED)),$(REPORTS_SIGNOFF_TOP)); \
 	    rm -rf $(REPORTS_WORK)/clock/$$corner; \
 	    echo "clock report $$corner: top $$netlist $$spef, engine $$engine_netlist $$engine_spef"; \
 	    env PROJECT_DIR=$(REPORTS_PROJECT) CLOCK_CORNER=$$corner CLOCK_REPORTS=$(REPORTS_WORK)/clock/$$corner \
@@ -146,15 +151,20 @@ IR_TOP_DEF ?= $(REPORTS_TOP_FINAL)/tororo_smc.def
 
 .PHONY: ir-activity ir-power ir-signoff-power ir-report ir-grid
 
+# The bench and the RTL that give the BIST activity, as a prefix of rtl/,
+# tb/ and model/; an ECO names its patched copy
+IR_SOURCES ?=
+
 ir-activity:
 	mkdir -p $(REPORTS_WORK)/sim
-	{ echo +define+FUNCTIONAL; grep -o '"rtl/[^"]*\.sv"' design.json | tr -d '"'; \
+	{ echo +define+FUNCTIONAL; grep -o '"rtl/[^"]*\.sv"' design.json | tr -d '"' | sed 's|^|$(IR_SOURCES)|'; \
 	  ls $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
-	  echo model/smc_model_pkg.sv; echo tb/smc_tb_pkg.sv; echo tb/smc_tb_axi.sv; echo tb/tororo_smc_tb.sv; \
+	  echo $(IR_SOURCES)model/smc_model_pkg.sv; echo $(IR_SOURCES)tb/smc_tb_pkg.sv; \
+	  echo $(IR_SOURCES)tb/smc_tb_axi.sv; echo $(IR_SOURCES)tb/tororo_smc_tb.sv; \
 	} > $(REPORTS_WORK)/sim/files.f
 	$(REPORTS_POPPY) +test=bist -vcd $(REPORTS_WORK)/sim/bist.vcd > $(REPORTS_WORK)/sim/bist.log 2>&1 \
 	    || { tail -5 $(REPORTS_WORK)/sim/bist.log; exit 1; }
@@ -184,8 +194,8 @@ ir-power: flat-timing-views ir-activity
 # Sign-off's workload powers: its instance table of each level, and at the
 # top every engine copy at the engine's own sign-off figure. They are copied,
 # so that a sign-off run that empties its folder leaves the last ones here.
-IR_SIGNOFF_ENGINE ?= $(REPORTS_SIGNOFF)/smc_engine
-IR_SIGNOFF_TOP ?= $(REPORTS_SIGNOFF)/tororo_smc
+IR_SIGNOFF_ENGINE ?= $(REPORTS_SIGNOFF_ENGINE)
+IR_SIGNOFF_TOP ?= $(REPORTS_SIGNOFF_TOP)
 
 ir-signoff-power:
 	mkdir -p $(REPORTS_WORK)/ir/power
@@ -215,15 +225,30 @@ IR_TOP_CONFIG = $(REPORTS_PROJECT)/signoff/tororo_smc.toml
 IR_FUNC_NOTE = sign-off's power run of the workload
 IR_MBIST_NOTE = the whole bist run of the bench
 
-# Both levels, every workload; each run goes on after a failure and the
-# target fails if any did
-ir-report: ir-signoff-power ir-power
+# Both levels, every workload, each its own target, so that make -j runs
+# them side by side; each run goes on after a failure and the report fails
+# if any did
+IR_RUNS = ir-engine-func ir-engine-mbist ir-top-func ir-top-mbist
+.PHONY: ir-start $(IR_RUNS)
+
+ir-start:
+	mkdir -p $(REPORTS_WORK)/ir
 	rm -f $(REPORTS_WORK)/ir/failed.txt
 	@echo "engine $(IR_ENGINE_DEF)"; echo "top $(IR_TOP_DEF)"
+
+ir-engine-func: ir-start ir-signoff-power
 	@$(call ir_level,engine,func,$(IR_ENGINE_DEF),0.6,$(IR_ENGINE_FUNC_POWER),$(IR_FUNC_NOTE),$(IR_ENGINE_CONFIG))
+
+ir-engine-mbist: ir-start ir-power
 	@$(call ir_level,engine,mbist,$(IR_ENGINE_DEF),0.6,$(REPORTS_WORK)/ir/power/engine/instances.tsv,$(IR_MBIST_NOTE),$(IR_ENGINE_CONFIG))
+
+ir-top-func: ir-start ir-signoff-power
 	@$(call ir_level,top,func,$(IR_TOP_DEF),1.0,$(IR_TOP_FUNC_POWER),$(IR_FUNC_NOTE),$(IR_TOP_CONFIG))
+
+ir-top-mbist: ir-start ir-power
 	@$(call ir_level,top,mbist,$(IR_TOP_DEF),1.0,$(REPORTS_WORK)/ir/power/top/instances.tsv,$(IR_MBIST_NOTE),$(IR_TOP_CONFIG))
+
+ir-report: $(IR_RUNS)
 	@if [ -f $(REPORTS_WORK)/ir/failed.txt ]; then \
 	    echo "ir report FAIL in" $$(paste -sd, $(REPORTS_WORK)/ir/failed.txt); exit 1; \
 	else echo "ir report PASS"; fi
@@ -259,7 +284,7 @@ ir-grid: ir-signoff-power
 # $(call figures_level,NAME,DB,SDC,SPEF,ENGINE_LIB_STEM)
 figures_level = \
 	for corner in slow fast; do \
-	    tree=0; case $(2) in *6_final.odb) tree=1 ;; esac; \
+	    tree=0; case $(2) in *6_final.odb|*/final/*.odb) tree=1 ;; esac; \
 	    engine_lib=""; [ -z "$(5)" ] || engine_lib=$(5)_$$corner.lib; \
 	    env FIGURES_NAME=$(1) FIGURES_DB=$(2) FIGURES_SDC=$(3) FIGURES_SPEF=$(4) FIGURES_CORNER=$$corner \
 	        FIGURES_CLOCK_TREE=$$tree FIGURES_ENGINE_LIB=$$engine_lib \
@@ -275,3 +300,34 @@ design-figures: flat-timing-views
 	@$(call figures_level,smc_engine,$(REPORTS_ENGINE_DB),$(REPORTS_PROJECT)/constraints/smc_engine.func.sdc,$(REPORTS_ENGINE_SPEF),)
 	@echo "top: $(REPORTS_TOP_DB)"
 	@$(call figures_level,tororo_smc,$(REPORTS_TOP_DB),$(REPORTS_PROJECT)/constraints/tororo_smc.func.sdc,$(REPORTS_TOP_SPEF),$(REPORTS_ENGINE_ABSTRACT)/smc_engine)
+
+# Step count ECO
+# The same reports on the ECO's layout, into a folder of their own. The
+# engine is release 1.1's, so only the top's views, its sign-off folder and
+# configuration, and the BIST bench's sources change. The flat bounds are
+# release 1.1's setup slack less 0.05 ns and its hold slack.
+REPORTS_ECO_FINAL ?= $(REPORTS_PROJECT)/build/eco/step_count/final
+REPORTS_ECO_DB ?= $(REPORTS_ECO_FINAL)/tororo_smc.odb
+REPORTS_ECO_SPEF ?= $(REPORTS_ECO_FINAL)/tororo_smc.spef
+REPORTS_ECO_SIGNOFF ?= $(REPORTS_SIGNOFF)/tororo_smc_step_count
+REPORTS_ECO_WORK ?= $(REPORTS_PROJECT)/build/reports_step_count
+REPORTS_ECO_CONFIG = $(REPORTS_PROJECT)/signoff/tororo_smc_step_count.toml
+REPORTS_ECO_SOURCES = build/eco/step_count/src/
+
+REPORTS_ECO = -f $(firstword $(MAKEFILE_LIST)) REPORTS_WORK=$(REPORTS_ECO_WORK) \
+	REPORTS_TOP_FINAL=$(REPORTS_ECO_FINAL) REPORTS_TOP_DB=$(REPORTS_ECO_DB) REPORTS_TOP_SPEF=$(REPORTS_ECO_SPEF) \
+	REPORTS_SIGNOFF_TOP=$(REPORTS_ECO_SIGNOFF) IR_TOP_CONFIG=$(REPORTS_ECO_CONFIG)
+
+.PHONY: flat-timing-eco clock-report-eco ir-report-eco design-figures-eco
+
+flat-timing-eco:
+	$(MAKE) $(REPORTS_ECO) flat-timing FLAT_SETUP_MIN_NS=0.584 FLAT_HOLD_MIN_NS=0.045
+
+clock-report-eco:
+	$(MAKE) $(REPORTS_ECO) clock-report
+
+ir-report-eco: eco-sources
+	$(MAKE) $(REPORTS_ECO) ir-report IR_SOURCES=$(REPORTS_ECO_SOURCES)
+
+design-figures-eco:
+	$(MAKE) $(REPORTS_ECO) design-figures

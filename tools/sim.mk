@@ -169,16 +169,17 @@ bist-netlist:
 XCHECK_DIR = $(SIM_DIR)/xcheck
 XCHECK_BENCH = $(SIM_PROJECT)/tests/xcheck
 XCHECK_SHARED = $(XCHECK_BENCH)/xcheck_pkg.sv $(XCHECK_BENCH)/xcheck_driver.sv
-XCHECK_RTL_FILES = smc_pkg.sv $(filter-out smc_pkg.sv,$(sort $(notdir $(wildcard $(SIM_PROJECT)/rtl/*.sv))))
+XCHECK_SOURCE ?= $(SIM_PROJECT)/rtl
+XCHECK_RTL_FILES = smc_pkg.sv $(filter-out smc_pkg.sv,$(sort $(notdir $(wildcard $(XCHECK_SOURCE)/*.sv))))
 xcheck_rtl = $(addprefix $(1)/,$(XCHECK_RTL_FILES))
 
 # $(call xcheck_drop,FILE,STATEMENT) copies the RTL with the first line that
 # holds STATEMENT alone taken out of FILE
 define xcheck_drop
 	rm -rf $(XCHECK_DIR)/broken_$(basename $(1))
-	cp -r $(SIM_PROJECT)/rtl $(XCHECK_DIR)/broken_$(basename $(1))
-	sed '0,/^ *$(2)$$/{//d}' $(SIM_PROJECT)/rtl/$(1) > $(XCHECK_DIR)/broken_$(basename $(1))/$(1)
-	test $$(diff $(SIM_PROJECT)/rtl/$(1) $(XCHECK_DIR)/broken_$(basename $(1))/$(1) | grep -c '^<') -eq 1 \
+	cp -r $(XCHECK_SOURCE) $(XCHECK_DIR)/broken_$(basename $(1))
+	sed '0,/^ *$(2)$$/{//d}' $(XCHECK_SOURCE)/$(1) > $(XCHECK_DIR)/broken_$(basename $(1))/$(1)
+	test $$(diff $(XCHECK_SOURCE)/$(1) $(XCHECK_DIR)/broken_$(basename $(1))/$(1) | grep -c '^<') -eq 1 \
 		|| { echo "xcheck: the reset line of $(1) was not found"; exit 1; }
 endef
 
@@ -186,9 +187,9 @@ xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
 	$(call sim_expect_pass,tororo_smc_xcheck_tb,$(XCHECK_DIR)/tororo_smc.log,$(XCHECK_SHARED) \
-		$(XCHECK_BENCH)/tororo_smc_xcheck_tb.sv $(call xcheck_rtl,$(SIM_PROJECT)/rtl),XCHECK)
+		$(XCHECK_BENCH)/tororo_smc_xcheck_tb.sv $(call xcheck_rtl,$(XCHECK_SOURCE)),XCHECK)
 	$(call sim_expect_pass,smc_engine_xcheck_tb,$(XCHECK_DIR)/smc_engine.log,$(XCHECK_SHARED) \
-		$(XCHECK_BENCH)/smc_engine_xcheck_tb.sv $(call xcheck_rtl,$(SIM_PROJECT)/rtl),XCHECK)
+		$(XCHECK_BENCH)/smc_engine_xcheck_tb.sv $(call xcheck_rtl,$(XCHECK_SOURCE)),XCHECK)
 	@echo "negative case: the register port's BVALID without its reset"
 	$(call xcheck_drop,smc_regs.sv,s_axil_bvalid <= 1.b0;)
 	$(call sim_expect_fail,tororo_smc_xcheck_tb,$(XCHECK_DIR)/broken_tororo_smc.log,$(XCHECK_SHARED) \
@@ -269,3 +270,22 @@ engine-checks:
 	$(call bench_checks,smc_engine_checks_neg,$(BENCH_DIR)/checks_engine,$(BENCH_ENGINE_FILES) $(SIM_PROJECT)/tests/cases/smc_engine_checks_neg.sv,test=burst,tb.dut)
 	$(call bench_checks,tororo_smc_checks_neg,$(BENCH_DIR)/checks_top,$(BENCH_TOP_FILES) $(SIM_PROJECT)/tests/cases/tororo_smc_checks_neg.sv,test=workload,tb.dut.u_engine2)
 	@echo "engine-checks: PASS"
+
+# Step count ECO
+# Scan and BIST on the ECO's netlist with the release's engine, and the
+# four-state check on the patched RTL, each with its negative cases, in a
+# folder of their own
+SIM_ECO_DIR ?= $(SIM_PROJECT)/build/h_sim_step_count
+NETLIST_ECO_TOP ?= $(SIM_PROJECT)/build/eco/step_count/final/tororo_smc.v
+SIM_ECO = -f $(firstword $(MAKEFILE_LIST)) SIM_DIR=$(SIM_ECO_DIR)
+
+.PHONY: scan-top-eco bist-netlist-eco xcheck-eco
+
+scan-top-eco:
+	$(MAKE) $(SIM_ECO) scan-top NETLIST_TOP=$(NETLIST_ECO_TOP)
+
+bist-netlist-eco:
+	$(MAKE) $(SIM_ECO) bist-netlist NETLIST_TOP=$(NETLIST_ECO_TOP)
+
+xcheck-eco: eco-sources
+	$(MAKE) $(SIM_ECO) xcheck XCHECK_SOURCE=$(SIM_PROJECT)/build/eco/step_count/src/rtl
