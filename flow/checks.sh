@@ -1,36 +1,40 @@
 #!/bin/bash
 # Runs one set of checks, every step of it even after a failure, and ends
 # with a line that counts them. "ci": sign-off's function checks of both
-# levels, every testbench run again with the engine's bound checks and their
-# negative runs, the engine's layout through global placement with its checks,
-# equivalence of that netlist, and the early constraint checks of each level.
-# "signoff": both levels rebuilt to GDS with their hand-off views, the whole
-# sign-off of each, and the project's own checks on the final layouts. The
-# engine's sign-off must end before the top's starts, because the top's
-# drc, lvs and levels read the engine's finished report.
+# levels and of the step count ECO, every testbench run again with the
+# engine's bound checks and their negative runs, the engine's layout through
+# global placement with its checks, equivalence of that netlist, and the
+# early constraint checks of each level. "signoff": both levels rebuilt to
+# GDS with their hand-off views, the step count ECO on the rebuilt top, the
+# whole sign-off of each, and the project's own checks on the final layouts.
 
 set -u
 cd "$(dirname "$0")/.."
 set_name=${1:-ci}
 log_dir=build/$set_name
 mkdir -p $log_dir
-passed=0
-failed=0
-failures=""
+rm -f $log_dir/*.status $log_dir/steps.txt
 
+# Each step prints one PASS or FAIL line as it ends and leaves its status in
+# a file, so that steps running side by side are counted at the end.
 step() {
     local name=$1
     shift
     local start=$SECONDS
+    echo $name >> $log_dir/steps.txt
     if "$@" > $log_dir/$name.log 2>&1; then
-        passed=$((passed + 1))
+        echo 0 > $log_dir/$name.status
         echo "PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-        tail -n 15 $log_dir/$name.log | sed 's/^/    /'
+        echo 1 > $log_dir/$name.status
+        printf '%s\n' "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:" \
+            "$(tail -n 15 $log_dir/$name.log | sed 's/^/    /')"
     fi
+}
+
+# steps in a lane of their own, in the background
+lane() {
+    "$@" &
 }
 
 case $set_name in
@@ -39,6 +43,9 @@ ci)
         --out build/ci/so_engine_function -j 4
     step top_function signoff run signoff/tororo_smc.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/so_top_function -j 4
+    step eco_sources make eco-sources
+    step eco_function signoff run signoff/tororo_smc_step_count.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/so_eco_function -j 4
     step bound_checks make bench-engine bench-top engine-checks
     step bound_checks_verilator env WORK=build/ci/bound_checks tests/cases/engine_checks.sh
     step synthesis make synth-engine synth-top
@@ -54,27 +61,70 @@ ci)
         --out build/ci/so_top_early -j 4
     ;;
 signoff)
+    # The engine's sign-off runs beside the layouts, views and simulations,
+    # and must end before either top's starts, because a top's drc, lvs and
+    # levels read its finished report. A top's sign-off takes about 30 GB, so
+    # the release's and the ECO's run one after the other, each beside the
+    # checks that read the one before.
     step engine_layout make synth-engine engine-final engine-abstract
+    lane step engine_signoff signoff run signoff/smc_engine.toml --out build/signoff/smc_engine -j 8
+    engine_signoff=$!
+
     step top_layout make synth-top top-final
+    eco_layout() {
+        step eco_layout make eco-layout
+        step eco_handoff make handoff-eco
+        step scan_eco make scan-top-eco
+        step bist_eco make bist-netlist-eco
+        step xcheck_eco make xcheck-eco
+    }
+    lane eco_layout
+    eco_lane=$!
     step handoff make handoff
-    step engine_signoff signoff run signoff/smc_engine.toml --out build/signoff/smc_engine -j 8
-    step top_signoff signoff run signoff/tororo_smc.toml --out build/signoff/tororo_smc -j 8
-    step engine_model make engine-model-check
     step scan_engine make scan-engine
     step scan_top make scan-top
     step bist_netlist make bist-netlist
     step xcheck make xcheck
+    wait $eco_lane $engine_signoff
+
+    step top_signoff signoff run signoff/tororo_smc.toml --out build/signoff/tororo_smc -j 8
+
+    lane step eco_signoff signoff run signoff/tororo_smc_step_count.toml \
+        --out build/signoff/tororo_smc_step_count -j 8
+    eco_signoff=$!
+    step engine_model make engine-model-check
     step flat_timing make flat-timing
     step clock_report make clock-report
-    step ir_report make ir-report
+    step ir_report make -j 4 -O ir-report
     step design_figures make design-figures
+    wait $eco_signoff
+
+    lane step ir_report_eco make -j 4 -O ir-report-eco
+    ir_eco=$!
+    step engine_model_eco make engine-model-check-eco
+    step flat_timing_eco make flat-timing-eco
+    step clock_report_eco make clock-report-eco
+    step design_figures_eco make design-figures-eco
+    wait $ir_eco
     ;;
 *)
     echo "unknown set of checks: $set_name"
     exit 2
     ;;
 esac
+wait
 
+passed=0
+failed=0
+failures=""
+for name in $(cat $log_dir/steps.txt); do
+    if [ "$(cat $log_dir/$name.status 2>/dev/null)" = 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+done
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

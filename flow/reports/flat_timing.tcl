@@ -83,8 +83,23 @@ report_checks -path_delay min -through [get_pins u_engine*/*] -group_path_count 
     -endpoint_path_count 1 -digits 3 > $reports/hold_paths_engine_ports.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 
-if {$setup_wns < 0 || $hold_wns < 0} {
-    puts "flat $mode $corner: FAIL, negative slack"
+# bounds
+# Negative slack always fails. A bound above 0 is judged to the picosecond,
+# as the summary prints slack, so that a bound taken from an earlier
+# summary passes that same figure.
+set setup_min 0.0
+set hold_min 0.0
+if {[info exists ::env(FLAT_SETUP_MIN_NS)]} { set setup_min $::env(FLAT_SETUP_MIN_NS) }
+if {[info exists ::env(FLAT_HOLD_MIN_NS)]} { set hold_min $::env(FLAT_HOLD_MIN_NS) }
+set misses {}
+if {$setup_wns < 0 || [format %.3f $setup_wns] < $setup_min} {
+    lappend misses [format "setup %.3f below %.3f ns" $setup_wns $setup_min]
+}
+if {$hold_wns < 0 || [format %.3f $hold_wns] < $hold_min} {
+    lappend misses [format "hold %.3f below %.3f ns" $hold_wns $hold_min]
+}
+if {[llength $misses]} {
+    puts "flat $mode $corner: FAIL, [join $misses {, }]"
     exit 1
 }
 puts "flat $mode $corner: PASS"
