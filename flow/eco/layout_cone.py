@@ -257,16 +257,26 @@ def main():
         if instance.master in macros or cells[instance.master].sequential:
             raise SystemExit('error: %s of the target is driven by %s, which the layout lacks'
                              % (net, instance.name))
+        cell = cells[instance.master]
+        inputs = {p: n for p, n in instance.pins.items() if cell.pins.get(p) == 'input'}
+
+        # A buffer of the target passes its input on, and the repair will
+        # buffer where the layout needs it
+        for input_net in inputs.values():
+            if not input_net.startswith("1'b") and target.literal(input_net) == literal:
+                result = realize(input_net, anchor)
+                realized[literal] = result
+                return result
+
         name = 'eco_' + short(instance.name)
         output = 'eco_net_' + short(net)
+        sources = {p: realize(n, anchor) for p, n in sorted(inputs.items())}
         new_cells.append((name, instance.master))
         new_nets.append(output)
         realized[literal] = output
         counts['copied'] += 1
-        cell = cells[instance.master]
-        for input_pin, direction in sorted(cell.pins.items()):
-            if direction == 'input':
-                connections.append((name, input_pin, realize(instance.pins[input_pin], anchor)))
+        for input_pin, source in sources.items():
+            connections.append((name, input_pin, source))
         for output_pin, connected in instance.pins.items():
             if cell.pins.get(output_pin) == 'output':
                 if connected != net:

@@ -32,6 +32,7 @@ foreach name [eco_read_list $::eco_layout/new_registers.txt] {
         [expr {[get_property $pin arrival_max_rise] - [get_property $anchor arrival_max_rise]}]]
 }
 lappend lines [format "%s %s %.3f anchor" $corner $::env(ECO_ANCHOR) [get_property $anchor arrival_max_rise]]
+lappend lines [format "%s func setup %.3f hold %.3f" $corner [worst_slack -max] [worst_slack -min]]
 eco_write_list $::eco_work/clock_arrivals_$corner.txt $lines
 utl::info ECO 60 [format "%s corner: clock arrivals of the ECO's registers within %.3f ns of the anchor's" \
     $corner $worst]

@@ -122,52 +122,117 @@ if {![dict exists $leaves [$anchor_leaf getName]]} {
     utl::error ECO 32 "[$anchor getName] hangs on no leaf of the top's trunk"
 }
 
-# Each new register takes the nearest leaf under the same parent as the
-# anchor's leaf that has fewer than eight sinks. Leaves of one parent are
-# balanced against each other by the tree builder, so their arrivals
-# differ least from the anchor's.
-set parent_net [[$anchor_leaf findITerm A] getNet]
-set siblings {}
+# A new register may take the nearest leaf within reach that has fewer than
+# eight sinks and an arrival near the anchor's, one new register a leaf.
+# Every added load delays the release's registers on that leaf, though:
+# four new registers on the sg13g2_buf_2 of clkbuf_leaf_51_clk made it
+# 0.08 ns late and cost paths from u_link_south.credit_returned 0.2 ns of
+# setup at sign-off, and one still cost 0.03 ns. The registers that take no
+# leaf share new leaf buffers, eight at most on each, each hung on the
+# parent of a leaf within the window. Arrivals are read at the slow corner
+# on the release's parasitics.
+eco_read_libraries slow
+read_spef $::env(ECO_START_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/tororo_smc.func.sdc
+set_propagated_clock [all_clocks]
+proc leaf_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            return [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+        }
+    }
+    return ""
+}
+set anchor_arrival [get_property [get_pins "[$anchor getName]/CLK"] arrival_max_rise]
+set window $::env(ECO_LEAF_WINDOW)
+set reach [expr {$::env(ECO_LEAF_REACH_UM) * $dbu}]
+set candidates {}
 dict for {name net} $leaves {
-    set leaf [$block findInst $name]
-    if {[[$leaf findITerm A] getNet] eq $parent_net} {
-        lappend siblings $leaf
+    set arrival [leaf_arrival $net]
+    if {$arrival ne "" && abs($arrival - $anchor_arrival) <= $window} {
+        lappend candidates [$block findInst $name]
     }
 }
-set added_leaves 0
+utl::info ECO 38 "[llength $candidates] leaves of the trunk within $window ns of the anchor's clock arrival"
+
+set taken {}
+set homeless {}
 foreach inst $new_flops {
     set best NULL
     set best_distance 0
-    foreach leaf $siblings {
+    foreach leaf $candidates {
         set net [[$leaf findITerm X] getNet]
-        if {[sinks $net] >= 8} {
+        if {[sinks $net] >= 8 || [dict exists $taken [$leaf getName]]} {
             continue
         }
         set distance [eco_distance [eco_centre $leaf] [eco_centre $inst]]
-        if {$best eq "NULL" || $distance < $best_distance} {
+        if {$distance <= $reach && ($best eq "NULL" || $distance < $best_distance)} {
             set best $leaf
             set best_distance $distance
         }
     }
     if {$best eq "NULL"} {
-        # A leaf of its own beside the anchor's, on the same parent
-        if {[sinks $parent_net] >= 8} {
-            utl::error ECO 33 "no room for a new leaf on [$parent_net getName]"
-        }
-        set best [odb::dbInst_create $block [$anchor_leaf getMaster] "eco_clock_leaf_$added_leaves"]
-        set leaf_net [odb::dbNet_create $block "eco_clock_leaf_${added_leaves}_net"]
-        $leaf_net setSigType CLOCK
-        [$best findITerm A] connect $parent_net
-        [$best findITerm X] connect $leaf_net
-        lassign [$anchor_leaf getLocation] x y
-        $best setLocation $x $y
-        $best setPlacementStatus PLACED
-        lappend siblings $best
-        incr added_leaves
+        lappend homeless $inst
+        continue
     }
     [$inst findITerm CLK] connect [[$best findITerm X] getNet]
+    dict set taken [$best getName] 1
     utl::info ECO 34 "[$inst getName] on [$best getName]\
         ([sinks [[$best findITerm X] getNet]] sinks, [format %.1f [expr {$best_distance / double($dbu)}]] um)"
+}
+
+# New leaves for the rest, in groups of eight along the longer side of
+# their spread
+set added_leaves 0
+set parents_used {}
+if {[llength $homeless]} {
+    set keyed {}
+    foreach inst $homeless {
+        lappend keyed [list {*}[eco_centre $inst] $inst]
+    }
+    set xs [lmap item $keyed {lindex $item 0}]
+    set ys [lmap item $keyed {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lsort -integer -index $axis $keyed]
+    set groups [expr {([llength $keyed] + 7) / 8}]
+    set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set cx [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 0}]] / double([llength $members]))}]
+        set cy [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double([llength $members]))}]
+        set model NULL
+        set best_distance 0
+        foreach leaf $candidates {
+            set parent [[$leaf findITerm A] getNet]
+            if {[sinks $parent] >= 8 || [dict exists $parents_used [$parent getName]]} {
+                continue
+            }
+            set distance [eco_distance [eco_centre $leaf] [list $cx $cy]]
+            if {$model eq "NULL" || $distance < $best_distance} {
+                set model $leaf
+                set best_distance $distance
+            }
+        }
+        if {$model eq "NULL"} {
+            utl::error ECO 33 "no parent with room for a new clock leaf"
+        }
+        dict set parents_used [[[$model findITerm A] getNet] getName] 1
+        set leaf [odb::dbInst_create $block [$model getMaster] "eco_clock_leaf_$added_leaves"]
+        set leaf_net [odb::dbNet_create $block "eco_clock_leaf_${added_leaves}_net"]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect [[$model findITerm A] getNet]
+        [$leaf findITerm X] connect $leaf_net
+        $leaf setLocation $cx $cy
+        $leaf setPlacementStatus PLACED
+        foreach item $members {
+            [[lindex $item 2] findITerm CLK] connect $leaf_net
+        }
+        utl::info ECO 34 "[$leaf getName] beside [$model getName] on [[[$model findITerm A] getNet] getName]:\
+            [join [lmap item $members {[lindex $item 2] getName}] {, }]"
+        incr added_leaves
+    }
 }
 if {$added_leaves} {
     global_connect
@@ -176,9 +241,12 @@ if {$added_leaves} {
     eco_unlock_release $saved
 }
 
-# Scan: each new register goes into the link of a top chain between two
-# flops of the same clock that costs the least wire, and shares the scan
-# enable net of a neighbour that has room.
+# Scan: the new registers form one segment, each to its nearest
+# neighbour, and the segment goes into the link of a top chain between two
+# flops of the same clock that costs the least wire. The flop ahead of the
+# link drives one more load, so its output must have a nanosecond of setup
+# slack; a segment spread over several links put a far scan load on
+# u_link_south.credit_returned and cost a crossbar clock gate 0.19 ns.
 proc scan_driver {net} {
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -244,70 +312,91 @@ foreach inst $top_flops {
     if {[gated [clock_path $from]] || [gated [clock_path $inst]]} {
         continue
     }
+    if {[get_property [get_pins "[$from getName]/Q"] slack_max] < $::env(ECO_SCAN_SLACK)} {
+        continue
+    }
     lappend links [list $from $inst]
 }
-set chains_used {}
-foreach inst $new_flops {
-    set here [eco_centre $inst]
-    set best {}
-    set best_cost 0
-    foreach link $links {
-        lassign $link from to
-        set cost [expr {[eco_distance $here [eco_centre $from]] + [eco_distance $here [eco_centre $to]]
+
+set segment [list [lindex $new_flops 0]]
+set rest [lrange $new_flops 1 end]
+while {[llength $rest]} {
+    set here [eco_centre [lindex $segment end]]
+    set nearest [lindex $rest 0]
+    foreach inst $rest {
+        if {[eco_distance $here [eco_centre $inst]] < [eco_distance $here [eco_centre $nearest]]} {
+            set nearest $inst
+        }
+    }
+    lappend segment $nearest
+    set rest [lsearch -all -inline -not -exact $rest $nearest]
+}
+set first [lindex $segment 0]
+set last [lindex $segment end]
+set best {}
+set best_cost 0
+foreach link $links {
+    lassign $link from to
+    foreach {head tail} [list $first $last $last $first] {
+        set cost [expr {[eco_distance [eco_centre $from] [eco_centre $head]] + [eco_distance [eco_centre $tail] [eco_centre $to]]
             - [eco_distance [eco_centre $from] [eco_centre $to]]}]
         if {![llength $best] || $cost < $best_cost} {
-            set best $link
+            set best [list $from $to $head]
             set best_cost $cost
         }
     }
-    lassign $best from to
-    set scan_net [[$to findITerm SCD] getNet]
-    [$to findITerm SCD] disconnect
-    [$inst findITerm SCD] connect $scan_net
-    [$to findITerm SCD] connect [[$inst findITerm Q] getNet]
-    set links [lsearch -all -inline -not -exact $links $best]
-    lappend links [list $from $inst] [list $inst $to]
+}
+if {![llength $best]} {
+    utl::error ECO 40 "no chain link for the new registers"
+}
+lassign $best from to head
+if {$head ne $first} {
+    set segment [lreverse $segment]
+}
 
+# from, the segment, to
+set scan_net [[$to findITerm SCD] getNet]
+[$to findITerm SCD] disconnect
+[[lindex $segment 0] findITerm SCD] connect $scan_net
+for {set i 1} {$i < [llength $segment]} {incr i} {
+    [[lindex $segment $i] findITerm SCD] connect [[[lindex $segment [expr {$i - 1}]] findITerm Q] getNet]
+}
+[$to findITerm SCD] connect [[[lindex $segment end] findITerm Q] getNet]
+set chain [chain_of [lindex $segment 0]]
+utl::info ECO 36 "new registers in chain $chain between [$from getName] and [$to getName]:\
+    [join [lmap inst $segment {$inst getName}] {, }]"
+
+# Scan enable from a flop nearby whose net has room
+foreach inst $segment {
+    set here [eco_centre $inst]
     set enable NULL
-    foreach neighbour [list $to $from] {
-        set net [[$neighbour findITerm SCE] getNet]
-        if {$net ne "NULL" && [sinks $net] < 8} {
-            set enable $net
-            break
+    set nearest 0
+    foreach flop [concat $segment $top_flops] {
+        set net [[$flop findITerm SCE] getNet]
+        if {$net eq "NULL" || [sinks $net] >= 8} {
+            continue
         }
-    }
-    if {$enable eq "NULL"} {
-        set nearest 0
-        foreach flop $top_flops {
-            set net [[$flop findITerm SCE] getNet]
-            if {$net eq "NULL" || [sinks $net] >= 8} {
-                continue
-            }
-            set distance [eco_distance $here [eco_centre $flop]]
-            if {$enable eq "NULL" || $distance < $nearest} {
-                set enable $net
-                set nearest $distance
-            }
+        set distance [eco_distance $here [eco_centre $flop]]
+        if {$enable eq "NULL" || $distance < $nearest} {
+            set enable $net
+            set nearest $distance
         }
     }
     if {$enable eq "NULL"} {
         utl::error ECO 35 "no scan enable net with room for [$inst getName]"
     }
     [$inst findITerm SCE] connect $enable
-    set chain [chain_of $inst]
-    dict lappend chains_used $chain [$inst getName]
-    utl::info ECO 36 "[$inst getName] in chain $chain between [$from getName] and [$to getName],\
-        scan enable [$enable getName]"
 }
+eco_write_list $::eco_work/scan_chain.txt [list "chain $chain" "after [$from getName]" \
+    {*}[lmap inst $segment {$inst getName}] "before [$to getName]"]
 
 set lengths_after [segment_lengths $block]
 utl::info ECO 37 "top chain segments before: $lengths_before; after: $lengths_after"
 set shortest [tcl::mathfunc::min {*}$lengths_after]
 set longest [tcl::mathfunc::max {*}$lengths_after]
 if {$longest > 1.1 * $shortest} {
-    utl::error ECO 38 "top chain segments of $shortest to $longest flops differ by more than 10%"
+    utl::error ECO 39 "top chain segments of $shortest to $longest flops differ by more than 10%"
 }
-eco_write_list $::eco_work/scan_chains.txt [lmap {chain names} $chains_used {list $chain {*}$names}]
 
 set after [eco_net_pins]
 eco_write_list $::eco_layout/3_clock.nets [eco_touched_nets $before $after]

@@ -18,7 +18,10 @@ remove_fillers
 
 # A new cell starts at the mean of the cells it shares nets with. New
 # cells whose neighbours are new too settle over a few rounds. Nets of
-# more than 20 pins pull too widely to help.
+# more than 20 pins pull too widely to help, and so do the outputs of the
+# release's registers: a register has its whole cycle, so the gates stay
+# by the logic that they feed. With the bits of the BIST status pulling, the
+# read data gates sat 900 um from the hub and its select path lost 1.4 ns.
 set new_insts [eco_new_insts]
 set anchor [eco_centre [$block findInst $::env(ECO_ANCHOR)]]
 set position {}
@@ -35,6 +38,12 @@ foreach inst $new_insts {
         }
         set members [$net getITerms]
         if {[llength $members] > 20} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [$driver getInst] ne $inst
+            && [[[$driver getInst] getMaster] getName] in [dict values $::scan_twin]
+            && [lsearch -exact $new_insts [$driver getInst]] < 0} {
             continue
         }
         foreach other $members {

@@ -43,12 +43,12 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -dig
     > $::eco_layout/4_route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $::eco_layout/4_route_hold.rpt
 
-# Ends that the ECO made or reached: the data pins behind every new cell
-# and the changed registers. Their capturing registers get the ECO's extra
-# margins as clock uncertainty of their own, so the repair aims higher there
-# and keeps the release's margins everywhere else. Release ends that no new
-# cell reaches kept their signed-off slack, and padding the 223 of them that
-# lie under 0.10 ns of hold took 155 buffers, more than the ECO may add.
+# Hold: the ends that the ECO made or reached are the data pins behind
+# every new cell and the ECO's registers. Their capturing registers get the
+# ECO's extra hold margin as clock uncertainty of their own, so the repair
+# aims higher there and keeps the release's margin everywhere else. Release
+# ends that no new cell reaches kept their signed-off slack, and padding the
+# 223 of them under 0.10 ns took 155 buffers, more than the ECO may add.
 set new_pins {}
 foreach inst [eco_new_insts] {
     foreach iterm [$inst getITerms] {
@@ -72,15 +72,17 @@ set eco_clock_pins [get_pins [dict keys $clock_pins]]
 set handle [open $::env(ECO_SDC)]
 set constraints [read $handle]
 close $handle
-if {![regexp -line {^set_clock_uncertainty -setup (\S+) clk$} $constraints -> setup_uncertainty]
-    || ![regexp -line {^set_clock_uncertainty -hold (\S+) clk$} $constraints -> hold_uncertainty]} {
-    utl::error ECO 53 "no clock uncertainty of clk in $::env(ECO_SDC)"
+if {![regexp -line {^set_clock_uncertainty -hold (\S+) clk$} $constraints -> hold_uncertainty]} {
+    utl::error ECO 53 "no hold uncertainty of clk in $::env(ECO_SDC)"
 }
-set hold_extra [expr {$::env(ECO_HOLD_MARGIN) - $::env(ECO_RELEASE_HOLD_MARGIN)}]
-set_clock_uncertainty -setup [expr {$setup_uncertainty + $::env(ECO_SETUP_MARGIN)}] $eco_clock_pins
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_extra}] $eco_clock_pins
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_HOLD_MARGIN) - $::env(ECO_RELEASE_HOLD_MARGIN)}] \
+    $eco_clock_pins
 utl::info ECO 52 "[llength $eco_clock_pins] registers capture paths of the ECO"
-lappend lines [slack_line "routed, ECO margins"]
+
+# Setup is repaired on every end in the functional view, scan_en held at 0
+# as sign-off holds it.
+set_case_analysis 0 [get_ports scan_en]
+lappend lines [slack_line "routed, functional setup"]
 
 # Repair with the release cells under dont_touch and locked in place: only
 # new cells change size, and buffers may go on any net
@@ -91,28 +93,30 @@ foreach inst $release {
 }
 set saved [eco_lock_release]
 repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_RELEASE_HOLD_MARGIN) \
-    {*}$::eco_repair_options
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_options
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(ECO_RELEASE_HOLD_MARGIN) {*}$::eco_repair_options
 detailed_placement
 eco_unlock_release $saved
 foreach inst $release {
     $inst setDoNotTouch 0
 }
 check_placement -verbose
-lappend lines [slack_line "repaired, ECO margins"]
 set after [eco_net_pins]
 set touched [eco_touched_nets $before $after]
 eco_write_list $::eco_layout/5_repair.nets $touched
 
 # Route of what the repair changed, and the slack on its extraction
-eco_route_nets $touched 5_repair
+eco_route_nets $touched 5_repair [eco_late_nets $::env(ECO_GUARD_SLACK)]
 extract 5_repair
-lappend lines [slack_line "routed again, ECO margins"]
+lappend lines [slack_line "routed again, ECO hold margin"]
+set_case_analysis 0 [get_ports scan_en]
+lappend lines [slack_line "routed again, functional setup"]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
     > $::eco_layout/5_repair_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $::eco_layout/5_repair_hold.rpt
-set_clock_uncertainty -setup $setup_uncertainty $eco_clock_pins
+unset_case_analysis [get_ports scan_en]
 set_clock_uncertainty -hold $hold_uncertainty $eco_clock_pins
+report_checks -path_delay min -group_path_count 5 -digits 3 > $::eco_layout/5_repair_hold.rpt
 lappend lines [slack_line "routed again"]
 eco_write_list $::eco_layout/5_repair.slack $lines
 eco_write 5_repair

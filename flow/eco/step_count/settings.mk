@@ -6,15 +6,31 @@
 # left the hub's read path 0.42 ns short, and its size is frozen.
 export ECO_ANCHOR = u_barrier.parity$$_DFF_P_
 ECO_ANCHOR_REGISTER = u_barrier.parity
-ECO_REACH_UM = 150
+ECO_REACH_UM = 400
 
-# Repair: the ECO's ends aim 0.65 ns of setup slack past the constraints,
-# above the sign-off goal of +0.594 ns, and 0.10 ns of hold, where the
-# release's repair used 0.05 ns (doc/timing.rst).
-export ECO_SETUP_MARGIN = 0.65
+# Repair: every end aims at 0.80 ns of functional setup slack. The router's
+# timer reads the release's worst functional path at +0.849 ns where
+# sign-off reads +0.644, so this stands for about +0.60 ns at sign-off,
+# just above the goal of +0.594. The ECO's ends aim at 0.10 ns of hold,
+# where the release's repair used 0.05 ns (doc/timing.rst).
+export ECO_SETUP_MARGIN = 0.90
 export ECO_HOLD_MARGIN = 0.10
 export ECO_RELEASE_HOLD_MARGIN = 0.05
 
-# Clock: largest difference between a new register's clock arrival and the
-# anchor's, at either corner
+# Route: nets of paths under this functional setup slack, as the router's
+# timer reads it, keep their wires where the router can
+export ECO_GUARD_SLACK = 1.0
+
+# Clock: a new register takes a leaf of the trunk that stands within reach
+# and whose arrival lies within the window of the anchor's, or else a new
+# leaf buffer on the parent of such a leaf. A reach of 0 gives every new
+# register a new leaf, because loads added to the release's leaves delayed
+# their registers (clock_scan.tcl). The limit is the largest difference
+# between a new register's clock arrival and the anchor's, at either corner.
+export ECO_LEAF_WINDOW = 0.015
+export ECO_LEAF_REACH_UM = 0
 export ECO_CLOCK_LIMIT = 0.05
+
+# Scan: least setup slack, in ns at the slow corner, of the flop whose output
+# takes the new segment's scan input
+export ECO_SCAN_SLACK = 1.0
