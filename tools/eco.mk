@@ -33,7 +33,8 @@ ECO_THREADS = 4
 ECO_RELEASE_INPUTS = $(TOP_FINAL)/tororo_smc.def $(TOP_FINAL)/tororo_smc.v
 ECO_LAYPNR = env PROJECT_DIR=$(ECO_PROJECT) ECO_WORK=$(ECO_DIR) \
     ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_CONE=$(ECO_DIR)/cone.tsv \
-    ECO_SDC=$(TOP_RESULTS)/6_1_fill.sdc ECO_FLOW_RESULTS=$(ECO_FLOW_RESULTS) \
+    ECO_SDC=$(TOP_RESULTS)/6_1_fill.sdc ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef \
+    ECO_FLOW_RESULTS=$(ECO_FLOW_RESULTS) \
     ENGINE_LIB_SLOW=$(ENGINE_SLOW_LIB) ENGINE_LIB_FAST=$(ENGINE_FAST_LIB) \
     ECO_TOOL_SETTINGS=$(ECO_PROJECT)/tools/eco_layout_settings.tcl \
     /usr/local/bin/laypnr -threads $(ECO_THREADS) -exit
