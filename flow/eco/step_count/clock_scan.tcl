@@ -125,9 +125,10 @@ if {![dict exists $leaves [$anchor_leaf getName]]} {
 # A new register may take the nearest leaf within reach that has fewer than
 # eight sinks and an arrival near the anchor's, one new register a leaf.
 # Every added load delays the release's registers on that leaf, though:
-# four new registers on the sg13g2_buf_2 of clkbuf_leaf_51_clk made it
-# 0.08 ns late and cost paths from u_link_south.credit_returned 0.2 ns of
-# setup at sign-off, and one still cost 0.03 ns. The registers that take no
+# up to three new registers on the sg13g2_buf_2 of clkbuf_leaf_51_clk made
+# it 0.08 ns late and cost paths from u_link_south.credit_returned 0.2 ns
+# of setup at sign-off, and one was still 0.05 ns with a new leaf on the
+# same parent. The registers that take no
 # leaf share new leaf buffers, eight at most on each, each hung on the
 # parent of a leaf within the window. Arrivals are read at the slow corner
 # on the release's parasitics.

@@ -157,7 +157,7 @@ proc eco_distance {a b} {
 # on from the wires of every other net. The session sees only edits made
 # inside it, and the nets were edited by earlier steps, so one pin of each
 # lets go and joins again.
-proc eco_route_nets {names stem {guarded {}}} {
+proc eco_route_nets {names stem} {
     set block [ord::get_db_block]
     global_route -start_incremental
     set nets {}
@@ -182,9 +182,6 @@ proc eco_route_nets {names stem {guarded {}}} {
 
     set drc_report $::eco_layout/${stem}_drc.rpt
     set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-    if {[llength $guarded] && [info commands eco_route_guard] ne ""} {
-        lappend route_args {*}[eco_route_guard $guarded]
-    }
     detailed_route {*}$route_args
 
     # Antenna repair, again after each route that it asks for
@@ -206,24 +203,4 @@ proc eco_route_nets {names stem {guarded {}}} {
         utl::error ECO 42 "$stem: $violations router violations, see $drc_report"
     }
     return $nets
-}
-
-# Nets of the release's late paths, in the functional view: the detailed
-# router moves their wires last. Left free, it lengthened the wire of
-# remap6059 to make way, and a crossbar clock gate lost 0.12 ns.
-proc eco_late_nets {slack} {
-    set_case_analysis 0 [get_ports scan_en]
-    set nets {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $slack] {
-        foreach point [get_property $path points] {
-            set net [get_nets -quiet -of_objects [get_property $point pin]]
-            if {[llength $net]} {
-                dict set nets [get_full_name $net] 1
-            }
-        }
-    }
-    unset_case_analysis [get_ports scan_en]
-    utl::info ECO 43 "[dict size $nets] nets on paths under $slack ns of functional setup slack"
-    return [dict keys $nets]
 }

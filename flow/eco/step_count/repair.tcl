@@ -93,7 +93,7 @@ foreach inst $release {
 }
 set saved [eco_lock_release]
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_options
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_RELEASE_HOLD_MARGIN) {*}$::eco_repair_options
 detailed_placement
@@ -107,7 +107,7 @@ set touched [eco_touched_nets $before $after]
 eco_write_list $::eco_layout/5_repair.nets $touched
 
 # Route of what the repair changed, and the slack on its extraction
-eco_route_nets $touched 5_repair [eco_late_nets $::env(ECO_GUARD_SLACK)]
+eco_route_nets $touched 5_repair
 extract 5_repair
 lappend lines [slack_line "routed again, ECO hold margin"]
 set_case_analysis 0 [get_ports scan_en]

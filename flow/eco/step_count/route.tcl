@@ -6,9 +6,7 @@ eco_read 3_clock
 set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/flow/top/fastroute.tcl
 
-# The routers weigh slack only with timing loaded. Without it the detailed
-# router moved release wires freely to make way, and a crossbar clock gate's
-# enable lost 0.2 ns on a longer wire.
+# The routers weigh slack only with timing loaded
 eco_read_libraries
 eco_read_constraints
 read_spef $::env(ECO_START_SPEF)
@@ -19,8 +17,5 @@ foreach stage {1_cone 2_place 3_clock} {
         dict set touched $name 1
     }
 }
-if {[info exists ::env(ECO_TOOL_SETTINGS)]} {
-    source $::env(ECO_TOOL_SETTINGS)
-}
-eco_route_nets [dict keys $touched] 4_route [eco_late_nets $::env(ECO_GUARD_SLACK)]
+eco_route_nets [dict keys $touched] 4_route
 eco_write 4_route

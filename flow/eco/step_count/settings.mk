@@ -17,10 +17,6 @@ export ECO_SETUP_MARGIN = 0.90
 export ECO_HOLD_MARGIN = 0.10
 export ECO_RELEASE_HOLD_MARGIN = 0.05
 
-# Route: nets of paths under this functional setup slack, as the router's
-# timer reads it, keep their wires where the router can
-export ECO_GUARD_SLACK = 1.0
-
 # Clock: a new register takes a leaf of the trunk that stands within reach
 # and whose arrival lies within the window of the anchor's, or else a new
 # leaf buffer on the parent of such a leaf. A reach of 0 gives every new
