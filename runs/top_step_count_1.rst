@@ -133,9 +133,8 @@ through, and the repair buffers where the layout needs it. A release
 read gates and left the read path 0.42 ns short, so gates farther than the
 reach from their register are copied rather than used again. With the BIST
 status registers pulling, the copies sat half way and the path missed by
-1.4 ns,
-so new cells now follow the logic they feed and ignore the outputs of
-release registers.
+1.4 ns, so new cells now follow the logic they feed and ignore the outputs
+of release registers.
 
 In step e the sign-off setup was +0.446 ns on ``u_link_south.credit_returned``
 to a crossbar clock gate. New registers had been hung on its leaf, an
