@@ -8,11 +8,12 @@ export ECO_ANCHOR = u_barrier.parity$$_DFF_P_
 ECO_ANCHOR_REGISTER = u_barrier.parity
 ECO_REACH_UM = 400
 
-# Repair: every end aims at 0.80 ns of functional setup slack. The router's
-# timer reads the release's worst functional path at +0.849 ns where
-# sign-off reads +0.644, so this stands for about +0.60 ns at sign-off,
-# just above the goal of +0.594. The ECO's ends aim at 0.10 ns of hold,
-# where the release's repair used 0.05 ns (doc/timing.rst).
+# Repair: every end aims at 0.90 ns of functional setup slack in the
+# router's timer, which reads the release's worst functional path 0.20 ns
+# better than sign-off. 0.80 and 0.85 ns gave +0.571 and +0.583 ns at
+# sign-off, 0.90 gave +0.589 against the goal of +0.594 and took the cells
+# added to their limit of 236 (runs/top_step_count_1.rst). The ECO's ends
+# aim at 0.10 ns of hold, where the release's repair used 0.05 ns.
 export ECO_SETUP_MARGIN = 0.90
 export ECO_HOLD_MARGIN = 0.10
 export ECO_RELEASE_HOLD_MARGIN = 0.05
