@@ -2,7 +2,7 @@
 # Fails unless every command that the build and CI call is on the PATH
 
 missing=""
-for tool in make signoff gatesyn laypnr poppy eqcheck verilator openroad python3 tclsh; do
+for tool in make signoff gatesyn laypnr poppy eqcheck verilator openroad python3 tclsh z3; do
     command -v $tool > /dev/null || missing="$missing $tool"
 done
 if [ -n "$missing" ]; then
