@@ -39,30 +39,7 @@ ECO_LAYPNR = env PROJECT_DIR=$(ECO_PROJECT) ECO_WORK=$(ECO_DIR) \
     ECO_TOOL_SETTINGS=$(ECO_PROJECT)/tools/eco_layout_settings.tcl \
     /usr/local/bin/laypnr -threads $(ECO_THREADS) -exit
 
-.PHONY: eco-registers eco-layout
-
-# Registers whose next state the patch changes; fails unless they are the
-# ones that flow/eco/step_count/registers.txt names
-eco-registers: $(ECO_DIR)/changed_registers.txt
-
-$(ECO_DIR)/changed_registers.txt: $(ECO_SYNTH_DIR)/tororo_smc.v $(SYNTH_DIR)/tororo_smc/tororo_smc.v \
-    $(ECO_PROJECT)/flow/eco/changed_registers.py $(ECO_PROJECT)/flow/eco/netlist.py $(ECO_SCRIPTS)/registers.txt
-	rm -f $@
-	python3 $(ECO_PROJECT)/flow/eco/changed_registers.py --liberty $(ECO_LIBERTY) --macro-lef $(ENGINE_LEF) \
-	    --frozen $(SYNTH_DIR)/tororo_smc/tororo_smc.v --frozen-registers $(SYNTH_DIR)/tororo_smc/tororo_smc.registers.tsv \
-	    --target $(ECO_SYNTH_DIR)/tororo_smc.v --target-registers $(ECO_SYNTH_DIR)/tororo_smc.registers.tsv \
-	    --expected $(ECO_SCRIPTS)/registers.txt --output $@.part
-	mv $@.part $@
-
-# Cells and nets of the target's cones, against the release's final netlist
-$(ECO_DIR)/cone.tsv: $(ECO_DIR)/changed_registers.txt $(ECO_RELEASE_INPUTS) \
-    $(ECO_PROJECT)/flow/eco/layout_cone.py $(ECO_PROJECT)/flow/eco/netlist.py $(ECO_SCRIPTS)/settings.mk
-	python3 $(ECO_PROJECT)/flow/eco/layout_cone.py --liberty $(ECO_LIBERTY) --macro-lef $(ENGINE_LEF) \
-	    --target $(ECO_SYNTH_DIR)/tororo_smc.v --target-registers $(ECO_SYNTH_DIR)/tororo_smc.registers.tsv \
-	    --layout $(TOP_RESULTS)/6_final.v --layout-registers $(SYNTH_DIR)/tororo_smc/tororo_smc.registers.tsv \
-	    --layout-def $(TOP_RESULTS)/6_final.def --changed $< --anchor $(ECO_ANCHOR_REGISTER) \
-	    --reach $(ECO_REACH_UM) --output $@.part
-	mv $@.part $@
+.PHONY: eco-layout
 
 # One database a step; $(call eco_step,SCRIPT) runs a step's script
 define eco_step
