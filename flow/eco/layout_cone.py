@@ -62,6 +62,8 @@ def main():
     parser.add_argument('--anchor', required=True, help='register beside which new registers go')
     parser.add_argument('--reach', type=float, default=150.0,
                         help='farthest driver, in um from the register, whose gate output is used again')
+    parser.add_argument('--keep-loads', action='append', default=[],
+                        help='layout net that the cone may not read, so that its driver keeps its loads')
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
@@ -179,13 +181,18 @@ def main():
         return value
 
     proofs = {}
+    kept = set()
+    for net in args.keep_loads:
+        if net not in layout.driver:
+            raise SystemExit('error: net %s to keep is not in the layout' % net)
+        kept.add(net)
 
     def matches(literal):
         if literal in proofs:
             return proofs[literal]
-        found = list(by_literal.get(literal, []))
+        found = [n for n in by_literal.get(literal, []) if n not in kept]
         for net in by_signature.get(signature(literal), []):
-            if net not in found and aig.equal(layout.memo[net], literal):
+            if net not in found and net not in kept and aig.equal(layout.memo[net], literal):
                 found.append(net)
         proofs[literal] = found
         return found

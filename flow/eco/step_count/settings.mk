@@ -8,13 +8,20 @@ export ECO_ANCHOR = u_barrier.parity$$_DFF_P_
 ECO_ANCHOR_REGISTER = u_barrier.parity
 ECO_REACH_UM = 400
 
-# Repair: every end aims at 0.90 ns of functional setup slack in the
+# Release nets that the new cones must not read. The BAR select _07274_
+# (nand2_2, net _00875_) is on the hub's read path from u_regs.hub_req and
+# already drives 131 fF of wire. With an inverter for the new read legs on
+# it, hub_rdata[12] fell from +0.860 to +0.589 ns at sign-off, so the legs
+# now get a copy of its decode.
+ECO_KEEP_LOADS = _00875_
+
+# Repair: every end aims at 0.80 ns of functional setup slack in the
 # router's timer, which reads the release's worst functional path 0.20 ns
-# better than sign-off. 0.80 and 0.85 ns gave +0.571 and +0.583 ns at
-# sign-off, 0.90 gave +0.589 against the goal of +0.594 and took the cells
-# added to their limit of 236 (runs/top_step_count_1.rst). The ECO's ends
-# aim at 0.10 ns of hold, where the release's repair used 0.05 ns.
-export ECO_SETUP_MARGIN = 0.90
+# better than sign-off. With the BAR select decoded anew, 0.70, 0.80 and
+# 0.85 ns gave +0.558, +0.617 and +0.628 ns at sign-off and 190, 200 and 214
+# cells added (runs/top_step_count_2.rst). The ECO's ends aim at 0.10 ns of
+# hold, where the release's repair used 0.05 ns.
+export ECO_SETUP_MARGIN = 0.80
 export ECO_HOLD_MARGIN = 0.10
 export ECO_RELEASE_HOLD_MARGIN = 0.05
 
