@@ -34,6 +34,7 @@ top_route_8         final          +0.165   0.000    +0.114   0          0      
 top_route_9         final          +0.179   0.000    +0.114   0          0         279,468
 top_route_10        final          +0.644   0.000    +0.089   0          0         250,538
 top_step_count_1    final (ECO)    +0.589   0.000    +0.101   0          0         n/a
+top_step_count_2    final (ECO)    +0.617   0.000    +0.102   0          0         n/a
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
