@@ -17,8 +17,32 @@ gds = "build/eco/step_count/final/tororo_smc.gds"
 [frozen]
 start = "build/top/final/tororo_smc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "gates of the old hub_rdata[31:16] cone that the new cone leaves without loads"
+# The ECO script's list of release cells that the new cone left without
+# loads (build/eco/step_count/final/removed_cells.txt): first the
+# synthesized gates of the old hub_rdata[31:16] read data, then the repair
+# buffers that the release's layout had put on those nets.
+except = [
+    "_11707_", "_11708_", "_11709_", "_11710_", "_11711_", "_11712_",
+    "_11713_", "_11715_", "_11717_", "_11718_", "_11719_", "_11720_",
+    "_11722_", "_11723_", "_11724_", "_11725_", "_11726_", "_11728_",
+    "_11729_", "_11730_", "_11731_", "_11732_", "_11734_", "_11735_",
+    "_11736_", "_11737_", "_11738_", "_11740_", "_11741_", "_11742_",
+    "_11743_", "_11744_", "_11746_", "_11747_", "_11748_", "_11749_",
+    "_11750_", "_11752_", "_11753_", "_11754_", "_11755_", "_11756_",
+    "_11758_", "_11759_", "_11760_", "_11761_", "_11762_", "_11764_",
+    "_11765_", "_11766_", "_11767_", "_11768_", "_11770_", "_11771_",
+    "_11772_", "_11773_", "_11774_", "_11776_", "_11778_", "_11779_",
+    "_11780_", "_11781_", "_11783_", "_11784_", "_11785_", "_11786_",
+    "_11787_", "_11789_", "_11790_", "_11791_", "_11792_", "_11793_",
+    "_11795_", "_11796_", "_11797_", "_11798_", "_11799_", "_11801_",
+    "_11802_", "_11803_", "_11804_", "_11805_",
+    "load_slew5543", "load_slew5544", "load_slew5545", "load_slew5546",
+    "load_slew5547", "load_slew5551", "load_slew5552", "rebuffer4283",
+    "rebuffer4831", "rebuffer5504", "rebuffer5636", "rebuffer5642",
+    "rebuffer5643", "rebuffer5644", "rebuffer5647", "rebuffer5648",
+    "rebuffer5649", "rebuffer5650", "rebuffer5651",
+]
+reason = "gates and repair buffers of the old hub_rdata[31:16] read data cone, which the new cone leaves without loads"
 
 # Goals of the ECO, against release 1.1's figures
 [[goal]]
