@@ -104,6 +104,11 @@ eco-registers: $(ECO_DIR)/changed_registers.txt
 $(ECO_DIR)/changed_registers.txt: $(ECO_SYNTH_DIR)/tororo_smc.v $(SYNTH_DIR)/tororo_smc/tororo_smc.v \
     flow/eco/changed_registers.py flow/eco/netlist.py $(ECO_SCRIPTS)/registers.txt
 	rm -f $@
+	@# The ECO copies data cones only, so a clock gate new in the target
+	@# would leave its registers loading in every cycle.
+	test $$(grep -c 'sg13g2_[a-z]*lgcp_' $(ECO_SYNTH_DIR)/tororo_smc.v) \
+	    -eq $$(grep -c 'sg13g2_[a-z]*lgcp_' $(SYNTH_DIR)/tororo_smc/tororo_smc.v) \
+	    || { echo "the target netlist has clock gates that the frozen one lacks"; exit 1; }
 	python3 flow/eco/changed_registers.py --liberty $(ECO_LIBERTY) --macro-lef $(ENGINE_LEF) \
 	    --frozen $(SYNTH_DIR)/tororo_smc/tororo_smc.v --frozen-registers $(SYNTH_DIR)/tororo_smc/tororo_smc.registers.tsv \
 	    --target $(ECO_SYNTH_DIR)/tororo_smc.v --target-registers $(ECO_SYNTH_DIR)/tororo_smc.registers.tsv \
