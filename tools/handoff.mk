@@ -194,10 +194,11 @@ engine-model-check:
 
 # The same check on the ECO's layout, from the ECO's own sign-off export
 MODEL_ECO_SIGNOFF ?= $(MODEL_SIGNOFF)/tororo_smc_step_count
+MODEL_ECO_WORK ?= $(HANDOFF_PROJECT)/build/reports_step_count/engine_model
 
 .PHONY: engine-model-check-eco
 
 engine-model-check-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) engine-model-check \
-		MODEL_CHECK_WORK=$(HANDOFF_PROJECT)/build/reports_step_count/engine_model \
+		MODEL_CHECK_WORK=$(MODEL_ECO_WORK) \
 		MODEL_TOP_NETLIST=$(MODEL_ECO_SIGNOFF)/layout/final.v MODEL_TOP_PARASITICS=$(MODEL_ECO_SIGNOFF)/parasitics
