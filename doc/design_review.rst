@@ -6,7 +6,10 @@ and a second set of cases was taken in later. The change of the clock plan
 for release 1.1 (one clock reference across the levels, ``doc/timing.rst``)
 was reviewed in the same way before its first layout run: DR-25 to DR-29 are
 the cases the changed plan set itself, DR-30 to DR-35 that review's
-findings. Each row gives the failing case as it stood in the plan, its
+findings. The step count of release 1.2, a functional ECO on the routed top
+of release 1.1, had the same review before its first ECO run: DR-36 to DR-40
+are the cases its plan set itself, DR-41 to DR-48 that review's findings.
+Each row gives the failing case as it stood in the plan, its
 severity, the fix that the plan or the specification (``doc/plan.rst``,
 ``doc/interface.rst``) now carries, and the test or run that covers it.
 Top-level bench runs are named ``top:NAME`` (``+test=NAME`` of
@@ -19,7 +22,9 @@ counterexamples of the protocol models.
 
 Since the first full pass, sign-off and the project's own checks have run
 on the final layouts, and every row below has passed but DR-29 and DR-35,
-which are met in part. These rows keep a remark:
+which are met in part. The rows of the step count rest on the ECO's layout
+``top_step_count_2`` and its whole sign-off. Two of their fixes depart
+from the ECO's plan and keep a remark: These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -29,6 +34,16 @@ which are met in part. These rows keep a remark:
   activity (an RTL dump against sign-off's gate-level run). The IR target
   was therefore also met at 1.25 times the BIST power on both levels
   (``runs/ir_report.rst``), and the BIST sequence was left as it is.
+- DR-41: the plan asked for 0.10 ns of hold margin on every end. The
+  repair runs on every end, but at 0.10 ns only on the ends that new cells
+  reach and at the release's 0.05 ns on the others, because padding the
+  215 release ends under 0.10 ns would add about 155 buffers, past the
+  bound on added cells (``runs/top_step_count_1.rst``).
+- DR-39 and DR-47: the plan hangs the new registers on existing leaves of
+  the top's trunk where they have room. Loads added to the release's
+  leaves clocked their registers up to 0.08 ns later and cost 0.2 ns of
+  sign-off setup, so the new registers hang on two new leaf buffers beside
+  those leaves, on parents inside the top's own trunk.
 - DR-29 and DR-35: the engine crossbar inputs that the top delivers after
   the engine's 2.0 ns budget are measured and recorded, not repaired. Flat
   timing passes the whole paths.
@@ -151,4 +166,51 @@ DR-34   minor    If the trim ran after the constraints are read again, the    Th
 DR-35   minor    The crossbar-pin table times only the latest input against   The table also gives each input's earliest arrival against   make clock-report              part
                  2.0 ns and fails on known top inputs (csr_addr at 3.47 ns),  its 0 ns minimum. It records and does not judge; the inputs  (engine_ports), README open
                  which the trim cannot bring inside the budget.               over 2.0 ns stay open.                                       items
+DR-36   serious  The patch gives hub_rdata[31:16] a new next state but keeps  The changed registers come from a register-by-register       make eco-registers (fails on a passed
+                 their names, and synthesis numbers its gates afresh, so a    comparison of the functions of the frozen and target         netlist with one gate
+                 difference of the two netlists by name finds only the new    netlists (SAT where the structure differs); the ECO fails    changed), equiv and gatesim of
+                 count bits; a BAR read after one step then returns bit 9 at  unless they are exactly steps[15:1] and hub_rdata[31:16].    the ECO's sign-off
+                 1 and bit 16 at 0.                                           parity keeps its name.
+DR-37   serious  The synthesis script finds its sources from its own place,   Sources, constraints and the synthesis script are copied and target holds the count's       passed
+                 so run on a patched copy it reads rtl/ and the ECO changes   patched together under build/eco/step_count and run there.   registers; release netlist
+                 nothing; reusing the release's rule overwrites the release's                                                              unchanged (md5); tororo_smc
+                 netlist.                                                                                                                  --only equiv,rtl after the ECO
+DR-38   medium   The ECO rebuilds the hub's read path, the top's worst, while Setup and hold are repaired after the ECO route on every end sign-off slack and flat timing passed
+                 the BAR select grows from about 10 to 26 loads with no setup with the release's cells fixed, with routed parasitics, at   on top_step_count_2
+                 repair planned, and a hold end padded to 0.05 ns ends near   0.10 ns of hold margin on the ends that new cells reach
+                 0.042 ns once extracted.                                     (DR-41); the goals are plain bounds.
+DR-39   medium   The buffer that drives an engine's clk pin has room under    New registers hang only on leaves inside the top's own trunk ECO clock check: 0.022 ns      passed
+                 eight loads, but a count register hung there is clocked      as the clock trim computes it; the ECO script fails if a new slow, 0.011 ns fast
+                 about 1.5 ns early, which leaves about -0.9 ns of hold to    register's arrival is more than 0.05 ns from parity's at     (top_step_count_2)
+                 hub_rdata.                                                   either corner.
+DR-40   medium   With no locked limits of its own name the ECO's              The ECO's configuration includes its locked limits, the      lock item of                   passed
+                 configuration could include looser ones and still pass the   top's unchanged under the ECO's name.                        tororo_smc_step_count in CI
+                 lock.
+DR-41   serious  A 0.10 ns hold margin on every end pads the release's own    The repair runs on every end, at 0.10 ns on the ends that    top_step_count_1 (step         passed
+                 ends too: 215 ends of the release lie under 0.10 ns, and     new cells reach and at the release's 0.05 ns elsewhere;      records), sign-off hold of
+                 padding them took 155 buffers, past the bound of twice the   sign-off hold stays above +0.05 ns.                          top_step_count_2
+                 synthesized difference.
+DR-42   serious  Internal nets of the target have no name in the layout, so a The cone script matches target nets to layout nets by        runs/top_step_count_1.rst and  passed
+                 cone copied back to names rebuilds the whole upper read mux  function and uses 90 release nets again; gates far from      _2, sign-off frozen figures
+                 and removes the release's repair buffers on it; the cell     their register are copied. The run records count added cells (200 added, 101 removed)
+                 bound is not defined per class.                              by class (copied gates, inverters, ties, leaf buffers, scan
+                                                                              flops, repair).
+DR-43   medium   The new read legs load the release's BAR select gate, which  The sixteen new legs get their own copy of the BAR select    top_step_count_2: sign-off     passed
+                 slows the release's read path; with release cells fixed the  decode, so the release's select keeps its loads.             setup +0.617 ns (run 1 +0.589)
+                 repair can only buffer, and the goal allows 0.05 ns.
+DR-44   medium   A finished layout has filler cells on every free site, and a The ECO removes fill where it places, then routes, repairs   sign-off frozen, drc, lvs,     passed
+                 repair after the route leaves its buffers unrouted; antenna  antennas, repairs timing, routes the repair cells and fills  antenna and routing of the
+                 repair and fill were not in the steps.                       again, one database a step.                                  ECO's configuration
+DR-45   medium   65,536 step tokens in the bench were estimated at up to      Tokens go every other cycle without waiting for bar_done,    sign-off bench:                passed
+                 500,000 cycles, over the 40 s that sign-off gives all runs.  which the interface allows; the wrap adds 131,072 cycles to  rtl_simulation_s 7.03 s
+                                                                              top:barrier.                                                 against 40 s
+DR-46   medium   Nothing steers a BAR read onto the cycle of a step, and a    A lone token is swept from 5 cycles before to 6 after a      top:barrier, top:group_reset,  passed
+                 step in the first cycle after a reset ends, or during a      read's data cycle; a token in the first cycle after a core   top:reset_cfg; each failed on
+                 configuration reset, is not tried.                           reset; tokens during a configuration reset alone.            an RTL copy with the fault
+DR-47   minor    Placing the count by its loads pulls it to the hub, whose    Leaves are chosen by measured arrival: the new leaf buffers  ECO clock check (DR-39)        passed
+                 leaf can be more than 0.05 ns from parity's.                 hang on parents whose other leaves arrive within 0.015 ns of
+                                                                              parity.
+DR-48   minor    A count behind a new clock gate has its enable outside the   The synthesis script keeps only instantiated clock gates, so make eco-registers (fails on a passed
+                 data cone that the ECO copies, so the copy would load every  the count takes a data enable; the comparison fails if the   target with one gate more);
+                 cycle.                                                       target has a clock gate more than the frozen netlist.        equiv
 ======= ======== ============================================================ ============================================================ ============================== =========

@@ -37,3 +37,22 @@ tororo_smc,setup_slack_ns,0.643827
 tororo_smc,synth_cells,8776
 tororo_smc,timed_endpoints,17665
 tororo_smc,wire_length_um,1.74489e+06
+tororo_smc_step_count,bench_cycles,5595
+tororo_smc_step_count,bench_event_rate,4
+tororo_smc_step_count,bench_flit_rate,1
+tororo_smc_step_count,bench_link_rate,0.5
+tororo_smc_step_count,bench_window_end_ns,41652.2
+tororo_smc_step_count,bench_window_start_ns,26652.2
+tororo_smc_step_count,cell_area_um2,252267
+tororo_smc_step_count,core_area_um2,5.02474e+06
+tororo_smc_step_count,die_area_um2,5.5752e+06
+tororo_smc_step_count,excepted_endpoints,24
+tororo_smc_step_count,exceptions,7
+tororo_smc_step_count,hold_slack_ns,0.101536
+tororo_smc_step_count,max_delays_ns,7.5
+tororo_smc_step_count,period_ns,7.5
+tororo_smc_step_count,power_mw,123.318
+tororo_smc_step_count,setup_slack_ns,0.617012
+tororo_smc_step_count,synth_cells,8894
+tororo_smc_step_count,timed_endpoints,17755
+tororo_smc_step_count,wire_length_um,1.7727e+06
