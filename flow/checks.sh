@@ -66,7 +66,10 @@ signoff)
     # levels read its finished report. A top's sign-off takes about 30 GB, so
     # the release's and the ECO's run one after the other, each beside the
     # checks that read the one before.
-    step engine_layout make synth-engine engine-final engine-abstract
+    # The engine's views come with its layout, ahead of the top's: writing
+    # them again rewrites the engine's abstract, which the top's layout
+    # reads, and make would then take the top's layout as out of date.
+    step engine_layout make synth-engine engine-final handoff-engine
     lane step engine_signoff signoff run signoff/smc_engine.toml --out build/signoff/smc_engine -j 8
     engine_signoff=$!
 
@@ -80,7 +83,7 @@ signoff)
     }
     lane eco_layout
     eco_lane=$!
-    step handoff make handoff
+    step handoff make handoff-top
     step scan_engine make scan-engine
     step scan_top make scan-top
     step bist_netlist make bist-netlist
