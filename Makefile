@@ -63,7 +63,7 @@ top-extra-drc:
 # Step count ECO of release 1.2: the patches under eco/step_count are applied
 # to a copy of the sources, constraints, synthesis script, testbench and
 # model, so that rtl/, tb/ and model/ keep release 1.1's content.
-ECO_WORK = build/eco/step_count
+ECO_WORK = $(CURDIR)/build/eco/step_count
 ECO_SOURCES = $(ECO_WORK)/src
 ECO_PATCHES = $(sort $(wildcard eco/step_count/*.patch))
 ECO_COPIED = $(wildcard rtl/*.sv constraints/* tb/*.sv tb/*.svh model/*.sv) tools/synth.tcl
