@@ -81,16 +81,11 @@ def main():
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
-    cells = nl.read_liberty(args.liberty)
-    macros = {}
-    for lef in args.macro_lef:
-        macros.update(nl.read_lef_pins(lef))
+    cells, macros = nl.read_library(args.liberty, args.macro_lef)
     aig = nl.Aig()
 
-    frozen_registers, frozen_removed = nl.read_registers(args.frozen_registers)
-    target_registers, target_removed = nl.read_registers(args.target_registers)
-    frozen = nl.Logic(nl.Netlist(args.frozen, macros), cells, macros, frozen_registers, aig)
-    target = nl.Logic(nl.Netlist(args.target, macros), cells, macros, target_registers, aig)
+    frozen, frozen_removed = nl.read_logic(args.frozen, args.frozen_registers, cells, macros, aig)
+    target, target_removed = nl.read_logic(args.target, args.target_registers, cells, macros, aig)
 
     frozen_ends = ends(frozen)
     target_ends = ends(target)
@@ -98,8 +93,8 @@ def main():
     target_literals = {name: end_literal(target, end) for name, end in target_ends.items()}
 
     # Registers of the record, and every owner of an end
-    frozen_owners = set(frozen_registers.values()) | {owner(n) for n in frozen_ends}
-    target_owners = set(target_registers.values()) | {owner(n) for n in target_ends}
+    frozen_owners = set(frozen.registers.values()) | {owner(n) for n in frozen_ends}
+    target_owners = set(target.registers.values()) | {owner(n) for n in target_ends}
     new = sorted(target_owners - frozen_owners, key=natural)
     gone = sorted(frozen_owners - target_owners, key=natural)
 

@@ -67,22 +67,17 @@ def main():
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
-    cells = nl.read_liberty(args.liberty)
-    macros = {}
-    for lef in args.macro_lef:
-        macros.update(nl.read_lef_pins(lef))
+    cells, macros = nl.read_library(args.liberty, args.macro_lef)
     aig = nl.Aig()
-    target_registers, _ = nl.read_registers(args.target_registers)
-    layout_registers, _ = nl.read_registers(args.layout_registers)
-    target = nl.Logic(nl.Netlist(args.target, macros), cells, macros, target_registers, aig)
-    layout = nl.Logic(nl.Netlist(args.layout, macros), cells, macros, layout_registers, aig)
+    target, _ = nl.read_logic(args.target, args.target_registers, cells, macros, aig)
+    layout, _ = nl.read_logic(args.layout, args.layout_registers, cells, macros, aig)
     locations = read_locations(args.layout_def)
     changed = read_changed(args.changed)
 
     target_by_source = {source: target.netlist.instances[escaped(name)]
-                        for name, source in target_registers.items()}
+                        for name, source in target.registers.items()}
     layout_by_source = {}
-    for name, source in layout_registers.items():
+    for name, source in layout.registers.items():
         if escaped(name) in layout.netlist.instances:
             layout_by_source[source] = layout.netlist.instances[escaped(name)]
     new_sources = set(changed['new'])

@@ -416,6 +416,15 @@ class Aig:
 
 # Netlist functions over named leaves
 
+def read_library(liberty, macro_lefs):
+    """Cell functions from the Liberty file and pin directions of the macros."""
+    cells = read_liberty(liberty)
+    macros = {}
+    for lef in macro_lefs:
+        macros.update(read_lef_pins(lef))
+    return cells, macros
+
+
 def read_registers(path):
     """Register record of synthesis: {instance: source} for kept registers, and the sources removed."""
     kept = {}
@@ -435,6 +444,12 @@ def read_registers(path):
             else:
                 removed.add(source)
     return kept, removed
+
+
+def read_logic(netlist, registers, cells, macros, aig):
+    """A synthesized or routed netlist as logic, with the registers that synthesis removed."""
+    kept, removed = read_registers(registers)
+    return Logic(Netlist(netlist, macros), cells, macros, kept, aig), removed
 
 
 class Logic:
