@@ -5,7 +5,10 @@ Tororo-SMC is delivered as one hardened block, ``tororo_smc``, of 2,892.00 x
 1,927.80 um. It holds four copies of the hardened engine ``smc_engine`` and
 the top's own logic, and it is placed once per 2x2 group of neuron cores.
 This page gives what chip integration needs to place, supply, clock and test
-the block. Port functions and register behaviour are in
+the block. From release 1.2 the handed-off top is the layout of the step
+count ECO, ``top_step_count_2``, made from release 1.1's ``top_route_10``
+(``doc/plan.rst``, Release 1.2). The ECO keeps the outline, pins, supply
+grid and every release cell's place, so what follows holds for both. Port functions and register behaviour are in
 ``doc/interface.rst``, the floorplan in ``doc/top_floorplan.rst``.
 
 Outline and keep-out
@@ -24,7 +27,8 @@ Pins
 Signal pins lie on the die edge on Metal2 to Metal4, with the pin's centre
 0.36 um inside the edge. Positions below are the range of pin centres along
 the edge, in um from the die's lower left corner, as placed in the final
-layout (run ``top_route_10``, the same as ``top_route_9``).
+layout (run ``top_route_10``, the same as ``top_route_9``; the ECO's
+``top_step_count_2`` keeps them, as its sign-off's ``frozen`` check holds).
 
 ===== ============================================= ================ =========================
 edge  ports                                         layers           position along the edge
@@ -101,12 +105,15 @@ The port budgets count from the mean clock arrival over every register of
 the block, the engines' included. The chip balances its own clock to that
 latency:
 
-======= ============ ============ ===================================
+======= ============ ============ =========================================
 clock   slow corner  fast corner  source
-======= ============ ============ ===================================
-clk     2.244 ns     0.938 ns     flat timing, run ``top_route_10``
-cfg_clk 2.276 ns     0.945 ns     flat timing, run ``top_route_10``
-======= ============ ============ ===================================
+======= ============ ============ =========================================
+clk     2.245 ns     0.939 ns     flat timing, run ``top_step_count_2``
+cfg_clk 2.280 ns     0.947 ns     flat timing, run ``top_step_count_2``
+======= ============ ============ =========================================
+
+The ECO moved both by 4 ps at most from release 1.1's ``top_route_10``
+(``clk`` 2.244 and 0.938 ns, ``cfg_clk`` 2.276 and 0.945 ns).
 
 Since release 1.1 the top's own registers are clocked with the engines',
 so both clocks share one reference within 0.04 ns. ``clk`` moved by 0.026
@@ -159,8 +166,11 @@ Scan and memory BIST
 The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
 shifted on ``clk`` with ``test_mode`` and ``scan_en`` high and both resets
 high. Chain 2k+m runs through engine k's chains 2m and 2m+1 and then a
-segment of the top. Every chain holds 1,552 to 1,555 flops in run
-``top_route_10``, so a full load takes 1,555 shift cycles.
+segment of the top. In the ECO's ``top_step_count_2`` the chains hold
+1,552 to 1,569 flops, so a full load takes 1,569 shift cycles. Chain 6
+carries the 15 new flops of the step count, in one segment between
+``u_mbist.failing[6]`` and ``u_mbist.failing[4]``. Release 1.1's
+``top_route_10`` had 1,552 to 1,555.
 
 The memory BIST starts on a rising edge of ``mbist_mode`` or a write of 1
 to ``BISTC``. It tests the 16 SRAMs, one memory of each engine at a time,
@@ -172,7 +182,10 @@ Views
 -----
 
 ``make handoff`` builds the views of both levels from their final layouts
-into ``build/handoff/engine`` and ``build/handoff/top``:
+into ``build/handoff/engine`` and ``build/handoff/top``, and ``make
+handoff-eco`` builds the top's views from the ECO's layout into
+``build/handoff/top_step_count``. The latter are the ones handed off from
+release 1.2 on:
 
 ================================ ==============================================
 view                             files
@@ -189,5 +202,8 @@ constraints                      ``sdc/NAME.func.sdc``, ``NAME.shift.sdc``,
                                  ``NAME.mbist.sdc``
 ================================ ==============================================
 
-The LEF and Liberty views are also kept in ``views/``, and sign-off holds
-them equal to the ones that ``make handoff`` builds.
+The LEF and Liberty views are also kept in ``views/`` (``views/engine``,
+``views/top`` for release 1.1 and ``views/top_step_count`` for the ECO),
+and each sign-off configuration holds its own copies equal to the ones
+that make builds. The ECO's LEF differs from release 1.1's only in the
+antenna areas of pins.

@@ -375,3 +375,47 @@ engine's timing views, the removal of a gate that the top's placement
 left without loads and, for release 1.1, the trim of the top's clock trunk
 to the engines' arrival, with the reasons in ``runs/top_route_5.rst`` to
 ``runs/top_route_10.rst``; the RTL did not change again.
+
+Release 1.2: the step count
+---------------------------
+
+Release 1.2 adds ``BAR.steps``, the number of step tokens since the core
+reset (``doc/interface.rst``, Registers), as a functional ECO on the routed
+top of release 1.1 (``top_route_10``), which stays frozen. In
+``smc_barrier`` the register ``parity`` becomes the count's bit 0 and
+``steps[15:1]`` are new, enabled by the same ``engine_step`` that toggles
+the parity. The status word widens to 26 bits through ``tororo_smc``, and
+``smc_csr_hub`` puts the count in bits 31:16 of the ``BAR`` read word.
+
+The RTL, testbench and model changes are patches in ``eco/step_count``.
+``make eco-sources`` applies them to a copy of the sources, constraints,
+synthesis script, testbench and model under ``build/eco/step_count``, and
+the copied script synthesizes the copy there, so ``rtl/``, ``tb/``,
+``model/`` and the release's synthesized netlist keep their content and
+``make`` still rebuilds ``top_route_10``. The ECO itself is a scripted
+stage on that database (``flow/eco/step_count``, ``make eco-layout``):
+
+1. The frozen and patched netlists are compared register by register by
+   function. The ECO stops unless the changed registers are exactly
+   ``u_barrier.steps[15:1]`` (new) and ``u_csr_hub.hub_rdata[31:16]``.
+2. Each changed register's cone is built from the patched netlist back to
+   registers, ports and nets that the layout already has, and the release
+   cells that the new cones leave without loads are removed and listed.
+3. The new cells go on free sites next to the logic they feed, with every
+   release cell locked in place. The new registers are scan flops on two
+   new leaf buffers inside the top's own clock trunk, and form one segment
+   of chain 6. Their clock arrival must lie within 0.05 ns of ``parity``'s
+   at both corners.
+4. The touched nets are routed again, antennas repaired, and setup and hold
+   repaired on every end with the release's cells fixed: 0.10 ns of hold
+   margin on the ends that new cells reach and the release's 0.05 ns on
+   the others. Fill goes back and the flow's final stage writes the
+   layout, ``top_step_count_2``.
+
+The ECO has its own sign-off configuration, ``tororo_smc_step_count``,
+with the top's limits, a ``[frozen]`` table against ``top_route_10`` and
+its own goals (no release cell moved, at most 236 cells added, twice the
+synthesized difference of 118, sign-off setup at least +0.594 ns and hold at
+least +0.05 ns). Release 1.1's configuration keeps judging
+``top_route_10``. The runs are recorded in ``runs/top_step_count_1.rst``
+and ``runs/top_step_count_2.rst``.

@@ -34,7 +34,7 @@ top_route_8         final          +0.165   0.000    +0.114   0          0      
 top_route_9         final          +0.179   0.000    +0.114   0          0         279,468
 top_route_10        final          +0.644   0.000    +0.089   0          0         250,538
 top_step_count_1    final (ECO)    +0.589   0.000    +0.101   0          0         n/a
-top_step_count_2    final (ECO)    +0.617   0.000    +0.102   0          0         n/a
+top_step_count_2    final (ECO)    +0.617   0.000    +0.102   0          0         252,267
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
@@ -45,7 +45,11 @@ arrival across the levels on ``top_route_9``, before ``top_route_10``
 brought the top's registers to the engines'. The records of
 the project's own checks across the levels are ``flat_timing.rst``,
 ``ir_report.rst``, ``engine_model_check.rst``, ``scan_and_xcheck.rst``,
-``bist_netlist.rst``, ``bench_checks.rst`` and ``handoff.rst``.
+``bist_netlist.rst``, ``bench_checks.rst`` and ``handoff.rst``. The step
+count ECO of release 1.2 has ``top_step_count_1.rst`` and
+``top_step_count_2.rst`` for its layout runs, ``step_count_bench.rst`` for
+its testbench patch and ``step_count_checks.rst`` for the project's checks
+on its layout.
 
 Both levels are signed off on ``engine_route_2`` and ``top_route_10``
 (release 1.1). The release run (``release_1_1.rst``) rebuilt both from a

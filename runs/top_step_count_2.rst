@@ -123,12 +123,28 @@ kept. The crossbar's clock gate ends move by tens of picoseconds with the
 route of the release nets around them, and they rather than the read path
 now limit the ECO.
 
-Open
-----
+Repair and run time
+-------------------
 
-* ``signoff/tororo_smc_step_count.toml`` still has an empty ``except``
-  list, so its ``frozen`` check fails until the 101 names of
-  ``removed_cells.txt`` are entered.
-* Not run on this layout: the whole sign-off, flat timing, the clock
-  report, the scan shift and BIST simulations, IR drop, DRC, LVS and the
-  hand-off views.
+The router's own timer on the ECO's extraction, as the repair step logs
+it (``ECO-0050``; the first line is every mode with the layout
+constraints, which leave ``scan_en`` free, the second the functional
+constraints alone)::
+
+   routed:                          setup WNS 0.457, hold WNS 0.050
+   routed, functional setup:        setup WNS 0.457, hold WNS 0.050
+   routed again:                    setup WNS 0.560, hold WNS 0.054
+   routed again, functional setup:  setup WNS 0.810, hold WNS 0.054
+
+The route step rerouted 292 nets and the repair 44. ``make eco-layout``
+takes 63 to 85 s after the patched copy's synthesis, against 163 s for
+the top's layout from its netlist in the same release run, and a rebuild
+from the committed scripts gave the same DEF and netlist, byte for byte.
+
+Afterwards
+----------
+
+The 101 removed cells went into the configuration's ``except`` list, and
+the whole sign-off of ``tororo_smc_step_count`` on this layout ended
+SIGNOFF PASS (its figures recorded in ``runs/signoff.csv``). The project's
+checks on this layout are in ``step_count_checks.rst``.
