@@ -51,6 +51,14 @@ count ECO of release 1.2 has ``top_step_count_1.rst`` and
 its testbench patch and ``step_count_checks.rst`` for the project's checks
 on its layout.
 
+Release 1.2 is signed off on ``engine_route_2`` and the ECO's top
+``top_step_count_2``, with release 1.1's ``top_route_10`` signed off again
+beside it. Its release run (``release_1_2.rst``) rebuilt all three from a
+clean checkout of commit ``a67e87b`` with ``make signoff`` (25 passed, 0
+failed), byte for byte in the final netlists, and ``signoff run --release``
+passed on the engine and on the ECO's configuration; an earlier clean run
+of ``be7a909`` stopped at the ECO's layout on a make rule.
+
 Both levels are signed off on ``engine_route_2`` and ``top_route_10``
 (release 1.1). The release run (``release_1_1.rst``) rebuilt both from a
 clean checkout of commit ``341b19d`` with ``make signoff``, byte for byte
