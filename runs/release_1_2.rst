@@ -144,7 +144,13 @@ CI ran on commit ``6ad240e`` from a fresh clone, with an empty ``HOME``
 and a bare ``PATH``: ``.ci/run`` ended ``12 passed, 0 failed`` in 934 s,
 the ECO's function checks on the patched copy among them.
 
+Two probes then ran on the ECO's final GDS in the working build, which
+equals the release run's layout, by hand and outside ``make signoff``.
+The kit's extra DRC rules, from a copy of the ECO's configuration with
+``extra_rules = true`` as ``make top-extra-drc`` makes for release 1.1's
+top, passed (``drc 3 of 3 items passed, 1284 s``; density not checked).
+The stricter antenna deck, which does not count diodes joined only by a
+higher metal, gave 0 markers in 963 s. Neither is a project check.
+
 What was not run: ``signoff run --release`` on release 1.1's configuration
-(its whole sign-off passed in the make run), the kit's extra DRC rules on
-the ECO's top (``make top-extra-drc`` reads release 1.1's top), and the
-strict antenna deck on the ECO's GDS.
+(its whole sign-off passed in the make run).

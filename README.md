@@ -125,7 +125,9 @@ BIST power that the IR report uses comes from the testbench's RTL run.
 No metal fill is added and the kit's density rules are not run. At the
 top, sign-off runs the kit's main DRC rules; the extra rules ran once on
 the final top (`make top-extra-drc`, passed) and are not part of
-`make signoff`. Equivalence is proved with `scan_en` at 0.
+`make signoff`. On the ECO's top the extra rules and a stricter antenna
+deck each ran once by hand (passed, 0 markers; `runs/release_1_2.rst`).
+Equivalence is proved with `scan_en` at 0.
 
 Open in the step count ECO: the plan asked for 0.10 ns of hold margin on
 every end, but the ECO applies it only to the ends that new cells reach
