@@ -376,6 +376,12 @@ left without loads and, for release 1.1, the trim of the top's clock trunk
 to the engines' arrival, with the reasons in ``runs/top_route_5.rst`` to
 ``runs/top_route_10.rst``; the RTL did not change again.
 
+The RTL freeze moved once, for release 1.3. Release 1.2's step count ECO
+was applied to ``rtl/``, ``tb/`` and ``model/`` exactly as its two patches
+stood, so that the next base of both levels is laid out from RTL that holds
+``BAR.steps``. The engine's RTL did not change, and the outlines stay those
+of the table above.
+
 Release 1.2: the step count
 ---------------------------
 

@@ -221,4 +221,22 @@ package smc_model_pkg;
     endfunction
   endclass
 
+  // The barrier's step count, read in BAR bits 31:16. Its bit 0 is the
+  // timestep parity of BAR bit 9. A core reset clears it.
+  class smc_barrier_model;
+    logic [15:0] steps;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      steps = '0;
+    endfunction
+
+    function void step();
+      steps++;
+    endfunction
+  endclass
+
 endpackage

@@ -3,6 +3,7 @@
 // flags, the engines' idle bits and the crossbar's buffers and credits. A
 // reset sets the flags, so a group reset alone, or the whole chip after
 // power-up, reports done once it is idle and the next step can start.
+// The step count advances with the parity, which is its bit 0.
 
 module smc_barrier
   import smc_pkg::*;
@@ -18,7 +19,7 @@ module smc_barrier
   input  logic [ENGINES-1:0] engine_idle,
   input  logic               xbar_quiet,
 
-  output logic [9:0]         status
+  output logic [25:0]        status
 );
 
   logic step_late;
@@ -27,6 +28,7 @@ module smc_barrier
   logic [ENGINES-1:0] idle_seen;
   logic [ENGINES-1:0] flags;
   logic parity;
+  logic [15:1] steps;
 
   // A done pulse reaches the flags through the engine's register and ours.
   // The step is delayed by the same two registers, so a step and a done in
@@ -42,6 +44,7 @@ module smc_barrier
       idle_seen <= '0;
       flags <= '1;
       parity <= 1'b0;
+      steps <= '0;
       bar_done <= 1'b0;
     end else begin
       engine_step <= bar_step;
@@ -50,6 +53,9 @@ module smc_barrier
       done_seen <= engine_done;
       idle_seen <= engine_idle;
       parity <= parity ^ engine_step;
+      if (engine_step) begin
+        steps <= steps + {14'd0, parity};
+      end
       if (step_late) begin
         flags <= '0;
       end else begin
@@ -65,6 +71,6 @@ module smc_barrier
     end
   end
 
-  assign status = {parity, bar_done, idle_seen, flags};
+  assign status = {steps, parity, parity, bar_done, idle_seen, flags};
 
 endmodule

@@ -35,7 +35,7 @@ module smc_csr_hub
   input  logic [3:0]                    link_status,
   input  logic [1:0]                    link_drop,
   output logic [1:0]                    link_drop_clear,
-  input  logic [9:0]                    barrier_status,
+  input  logic [25:0]                   barrier_status,
   output logic                          bist_start,
   input  logic                          bist_running,
   input  logic                          bist_done,
@@ -93,7 +93,7 @@ module smc_csr_hub
   assign register_rdata = ({32{select_group}} & {30'd0, group_id})
                           | ({32{select_link}} & {29'd0, bit0_south, south_enable, north_enable})
                           | ({32{select_linkst}} & {22'd0, link_drop, 4'd0, link_status})
-                          | ({32{select_bar}} & {22'd0, barrier_status})
+                          | ({32{select_bar}} & {barrier_status[25:10], 6'd0, barrier_status[9:0]})
                           | ({32{select_bists}} & {bist_failing, 13'd0, bist_fail, bist_done, bist_running});
 
   // handshake sequence

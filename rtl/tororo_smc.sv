@@ -430,7 +430,7 @@ module tororo_smc
   );
 
   // barrier
-  logic [9:0] barrier_status;
+  logic [25:0] barrier_status;
 
   smc_barrier u_barrier (
     .clk(clk),
