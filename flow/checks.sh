@@ -1,12 +1,12 @@
 #!/bin/bash
 # Runs one set of checks, every step of it even after a failure, and ends
 # with a line that counts them. "ci": sign-off's function checks of both
-# levels and of the step count ECO, every testbench run again with the
+# levels, every testbench run again with the
 # engine's bound checks and their negative runs, the engine's layout through
 # global placement with its checks, equivalence of that netlist, and the
 # early constraint checks of each level. "signoff": both levels rebuilt to
-# GDS with their hand-off views, the step count ECO on the rebuilt top, the
-# whole sign-off of each, and the project's own checks on the final layouts.
+# GDS with their hand-off views, the whole sign-off of each, and the
+# project's own checks on the final layouts.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -43,9 +43,6 @@ ci)
         --out build/ci/so_engine_function -j 4
     step top_function signoff run signoff/tororo_smc.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/so_top_function -j 4
-    step eco_sources make eco-sources
-    step eco_function signoff run signoff/tororo_smc_step_count.toml --only lock,design,bench,coverage,mutants \
-        --out build/ci/so_eco_function -j 4
     step bound_checks make bench-engine bench-top engine-checks
     step bound_checks_verilator env WORK=build/ci/bound_checks tests/cases/engine_checks.sh
     step synthesis make synth-engine synth-top
@@ -61,11 +58,10 @@ ci)
         --out build/ci/so_top_early -j 4
     ;;
 signoff)
-    # The engine's sign-off runs beside the layouts, views and simulations,
-    # and must end before either top's starts, because a top's drc, lvs and
-    # levels read its finished report. A top's sign-off takes about 30 GB, so
-    # the release's and the ECO's run one after the other, each beside the
-    # checks that read the one before.
+    # The engine's sign-off runs beside the top's layout, views and
+    # simulations, and must end before the top's starts, because the top's
+    # drc, lvs and levels read its finished report. The reports that read
+    # sign-off's extraction of the top come after the top's sign-off.
     # The engine's views come with its layout, ahead of the top's: writing
     # them again rewrites the engine's abstract, which the top's layout
     # reads, and make would then take the top's layout as out of date.
@@ -74,41 +70,22 @@ signoff)
     engine_signoff=$!
 
     step top_layout make synth-top top-final
-    eco_layout() {
-        step eco_layout make eco-layout
-        step eco_handoff make handoff-eco
-        step scan_eco make scan-top-eco
-        step bist_eco make bist-netlist-eco
-        step xcheck_eco make xcheck-eco
-    }
-    lane eco_layout
-    eco_lane=$!
     step handoff make handoff-top
     step scan_engine make scan-engine
     step scan_top make scan-top
     step bist_netlist make bist-netlist
     step xcheck make xcheck
-    wait $eco_lane $engine_signoff
+    wait $engine_signoff
 
     step top_signoff signoff run signoff/tororo_smc.toml --out build/signoff/tororo_smc -j 8
 
-    lane step eco_signoff signoff run signoff/tororo_smc_step_count.toml \
-        --out build/signoff/tororo_smc_step_count -j 8
-    eco_signoff=$!
+    lane step ir_report make -j 4 -O ir-report
+    ir_report=$!
     step engine_model make engine-model-check
     step flat_timing make flat-timing
     step clock_report make clock-report
-    step ir_report make -j 4 -O ir-report
     step design_figures make design-figures
-    wait $eco_signoff
-
-    lane step ir_report_eco make -j 4 -O ir-report-eco
-    ir_eco=$!
-    step engine_model_eco make engine-model-check-eco
-    step flat_timing_eco make flat-timing-eco
-    step clock_report_eco make clock-report-eco
-    step design_figures_eco make design-figures-eco
-    wait $ir_eco
+    wait $ir_report
     ;;
 *)
     echo "unknown set of checks: $set_name"
