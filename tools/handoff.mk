@@ -125,20 +125,6 @@ handoff-views-engine:
 handoff-views-top:
 	$(call handoff_commit,top,tororo_smc)
 
-# Step count ECO
-# The top's views rebuilt from the ECO's layout, which sign-off compares
-# with views/top_step_count; the engine's are release 1.1's
-HANDOFF_ECO_FINAL ?= $(HANDOFF_PROJECT)/build/eco/step_count/final
-HANDOFF_ECO_DB ?= $(HANDOFF_ECO_FINAL)/tororo_smc.odb
-
-.PHONY: handoff-eco handoff-views-eco
-
-handoff-eco:
-	$(call handoff_top_level,top_step_count,$(HANDOFF_ECO_DB),$(HANDOFF_ECO_FINAL),handoff-eco)
-
-handoff-views-eco:
-	$(call handoff_commit,top_step_count,tororo_smc,handoff-eco)
-
 # Engine model check
 # The top is timed three times for each mode and corner: with the engines'
 # Liberty as sign-off times it, flat with the engines' netlist and the
@@ -191,14 +177,3 @@ engine-model-check:
 	@if [ -f $(MODEL_CHECK_WORK)/failed.txt ]; then \
 	    echo "engine model check FAIL in" $$(paste -sd, $(MODEL_CHECK_WORK)/failed.txt); exit 1; \
 	else echo "engine model check PASS"; fi
-
-# The same check on the ECO's layout, from the ECO's own sign-off export
-MODEL_ECO_SIGNOFF ?= $(MODEL_SIGNOFF)/tororo_smc_step_count
-MODEL_ECO_WORK ?= $(HANDOFF_PROJECT)/build/reports_step_count/engine_model
-
-.PHONY: engine-model-check-eco
-
-engine-model-check-eco:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) engine-model-check \
-		MODEL_CHECK_WORK=$(MODEL_ECO_WORK) \
-		MODEL_TOP_NETLIST=$(MODEL_ECO_SIGNOFF)/layout/final.v MODEL_TOP_PARASITICS=$(MODEL_ECO_SIGNOFF)/parasitics

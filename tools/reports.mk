@@ -300,34 +300,3 @@ design-figures: flat-timing-views
 	@$(call figures_level,smc_engine,$(REPORTS_ENGINE_DB),$(REPORTS_PROJECT)/constraints/smc_engine.func.sdc,$(REPORTS_ENGINE_SPEF),)
 	@echo "top: $(REPORTS_TOP_DB)"
 	@$(call figures_level,tororo_smc,$(REPORTS_TOP_DB),$(REPORTS_PROJECT)/constraints/tororo_smc.func.sdc,$(REPORTS_TOP_SPEF),$(REPORTS_ENGINE_ABSTRACT)/smc_engine)
-
-# Step count ECO
-# The same reports on the ECO's layout, into a folder of their own. The
-# engine is release 1.1's, so only the top's views, its sign-off folder and
-# configuration, and the BIST bench's sources change. The flat bounds are
-# release 1.1's setup slack less 0.05 ns and its hold slack.
-REPORTS_ECO_FINAL ?= $(REPORTS_PROJECT)/build/eco/step_count/final
-REPORTS_ECO_DB ?= $(REPORTS_ECO_FINAL)/tororo_smc.odb
-REPORTS_ECO_SPEF ?= $(REPORTS_ECO_FINAL)/tororo_smc.spef
-REPORTS_ECO_SIGNOFF ?= $(REPORTS_SIGNOFF)/tororo_smc_step_count
-REPORTS_ECO_WORK ?= $(REPORTS_PROJECT)/build/reports_step_count
-REPORTS_ECO_CONFIG = $(REPORTS_PROJECT)/signoff/tororo_smc_step_count.toml
-REPORTS_ECO_SOURCES = build/eco/step_count/src/
-
-REPORTS_ECO = -f $(firstword $(MAKEFILE_LIST)) REPORTS_WORK=$(REPORTS_ECO_WORK) \
-	REPORTS_TOP_FINAL=$(REPORTS_ECO_FINAL) REPORTS_TOP_DB=$(REPORTS_ECO_DB) REPORTS_TOP_SPEF=$(REPORTS_ECO_SPEF) \
-	REPORTS_SIGNOFF_TOP=$(REPORTS_ECO_SIGNOFF) IR_TOP_CONFIG=$(REPORTS_ECO_CONFIG)
-
-.PHONY: flat-timing-eco clock-report-eco ir-report-eco design-figures-eco
-
-flat-timing-eco:
-	$(MAKE) $(REPORTS_ECO) flat-timing FLAT_SETUP_MIN_NS=0.584 FLAT_HOLD_MIN_NS=0.045
-
-clock-report-eco:
-	$(MAKE) $(REPORTS_ECO) clock-report
-
-ir-report-eco: eco-sources
-	$(MAKE) $(REPORTS_ECO) ir-report IR_SOURCES=$(REPORTS_ECO_SOURCES)
-
-design-figures-eco:
-	$(MAKE) $(REPORTS_ECO) design-figures

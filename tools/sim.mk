@@ -270,22 +270,3 @@ engine-checks:
 	$(call bench_checks,smc_engine_checks_neg,$(BENCH_DIR)/checks_engine,$(BENCH_ENGINE_FILES) $(SIM_PROJECT)/tests/cases/smc_engine_checks_neg.sv,test=burst,tb.dut)
 	$(call bench_checks,tororo_smc_checks_neg,$(BENCH_DIR)/checks_top,$(BENCH_TOP_FILES) $(SIM_PROJECT)/tests/cases/tororo_smc_checks_neg.sv,test=workload,tb.dut.u_engine2)
 	@echo "engine-checks: PASS"
-
-# Step count ECO
-# Scan and BIST on the ECO's netlist with the release's engine, and the
-# four-state check on the patched RTL, each with its negative cases, in a
-# folder of their own
-SIM_ECO_DIR ?= $(SIM_PROJECT)/build/h_sim_step_count
-NETLIST_ECO_TOP ?= $(SIM_PROJECT)/build/eco/step_count/final/tororo_smc.v
-SIM_ECO = -f $(firstword $(MAKEFILE_LIST)) SIM_DIR=$(SIM_ECO_DIR)
-
-.PHONY: scan-top-eco bist-netlist-eco xcheck-eco
-
-scan-top-eco:
-	$(MAKE) $(SIM_ECO) scan-top NETLIST_TOP=$(NETLIST_ECO_TOP)
-
-bist-netlist-eco:
-	$(MAKE) $(SIM_ECO) bist-netlist NETLIST_TOP=$(NETLIST_ECO_TOP)
-
-xcheck-eco: eco-sources
-	$(MAKE) $(SIM_ECO) xcheck XCHECK_SOURCE=$(SIM_PROJECT)/build/eco/step_count/src/rtl
