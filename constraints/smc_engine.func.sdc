@@ -22,29 +22,21 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers
-# The budgets are the top's plus the top's wiring, as doc/timing.rst derives
-# them.
+# One row a port group, from the table that the top's layout and the clock
+# report read too (doc/timing.rst, Engine port budgets).
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
+source [file join [file dirname [file normalize [info script]]] smc_engine.budgets.tcl]
 
-proc set_port_budget {clock ports input_delay output_delay} {
-    set inputs [get_ports -quiet -filter "direction == input" $ports]
-    set outputs [get_ports -quiet -filter "direction == output" $ports]
-    if {[llength $inputs]} {
-        set_input_delay {*}$clock -min 0.0 $inputs
-        set_input_delay {*}$clock -max $input_delay $inputs
+foreach {group ports input_delay output_delay} $engine_port_budgets {
+    if {$input_delay ne "-"} {
+        set inputs [get_ports -filter "direction == input" $ports]
+        set_input_delay {*}$core_clock -min 0.0 $inputs
+        set_input_delay {*}$core_clock -max $input_delay $inputs
     }
-    if {[llength $outputs]} {
-        set_output_delay {*}$clock -min 0.0 $outputs
-        set_output_delay {*}$clock -max $output_delay $outputs
+    if {$output_delay ne "-"} {
+        set outputs [get_ports -filter "direction == output" $ports]
+        set_output_delay {*}$core_clock -min 0.0 $outputs
+        set_output_delay {*}$core_clock -max $output_delay $outputs
     }
 }
-
-# neuron core, at the die edge
-set_port_budget $core_clock {core_*} 3.4 3.4
-
-# crossbar, request bus, barrier, BIST and reset, across the spine
-set_port_budget $core_clock {tx_* rx_* csr_* bar_* bist_* src_core* rst_n} 2.0 3.0
-
-# test
-set_port_budget $core_clock {test_mode scan_en scan_in* scan_out*} 4.75 4.75

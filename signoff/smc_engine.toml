@@ -31,10 +31,13 @@ sdc = ["constraints/smc_engine.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/smc_engine.mbist.sdc"]
 
-# Port budgets of the engine, derived from the top's budgets and wiring in
-# doc/timing.rst. Core ports take the top's 3.0 ns plus the route from the
-# die edge; crossbar-side ports share the register-to-register path through
-# the spine with the top.
+# Port budgets of the engine, as the table constraints/smc_engine.budgets.tcl
+# gives them (doc/timing.rst, Engine port budgets). Core ports take the
+# top's 3.0 ns plus the route from the die edge. The reset and the crossbar's
+# point-to-point inputs keep 2.0 ns; the register port, barrier step, BIST
+# and source inputs, which fan out from the spine to all four engines, take
+# 3.0 ns. tx_valid feeds the crossbar's clock gate enables, which capture it
+# early by their gated branch's depth, so it takes 3.6 ns.
 [[timing.port]]
 name = ["core_*"]
 modes = ["func", "mbist"]
@@ -42,10 +45,28 @@ input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.4]
 
 [[timing.port]]
-name = ["tx_*", "rx_*", "csr_*", "bar_*", "bist_*", "src_core*", "rst_n"]
+name = ["rst_n", "rx_*", "tx_ready", "tx_flit*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["tx_valid"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["csr_*", "bar_*", "bist_*", "src_core*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["*"]
@@ -56,8 +77,8 @@ output_ns = [0.0, 4.75]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 11.0]
-output_ns = [0.0, 11.0]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 21.0]
 
 [[timing.port]]
 name = ["*"]

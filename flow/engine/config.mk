@@ -82,6 +82,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/cts_repair.tcl
 # Hold into the SRAM pins needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired to the engine's sign-off goal and a reserve, not to
+# zero: a repair that stops at zero left the receive paths at +0.37 ns
+# (doc/engine_floorplan.rst, Timing repair).
+export SETUP_SLACK_MARGIN = 0.7
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

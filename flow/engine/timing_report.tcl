@@ -18,4 +18,25 @@ proc engine_timing_report {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > $reports/${stage}_limits.rpt
     report_design_area
+    engine_budget_report $reports/${stage}_budgets.rpt
+}
+
+# Slack behind each row of the port budget table, at the slow corner: the
+# worst path from the row's inputs and the worst to its outputs
+proc engine_budget_report {file} {
+    source [file join [file dirname $::env(ENGINE_FUNC_SDC)] smc_engine.budgets.tcl]
+    set out [open $file w]
+    puts $out "# group direction budget_ns worst_slack_ns"
+    foreach {group ports input_budget output_budget} $engine_port_budgets {
+        foreach direction {input output} budget [list $input_budget $output_budget] {
+            if {$budget eq "-"} continue
+            set found [get_ports -quiet -filter "direction == $direction" $ports]
+            set side [expr {$direction eq "input" ? "-from" : "-to"}]
+            set path [find_timing_paths -corner slow -path_delay max $side $found]
+            set slack [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "untimed"}]
+            puts $out [format "%-14s %-6s %5s %s" $group $direction $budget $slack]
+        }
+    }
+    close $out
+    puts "budget slack by group: $file"
 }
