@@ -97,7 +97,7 @@ proc check_sdc_matches {files} {
 
 # Macros: fixed, inside the core, on the manufacturing grid and on the site
 # grid, in an allowed orientation, and clear of one another
-proc check_macros {orientations} {
+proc check_macros {orientations {site_grid 1}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set grid [$tech getManufacturingGrid]
@@ -125,7 +125,7 @@ proc check_macros {orientations} {
             check_report macro "$name is off the manufacturing grid"
             incr faults
         }
-        if {([$box xMin] - [$core xMin]) % $site_width} {
+        if {$site_grid && ([$box xMin] - [$core xMin]) % $site_width} {
             check_report macro "$name is off the site grid"
             incr faults
         }

@@ -8,9 +8,12 @@ export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIS
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # Inputs
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/tororo_smc.func.sdc
-export TOP_SDC := $(SDC_FILE)
+# The layout constraints are the functional ones with scan_en free and the
+# engine pins held to the engine's budgets, from the floorplan on, so that
+# placement sees the budgets as well as the repair.
+export TOP_SDC = $(PROJECT_DIR)/constraints/tororo_smc.func.sdc
 export TOP_LAYOUT_SDC = $(TOP_FLOW_DIR)/layout.sdc
+export SDC_FILE ?= $(TOP_LAYOUT_SDC)
 export ENGINE_LEF ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine.lef
 export ENGINE_SLOW_LIB ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine_slow.lib
 export ENGINE_FAST_LIB ?= $(PROJECT_DIR)/build/engine/abstract/smc_engine_fast.lib
@@ -70,7 +73,14 @@ export CTS_CLUSTER_SIZE = 8
 # an engine's clk pin to its registers at the slow corner without derates,
 # read by the clock report on the engine's final layout (doc/timing.rst,
 # Port budgets across the levels).
-export TOP_ENGINE_CLOCK_NS = 1.49
+export TOP_ENGINE_CLOCK_NS = 1.34
+# The same delay at the fast corner, for the earliest arrival at the
+# engines' input pins (doc/timing.rst, Engine port budgets)
+export TOP_ENGINE_CLOCK_FAST_NS = 0.57
+# The block's clk latency that the integration notes hand off, slow and
+# fast, which the clock report holds each routed top to within 0.10 ns
+export TOP_BLOCK_LATENCY_NS = 1.95
+export TOP_BLOCK_LATENCY_FAST_NS = 0.84
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so repair runs in our own hook after the constraints
 # are read again.
