@@ -8,6 +8,7 @@
 # against the engine's own budgets from the block's mean.
 
 set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
 set reports $::env(CLOCK_REPORTS)
 file mkdir $reports
 
@@ -15,8 +16,9 @@ source [file join [file dirname [info script]] .. common corner_libraries.tcl]
 source [file join [file dirname [info script]] .. common flat_design.tcl]
 
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/tororo_smc.func.sdc
+read_sdc $::env(PROJECT_DIR)/constraints/tororo_smc.$mode.sdc
 set_propagated_clock [all_clocks]
+set missed {}
 
 # The midpoint of the early and late rising arrival, which is the arrival
 # without the 5% derates; the block's mean is taken the same way.
@@ -66,145 +68,191 @@ proc clock_gates_above {pin} {
     }
 }
 
-# Registers of the top and of the engines, by clock
-set out [open $reports/arrival.txt w]
-puts $out "# corner $corner: clock arrival in ns, mean min max"
-set top_mean() 0
-foreach clock {clk cfg_clk} {
-    set top {}
-    set engine {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[regexp {^u_engine[0-3]/} [get_full_name $pin]]} {
-            lappend engine [arrival $pin]
-        } else {
-            lappend top [arrival $pin]
-        }
-    }
-    set block [mean_clock_arrival $clock]
-    set all_mean [mean [concat $top $engine]]
-    if {abs($all_mean - $block) > 0.005} {
-        error "mean over every register of $clock is $all_mean, not the block mean $block"
-    }
-    puts $out [format "%-8s block mean %6.3f  top registers %5d %s  engine registers %5d %s  gap %6.3f" \
-        $clock $block [llength $top] [spread $top] [llength $engine] \
-        [expr {[llength $engine] ? [spread $engine] : "     -      -      -"}] \
-        [expr {[mean $top] - $block}]]
-    set block_mean($clock) $block
-    set top_gap($clock) [expr {[mean $top] - $block}]
-    if {[llength $engine]} {
-        set engine_mean [mean $engine]
-    }
-}
-puts $out [format "cfg_clk block mean against clk: %6.3f" \
-    [expr {$block_mean(cfg_clk) - $block_mean(clk)}]]
-
-# Engine clock pins
-puts $out "\n# engine clock pins, ns"
-foreach engine $engines {
-    puts $out [format "%-12s %6.3f" $engine/clk [arrival [get_pins $engine/clk]]]
-}
-
-# Top registers by branch
-# The divider gate makes cfg_clk; every other gate is a register group's
-# enable. A register behind no gate is clocked straight from the tree.
-array set branch {}
-foreach pin [all_registers -clock_pins] {
-    if {[regexp {^u_engine[0-3]/} [get_full_name $pin]]} continue
-    set gates [clock_gates_above $pin]
-    if {![llength $gates]} {
-        set name "free"
-    } elseif {[string match *divider_gate* [lindex $gates end]]} {
-        set name "divider [lindex $gates 0]"
-    } else {
-        set name "gated [lindex $gates 0]"
-    }
-    lappend branch($name) [arrival $pin]
-}
-puts $out "\n# top registers by branch: count, arrival mean min max; gate input and output"
-foreach name [lsort [array names branch]] {
-    set gate_times ""
-    set gate [lindex $name 1]
-    if {$gate ne ""} {
-        set gate_times [format "  gate CLK %6.3f GCLK %6.3f" \
-            [arrival [get_pins $gate/CLK]] [arrival [get_pins $gate/GCLK]]]
-    }
-    puts $out [format "%-44s %5d %s%s" $name [llength $branch($name)] [spread $branch($name)] $gate_times]
-}
-
-# Aims of one clock reference
-# The top's registers and the block agree for both clocks, cfg_clk stays
-# with clk, the block's latency stays near release 1.0's, and the engines'
-# clock tree delay is the one the layout trimmed the top to.
-set engine_pin_mean [mean [lmap engine $engines {arrival [get_pins $engine/clk]}]]
-set aims [list \
-    "top against block, clk" [expr {abs($top_gap(clk))}] [dict get {slow 0.10 fast 0.07} $corner] \
-    "top against block, cfg_clk" [expr {abs($top_gap(cfg_clk))}] [dict get {slow 0.10 fast 0.07} $corner] \
-    "cfg_clk block mean against clk" [expr {abs($block_mean(cfg_clk) - $block_mean(clk))}] 0.10 \
-    "clk block mean against 1.0" [expr {abs($block_mean(clk) - [dict get {slow 2.270 fast 0.947} $corner])}] 0.10]
-if {$corner eq "slow"} {
-    lappend aims "engine clock tree delay against the layout's" \
-        [expr {abs($engine_mean - $engine_pin_mean - $::env(TOP_ENGINE_CLOCK_NS))}] 0.02
-}
-puts $out "\n# aims: figure, ns, bound"
-set missed {}
-foreach {name value bound} $aims {
-    set verdict [expr {$value <= $bound ? "met" : "MISSED"}]
-    puts $out [format "%-46s %6.3f %5.2f %s" $name $value $bound $verdict]
-    if {$verdict ne "met"} { lappend missed $name }
-}
-
-# Root
-# The first buffers below the port, which every branch shares
-set port_net [get_nets -of_objects [get_ports clk]]
-puts $out "\n# root"
-puts $out [format "port clk %6.3f" [arrival [get_ports clk]]]
-foreach load [get_pins -of_objects $port_net -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    puts $out [format "%-40s in %6.3f out %6.3f" [get_full_name $cell] [arrival $load] [arrival $output]]
-}
-close $out
-
-# Engine crossbar pins against the engine's budgets
-# An input's delay outside the engine is its latest arrival at the pin less
-# the block's mean; an output's is the time from the pin to the capturing
-# register, the period less the latest required time at the pin, plus the
-# mean. Core-side and clock pins are left out.
-set out [open $reports/engine_ports.txt w]
-puts $out "# corner $corner: engine crossbar pins from the block's clk mean $block_mean(clk) ns"
-puts $out "# pin direction outside_ns budget_ns margin_ns earliest_input_ns"
-set period 7.5
-foreach engine $engines {
-    foreach pin [get_pins $engine/*] {
-        set name [string range [get_full_name $pin] [string length $engine/] end]
-        if {![regexp {^(tx_|rx_|csr_|bar_|bist_|src_core|rst_n)} $name]} continue
-        set direction [get_property $pin direction]
-        set late [get_property $pin arrival_max_rise]
-        set late_fall [get_property $pin arrival_max_fall]
-        if {![string is double -strict $late] || abs($late) > 1e6} continue
-        if {[string is double -strict $late_fall] && abs($late_fall) < 1e6 && $late_fall > $late} {
-            set late $late_fall
-        }
-        set early -
-        if {$direction eq "input"} {
-            set outside [expr {$late - $block_mean(clk)}]
-            set budget 2.0
-            set earliest [get_property $pin arrival_min_rise]
-            set earliest_fall [get_property $pin arrival_min_fall]
-            if {[string is double -strict $earliest_fall] && $earliest_fall < $earliest} {
-                set earliest $earliest_fall
+# Clock arrival and its aims, in functional mode, where both clocks run
+if {$mode eq "func"} {
+    # Registers of the top and of the engines, by clock
+    set out [open $reports/arrival.txt w]
+    puts $out "# corner $corner: clock arrival in ns, mean min max"
+    set top_mean() 0
+    foreach clock {clk cfg_clk} {
+        set top {}
+        set engine {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[regexp {^u_engine[0-3]/} [get_full_name $pin]]} {
+                lappend engine [arrival $pin]
+            } else {
+                lappend top [arrival $pin]
             }
-            set early [format %.3f [expr {$earliest - $block_mean(clk)}]]
-        } else {
-            set slack [get_property $pin slack_max]
-            if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-            set outside [expr {$period + $block_mean(clk) - ($late + $slack)}]
-            set budget 3.0
         }
-        puts $out [format "%-28s %-6s %6.3f %4.1f %7.3f %7s" $engine/$name $direction $outside $budget \
-            [expr {$budget - $outside}] $early]
+        set block [mean_clock_arrival $clock]
+        set all_mean [mean [concat $top $engine]]
+        if {abs($all_mean - $block) > 0.005} {
+            error "mean over every register of $clock is $all_mean, not the block mean $block"
+        }
+        puts $out [format "%-8s block mean %6.3f  top registers %5d %s  engine registers %5d %s  gap %6.3f" \
+            $clock $block [llength $top] [spread $top] [llength $engine] \
+            [expr {[llength $engine] ? [spread $engine] : "     -      -      -"}] \
+            [expr {[mean $top] - $block}]]
+        set block_mean($clock) $block
+        set top_gap($clock) [expr {[mean $top] - $block}]
+        if {[llength $engine]} {
+            set engine_mean [mean $engine]
+        }
+    }
+    puts $out [format "cfg_clk block mean against clk: %6.3f" \
+        [expr {$block_mean(cfg_clk) - $block_mean(clk)}]]
+
+    # Engine clock pins
+    puts $out "\n# engine clock pins, ns"
+    foreach engine $engines {
+        puts $out [format "%-12s %6.3f" $engine/clk [arrival [get_pins $engine/clk]]]
+    }
+
+    # Top registers by branch
+    # The divider gate makes cfg_clk; every other gate is a register group's
+    # enable. A register behind no gate is clocked straight from the tree.
+    array set branch {}
+    foreach pin [all_registers -clock_pins] {
+        if {[regexp {^u_engine[0-3]/} [get_full_name $pin]]} continue
+        set gates [clock_gates_above $pin]
+        if {![llength $gates]} {
+            set name "free"
+        } elseif {[string match *divider_gate* [lindex $gates end]]} {
+            set name "divider [lindex $gates 0]"
+        } else {
+            set name "gated [lindex $gates 0]"
+        }
+        lappend branch($name) [arrival $pin]
+    }
+    puts $out "\n# top registers by branch: count, arrival mean min max; gate input and output"
+    foreach name [lsort [array names branch]] {
+        set gate_times ""
+        set gate [lindex $name 1]
+        if {$gate ne ""} {
+            set gate_times [format "  gate CLK %6.3f GCLK %6.3f" \
+                [arrival [get_pins $gate/CLK]] [arrival [get_pins $gate/GCLK]]]
+        }
+        puts $out [format "%-44s %5d %s%s" $name [llength $branch($name)] [spread $branch($name)] $gate_times]
+    }
+
+    # Aims of one clock reference
+    # The top's registers and the block agree for both clocks, cfg_clk stays
+    # with clk, the block's latency stays near the figure that the
+    # integration notes hand off, and the engines' clock tree delay is the
+    # one the layout trimmed the top to.
+    set engine_pin_mean [mean [lmap engine $engines {arrival [get_pins $engine/clk]}]]
+    set aims [list \
+        "top against block, clk" [expr {abs($top_gap(clk))}] [dict get {slow 0.10 fast 0.07} $corner] \
+        "top against block, cfg_clk" [expr {abs($top_gap(cfg_clk))}] [dict get {slow 0.10 fast 0.07} $corner] \
+        "cfg_clk block mean against clk" [expr {abs($block_mean(cfg_clk) - $block_mean(clk))}] 0.10 \
+        "clk block mean against the hand-off's" \
+            [expr {abs($block_mean(clk) - [dict get [list slow $::env(TOP_BLOCK_LATENCY_NS) fast $::env(TOP_BLOCK_LATENCY_FAST_NS)] $corner])}] 0.10]
+    set layout_engine_delay [dict get [list slow $::env(TOP_ENGINE_CLOCK_NS) fast $::env(TOP_ENGINE_CLOCK_FAST_NS)] $corner]
+    lappend aims "engine clock tree delay against the layout's" \
+        [expr {abs($engine_mean - $engine_pin_mean - $layout_engine_delay)}] 0.02
+    puts $out "\n# aims: figure, ns, bound"
+    foreach {name value bound} $aims {
+        set verdict [expr {$value <= $bound ? "met" : "MISSED"}]
+        puts $out [format "%-46s %6.3f %5.2f %s" $name $value $bound $verdict]
+        if {$verdict ne "met"} { lappend missed $name }
+    }
+
+    # Root
+    # The first buffers below the port, which every branch shares
+    set port_net [get_nets -of_objects [get_ports clk]]
+    puts $out "\n# root"
+    puts $out [format "port clk %6.3f" [arrival [get_ports clk]]]
+    foreach load [get_pins -of_objects $port_net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        puts $out [format "%-40s in %6.3f out %6.3f" [get_full_name $cell] [arrival $load] [arrival $output]]
+    }
+    close $out
+}
+
+# Engine pins against the engine's budgets
+# Each pin is timed against its row of the engine's budget table from the
+# block's mean in the mode's clock. An input's delay outside the engine is
+# its latest arrival at the pin less the mean. An output's is the time from
+# the pin to the capturing register: the period less the latest required
+# time at the pin, plus the mean, less the setup uncertainty, which the
+# engine's own sign-off takes already. At the slow corner every pin must
+# lie 0.10 ns or more inside its budget; at the fast corner no input may
+# arrive before the mean. A pin without a path is listed as untimed, which
+# only the tied source bits, the scan pins and inputs that the engine does
+# not read may be in func and mbist.
+source $::env(PROJECT_DIR)/constraints/smc_engine.budgets.tcl
+set engine_clock [expr {$mode eq "shift" ? "scan_clk" : "clk"}]
+set engine_mean [mean_clock_arrival $engine_clock]
+set period [get_property [get_clocks $engine_clock] period]
+set setup_uncertainty 0.225
+set budget_reserve 0.10
+set untimed_groups {source scan_in scan_out}
+
+proc worst_of {pin properties pick} {
+    set values {}
+    foreach property $properties {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && abs($value) < 1e6} { lappend values $value }
+    }
+    if {![llength $values]} { return "" }
+    return [tcl::mathfunc::$pick {*}$values]
+}
+
+set out [open $reports/engine_ports.txt w]
+puts $out "# corner $corner, mode $mode: engine pins from the block's $engine_clock mean $engine_mean ns"
+puts $out "# pin group direction outside_ns budget_ns margin_ns earliest_input_ns"
+set counts [dict create timed 0 untimed 0 missed 0]
+foreach engine $engines {
+    foreach {group ports input_budget output_budget} $engine_port_budgets {
+        if {$group in $engine_static_groups} continue
+        foreach pin [get_pins -quiet [lmap port $ports {string cat $engine/$port}]] {
+            set name [string range [get_full_name $pin] [string length $engine/] end]
+            set direction [get_property $pin direction]
+            set budget [expr {$direction eq "input" ? $input_budget : $output_budget}]
+            if {$mode eq "shift"} {
+                set budget [lindex $engine_shift_budget [expr {$direction eq "input" ? 0 : 1}]]
+            }
+            if {$budget eq "-"} continue
+            set late [worst_of $pin {arrival_max_rise arrival_max_fall} max]
+            set early -
+            set outside ""
+            if {$late ne "" && $direction eq "input"} {
+                set outside [expr {$late - $engine_mean}]
+                set earliest [worst_of $pin {arrival_min_rise arrival_min_fall} min]
+                set early [format %.3f [expr {$earliest - $engine_mean}]]
+                if {$corner eq "fast" && $early < 0.0} {
+                    lappend missed "$engine/$name before the mean"
+                    dict incr counts missed
+                }
+            } elseif {$late ne ""} {
+                set slack [worst_of $pin {slack_max} min]
+                if {$slack ne ""} {
+                    set outside [expr {$period + $engine_mean - ($late + $slack) - $setup_uncertainty}]
+                }
+            }
+            if {$outside eq ""} {
+                puts $out [format "%-28s %-13s %-6s untimed" $engine/$name $group $direction]
+                dict incr counts untimed
+                set inner_loads [get_pins -quiet -of_objects [get_nets -quiet $engine/$name] -filter "direction == input"]
+                if {$mode ne "shift" && $group ni $untimed_groups && [llength $inner_loads]} {
+                    lappend missed "$engine/$name untimed"
+                    dict incr counts missed
+                }
+                continue
+            }
+            dict incr counts timed
+            set margin [expr {$budget - $outside}]
+            puts $out [format "%-28s %-13s %-6s %6.3f %5.2f %7.3f %7s" $engine/$name $group $direction \
+                $outside $budget $margin $early]
+            if {$corner eq "slow" && $margin < $budget_reserve} {
+                lappend missed "$engine/$name $margin ns inside its budget"
+                dict incr counts missed
+            }
+        }
     }
 }
+puts $out "# [dict get $counts timed] pins timed, [dict get $counts untimed] untimed, [dict get $counts missed] missed"
 close $out
 
 # Hold buffers of the top by place
@@ -285,10 +333,10 @@ puts $out [format "%-12s %5d %9.1f" total $count $total_area]
 close $out
 
 foreach file {arrival.txt engine_ports.txt hold_buffers.txt} {
-    puts "clock report $corner: $reports/$file"
+    if {[file exists $reports/$file]} { puts "clock report $corner $mode: $reports/$file" }
 }
 if {[llength $missed]} {
-    puts "clock report $corner: FAIL, missed [join $missed {, }]"
+    puts "clock report $corner $mode: FAIL, missed [join [lrange $missed 0 19] {, }]"
     exit 1
 }
-puts "clock report $corner: PASS"
+puts "clock report $corner $mode: PASS"
