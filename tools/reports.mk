@@ -102,25 +102,36 @@ flat-timing: flat-timing-views
 # budgets and the top's hold buffers by place, on the same views as flat
 # timing, one corner a session
 CLOCK_CORNERS ?= slow fast
+CLOCK_MODES ?= func shift mbist
 CLOCK_ENGINE_DELAY = $(shell sed -n 's/^export TOP_ENGINE_CLOCK_NS = //p' $(REPORTS_PROJECT)/flow/top/config.mk)
+CLOCK_ENGINE_FAST_DELAY = $(shell sed -n 's/^export TOP_ENGINE_CLOCK_FAST_NS = //p' $(REPORTS_PROJECT)/flow/top/config.mk)
+CLOCK_BLOCK_LATENCY = $(shell sed -n 's/^export TOP_BLOCK_LATENCY_NS = //p' $(REPORTS_PROJECT)/flow/top/config.mk)
+CLOCK_BLOCK_FAST_LATENCY = $(shell sed -n 's/^export TOP_BLOCK_LATENCY_FAST_NS = //p' $(REPORTS_PROJECT)/flow/top/config.mk)
 clock-report: flat-timing-views
 	mkdir -p $(REPORTS_WORK)/clock
 	rm -f $(REPORTS_WORK)/clock/failed.txt
 	@test -n "$(CLOCK_ENGINE_DELAY)" || { echo "flow/top/config.mk sets no TOP_ENGINE_CLOCK_NS"; exit 1; }
+	@test -n "$(CLOCK_ENGINE_FAST_DELAY)" || { echo "flow/top/config.mk sets no TOP_ENGINE_CLOCK_FAST_NS"; exit 1; }
+	@test -n "$(CLOCK_BLOCK_LATENCY)" -a -n "$(CLOCK_BLOCK_FAST_LATENCY)" || { echo "flow/top/config.mk sets no TOP_BLOCK_LATENCY_NS"; exit 1; }
 	@for corner in $(CLOCK_CORNERS); do \
 	    $(call reports_views,smc_engine,$(REPORTS_ENGINE_FINAL),$${corner},$(dir $(REPORTS_ENGINE_PLACED)),$(REPORTS_SIGNOFF_ENGINE)); \
 	    engine_netlist=$$netlist; engine_spef=$$spef; \
 	    $(call reports_views,tororo_smc,$(REPORTS_TOP_FINAL),$${corner},$(dir $(REPORTS_TOP_PLACED)),$(REPORTS_SIGNOFF_TOP)); \
 	    rm -rf $(REPORTS_WORK)/clock/$$corner; \
 	    echo "clock report $$corner: top $$netlist $$spef, engine $$engine_netlist $$engine_spef"; \
-	    env PROJECT_DIR=$(REPORTS_PROJECT) CLOCK_CORNER=$$corner CLOCK_REPORTS=$(REPORTS_WORK)/clock/$$corner \
-	        TOP_NETLIST=$$netlist TOP_SPEF=$$spef ENGINE_NETLIST=$$engine_netlist ENGINE_SPEF=$$engine_spef \
-	        TOP_ENGINE_CLOCK_NS=$(CLOCK_ENGINE_DELAY) \
-	        $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/clock_report.tcl \
-	        > $(REPORTS_WORK)/clock/$$corner.log 2>&1 \
-	        || echo $$corner >> $(REPORTS_WORK)/clock/failed.txt; \
-	    grep "^Error\|^clock report .*: \(PASS\|FAIL\)" $(REPORTS_WORK)/clock/$$corner.log; \
-	    cat $(REPORTS_WORK)/clock/$$corner/arrival.txt $(REPORTS_WORK)/clock/$$corner/hold_buffers.txt 2>/dev/null; \
+	    for mode in $(CLOCK_MODES); do \
+	        env PROJECT_DIR=$(REPORTS_PROJECT) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	            CLOCK_REPORTS=$(REPORTS_WORK)/clock/$$corner/$$mode \
+	            TOP_NETLIST=$$netlist TOP_SPEF=$$spef ENGINE_NETLIST=$$engine_netlist ENGINE_SPEF=$$engine_spef \
+	            TOP_ENGINE_CLOCK_NS=$(CLOCK_ENGINE_DELAY) TOP_ENGINE_CLOCK_FAST_NS=$(CLOCK_ENGINE_FAST_DELAY) \
+	            TOP_BLOCK_LATENCY_NS=$(CLOCK_BLOCK_LATENCY) TOP_BLOCK_LATENCY_FAST_NS=$(CLOCK_BLOCK_FAST_LATENCY) \
+	            $(REPORTS_PNR) $(REPORTS_PROJECT)/flow/reports/clock_report.tcl \
+	            > $(REPORTS_WORK)/clock/$${corner}_$$mode.log 2>&1 \
+	            || echo "$$corner $$mode" >> $(REPORTS_WORK)/clock/failed.txt; \
+	        grep "^Error\|^clock report .*: \(PASS\|FAIL\)" $(REPORTS_WORK)/clock/$${corner}_$$mode.log; \
+	        tail -n 1 $(REPORTS_WORK)/clock/$$corner/$$mode/engine_ports.txt 2>/dev/null; \
+	    done; \
+	    cat $(REPORTS_WORK)/clock/$$corner/func/arrival.txt $(REPORTS_WORK)/clock/$$corner/func/hold_buffers.txt 2>/dev/null; \
 	done
 	@if [ -f $(REPORTS_WORK)/clock/failed.txt ]; then \
 	    echo "clock report FAIL in" $$(paste -sd, $(REPORTS_WORK)/clock/failed.txt); exit 1; \

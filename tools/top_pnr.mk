@@ -31,7 +31,8 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     ENGINE_FAST_LIB=$(ENGINE_FAST_LIB) \
     ENGINE_GDS=$(ENGINE_GDS) \
     PRE_FLOORPLAN_TCL=$(TOP_PROJECT)/tools/top_pnr_settings.tcl \
-    PRE_CTS_TCL=$(TOP_PROJECT)/tools/top_pnr_settings.tcl \
+    TOP_TOOL_SETTINGS=$(TOP_PROJECT)/tools/top_pnr_settings.tcl \
+    PRE_CTS_TCL=$(TOP_PROJECT)/flow/top/pre_cts.tcl \
     PRE_GLOBAL_ROUTE_TCL=$(TOP_PROJECT)/tools/top_grt_hook.tcl
 
 # The netlist is taken as given, so later calls must not redo the copy
@@ -129,7 +130,8 @@ top-final: $(TOP_FINAL)/tororo_smc.def $(TOP_FINAL)/tororo_smc.gds $(TOP_FINAL)/
 # Floorplan, grid and placement, from the netlist, the engine's views and
 # the floorplan scripts
 TOP_PLACE_INPUTS = $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB) $(TOP_CONFIG) \
-    $(TOP_PROJECT)/constraints/tororo_smc.func.sdc $(TOP_PROJECT)/tools/top_pnr_settings.tcl \
+    $(TOP_PROJECT)/constraints/tororo_smc.func.sdc $(TOP_PROJECT)/constraints/smc_engine.budgets.tcl \
+    $(TOP_FLOW_DIR)/layout.sdc $(TOP_PROJECT)/tools/top_pnr_settings.tcl \
     $(addprefix $(TOP_FLOW_DIR)/, die_size.tcl floorplan.tcl pins.tcl tracks.tcl pdn.tcl bars.tcl \
         scan_swap.tcl scan_stitch.tcl fastroute.tcl) \
     $(addprefix $(TOP_PROJECT)/flow/common/, scan_cells.tcl scan_swap.tcl scan_stitch.tcl)
@@ -138,6 +140,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_PLACE_INPUTS)
 	$(MAKE) -f $(TOP_MAKEFILE) top-refloorplan
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/clock_trim.tcl \
+    $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_PROJECT)/constraints/smc_engine.budgets.tcl \
     $(TOP_FLOW_DIR)/layout.sdc $(TOP_FLOW_DIR)/stage_report.tcl $(TOP_PROJECT)/tools/top_pnr_settings.tcl
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-cts
 	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=4_cts
