@@ -134,4 +134,21 @@ eco-picture:
 		PICTURE_SIZE=400 PICTURE_RESOLUTION=1.25 LAYOUT_PICTURE=$(ECO_PICTURE) \
 		openroad -exit $(ECO_SCRIPTS)/picture.tcl
 
+# Pin lists of both levels, taken once from release 1.2's LEF views. PIN_LEF
+# names a LEF file or REVISION:PATH in the history, PIN_RELEASE the release
+# that it is from:
+#   make engine-pin-list PIN_LEF=e574d3b:views/engine/smc_engine.lef PIN_RELEASE='release 1.2 (tag v1.2)'
+PIN_LIST_SCRIPT = flow/common/pin_list.py
+ENGINE_PIN_LIST = flow/engine/pin_list.tsv
+TOP_PIN_LIST = flow/top/pin_list.tsv
+
+.PHONY: engine-pin-list top-pin-list
+
+engine-pin-list: PIN_LIST = $(ENGINE_PIN_LIST)
+top-pin-list: PIN_LIST = $(TOP_PIN_LIST)
+engine-pin-list top-pin-list:
+	test -n "$(PIN_LEF)" -a -n "$(PIN_RELEASE)" || { echo "give PIN_LEF and PIN_RELEASE"; exit 1; }
+	python3 $(PIN_LIST_SCRIPT) take --lef '$(PIN_LEF)' --release '$(PIN_RELEASE)' \
+		--command-line "make $@ PIN_LEF=$(PIN_LEF) PIN_RELEASE='$(PIN_RELEASE)'" --output $(PIN_LIST)
+
 include tools/engine_pnr.mk
