@@ -1,4 +1,4 @@
-# Engine floorplan geometry, shared by the macro, pin, grid and check scripts.
+# Engine floorplan geometry, shared by the macro, grid and check scripts.
 # Everything is derived from the core; the die adds a margin around it.
 
 set ::engine_site_width 0.48
@@ -115,20 +115,4 @@ proc engine_metal5_first {} {
 
 proc engine_metal5_offset {} {
     return [expr {$::engine_metal5_pitch / 2.0}]
-}
-
-# Metal5 straps of the band, as {net y_low y_high}
-proc engine_metal5_straps {height} {
-    set pitch $::engine_metal5_pitch
-    set half [expr {$::engine_metal5_width / 2.0}]
-    set straps {}
-    set y0 [engine_um [[[ord::get_db_block] getCoreArea] yMin]]
-    for {set y [expr {$y0 + [engine_metal5_first]}]} {$y < $height} {set y [expr {$y + $pitch}]} {
-        lappend straps [list VDD [expr {$y - $half}] [expr {$y + $half}]]
-        set other [expr {$y + [engine_metal5_offset]}]
-        if {$other < $height} {
-            lappend straps [list VSS [expr {$other - $half}] [expr {$other + $half}]]
-        }
-    }
-    return $straps
 }
