@@ -61,8 +61,8 @@ $(ENGINE_OUTLINE): $(ENGINE_NETLIST) $(ENGINE_PROJECT)/flow/engine/outline.tcl
 
 engine-outline: $(ENGINE_OUTLINE)
 
-# Through the first global placement, with the placement checks and the
-# floorplan check, for CI
+# Through the first global placement, with the placement checks, the
+# floorplan check and the pin check, for CI
 engine-ci:
 	$(call engine_flow,ci,$(ENGINE_CI_THREADS)) synth
 	$(call engine_flow,ci,$(ENGINE_CI_THREADS)) $(call engine_keep,ci) \
@@ -73,6 +73,8 @@ engine-ci:
 		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		LEVEL=engine FLOORPLAN_LEGALIZE=1 FLOORPLAN_DB=$(call engine_results,ci)/3_3_place_gp.odb
 	$(call engine_def,ci,3_3_place_gp)
+	python3 $(ENGINE_PROJECT)/flow/common/pin_list.py check --list $(ENGINE_PROJECT)/flow/engine/pin_list.tsv \
+		--def $(call engine_results,ci)/3_3_place_gp.def
 
 ENGINE_RESULTS = $(call engine_results,place)
 
@@ -92,8 +94,8 @@ $(ENGINE_NETLIST_STAMP): $(ENGINE_NETLIST) $(ENGINE_CONFIG) \
 # removes the databases of its stage, which the flow then builds again with
 # every stage after it.
 ENGINE_HOOKS_2 = $(addprefix $(ENGINE_PROJECT)/flow/engine/, geometry.tcl macro_place.tcl \
-	pins.tcl pdn.tcl supply_pins.tcl tracks.tcl scan_swap.tcl) \
-	$(addprefix $(ENGINE_PROJECT)/flow/common/, scan_swap.tcl scan_cells.tcl)
+	pins.tcl pin_list.tsv pdn.tcl supply_pins.tcl tracks.tcl scan_swap.tcl) \
+	$(addprefix $(ENGINE_PROJECT)/flow/common/, listed_pins.tcl scan_swap.tcl scan_cells.tcl)
 ENGINE_HOOKS_3 = $(ENGINE_PROJECT)/flow/engine/scan_stitch.tcl $(ENGINE_PROJECT)/flow/common/scan_stitch.tcl
 ENGINE_HOOKS_4 = $(ENGINE_PROJECT)/flow/engine/cts_repair.tcl $(ENGINE_PROJECT)/flow/engine/timing_report.tcl
 ENGINE_HOOKS_5 = $(ENGINE_PROJECT)/flow/engine/fastroute.tcl $(ENGINE_PROJECT)/flow/engine/grt_report.tcl
@@ -111,8 +113,8 @@ engine-floorplan: $(ENGINE_NETLIST_STAMP) $(ENGINE_WORK)/place/hooks_2.stamp
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) floorplan
 	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/2_floorplan.def
 
-# Detailed placement alone, and with the floorplan check, the timing and
-# congestion report, and a picture
+# Detailed placement alone, and with the floorplan and pin checks, the
+# timing and congestion report, and a picture
 engine-placed: engine-floorplan $(ENGINE_WORK)/place/hooks_3.stamp
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) place
 	$(MAKE) -f $(ENGINE_MAKEFILE) $(ENGINE_RESULTS)/3_place.def
@@ -121,6 +123,8 @@ engine-place: engine-placed
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) run \
 		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		LEVEL=engine FLOORPLAN_DB=$(ENGINE_RESULTS)/3_place.odb
+	python3 $(ENGINE_PROJECT)/flow/common/pin_list.py check --list $(ENGINE_PROJECT)/flow/engine/pin_list.tsv \
+		--def $(ENGINE_RESULTS)/3_place.def
 	$(MAKE) -f $(ENGINE_MAKEFILE) engine-report engine-image
 
 engine-report:

@@ -130,9 +130,9 @@ top-final: $(TOP_FINAL)/tororo_smc.def $(TOP_FINAL)/tororo_smc.gds $(TOP_FINAL)/
 # the floorplan scripts
 TOP_PLACE_INPUTS = $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB) $(TOP_CONFIG) \
     $(TOP_PROJECT)/constraints/tororo_smc.func.sdc $(TOP_PROJECT)/tools/top_pnr_settings.tcl \
-    $(addprefix $(TOP_FLOW_DIR)/, die_size.tcl floorplan.tcl pins.tcl tracks.tcl pdn.tcl bars.tcl \
+    $(addprefix $(TOP_FLOW_DIR)/, die_size.tcl floorplan.tcl pins.tcl pin_list.tsv tracks.tcl pdn.tcl bars.tcl \
         scan_swap.tcl scan_stitch.tcl fastroute.tcl) \
-    $(addprefix $(TOP_PROJECT)/flow/common/, scan_cells.tcl scan_swap.tcl scan_stitch.tcl)
+    $(addprefix $(TOP_PROJECT)/flow/common/, listed_pins.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_PLACE_INPUTS)
 	$(MAKE) -f $(TOP_MAKEFILE) top-refloorplan
