@@ -134,15 +134,18 @@ eco-picture:
 		PICTURE_SIZE=400 PICTURE_RESOLUTION=1.25 LAYOUT_PICTURE=$(ECO_PICTURE) \
 		openroad -exit $(ECO_SCRIPTS)/picture.tcl
 
-# Pin lists of both levels, taken once from release 1.2's LEF views. PIN_LEF
-# names a LEF file or REVISION:PATH in the history, PIN_RELEASE the release
-# that it is from:
+# Pin lists of both levels, taken once from release 1.2's LEF views, and the
+# check that holds a layout or an abstract to them. PIN_LEF names a LEF file
+# or REVISION:PATH in the history, PIN_RELEASE the release that it is from:
 #   make engine-pin-list PIN_LEF=e574d3b:views/engine/smc_engine.lef PIN_RELEASE='release 1.2 (tag v1.2)'
+# The layouts' paths come from the layout includes below.
 PIN_LIST_SCRIPT = flow/common/pin_list.py
 ENGINE_PIN_LIST = flow/engine/pin_list.tsv
 TOP_PIN_LIST = flow/top/pin_list.tsv
+PIN_CASE_WORK = build/pin_case
 
-.PHONY: engine-pin-list top-pin-list
+.PHONY: engine-pin-list top-pin-list engine-pins-placed engine-pins-final engine-pins-abstract \
+	top-pins-placed top-pins-final pins-moved
 
 engine-pin-list: PIN_LIST = $(ENGINE_PIN_LIST)
 top-pin-list: PIN_LIST = $(TOP_PIN_LIST)
@@ -150,5 +153,29 @@ engine-pin-list top-pin-list:
 	test -n "$(PIN_LEF)" -a -n "$(PIN_RELEASE)" || { echo "give PIN_LEF and PIN_RELEASE"; exit 1; }
 	python3 $(PIN_LIST_SCRIPT) take --lef '$(PIN_LEF)' --release '$(PIN_RELEASE)' \
 		--command-line "make $@ PIN_LEF=$(PIN_LEF) PIN_RELEASE='$(PIN_RELEASE)'" --output $(PIN_LIST)
+
+engine-pins-placed:
+	python3 $(PIN_LIST_SCRIPT) check --list $(ENGINE_PIN_LIST) --def $(ENGINE_RESULTS)/3_place.def
+
+engine-pins-final:
+	python3 $(PIN_LIST_SCRIPT) check --list $(ENGINE_PIN_LIST) --def $(ENGINE_FINAL)/smc_engine.def
+
+engine-pins-abstract:
+	python3 $(PIN_LIST_SCRIPT) check --list $(ENGINE_PIN_LIST) --lef $(ENGINE_ABSTRACT)/smc_engine.lef
+
+top-pins-placed:
+	python3 $(PIN_LIST_SCRIPT) check --list $(TOP_PIN_LIST) --def $(TOP_RESULTS)/3_place.def
+
+top-pins-final:
+	python3 $(PIN_LIST_SCRIPT) check --list $(TOP_PIN_LIST) --def $(TOP_FINAL)/tororo_smc.def
+
+# The check on copies of both placed layouts with one pin moved, which it
+# must fail: an engine core pin by one track, and a top mesh pin past its
+# neighbour, which also changes the order along the north edge
+pins-moved:
+	tests/cases/pin_moved.sh $(ENGINE_PIN_LIST) $(ENGINE_RESULTS)/3_place.def \
+		core_spike_valid 0 0.42 $(PIN_CASE_WORK)/engine
+	tests/cases/pin_moved.sh $(TOP_PIN_LIST) $(TOP_RESULTS)/3_place.def \
+		'mesh_n_rx_flit[5]' 4.8 0 $(PIN_CASE_WORK)/top
 
 include tools/engine_pnr.mk
