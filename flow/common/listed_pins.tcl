@@ -84,7 +84,7 @@ proc place_listed_pins {list_file} {
         }
     }
     if {$faults > 0} {
-        utl::error FLW 969 "ports of [$block getName] and entries of $list_file differ in $faults places"
+        utl::error FLW 969 "the ports of [$block getName] do not match $list_file"
     }
 
     # Placement
@@ -112,12 +112,12 @@ proc place_listed_pins {list_file} {
             }
         }
         if {$found ne [list $wanted]} {
-            utl::warn FLW 971 "pin $name is placed as {$found}, listed as {$wanted}"
+            utl::warn FLW 971 "pin $name is placed as [join $found {, }], listed as $wanted"
             incr faults
         }
     }
     if {$faults > 0} {
-        utl::error FLW 972 "pins differ from $list_file after placement in $faults places"
+        utl::error FLW 972 "the placed pins do not match $list_file"
     }
     utl::info FLW 973 "[dict size $listed] signal pins placed and fixed from $list_file"
 }
