@@ -10,7 +10,7 @@ the top and mirrored (MY) in the east half.
 
 The scripts are in ``flow/engine`` (outline, SRAM placement, pins, grid,
 supply pins, scan hooks) and ``flow/common`` (scan swap and stitch, the
-placement checks, DEF and picture). ``flow/check_floorplan.tcl`` holds the
+pin list and pin step, the placement checks, DEF and picture). ``flow/check_floorplan.tcl`` holds the
 placed design to the targets below.
 
 .. image:: images/smc_engine_routed.png
@@ -122,10 +122,21 @@ registers take about 4,100 um2 of the channel's 35,600 um2.
 Pins
 ----
 
-``flow/engine/pins.tcl`` places every signal pin explicitly, on the 0.42 um
-track grid, alternating Metal3 and Metal5, within the band between the SRAMs
-and 10 um clear of its ends. A Metal5 slot within 1 um of a Metal5 power
-strap falls back to Metal3.
+The engine keeps the pins and outline of release 1.2, so that the top and
+the chip see the same footprint. ``flow/engine/pins.tcl`` places every
+signal pin from the pin list ``flow/engine/pin_list.tsv``, which holds each
+pin's name, direction, layer and rectangle and the macro's outline. The list
+was taken once from release 1.2's engine LEF by ``flow/common/pin_list.py``
+(``make engine-pin-list``), and its first lines name the view, the release
+and the commit. The pins are fixed, so the flow's own pin placer leaves them
+alone. The step stops the floorplan when the die differs from the listed
+outline of 1164.96 x 880.74 um, when a port of the netlist is not listed or
+a listed pin is no port, or when a pin reads back with another shape.
+
+Release 1.2 placed the pins by a rule that the list still shows: on the
+0.42 um track grid, alternating Metal3 and Metal5, within the band between
+the SRAMs and 10 um clear of its ends, with a Metal5 slot within 1 um of a
+Metal5 power strap moved to Metal3.
 
 ============ ======================================================================
 edge         ports, south to north
@@ -138,9 +149,33 @@ east (inner) ``bist_*``, ``csr_*``, ``rx_*``, ``src_core``, ``rst_n``, ``clk``,
              ``scan_out``
 ============ ======================================================================
 
-``clk`` sits in the middle of the east edge, next to the crossbar side. A
-port that matches no group stops the floorplan. In run ``engine_place_2``
-there are 66 pins on the west edge and 317 on the east edge.
+``clk`` sits in the middle of the east edge, next to the crossbar side.
+There are 66 pins on the west edge and 317 on the east edge. The list also
+holds the 58 TopMetal1 supply pins of the grid (below). The grid makes them,
+and the list only serves to check them.
+
+Pin check
+~~~~~~~~~
+
+``flow/common/pin_list.py check`` compares a DEF, placed or final, or an
+abstract LEF with the list: every pin's name, direction, layer and
+rectangle, the order of the pins along each edge, and the die outline. It
+prints each pin that differs and fails on any difference, and also when a
+file is missing or a line cannot be read.
+
+============================= ==================================================
+target                        compares the list with
+============================= ==================================================
+``make engine-pins-placed``   the placed DEF (also run by ``make engine-place``)
+``make engine-pins-final``    the final DEF in ``build/engine/final``
+``make engine-pins-abstract`` the LEF that the top reads
+``make engine-ci``            the first global placement, in CI
+============================= ==================================================
+
+``make pins-moved`` shows that the check fails. It runs the check on the
+placed DEF and on a copy of it in which ``core_spike_valid`` is moved by
+one track (0.42 um), and passes only if the check fails on the copy and
+names that pin (``tests/cases/pin_moved.sh``).
 
 Power grid
 ----------
@@ -304,7 +339,7 @@ Checks
 ------
 
 ``make engine-ci`` runs the flow through the first global placement at four
-threads and then two checks. The placement check fails on an unconstrained
+threads and then three checks. The placement check fails on an unconstrained
 endpoint that is not reached only from ``scan_en`` or ``test_mode``, on an
 object query in the constraints that matches nothing, on a macro that is not
 fixed, inside the core, on the manufacturing and site grids, in R0 or MX and
@@ -314,4 +349,5 @@ a part of the grid that is cut off. The floorplan check holds utilization
 keep-outs, pin edges, layers and band, macro orientation, routing layers and
 the four chains (traced from ``scan_in`` to ``scan_out``, lengths within one
 flop, a lockup latch at every change of clock net). In run
-``engine_place_2`` both checks passed, with a utilization of 0.5292.
+``engine_place_2`` both checks passed, with a utilization of 0.5292. The
+pin check (Pins) then compares the DEF of that placement with the pin list.

@@ -113,12 +113,28 @@ hold 276 rows.
 Pins
 ----
 
-Pin regions are set by query of the port names before the flow places the
-pins. The core regions follow the engine's own ``core_*`` pins, so a port
-lands next to the engine pin it feeds.
+The top keeps the pins and die of the top that release 1.2 handed off (the
+step count ECO's, whose pins are release 1.1's), so that the chip sees the
+same footprint. ``flow/top/pins.tcl`` places every signal pin from the pin
+list ``flow/top/pin_list.tsv``, fixed, just before the flow's own pin
+placement, which then finds no pin left to place. The list holds each pin's
+name, direction, layer and rectangle and the outline, 2892 x 1927.8 um. It
+was taken once from release 1.2's LEF by ``flow/common/pin_list.py`` (``make
+top-pin-list``), and its first lines name the view, the release and the
+commit. The step stops the flow when the die that ``die_size.tcl`` derives
+from the engine's outline differs from the listed one, when a port is not
+listed or a listed pin is no port, or when a pin reads back with another
+shape. The ten supply taps are made by the grid (below) and are in the list
+only to be checked.
+
+Release 1.2's pins were placed by the pin placer within regions set by query
+of the port names, and the placer chose each slot from where the cells sat.
+On the netlist of release 1.3 that step moved 518 of the 801 pins, so the
+list took the place of the regions. The groups stand where the regions put
+them:
 
 ====== ================================== ====================================
-edge   ports                              region
+edge   ports                              place
 ====== ================================== ====================================
 west   ``core0_*``                        beside engine 0's core pins, north
                                           half
@@ -138,8 +154,16 @@ south  ``bar_*``, ``clk``, ``rst_n``,     east third of the spine
 ====== ================================== ====================================
 
 East and west pins are on Metal3, north and south pins on Metal2 and Metal4.
-A port that matches no group falls into the last south group, and the
-floorplan check then reports it.
+The flow's pin layers (``IO_PLACER_H``, ``IO_PLACER_V``) stay set for its own
+pin placement step.
+
+The pin check that the engine floorplan document describes under Pins
+compares the top's DEF with its list in the same way: ``make
+top-pins-placed`` on the placed DEF and ``make top-pins-final`` on the final
+one. ``make pins-moved``
+also runs it on a copy of the top's placed DEF in which
+``mesh_n_rx_flit[5]`` is moved 4.8 um east, past two of its neighbours,
+which it must fail with that pin and the order along the north edge.
 
 Power grid
 ----------
