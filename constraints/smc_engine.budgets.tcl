@@ -6,8 +6,8 @@
 # direction. doc/timing.rst gives each row's figures and reason.
 
 set engine_port_budgets {
-    core_in       {core_spike_valid core_spike_id* core_axon_ready core_done}     3.4   -
-    core_out      {core_spike_ready core_axon_valid* core_axon_id* core_step}     -     3.4
+    core_in       {core_spike_valid core_spike_id* core_axon_ready core_done}     3.5   -
+    core_out      {core_spike_ready core_axon_valid* core_axon_id* core_step}     -     3.5
     reset         {rst_n}                                                        2.0   -
     receive       {rx_valid rx_flit*}                                            2.0   -
     credit        {rx_credit}                                                    -     3.0

@@ -278,24 +278,50 @@ and equal to the larger gap of the final layout (0.040 ns, slow, against
 0.018 ns fast). With it flat hold at the ports is no worse than inside the
 engines, and the top carries 320 hold buffers (``top_route_10``).
 
-The engines' crossbar pins
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The engines' pins
+~~~~~~~~~~~~~~~~~
 
 Moving the top's registers earlier moves the paths between the engines and
 the top. A path from an engine output to a top register loses the gap in
-setup, and a path from a top register into an engine gains it. The clock
-report times every crossbar pin of each engine against the engine's own
-budgets (2.0 ns in, 3.0 ns out, below) from the block's mean, at both
-corners, and gives each input's earliest arrival against its 0 ns minimum.
-In release 1.0 fifteen groups of inputs, the register port's and the BIST
-controller's among them, arrive after 2.0 ns by up to 1.99 ns, because the
-top's repair times the engine by its view and never sees the engine's
-budget. With the top's registers clocked earlier, the engines' ``tx_valid``
-output also takes more than its 3.0 ns outside the engine (3.34 ns in
-``top_route_10``). The flat paths through all of them pass, but the
-engine's sign-off does not stand for them. That stays open, and the
-records give the table before and after (``runs/clock_baseline.rst``,
-``runs/top_route_10.rst``).
+setup, and a path from a top register into an engine gains it. In release
+1.1 fifteen groups of the engine's inputs, the register port's and the BIST
+controller's among them, arrived after their 2.0 ns budget by up to 2.59 ns,
+and ``tx_valid`` took 3.34 ns outside against 3.0 ns, because the top's
+repair timed each engine by its view and never saw the engine's budget.
+The flat paths passed, but the engine's sign-off did not stand for them
+(``runs/clock_baseline.rst``, ``runs/top_route_10.rst``).
+
+From release 1.3 on every engine pin has one budget, a row of the table
+``constraints/smc_engine.budgets.tcl`` (below, Engine port budgets). Three
+readers take it:
+
+* The engine's constraints in every mode, from which the engine is laid out
+  and signed off.
+* The top's layout constraints (``flow/top/layout.sdc``), from the floorplan
+  on, so that placement and every repair see each engine pin's budget. An
+  input pin is held to the block's mean plus its budget less a reserve of
+  0.20 ns, and an output pin to its budget less the reserve from there to
+  every register and port that it reaches. The timing view's own check at
+  an input pin is taken off in that session, so that the budget is the
+  pin's only bound, and the clock tree step takes the bounds off while the
+  tree is built and sets them again for the repair behind it: with them in
+  place the tree builder clocked the four engines up to 0.39 ns apart.
+* The clock report, which times every pin of every engine in the flat
+  design in func, shift and mbist at both corners. At the slow corner each
+  pin must lie 0.10 ns or more inside its budget, and at the fast corner no
+  input may arrive before the block's mean. An output's delay outside the
+  engine is counted without the setup uncertainty, which the engine's own
+  sign-off takes. Pins without a path are listed. In func and mbist only
+  the tied ``src_core`` bits, the scan pins and the ``rx_flit`` header bits
+  that the engine does not read may have none.
+
+An output that feeds a clock gate's enable is captured early by the depth
+of the gated branch. ``tx_valid`` enables the head and back gates of each
+crossbar input buffer, whose clock leaves the tree about 0.24 ns before the
+registers below them, so ``tx_valid`` takes that much more outside than a
+path to a register would. Moving those gates to the mean would delay 816 of
+the top's registers and undo the one clock reference, so its budget is
+raised instead.
 
 Engine port budgets
 -------------------
@@ -385,13 +411,9 @@ buffer) and keeps 0.027 ns, the tightest port path of the engine. In
 ``top_place_4`` the synchronized reset reaches the engines' ``rst_n`` pins
 1.18 ns after the clock, well inside its 2.0 ns budget.
 
-In the same run the top delivers several engine inputs later than 2.0 ns:
-``bar_step`` at 2.22 ns, ``csr_wstrb``, ``csr_wdata``, ``bist_*`` and
-``csr_write`` at 2.51 to 3.14 ns, ``src_core`` at 3.29 ns and ``csr_addr``
-at 3.47 ns, all before timing repair. The engine keeps at least 3.7 ns at
-these inputs (``engine_place_2``), so the flat paths still pass with
-3.06 ns or more. The top must still be repaired into the budget, or these
-budgets raised, before the engine's own sign-off stands for the placed top.
+In that run the top delivered several engine inputs later than 2.0 ns, all
+before timing repair, and the top's repair never saw the budget afterwards
+(above, The engines' pins).
 
 Test ports
 ~~~~~~~~~~
@@ -399,19 +421,37 @@ Test ports
 ``test_mode`` and ``scan_en`` are constant in every mode and ``scan_in`` and
 ``scan_out`` carry no functional path, so their budgets matter only in
 ``shift``. In ``func`` and ``mbist`` they take the top's half period plus
-1.0 ns for the spine. In ``shift`` every engine port takes the top's 10 ns plus
-the same 1.0 ns.
+1.0 ns for the spine, and ``scan_in`` 2.0 ns, because the chains enter at
+the top's south edge and cross the die to the north engines. In ``shift``
+inputs take the top's 10 ns plus the same 2.0 ns. A chain that leaves an
+engine onto another clock net of the top enters a lockup latch, which opens
+at the falling edge, so outputs take half the shift period and 1.0 ns.
 
-=================================================== ========= ========= =========
-ports                                               input     output    modes
-=================================================== ========= ========= =========
-``core_*``                                          3.4 ns    3.4 ns    func, mbist
-``tx_*``, ``rx_*``, ``csr_*``, ``bar_*``,           2.0 ns    3.0 ns    func, mbist
-``bist_*``, ``src_core``, ``rst_n``
-``test_mode``, ``scan_en``, ``scan_in``,            4.75 ns   4.75 ns   func, mbist
-``scan_out``
-every port but ``clk``                              11 ns     11 ns     shift
-=================================================== ========= ========= =========
+The budget table
+~~~~~~~~~~~~~~~~
+
+Each row below is a row of ``constraints/smc_engine.budgets.tcl``. The top's
+side is the latest arrival at any engine's pin of the row, or the time
+from the pin to the top's capture, from the block's mean at the slow corner
+in the clock report, first in release 1.1's ``top_route_10`` and then in
+release 1.3's ``TOPRUN``. The engine's side is the engine's worst setup
+slack behind the row's pins at the budget, at the slow corner in its own
+layout ``ENGINERUN`` (``build/engine/.../6_final_budgets.rpt``).
+
+BUDGETTABLE
+
+The reset keeps 2.0 ns. Its path through the engine's reset gate to
+``core_spike_ready`` is the engine's worst and the block's worst flat path,
+so a raise would cost the engine's own slack. The four engines' ``rst_n``
+pins instead take a branch of their own from the core reset's root, the
+output of the synchronizer's test bypass (``engine_reset_branch``), which
+the top's repair holds to 1.80 ns by the layout constraints. The crossbar's
+point-to-point inputs (``rx_*``, ``tx_ready``) also keep 2.0 ns: they
+arrived within 1.45 ns. The register port, barrier step, BIST and source
+inputs leave one register in the spine for all four engines, 1.5 mm apart,
+so their route is set by distance and fanout, and they take 3.0 ns, at
+which the engine keeps more than 2.7 ns. ``tx_valid`` takes 3.6 ns for the
+early capture at the clock gates (above).
 
 Scan ports
 ----------

@@ -6,6 +6,17 @@ synth = "build/synth/smc_engine/smc_engine.v"
 def = "build/engine/final/smc_engine.def"
 gds = "build/engine/final/smc_engine.gds"
 
+
+# Goals of release 1.3: release 1.2's sign-off slack less 0.05 ns for setup
+# and the plan's hold bound
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.578
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -33,7 +44,7 @@ sdc = ["constraints/smc_engine.mbist.sdc"]
 
 # Port budgets of the engine, as the table constraints/smc_engine.budgets.tcl
 # gives them (doc/timing.rst, Engine port budgets). Core ports take the
-# top's 3.0 ns plus the route from the die edge. The reset and the crossbar's
+# top's 3.0 ns plus the port island's buffers and route from the die edge. The reset and the crossbar's
 # point-to-point inputs keep 2.0 ns; the register port, barrier step, BIST
 # and source inputs, which fan out from the spine to all four engines, take
 # 3.0 ns. tx_valid feeds the crossbar's clock gate enables, which capture it
@@ -41,8 +52,8 @@ sdc = ["constraints/smc_engine.mbist.sdc"]
 [[timing.port]]
 name = ["core_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.4]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["rst_n", "rx_*", "tx_ready", "tx_flit*"]

@@ -10,6 +10,21 @@ synth = "build/synth/tororo_smc/tororo_smc.v"
 def = "build/top/final/tororo_smc.def"
 gds = "build/top/final/tororo_smc.gds"
 
+
+# Goals of release 1.3: release 1.2's sign-off slack less 0.05 ns for setup
+# and the plan's hold bound, and the block power of release 1.2 plus 5%
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.567
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "power_mw"
+max = 129.5
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -134,7 +134,9 @@ proc measured_gap {top_pins engine_pins engine_delay} {
 # above then drives the longer wire.
 set gap_before [top_gap $top_pins $engine_pins $engine_delay]
 puts [format "clock trim: top registers %.3f ns after the engines' mean; trunk %s" $gap_before $trunk]
-if {![llength [trunk_buffers $trunk]]} {
+# A trunk without such a buffer stops the flow only where a gap is left
+# to close; the check after the loop judges the gap.
+if {![llength [trunk_buffers $trunk]] && abs($gap_before) > 0.10} {
     error "the top's clock trunk holds no buffer with one load"
 }
 set block [[[ord::get_db] getChip] getBlock]
