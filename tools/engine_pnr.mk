@@ -86,7 +86,8 @@ ENGINE_RESULTS = $(call engine_results,place)
 ENGINE_NETLIST_STAMP = $(ENGINE_WORK)/place/netlist.stamp
 
 $(ENGINE_NETLIST_STAMP): $(ENGINE_NETLIST) $(ENGINE_CONFIG) \
-		$(ENGINE_PROJECT)/flow/engine/layout.sdc $(ENGINE_PROJECT)/constraints/smc_engine.func.sdc
+		$(ENGINE_PROJECT)/flow/engine/layout.sdc $(ENGINE_PROJECT)/constraints/smc_engine.func.sdc \
+		$(ENGINE_PROJECT)/constraints/smc_engine.budgets.tcl
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) synth
 	touch $@
 

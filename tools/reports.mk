@@ -59,8 +59,10 @@ reports_views = \
 
 FLAT_MODES ?= func shift mbist
 FLAT_CORNERS ?= slow fast
-FLAT_SETUP_MIN_NS ?= 0
-FLAT_HOLD_MIN_NS ?= 0
+# Release 1.3's bounds on the whole block: release 1.2's flat setup less
+# 0.05 ns, and the plan's hold bound
+FLAT_SETUP_MIN_NS ?= 0.562
+FLAT_HOLD_MIN_NS ?= 0.04
 
 # Setup and hold of every mode and corner, one session each; every session
 # runs, and the target fails if any of them failed or missed

@@ -21,7 +21,8 @@ define synth_level
 	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/$(1).log
 endef
 
-$(SYNTH_DIR)/smc_engine/smc_engine.v: $(SYNTH_INPUTS) $(SYNTH_PROJECT)/constraints/smc_engine.func.sdc
+$(SYNTH_DIR)/smc_engine/smc_engine.v: $(SYNTH_INPUTS) $(SYNTH_PROJECT)/constraints/smc_engine.func.sdc \
+    $(SYNTH_PROJECT)/constraints/smc_engine.budgets.tcl
 	$(call synth_level,smc_engine)
 
 $(SYNTH_DIR)/tororo_smc/tororo_smc.v: $(SYNTH_INPUTS) $(SYNTH_PROJECT)/constraints/tororo_smc.func.sdc
