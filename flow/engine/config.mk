@@ -71,6 +71,20 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare cells
+# One cluster in each tile of at most SPARE_PITCH over the rows, fixed after
+# the first global placement, so that every logic cell lies within
+# SPARE_REACH of one. The flops are the chains' own scan flop.
+export SPARE_PITCH = 140
+export SPARE_REACH = 100
+export SPARE_PREFIX = e
+export SPARE_GATES = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+	sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4
+export SPARE_TIE = sg13g2_tiehi
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_FLOP_COUNT = 2
+export SPARE_CLOCK_PORT = clk
+
 # Clock tree
 # Liberty limits every net to a fanout of 8, the clock too.
 export CTS_CLUSTER_SIZE = 8

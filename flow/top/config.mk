@@ -57,6 +57,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Spare cells
+# As in the engine, one cluster in each tile of at most SPARE_PITCH over the
+# rows, fixed after global placement. The port islands get gates only,
+# named by SPARE_GATES_ONLY_PREFIX (doc/top_floorplan.rst, Spare cells).
+export SPARE_PITCH = 140
+export SPARE_REACH = 100
+export SPARE_PREFIX = s
+export SPARE_GATES_ONLY_PREFIX = p
+export SPARE_GATES = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+	sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4
+export SPARE_TIE = sg13g2_tiehi
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_FLOP_COUNT = 2
+export SPARE_CLOCK_PORT = clk
+
 # Clock tree
 # Liberty limits every net to a fanout of 8, the clock too. No buffer
 # distance is given: at 160 um the engines' branch took 2.0 ns and the top's

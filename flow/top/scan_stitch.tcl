@@ -7,11 +7,20 @@
 # engine's spine-facing pins.
 
 source [file join $::env(TOP_FLOW_DIR) .. common scan_stitch.tcl]
+source [file join $::env(TOP_FLOW_DIR) .. common spares.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 set scan_masters [dict values $::scan_twin]
+
+# Spare cells, before the stitch so that it takes their flops. A spare flop
+# in a port island would pull the clock tree and a scan chain out to the die
+# edge, so only the spine between the engines gets flops.
+set west [[$block findInst u_engine0] getBBox]
+set east [[$block findInst u_engine1] getBBox]
+set die [$block getDieArea]
+place_spares [list [$west xMax] [$die yMin] [$east xMin] [$die yMax]]
 
 set flops {}
 foreach inst [$block getInsts] {
