@@ -82,6 +82,15 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_COPIED)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
 	touch $@
 
+# Spare cell inventories and pictures of both final levels, as make
+# engine-final and make top-final write them, copied to where they are
+# committed
+.PHONY: spare-views
+spare-views:
+	cp build/engine/final/smc_engine_spares.tsv views/engine/
+	cp build/top/final/tororo_smc_spares.tsv views/top/
+	cp build/engine/final/smc_engine_spares.png build/top/final/tororo_smc_spares.png doc/images/
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh

@@ -30,7 +30,10 @@ source [file join $::env(COMMON_FLOW_DIR) floorplan_checks.tcl]
 set core [$block getCoreArea]
 
 # Utilization and outline
+# Spare cells come after synthesis and are not part of the utilization
+# that sized the outline, so their area is given apart.
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -39,6 +42,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } elseif {[$master isCore]} {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -46,8 +51,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign [dict get $target utilization] low high
-puts [format "floorplan: utilization %.4f (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um)" \
-    $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
+puts [format "floorplan: utilization %.4f (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), spares %.0f um2 more" \
+    $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]] $spare_area]
 if {$utilization < $low || $utilization > $high} {
     miss [format "utilization %.4f outside %s to %s" $utilization $low $high]
 }

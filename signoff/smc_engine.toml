@@ -104,3 +104,8 @@ built = "build/handoff/engine/smc_engine.lef"
 [[rebuilt]]
 committed = "views/engine/smc_engine_*.lib"
 built = "build/handoff/engine/smc_engine_*.lib"
+
+# The spare cell inventory that make engine-final writes from this layout
+[[rebuilt]]
+committed = "views/engine/smc_engine_spares.tsv"
+built = "build/engine/final/smc_engine_spares.tsv"

@@ -88,3 +88,8 @@ built = "build/handoff/top/tororo_smc.lef"
 [[rebuilt]]
 committed = "views/top/tororo_smc_*.lib"
 built = "build/handoff/top/tororo_smc_*.lib"
+
+# The spare cell inventory that make top-final writes from this layout
+[[rebuilt]]
+committed = "views/top/tororo_smc_spares.tsv"
+built = "build/top/final/tororo_smc_spares.tsv"
