@@ -49,7 +49,8 @@ ENGINE_OUTLINE = $(ENGINE_WORK)/outline.mk
 ENGINE_ABSTRACT = $(ENGINE_WORK)/abstract
 
 .PHONY: engine-outline engine-floorplan engine-ci engine-place engine-report \
-	engine-image engine-placed engine-cts engine-grt engine-route engine-final engine-abstract
+	engine-image engine-placed engine-cts engine-grt engine-route engine-final engine-abstract \
+	engine-spares engine-spare-views engine-spares-negative
 
 # Outline from the netlist's area, to compare with the frozen one in
 # config.mk
@@ -61,8 +62,8 @@ $(ENGINE_OUTLINE): $(ENGINE_NETLIST) $(ENGINE_PROJECT)/flow/engine/outline.tcl
 
 engine-outline: $(ENGINE_OUTLINE)
 
-# Through the first global placement, with the placement checks and the
-# floorplan check, for CI
+# Through the first global placement, with the placement checks, the
+# floorplan check and the spare check, for CI
 engine-ci:
 	$(call engine_flow,ci,$(ENGINE_CI_THREADS)) synth
 	$(call engine_flow,ci,$(ENGINE_CI_THREADS)) $(call engine_keep,ci) \
@@ -72,6 +73,9 @@ engine-ci:
 	$(call engine_flow,ci,$(ENGINE_CI_THREADS)) $(call engine_keep,ci) run \
 		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		LEVEL=engine FLOORPLAN_LEGALIZE=1 FLOORPLAN_DB=$(call engine_results,ci)/3_3_place_gp.odb
+	$(call engine_flow,ci,1) $(call engine_keep,ci) run \
+		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/common/check_spares.tcl RUN_LOG_NAME_STEM=check_spares \
+		SPARE_LAYOUT=$(call engine_results,ci)/3_3_place_gp.odb
 	$(call engine_def,ci,3_3_place_gp)
 
 ENGINE_RESULTS = $(call engine_results,place)
@@ -94,7 +98,8 @@ $(ENGINE_NETLIST_STAMP): $(ENGINE_NETLIST) $(ENGINE_CONFIG) \
 ENGINE_HOOKS_2 = $(addprefix $(ENGINE_PROJECT)/flow/engine/, geometry.tcl macro_place.tcl \
 	pins.tcl pdn.tcl supply_pins.tcl tracks.tcl scan_swap.tcl) \
 	$(addprefix $(ENGINE_PROJECT)/flow/common/, scan_swap.tcl scan_cells.tcl)
-ENGINE_HOOKS_3 = $(ENGINE_PROJECT)/flow/engine/scan_stitch.tcl $(ENGINE_PROJECT)/flow/common/scan_stitch.tcl
+ENGINE_HOOKS_3 = $(addprefix $(ENGINE_PROJECT)/flow/, engine/scan_stitch.tcl common/scan_stitch.tcl \
+	common/spares.tcl)
 ENGINE_HOOKS_4 = $(ENGINE_PROJECT)/flow/engine/cts_repair.tcl $(ENGINE_PROJECT)/flow/engine/timing_report.tcl
 ENGINE_HOOKS_5 = $(ENGINE_PROJECT)/flow/engine/fastroute.tcl $(ENGINE_PROJECT)/flow/engine/grt_report.tcl
 
@@ -167,6 +172,7 @@ engine-final: engine-route
 		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
 		LAYOUT_DEF=$(ENGINE_FINAL)/smc_engine.def \
 		LAYOUT_PICTURE=$(ENGINE_FINAL)/smc_engine.png PICTURE_RESOLUTION=1.0
+	$(MAKE) -f $(ENGINE_MAKEFILE) engine-spare-views
 
 # Abstract for the top: the LEF and one timing view per corner, each written
 # in a session of its own so that no view takes another corner's delays. The
@@ -199,3 +205,46 @@ engine-abstract:
 	done
 	cp $(ENGINE_RESULTS)/smc_engine.lef $(ENGINE_ABSTRACT)/smc_engine.lef
 	echo "$(ENGINE_ABSTRACT_STAGE)" > $(ENGINE_ABSTRACT)/source.txt
+
+# Spare cells of the placed engine, or of the database ENGINE_SPARES_LAYOUT:
+# reach, contents and ties of every cluster
+ENGINE_SPARES_LAYOUT ?= $(ENGINE_RESULTS)/3_place.odb
+engine-spares:
+	$(call engine_flow,place,1) $(call engine_keep,place) run \
+		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/common/check_spares.tcl RUN_LOG_NAME_STEM=check_spares \
+		SPARE_LAYOUT=$(ENGINE_SPARES_LAYOUT)
+
+# The same check on the final engine, which writes the inventory of its
+# spares, and a picture of them drawn by openroad; make spare-views commits
+# both
+engine-spare-views:
+	$(call engine_flow,place,1) $(call engine_keep,place) run \
+		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/common/check_spares.tcl RUN_LOG_NAME_STEM=spare_views \
+		SPARE_LAYOUT=$(ENGINE_RESULTS)/6_final.odb SPARE_INVENTORY=$(ENGINE_FINAL)/smc_engine_spares.tsv \
+		SPARE_TARGET=engine-spare-views
+	QT_QPA_PLATFORM=offscreen $(call engine_flow,place,1) $(call engine_keep,place) \
+		OPENROAD_EXE=$$(command -v $(ENGINE_VIEWER)) run \
+		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/common/spares_picture.tcl RUN_LOG_NAME_STEM=spares_picture \
+		LAYOUT_DEF=$(ENGINE_FINAL)/smc_engine.def \
+		LAYOUT_PICTURE=$(ENGINE_FINAL)/smc_engine_spares.png PICTURE_RESOLUTION=1.4
+
+# Negative case of the spare check: a copy of the final engine with the
+# faults of tests/cases/spares_faults.tcl, each of which the check must
+# report
+ENGINE_SPARES_NEGATIVE = $(ENGINE_WORK)/spares_negative
+engine-spares-negative:
+	rm -rf $(ENGINE_SPARES_NEGATIVE)
+	mkdir -p $(ENGINE_SPARES_NEGATIVE)
+	$(call engine_flow,place,1) $(call engine_keep,place) run \
+		RUN_SCRIPT=$(ENGINE_PROJECT)/tests/cases/spares_faults.tcl RUN_LOG_NAME_STEM=spares_faults \
+		SPARE_GOOD_LAYOUT=$(ENGINE_RESULTS)/6_final.odb SPARE_BROKEN_LAYOUT=$(ENGINE_SPARES_NEGATIVE)/broken.odb
+	if $(MAKE) -f $(ENGINE_MAKEFILE) engine-spares ENGINE_SPARES_LAYOUT=$(ENGINE_SPARES_NEGATIVE)/broken.odb \
+			> $(ENGINE_SPARES_NEGATIVE)/check.log 2>&1; then \
+		echo "engine-spares-negative: the check passed the broken copy"; exit 1; fi
+	grep -q 'um from the nearest cluster' $(ENGINE_SPARES_NEGATIVE)/check.log
+	grep -q 'has 0 of sg13g2_xor2_1, not 1' $(ENGINE_SPARES_NEGATIVE)/check.log
+	grep -q 'inv_1 drives ' $(ENGINE_SPARES_NEGATIVE)/check.log
+	grep -q 'nand2_1 is not dont_touch' $(ENGINE_SPARES_NEGATIVE)/check.log
+	grep -q 'flop_1 is dont_touch' $(ENGINE_SPARES_NEGATIVE)/check.log
+	grep 'MISS' $(ENGINE_SPARES_NEGATIVE)/check.log | sed 's/^/    as expected: /'
+	@echo "engine-spares-negative: PASS"

@@ -39,7 +39,8 @@ TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-def top-report top-ir top-picture \
     top-replace top-refloorplan top-check top-place-checks \
-    top-cts top-grt top-route top-final top-final-picture
+    top-cts top-grt top-route top-final top-final-picture top-spares top-spare-views \
+    top-spares-negative
 
 top-synth: $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB)
 	$(TOP_FLOW) synth
@@ -124,7 +125,8 @@ TOP_FINAL = $(TOP_PROJECT)/build/top/final
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_FINAL)/tororo_smc.def $(TOP_FINAL)/tororo_smc.gds $(TOP_FINAL)/tororo_smc.v
+top-final: $(TOP_FINAL)/tororo_smc.def $(TOP_FINAL)/tororo_smc.gds $(TOP_FINAL)/tororo_smc.v \
+    $(TOP_FINAL)/tororo_smc_spares.tsv
 
 # Floorplan, grid and placement, from the netlist, the engine's views and
 # the floorplan scripts
@@ -132,7 +134,7 @@ TOP_PLACE_INPUTS = $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST
     $(TOP_PROJECT)/constraints/tororo_smc.func.sdc $(TOP_PROJECT)/tools/top_pnr_settings.tcl \
     $(addprefix $(TOP_FLOW_DIR)/, die_size.tcl floorplan.tcl pins.tcl tracks.tcl pdn.tcl bars.tcl \
         scan_swap.tcl scan_stitch.tcl fastroute.tcl) \
-    $(addprefix $(TOP_PROJECT)/flow/common/, scan_cells.tcl scan_swap.tcl scan_stitch.tcl)
+    $(addprefix $(TOP_PROJECT)/flow/common/, scan_cells.tcl scan_swap.tcl scan_stitch.tcl spares.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_PLACE_INPUTS)
 	$(MAKE) -f $(TOP_MAKEFILE) top-refloorplan
@@ -175,3 +177,46 @@ $(TOP_FINAL)/tororo_smc.gds: $(TOP_RESULTS)/6_final.gds
 top-final-picture: $(TOP_FINAL)/tororo_smc.def
 	env QT_QPA_PLATFORM=offscreen DEF=$(TOP_FINAL)/tororo_smc.def PNG=$(TOP_FINAL)/tororo_smc.png \
 	    ENGINE_LEF=$(ENGINE_LEF) openroad -exit $(TOP_PROJECT)/flow/top/picture.tcl
+
+# Spare cells of the placed top, or of the database TOP_SPARES_LAYOUT: reach,
+# contents and ties of every cluster
+TOP_SPARES_LAYOUT ?= $(TOP_RESULTS)/3_place.odb
+top-spares:
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run \
+	    RUN_SCRIPT=$(TOP_PROJECT)/flow/common/check_spares.tcl RUN_LOG_NAME_STEM=check_spares \
+	    SPARE_LAYOUT=$(TOP_SPARES_LAYOUT)
+
+# The same check on the final top, which writes the inventory of its spares,
+# and a picture of them drawn by openroad; make spare-views commits both
+top-spare-views: $(TOP_FINAL)/tororo_smc_spares.tsv
+
+$(TOP_FINAL)/tororo_smc_spares.tsv: $(TOP_FINAL)/tororo_smc.def $(TOP_PROJECT)/flow/common/check_spares.tcl \
+    $(TOP_PROJECT)/flow/common/spares_picture.tcl
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run \
+	    RUN_SCRIPT=$(TOP_PROJECT)/flow/common/check_spares.tcl RUN_LOG_NAME_STEM=spare_views \
+	    SPARE_LAYOUT=$(TOP_RESULTS)/6_final.odb SPARE_INVENTORY=$@.part SPARE_TARGET=top-spare-views
+	env QT_QPA_PLATFORM=offscreen $(TOP_FLOW) $(TOP_KEEP_SYNTH) OPENROAD_EXE=$$(command -v openroad) run \
+	    RUN_SCRIPT=$(TOP_PROJECT)/flow/common/spares_picture.tcl RUN_LOG_NAME_STEM=spares_picture \
+	    LAYOUT_DEF=$(TOP_FINAL)/tororo_smc.def LAYOUT_PICTURE=$(TOP_FINAL)/tororo_smc_spares.png \
+	    PICTURE_RESOLUTION=3.2
+	mv $@.part $@
+
+# Negative case of the spare check: a copy of the final top with the faults
+# of tests/cases/spares_faults.tcl, each of which the check must report
+TOP_SPARES_NEGATIVE = $(TOP_PROJECT)/build/top/spares_negative
+top-spares-negative:
+	rm -rf $(TOP_SPARES_NEGATIVE)
+	mkdir -p $(TOP_SPARES_NEGATIVE)
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run \
+	    RUN_SCRIPT=$(TOP_PROJECT)/tests/cases/spares_faults.tcl RUN_LOG_NAME_STEM=spares_faults \
+	    SPARE_GOOD_LAYOUT=$(TOP_RESULTS)/6_final.odb SPARE_BROKEN_LAYOUT=$(TOP_SPARES_NEGATIVE)/broken.odb
+	if $(MAKE) -f $(TOP_MAKEFILE) top-spares TOP_SPARES_LAYOUT=$(TOP_SPARES_NEGATIVE)/broken.odb \
+	        > $(TOP_SPARES_NEGATIVE)/check.log 2>&1; then \
+	    echo "top-spares-negative: the check passed the broken copy"; exit 1; fi
+	grep -q 'um from the nearest cluster' $(TOP_SPARES_NEGATIVE)/check.log
+	grep -q 'has 0 of sg13g2_xor2_1, not 1' $(TOP_SPARES_NEGATIVE)/check.log
+	grep -q 'inv_1 drives ' $(TOP_SPARES_NEGATIVE)/check.log
+	grep -q 'nand2_1 is not dont_touch' $(TOP_SPARES_NEGATIVE)/check.log
+	grep -q 'flop_1 is dont_touch' $(TOP_SPARES_NEGATIVE)/check.log
+	grep 'MISS' $(TOP_SPARES_NEGATIVE)/check.log | sed 's/^/    as expected: /'
+	@echo "top-spares-negative: PASS"
