@@ -252,6 +252,105 @@ feeds one flop, which is how the first stage of a synchronizer looks.
 ``engine_place_2`` the 2,511 flops form chains of 628, 628, 628 and 627
 flops, with 23 lockup latches over 24 clock nets.
 
+Spare cells
+-----------
+
+The engine carries spare cells in its base layers, so that a later change
+of the logic can be made in the metal layers alone. They are made right
+after the first global placement and before the stitch, by
+``flow/common/spares.tcl`` from ``flow/engine/scan_stitch.tcl``, and are
+fixed where they land. Their settings are in ``flow/engine/config.mk``.
+
+Each cluster holds the cells below. The logic gates are of drive 1, and the
+buffer of drive 4 can drive a long wire of a later change.
+
+============================ ===== ============
+cell                         count width (um)
+============================ ===== ============
+``sg13g2_inv_1``             2     1.44
+``sg13g2_nand2_1``           2     1.92
+``sg13g2_nor2_1``            2     1.92
+``sg13g2_a21oi_1``           1     2.40
+``sg13g2_o21ai_1``           1     2.40
+``sg13g2_mux2_1``            1     4.80
+``sg13g2_xor2_1``            1     3.84
+``sg13g2_buf_4``             1     3.84
+``sg13g2_tiehi``             1     1.92
+``sg13g2_sdfrbpq_1``         2     16.80
+============================ ===== ============
+
+The gates and the tie cell fill 29.76 um of one row and the two flops
+33.60 um of the row above, so a cluster takes 240 um2. Every gate input is
+on the cluster's own tie net (``spare_e07_high`` for cluster ``e07``) and
+every gate output is left open. The gates, the tie cell and the tie net are
+``dont_touch``, so that repair neither resizes nor removes them.
+
+The flops are the chains' own scan flop. ``D`` and ``RESET_B`` are on the
+tie net, like the tied ``RESET_B`` of every register in this design, whose
+resets are synchronous. Their clock pin goes on the net of the ``clk`` port
+before the tree is built, so the tree builder hangs them on an ungated leaf
+like any other register. They are not ``dont_touch``, because the tree
+builder stops on a ``dont_touch`` flop. The stitch then takes them into the
+chains like every other flop, so a later change gets a clocked register
+that scan already tests. Every spare is named after its cluster, as in
+``spare_e07_nand2_1``, ``spare_e07_tie`` and ``spare_e07_flop_2``.
+
+The script joins the rows into areas (rows within a row height of each
+other whose extents overlap) and cuts each area's bounding box into equal
+tiles of at most 140 um (``SPARE_PITCH``) a side. The engine's rows form a
+single area, the core, which gives 9 by 7 tiles of 129.23 x 124.74 um. Each
+tile's cluster goes to the free spot nearest the middle of the tile's free
+sites. A site is free unless an SRAM, a halo (placement blockage) or a
+fixed cell covers it. The floorplan keeps nothing else out of the rows,
+since cells may sit under the Metal5 and TopMetal1 straps and their via
+stacks. Half a tile's diagonal is 89.8 um, so every cell of a tile whose
+cluster sits in its middle is within the 100 um reach (``SPARE_REACH``). 51
+of the 63 tiles have free sites, and the other 12 lie under the SRAMs. The
+tiles beside the fan-out banks hold few cells today, but their rows are
+where a change may put new ones, so they keep their clusters.
+
+In run ``engine_spares_1`` (``runs/spares.rst``) the engine has:
+
+============================================ ==========================
+item                                         figure
+============================================ ==========================
+clusters                                     51
+spare cells                                  714 (102 flops)
+spare area                                   12,215 um2
+against the logic cells (13,999)             5.1%
+against their area (271,109 um2)             4.5%
+farthest logic cell from a cluster           89.8 um
+chains                                       4 of 655 flops
+============================================ ==========================
+
+The floorplan check gives the spares' area apart from the utilization,
+because the outline was sized from the netlist, which has no spares. With
+them the placed engine's cells and SRAMs fill 54.5% of the core.
+
+The tree builder reacts strongly to the changed placement. The engine's
+clock latency went from 1.40 to 1.50 ns without spares to 1.70 to 1.83 ns
+with them, and a trial with gates alone in the clusters gave 1.79 to
+1.91 ns. ``TOP_ENGINE_CLOCK_NS`` in ``flow/top/config.mk`` must therefore be
+read again from each new engine layout (``runs/spares.rst``).
+
+``flow/common/check_spares.tcl`` holds a layout to these rules (``make
+engine-spares`` on the placed engine, ``ENGINE_SPARES_LAYOUT`` for any
+other). It fails if a logic cell (a plain core cell that is not a spare, so
+no fill or antenna cell) lies more than 100 um from the middle of the
+nearest cluster, if a cluster does not hold exactly the cells above, or if
+a spare is not fixed. It also fails if a spare gate lacks ``dont_touch``,
+has an output connected or an input off the tie net, and if a spare flop
+is ``dont_touch``, not clocked from ``clk`` through buffers alone, or off
+the chain. ``make engine-final`` runs it on the final engine, where it
+also writes the inventory (name, cell, position, orientation and cluster
+of each spare) and draws the picture below. ``make spare-views`` copies
+both to ``views/engine/smc_engine_spares.tsv`` and
+``doc/images/smc_engine_spares.png``, and sign-off's ``rebuilt`` check
+compares the committed inventory with the built one.
+
+.. image:: images/smc_engine_spares.png
+   :alt: Final engine with the 51 spare clusters highlighted on their grid
+
 Placement
 ---------
 
@@ -304,14 +403,15 @@ Checks
 ------
 
 ``make engine-ci`` runs the flow through the first global placement at four
-threads and then two checks. The placement check fails on an unconstrained
+threads and then three checks. The placement check fails on an unconstrained
 endpoint that is not reached only from ``scan_en`` or ``test_mode``, on an
 object query in the constraints that matches nothing, on a macro that is not
 fixed, inside the core, on the manufacturing and site grids, in R0 or MX and
 clear of the others, and on a supply pin that is not on ``VDD`` or ``VSS`` or
 a part of the grid that is cut off. The floorplan check holds utilization
-(0.52 to 0.545 after port buffering), the 4:3 outline, cells outside the
+(0.52 to 0.545 after port buffering, without the spares), the 4:3 outline, cells outside the
 keep-outs, pin edges, layers and band, macro orientation, routing layers and
 the four chains (traced from ``scan_in`` to ``scan_out``, lengths within one
 flop, a lockup latch at every change of clock net). In run
-``engine_place_2`` both checks passed, with a utilization of 0.5292.
+``engine_place_2`` both checks passed, with a utilization of 0.5292. The
+third is the spare check above.

@@ -463,6 +463,65 @@ and 627 flops) every top chain holds 1,549 to 1,551 flops. That run's
 floorplan check counted the top segments alone, without the engine chain
 length.
 
+Spare cells
+-----------
+
+The top carries spare cells in its base layers for later metal-only
+changes, made by the same script as the engine's (engine floorplan
+document, Spare cells) at the start of ``scan_stitch.tcl``, right after
+global placement and before the stitch. Each cluster holds the engine's
+set of gates, a tie cell and two scan flops, and its settings are in
+``flow/top/config.mk``. The rows form six areas, and each is cut into tiles
+of at most 140 um:
+
+====================== ====================== ======== ==================
+area                   size (um)              tiles    clusters
+====================== ====================== ======== ==================
+spine, south block     380.16 x 880.74        3 x 7    21 (``s00`` on)
+spine, north block     380.16 x 880.74        3 x 7    21
+west port islands      35.04 x 260.82 each    1 x 2    2 each (``p00`` on),
+                                                       gates only
+east port islands      38.40 x 260.82 each    1 x 2    2 each, gates only
+====================== ====================== ======== ==================
+
+Only the spine gets flops. The port islands are 40 um strips at the die
+edges, more than 1,100 um from the spine, with no rows in the channel or
+the margins between. A flop there would hang on about 0.25 ns of
+unbuffered clock wire with a slew near 0.5 ns. It would become the tree
+builder's balance point, which is how the top came out 0.31 ns late in
+release 1.0, and change the trunk that the clock trim works on, and its
+chain would run out to the edge and back. A change at a port needs a buffer
+or an inverter, so gates serve there. The script gives flops to the areas
+that lie between the engines and names the others' clusters with ``p``,
+and the check expects no flop in those.
+
+The keep-out has no rows and is a hard blockage, so no cluster can land in
+it, and the floorplan check finds no instance there. In run
+``top_spares_1`` (``runs/spares.rst``) the top has:
+
+============================================ ==========================
+item                                         figure
+============================================ ==========================
+clusters                                     42 in the spine, 8 in the
+                                             islands
+spare cells                                  684 (84 flops)
+spare area                                   10,959 um2
+against the logic cells (12,676)             5.4%
+against their area (245,167 um2)             4.5%
+farthest logic cell from a cluster           88.7 um
+top segments                                 306 and 307 flops
+chains, with the engines' 655-flop chains    1,616 and 1,617 flops
+============================================ ==========================
+
+``make top-spares`` checks the placed top as ``make engine-spares`` checks
+the engine, and ``make top-final`` writes the inventory and the picture
+below, which ``make spare-views`` copies to
+``views/top/tororo_smc_spares.tsv`` and ``doc/images/tororo_smc_spares.png``.
+
+.. image:: images/tororo_smc_spares.png
+   :alt: Final top with the 42 spine clusters and the 8 island clusters
+         highlighted
+
 Placement
 ---------
 
