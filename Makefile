@@ -60,6 +60,15 @@ top-extra-drc:
 	test $$(grep -c '"$(EXTRA_DRC_WORK)/tororo_smc' $(EXTRA_DRC_WORK)/tororo_smc.toml) -eq 2
 	signoff run $(EXTRA_DRC_WORK)/tororo_smc.toml --only drc --out $(EXTRA_DRC_WORK)/signoff -j 4
 
+# Spare cell inventories and pictures of both final levels, as make
+# engine-final and make top-final write them, copied to where they are
+# committed
+.PHONY: spare-views
+spare-views:
+	cp build/engine/final/smc_engine_spares.tsv views/engine/
+	cp build/top/final/tororo_smc_spares.tsv views/top/
+	cp build/engine/final/smc_engine_spares.png build/top/final/tororo_smc_spares.png doc/images/
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
