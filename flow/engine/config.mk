@@ -93,6 +93,7 @@ export CTS_BUF_DISTANCE = 160
 # the tree is built, so repair runs in our own hook after the constraints
 # are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/cts_repair.tcl
 # Hold into the SRAM pins needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1

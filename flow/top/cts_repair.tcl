@@ -1,5 +1,9 @@
 # Repair behind the clock tree
 
+# Spare flops onto the ungated leaves, ahead of the trim that counts them
+source [file join $::env(TOP_FLOW_DIR) .. common spare_clock.tcl]
+spare_clock_attach 8
+
 # Trunk of the top to the engines' mean arrival
 source $::env(TOP_FLOW_DIR)/clock_trim.tcl
 

@@ -1,6 +1,8 @@
 # Before the clock tree
 
 source $::env(TOP_TOOL_SETTINGS)
+source [file join $::env(TOP_FLOW_DIR) .. common spare_clock.tcl]
+spare_clock_detach
 
 # Engine pin budgets off while the tree is built
 # With the budgets of the layout constraints in place the tree builder
