@@ -103,7 +103,8 @@ ENGINE_HOOKS_2 = $(addprefix $(ENGINE_PROJECT)/flow/engine/, geometry.tcl macro_
 	$(addprefix $(ENGINE_PROJECT)/flow/common/, listed_pins.tcl scan_swap.tcl scan_cells.tcl)
 ENGINE_HOOKS_3 = $(addprefix $(ENGINE_PROJECT)/flow/, engine/scan_stitch.tcl common/scan_stitch.tcl \
 	common/spares.tcl)
-ENGINE_HOOKS_4 = $(ENGINE_PROJECT)/flow/engine/cts_repair.tcl $(ENGINE_PROJECT)/flow/engine/timing_report.tcl
+ENGINE_HOOKS_4 = $(addprefix $(ENGINE_PROJECT)/flow/, engine/pre_cts.tcl engine/cts_repair.tcl \
+	engine/timing_report.tcl common/spare_clock.tcl)
 ENGINE_HOOKS_5 = $(ENGINE_PROJECT)/flow/engine/fastroute.tcl $(ENGINE_PROJECT)/flow/engine/grt_report.tcl
 
 $(ENGINE_WORK)/place/hooks_%.stamp: $$(ENGINE_HOOKS_%)

@@ -142,7 +142,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_PLACE_INPUTS)
 	$(MAKE) -f $(TOP_MAKEFILE) top-refloorplan
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/clock_trim.tcl \
-    $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_PROJECT)/constraints/smc_engine.budgets.tcl \
+    $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_PROJECT)/flow/common/spare_clock.tcl \
+    $(TOP_PROJECT)/constraints/smc_engine.budgets.tcl \
     $(TOP_FLOW_DIR)/layout.sdc $(TOP_FLOW_DIR)/stage_report.tcl $(TOP_PROJECT)/tools/top_pnr_settings.tcl
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-cts
 	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=4_cts
