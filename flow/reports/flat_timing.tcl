@@ -34,7 +34,8 @@ close $out
 
 # annotation
 # Tie cells drive no timed path, and the estimate leaves their nets out. A
-# driver whose net has no load serves no function, so it fails the run.
+# driver whose net has no load serves no function, so it fails the run,
+# except a spare gate, whose output is left open until a change uses it.
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set missing {}
 set unloaded {}
@@ -45,6 +46,8 @@ foreach line [split [read [open $reports/annotation.rpt]] "\n"] {
     if {[llength $pin] == 1 &&
         [string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] == 1 && [string match spare_* [get_name [get_cells -of_objects $pin]]] &&
+        ([llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} continue
     if {[llength $pin] == 1 && [llength $net] == 1 &&
         [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
         [llength [get_ports -quiet -of_objects $net]] == 0} {
