@@ -88,20 +88,25 @@ export CTS_CLUSTER_SIZE = 8
 # an engine's clk pin to its registers at the slow corner without derates,
 # read by the clock report on the engine's final layout (doc/timing.rst,
 # Port budgets across the levels).
-export TOP_ENGINE_CLOCK_NS = 1.34
+export TOP_ENGINE_CLOCK_NS = 1.51
 # The same delay at the fast corner, for the earliest arrival at the
 # engines' input pins (doc/timing.rst, Engine port budgets)
-export TOP_ENGINE_CLOCK_FAST_NS = 0.57
+export TOP_ENGINE_CLOCK_FAST_NS = 0.65
 # The block's clk latency that the integration notes hand off, slow and
 # fast, which the clock report holds each routed top to within 0.10 ns
-export TOP_BLOCK_LATENCY_NS = 1.95
-export TOP_BLOCK_LATENCY_FAST_NS = 0.84
+export TOP_BLOCK_LATENCY_NS = 2.15
+export TOP_BLOCK_LATENCY_FAST_NS = 0.91
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so repair runs in our own hook after the constraints
 # are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired to the top's sign-off goal and a reserve, not to zero:
+# a repair that stopped at zero left the crossbar's output registers at
+# +0.49 ns flat. The engine pin bounds of the layout constraints add the
+# margin back, so that they keep their own reserve.
+export SETUP_SLACK_MARGIN = 0.65
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -39,6 +39,8 @@ set_input_delay {*}$config_clock -min -$input_hold_lead \
 # same engine's next scan_in directly, where a bound from one engine pin to
 # another would count the path twice, and they carry no function outside
 # shift, whose budgets of 12 and 21 ns in 40 ns leave them far inside.
+# The repair keeps the flow's setup margin on every end, so each bound is
+# raised by it and keeps its own reserve.
 # The clk pin's arrival is taken without the 5% derates, as the clock report
 # reads it. An input's floor is the block's mean at the fast corner as the
 # integration notes give it, with the early derate, because a session with
@@ -47,6 +49,7 @@ set_input_delay {*}$config_clock -min -$input_hold_lead \
 # and by the repair's hold margin, which the repair then adds back.
 source [file join [file dirname $::env(TOP_SDC)] smc_engine.budgets.tcl]
 set engine_budget_reserve 0.20
+set repair_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 set setup_uncertainty 0.225
 set port_groups {core_in core_out}
 set hold_allowance 0.05
@@ -68,12 +71,13 @@ foreach engine [get_cells -filter "ref_name == smc_engine" *] {
             set name [get_property $pin lib_pin_name]
             if {[get_property $pin direction] eq "input" && $input_budget ne "-"} {
                 set_disable_timing -from clk -to $name $engine
-                set_max_delay [expr {$late_mean + $input_budget - $engine_budget_reserve}] -to $pin
+                set_max_delay [expr {$late_mean + $input_budget - $engine_budget_reserve + $repair_margin}] -to $pin
                 set_min_delay [expr {$early_mean - $input_hold_lead - $hold_allowance}] -to $pin
             } elseif {[get_property $pin direction] eq "output" && $output_budget ne "-"} {
                 set from_mean [expr {$group in $port_groups ? 0.0 : $late_mean}]
                 set at_pin [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-                set_max_delay [expr {$at_pin + $output_budget - $engine_budget_reserve - $from_mean + $setup_uncertainty}] \
+                set_max_delay [expr {$at_pin + $output_budget - $engine_budget_reserve - $from_mean \
+                    + $setup_uncertainty + $repair_margin}] \
                     -through $pin
             }
         }
