@@ -69,7 +69,14 @@ signoff)
     lane step engine_signoff signoff run signoff/smc_engine.toml --out build/signoff/smc_engine -j 8
     engine_signoff=$!
 
+    step engine_layout_checks make engine-pins-final engine-pins-abstract engine-spares-negative
+
     step top_layout make synth-top top-final
+    # The top's floorplan check counts each engine's chain, which the stitch
+    # cuts to equal length, into the 10% balance of the top's chains.
+    engine_flops=$(grep -Ec ' sg13g2_sdfrbpq?_[12] ' build/engine/final/smc_engine.v)
+    step top_layout_checks make top-pins-final top-place-checks top-spares-negative pins-moved \
+        top-check ENGINE_CHAIN_LENGTH=$(( (engine_flops + 3) / 4 ))
     step handoff make handoff-top
     step scan_engine make scan-engine
     step scan_top make scan-top
