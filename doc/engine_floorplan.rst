@@ -323,11 +323,15 @@ every gate output is left open. The gates, the tie cell and the tie net are
 The flops are the chains' own scan flop. ``D`` and ``RESET_B`` are on the
 tie net, like the tied ``RESET_B`` of every register in this design, whose
 resets are synchronous. Their clock pin goes on the net of the ``clk`` port
-before the tree is built, so the tree builder hangs them on an ungated leaf
-like any other register. They are not ``dont_touch``, because the tree
-builder stops on a ``dont_touch`` flop. The stitch then takes them into the
-chains like every other flop, so a later change gets a clocked register
-that scan already tests. Every spare is named after its cluster, as in
+when they are made, and the stitch takes them into the chains like every
+other flop, so a later change gets a clocked register that scan already
+tests. They are not ``dont_touch``, because the tree builder stops on a
+``dont_touch`` flop. While the tree is built they are taken off the clock
+(``flow/common/spare_clock.tcl``), because as sinks of the tree builder
+the flops in the far tiles set the depth of the whole tree: the engine's
+clock tree delay rose from 1.45 to 2.24 ns with them. Once the tree
+stands, each flop is hung on the nearest ungated leaf that drives fewer
+than eight pins and no SRAM, 283.5 um away at most. Every spare is named after its cluster, as in
 ``spare_e07_nand2_1``, ``spare_e07_tie`` and ``spare_e07_flop_2``.
 
 The script joins the rows into areas (rows within a row height of each

@@ -425,3 +425,46 @@ synthesized difference of 118, sign-off setup at least +0.594 ns and hold at
 least +0.05 ns). Release 1.1's configuration keeps judging
 ``top_route_10``. The runs are recorded in ``runs/top_step_count_1.rst``
 and ``runs/top_step_count_2.rst``.
+
+The patches and the ECO's own scripts and targets left the main branch
+with release 1.3, whose RTL holds the count; they stand at release 1.2's
+commit, from which ``make signoff`` rebuilds that release.
+
+Release 1.3: the next base
+--------------------------
+
+Release 1.3 lays both levels out anew from the RTL with the step count in
+it (RTL freeze above), with the same footprint: the outlines, pins and pin
+order of both levels are release 1.2's. It adds three things to the base.
+
+Pins from a list.
+  Each level's pins (name, direction, layer, shape and place) were taken
+  once from release 1.2's LEF into a committed pin list
+  (``flow/engine/pin_list.tsv``, ``flow/top/pin_list.tsv``, written by
+  ``flow/common/pin_list.py``). The pin step of each level places every
+  signal pin from its list and stops on any port that the list lacks, and
+  ``make engine-pins-final``, ``top-pins-final`` and
+  ``engine-pins-abstract`` compare each layout and the engine's abstract
+  with the list, pin by pin, with the order along each edge and the
+  outline (``doc/engine_floorplan.rst`` and ``doc/top_floorplan.rst``,
+  Pins).
+
+Spare cells.
+  Both levels carry clusters of spare gates and scan flops for later
+  metal-only changes, made after the first global placement and fixed,
+  one cluster in each tile of at most 140 um over the rows, so that every
+  placed logic cell lies within 100 um of one. Each cluster holds two
+  inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a
+  buffer of drive 4 and two scan flops, with a tie cell for their inputs.
+  The top's port islands get gates only. The spare flops are stitched into
+  the chains and clocked from the nearest ungated leaf of their level's
+  tree, onto which they are hung once the tree is built
+  (``doc/engine_floorplan.rst`` and ``doc/top_floorplan.rst``, Spare
+  cells). The inventories are ``views/engine/smc_engine_spares.tsv`` and
+  ``views/top/tororo_smc_spares.tsv``.
+
+Engine budgets that both levels hold.
+  Every engine pin has one budget, a row of
+  ``constraints/smc_engine.budgets.tcl``, which the engine's constraints,
+  the top's layout constraints and the clock report read
+  (``doc/timing.rst``, Engine port budgets).

@@ -519,6 +519,11 @@ or an inverter, so gates serve there. The script gives flops to the areas
 that lie between the engines and names the others' clusters with ``p``,
 and the check expects no flop in those.
 
+The spine's flops leave the clock while the tree is built, as the
+engine's do, and are then hung on the nearest ungated leaf of the top's
+own tree, never on the engines' branch (``flow/common/spare_clock.tcl``),
+before the clock trim measures the top's registers.
+
 The keep-out has no rows and is a hard blockage, so no cluster can land in
 it, and the floorplan check finds no instance there. In run
 ``top_spares_1`` (``runs/spares.rst``) the top has:
