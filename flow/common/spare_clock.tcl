@@ -57,22 +57,24 @@ proc spare_clock_attach {max_fanout} {
         set driver {}
         set loads 0
         set registers 0
-        set blocks 0
+        set others 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[$iterm isInputSignal]} {
                 incr loads
                 set master [[$iterm getInst] getMaster]
-                if {[$master isBlock]} {
-                    incr blocks
+                if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
+                    incr others
                 } elseif {[$master isSequential]} {
                     incr registers
                 }
             }
         }
-        # A leaf that clocks a hardened block belongs to that block's branch.
-        if {$driver eq "" || $blocks || !$registers || $loads >= $max_fanout} continue
+        # A leaf that clocks a hardened block belongs to that block's branch,
+        # and one that clocks a clock gate sits above the gated registers,
+        # half a nanosecond early, so only leaves of registers alone serve.
+        if {$driver eq "" || $others || !$registers || $loads >= $max_fanout} continue
         if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
         if {![spare_leaf_ungated $net]} continue
         lassign [[$driver getInst] getLocation] x y
