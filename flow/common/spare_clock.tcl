@@ -83,31 +83,80 @@ proc spare_clock_attach {max_fanout} {
     if {![llength $leaves]} {
         error "spare clock: no ungated leaf with room"
     }
+    # A flop farther than this from its leaf takes two buffers of its own,
+    # one beside the leaf and one beside the flop. An unbuffered 280 um wire
+    # broke the 150 ps clock slew limit at the flop; so did a buffer beside
+    # the leaf alone where the route ran round a macro, and a buffer beside
+    # the flop alone loaded the leaf's own registers with the long wire.
+    set dbu [$block getDefUnits]
+    set reach [expr {60 * $dbu}]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+    # A leaf across a macro from the flop is taken only where no other has
+    # room: the wire then runs round the macro on the top layer, 650 um out
+    # of its way in one case.
+    set macros {}
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] isBlock]} {
+            set box [$macro getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set count 0
+    set buffers 0
     set farthest 0
     foreach inst [spare_flops] {
         lassign [$inst getLocation] flop_x flop_y
         set best -1
         set best_distance 0
+        set best_across 1
         for {set i 0} {$i < [llength $leaves]} {incr i} {
             lassign [lindex $leaves $i] net x y loads
             if {$loads >= $max_fanout} continue
+            set across 0
+            foreach box $macros {
+                lassign $box x0 y0 x1 y1
+                if {min($x, $flop_x) < $x1 && max($x, $flop_x) > $x0 &&
+                    min($y, $flop_y) < $y1 && max($y, $flop_y) > $y0} {
+                    set across 1
+                    break
+                }
+            }
             set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-            if {$best < 0 || $distance < $best_distance} {
+            if {$best < 0 || $across < $best_across ||
+                ($across == $best_across && $distance < $best_distance)} {
                 set best $i
                 set best_distance $distance
+                set best_across $across
             }
         }
         if {$best < 0} {
             error "spare clock: the ungated leaves are full"
         }
         lassign [lindex $leaves $best] net x y loads
-        [$inst findITerm CLK] connect $net
+        if {$best_distance > $reach} {
+            set source $net
+            foreach place [list [list $x $y] [list $flop_x $flop_y]] {
+                incr buffers
+                set buffer [odb::dbInst_create $block $buffer_master clkbuf_spare_$buffers]
+                set branch [odb::dbNet_create $block clknet_spare_$buffers]
+                $branch setSigType CLOCK
+                [$buffer findITerm A] connect $source
+                [$buffer findITerm X] connect $branch
+                foreach supply {VDD VSS} {
+                    [$buffer findITerm $supply] connect [$block findNet $supply]
+                }
+                $buffer setLocation {*}$place
+                $buffer setPlacementStatus PLACED
+                set source $branch
+            }
+            [$inst findITerm CLK] connect $source
+        } else {
+            [$inst findITerm CLK] connect $net
+        }
         lset leaves $best [list $net $x $y [expr {$loads + 1}]]
         set farthest [expr {max($farthest, $best_distance)}]
         incr count
     }
-    set dbu [$block getDefUnits]
-    utl::info FLW 981 [format "spare clock: %d spare flops on ungated leaves, farthest %.1f um away" \
-        $count [expr {double($farthest) / $dbu}]]
+    utl::info FLW 981 [format "spare clock: %d spare flops on ungated leaves, farthest %.1f um away, %d buffers of their own" \
+        $count [expr {double($farthest) / $dbu}] $buffers]
 }
