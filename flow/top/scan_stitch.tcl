@@ -8,6 +8,7 @@
 
 source [file join $::env(TOP_FLOW_DIR) .. common scan_stitch.tcl]
 source [file join $::env(TOP_FLOW_DIR) .. common spares.tcl]
+source [file join $::env(TOP_FLOW_DIR) reset_sync.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
