@@ -143,14 +143,18 @@ set block [[[ord::get_db] getChip] getBlock]
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set gap $gap_before
 set changes {}
-for {set step 0} {$step < 4 && abs($gap) > 0.01} {incr step} {
+# The trim aims a little early: with placement parasitics the top's
+# registers read 0.02 to 0.07 ns earlier than once the layout is extracted
+# (runs/top_route_11.rst).
+set aim $::env(TOP_CLOCK_TRIM_AIM_NS)
+for {set step 0} {$step < 8 && abs($gap - $aim) > 0.01} {incr step} {
     set best {}
     set best_gap $gap
     foreach name [trunk_buffers $trunk] {
         set saved [remove_buffer $block $name]
         set trial [measured_gap $top_pins $engine_pins $engine_delay]
         restore_buffer $block $saved
-        if {abs($trial) < abs($best_gap) - 0.005} {
+        if {abs($trial - $aim) < abs($best_gap - $aim) - 0.005} {
             set best [list remove $name]
             set best_gap $trial
         }
@@ -160,7 +164,7 @@ for {set step 0} {$step < 4 && abs($gap) > 0.01} {incr step} {
             replace_cell [get_cells $name] $size
             set trial [measured_gap $top_pins $engine_pins $engine_delay]
             replace_cell [get_cells $name] $master
-            if {abs($trial) < abs($best_gap) - 0.005} {
+            if {abs($trial - $aim) < abs($best_gap - $aim) - 0.005} {
                 set best [list resize $name $size]
                 set best_gap $trial
             }

@@ -89,6 +89,9 @@ export CTS_CLUSTER_SIZE = 8
 # read by the clock report on the engine's final layout (doc/timing.rst,
 # Port budgets across the levels).
 export TOP_ENGINE_CLOCK_NS = 1.51
+# The trim's aim for the top's registers against the engines' mean, early
+# by what extraction adds to the top's clock latency
+export TOP_CLOCK_TRIM_AIM_NS = -0.04
 # The same delay at the fast corner, for the earliest arrival at the
 # engines' input pins (doc/timing.rst, Engine port budgets)
 export TOP_ENGINE_CLOCK_FAST_NS = 0.65
