@@ -95,8 +95,9 @@ export CTS_BUF_DISTANCE = 160
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/cts_repair.tcl
-# Hold into the SRAM pins needs a margin at the fast corner.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAM pins needs a margin at the fast corner: at 0.1 ns one
+# layout kept only +0.017 ns at an SRAM data pin once extracted.
+export HOLD_SLACK_MARGIN = 0.15
 # Setup is repaired to the engine's sign-off goal and a reserve, not to
 # zero: a repair that stops at zero left the receive paths at +0.37 ns
 # (doc/engine_floorplan.rst, Timing repair).
