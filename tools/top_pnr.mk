@@ -135,7 +135,7 @@ TOP_PLACE_INPUTS = $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST
     $(TOP_PROJECT)/constraints/tororo_smc.func.sdc $(TOP_PROJECT)/constraints/smc_engine.budgets.tcl \
     $(TOP_FLOW_DIR)/layout.sdc $(TOP_PROJECT)/tools/top_pnr_settings.tcl \
     $(addprefix $(TOP_FLOW_DIR)/, die_size.tcl floorplan.tcl pins.tcl pin_list.tsv tracks.tcl pdn.tcl bars.tcl \
-        scan_swap.tcl scan_stitch.tcl fastroute.tcl) \
+        scan_swap.tcl scan_stitch.tcl reset_sync.tcl fastroute.tcl) \
     $(addprefix $(TOP_PROJECT)/flow/common/, listed_pins.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl spares.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_PLACE_INPUTS)
