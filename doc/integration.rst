@@ -5,11 +5,12 @@ Tororo-SMC is delivered as one hardened block, ``tororo_smc``, of 2,892.00 x
 1,927.80 um. It holds four copies of the hardened engine ``smc_engine`` and
 the top's own logic, and it is placed once per 2x2 group of neuron cores.
 This page gives what chip integration needs to place, supply, clock and test
-the block. From release 1.2 the handed-off top is the layout of the step
-count ECO, ``top_step_count_2``, made from release 1.1's ``top_route_10``
-(``doc/plan.rst``, Release 1.2). The ECO keeps the outline, pins, supply
-grid and every release cell's place, so what follows holds for both. Port functions and register behaviour are in
-``doc/interface.rst``, the floorplan in ``doc/top_floorplan.rst``.
+the block. Release 1.3 is a new base of both levels, the engine
+``engine_route_3`` and the top ``top_route_11``, laid out anew from the RTL
+with release 1.2's step count in it, and with the same outline, pins and
+pin order as release 1.2 (``doc/plan.rst``, Release 1.3). Port functions
+and register behaviour are in ``doc/interface.rst``, the floorplan in
+``doc/top_floorplan.rst``.
 
 Outline and keep-out
 --------------------
@@ -26,9 +27,10 @@ Pins
 
 Signal pins lie on the die edge on Metal2 to Metal4, with the pin's centre
 0.36 um inside the edge. Positions below are the range of pin centres along
-the edge, in um from the die's lower left corner, as placed in the final
-layout (run ``top_route_10``, the same as ``top_route_9``; the ECO's
-``top_step_count_2`` keeps them, as its sign-off's ``frozen`` check holds).
+the edge, in um from the die's lower left corner. They are release 1.2's,
+which the pin step of both levels places from committed pin lists and
+``make top-pins-final`` and ``engine-pins-final`` check pin by pin
+(``doc/top_floorplan.rst``, Pins).
 
 ===== ============================================= ================ =========================
 edge  ports                                         layers           position along the edge
@@ -177,6 +179,29 @@ to ``BISTC``. It tests the 16 SRAMs, one memory of each engine at a time,
 and raises ``mbist_done`` at the end, with ``mbist_fail`` high if any memory
 failed. ``BISTS`` then names the failing memories (``doc/interface.rst``,
 Registers).
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers for later changes in
+the metal layers alone: clusters of two inverters, two NAND2, two NOR2, an
+AOI21, an OAI21, a MUX2, an XOR2, a buffer of drive 4 and two scan flops,
+one cluster in each tile of at most 140 um over the rows, so that every
+placed logic cell lies within 100 um of one. The top's port islands have
+gates only. Every spare is named ``spare_CLUSTER_KIND_N`` (``spare_e07_nand2_1``
+in the engine, ``spare_s12_flop_2`` in the top's spine, ``spare_p01_inv_1``
+on a port island). The gates' inputs are on their cluster's tie-high net
+and their outputs are open. The spare flops are in the scan chains, with
+``D`` and ``RESET_B`` on the tie net, and clocked from an ungated leaf of
+their level's tree. A change takes a gate off the tie net, routes its
+output, and leaves the base layers as they are.
+
+The inventories give every spare's name, cell, place and cluster:
+``views/engine/smc_engine_spares.tsv``, in the engine's own coordinates
+(the east engines are its mirror image), and
+``views/top/tororo_smc_spares.tsv``.
+They are written by the flow from the final layouts, and each level's
+sign-off compares the committed one with the one just built.
 
 Views
 -----

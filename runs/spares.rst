@@ -150,3 +150,20 @@ so those items fail until the release writes its views. The top's
 ``rebuilt`` was not run, since it needs ``make handoff-top``. The whole
 sign-off of either level, flat timing, the IR report, the memory BIST on
 the netlists and the kit's decks were not run.
+
+The spare flops and the clock tree, later
+-----------------------------------------
+
+In the release's own engine layout, with the pin list and the budget
+table as well, the same flops took the engine's clock tree delay to 2.13 to
+2.27 ns (trial 3 of ``runs/engine_route_3.rst``). Taken off the clock while
+the tree is built, on the same placement, they left the tree at 1.45 to
+1.57 ns, so in that layout the flops' far places set the tree's depth.
+``flow/common/spare_clock.tcl`` therefore detaches them before the tree
+and then hangs both flops of a cluster on one ungated leaf near them that
+clocks registers alone and has room, away from the SRAMs, the engines and
+the clock gates. A cluster more than 60 um from such a leaf gets two
+buffers of its own, one beside the leaf and one beside the flops, which
+the clock slew limit of 150 ps needed (``runs/engine_route_3.rst`` and
+``runs/top_route_11.rst`` give the trials). ``TOP_ENGINE_CLOCK_NS`` was
+then read from the release's engine, 1.51 ns.

@@ -74,7 +74,7 @@ proc spare_clock_attach {max_fanout} {
         # A leaf that clocks a hardened block belongs to that block's branch,
         # and one that clocks a clock gate sits above the gated registers,
         # half a nanosecond early, so only leaves of registers alone serve.
-        if {$driver eq "" || $others || !$registers || $loads >= $max_fanout} continue
+        if {$driver eq "" || $others || !$registers || $loads + 2 > $max_fanout} continue
         if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
         if {![spare_leaf_ungated $net]} continue
         lassign [[$driver getInst] getLocation] x y
@@ -104,14 +104,24 @@ proc spare_clock_attach {max_fanout} {
     set count 0
     set buffers 0
     set farthest 0
+    # The flops of one cluster share their branch, so that the scan shift
+    # between them sees no skew: on separate buffers one such pair kept
+    # 0.049 ns of hold.
+    set cluster_branch [dict create]
     foreach inst [spare_flops] {
+        set cluster [regsub {_flop_[0-9]+$} [$inst getName] {}]
+        if {[dict exists $cluster_branch $cluster]} {
+            [$inst findITerm CLK] connect [dict get $cluster_branch $cluster]
+            incr count
+            continue
+        }
         lassign [$inst getLocation] flop_x flop_y
         set best -1
         set best_distance 0
         set best_across 1
         for {set i 0} {$i < [llength $leaves]} {incr i} {
             lassign [lindex $leaves $i] net x y loads
-            if {$loads >= $max_fanout} continue
+            if {$loads + 2 > $max_fanout} continue
             set across 0
             foreach box $macros {
                 lassign $box x0 y0 x1 y1
@@ -150,10 +160,13 @@ proc spare_clock_attach {max_fanout} {
                 set source $branch
             }
             [$inst findITerm CLK] connect $source
+            dict set cluster_branch $cluster $source
+            lset leaves $best [list $net $x $y [expr {$loads + 1}]]
         } else {
             [$inst findITerm CLK] connect $net
+            dict set cluster_branch $cluster $net
+            lset leaves $best [list $net $x $y [expr {$loads + 2}]]
         }
-        lset leaves $best [list $net $x $y [expr {$loads + 1}]]
         set farthest [expr {max($farthest, $best_distance)}]
         incr count
     }
