@@ -104,7 +104,9 @@ export TOP_BLOCK_LATENCY_FAST_NS = 0.91
 # are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired with 0.07 ns in hand: at 0.05 ns the scan shift into
+# spare flops, on clock branches of their own, kept 0.047 ns once extracted.
+export HOLD_SLACK_MARGIN = 0.07
 # Setup is repaired to the top's sign-off goal and a reserve, not to zero:
 # a repair that stopped at zero left the crossbar's output registers at
 # +0.49 ns flat. The engine pin bounds of the layout constraints add the

@@ -52,7 +52,7 @@ set engine_budget_reserve 0.20
 set repair_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 set setup_uncertainty 0.225
 set port_groups {core_in core_out}
-set hold_allowance 0.05
+set hold_allowance [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$tree_built} {
     set_propagated_clock [all_clocks]
