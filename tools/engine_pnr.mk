@@ -237,6 +237,18 @@ engine-spare-views:
 # Negative case of the spare check: a copy of the final engine with the
 # faults of tests/cases/spares_faults.tcl, each of which the check must
 # report
+# $(call spares_negative_misses,LOG) finds in the spare check's log of a
+# broken copy each miss that tests/cases/spares_faults.tcl plants; the top's
+# negative case uses it too
+define spares_negative_misses
+	grep -q 'um from the nearest cluster' $(1)
+	grep -q 'has 0 of sg13g2_xor2_1, not 1' $(1)
+	grep -q 'inv_1 drives ' $(1)
+	grep -q 'nand2_1 is not dont_touch' $(1)
+	grep -q 'flop_1 is dont_touch' $(1)
+	grep 'MISS' $(1) | sed 's/^/    as expected: /'
+endef
+
 ENGINE_SPARES_NEGATIVE = $(ENGINE_WORK)/spares_negative
 engine-spares-negative:
 	rm -rf $(ENGINE_SPARES_NEGATIVE)
@@ -247,10 +259,5 @@ engine-spares-negative:
 	if $(MAKE) -f $(ENGINE_MAKEFILE) engine-spares ENGINE_SPARES_LAYOUT=$(ENGINE_SPARES_NEGATIVE)/broken.odb \
 			> $(ENGINE_SPARES_NEGATIVE)/check.log 2>&1; then \
 		echo "engine-spares-negative: the check passed the broken copy"; exit 1; fi
-	grep -q 'um from the nearest cluster' $(ENGINE_SPARES_NEGATIVE)/check.log
-	grep -q 'has 0 of sg13g2_xor2_1, not 1' $(ENGINE_SPARES_NEGATIVE)/check.log
-	grep -q 'inv_1 drives ' $(ENGINE_SPARES_NEGATIVE)/check.log
-	grep -q 'nand2_1 is not dont_touch' $(ENGINE_SPARES_NEGATIVE)/check.log
-	grep -q 'flop_1 is dont_touch' $(ENGINE_SPARES_NEGATIVE)/check.log
-	grep 'MISS' $(ENGINE_SPARES_NEGATIVE)/check.log | sed 's/^/    as expected: /'
+	$(call spares_negative_misses,$(ENGINE_SPARES_NEGATIVE)/check.log)
 	@echo "engine-spares-negative: PASS"

@@ -217,10 +217,5 @@ top-spares-negative:
 	if $(MAKE) -f $(TOP_MAKEFILE) top-spares TOP_SPARES_LAYOUT=$(TOP_SPARES_NEGATIVE)/broken.odb \
 	        > $(TOP_SPARES_NEGATIVE)/check.log 2>&1; then \
 	    echo "top-spares-negative: the check passed the broken copy"; exit 1; fi
-	grep -q 'um from the nearest cluster' $(TOP_SPARES_NEGATIVE)/check.log
-	grep -q 'has 0 of sg13g2_xor2_1, not 1' $(TOP_SPARES_NEGATIVE)/check.log
-	grep -q 'inv_1 drives ' $(TOP_SPARES_NEGATIVE)/check.log
-	grep -q 'nand2_1 is not dont_touch' $(TOP_SPARES_NEGATIVE)/check.log
-	grep -q 'flop_1 is dont_touch' $(TOP_SPARES_NEGATIVE)/check.log
-	grep 'MISS' $(TOP_SPARES_NEGATIVE)/check.log | sed 's/^/    as expected: /'
+	$(call spares_negative_misses,$(TOP_SPARES_NEGATIVE)/check.log)
 	@echo "top-spares-negative: PASS"
