@@ -417,7 +417,16 @@ clusters of the tree hold at most eight sinks and buffers stand at most
 because the registers on port paths must stay close to the mean clock
 arrival that the port budgets count from. On run ``engine_route_2`` the tree
 had 949 buffers and inverters over 2,549 sinks, 16 to 19 levels and a
-latency of 1.40 to 1.50 ns.
+latency of 1.40 to 1.50 ns. On ``engine_route_3`` it has a latency of 1.45
+to 1.57 ns, built without the spare flops, which are hung on it afterwards
+(Spare cells).
+
+The repair behind the tree aims at 0.7 ns of setup slack
+(``SETUP_SLACK_MARGIN``), not zero. A repair that stopped at zero left the
+receive paths from ``rx_flit`` into the expansion queue at +0.37 ns, under
+the engine's sign-off goal of +0.578 ns (``runs/engine_route_3.rst``). Hold
+is repaired with 0.15 ns in hand, for the SRAMs' data pins at the fast
+corner.
 
 The port budgets refer to the mean clock arrival, which only exists once the
 tree is built. The flow's own repair after the tree is therefore skipped,

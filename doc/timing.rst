@@ -278,6 +278,13 @@ and equal to the larger gap of the final layout (0.040 ns, slow, against
 0.018 ns fast). With it flat hold at the ports is no worse than inside the
 engines, and the top carries 320 hold buffers (``top_route_10``).
 
+From release 1.3 the top's repair keeps 0.07 ns of hold in hand and
+0.65 ns of setup. The spare flops hang on clock branches of their own, and
+at 0.05 ns the scan shift into one of them kept +0.047 ns once extracted,
+under the top's +0.05 ns goal. The crossbar's output registers came out at
++0.49 ns flat with a repair that stopped at zero setup slack
+(``runs/top_route_11.rst``).
+
 The engines' pins
 ~~~~~~~~~~~~~~~~~
 
@@ -434,15 +441,48 @@ Each row below is a row of ``constraints/smc_engine.budgets.tcl``. The top's
 side is the latest arrival at any engine's pin of the row, or the time
 from the pin to the top's capture, from the block's mean at the slow corner
 in the clock report, first in release 1.1's ``top_route_10`` and then in
-release 1.3's ``TOPRUN``. The engine's side is the engine's worst setup
+release 1.3's ``top_route_11``, all in ns. Release 1.1's outputs are
+counted again without the setup uncertainty, as the clock report now
+counts them. The engine's side is the engine's worst setup
 slack behind the row's pins at the budget, at the slow corner in its own
-layout ``ENGINERUN`` (``build/engine/.../6_final_budgets.rpt``).
+layout ``engine_route_3`` (its final report's ``6_final_budgets.rpt``).
+The ``static`` row (``test_mode``, ``scan_en``, 4.75 ns) is held by case
+analysis in every mode and has no path.
 
-BUDGETTABLE
+============== ============================================ ===== ===== ========= ========= ============
+row            ports                                        in    out   top, 1.1  top, 1.3  engine slack
+============== ============================================ ===== ===== ========= ========= ============
+core_in        ``core_spike_valid``, ``core_spike_id*``,    3.5   -     -         3.27      1.337
+               ``core_axon_ready``, ``core_done``
+core_out       ``core_spike_ready``, ``core_axon_valid*``,  -     3.5   -         3.37      0.727
+               ``core_axon_id*``, ``core_step``
+reset          ``rst_n``                                    2.0   -     1.97      1.16      0.727
+receive        ``rx_valid``, ``rx_flit*``                   2.0   -     1.45      0.97      0.805
+credit         ``rx_credit``                                -     3.0   1.56      1.09      2.994
+send_ready     ``tx_ready``                                 2.0   -     1.00      0.90      1.917
+send_flit      ``tx_flit*``                                 -     3.0   2.28      1.97      3.176
+send_valid     ``tx_valid``                                 -     3.6   3.11      2.79      2.596
+request        ``csr_req``, ``csr_write``, ``csr_addr*``,   3.0   -     4.59      2.36      3.007
+               ``csr_wdata*``, ``csr_wstrb*``
+response       ``csr_ack``, ``csr_rdata*``                  -     3.0   0.62      0.64      2.937
+barrier_step   ``bar_step``                                 3.0   -     2.93      1.89      3.214
+barrier_state  ``bar_core_done``, ``bar_idle``              -     3.0   2.32      2.01      3.263
+bist           ``bist_en``, ``bist_sel*``, ``bist_men``,    3.0   -     3.79      2.18      2.987
+               ``bist_wen``, ``bist_ren``, ``bist_addr*``,
+               ``bist_data``, ``bist_clear``
+bist_result    ``bist_fail*``                               -     3.0   1.21      0.98      2.89
+source         ``src_core*``                                3.0   -     4.23      2.27      3.214
+scan_in        ``scan_in*``                                 5.5   -     -         5.02      0.768
+scan_out       ``scan_out*``                                -     4.75  -         3.86      1.112
+============== ============================================ ===== ===== ========= ========= ============
 
-The reset keeps 2.0 ns. Its path through the engine's reset gate to
-``core_spike_ready`` is the engine's worst and the block's worst flat path,
-so a raise would cost the engine's own slack. The four engines' ``rst_n``
+The core rows take the top's 3.0 ns and 0.5 ns for the port island, where
+the plan had 0.4 ns: the island's buffers and wire took up to 0.39 ns
+outside the engine once extracted (``runs/top_route_11.rst``, trial 5),
+which left no room for the clock report's 0.10 ns. The reset keeps
+2.0 ns. Its path through the engine's reset gate to ``core_spike_ready``
+was the engine's worst and the block's worst flat path in release 1.2, so
+a raise would cost the engine's own slack. The four engines' ``rst_n``
 pins instead take a branch of their own from the core reset's root, the
 output of the synchronizer's test bypass (``engine_reset_branch``), which
 the top's repair holds to 1.80 ns by the layout constraints. The crossbar's

@@ -100,7 +100,7 @@ export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 # Setup is repaired to the engine's sign-off goal and a reserve, not to
 # zero: a repair that stops at zero left the receive paths at +0.37 ns
-# (doc/engine_floorplan.rst, Timing repair).
+# (doc/engine_floorplan.rst, Clock tree and routing).
 export SETUP_SLACK_MARGIN = 0.7
 
 # Routing
