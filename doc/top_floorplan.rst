@@ -556,7 +556,14 @@ Placement
 
 Global placement is timing driven and routability driven at a target density
 of 0.45, which gave less congestion than 0.35 or 0.55 in run
-``top_place_1``. The global-route capacity is reduced by 0.3 on Metal2 and
+``top_place_1``. From release 1.3 it sees the engine pin budgets of the
+layout constraints (``doc/timing.rst``, The engines' pins). After it,
+``flow/top/reset_sync.tcl`` moves each reset synchronizer's first stage
+beside its port's input buffer, because the placer had pulled the core
+reset's synchronizer to the middle of the die, where its second stage
+drives the reset tree, and left 1.25 mm of wire between ``rst_n`` and the
+first stage. The wire now runs between the two stages, which have a whole
+period. The global-route capacity is reduced by 0.3 on Metal2 and
 Metal3 and by 0.15 on Metal4 to TopMetal1. The results of each run are in
 ``runs/README.rst``. Placed from the top's own synthesis on the depth-12
 engine (run ``top_place_4``), the worst slow-corner slack is +0.158 ns. After global routing it is -0.315 ns,
