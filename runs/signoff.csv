@@ -6,18 +6,18 @@ smc_engine,bench_engine_event_rate,4
 smc_engine,bench_engine_flit_rate,1
 smc_engine,bench_expand_event_rate,4
 smc_engine,bench_latency_cycles,8
-smc_engine,cell_area_um2,269727
+smc_engine,cell_area_um2,286746
 smc_engine,core_area_um2,1.01554e+06
 smc_engine,die_area_um2,1.02603e+06
 smc_engine,excepted_endpoints,0
 smc_engine,exceptions,4
-smc_engine,hold_slack_ns,0.037695
+smc_engine,hold_slack_ns,0.037909
 smc_engine,period_ns,7.5
-smc_engine,power_mw,28.587
-smc_engine,setup_slack_ns,0.62819
-smc_engine,synth_cells,10040
+smc_engine,power_mw,29.6557
+smc_engine,setup_slack_ns,0.713646
+smc_engine,synth_cells,10000
 smc_engine,timed_endpoints,17395
-smc_engine,wire_length_um,991849
+smc_engine,wire_length_um,1.02838e+06
 tororo_smc,bench_cycles,5595
 tororo_smc,bench_event_rate,4
 tororo_smc,bench_flit_rate,1
