@@ -70,9 +70,20 @@ proc order_slab {slab} {
             set row [expr {int(($::die_height - $y) / $band)}]
             lappend snake [list $row [expr {$row % 2 ? -$x : $x}] $inst]
         }
+        set members {}
         foreach item [lsort -integer -index 0 [lsort -integer -index 1 $snake]] {
-            lappend ordered [lindex $item 2]
+            lappend members [lindex $item 2]
         }
+        # A lockup latch follows the last flop of a group, and a
+        # synchronizer's first stage must feed its second stage alone, so
+        # the last flop of the group that is no synchronizer stage moves to
+        # the group's end.
+        set last [expr {[llength $members] - 1}]
+        if {$last > 0 && [synchronizer_stage [lindex $members $last]]} {
+            for {set i $last} {$i > 0 && [synchronizer_stage [lindex $members $i]]} {incr i -1} {}
+            set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+        }
+        lappend ordered {*}$members
     }
     return $ordered
 }
