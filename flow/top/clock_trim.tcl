@@ -143,8 +143,8 @@ set block [[[ord::get_db] getChip] getBlock]
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set gap $gap_before
 set changes {}
-# The trim aims a little early: with placement parasitics the top's
-# registers read 0.02 to 0.07 ns earlier than once the layout is extracted
+# The trim aims early: with placement parasitics the top's registers read
+# earlier against the engines than once the layout is extracted
 # (runs/top_route_11.rst).
 set aim $::env(TOP_CLOCK_TRIM_AIM_NS)
 for {set step 0} {$step < 8 && abs($gap - $aim) > 0.01} {incr step} {

@@ -88,17 +88,18 @@ export CTS_CLUSTER_SIZE = 8
 # an engine's clk pin to its registers at the slow corner without derates,
 # read by the clock report on the engine's final layout (doc/timing.rst,
 # Port budgets across the levels).
-export TOP_ENGINE_CLOCK_NS = 1.51
+export TOP_ENGINE_CLOCK_NS = 1.59
 # The trim's aim for the top's registers against the engines' mean, early
-# by what extraction adds to the top's clock latency
-export TOP_CLOCK_TRIM_AIM_NS = -0.04
+# by what sign-off's extraction adds to the top's clock latency over the
+# engines' against the placement estimate: 0.18 ns in the release run
+export TOP_CLOCK_TRIM_AIM_NS = -0.16
 # The same delay at the fast corner, for the earliest arrival at the
 # engines' input pins (doc/timing.rst, Engine port budgets)
 export TOP_ENGINE_CLOCK_FAST_NS = 0.65
 # The block's clk latency that the integration notes hand off, slow and
 # fast, which the clock report holds each routed top to within 0.10 ns
-export TOP_BLOCK_LATENCY_NS = 2.15
-export TOP_BLOCK_LATENCY_FAST_NS = 0.91
+export TOP_BLOCK_LATENCY_NS = 2.24
+export TOP_BLOCK_LATENCY_FAST_NS = 0.94
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so repair runs in our own hook after the constraints
 # are read again.

@@ -48,7 +48,7 @@ set_input_delay {*}$config_clock -min -$input_hold_lead \
 # opens early by the inputs' hold lead above, as the top's own inputs do,
 # and by the repair's hold margin, which the repair then adds back.
 source [file join [file dirname $::env(TOP_SDC)] smc_engine.budgets.tcl]
-set engine_budget_reserve 0.20
+set engine_budget_reserve 0.25
 set repair_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 set setup_uncertainty 0.225
 set port_groups {core_in core_out}
