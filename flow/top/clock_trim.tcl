@@ -136,7 +136,8 @@ set gap_before [top_gap $top_pins $engine_pins $engine_delay]
 puts [format "clock trim: top registers %.3f ns after the engines' mean; trunk %s" $gap_before $trunk]
 # A trunk without such a buffer stops the flow only where a gap is left
 # to close; the check after the loop judges the gap.
-if {![llength [trunk_buffers $trunk]] && abs($gap_before) > 0.10} {
+set aim $::env(TOP_CLOCK_TRIM_AIM_NS)
+if {![llength [trunk_buffers $trunk]] && abs($gap_before - $aim) > 0.10} {
     error "the top's clock trunk holds no buffer with one load"
 }
 set block [[[ord::get_db] getChip] getBlock]
@@ -146,7 +147,6 @@ set changes {}
 # The trim aims early: with placement parasitics the top's registers read
 # earlier against the engines than once the layout is extracted
 # (runs/top_route_11.rst).
-set aim $::env(TOP_CLOCK_TRIM_AIM_NS)
 for {set step 0} {$step < 8 && abs($gap - $aim) > 0.01} {incr step} {
     set best {}
     set best_gap $gap
@@ -186,6 +186,6 @@ puts [format "clock trim: %s; top registers %.3f ns after the engines' mean" \
 
 # The block's aim is 0.10 ns at the slow corner, and the engines hold most
 # of its registers, so a larger gap here stops the flow.
-if {abs($gap_after) > 0.10} {
-    error [format "clock trim leaves the top %.3f ns from the engines' mean" $gap_after]
+if {abs($gap_after - $aim) > 0.10} {
+    error [format "clock trim leaves the top %.3f ns from the engines' mean, aiming at %.3f" $gap_after $aim]
 }
