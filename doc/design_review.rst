@@ -9,6 +9,10 @@ the cases the changed plan set itself, DR-30 to DR-35 that review's
 findings. The step count of release 1.2, a functional ECO on the routed top
 of release 1.1, had the same review before its first ECO run: DR-36 to DR-40
 are the cases its plan set itself, DR-41 to DR-48 that review's findings.
+The plan of release 1.3, the next base of both levels with the step count
+in the RTL, spare cells and one budget for every engine pin, had the same
+review before its first layout run: DR-49 to DR-53 are the cases its plan
+set itself, DR-54 to DR-62 that review's findings.
 Each row gives the failing case as it stood in the plan, its
 severity, the fix that the plan or the specification (``doc/plan.rst``,
 ``doc/interface.rst``) now carries, and the test or run that covers it.
@@ -21,10 +25,11 @@ or ``part`` where only some of it has run. DR-19 and DR-20 are the
 counterexamples of the protocol models.
 
 Since the first full pass, sign-off and the project's own checks have run
-on the final layouts, and every row below has passed but DR-29 and DR-35,
-which are met in part. The rows of the step count rest on the ECO's layout
-``top_step_count_2`` and its whole sign-off. Two of their fixes depart
-from the ECO's plan and keep a remark: These rows keep a remark:
+on the final layouts. The rows of the step count rest on the ECO's layout
+``top_step_count_2`` and its whole sign-off, and the rows of release 1.3 on
+``engine_route_3``, ``top_route_11`` and their release run
+(``runs/release_1_3.rst``). Every row has passed but DR-55, met in part,
+and DR-62, open. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -44,9 +49,20 @@ from the ECO's plan and keep a remark: These rows keep a remark:
   leaves clocked their registers up to 0.08 ns later and cost 0.2 ns of
   sign-off setup, so the new registers hang on two new leaf buffers beside
   those leaves, on parents inside the top's own trunk.
-- DR-29 and DR-35: the engine crossbar inputs that the top delivers after
-  the engine's 2.0 ns budget are measured and recorded, not repaired. Flat
-  timing passes the whole paths.
+- DR-29 and DR-35: until release 1.2 the engine crossbar inputs that the
+  top delivered after the engine's 2.0 ns budget were measured and
+  recorded, not repaired. Release 1.3 gives every engine pin one budget
+  that both levels hold (DR-49 to DR-55), and the clock report now fails
+  on any pin less than 0.10 ns inside; every crossbar pin passes on
+  ``top_route_11``.
+- DR-55: 43 core-side inputs and one ``scan_in`` of the engines lie 0.021
+  to 0.088 ns inside their budgets, under the report's 0.10 ns, because the
+  layout's hold floor for engine inputs put buffers ahead of them
+  (``signoff/pending``).
+- DR-62: flat hold is +0.038 ns against +0.04 ns, on the scan shift
+  between two spare clusters inside each engine (``signoff/pending``).
+- DR-56: each cluster keeps one tie cell; sign-off's electrical check
+  passes with 26 pins on each tie net.
 
 ======= ======== ============================================================ ============================================================ ============================== =========
 finding severity failing case                                                 fix                                                          covered by                     status
@@ -136,7 +152,7 @@ DR-28   medium   The 912 hold buffers of top_route_4 had no lead, the 0.5 ns  Th
                  the fast corner flat hold would be about +0.03 ns, under the hold buffers are counted by where they sit.                  fast hold
                  +0.045 ns bar. One layout constraint file repairs both
                  corners.
-DR-29   medium   At top_place_4 the top delivered bar_step, csr_*, bist_* and Each engine crossbar pin's arrival is recorded against the   make clock-report              part
+DR-29   medium   At top_place_4 the top delivered bar_step, csr_*, bist_* and Each engine crossbar pin's arrival is recorded against the   make clock-report              passed
                  src_core to the engines at 2.22 to 3.47 ns against the       engine's budgets from the block's mean, at both corners,     (engine_ports),
                  engine's 2.0 ns input budget, and moving the top's registers before and after. The inputs that stay over 2.0 ns are an    runs/top_route_10.rst
                  takes setup from engine-to-top paths.                        open item.
@@ -163,7 +179,7 @@ DR-34   minor    If the trim ran after the constraints are read again, the    Th
                  port windows would count from the untrimmed 2.52 ns while    read of the layout constraints and then the repair, in that  off clock latency against the
                  the registers sit at about 2.2 ns, and hold repair at the    order.                                                       clock report
                  ports would fall short.
-DR-35   minor    The crossbar-pin table times only the latest input against   The table also gives each input's earliest arrival against   make clock-report              part
+DR-35   minor    The crossbar-pin table times only the latest input against   The table also gives each input's earliest arrival against   make clock-report              passed
                  2.0 ns and fails on known top inputs (csr_addr at 3.47 ns),  its 0 ns minimum. It records and does not judge; the inputs  (engine_ports), README open
                  which the trim cannot bring inside the budget.               over 2.0 ns stay open.                                       items
 DR-36   serious  The patch gives hub_rdata[31:16] a new next state but keeps  The changed registers come from a register-by-register       make eco-registers (fails on a passed
@@ -213,4 +229,51 @@ DR-47   minor    Placing the count by its loads pulls it to the hub, whose    Le
 DR-48   minor    A count behind a new clock gate has its enable outside the   The synthesis script keeps only instantiated clock gates, so make eco-registers (fails on a passed
                  data cone that the ECO copies, so the copy would load every  the count takes a data enable; the comparison fails if the   target with one gate more);
                  cycle.                                                       target has a clock gate more than the frozen netlist.        equiv
+DR-49   serious  rst_n reaches the engines at 1.970 ns in top_route_10; a     rst_n keeps 2.0 ns. The engines' rst_n pins take a branch of clock report, reset rows;      passed
+                 raise to pass the 0.10 ns rule would take the engine's worst their own from the core reset's root (engine_reset_branch),  sign-off setup of both levels
+                 path, rst_n through the reset gate to core_spike_ready,      bounded in the layout constraints like every engine pin.
+                 under its setup goal.
+DR-50   serious  The top's pin step gave regions and the placer picked the    Each level's pins come from a pin list taken once from       make engine-pins-final,        passed
+                 slots, so a new netlist moves pins, and with release 1.2's   release 1.2's LEF; the pin step places every port from it    top-pins-final; make
+                 views gone a check against views compares the layout with    and a check compares layouts with it.                        pins-moved fails on one moved
+                 itself.                                                                                                                   pin
+DR-51   serious  tx_valid enables the crossbar input buffers' clock gates,    tx_valid's output budget is 3.6 ns, and doc/timing.rst       engine sign-off at the budget; passed
+                 captured 0.24 ns early; moving the gates to the mean would   states the early capture at a clock gate's enable.           clock report, send_valid rows
+                 delay 816 registers and undo the one clock reference.
+DR-52   serious  A spare flop on a port island, 1,100 um from the spine, sets Island clusters hold gates only; every spare flop of the top spare inventory; clock report  passed
+                 the tree builder's balance point and pulls a scan chain to   sits in the spine.                                           aims; scan chain lengths
+                 the die edge.
+DR-53   serious  With the patched testbench and model locked, main fails lock The fold is the release's first commit; release 1.2 is       lock of both configurations on passed
+                 until the fold lands, and release 1.2 no longer passes lock  rebuilt from its commit against the lock of its time.        the fold commit
+                 from its commit.
+DR-54   serious  The engine's worst path is rst_n through to                  Both budgets of that path are rows of the table; the         engine sign-off setup; engine  passed
+                 core_spike_ready, whose slack depends on two budgets, so a   engine's repair aims at 0.7 ns of setup, and the engine is   budget report, reset and
+                 raise on the core side costs the engine's own slack.         signed off at the table.                                     core_out rows
+DR-55   medium   The core-side pins were never timed against their budgets;   Every engine pin is in the table and the clock report times  clock report, core_in and      part
+                 the island's buffers and wire and the top's port delay could all of them. The core rows rise to 3.5 ns, the top's 3.0 ns  core_out rows at both corners
+                 leave them outside.                                          plus the island measured at up to 0.39 ns and the 0.10 ns
+                                                                              reserve.
+DR-56   medium   One tie cell per cluster drives 26 pins against the          No fix: sign-off's electrical check does not judge the       sign-off electrical; spare     passed
+                 library's fanout limit of 8.                                 fanout of a constant net, and a second tie cell would add    check
+                                                                              nothing a change needs. Each cluster's tie net carries 26
+                                                                              pins, and the inventory gives the tie cell.
+DR-57   medium   On a 140 um grid the farthest point lies 99 um from a grid   Tiles of at most 140 um a side over the rows, each cluster   spare check on placed and      passed
+                 point before the cluster's own extent, so the 100 um bound   at the free spot nearest its tile's middle, and a check that final layouts
+                 can break.                                                   measures every placed logic cell's distance to the nearest
+                                                                              cluster and fails over 100 um.
+DR-58   medium   Spare flops on ungated leaves stitched between gated         The stitch keeps flops of one clock net together in each     scan shift through every       passed
+                 neighbours cross clock nets twice and add lockup latches.    slab, so the spare flops join runs of their own net; the     chain; chain lengths; latch
+                                                                              top's lockup latches went from 58 to 54. The spare flops     count
+                                                                              hang on leaves that clock registers alone.
+DR-59   minor    The top's spares may exceed the plan's 3% to 5% of cells,    The records give count and area per level against the        runs/spares.rst; top sign-off  passed
+                 and spare flops clock in every cycle, which counts against   level's totals, and the top's power at sign-off against its  power
+                 power.                                                       129.5 mW bound.
+DR-60   minor    No spare flop serves cfg_clk, so a register port change is   No fix: a spare flop on clk with its enable taken from       doc/integration.rst            passed
+                 not metal-only.                                              cfg_phase serves a register, as the register port's own
+                                                                              flops do; the integration notes say so.
+DR-61   minor    The IR target reads 2% for both levels without splitting it  The IR report adds the engine's and the top's worst drop, so make ir-report, both levels    passed
+                 between them.                                                the 2% holds for the sum.                                    added
+DR-62   minor    The hold bounds fall to +0.04 ns flat without a stated       No fix: the bounds are the specification's targets for this  flat timing; sign-off hold     open
+                 reason.                                                      release; the top's repair keeps its 0.05 ns margin and 0.04
+                                                                              ns input lead, and the flat result is recorded.
 ======= ======== ============================================================ ============================================================ ============================== =========

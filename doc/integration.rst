@@ -110,20 +110,18 @@ latency:
 ======= ============ ============ =========================================
 clock   slow corner  fast corner  source
 ======= ============ ============ =========================================
-clk     2.245 ns     0.939 ns     flat timing, run ``top_step_count_2``
-cfg_clk 2.280 ns     0.947 ns     flat timing, run ``top_step_count_2``
+clk     2.247 ns     0.946 ns     flat timing, run ``top_route_11``
+cfg_clk 2.185 ns     0.924 ns     flat timing, run ``top_route_11``
 ======= ============ ============ =========================================
 
-The ECO moved both by 4 ps at most from release 1.1's ``top_route_10``
-(``clk`` 2.244 and 0.938 ns, ``cfg_clk`` 2.276 and 0.945 ns).
-
-Since release 1.1 the top's own registers are clocked with the engines',
-so both clocks share one reference within 0.04 ns. ``clk`` moved by 0.026
-ns at the slow corner and 0.009 ns at the fast one from release 1.0 (2.270
-and 0.947 ns). ``cfg_clk``, which clocks only the top's register port,
-moved from 2.517 and 1.017 ns, 0.241 and 0.072 ns earlier. That is an
-interface change of the register port: a master timed against the old
-figures sees the port's outputs change up to 0.24 ns earlier than before.
+Release 1.3 moved ``clk`` by 2 and 7 ps from release 1.2's
+``top_step_count_2`` (2.245 and 0.939 ns), and ``cfg_clk`` 0.095 ns
+earlier at the slow corner and 0.023 ns at the fast one (from 2.280 and
+0.947 ns), which a register port master timed against release 1.2's
+figures sees as outputs that change up to 0.095 ns earlier. Both clocks
+share one reference within 0.07 ns. Since release 1.1 the top's own
+registers are clocked with the engines'. ``cfg_clk`` clocks only the top's
+register port, so it moves with the top's clock trim.
 
 Resets
 ------
@@ -168,11 +166,9 @@ Scan and memory BIST
 The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
 shifted on ``clk`` with ``test_mode`` and ``scan_en`` high and both resets
 high. Chain 2k+m runs through engine k's chains 2m and 2m+1 and then a
-segment of the top. In the ECO's ``top_step_count_2`` the chains hold
-1,552 to 1,569 flops, so a full load takes 1,569 shift cycles. Chain 6
-carries the 15 new flops of the step count, in one segment between
-``u_mbist.failing[6]`` and ``u_mbist.failing[4]``. Release 1.1's
-``top_route_10`` had 1,552 to 1,555.
+segment of the top. In ``top_route_11`` the chains hold 1,616 and 1,617
+flops, spare flops included, so a full load takes 1,617 shift cycles
+(release 1.2: 1,552 to 1,569).
 
 The memory BIST starts on a rising edge of ``mbist_mode`` or a write of 1
 to ``BISTC``. It tests the 16 SRAMs, one memory of each engine at a time,
@@ -207,10 +203,7 @@ Views
 -----
 
 ``make handoff`` builds the views of both levels from their final layouts
-into ``build/handoff/engine`` and ``build/handoff/top``, and ``make
-handoff-eco`` builds the top's views from the ECO's layout into
-``build/handoff/top_step_count``. The latter are the ones handed off from
-release 1.2 on:
+into ``build/handoff/engine`` and ``build/handoff/top``:
 
 ================================ ==============================================
 view                             files
@@ -227,8 +220,7 @@ constraints                      ``sdc/NAME.func.sdc``, ``NAME.shift.sdc``,
                                  ``NAME.mbist.sdc``
 ================================ ==============================================
 
-The LEF and Liberty views are also kept in ``views/`` (``views/engine``,
-``views/top`` for release 1.1 and ``views/top_step_count`` for the ECO),
-and each sign-off configuration holds its own copies equal to the ones
-that make builds. The ECO's LEF differs from release 1.1's only in the
-antenna areas of pins.
+The LEF and Liberty views are also kept in ``views/engine`` and
+``views/top``, with the spare inventories, and each level's sign-off holds
+them equal to the ones that make builds. Their pins equal release 1.2's
+by the pin check.

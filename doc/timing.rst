@@ -452,28 +452,28 @@ analysis in every mode and has no path.
 ============== ============================================ ===== ===== ========= ========= ============
 row            ports                                        in    out   top, 1.1  top, 1.3  engine slack
 ============== ============================================ ===== ===== ========= ========= ============
-core_in        ``core_spike_valid``, ``core_spike_id*``,    3.5   -     -         3.27      1.337
+core_in        ``core_spike_valid``, ``core_spike_id*``,    3.5   -     -         3.48      1.337
                ``core_axon_ready``, ``core_done``
-core_out       ``core_spike_ready``, ``core_axon_valid*``,  -     3.5   -         3.37      0.727
+core_out       ``core_spike_ready``, ``core_axon_valid*``,  -     3.5   -         3.40      0.727
                ``core_axon_id*``, ``core_step``
-reset          ``rst_n``                                    2.0   -     1.97      1.16      0.727
-receive        ``rx_valid``, ``rx_flit*``                   2.0   -     1.45      0.97      0.805
-credit         ``rx_credit``                                -     3.0   1.56      1.09      2.994
-send_ready     ``tx_ready``                                 2.0   -     1.00      0.90      1.917
-send_flit      ``tx_flit*``                                 -     3.0   2.28      1.97      3.176
-send_valid     ``tx_valid``                                 -     3.6   3.11      2.79      2.596
-request        ``csr_req``, ``csr_write``, ``csr_addr*``,   3.0   -     4.59      2.36      3.007
+reset          ``rst_n``                                    2.0   -     1.97      1.10      0.727
+receive        ``rx_valid``, ``rx_flit*``                   2.0   -     1.45      1.29      0.805
+credit         ``rx_credit``                                -     3.0   1.56      1.05      2.994
+send_ready     ``tx_ready``                                 2.0   -     1.00      0.88      1.917
+send_flit      ``tx_flit*``                                 -     3.0   2.28      2.00      3.176
+send_valid     ``tx_valid``                                 -     3.6   3.11      2.66      2.596
+request        ``csr_req``, ``csr_write``, ``csr_addr*``,   3.0   -     4.59      2.62      3.007
                ``csr_wdata*``, ``csr_wstrb*``
-response       ``csr_ack``, ``csr_rdata*``                  -     3.0   0.62      0.64      2.937
-barrier_step   ``bar_step``                                 3.0   -     2.93      1.89      3.214
-barrier_state  ``bar_core_done``, ``bar_idle``              -     3.0   2.32      2.01      3.263
-bist           ``bist_en``, ``bist_sel*``, ``bist_men``,    3.0   -     3.79      2.18      2.987
+response       ``csr_ack``, ``csr_rdata*``                  -     3.0   0.62      0.76      2.937
+barrier_step   ``bar_step``                                 3.0   -     2.93      2.04      3.214
+barrier_state  ``bar_core_done``, ``bar_idle``              -     3.0   2.32      1.50      3.263
+bist           ``bist_en``, ``bist_sel*``, ``bist_men``,    3.0   -     3.79      2.45      2.987
                ``bist_wen``, ``bist_ren``, ``bist_addr*``,
                ``bist_data``, ``bist_clear``
-bist_result    ``bist_fail*``                               -     3.0   1.21      0.98      2.89
-source         ``src_core*``                                3.0   -     4.23      2.27      3.214
-scan_in        ``scan_in*``                                 5.5   -     -         5.02      0.768
-scan_out       ``scan_out*``                                -     4.75  -         3.86      1.112
+bist_result    ``bist_fail*``                               -     3.0   1.21      1.11      2.89
+source         ``src_core*``                                3.0   -     4.23      2.14      3.214
+scan_in        ``scan_in*``                                 5.5   -     -         5.41      0.768
+scan_out       ``scan_out*``                                -     4.75  -         3.98      1.112
 ============== ============================================ ===== ===== ========= ========= ============
 
 The core rows take the top's 3.0 ns and 0.5 ns for the port island, where

@@ -35,6 +35,8 @@ top_route_9         final          +0.179   0.000    +0.114   0          0      
 top_route_10        final          +0.644   0.000    +0.089   0          0         250,538
 top_step_count_1    final (ECO)    +0.589   0.000    +0.101   0          0         n/a
 top_step_count_2    final (ECO)    +0.617   0.000    +0.102   0          0         252,267
+engine_route_3      routed         +0.714   0.000    +0.038   0          0         286,746
+top_route_11        final          +0.817   0.000    +0.076   0          0         272,641
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
@@ -50,6 +52,12 @@ count ECO of release 1.2 has ``top_step_count_1.rst`` and
 ``top_step_count_2.rst`` for its layout runs, ``step_count_bench.rst`` for
 its testbench patch and ``step_count_checks.rst`` for the project's checks
 on its layout.
+
+Release 1.3 lays both levels out anew: ``engine_route_3.rst`` and
+``top_route_11.rst`` record their trials, ``pin_list.rst`` the pin lists
+and their check, and ``spares.rst`` the spare cells. The area of both
+includes the spare cells (12,215 um2 in the engine, 10,959 um2 in the
+top). The release run is ``release_1_3.rst``.
 
 Release 1.2 is signed off on ``engine_route_2`` and the ECO's top
 ``top_step_count_2``, with release 1.1's ``top_route_10`` signed off again
