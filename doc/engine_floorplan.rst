@@ -442,6 +442,29 @@ at 35% and of Metal3 at 50% because every cell and SRAM pin lands there.
 Fill cells close the rows after routing. They are plain fill cells, because
 the kit's decap cells break rule M1.b. No metal density fill is added.
 
+Timing ECO
+----------
+
+The fill stage ends with a timing ECO on the routed database
+(``flow/engine/timing_eco.tcl``, ``POST_DENSITY_FILL_TCL``). It extracts
+the routed engine as the final report does and pads hold at every end under
+``ECO_HOLD_MARGIN`` (0.12 ns) at the fast corner: the repair may only add
+buffers, every cell of the routed layout keeps its place, size and
+``dont_touch``, the new cells are legalized on free sites, and only the
+nets that they touch are routed again, with antenna repair, before the fill
+cells go back. Where no end is under the margin the stage changes nothing
+and ``6_1_fill.odb`` is the routed database.
+
+The margin is set by one path of ``engine_route_3``. The scan shift from
+``spare_e45_flop_1`` into ``spare_e39_flop_1`` captures on a spare flop far
+from its leaf, behind two buffers of its own, and kept +0.088 ns of hold
+in the flow's extraction but +0.038 ns in sign-off's, under the block's
+flat hold goal of +0.04 ns. The two extractions agree within a few ps on
+the other ends (the SRAM address inputs: 0.081 against 0.085 ns), so the
+margin is the goal, that 0.05 ns difference and a reserve of 0.03 ns. The
+stage writes ``6_1_eco.rpt`` beside the flow's reports: every end under the
+margin, the cells added, and the slack before and after.
+
 ``make engine-final`` leaves the routed engine in ``build/engine/final``
 (DEF, GDS, netlist, constraints and parasitics), and ``make engine-abstract``
 writes the LEF and the slow, typical and fast timing views for the top from

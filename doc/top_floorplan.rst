@@ -629,6 +629,26 @@ Fill uses ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the decap
 cells break rule M1.b. The final stage writes the DEF, the netlist and a GDS
 into which the engine's routed GDS is merged.
 
+The fill stage ends with a timing ECO on the routed database
+(``flow/top/timing_eco.tcl``, ``POST_DENSITY_FILL_TCL``). The layout
+constraints bound every engine pin but the scan pins, whose functional
+budget of 5.5 ns the repair therefore never sees. On ``top_route_11`` the
+chain from the ``scan_in[1]`` port reached ``u_engine0/scan_in[2]``
+0.088 ns inside that budget at sign-off, behind an ``sg13g2_buf_4`` on
+about 2 mm of wire and an ``sg13g2_buf_2``, under the clock report's
+0.10 ns; the flow's own extraction put the same pin 0.42 ns inside, since it
+gives long wires less delay than sign-off's. The ECO reads the functional
+constraints again, times every engine input from the block's handed-off
+latency as the clock report does (moved by the difference between the
+layout's reference register and that latency, under the same 5% derates),
+and on the path of each pin less than ``ECO_CHAIN_MARGIN`` (0.5 ns) inside
+its budget gives every buffer whose output slews more than
+``ECO_CHAIN_SLEW`` (0.3 ns) at the slow corner the next stronger drive, in
+place. The resized cells are legalized with every other cell locked, their
+nets are routed again with antenna repair, and the fill cells go back. The
+stage writes ``6_1_eco.rpt``: every pin under the margin before and after,
+and each cell that it changed.
+
 Two settings of the router are kept in the database from the floorplan on:
 its buffering against crosstalk from neighbouring nets is off, because no
 limit of ours asks for it and it floods a top with buffers, and every port

@@ -106,6 +106,7 @@ ENGINE_HOOKS_3 = $(addprefix $(ENGINE_PROJECT)/flow/, engine/scan_stitch.tcl com
 ENGINE_HOOKS_4 = $(addprefix $(ENGINE_PROJECT)/flow/, engine/pre_cts.tcl engine/cts_repair.tcl \
 	engine/timing_report.tcl common/spare_clock.tcl)
 ENGINE_HOOKS_5 = $(ENGINE_PROJECT)/flow/engine/fastroute.tcl $(ENGINE_PROJECT)/flow/engine/grt_report.tcl
+ENGINE_HOOKS_6 = $(ENGINE_PROJECT)/flow/engine/timing_eco.tcl $(ENGINE_PROJECT)/flow/common/timing_eco.tcl
 
 $(ENGINE_WORK)/place/hooks_%.stamp: $$(ENGINE_HOOKS_%)
 	rm -f $(ENGINE_RESULTS)/$*_*.odb
@@ -163,7 +164,7 @@ engine-route: engine-grt
 
 ENGINE_FINAL = $(ENGINE_WORK)/final
 
-engine-final: engine-route
+engine-final: engine-route $(ENGINE_WORK)/place/hooks_6.stamp
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) finish
 	$(call engine_flow,place,$(ENGINE_PLACE_THREADS)) $(call engine_keep,place) run \
 		RUN_SCRIPT=$(ENGINE_PROJECT)/flow/engine/report_final.tcl RUN_LOG_NAME_STEM=report_final

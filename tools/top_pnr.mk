@@ -157,9 +157,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) -f $(TOP_MAKEFILE) top-def TOP_STAGES=5_route
 
-# The final DEF and netlist come from the final report; the GDS merges the
-# engine's layout once it exists.
-$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
+# The final DEF and netlist come from the final report, after the timing
+# ECO of the fill stage; the GDS merges the engine's layout once it exists.
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/timing_eco.tcl \
+    $(TOP_PROJECT)/flow/common/timing_eco.tcl
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) do-finish
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(wildcard $(ENGINE_GDS))

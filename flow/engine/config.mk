@@ -112,3 +112,11 @@ export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/grt_report.tcl
 # Fill
 # Plain fill cells only, because the decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Timing ECO on the routed database, in the fill stage: every end under
+# ECO_HOLD_MARGIN of hold slack at the fast corner, on the flow's own
+# extraction, gets hold buffers with every other cell fixed. The flow's
+# extraction gave the spare flops' scan shift 0.05 ns more than sign-off's
+# on engine_route_3 (doc/engine_floorplan.rst, Timing ECO).
+export POST_DENSITY_FILL_TCL = $(ENGINE_FLOW_DIR)/timing_eco.tcl
+export ECO_HOLD_MARGIN = 0.12

@@ -124,6 +124,17 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_report.tcl
 # Plain fill cells only, because the decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# Timing ECO on the routed database, in the fill stage: on the path of each
+# engine input within ECO_CHAIN_MARGIN of its budget at the slow corner, a
+# buffer whose output slews more than ECO_CHAIN_SLEW gets a stronger drive,
+# since the flow's extraction gives long wires less delay than sign-off's;
+# a pin within ECO_PIN_MARGIN gets drive 16 and 8 on its last two buffers
+# (doc/top_floorplan.rst, Timing ECO).
+export POST_DENSITY_FILL_TCL = $(TOP_FLOW_DIR)/timing_eco.tcl
+export ECO_CHAIN_MARGIN = 0.5
+export ECO_CHAIN_SLEW = 0.3
+export ECO_PIN_MARGIN = 0.15
+
 # Final
 # The engine's layout is merged once the engine is routed; until then its
 # cell stays empty in the GDS.
