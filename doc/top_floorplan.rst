@@ -644,10 +644,27 @@ layout's reference register and that latency, under the same 5% derates),
 and on the path of each pin less than ``ECO_CHAIN_MARGIN`` (0.5 ns) inside
 its budget gives every buffer whose output slews more than
 ``ECO_CHAIN_SLEW`` (0.3 ns) at the slow corner the next stronger drive, in
-place. The resized cells are legalized with every other cell locked, their
-nets are routed again with antenna repair, and the fill cells go back. The
-stage writes ``6_1_eco.rpt``: every pin under the margin before and after,
-and each cell that it changed.
+place.
+
+The same stage treats the port islands. The layout's floor for engine
+inputs at the fast corner keeps each core-side input no earlier than the
+block's mean, which needs about 0.05 ns from the port at that corner, and
+the hold repair meets it with an ``sg13g2_buf_1`` in the island, either
+between the port buffer and the pin, where it drives the pin's wire inside
+the engine (about 30 fF), or ahead of the port buffer, which it then drives.
+On ``top_route_11`` that cost up to 0.21 ns at the slow corner and left 43
+core-side inputs 0.021 to 0.080 ns inside their 3.5 ns budget. Resizing the
+island's two buffers on sign-off's extraction of that layout showed that
+drive 16 on the cell that drives the pin and drive 8 on the buffer before it
+bring the worst pin to 0.114 ns inside and keep every input 0.042 ns or
+more after the mean at the fast corner; drive 8 on both gave 0.103 ns. So a
+pin less than ``ECO_PIN_MARGIN`` (0.15 ns) inside gets those two drives,
+where its cells are weaker.
+
+The resized cells are legalized with every other cell locked, their nets
+are routed again with antenna repair, and the fill cells go back. The stage
+writes ``6_1_eco.rpt``: every pin under the margin before and after, and
+each cell that it changed.
 
 Two settings of the router are kept in the database from the floorplan on:
 its buffering against crosstalk from neighbouring nets is off, because no

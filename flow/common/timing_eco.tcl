@@ -193,6 +193,15 @@ proc eco::route_nets {names stem} {
     }
 }
 
+# The worst paths of the changed database beside the flow's reports, and
+# the database itself in place of the fill stage's copy
 proc eco::write {} {
+    report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+        > $::env(REPORTS_DIR)/6_1_eco_setup.rpt
+    report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(REPORTS_DIR)/6_1_eco_hold.rpt
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
+
+proc eco::unchanged {} {
+    eco::say "nothing to change: 6_1_fill.odb is the routed database"
 }

@@ -1,13 +1,19 @@
-# Timing ECO of the routed engine: hold at the fast corner
+# Timing ECO of the routed engine: hold into the spare flops at the fast
+# corner
 #
-# The clock tree's repair pads hold to HOLD_SLACK_MARGIN on placement
-# parasitics, but routing takes some of it back. The scan shift between the
-# spare flops of two clusters, each on a clock branch of its own, kept
-# +0.088 ns in the flow's extraction of engine_route_3 and +0.038 ns in
-# sign-off's, under the block's flat hold goal of +0.04 ns. Here every end
-# under ECO_HOLD_MARGIN on the routed extraction gets hold buffers, with
-# every other cell fixed in place and left as it is, and only the touched
-# nets are routed again.
+# The spare flops are hung on the clock tree after it is built
+# (flow/common/spare_clock.tcl), far ones behind two buffers of their own
+# on long wires, which the flow's extraction sees less well than sign-off's.
+# The scan shift from spare_e45_flop_1 into spare_e39_flop_1 kept +0.088 ns
+# of hold in the flow's extraction of engine_route_3 and +0.038 ns in
+# sign-off's, under the block's flat hold goal of +0.04 ns, while the ends
+# of the logic agree within a few ps (the SRAM address inputs: +0.081 ns
+# against +0.085 ns). Here every end under ECO_HOLD_MARGIN on the routed
+# extraction whose capturing flop is a spare flop on a branch of its own
+# gets one drive 1 buffer ahead of its pin, with every other cell fixed in
+# place and left as it is; only the touched nets are routed again. A first version let the hold repair pad
+# every end under the margin, and one buffer on the register address
+# fanout took sign-off's setup from +0.714 to +0.570 ns.
 
 source $::env(COMMON_FLOW_DIR)/timing_eco.tcl
 eco::start $::env(REPORTS_DIR)/6_1_eco.rpt
@@ -30,35 +36,47 @@ foreach path $::eco_ends {
     eco::say [format "  %-60s %.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 
-if {[llength $::eco_ends]} {
+proc eco::spare_branch_end {pin} {
+    set inst [get_cells -of_objects $pin]
+    if {![string match spare_* [get_full_name $inst]]} { return 0 }
+    set clock [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $inst]/CLK]]
+    return [expr {[llength $clock] && [string match clknet_spare_* [get_full_name $clock]]}]
+}
+
+set ::eco_pins {}
+foreach path $::eco_ends {
+    set pin [get_property $path endpoint]
+    if {[eco::spare_branch_end $pin]} {
+        lappend ::eco_pins [get_full_name $pin]
+    }
+}
+eco::say "[llength $::eco_pins] of them captured by spare flops on branches of their own: $::eco_pins"
+
+if {[llength $::eco_pins]} {
     set ::eco_before [eco::net_pins]
-    set ::eco_cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set ::eco_cells [$inst getName] [$inst isDoNotTouch]
-        $inst setDoNotTouch 1
-    }
-    eco::remove_fill
-    set ::eco_saved [eco::lock_others {}]
-    repair_timing -hold -hold_margin $::eco_margin -hold_missed_only
     set ::eco_new {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $::eco_cells [$inst getName]]} {
-            lappend ::eco_new $inst
-        }
+    eco::remove_fill
+    foreach name $::eco_pins {
+        set pin [get_pins $name]
+        set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name eco_hold \
+            -net_name eco_hold_net -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]]
+        lappend ::eco_new [[ord::get_db_block] findInst [get_full_name $buffer]]
+        eco::say "  $name: buffer [get_full_name $buffer]"
     }
+    set ::eco_saved [eco::lock_others $::eco_new]
     detailed_placement
     eco::unlock $::eco_saved
-    # Each cell gets its own dont_touch back, which the spare gates have
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        $inst setDoNotTouch [expr {[dict exists $::eco_cells $name] ? [dict get $::eco_cells $name] : 0}]
-    }
     check_placement -verbose
     eco::say "[llength $::eco_new] cells added: [lsort [lmap inst $::eco_new {$inst getName}]]"
     eco::route_nets [eco::touched_nets $::eco_before [eco::net_pins]] 6_1_eco
     eco::fill
     eco::extract 6_1_eco_after
     eco::say [eco::slack_line "after the ECO"]
+    foreach name $::eco_pins {
+        eco::say [format "  %-60s %.3f" $name [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0] slack]]
+    }
     eco::say "worst hold ends"
     foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1] {
         eco::say [format "  %-60s %.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
@@ -67,10 +85,7 @@ if {[llength $::eco_ends]} {
     foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1] {
         eco::say [format "  %-60s %.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
-    report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
-        > $::env(REPORTS_DIR)/6_1_eco_setup.rpt
-    report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(REPORTS_DIR)/6_1_eco_hold.rpt
     eco::write
 } else {
-    eco::say "nothing to change: 6_1_fill.odb is the routed database"
+    eco::unchanged
 }

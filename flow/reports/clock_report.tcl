@@ -189,15 +189,7 @@ set setup_uncertainty 0.225
 set budget_reserve 0.10
 set untimed_groups {source scan_in scan_out}
 
-proc worst_of {pin properties pick} {
-    set values {}
-    foreach property $properties {
-        set value [get_property $pin $property]
-        if {[string is double -strict $value] && abs($value) < 1e6} { lappend values $value }
-    }
-    if {![llength $values]} { return "" }
-    return [tcl::mathfunc::$pick {*}$values]
-}
+source [file join [file dirname [info script]] .. common pin_timing.tcl]
 
 set out [open $reports/engine_ports.txt w]
 puts $out "# corner $corner, mode $mode: engine pins from the block's $engine_clock mean $engine_mean ns"

@@ -23,6 +23,7 @@
 # nets are routed again.
 
 source [file join $::env(TOP_FLOW_DIR) .. common timing_eco.tcl]
+uplevel #0 [list source [file join $::env(TOP_FLOW_DIR) .. common pin_timing.tcl]]
 eco::start $::env(REPORTS_DIR)/6_1_eco.rpt
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
 uplevel #0 [list source [file join $::env(TOP_FLOW_DIR) .. .. constraints smc_engine.budgets.tcl]]
@@ -63,15 +64,6 @@ proc eco::frame {} {
         [get_full_name $reference] $late $early $late_offset $early_offset]
 }
 
-proc eco::worst {pin properties pick} {
-    set values {}
-    foreach property $properties {
-        set value [get_property $pin $property]
-        if {[string is double -strict $value] && abs($value) < 1e6} { lappend values $value }
-    }
-    if {![llength $values]} { return "" }
-    return [tcl::mathfunc::$pick {*}$values]
-}
 
 # {pin budget} of every engine input pin with a budget in the func mode
 proc eco::engine_inputs {} {
@@ -94,8 +86,8 @@ proc eco::engine_inputs {} {
 proc eco::pin_figures {pin budget} {
     variable late_mean
     variable early_mean
-    set late [eco::worst $pin {arrival_max_rise arrival_max_fall} max]
-    set early [eco::worst $pin {arrival_min_rise arrival_min_fall} min]
+    set late [worst_of $pin {arrival_max_rise arrival_max_fall} max]
+    set early [worst_of $pin {arrival_min_rise arrival_min_fall} min]
     if {$late eq "" || $early eq ""} { return {} }
     variable late_offset
     variable early_offset
@@ -210,10 +202,7 @@ if {[llength $::eco_cells]} {
     eco::extract 6_1_eco_after
     eco::say [eco::slack_line "after the ECO"]
     eco::pin_report "after the ECO" $eco::chain_margin
-    report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
-        > $::env(REPORTS_DIR)/6_1_eco_setup.rpt
-    report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(REPORTS_DIR)/6_1_eco_hold.rpt
     eco::write
 } else {
-    eco::say "nothing to change: 6_1_fill.odb is the routed database"
+    eco::unchanged
 }
