@@ -447,23 +447,30 @@ Timing ECO
 
 The fill stage ends with a timing ECO on the routed database
 (``flow/engine/timing_eco.tcl``, ``POST_DENSITY_FILL_TCL``). It extracts
-the routed engine as the final report does and pads hold at every end under
-``ECO_HOLD_MARGIN`` (0.12 ns) at the fast corner: the repair may only add
-buffers, every cell of the routed layout keeps its place, size and
-``dont_touch``, the new cells are legalized on free sites, and only the
-nets that they touch are routed again, with antenna repair, before the fill
-cells go back. Where no end is under the margin the stage changes nothing
-and ``6_1_fill.odb`` is the routed database.
+the routed engine as the final report does and lists every end under
+``ECO_HOLD_MARGIN`` (0.12 ns) of hold at the fast corner. Those whose
+capturing flop is a spare flop on a clock branch of its own each get one
+``sg13g2_buf_1`` ahead of the pin: every cell of the routed layout keeps
+its place, size and ``dont_touch``, the new cells are legalized on free
+sites, and only the nets that they touch are routed again, with antenna
+repair, before the fill cells go back. Where no such end is under the
+margin the stage changes nothing and ``6_1_fill.odb`` is the routed
+database.
 
-The margin is set by one path of ``engine_route_3``. The scan shift from
-``spare_e45_flop_1`` into ``spare_e39_flop_1`` captures on a spare flop far
-from its leaf, behind two buffers of its own, and kept +0.088 ns of hold
-in the flow's extraction but +0.038 ns in sign-off's, under the block's
-flat hold goal of +0.04 ns. The two extractions agree within a few ps on
-the other ends (the SRAM address inputs: 0.081 against 0.085 ns), so the
-margin is the goal, that 0.05 ns difference and a reserve of 0.03 ns. The
-stage writes ``6_1_eco.rpt`` beside the flow's reports: every end under the
-margin, the cells added, and the slack before and after.
+The spare flops are hung on the tree after it is built, the far ones
+behind two buffers of their own on long wires, and there the flow's
+extraction and sign-off's part. The scan shift from ``spare_e45_flop_1``
+into ``spare_e39_flop_1`` of ``engine_route_3`` kept +0.088 ns of hold in
+the flow's extraction and +0.038 ns in sign-off's, under the block's flat
+hold goal of +0.04 ns, while the two agree within a few ps on the logic's
+ends (the SRAM address inputs: 0.081 against 0.085 ns). The margin is the
+goal, that 0.05 ns difference and a reserve of 0.03 ns. A first version
+let the hold repair pad every end under the margin: it put 8 buffers on
+the register address fanout and the SRAM controls, and one of them, a
+drive 1 buffer on a 59 fF net, took sign-off's setup from +0.714 to
++0.570 ns, under the engine's goal of +0.578 ns (``runs/timing_eco.rst``).
+The stage writes ``6_1_eco.rpt`` beside the flow's reports: every end
+under the margin, the cells added, and the slack before and after.
 
 ``make engine-final`` leaves the routed engine in ``build/engine/final``
 (DEF, GDS, netlist, constraints and parasitics), and ``make engine-abstract``

@@ -190,6 +190,34 @@ foreach item $::eco_low {
         eco::say [format "  %s from %s to %s on the path to %s" [$inst getName] $master $least $name]
     }
 }
+# Setup of the top's own paths: the repair keeps SETUP_SLACK_MARGIN on the
+# flow's extraction, which gives a long net behind a weak driver less delay
+# than sign-off's. On top_route_13 the rst_n port buffer, an sg13g2_buf_4
+# slewing 0.45 ns into the core reset's first stage and a second load far
+# off, kept +0.657 ns here and +0.544 ns at sign-off, under the top's goal
+# of +0.567 ns. A path under ECO_SETUP_MARGIN has each buffer on it that
+# slews more than ECO_CHAIN_SLEW set to the next stronger drive.
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} continue
+        set inst [$block findInst [get_full_name $cell]]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16" || [$inst isDoNotTouch]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= $eco::chain_slew} continue
+        set stronger [eco::stronger $master]
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        lappend ::eco_cells $inst
+        eco::say [format "  %s from %s to %s (slew %.3f ns) on the path to %s, %.3f ns" \
+            [$inst getName] $master $stronger $slew $end [get_property $path slack]]
+    }
+}
+
 set ::eco_cells [lsort -unique $::eco_cells]
 if {[llength $::eco_cells]} {
     eco::remove_fill
