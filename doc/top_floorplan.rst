@@ -661,6 +661,20 @@ more after the mean at the fast corner; drive 8 on both gave 0.103 ns. So a
 pin less than ``ECO_PIN_MARGIN`` (0.15 ns) inside gets those two drives,
 where its cells are weaker.
 
+The ECO times the layout at sign-off's corners: sign-off takes the kit's
+nominal extraction rules with every capacitance times 1.12 at the slow
+corner and 0.88 at the fast one, and the ECO scales the flow's extraction
+by the same factors (``flow/common/scale_spef.py``) and reads each copy for
+its corner. The flow's own repair keeps 0.65 ns on the nominal extraction,
+which on ``top_route_13`` read the worst crossbar path at +0.770 ns and
+the ``rst_n`` port buffer's path at +0.657 ns; sign-off gave +0.434 and
++0.544 ns, under the top's goal of +0.567 ns, and the scaled copy gave
++0.415 ns for the first. Last, the ECO repairs setup on those corners to
+``ECO_SETUP_MARGIN`` (0.62 ns, the goal and a reserve), by sizing cells and
+adding buffers only: it moves, copies and removes no cell and rebuilds no
+logic. The chains into engine pins are walked through inverters as well as
+buffers.
+
 The resized cells are legalized with every other cell locked, their nets
 are routed again with antenna repair, and the fill cells go back. The stage
 writes ``6_1_eco.rpt``: every pin under the margin before and after, and

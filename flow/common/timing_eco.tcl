@@ -13,6 +13,7 @@
 namespace eval eco {
     variable report ""
     variable fill_removed 0
+    variable dir [file dirname [file normalize [info script]]]
 }
 
 proc eco::say {text} {
@@ -41,6 +42,22 @@ proc eco::extract {stem} {
     write_spef $path
     read_spef $path
     file delete -force [[ord::get_db_block] getName].totCap
+}
+
+# The same extraction with sign-off's corners: sign-off takes the kit's
+# nominal rules with every capacitance times 1.12 at the slow corner and
+# 0.88 at the fast one. On top_route_13 that took the flow's slack of the
+# worst crossbar path from +0.770 ns to +0.415 ns, against +0.434 ns at
+# sign-off.
+proc eco::extract_corners {stem} {
+    variable dir
+    eco::extract $stem
+    set nominal $::env(RESULTS_DIR)/$stem.spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set scaled $::env(RESULTS_DIR)/${stem}_$corner.spef
+        exec python3 [file join $dir scale_spef.py] $nominal $scaled $factor
+        read_spef -corner $corner $scaled
+    }
 }
 
 proc eco::slack_line {stem} {
@@ -103,6 +120,42 @@ proc eco::fill {} {
     filler_placement $fill_masters
     global_connect
     check_placement -verbose
+}
+
+# The project's cells that repair must not use (constraints/dont_use.txt),
+# which the flow's fill stage no longer sets
+proc eco::dont_use {} {
+    variable dir
+    set handle [open [file join $dir .. .. constraints dont_use.txt]]
+    set cells {}
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend cells $line
+        }
+    }
+    close $handle
+    set_dont_use $cells
+}
+
+# Each cell's master, to find what a repair changed
+proc eco::masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc eco::changed_since {masters} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
 }
 
 # Signal nets of the given cells

@@ -134,11 +134,10 @@ export POST_DENSITY_FILL_TCL = $(TOP_FLOW_DIR)/timing_eco.tcl
 export ECO_CHAIN_MARGIN = 0.5
 export ECO_CHAIN_SLEW = 0.3
 export ECO_PIN_MARGIN = 0.15
-# A path of the top's own under ECO_SETUP_MARGIN gets the same stronger
-# drives: the top's sign-off goal of 0.567 ns, the 0.11 ns by which the
-# flow's extraction read the rst_n port buffer's path as better than
-# sign-off's, and a reserve.
-export ECO_SETUP_MARGIN = 0.75
+# The top's own paths are repaired to ECO_SETUP_MARGIN on sign-off's
+# corners, the kit's nominal extraction with capacitance times 1.12 at the
+# slow corner: the top's sign-off goal of 0.567 ns and a reserve.
+export ECO_SETUP_MARGIN = 0.62
 
 # Final
 # The engine's layout is merged once the engine is routed; until then its

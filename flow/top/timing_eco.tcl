@@ -117,7 +117,8 @@ proc eco::pin_report {stem threshold} {
     return $low
 }
 
-# Driver chain of a pin through buffers: {inst ...}, the pin's driver first
+# Driver chain of a pin through buffers and inverters: {inst ...}, the
+# pin's driver first
 proc eco::buffer_chain {iterm} {
     set chain {}
     while 1 {
@@ -126,7 +127,7 @@ proc eco::buffer_chain {iterm} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} break
         lappend chain $inst
         set iterm [$inst findITerm A]
     }
@@ -137,13 +138,13 @@ proc eco::drive {master} {
     return [lindex [split $master _] end]
 }
 
-# Next drive up for a buffer whose output slews too slowly
+# Next drive up for a buffer or inverter whose output slews too slowly
 proc eco::stronger {master} {
-    return [dict get {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 \
-        sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16} $master]
+    regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind drive
+    return ${kind}_[expr {min(16, $drive * 4)}]
 }
 
-eco::extract 6_1_eco_before
+eco::extract_corners 6_1_eco_before
 eco::say [eco::slack_line "routed"]
 eco::frame
 set ::eco_low [eco::pin_report "routed" $eco::chain_margin]
@@ -162,8 +163,9 @@ foreach item $::eco_low {
     # path of a pin within ECO_CHAIN_MARGIN get a stronger drive.
     foreach inst $chain {
         set master [[$inst getMaster] getName]
-        set slew [get_property [get_pins [$inst getName]/X] slew_max]
-        if {$slew > $eco::chain_slew && $master ne "sg13g2_buf_16" && ![$inst isDoNotTouch]} {
+        set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+        set slew [get_property [get_pins [$inst getName]/$output] slew_max]
+        if {$slew > $eco::chain_slew && ![string match *_16 $master] && ![$inst isDoNotTouch]} {
             set stronger [eco::stronger $master]
             $inst swapMaster [[ord::get_db] findMaster $stronger]
             lappend ::eco_cells $inst
@@ -184,39 +186,31 @@ foreach item $::eco_low {
     foreach inst [lrange $chain 0 1] least {sg13g2_buf_16 sg13g2_buf_8} {
         if {$inst eq "" || [$inst isDoNotTouch]} continue
         set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} continue
         if {[eco::drive $master] >= [eco::drive $least]} continue
         $inst swapMaster [[ord::get_db] findMaster $least]
         lappend ::eco_cells $inst
         eco::say [format "  %s from %s to %s on the path to %s" [$inst getName] $master $least $name]
     }
 }
-# Setup of the top's own paths: the repair keeps SETUP_SLACK_MARGIN on the
-# flow's extraction, which gives a long net behind a weak driver less delay
-# than sign-off's. On top_route_13 the rst_n port buffer, an sg13g2_buf_4
-# slewing 0.45 ns into the core reset's first stage and a second load far
-# off, kept +0.657 ns here and +0.544 ns at sign-off, under the top's goal
-# of +0.567 ns. A path under ECO_SETUP_MARGIN has each buffer on it that
-# slews more than ECO_CHAIN_SLEW set to the next stronger drive.
-foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    set end [get_full_name [get_property $path endpoint]]
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -quiet -of_objects $pin]
-        if {![llength $cell]} continue
-        set inst [$block findInst [get_full_name $cell]]
-        set master [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16" || [$inst isDoNotTouch]} continue
-        set slew [get_property $pin slew_max]
-        if {$slew <= $eco::chain_slew} continue
-        set stronger [eco::stronger $master]
-        $inst swapMaster [[ord::get_db] findMaster $stronger]
-        lappend ::eco_cells $inst
-        eco::say [format "  %s from %s to %s (slew %.3f ns) on the path to %s, %.3f ns" \
-            [$inst getName] $master $stronger $slew $end [get_property $path slack]]
-    }
+# Setup of the top's own paths. The flow's repair keeps SETUP_SLACK_MARGIN
+# on its own extraction, which reads long nets behind weak drivers better
+# than sign-off does: on top_route_13 the worst crossbar path kept +0.770 ns
+# there and +0.434 ns at sign-off, under the top's goal of +0.567 ns, and
+# the rst_n port buffer's path +0.657 and +0.544 ns. On sign-off's corners
+# (above) the repair sizes cells and adds buffers until every path keeps
+# ECO_SETUP_MARGIN, the goal and a reserve; it moves, copies and removes
+# no cell and rebuilds no logic.
+eco::dont_use
+set ::eco_before_setup [eco::masters]
+eco::say [eco::slack_line "before the setup repair, sign-off's corners"]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_remap -skip_cell_moves -skip_vt_swap -skip_last_gasp
+foreach inst [eco::changed_since $::eco_before_setup] {
+    lappend ::eco_cells $inst
+    eco::say "  setup repair: [$inst getName] [[$inst getMaster] getName]"
 }
+eco::say [eco::slack_line "after the setup repair, placement estimates for its changes"]
 
 set ::eco_cells [lsort -unique $::eco_cells]
 if {[llength $::eco_cells]} {
@@ -227,7 +221,7 @@ if {[llength $::eco_cells]} {
     check_placement -verbose
     eco::route_nets [eco::nets_of $::eco_cells] 6_1_eco
     eco::fill
-    eco::extract 6_1_eco_after
+    eco::extract_corners 6_1_eco_after
     eco::say [eco::slack_line "after the ECO"]
     eco::pin_report "after the ECO" $eco::chain_margin
     eco::write
