@@ -158,13 +158,13 @@ proc eco::changed_since {masters} {
     return $changed
 }
 
-# Signal nets of the given cells
+# Signal and clock nets of the given cells
 proc eco::nets_of {insts} {
     set nets {}
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set nets [$net getName] 1
             }
         }

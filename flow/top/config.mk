@@ -138,6 +138,11 @@ export ECO_PIN_MARGIN = 0.15
 # corners, the kit's nominal extraction with capacitance times 1.12 at the
 # slow corner: the top's sign-off goal of 0.567 ns and a reserve.
 export ECO_SETUP_MARGIN = 0.62
+# cfg_clk's registers may come this far before the engines' at the slow
+# corner before the ECO delays their tree by a buffer: the plan's 0.10 ns
+# with 0.01 ns in hand. On top_route_13 the ECO read the gap as 0.136 ns
+# where sign-off read 0.107 ns, so its reading errs on the safe side.
+export ECO_CFG_CLK_GAP = 0.09
 
 # Final
 # The engine's layout is merged once the engine is routed; until then its

@@ -144,6 +144,80 @@ proc eco::stronger {master} {
     return ${kind}_[expr {min(16, $drive * 4)}]
 }
 
+# Midpoint of the early and late rising arrival at a clock pin at the slow
+# corner, as the clock report reads it
+proc eco::slow_arrival {pin} {
+    set head "(clk ^) r "
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        utl::error ECO 5 "no slow arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# cfg_clk's registers against the engines' at the slow corner: the block's
+# mean of clk is the engines' to within a few ps, since they hold four
+# fifths of its registers
+proc eco::cfg_clk_gap {} {
+    set engines {}
+    foreach engine [get_cells -filter "ref_name == smc_engine" *] {
+        lappend engines [expr {[eco::slow_arrival [get_pins [get_full_name $engine]/clk]] + $::env(TOP_ENGINE_CLOCK_NS)}]
+    }
+    set engine_mean [expr {[tcl::mathop::+ {*}$engines] / [llength $engines]}]
+    return [expr {[mean_clock_arrival cfg_clk slow] - $engine_mean}]
+}
+
+# The configuration clock's tree hangs below the divider's clock gate, and
+# the tree builder balances it on its own. On top_route_13 its registers
+# came 0.107 ns before the block's mean of clk at sign-off, against the
+# plan's 0.10 ns (top_route_11: 0.062 ns). Where the gap on sign-off's
+# corners is over ECO_CFG_CLK_GAP, a clock buffer goes on the gate's
+# output, the strongest of drives 8, 4 and 2 that brings the gap within it,
+# and a second one in line if none does.
+proc eco::balance_cfg_clk {} {
+    set gap [eco::cfg_clk_gap]
+    eco::say [format "cfg_clk's registers %+.3f ns from the engines' at the slow corner" $gap]
+    if {$gap >= -$::env(ECO_CFG_CLK_GAP)} return
+    set block [ord::get_db_block]
+    set gate {}
+    foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
+        if {[string match *divider_gate* [get_full_name $cell]]} {
+            lappend gate $cell
+        }
+    }
+    if {[llength $gate] != 1} {
+        utl::error ECO 6 "expected one divider clock gate, found [llength $gate]"
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [[$block findInst [get_full_name $gate]] getLocation] x y
+    set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set output [get_pins [get_full_name $gate]/GCLK]
+    set added {}
+    foreach master {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+        if {$master eq "sg13g2_buf_8"} {
+            # Another buffer in line, right after the gate
+            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            set buffer [insert_buffer -buffer_cell $master -load_pins $loads -buffer_name clkbuf_cfg \
+                -net_name clknet_cfg -location $place]
+            set inst [$block findInst [get_full_name $buffer]]
+            [[$inst findITerm X] getNet] setSigType CLOCK
+            lappend added $inst
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        set saved [eco::lock_others [list $inst]]
+        detailed_placement
+        eco::unlock $saved
+        eco::route_nets [eco::nets_of [list $inst]] 6_1_eco_cfg
+        eco::extract_corners 6_1_eco_cfg
+        set gap [eco::cfg_clk_gap]
+        eco::say [format "  %s (%s), buffer %d on the divider gate's output: %+.3f ns" \
+            [$inst getName] $master [llength $added] $gap]
+        if {$gap >= -$::env(ECO_CFG_CLK_GAP)} break
+    }
+}
+
 eco::extract_corners 6_1_eco_before
 eco::say [eco::slack_line "routed"]
 eco::frame
@@ -213,13 +287,16 @@ foreach inst [eco::changed_since $::eco_before_setup] {
 eco::say [eco::slack_line "after the setup repair, placement estimates for its changes"]
 
 set ::eco_cells [lsort -unique $::eco_cells]
-if {[llength $::eco_cells]} {
+if {[llength $::eco_cells] || [eco::cfg_clk_gap] < -$::env(ECO_CFG_CLK_GAP)} {
     eco::remove_fill
-    set ::eco_saved [eco::lock_others $::eco_cells]
-    detailed_placement
-    eco::unlock $::eco_saved
-    check_placement -verbose
-    eco::route_nets [eco::nets_of $::eco_cells] 6_1_eco
+    if {[llength $::eco_cells]} {
+        set ::eco_saved [eco::lock_others $::eco_cells]
+        detailed_placement
+        eco::unlock $::eco_saved
+        check_placement -verbose
+        eco::route_nets [eco::nets_of $::eco_cells] 6_1_eco
+    }
+    eco::balance_cfg_clk
     eco::fill
     eco::extract_corners 6_1_eco_after
     eco::say [eco::slack_line "after the ECO"]
