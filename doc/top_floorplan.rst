@@ -675,6 +675,16 @@ adding buffers only: it moves, copies and removes no cell and rebuilds no
 logic. The chains into engine pins are walked through inverters as well as
 buffers.
 
+The configuration clock's tree hangs below the divider's clock gate and
+is balanced by the tree builder on its own. On ``top_route_13`` its
+registers came 0.107 ns before the block's mean of ``clk`` at sign-off,
+against the plan's 0.10 ns (``top_route_11``: 0.062 ns). The ECO compares
+their mean with the engines' (each engine's ``clk`` pin and
+``TOP_ENGINE_CLOCK_NS``) on sign-off's corners, and where they come more
+than ``ECO_CFG_CLK_GAP`` (0.09 ns) early it puts a clock buffer on the
+gate's output, of drive 8, 4 or 2, the first that brings the gap inside,
+with a second in line if none does.
+
 The resized cells are legalized with every other cell locked, their nets
 are routed again with antenna repair, and the fill cells go back. The stage
 writes ``6_1_eco.rpt``: every pin under the margin before and after, and

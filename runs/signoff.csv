@@ -24,19 +24,19 @@ tororo_smc,bench_flit_rate,1
 tororo_smc,bench_link_rate,0.5
 tororo_smc,bench_window_end_ns,41652.2
 tororo_smc,bench_window_start_ns,26652.2
-tororo_smc,cell_area_um2,272641
+tororo_smc,cell_area_um2,273187
 tororo_smc,core_area_um2,5.02474e+06
 tororo_smc,die_area_um2,5.5752e+06
 tororo_smc,excepted_endpoints,24
 tororo_smc,exceptions,7
-tororo_smc,hold_slack_ns,0.075767
+tororo_smc,hold_slack_ns,0.063827
 tororo_smc,max_delays_ns,7.5
 tororo_smc,period_ns,7.5
-tororo_smc,power_mw,129.054
-tororo_smc,setup_slack_ns,0.816855
+tororo_smc,power_mw,129.127
+tororo_smc,setup_slack_ns,0.656374
 tororo_smc,synth_cells,8894
-tororo_smc,timed_endpoints,17665
-tororo_smc,wire_length_um,1.73954e+06
+tororo_smc,timed_endpoints,18001
+tororo_smc,wire_length_um,1.77986e+06
 tororo_smc_step_count,bench_cycles,5595
 tororo_smc_step_count,bench_event_rate,4
 tororo_smc_step_count,bench_flit_rate,1

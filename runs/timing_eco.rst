@@ -103,3 +103,12 @@ corners it took ``top_route_13`` from +0.416 to +0.633 ns of setup and the
 worst engine input from 0.008 to 0.111 ns inside its budget, with hold at
 +0.064 ns and every input 0.015 ns or more after the mean at the fast
 corner.
+
+That sign-off passed (setup +0.656 ns, hold +0.064 ns) and every engine
+pin was 0.110 ns or more inside its budget in all modes, with every input
+0.012 ns or more after the mean at the fast corner; but the clock report
+found ``cfg_clk``'s registers 0.107 ns before ``clk``'s block mean at the
+slow corner, against the plan's 0.10 ns. The ECO now also puts a clock
+buffer on the divider gate's output where its own reading of that gap is
+over 0.09 ns; on this layout it read 0.136 ns before, 0.095 ns with a
+drive 8 buffer and 0.083 ns with drive 4, which it keeps.
