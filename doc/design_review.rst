@@ -27,9 +27,9 @@ counterexamples of the protocol models.
 Since the first full pass, sign-off and the project's own checks have run
 on the final layouts. The rows of the step count rest on the ECO's layout
 ``top_step_count_2`` and its whole sign-off, and the rows of release 1.3 on
-``engine_route_3``, ``top_route_11`` and their release run
-(``runs/release_1_3.rst``). Every row has passed but DR-55, met in part,
-and DR-62, open. These rows keep a remark:
+``engine_route_3`` and ``top_route_13`` with the timing ECO of their fill
+stages, and their release run (``runs/release_1_3.rst``). Every row has
+passed. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -55,12 +55,17 @@ and DR-62, open. These rows keep a remark:
   that both levels hold (DR-49 to DR-55), and the clock report now fails
   on any pin less than 0.10 ns inside; every crossbar pin passes on
   ``top_route_11``.
-- DR-55: 43 core-side inputs and one ``scan_in`` of the engines lie 0.021
-  to 0.088 ns inside their budgets, under the report's 0.10 ns, because the
-  layout's hold floor for engine inputs put buffers ahead of them
-  (``signoff/pending``).
-- DR-62: flat hold is +0.038 ns against +0.04 ns, on the scan shift
-  between two spare clusters inside each engine (``signoff/pending``).
+- DR-55: on ``top_route_11`` 43 core-side inputs and one ``scan_in`` of
+  the engines lay 0.021 to 0.088 ns inside their budgets, under the
+  report's 0.10 ns, because the layout's hold floor for engine inputs put a
+  drive 1 buffer in each port island. The top's timing ECO gives the
+  island's last two buffers drives 16 and 8 and strengthens slow-slewing
+  buffers on the scan chains into the engines; on ``top_route_13`` every
+  pin is 0.110 ns or more inside (``runs/timing_eco.rst``).
+- DR-62: flat hold was +0.038 ns against +0.04 ns on ``engine_route_3``,
+  on the scan shift between two spare clusters inside each engine; the
+  engine's timing ECO puts a hold buffer ahead of that spare flop, and flat
+  hold is +0.064 ns (``runs/timing_eco.rst``).
 - DR-56: each cluster keeps one tie cell; sign-off's electrical check
   passes with 26 pins on each tie net.
 
@@ -249,10 +254,12 @@ DR-53   serious  With the patched testbench and model locked, main fails lock Th
 DR-54   serious  The engine's worst path is rst_n through to                  Both budgets of that path are rows of the table; the         engine sign-off setup; engine  passed
                  core_spike_ready, whose slack depends on two budgets, so a   engine's repair aims at 0.7 ns of setup, and the engine is   budget report, reset and
                  raise on the core side costs the engine's own slack.         signed off at the table.                                     core_out rows
-DR-55   medium   The core-side pins were never timed against their budgets;   Every engine pin is in the table and the clock report times  clock report, core_in and      part
+DR-55   medium   The core-side pins were never timed against their budgets;   Every engine pin is in the table and the clock report times  clock report, core_in and      passed
                  the island's buffers and wire and the top's port delay could all of them. The core rows rise to 3.5 ns, the top's 3.0 ns  core_out rows at both corners
                  leave them outside.                                          plus the island measured at up to 0.39 ns and the 0.10 ns
                                                                               reserve.
+                                                                              The top's timing ECO gives each island's last two buffers
+                                                                              drives 16 and 8 (``runs/timing_eco.rst``).
 DR-56   medium   One tie cell per cluster drives 26 pins against the          No fix: sign-off's electrical check does not judge the       sign-off electrical; spare     passed
                  library's fanout limit of 8.                                 fanout of a constant net, and a second tie cell would add    check
                                                                               nothing a change needs. Each cluster's tie net carries 26
@@ -273,7 +280,9 @@ DR-60   minor    No spare flop serves cfg_clk, so a register port change is   No
                                                                               flops do; the integration notes say so.
 DR-61   minor    The IR target reads 2% for both levels without splitting it  The IR report adds the engine's and the top's worst drop, so make ir-report, both levels    passed
                  between them.                                                the 2% holds for the sum.                                    added
-DR-62   minor    The hold bounds fall to +0.04 ns flat without a stated       No fix: the bounds are the specification's targets for this  flat timing; sign-off hold     open
+DR-62   minor    The hold bounds fall to +0.04 ns flat without a stated       No fix: the bounds are the specification's targets for this  flat timing; sign-off hold     passed
                  reason.                                                      release; the top's repair keeps its 0.05 ns margin and 0.04
                                                                               ns input lead, and the flat result is recorded.
+                                                                              The engine's timing ECO pads the scan shift into a spare
+                                                                              flop that kept +0.038 ns (``runs/timing_eco.rst``).
 ======= ======== ============================================================ ============================================================ ============================== =========

@@ -6,9 +6,10 @@ Tororo-SMC is delivered as one hardened block, ``tororo_smc``, of 2,892.00 x
 the top's own logic, and it is placed once per 2x2 group of neuron cores.
 This page gives what chip integration needs to place, supply, clock and test
 the block. Release 1.3 is a new base of both levels, the engine
-``engine_route_3`` and the top ``top_route_11``, laid out anew from the RTL
-with release 1.2's step count in it, and with the same outline, pins and
-pin order as release 1.2 (``doc/plan.rst``, Release 1.3). Port functions
+``engine_route_3`` and the top ``top_route_13``, each with a timing ECO of
+its fill stage, laid out anew from the RTL with release 1.2's step count
+in it, and with the same outline, pins and pin order as release 1.2
+(``doc/plan.rst``, Release 1.3; ``runs/timing_eco.rst``). Port functions
 and register behaviour are in ``doc/interface.rst``, the floorplan in
 ``doc/top_floorplan.rst``.
 
@@ -110,15 +111,18 @@ latency:
 ======= ============ ============ =========================================
 clock   slow corner  fast corner  source
 ======= ============ ============ =========================================
-clk     2.247 ns     0.946 ns     flat timing, run ``top_route_11``
-cfg_clk 2.185 ns     0.924 ns     flat timing, run ``top_route_11``
+clk     2.243 ns     0.929 ns     flat timing, run ``top_route_13``
+cfg_clk 2.193 ns     0.929 ns     flat timing, run ``top_route_13``
 ======= ============ ============ =========================================
 
-Release 1.3 moved ``clk`` by 2 and 7 ps from release 1.2's
-``top_step_count_2`` (2.245 and 0.939 ns), and ``cfg_clk`` 0.095 ns
-earlier at the slow corner and 0.023 ns at the fast one (from 2.280 and
+Release 1.3 moved ``clk`` by 2 and 10 ps from release 1.2's
+``top_step_count_2`` (2.245 and 0.939 ns), and ``cfg_clk`` 0.087 ns
+earlier at the slow corner and 0.018 ns at the fast one (from 2.280 and
 0.947 ns), which a register port master timed against release 1.2's
-figures sees as outputs that change up to 0.095 ns earlier. Both clocks
+figures sees as outputs that change up to 0.087 ns earlier. The first
+layout of release 1.3, ``top_route_11``, gave 2.247 and 0.946 ns for
+``clk`` and 2.185 and 0.924 ns for ``cfg_clk``; the top of the release is
+``top_route_13`` with its timing ECO (``runs/timing_eco.rst``). Both clocks
 share one reference within 0.07 ns. Since release 1.1 the top's own
 registers are clocked with the engines'. ``cfg_clk`` clocks only the top's
 register port, so it moves with the top's clock trim.
@@ -166,7 +170,7 @@ Scan and memory BIST
 The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
 shifted on ``clk`` with ``test_mode`` and ``scan_en`` high and both resets
 high. Chain 2k+m runs through engine k's chains 2m and 2m+1 and then a
-segment of the top. In ``top_route_11`` the chains hold 1,616 and 1,617
+segment of the top. In ``top_route_13`` the chains hold 1,616 and 1,617
 flops, spare flops included, so a full load takes 1,617 shift cycles
 (release 1.2: 1,552 to 1,569).
 

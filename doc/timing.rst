@@ -441,7 +441,7 @@ Each row below is a row of ``constraints/smc_engine.budgets.tcl``. The top's
 side is the latest arrival at any engine's pin of the row, or the time
 from the pin to the top's capture, from the block's mean at the slow corner
 in the clock report, first in release 1.1's ``top_route_10`` and then in
-release 1.3's ``top_route_11``, all in ns. Release 1.1's outputs are
+release 1.3's ``top_route_13`` with its timing ECO, all in ns. Release 1.1's outputs are
 counted again without the setup uncertainty, as the clock report now
 counts them. The engine's side is the engine's worst setup
 slack behind the row's pins at the budget, at the slow corner in its own
@@ -452,34 +452,40 @@ analysis in every mode and has no path.
 ============== ============================================ ===== ===== ========= ========= ============
 row            ports                                        in    out   top, 1.1  top, 1.3  engine slack
 ============== ============================================ ===== ===== ========= ========= ============
-core_in        ``core_spike_valid``, ``core_spike_id*``,    3.5   -     -         3.48      1.337
+core_in        ``core_spike_valid``, ``core_spike_id*``,    3.5   -     -         3.38      1.337
                ``core_axon_ready``, ``core_done``
-core_out       ``core_spike_ready``, ``core_axon_valid*``,  -     3.5   -         3.40      0.727
+core_out       ``core_spike_ready``, ``core_axon_valid*``,  -     3.5   -         3.39      0.727
                ``core_axon_id*``, ``core_step``
-reset          ``rst_n``                                    2.0   -     1.97      1.10      0.727
-receive        ``rx_valid``, ``rx_flit*``                   2.0   -     1.45      1.29      0.805
-credit         ``rx_credit``                                -     3.0   1.56      1.05      2.994
-send_ready     ``tx_ready``                                 2.0   -     1.00      0.88      1.917
-send_flit      ``tx_flit*``                                 -     3.0   2.28      2.00      3.176
-send_valid     ``tx_valid``                                 -     3.6   3.11      2.66      2.596
-request        ``csr_req``, ``csr_write``, ``csr_addr*``,   3.0   -     4.59      2.62      3.007
+reset          ``rst_n``                                    2.0   -     1.97      1.22      0.727
+receive        ``rx_valid``, ``rx_flit*``                   2.0   -     1.45      1.36      0.805
+credit         ``rx_credit``                                -     3.0   1.56      1.01      2.994
+send_ready     ``tx_ready``                                 2.0   -     1.00      0.89      1.917
+send_flit      ``tx_flit*``                                 -     3.0   2.28      2.27      3.176
+send_valid     ``tx_valid``                                 -     3.6   3.11      2.57      2.596
+request        ``csr_req``, ``csr_write``, ``csr_addr*``,   3.0   -     4.59      2.50      3.007
                ``csr_wdata*``, ``csr_wstrb*``
-response       ``csr_ack``, ``csr_rdata*``                  -     3.0   0.62      0.76      2.937
-barrier_step   ``bar_step``                                 3.0   -     2.93      2.04      3.214
-barrier_state  ``bar_core_done``, ``bar_idle``              -     3.0   2.32      1.50      3.263
-bist           ``bist_en``, ``bist_sel*``, ``bist_men``,    3.0   -     3.79      2.45      2.987
+response       ``csr_ack``, ``csr_rdata*``                  -     3.0   0.62      0.79      2.937
+barrier_step   ``bar_step``                                 3.0   -     2.93      2.52      3.214
+barrier_state  ``bar_core_done``, ``bar_idle``              -     3.0   2.32      1.70      3.263
+bist           ``bist_en``, ``bist_sel*``, ``bist_men``,    3.0   -     3.79      2.44      2.987
                ``bist_wen``, ``bist_ren``, ``bist_addr*``,
                ``bist_data``, ``bist_clear``
-bist_result    ``bist_fail*``                               -     3.0   1.21      1.11      2.89
-source         ``src_core*``                                3.0   -     4.23      2.14      3.214
-scan_in        ``scan_in*``                                 5.5   -     -         5.41      0.768
-scan_out       ``scan_out*``                                -     4.75  -         3.98      1.112
+bist_result    ``bist_fail*``                               -     3.0   1.21      1.23      2.89
+source         ``src_core*``                                3.0   -     4.23      2.48      3.214
+scan_in        ``scan_in*``                                 5.5   -     -         4.60      0.768
+scan_out       ``scan_out*``                                -     4.75  -         3.93      1.112
 ============== ============================================ ===== ===== ========= ========= ============
 
 The core rows take the top's 3.0 ns and 0.5 ns for the port island, where
 the plan had 0.4 ns: the island's buffers and wire took up to 0.39 ns
 outside the engine once extracted (``runs/top_route_11.rst``, trial 5),
-which left no room for the clock report's 0.10 ns. The reset keeps
+which left no room for the clock report's 0.10 ns. On ``top_route_11`` the
+core inputs then reached 3.479 ns, because the hold repair meets the
+layout's floor at the fast corner with a drive 1 buffer in each port
+island; the top's timing ECO gives the island's last two buffers drives 16
+and 8, and on ``top_route_13`` they reach 3.38 ns (``runs/timing_eco.rst``).
+A budget of 3.7 ns for them was tried and not kept: it moved the engine's
+placement and deepened its clock tree by 0.5 ns (``runs/engine_route_4.rst``). The reset keeps
 2.0 ns. Its path through the engine's reset gate to ``core_spike_ready``
 was the engine's worst and the block's worst flat path in release 1.2, so
 a raise would cost the engine's own slack. The four engines' ``rst_n``

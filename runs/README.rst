@@ -37,6 +37,9 @@ top_step_count_1    final (ECO)    +0.589   0.000    +0.101   0          0      
 top_step_count_2    final (ECO)    +0.617   0.000    +0.102   0          0         252,267
 engine_route_3      routed         +0.714   0.000    +0.038   0          0         286,746
 top_route_11        final          +0.817   0.000    +0.076   0          0         272,641
+engine_route_4      final          +0.788   0.000    +0.044   0          n/a       n/a
+top_route_12        final          n/a      n/a      n/a      0          0         n/a
+top_route_13        final (ECO)    +0.656   0.000    +0.064   0          0         273,201
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
@@ -80,3 +83,12 @@ was signed off on ``engine_route_2`` and ``top_route_9``
 ``1108fa6``. ``top_route_7`` passed sign-off too, but the project's
 current-density check failed on it, and ``top_route_8`` kept one inverter
 without loads (``top_route_9.rst``).
+
+The first layouts left two of the project's checks short, and both levels
+now end their fill stage with a timing ECO: ``timing_eco.rst`` records it,
+its three attempts on the core inputs and the runs. ``engine_route_4``
+(the ``core_in`` budget at 3.7 ns, not kept; figures the flow's own) and
+``top_route_12`` (on the first engine ECO's views, not judged) have their
+rows for that reason; the engine of the release is ``engine_route_3`` with
+its ECO (sign-off setup +0.714 ns, hold +0.085 ns), and the top
+``top_route_13`` with its ECO.

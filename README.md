@@ -12,28 +12,31 @@ and two 256x64 fan-out banks, 16 SRAMs in all.
 
 ![Routed top: the four engines in the corners, the crossbar spine between them, supply bars along the north and south edges and across the channel](doc/images/tororo_smc_routed.png)
 
-The picture is the routed top of run `top_route_11` with the engines drawn
+The picture is the routed top of run `top_route_13` with the engines drawn
 as blocks (`make doc-pictures`); `doc/engine_floorplan.rst` shows the
 routed engine, and the floorplan documents show where the spare cells lie.
 
-**Status.** Release 1.3 is built from commit `18c2a44`, with the top's
-stitch and clock constants of commits `34134f8` to `2e3e564`. It is a new
-base of both levels, the engine `engine_route_3` and the top
-`top_route_11`, laid out anew from the RTL with the same footprint: the
-outlines, pins and pin order of both levels are release 1.2's, which the
-pin step places from committed pin lists and a check holds pin by pin.
-`BAR` (0x0010) bits 31:16, the step count that release 1.2 added as an
-ECO, are now in the RTL, which is frozen again at commit `763146d`
-(`doc/plan.rst`, RTL freeze). Both levels carry spare cells in their base
-layers for later metal-only changes (`doc/integration.rst`, Spare cells),
-and every engine pin has one budget, which the engine is signed off
-against and the top is laid out and checked against (`doc/timing.rst`,
-Engine port budgets). A clean checkout ran `make signoff`, which found
-two faults of the top, and the top's steps were run again in that checkout
-after their fix. `signoff run --release` then passed on the engine and on
-the top: both levels are signed off (`runs/release_1_3.rst`). Two of the
-project's own checks stay open with their figures in `signoff/pending`
-(below).
+**Status.** Release 1.3 is built from commit `bc9e397`. It is a new base
+of both levels, the engine `engine_route_3` and the top `top_route_13`,
+laid out anew from the RTL with the same footprint: the outlines, pins and
+pin order of both levels are release 1.2's, which the pin step places from
+committed pin lists and a check holds pin by pin. `BAR` (0x0010) bits
+31:16, the step count that release 1.2 added as an ECO, are now in the
+RTL, which is frozen again at commit `763146d` (`doc/plan.rst`, RTL
+freeze). Both levels carry spare cells in their base layers for later
+metal-only changes (`doc/integration.rst`, Spare cells), and every engine
+pin has one budget, which the engine is signed off against and the top is
+laid out and checked against (`doc/timing.rst`, Engine port budgets). Each
+level's flow ends its fill stage with a scripted timing ECO on the routed
+database (`runs/timing_eco.rst`): the engine's pads the hold of the scan
+shift into its far spare flops, and the top's strengthens the port
+islands' buffers ahead of the engines' core inputs, the scan chains into
+the engines and its own slowest paths, all timed at sign-off's extraction
+corners, and balances `cfg_clk` against `clk`. A clean checkout ran `make
+signoff` and `signoff run --release` passed on the engine and on the top
+(`runs/release_1_3.rst`). The first layouts of release 1.3,
+`engine_route_3` without the ECO and `top_route_11`, left flat hold and
+44 engine pins short of their targets; both are met now.
 
 Earlier releases stay buildable: check the commit out into an empty folder
 with the locked limits of its time beside it and run `make signoff` there.
@@ -46,11 +49,11 @@ into the RTL. Release 1.1 is commit `341b19d` and release 1.0 commit
 ## Targets and results
 
 Every figure names the run that made it. The figures are those of the
-handed-off design, the engine `engine_route_3` and the top `top_route_11`,
-from the release run (`make signoff` on a clean checkout of commit
-`18c2a44`, `runs/release_1_3.rst`), whose final netlists equal the
-working build's byte for byte. Release 1.2's figures are in
-`runs/release_1_2.rst`, and both releases side by side in
+handed-off design, the engine `engine_route_3` and the top `top_route_13`,
+each with its timing ECO, from the working build, whose final netlists the
+release run (`make signoff` on a clean checkout of commit `bc9e397`,
+`runs/release_1_3.rst`) rebuilt byte for byte. Release 1.2's figures are
+in `runs/release_1_2.rst`, and both releases side by side in
 `runs/release_1_3.rst`.
 
 | target | specification | measured | run |
@@ -58,27 +61,27 @@ working build's byte for byte. Release 1.2's figures are in
 | flits per engine per cycle, burst | 1.0 | 1.000 | top testbench `test=workload`, sign-off bench |
 | axon events per core per cycle, burst | 4.0 | 4.000 | top testbench `test=workload`, sign-off bench |
 | single-entry spike, acceptance to flit out | 9 cycles at most | 8 | engine testbench `test=latency` |
-| engine: setup and hold, every mode, slow and fast corners | 0 ns or more; release 1.3: +0.578 and +0.03 ns | +0.714 ns, +0.038 ns | `engine_route_3`, sign-off |
-| top: setup and hold, every mode, slow and fast corners | 0 ns or more; release 1.3: +0.567 and +0.05 ns | +0.817 ns, +0.076 ns | `top_route_11`, sign-off |
-| flat timing across both levels, every mode, both corners | 0 ns or more; release 1.3: +0.562 and +0.04 ns | setup +0.777 ns, hold +0.038, 2 ps under the bound (open) ns | `top_route_11`, `make flat-timing` |
-| engine pins against their budgets, every pin of every engine, every mode | 0.10 ns inside at slow; no input before the mean at fast | every pin of 1,408 timed in func and mbist and 1,404 in shift but 44: 43 core inputs 0.021 to 0.080 ns inside and `scan_in[2]` 0.088 ns inside (open); no input before the mean at fast | `top_route_11`, `make clock-report` |
-| one clock reference: the top's registers against the block's mean, `clk` and `cfg_clk` | the plan: 0.10 ns slow, 0.07 ns fast | 0.035 ns slow, 0.019 ns fast | `top_route_11`, `make clock-report` |
-| `cfg_clk`'s block mean against `clk`'s | the plan: 0.10 ns | 0.062 ns slow, 0.022 ns fast | `top_route_11`, `make clock-report` |
-| block latency, `clk` | the hand-off figure in `doc/integration.rst`, within 0.10 ns | 2.247 ns slow, 0.946 ns fast, against 2.24 and 0.94 ns | `top_route_11`, `make flat-timing` |
-| engine timing model against flat timing | inside the top's margin | largest error 0.047 ns, every class inside its margin | `top_route_11`, `make engine-model-check` |
+| engine: setup and hold, every mode, slow and fast corners | 0 ns or more; release 1.3: +0.578 and +0.03 ns | +0.714 ns, +0.085 ns | `engine_route_3` with its timing ECO, sign-off |
+| top: setup and hold, every mode, slow and fast corners | 0 ns or more; release 1.3: +0.567 and +0.05 ns | +0.656 ns, +0.064 ns | `top_route_13` with its timing ECO, sign-off |
+| flat timing across both levels, every mode, both corners | 0 ns or more; release 1.3: +0.562 and +0.04 ns | setup +0.656 ns, hold +0.064 ns | `top_route_13`, `make flat-timing` |
+| engine pins against their budgets, every pin of every engine, every mode | 0.10 ns inside at slow; no input before the mean at fast | every pin of 1,408 timed in func and mbist and 1,404 in shift 0.110 ns or more inside (`u_engine3/core_step`; core inputs 0.117 ns); every input 0.012 ns or more after the mean at fast | `top_route_13`, `make clock-report` |
+| one clock reference: the top's registers against the block's mean, `clk` and `cfg_clk` | the plan: 0.10 ns slow, 0.07 ns fast | 0.020 ns slow, 0.008 ns fast | `top_route_13`, `make clock-report` |
+| `cfg_clk`'s block mean against `clk`'s | the plan: 0.10 ns | 0.050 ns slow, 0.000 ns fast | `top_route_13`, `make clock-report` |
+| block latency, `clk` | the hand-off figure in `doc/integration.rst`, within 0.10 ns | 2.243 ns slow, 0.929 ns fast, against 2.24 and 0.94 ns | `top_route_13`, `make flat-timing` |
+| engine timing model against flat timing | inside the top's margin | largest error 0.047 ns, every class inside its margin | `top_route_13`, `make engine-model-check` |
 | pins, pin order and outline of both levels | release 1.2's | equal, pin by pin | `make engine-pins-final`, `engine-pins-abstract`, `top-pins-final` |
-| spare cells | every placed logic cell within 100 um of a cluster | engine 51 clusters, 714 cells with 102 flops, 12,215 um2, farthest logic cell 89.8 um; top 50 clusters (8 of gates only), 684 cells with 84 flops, 10,959 um2, 88.7 um | `runs/spares.rst`, spare check of both final layouts |
+| spare cells | every placed logic cell within 100 um of a cluster | engine 51 clusters, 714 cells with 102 flops, 12,215 um2, farthest logic cell 89.8 um; top 50 clusters (8 of gates only), 684 cells with 84 flops, 10,959 um2, 88.6 um | `runs/spares.rst`, spare check of both final layouts |
 | engine outline | 4:3 at 53% | 1,163.04 x 873.18 um core, as frozen | `engine_route_3`, floorplan check |
-| top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_route_11`, pin check |
-| channel between partitions | 40 um or less | 37.80 um | `top_route_11` |
+| top outline | 3:2 | 2,892.00 x 1,927.80 um | `top_route_13`, pin check |
+| channel between partitions | 40 um or less | 37.80 um | `top_route_13` |
 | keep-out, northeast 100 um square | only TopMetal2 | free of cells, pins and wires | floorplan check, sign-off drc |
-| static IR drop, engine, workload | 0.6% | 0.14% (1.71 mV at 29.66 mW) | `engine_route_3`, sign-off |
-| static IR drop, top, workload | 1.0% | 0.21% (2.56 mV at 129.05 mW) | `top_route_11`, sign-off |
-| static IR drop, both levels, 1.25 times peak | 2% per rail | engine and top add to 0.45% in the workload, 0.35% in BIST (5.34 and 4.16 mV) | `top_route_11`, `make ir-report` |
-| current density, 1.25 times peak | under 70% of the LEF's DC limit | 62.7% at worst (TopVia1, top, workload) | `top_route_11`, `make ir-report` |
-| block power, workload | release 1.3: at most 129.5 mW | 129.05 mW | `top_route_11`, sign-off |
-| scan chains of the top | within 10% | 8 chains of 1,616 to 1,617 flops, spare flops in them, shifted intact | `top_route_11`, `make scan-top`, `top-check` |
-| memory BIST on the final netlists | every memory passes, a fault is named | 16 of 16 pass; a stuck bit in each memory is named in `BISTS` | `top_route_11`, `make bist-netlist` |
+| static IR drop, engine, workload | 0.6% | 0.14% (1.71 mV at 29.66 mW) | `engine_route_3` with its timing ECO, sign-off |
+| static IR drop, top, workload | 1.0% | 0.21% (2.56 mV at 129.13 mW) | `top_route_13`, sign-off |
+| static IR drop, both levels, 1.25 times peak | 2% per rail | engine and top add to 0.45% in the workload, 0.35% in BIST (5.34 and 4.16 mV) | `top_route_13`, `make ir-report` |
+| current density, 1.25 times peak | under 70% of the LEF's DC limit | 62.8% at worst (TopVia1, top, workload) | `top_route_13`, `make ir-report` |
+| block power, workload | release 1.3: at most 129.5 mW | 129.13 mW | `top_route_13`, sign-off |
+| scan chains of the top | within 10% | 8 chains of 1,616 to 1,617 flops, spare flops in them, shifted intact | `top_route_13`, `make scan-top`, `top-check` |
+| memory BIST on the final netlists | every memory passes, a fault is named | 16 of 16 pass; a stuck bit in each memory is named in `BISTS` | `top_route_13`, `make bist-netlist` |
 | testbench coverage | 90% of lines and branches | top 99.7% and 99.6%, engine 100% and 100% | sign-off coverage |
 | mutants caught | the bars of sign-off | 100% at both levels | sign-off mutants |
 | sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS and `--release` PASS on `smc_engine` and `tororo_smc` | release run, `runs/release_1_3.rst` |
@@ -92,32 +95,30 @@ the far spare flops on the tree:
 
 | level | estimate | first synthesis | synthesized now | placed (scan, tree, repair, spares) |
 |---|---|---|---|---|
-| engine, merge depth 12 | 16,000 | 10,086 | 10,000 | 15,095 |
-| top, own logic with the step count | 14,000 | 8,792 | 8,894 | 15,331 |
-| as placed, four engines and the top | 78,000 | 49,136 | 48,894 | 75,711 |
+| engine, merge depth 12 | 16,000 | 10,086 | 10,000 | 15,096 |
+| top, own logic with the step count | 14,000 | 8,792 | 8,894 | 15,366 |
+| as placed, four engines and the top | 78,000 | 49,136 | 48,894 | 75,750 |
 
-The top's cell area is 272,641 um2 and the engine's 286,746 um2, of which
-the spares take 10,959 and 12,215 um2. The block draws 129.05 mW in the
-workload, 4.6% over release 1.2's 123.32 mW and inside its bound of
+The top's cell area is 273,201 um2 and the engine's 286,753 um2, of which
+the spares take 10,959 and 12,215 um2. The block draws 129.13 mW in the
+workload, 4.7% over release 1.2's 123.32 mW and inside its bound of
 129.5 mW; the spare flops and their clock branches and the engines' repair
 to a setup margin account for it (`runs/release_1_3.rst`).
 
-What stays open (`signoff/pending`): flat hold is +0.038 ns at the fast
-corner against release 1.3's +0.04 ns, on the scan shift between the spare
-flops of two clusters inside each engine, and 43 core-side input pins of
-the engines lie 0.021 to 0.080 ns inside their 3.5 ns budget against the
-clock report's 0.10 ns, with `scan_in[2]` of one engine at 0.088 ns, because
-the layout's hold floor for engine inputs put buffers ahead of them. Both
-levels' sign-off passes. The memory BIST on the netlists runs without
-delays and plants stuck read-data bits only, and the BIST power that the
-IR report uses comes from the testbench's RTL run. No metal fill is added
-and the kit's density rules are not run. At the top, sign-off runs the
-kit's main DRC rules; the extra rules are `make top-extra-drc` and were not
-run on release 1.3. Equivalence is proved with `scan_en` at 0. The clock
-report's figures are read with sign-off's extraction, and the same report
-on the flow's own extraction, before sign-off has run, does not meet the
-engine delay and latency aims. The runs are listed in `runs/README.rst`,
-each with its record.
+Nothing stands in `signoff/pending`. Both levels' sign-off passes. The
+memory BIST on the netlists runs without delays and plants stuck read-data
+bits only, and the BIST power that the IR report uses comes from the
+testbench's RTL run. No metal fill is added and the kit's density rules
+are not run. At the top, sign-off runs the kit's main DRC rules; the extra
+rules are `make top-extra-drc` and were not run on release 1.3, nor was
+the stricter antenna deck. Equivalence is proved with `scan_en` at 0. The
+clock report's figures are read with sign-off's extraction; the flow's
+own extraction, which the layout repairs on, reads long nets behind weak
+drivers better than sign-off does (it leaves out sign-off's factor of
+1.12 on capacitance at the slow corner), so only the top's timing ECO
+times the layout at sign-off's corners, and the engine's flow and the
+top's earlier stages keep margins for the difference. The runs are listed
+in `runs/README.rst`, each with its record.
 
 ## Layout of the repository
 
@@ -127,7 +128,7 @@ each with its record.
 | `model/` | the reference model that the benches use, and the Murphi protocol models |
 | `tb/`, `tests/` | the top-level and engine benches, the merge-depth runs, the scan shift and four-state benches |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
-| `flow/` | floorplan, pins and their lists, power grid, scan, spare cells, clock tree and routing scripts, hooks of the OpenROAD flow scripts, the ECO scripts (register comparison and cone) and the report scripts |
+| `flow/` | floorplan, pins and their lists, power grid, scan, spare cells, clock tree and routing scripts, hooks of the OpenROAD flow scripts, the timing ECO of each level's fill stage, the functional ECO scripts (register comparison and cone) and the report scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | the sign-off configuration of each level, the specification's locked limits and the pending list |
 | `doc/` | the plan (`plan.rst`), the interface, timing, floorplans, integration notes, protocol models and the design review |
