@@ -468,3 +468,13 @@ Engine budgets that both levels hold.
   ``constraints/smc_engine.budgets.tcl``, which the engine's constraints,
   the top's layout constraints and the clock report read
   (``doc/timing.rst``, Engine port budgets).
+
+Timing ECO in the fill stage.
+  Each level's flow ends its fill stage with a scripted ECO on the routed
+  database, with every other cell fixed and only the touched nets routed
+  again: the engine pads hold into spare flops on clock branches of their
+  own, and the top strengthens the buffers ahead of engine inputs near
+  their budgets and on its own paths under its setup margin, timed at
+  sign-off's extraction corners, and balances ``cfg_clk`` against ``clk``
+  (``doc/engine_floorplan.rst`` and ``doc/top_floorplan.rst``, Timing ECO;
+  ``runs/timing_eco.rst``).
