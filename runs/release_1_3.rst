@@ -1,15 +1,78 @@
 Release 1.3
 ===========
 
-Release 1.3 is the next base of both levels, the engine ``engine_route_3``
-and the top ``top_route_11``, laid out anew from the RTL with the step
-count in it, spare cells and one budget for every engine pin, on release
-1.2's footprint (``doc/plan.rst``, Release 1.3). Its release run went in
-two parts in one clean checkout, with the locked limits beside it, because
-the first part found two faults of the top.
+Release 1.3 is the next base of both levels, laid out anew from the RTL
+with the step count in it, spare cells and one budget for every engine
+pin, on release 1.2's footprint (``doc/plan.rst``, Release 1.3). Its
+release was run twice, each time in a clean checkout with the locked
+limits beside it. The first run, of commit ``18c2a44`` with the engine
+``engine_route_3`` and the top ``top_route_11``, signed both levels off
+but left flat hold and 44 engine pins short of their targets, and is kept
+below as it ran. Both levels then took a timing ECO in their fill stage
+(``runs/timing_eco.rst``), and the second run, of commit ``bc9e397`` with
+``engine_route_3`` and ``top_route_13`` each with its ECO, is the release.
+
+The second release run
+----------------------
+
+Commit ``bc9e397`` was cloned into an empty folder beside the locked
+limits, and ``make signoff`` ran there with an empty ``build/``. It ended
+after 60 minutes with ``16 passed, 0 failed``:
+
+==================== ========= ========================================================
+step                 time (s)  result
+==================== ========= ========================================================
+engine_layout        131       passed; final netlist ``6ae401124a6b``, DEF
+                               ``8005f6867717``, equal to the working build's
+engine_layout_checks 4         passed
+top_layout           503       passed; netlist ``02d421a2dfb9`` and DEF
+                               ``556a807877c4``, equal to the working build's
+top_layout_checks    7         passed: pins, placement check, spare and moved-pin
+                               negative cases, floorplan check with chains of 1,616
+                               and 1,617
+handoff              15        passed
+scan_engine          4         passed
+scan_top             12        passed: every chain shifted intact
+bist_netlist         58        passed: 16 of 16 memories
+xcheck               1         passed
+engine_signoff       2096      SIGNOFF PASS
+top_signoff          812       SIGNOFF PASS
+engine_model         234       passed; largest error 0.047 ns
+flat_timing          26        passed; setup +0.656 ns, hold +0.064 ns
+clock_report         22        passed; every engine pin 0.110 ns or more inside its
+                               budget, no input before the mean at the fast corner
+design_figures       3         passed
+ir_report            557       passed; levels added 0.45% and 0.35% at 1.25 times,
+                               62.8% of the density limit at worst
+==================== ========= ========================================================
+
+``signoff run --release`` then passed in the same checkout on both levels,
+each into a folder of its own, the top's ``levels`` check reading the
+make run's passing engine run:
+
+.. code-block:: text
+
+   signoff 1.6d: smc_engine, --release (492 s)
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... cell_area_um2=2.8675e+05 ... power_mw=29.656 ... setup_slack_ns=0.71365 hold_slack_ns=0.084784
+   SIGNOFF PASS smc_engine: 31 passed; not applicable: frozen, levels, faults
+
+   signoff 1.6d: tororo_smc, --release (914 s)
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... cell_area_um2=2.732e+05 ... power_mw=129.13 ... setup_slack_ns=0.65637 hold_slack_ns=0.063827
+   SIGNOFF PASS tororo_smc: 32 passed; not applicable: frozen, faults
+
+``--release`` and ``--record`` cannot be given together, so the figures
+of ``runs/signoff.csv`` were written afterwards by ``--record`` runs of
+the checks that make them (bench, size, placement, routing, power, slack,
+exceptions, and levels at the top) in the working build, whose layouts are
+the release's byte for byte.
+
+The first release run
+---------------------
 
 The make run
-------------
+~~~~~~~~~~~~
 
 Commit ``18c2a44`` was cloned into an empty folder and ``make signoff`` was
 run there with an empty ``build/``. It ended after 75 minutes with ``12
@@ -66,7 +129,7 @@ The flat hold miss lies inside each engine, on the scan shift between two
 spare clusters, and stays open (``signoff/pending``, below).
 
 The second part
----------------
+~~~~~~~~~~~~~~~
 
 In the same checkout, after ``git pull``:
 
@@ -106,7 +169,7 @@ is the top's whole sign-off of this release; no separate run without
 ``--release`` was made after the fix.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -132,49 +195,33 @@ Release 1.2 against 1.3
 ================================== ====================== ============================ ======================
 figure                             release 1.2            release 1.3                  target
 ================================== ====================== ============================ ======================
-engine sign-off setup / hold (ns)  +0.628 / +0.038        +0.714 / +0.038              +0.578 / +0.03
-top sign-off setup / hold (ns)     +0.617 / +0.102        +0.817 / +0.076              +0.567 / +0.05
-flat setup / hold (ns)             +0.612 / +0.045        +0.777 / +0.038              +0.562 / +0.04 (hold
-                                                                                       open)
-engine pins against their budgets  15 input groups and    44 pins 0.021 to 0.088 ns    0.10 ns inside (open)
-                                   tx_valid miss          inside, the rest 0.10 ns or
-                                                          more
-one clock reference slow / fast;   0.047 / 0.022; 0.035   0.035 / 0.019; 0.062         0.10 / 0.07; 0.10
+engine sign-off setup / hold (ns)  +0.628 / +0.038        +0.714 / +0.085              +0.578 / +0.03
+top sign-off setup / hold (ns)     +0.617 / +0.102        +0.656 / +0.064              +0.567 / +0.05
+flat setup / hold (ns)             +0.612 / +0.045        +0.656 / +0.064              +0.562 / +0.04
+engine pins against their budgets  15 input groups and    every pin 0.110 ns or more   0.10 ns inside
+                                   tx_valid miss          inside
+one clock reference slow / fast;   0.047 / 0.022; 0.035   0.020 / 0.008; 0.050         0.10 / 0.07; 0.10
 cfg_clk vs clk (ns)
-block latency clk slow / fast (ns) 2.245 / 0.939          2.247 / 0.946                hand-off figure
+block latency clk slow / fast (ns) 2.245 / 0.939          2.243 / 0.929                hand-off figure
 spare cells                        none                   engine 714, top 684          every logic cell
                                                                                        within 100 um
 pins, order, outline               as released            equal to release 1.2's lists equal
 top scan chains                    1,552 to 1,569         1,616 to 1,617               within 10%
-IR at 1.25x, levels added; density 0.46% / 0.34%; 60.2%   0.45% / 0.35%; 62.7%         2%; 70%
-block power, workload (mW)         123.32                 129.05                       129.5
+IR at 1.25x, levels added; density 0.46% / 0.34%; 60.2%   0.45% / 0.35%; 62.8%         2%; 70%
+block power, workload (mW)         123.32                 129.13                       129.5
 coverage, mutants                  99.7 / 99.6%, 100%     99.7 / 99.6%, 100%           90%, the bars
 ================================== ====================== ============================ ======================
 
-Release 1.2's figures are those of ``top_step_count_2`` on ``engine_route_2``
+Release 1.3's figures are those of the second release run. Release 1.2's
+are those of ``top_step_count_2`` on ``engine_route_2``
 (``runs/release_1_2.rst``).
 
 What stays open
 ---------------
 
-Two of the project's own checks fail and stand in ``signoff/pending``:
-
-* Flat hold is +0.038 ns at the fast corner, 2 ps under the bound, on the
-  scan shift between the spare flops of clusters ``e45`` and ``e39`` inside
-  each engine. The two flops hang on clock branches of their own, laid
-  after the tree, and the engine's repair with its 0.15 ns margin did not
-  hold the margin once extracted. The engine's own sign-off passes it
-  against its +0.03 ns goal.
-* 43 core-side input pins and one ``scan_in`` of the engines lie 0.021 to
-  0.088 ns inside their budgets, against the clock report's 0.10 ns. The
-  layout constraints' floor for engine inputs at the fast corner follows
-  the hand-off latency, which rose from 0.91 to 0.94 ns with the constants
-  read from sign-off's extraction; the repair then put hold buffers ahead
-  of the core inputs, which arrive 0.069 ns after the mean at the fast
-  corner and take setup at the slow one.
-
-Both need another top or engine layout; neither was tried again in this
-release. The kit's extra DRC rules (``make top-extra-drc``) and the
-stricter antenna deck were not run on release 1.3. The commits after
-``18c2a44`` that the second part did not use change documents and the
-records only.
+``signoff/pending`` is empty. The first release run left two of the
+project's own checks short, flat hold (+0.038 ns against +0.04 ns) and 44
+engine pins under the clock report's 0.10 ns; the second meets both
+(``runs/timing_eco.rst``). The kit's extra DRC rules (``make
+top-extra-drc``) and the stricter antenna deck were not run on release
+1.3. The commits after ``bc9e397`` change documents and records only.

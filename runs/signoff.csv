@@ -6,25 +6,25 @@ smc_engine,bench_engine_event_rate,4
 smc_engine,bench_engine_flit_rate,1
 smc_engine,bench_expand_event_rate,4
 smc_engine,bench_latency_cycles,8
-smc_engine,cell_area_um2,286746
+smc_engine,cell_area_um2,286753
 smc_engine,core_area_um2,1.01554e+06
 smc_engine,die_area_um2,1.02603e+06
 smc_engine,excepted_endpoints,0
 smc_engine,exceptions,4
-smc_engine,hold_slack_ns,0.037909
+smc_engine,hold_slack_ns,0.084784
 smc_engine,period_ns,7.5
-smc_engine,power_mw,29.6557
+smc_engine,power_mw,29.6558
 smc_engine,setup_slack_ns,0.713646
 smc_engine,synth_cells,10000
 smc_engine,timed_endpoints,17395
-smc_engine,wire_length_um,1.02838e+06
+smc_engine,wire_length_um,1.02839e+06
 tororo_smc,bench_cycles,5595
 tororo_smc,bench_event_rate,4
 tororo_smc,bench_flit_rate,1
 tororo_smc,bench_link_rate,0.5
 tororo_smc,bench_window_end_ns,41652.2
 tororo_smc,bench_window_start_ns,26652.2
-tororo_smc,cell_area_um2,273187
+tororo_smc,cell_area_um2,273201
 tororo_smc,core_area_um2,5.02474e+06
 tororo_smc,die_area_um2,5.5752e+06
 tororo_smc,excepted_endpoints,24
@@ -32,11 +32,11 @@ tororo_smc,exceptions,7
 tororo_smc,hold_slack_ns,0.063827
 tororo_smc,max_delays_ns,7.5
 tororo_smc,period_ns,7.5
-tororo_smc,power_mw,129.127
+tororo_smc,power_mw,129.13
 tororo_smc,setup_slack_ns,0.656374
 tororo_smc,synth_cells,8894
 tororo_smc,timed_endpoints,18001
-tororo_smc,wire_length_um,1.77986e+06
+tororo_smc,wire_length_um,1.77987e+06
 tororo_smc_step_count,bench_cycles,5595
 tororo_smc_step_count,bench_event_rate,4
 tororo_smc_step_count,bench_flit_rate,1

@@ -112,3 +112,47 @@ slow corner, against the plan's 0.10 ns. The ECO now also puts a clock
 buffer on the divider gate's output where its own reading of that gap is
 over 0.09 ns; on this layout it read 0.136 ns before, 0.095 ns with a
 drive 8 buffer and 0.083 ns with drive 4, which it keeps.
+
+Final
+-----
+
+With that, ``top_route_13`` passed its whole sign-off in the working build
+and every project check on the final layouts:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=2.732e+05 ... power_mw=129.13 period_ns=7.5 setup_slack_ns=0.65637 hold_slack_ns=0.063827
+   SIGNOFF PASS tororo_smc: 32 passed; not applicable: frozen, faults
+
+   func   slow  setup WNS    0.656 TNS     0.000  hold WNS    0.225 TNS     0.000
+   func   fast  setup WNS    2.435 TNS     0.000  hold WNS    0.064 TNS     0.000
+   (flat timing, every mode at both corners: PASS)
+
+   top against block, clk                          0.020  0.10 met
+   cfg_clk block mean against clk                  0.050  0.10 met
+   clk block mean against the hand-off's           0.003  0.10 met
+   # 1408 pins timed, 112 untimed, 0 missed          (slow and fast, func)
+
+The engine, ``engine_route_3`` with its one ECO buffer, passed its whole
+sign-off with setup +0.714 ns and hold +0.085 ns (was +0.038 ns), and its
+scan shift into ``spare_e39_flop_1`` no longer binds. The worst engine pin
+is ``u_engine3/core_step``, 0.110 ns inside its 3.5 ns budget, and the
+worst core input ``u_engine1/core_done``, 0.117 ns inside; every input
+arrives 0.012 ns or more after the block's mean at the fast corner.
+
+================================= ================ ================
+figure                            top_route_11     top_route_13
+================================= ================ ================
+setup slack, sign-off (ns)        +0.817           +0.656
+hold slack, sign-off (ns)         +0.076           +0.064
+flat setup / hold (ns)            +0.777 / +0.038  +0.656 / +0.064
+engine pins under 0.10 ns         44               0
+cfg_clk against clk, slow (ns)    0.062            0.050
+top against block, slow / fast    0.035 / 0.019    0.020 / 0.008
+block latency, slow / fast (ns)   2.247 / 0.946    2.243 / 0.929
+cell area (um2)                   272,641          273,201
+placed cells                      15,331           15,366
+block power, workload (mW)        129.05           129.13
+IR at 1.25x, levels added         0.45% / 0.35%    0.45% / 0.35%
+worst current density             62.7%            62.8%
+================================= ================ ================

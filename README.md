@@ -153,7 +153,7 @@ synthesis, the engine's layout through global placement with the
 floorplan, scan and constraint checks, equivalence of the engine's
 synthesized and placed netlists with the RTL, and the early sign-off of
 both levels. It ends with a line `N passed, N failed`; on release 1.3 it
-passed 10 of 10 in 12 minutes from a clean clone with an empty HOME.
+passed 10 of 10 in 9 minutes from a clean clone with an empty HOME.
 
 `make signoff` rebuilds both levels to GDS, writes their hand-off views,
 checks both layouts' pins against the pin lists and their spare cells,
@@ -164,7 +164,7 @@ final netlists, the four-state reset check, flat timing, the clock report
 of one clock reference and the engine pin budgets, the IR and
 current-density report, and the utilization, skew and latency figures.
 Steps that do not depend on each other run side by side. It runs outside CI
-and took 75 minutes in the release run (`runs/release_1_3.rst`).
+and took 60 minutes in the release run (`runs/release_1_3.rst`).
 `make top-extra-drc` runs the kit's extra DRC rules on the final top,
 which takes about 20 minutes. `make handoff` builds the hand-off views
 alone (`doc/integration.rst`, Views), `make doc-pictures` draws the
