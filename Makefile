@@ -69,6 +69,30 @@ spare-views:
 	cp build/top/final/tororo_smc_spares.tsv views/top/
 	cp build/engine/final/smc_engine_spares.png build/top/final/tororo_smc_spares.png doc/images/
 
+# Credit error ECO of release 1.4: the patches under eco/credit_error are
+# applied to a copy of the sources, constraints, synthesis script, testbench
+# and models, so that rtl/, tb/ and model/ keep release 1.3's content.
+ECO_NAME = credit_error
+ECO_WORK = $(CURDIR)/build/eco/$(ECO_NAME)
+ECO_SOURCES = $(ECO_WORK)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_COPIED = $(wildcard rtl/*.sv constraints/* tb/*.sv tb/*.svh model/*.sv model/murphi/*) tools/synth.tcl
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_COPIED)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)/rtl $(ECO_SOURCES)/constraints $(ECO_SOURCES)/tb $(ECO_SOURCES)/model/murphi $(ECO_SOURCES)/tools
+	cp rtl/*.sv $(ECO_SOURCES)/rtl/
+	cp constraints/* $(ECO_SOURCES)/constraints/
+	cp tb/*.sv tb/*.svh $(ECO_SOURCES)/tb/
+	cp model/*.sv $(ECO_SOURCES)/model/
+	cp model/murphi/* $(ECO_SOURCES)/model/murphi/
+	cp tools/synth.tcl $(ECO_SOURCES)/tools/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
@@ -81,6 +105,7 @@ include tools/top_pnr.mk
 include tools/reports.mk
 include tools/sim.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # Pin lists of both levels, taken once from release 1.2's LEF views, and the
 # check that holds a layout or an abstract to them. PIN_LEF names a LEF file

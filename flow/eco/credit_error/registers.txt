@@ -1,0 +1,6 @@
+# Registers that the credit error patch explains
+changed u_link_north.credits[1:0]
+changed u_link_south.credits[1:0]
+new u_link_north.credit_error
+new u_link_south.credit_error
+changed u_csr_hub.hub_rdata[11:10]
