@@ -145,6 +145,18 @@ only against a credit, a credit pulse stands for one freed buffer entry, and
 a sender holds at most two credits. The bring-up rules are in the plan's
 section on the mesh links.
 
+From release 1.4 a credit that arrives while the sender already holds two
+credits is spurious, because at a full count the partner's buffer is empty
+and no credit can still be on its way. A partner after a partial reset, or a
+glitch on ``mesh_l_tx_credit``, can send one. The sender drops it whether or
+not a flit leaves in the same cycle, so the count becomes two less the flit
+sent, and sets the link's credit error bit in ``LINKST``. The credit counts
+one cycle after it is seen at the port, as every credit does. A credit that
+arrives while the link is not up is ignored and sets nothing. Up to release
+1.3 such a credit wrapped the count to three, or kept it at two where one was
+right, so the sender let one flit too many into the partner's buffer and
+``bar_done`` stayed low.
+
 Barrier
 ~~~~~~~
 
@@ -253,7 +265,9 @@ address         name   type function
                             bit 2 ``bit0_south``
 0x000C          LINKST RO   bit 0 north receiver up, bit 1 north partner up,
                             bit 2 south receiver up, bit 3 south partner up;
-                W1C         bit 8 north drop, bit 9 south drop
+                W1C         bit 8 north drop, bit 9 south drop,
+                            bit 10 north credit error, bit 11 south
+                            credit error (from release 1.4)
 0x0010          BAR    RO   bits 3:0 core flags (1111 after reset),
                             bits 7:4 engine idle, bit 8 ``bar_done``,
                             bit 9 timestep parity, bits 31:16 ``steps``
@@ -285,8 +299,10 @@ bits 1, 2 and 31:16 and the two ports, which stay low while the run goes on
 and take the run's result in the cycle where bit 0 falls. ``mbist_mode`` is
 sampled at every ``clk`` edge, and a start needs it low at one sampled edge
 and high at the next, so it must stay high for at least one ``clk`` cycle;
-it may stay high after that. ``LINKST`` is written only to clear its drop bits; writing 1 to a drop
-bit clears it and writing 0 leaves it.
+it may stay high after that. ``LINKST`` is written only to clear its drop
+and credit error bits. Writing 1 to such a bit clears it and writing 0
+leaves it. A drop or credit error that is set in the same cycle as a write
+of 1 clears it stays set, and the core reset clears all four.
 
 GROUP and LINK are held under ``rst_n``, so a configuration reset alone
 leaves routing and link state intact. Software sets them before it enables a
@@ -324,6 +340,9 @@ BIST start while a run is in progress        ignored
 ``bar_step`` and a ``BAR`` read whose data   the read returns the count without that token;
 is taken in the same or the next cycle       a read taken two cycles later includes it
 BISTC start and ``mbist_mode`` rise together one run
+credit error or drop and a ``LINKST`` write   the bit stays set
+of 1 to it in one cycle
+spurious credit and a flit sent in one cycle  the credit is dropped, the count falls to one
 access in the first cycle after a reset      served normally
 ============================================ =================================================
 
