@@ -49,15 +49,18 @@ doc-pictures:
 # takes them. They take about an hour, so the top's own sign-off leaves them
 # out and this target runs them on a copy of the layout, from a copy of the
 # configuration that differs in that one setting.
-EXTRA_DRC_WORK = build/extra_drc
+EXTRA_DRC_WORK ?= build/extra_drc
+EXTRA_DRC_CONFIG ?= signoff/tororo_smc.toml
+EXTRA_DRC_FINAL ?= build/top/final
 top-extra-drc:
 	rm -rf $(EXTRA_DRC_WORK)
 	mkdir -p $(EXTRA_DRC_WORK)
-	cp build/top/final/tororo_smc.def build/top/final/tororo_smc.gds $(EXTRA_DRC_WORK)/
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/top/final/|"$(EXTRA_DRC_WORK)/|' \
-		signoff/tororo_smc.toml > $(EXTRA_DRC_WORK)/tororo_smc.toml
+	cp $(EXTRA_DRC_FINAL)/tororo_smc.def $(EXTRA_DRC_FINAL)/tororo_smc.gds $(EXTRA_DRC_WORK)/
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+		-e 's#^\(def\|gds\) = "$(EXTRA_DRC_FINAL)/#\1 = "$(EXTRA_DRC_WORK)/#' \
+		$(EXTRA_DRC_CONFIG) > $(EXTRA_DRC_WORK)/tororo_smc.toml
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_WORK)/tororo_smc.toml
-	test $$(grep -c '"$(EXTRA_DRC_WORK)/tororo_smc' $(EXTRA_DRC_WORK)/tororo_smc.toml) -eq 2
+	test $$(grep -c '^\(def\|gds\) = "$(EXTRA_DRC_WORK)/tororo_smc' $(EXTRA_DRC_WORK)/tororo_smc.toml) -eq 2
 	signoff run $(EXTRA_DRC_WORK)/tororo_smc.toml --only drc --out $(EXTRA_DRC_WORK)/signoff -j 4
 
 # Spare cell inventories and pictures of both final levels, as make
