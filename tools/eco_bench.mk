@@ -1,0 +1,63 @@
+# Top testbench of the credit error ECO in poppy, on the patched copy that
+# make eco-sources writes, and its two negative runs on release 1.3
+
+ECO_BENCH_DIR = $(SIM_PROJECT)/build/eco_bench
+ECO_BENCH_FILES = $(addprefix $(ECO_SOURCES)/,model/smc_model_pkg.sv tb/smc_tb_pkg.sv tb/smc_tb_axi.sv \
+	tb/tororo_smc_tb.sv)
+
+.PHONY: bench-top-eco eco-negative-rtl eco-negative-netlist
+
+# Every run of the ECO's design file, with the engine checks bound
+bench-top-eco: $(ECO_SOURCES)/applied
+	$(call bench_all,tororo_smc_tb,$(ECO_BENCH_DIR)/top,$(call xcheck_rtl,$(ECO_SOURCES)/rtl) \
+		$(ECO_SOURCES)/tb/smc_engine_checks.sv $(ECO_BENCH_FILES),$(call bench_runs,$(SIM_PROJECT)/designs/tororo_smc_credit_error.json))
+
+# On release 1.3's RTL the first extra credit wraps the count to three, so
+# the first error of the run must be the link's credits_at_most_two.
+ECO_NEGATIVE_RTL ?= $(SIM_PROJECT)/rtl
+ECO_NEGATIVE_RTL_LOG = $(ECO_BENCH_DIR)/negative_rtl/credit_error.log
+
+eco-negative-rtl: $(ECO_SOURCES)/applied
+	test -n "$(PDK_ROOT)" -a -d "$(SIM_KIT)" || { echo "PDK_ROOT does not lead to the IHP kit"; exit 1; }
+	rm -rf $(ECO_BENCH_DIR)/negative_rtl
+	mkdir -p $(ECO_BENCH_DIR)/negative_rtl
+	if $(call sim_run,tororo_smc_tb,$(ECO_NEGATIVE_RTL_LOG),$(call xcheck_rtl,$(ECO_NEGATIVE_RTL)) \
+			$(ECO_BENCH_FILES) +test=credit_error +period_ns=7.5); then \
+		echo "eco-negative-rtl: the run passed on release 1.3's RTL"; exit 1; fi
+	grep -m1 'ERROR' $(ECO_NEGATIVE_RTL_LOG) | grep -q 'concurrent assertion failed' \
+		|| { grep -m5 'ERROR' $(ECO_NEGATIVE_RTL_LOG); echo "eco-negative-rtl: the first error is not an assertion"; exit 1; }
+	grep -m1 -A1 'concurrent assertion failed' $(ECO_NEGATIVE_RTL_LOG) \
+		| grep -Eq 'Scope: tororo_smc_tb\.dut\.u_link_(north|south)\.credits_at_most_two$$' \
+		|| { grep -m1 -A1 'concurrent assertion failed' $(ECO_NEGATIVE_RTL_LOG); \
+			echo "eco-negative-rtl: the first failed assertion is not credits_at_most_two"; exit 1; }
+	grep -m1 -A1 'concurrent assertion failed' $(ECO_NEGATIVE_RTL_LOG) | sed 's/^/    as expected: /'
+	echo "    $$(grep -c 'credits_at_most_two' $(ECO_NEGATIVE_RTL_LOG)) failures of credits_at_most_two"
+	@echo "eco-negative-rtl: PASS"
+
+# Release 1.3's final netlist, with the partner holding: no flag reads back,
+# and the count that a flit leaves at two lets a third flit into the
+# partner's buffer. The run stops at the bench's error limit.
+ECO_NEGATIVE_TOP ?= $(SIM_PROJECT)/build/top/final/tororo_smc.v
+ECO_NEGATIVE_ENGINE ?= $(SIM_PROJECT)/build/engine/final/smc_engine.v
+ECO_NEGATIVE_NETLIST_DIR = $(ECO_BENCH_DIR)/negative_netlist
+ECO_NEGATIVE_NETLIST_LOG = $(ECO_NEGATIVE_NETLIST_DIR)/credit_error_hold.log
+
+eco-negative-netlist: $(ECO_SOURCES)/applied
+	test -n "$(PDK_ROOT)" -a -d "$(SIM_KIT)" || { echo "PDK_ROOT does not lead to the IHP kit"; exit 1; }
+	rm -rf $(ECO_NEGATIVE_NETLIST_DIR)
+	mkdir -p $(ECO_NEGATIVE_NETLIST_DIR)
+	$(call netlist_copy,$(ECO_NEGATIVE_ENGINE),$(ECO_NEGATIVE_NETLIST_DIR))
+	$(call netlist_copy,$(ECO_NEGATIVE_TOP),$(ECO_NEGATIVE_NETLIST_DIR))
+	if $(call sim_run,tororo_smc_tb,$(ECO_NEGATIVE_NETLIST_LOG),-nospecify $(ECO_BENCH_FILES) \
+			$(ECO_NEGATIVE_NETLIST_DIR)/$(notdir $(ECO_NEGATIVE_TOP)) $(ECO_NEGATIVE_NETLIST_DIR)/$(notdir $(ECO_NEGATIVE_ENGINE)) \
+			+test=credit_error +partner=hold +period_ns=7.5); then \
+		echo "eco-negative-netlist: the run passed on release 1.3's netlist"; exit 1; fi
+	grep -q "^credit_error: a spike's flit leaves link 1 after" $(ECO_NEGATIVE_NETLIST_LOG) \
+		|| { tail -25 $(ECO_NEGATIVE_NETLIST_LOG); echo "eco-negative-netlist: the run stopped before the extra credits"; exit 1; }
+	grep -Eq 'ERROR cycle [0-9]+: link [01] flit sent without a credit$$' $(ECO_NEGATIVE_NETLIST_LOG) \
+		|| { echo "eco-negative-netlist: no flit sent without a credit"; exit 1; }
+	grep -Eq 'ERROR cycle [0-9]+: read of 000c: 0000000f, expected 00000[48]0f' $(ECO_NEGATIVE_NETLIST_LOG) \
+		|| { echo "eco-negative-netlist: no failed flag read"; exit 1; }
+	grep -E 'ERROR cycle [0-9]+: (link [01] flit sent without a credit$$|read of 000c: )' \
+		$(ECO_NEGATIVE_NETLIST_LOG) | head -4 | sed 's/^/    as expected: /'
+	@echo "eco-negative-netlist: PASS"
