@@ -109,6 +109,9 @@ include tools/reports.mk
 include tools/sim.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/eco_bench.mk
+include tools/eco_route.mk
+include tools/eco_checks.mk
 
 # Pin lists of both levels, taken once from release 1.2's LEF views, and the
 # check that holds a layout or an abstract to them. PIN_LEF names a LEF file

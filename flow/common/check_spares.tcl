@@ -41,6 +41,55 @@ proc source_port {net} {
     return ""
 }
 
+# Whether a flop's output reaches only scan inputs, lockup latches and
+# scan outputs, through buffers
+proc chain_only {net} {
+    foreach port [$net getBTerms] {
+        if {![string match scan_out* [$port getName]]} {
+            return 0
+        }
+    }
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        set pin [[$term getMTerm] getName]
+        set master_name [[$inst getMaster] getName]
+        if {$pin eq "SCD" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
+            continue
+        }
+        if {[string match sg13g2_buf_* $master_name] && ![string match spare_* [$inst getName]]} {
+            set buffered [[$inst findITerm X] getNet]
+            if {$buffered eq "NULL" || ![chain_only $buffered]} {
+                return 0
+            }
+            continue
+        }
+        return 0
+    }
+    return 1
+}
+
+proc has_load {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# After an ECO, SPARE_USAGE names a table of the free cells of each
+# cluster. A spare whose tied input has left its cluster's tie net, or whose
+# output has a load outside the scan chain, then counts as used instead of
+# missed, and the inventory gets a state column.
+set usage [expr {[info exists ::env(SPARE_USAGE)] && $::env(SPARE_USAGE) ne ""}]
+set states {}
+
 # Expected contents of a cluster, by cell
 set gates_only_prefix [expr {[info exists ::env(SPARE_GATES_ONLY_PREFIX)] ? $::env(SPARE_GATES_ONLY_PREFIX) : ""}]
 set expected_gates [dict create $::env(SPARE_TIE) 1]
@@ -76,6 +125,18 @@ dict for {cluster insts} $clusters {
     set found {}
     set tie_nets {}
     set x0 ""
+
+    # One tie net, driven by the cluster's own tie cell
+    set tie [$block findInst "spare_${cluster}_tie"]
+    set tie_net NULL
+    if {$tie ne "NULL"} {
+        foreach term [$tie getITerms] {
+            if {[$term isOutputSignal]} {
+                set tie_net [$term getNet]
+            }
+        }
+    }
+
     foreach inst $insts {
         set name [$inst getName]
         set master [$inst getMaster]
@@ -98,6 +159,28 @@ dict for {cluster insts} $clusters {
             miss "$name is [$inst getPlacementStatus], not fixed"
         }
 
+        # Use after an ECO
+        set used 0
+        if {$usage && $master_name ne $::env(SPARE_TIE)} {
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                if {[$term isOutputSignal]} {
+                    if {$master_name eq $::env(SPARE_FLOP) ? ![chain_only $net] : [has_load $net]} {
+                        set used 1
+                    }
+                } elseif {[[$term getMTerm] getName] in {D RESET_B}
+                        || ($master_name ne $::env(SPARE_FLOP) && [$term isInputSignal])} {
+                    if {$net ne $tie_net} {
+                        set used 1
+                    }
+                }
+            }
+            dict set states $name [expr {$used ? "used" : "free"}]
+        }
+
         # Flops: clocked, in a chain, D and RESET_B tied, free for the
         # tree builder
         if {$master_name eq $::env(SPARE_FLOP)} {
@@ -111,10 +194,26 @@ dict for {cluster insts} $clusters {
                 }
             }
             foreach pin {D RESET_B} {
-                lappend tie_nets [[$inst findITerm $pin] getNet]
+                if {$used} {
+                    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+                        miss "$name has nothing on $pin"
+                    }
+                } else {
+                    lappend tie_nets [[$inst findITerm $pin] getNet]
+                }
             }
             if {[source_port [[$inst findITerm CLK] getNet]] ne $::env(SPARE_CLOCK_PORT)} {
                 miss "$name is not clocked from $::env(SPARE_CLOCK_PORT) through buffers alone"
+            }
+            continue
+        }
+
+        # A used gate needs only its inputs connected.
+        if {$used} {
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal] && [$term getNet] eq "NULL"} {
+                    miss "$name has nothing on [[$term getMTerm] getName]"
+                }
             }
             continue
         }
@@ -147,16 +246,6 @@ dict for {cluster insts} $clusters {
         }
     }
 
-    # One tie net, driven by the cluster's own tie cell
-    set tie [$block findInst "spare_${cluster}_tie"]
-    set tie_net NULL
-    if {$tie ne "NULL"} {
-        foreach term [$tie getITerms] {
-            if {[$term isOutputSignal]} {
-                set tie_net [$term getNet]
-            }
-        }
-    }
     foreach net [lsort -unique $tie_nets] {
         if {$net eq "NULL" || $net ne $tie_net} {
             miss "cluster $cluster has an input that its tie cell does not hold"
@@ -169,6 +258,20 @@ dict for {cluster insts} $clusters {
                 miss "the tie net of cluster $cluster reaches [[$term getInst] getName]"
             }
         }
+    }
+
+    # A tie is used once a used spare takes its constant.
+    if {$usage && $tie ne "NULL"} {
+        set state free
+        if {$tie_net ne "NULL"} {
+            foreach term [$tie_net getITerms] {
+                set other [[$term getInst] getName]
+                if {[dict exists $states $other] && [dict get $states $other] eq "used"} {
+                    set state used
+                }
+            }
+        }
+        dict set states [$tie getName] $state
     }
 
     dict set centres $cluster [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
@@ -221,15 +324,60 @@ puts [format "spares: %d clusters, %d cells (%d flops), %.0f um2" \
 puts [format "spares: %d logic cells, the farthest %.1f um from a cluster (%s)" \
     $logic [expr {$farthest / $dbu}] $farthest_cell]
 
+# State of each spare after an ECO
+if {$usage} {
+    set rows {}
+    foreach row $inventory {
+        set name [lindex $row 0]
+        set state [expr {[dict exists $states $name] ? [dict get $states $name] : "free"}]
+        if {$state eq "used"} {
+            puts "spares: used [lindex $row 1] $name"
+        }
+        lappend rows [linsert $row end $state]
+    }
+    set inventory $rows
+}
+
 if {[info exists ::env(SPARE_INVENTORY)] && $::env(SPARE_INVENTORY) ne ""} {
     set handle [open $::env(SPARE_INVENTORY) w]
     puts $handle "# Generated by make $::env(SPARE_TARGET) (flow/common/check_spares.tcl); do not edit"
-    puts $handle [join {name cell x_um y_um orientation cluster} "\t"]
+    set columns {name cell x_um y_um orientation cluster}
+    if {$usage} {
+        lappend columns state
+    }
+    puts $handle [join $columns "\t"]
     foreach row [lsort -dictionary -index 0 $inventory] {
         puts $handle [join $row "\t"]
     }
     close $handle
     puts "spares: inventory in $::env(SPARE_INVENTORY)"
+}
+
+# Free cells of each cluster by cell, and the used ones in all
+if {$usage} {
+    set masters [lsort -unique [lmap row $inventory {lindex $row 1}]]
+    set counts {}
+    foreach row $inventory {
+        lassign $row - master_name - - - cluster state
+        dict incr counts "$cluster $state"
+        dict incr counts "total $state"
+        if {$state eq "free"} {
+            dict incr counts "$cluster $master_name"
+            dict incr counts "total $master_name"
+        }
+    }
+    set handle [open $::env(SPARE_USAGE) w]
+    puts $handle "# Generated by make $::env(SPARE_TARGET) (flow/common/check_spares.tcl); do not edit"
+    puts $handle [join [concat cluster $masters free used] "\t"]
+    foreach cluster [concat [lsort -dictionary [dict keys $clusters]] total] {
+        set line [list $cluster]
+        foreach column [concat $masters free used] {
+            lappend line [expr {[dict exists $counts "$cluster $column"] ? [dict get $counts "$cluster $column"] : 0}]
+        }
+        puts $handle [join $line "\t"]
+    }
+    close $handle
+    puts "spares: [dict get $counts {total free}] free and [expr {[dict exists $counts {total used}] ? [dict get $counts {total used}] : 0}] used, by cluster in $::env(SPARE_USAGE)"
 }
 
 if {$faults > 0} {
