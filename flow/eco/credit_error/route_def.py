@@ -413,9 +413,13 @@ def command_splice(arguments):
         if kind == "branch":
             old = patched.nets[name].elements
             old_shapes = net_shapes(patched.nets[name], layers)
-            routed_shapes = net_shapes(routed, layers)
-            if covered(old_shapes, routed_shapes):
-                fail(f"{name}: the router moved old wiring of a net that only gains a load")
+            if covered(old_shapes, net_shapes(routed, layers)):
+                # The router moved part of the old wiring. Its own route of
+                # the net is whole, so it is taken in place of the old one,
+                # and the check of the final DEF lists the net.
+                print(f"splice: {name}: the router moved old wiring, {len(routed.elements)} new elements")
+                replaced[name] = net_statement(name, patched.statements["NETS"][name], routed.elements)
+                continue
             branch = [element for element in routed.elements
                       if covered(collections.Counter(shapes(element, layers)), old_shapes)]
             elements = old + branch
