@@ -46,4 +46,14 @@ if {$violations || $antennas || $opens} {
     error "the spliced layout is not clean"
 }
 
+# Spares
+# A DEF carries no dont_touch, so the spare gates and ties, used ones too,
+# get it again as release 1.3's database has it. Spare flops stay free of
+# it for the tree builder.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 write_db $::env(ECO_ROUTE_FILL_DB)
