@@ -4,7 +4,9 @@
 # levels, every testbench run again with the
 # engine's bound checks and their negative runs, the engine's layout through
 # global placement with its checks, equivalence of that netlist, and the
-# early constraint checks of each level. "signoff": both levels rebuilt to
+# early constraint checks of each level, then the credit error ECO's
+# function checks on its patched sources and its negative run on release
+# 1.3's RTL. "signoff": both levels rebuilt to
 # GDS with their hand-off views, the whole sign-off of each, and the
 # project's own checks on the final layouts.
 
@@ -56,6 +58,12 @@ ci)
         --out build/ci/so_engine_early -j 4
     step top_early signoff run signoff/tororo_smc.toml --early build/synth/tororo_smc/tororo_smc.v \
         --out build/ci/so_top_early -j 4
+
+    # credit error ECO on its patched copy
+    step eco_sources make eco-sources
+    step eco_function signoff run signoff/tororo_smc_credit_error.toml \
+        --only lock,design,bench,coverage,mutants --out build/ci/so_eco_function -j 4
+    step eco_negative_rtl make eco-negative-rtl
     ;;
 signoff)
     # The engine's sign-off runs beside the top's layout, views and
