@@ -13,6 +13,10 @@ The plan of release 1.3, the next base of both levels with the step count
 in the RTL, spare cells and one budget for every engine pin, had the same
 review before its first layout run: DR-49 to DR-53 are the cases its plan
 set itself, DR-54 to DR-62 that review's findings.
+The credit error flag of release 1.4, a metal-only ECO on release 1.3's
+top, had one plan review against the requirements, the release 1.2 and 1.3
+records, the link and hub RTL, the spare inventory and the ECO scripts
+before the patch was written: DR-63 to DR-67 are its findings.
 Each row gives the failing case as it stood in the plan, its
 severity, the fix that the plan or the specification (``doc/plan.rst``,
 ``doc/interface.rst``) now carries, and the test or run that covers it.
@@ -285,4 +289,22 @@ DR-62   minor    The hold bounds fall to +0.04 ns flat without a stated       No
                                                                               ns input lead, and the flat result is recorded.
                                                                               The engine's timing ECO pads the scan shift into a spare
                                                                               flop that kept +0.038 ns (``runs/timing_eco.rst``).
+DR-63   serious  At a count of two the partner's buffer is empty, so every    Any credit at a count of two is dropped and flagged; the     top:credit_error (partner      passed
+                 credit there is spurious; the plan kept 2 + 1 - 1 = 2 with   count becomes two less the flit sent, and both count bits    holding, flit leaving); link
+                 no flag when a flit leaves in the same cycle, so a holding   are in the expected set of changed registers.                model rule; make eco-registers
+                 partner's two-entry buffer overfills and a flit is dropped.
+DR-64   serious  The project's ECO route destroys the touched nets, routes    The ECO routes in a scratch session from the final DEF with  sign-off frozen (base_layers,  open
+                 the whole database, adds diodes and refills, which breaks    every other net held as special wiring, splices the new      layers); nets_rerouted against
+                 the base layers and moved 1,549 nets in release 1.2.         branches on Metal1 to Metal5, keeps the fill and adds no     the patch's net list
+                                                                              diode.
+DR-65   serious  New loads on the LINKST select and on credit_returned,       New inputs on the link's registers hang behind spare         ECO timing report before and   open
+                 credits and flit_sent slow the read path and the credit      buffers beside their drivers, and the hub's terms use a      after the route; sign-off
+                 path, and a metal-only change cannot resize their drivers.   decode of their own; flit_sent and credit_ok take no load.   slack of the ECO top
+DR-66   medium   The far spare flops hang behind two clock buffers of their   The flags are spare flops on ungated leaves of the spine's   ECO clock check at both        passed
+                 own, so a flag flop there is clocked late against            tree, within 0.05 ns of credit_returned's clock at both      corners; fast hold on the
+                 credit_returned, two or three gates away.                    corners, which the ECO script checks.                        flag ends
+DR-67   medium   credits_at_most_two lives only in the RTL, so on release     The assertion's failure is recorded on release 1.3's RTL     make eco-negative-rtl,         passed
+                 1.3's netlist the negative run cannot fail by it.            with the bench patch; on its netlist the flag read and the   eco-negative-netlist
+                                                                              check of a flit sent without a credit fail, with the
+                                                                              partner holding.
 ======= ======== ============================================================ ============================================================ ============================== =========

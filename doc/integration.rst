@@ -203,6 +203,29 @@ The inventories give every spare's name, cell, place and cluster:
 They are written by the flow from the final layouts, and each level's
 sign-off compares the committed one with the one just built.
 
+The credit error change of release 1.4 used 38 of the top's spares, in the
+spine clusters near the hub and the two link controllers, and left 646
+free. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
+free or used after that change, and
+``views/top_credit_error/tororo_smc_spares_free.tsv`` counts the free ones
+of each type per cluster (``runs/credit_error_eco.rst``). 79 free spare
+outputs of release 1.3 are shut in by its Metal2 and cannot be reached
+without moving other wiring. ``make eco-route-spare-access`` lists them,
+and the next change should leave them out as this one did. The engine's
+spares are all free.
+
+Release 1.4 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.4's top is release 1.3's with new metal on Metal1 to Metal5 only.
+Its abstract and timing models are in ``views/top_credit_error`` and are
+written by ``make handoff-top-credit-error``. Outline, pins, pin order,
+supply taps and every base layer are release 1.3's. ``LINKST`` bits 10 and
+11 are new (``doc/interface.rst``, Registers). The timing seen at the
+ports moves only by what the patch's new loads on the link and hub
+registers change inside the block, which ``runs/credit_error_eco.rst`` and
+``runs/release_1_4.rst`` give.
+
 Views
 -----
 

@@ -478,3 +478,53 @@ Timing ECO in the fill stage.
   sign-off's extraction corners, and balances ``cfg_clk`` against ``clk``
   (``doc/engine_floorplan.rst`` and ``doc/top_floorplan.rst``, Timing ECO;
   ``runs/timing_eco.rst``).
+
+Release 1.4: the credit error flag
+----------------------------------
+
+Release 1.4 adds a credit error flag to each mesh link, as a change of the
+metal layers alone on release 1.3's top (``top_route_13`` with its timing
+ECO). The engine is release 1.3's. A credit that reaches a sender holding
+two credits is spurious (``doc/interface.rst``, Mesh links), so
+``smc_link`` now drops it, whether or not a flit leaves in the same cycle,
+and sets ``credit_error``. ``smc_csr_hub`` reads the two flags as
+``LINKST`` bits 10 and 11 and clears them on a write of 1, as it does the
+drop bits. The RTL, testbench and model changes are patches in
+``eco/credit_error``, which ``make eco-sources`` applies to a copy under
+``build/eco/credit_error``, so ``rtl/``, ``tb/``, ``model/`` and both
+levels' flows keep release 1.3's content and ``make`` still rebuilds that
+release.
+
+The patch in gates.
+  The release's synthesized netlist and the patched RTL's are compared
+  register by register, and the ECO stops unless the changed registers are
+  exactly both bits of each link's ``credits``, the two new flags and
+  ``hub_rdata[11:10]``. The new logic is written in the cell types of the
+  spare clusters only, and each gate takes a free spare of its type near
+  its pins. A link's count takes a correction behind its present next-state
+  logic: when a credit arrives at a count of two in UP, the old logic gives
+  3 less the flit sent, and the patch takes one off. It reads the link's
+  state and count registers, so that ``flit_sent`` and ``credit_ok``, which
+  end the crossbar's arbiter paths, take no new load. The hub's read and
+  clear terms get a decode of their own from the request registers, so the
+  ``LINKST`` select, which lies on the register read path, takes no load
+  either. The two flags are spare scan flops on ungated leaves of the
+  spine's tree, whose clock must arrive within 0.05 ns of the link's
+  ``credit_returned`` register at both corners. Only their data pins are
+  rewired, so every scan chain keeps its length and order.
+
+Routing with every other wire held.
+  The router moves neighbours and clock trunks of a routed database
+  whatever their status, so the ECO routes in a scratch session read from
+  release 1.3's final DEF, in which every net that the patch does not touch
+  is special wiring with its shapes. A net whose pins change is routed
+  anew, and a net that only gains a load keeps its wires and gets a new
+  branch. The new wiring lies on Metal1 to Metal5 and is spliced into the
+  patched DEF. The fill stays and no diode is added, since both are base
+  layers, so an antenna is mended by a change of layer.
+
+The ECO has its own sign-off configuration, ``tororo_smc_credit_error``,
+with the top's limits and goals of zero on cells added, removed, resized
+and moved, and a ``[frozen]`` table against release 1.3's final top that
+keeps the base layers, ports, pins, pin order and outline and the layers
+from TopVia1 up. Release 1.3's configuration keeps judging ``top_route_13``.

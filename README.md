@@ -16,6 +16,18 @@ The picture is the routed top of run `top_route_13` with the engines drawn
 as blocks (`make doc-pictures`); `doc/engine_floorplan.rst` shows the
 routed engine, and the floorplan documents show where the spare cells lie.
 
+**Release 1.4, in progress.** Release 1.4 adds a credit error flag to each
+mesh link (`LINKST` bits 10 and 11, `doc/interface.rst`) as a metal-only
+ECO on release 1.3's top: the engine is release 1.3's, and the top is
+`top_route_13` with a patch of 38 spare cells and new wiring on Metal1 to
+Metal5, every base layer unchanged (`doc/plan.rst`, Release 1.4). The RTL,
+testbench and model changes are patches in `eco/credit_error`, so `rtl/`,
+`tb/` and `model/` still hold release 1.3. The ECO's layout routes clean,
+sign-off's `frozen` check passes on it, and its run record is
+`runs/credit_error_eco.rst`. Release 1.4 is not released and not signed
+off: what is open stands in `signoff/pending` and `runs/release_1_4.rst`.
+The release below is release 1.3.
+
 **Status.** Release 1.3 is built from commit `bc9e397`. It is a new base
 of both levels, the engine `engine_route_3` and the top `top_route_13`,
 laid out anew from the RTL with the same footprint: the outlines, pins and
