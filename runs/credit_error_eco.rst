@@ -132,3 +132,11 @@ Not run in this record
 on this route. The post-route timing of the touched ends, the project's
 checks on the ECO top and the two decks are recorded in
 ``runs/release_1_4.rst`` where they were run.
+
+Repeated code
+-------------
+
+``duplicates`` on the changes since release 1.3 found three pairs: the
+argument parsers of the route's DEF tool subcommands, the argument parsers
+of the ECO's two netlist proofs, and a five-line file reader in two
+scripts. None is a repeat of logic, so none was folded.
