@@ -1,7 +1,7 @@
 diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
 --- a/tb/tororo_smc_tb.sv
 +++ b/tb/tororo_smc_tb.sv
-@@ -388,6 +388,22 @@
+@@ -388,6 +388,31 @@
    int   first_link_flit = -1;
    int   last_link_flit = -1;
  
@@ -18,13 +18,22 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
 +  flit_t drop_flit [2];
 +  int    dropped_flits [2] = '{0, 0};
 +
++  // Stray credits, sent at every falling edge while stray_credit_on is set
++  // by a partner that is not up. Each is counted two cycles later, and the
++  // tallies say whether the receiver was down or in SYNC then.
++  bit   stray_credit_on [2] = '{1'b0, 1'b0};
++  logic [2:0] stray_credit_sent [2] = '{3'b0, 3'b0};
++  logic [2:0] stray_partner_down [2] = '{3'b0, 3'b0};
++  int   stray_credits_down [2] = '{0, 0};
++  int   stray_credits_sync [2] = '{0, 0};
++
 +  // spike to flit on each link, in cycles
 +  int   link_latency [2];
 +
    // reset windows, in cycles
    int core_reset_cycle = -1;
    int cfg_reset_cycle = -1;
-@@ -411,6 +427,7 @@
+@@ -411,6 +436,7 @@
    // BAR reads: the count in the cycle where a read takes its data, and how
    // often a token fell in that cycle or one or two cycles before it
    int  read_data_cycle = -1;
@@ -32,7 +41,7 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
    bit  read_captured = 1'b0;
    logic [15:0] read_steps = '0;
    int  reads_after_token [STEP_DELAY + 1];
-@@ -608,6 +625,18 @@
+@@ -608,6 +634,18 @@
          fail($sformatf("link %0d tx valid unknown", link));
        end
  
@@ -51,7 +60,7 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
        // credit from the block
        if (mesh_rx_credit[link] === 1'b1 && partner_state[link] == LINK_UP) begin
          partner_credits[link]++;
-@@ -620,7 +649,10 @@
+@@ -620,7 +658,10 @@
        // flit into the block, sent in this cycle
        if (mesh_rx_valid[link]) begin
          injected_link_flits[link]++;
@@ -63,7 +72,7 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
        end
  
        // no transfer while the core domain is in reset
-@@ -687,6 +719,14 @@
+@@ -687,6 +728,36 @@
          next_tx_credit[link] = 1'b1;
        end
  
@@ -75,10 +84,32 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
 +        extra_credits[link]++;
 +      end
 +
++      // stray credits
++      stray_credit_sent[link] = {stray_credit_sent[link][1:0], stray_credit_on[link]};
++      stray_partner_down[link] = {stray_partner_down[link][1:0], mesh_tx_up[link] === 1'b0};
++      if (stray_credit_on[link]) begin
++        if (partner_buffer[link].size() != 0 || partner_state[link] == LINK_UP)
++          fail($sformatf("bench: stray credit on link %0d while its partner is up or holds a flit",
++                         link));
++        next_tx_credit[link] = 1'b1;
++      end
++
++      // The block counts a credit in the cycle that shows here two falling
++      // edges after it was sent. Its link is not up in that cycle if the
++      // receiver is down now, or if the partner was down when it was sent.
++      if (stray_credit_sent[link][2]) begin
++        if (!dut_up)
++          stray_credits_down[link]++;
++        else if (stray_partner_down[link][2])
++          stray_credits_sync[link]++;
++        else
++          fail($sformatf("bench: link %0d may be up where it counts a stray credit", link));
++      end
++
        // partner sender
        next_rx_valid[link] = 1'b0;
        if (partner_state[link] == LINK_UP && partner_credits[link] > 0
-@@ -696,6 +736,12 @@
+@@ -696,6 +767,12 @@
          next_rx_flit[link] = partner_inject[link].pop_front();
          partner_credits[link]--;
        end
@@ -91,7 +122,7 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
        next_tx_up[link] = partner_state[link] == LINK_SYNC || partner_state[link] == LINK_UP;
      end
    endtask
-@@ -763,6 +809,9 @@
+@@ -763,6 +840,9 @@
      // address handshake.
      if (axi_bus.cfg_phase === 1'b1 && axi_bus.arvalid === 1'b1 && axi_bus.arready === 1'b1)
        read_data_cycle = cycle + 1;
@@ -101,7 +132,7 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
      if (cycle == read_data_cycle) begin
        read_steps = barrier_model.steps;
        read_captured = 1'b1;
-@@ -2249,6 +2298,173 @@
+@@ -2249,6 +2329,237 @@
                       read_steps));
    endtask
  
@@ -230,8 +261,67 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
 +    partner_enable[other] = 1'b1;
 +  endtask
 +
++  // A credit while the link is not up is ignored and sets no flag. Stray
++  // credits go out in every cycle from the partner going down to the link
++  // being enabled again: DRAIN, SYNC with the partner down, DOWN with the
++  // link disabled and its partner in SYNC, then DOWN and SYNC once it is
++  // enabled. The link then comes up and carries flits both ways.
++  task automatic stray_credits(int link);
++    string where;
++    int down;
++    int sync;
++    logic [31:0] receiver_up;
++    logic [31:0] partner_up;
++    where = $sformatf("link %0d, stray credits", link);
++    receiver_up = link == 0 ? 32'h0000_000d : 32'h0000_0007;
++    partner_up = link == 0 ? 32'h0000_000e : 32'h0000_000b;
++    pulse_step();
++    cycles(STEP_DELAY);
++
++    // DRAIN, then SYNC
++    down = stray_credits_down[link];
++    sync = stray_credits_sync[link];
++    partner_enable[link] = 1'b0;
++    cycles(1);
++    stray_credit_on[link] = 1'b1;
++    cycles(24);
++    axi.read_expect(ADDR_LINKST, receiver_up);
++    if (stray_credits_down[link] - down < 8 || stray_credits_sync[link] == sync)
++      fail($sformatf("bench: %s: %0d counted in DRAIN and %0d in SYNC", where,
++                     stray_credits_down[link] - down, stray_credits_sync[link] - sync));
++
++    // DOWN, link disabled
++    down = stray_credits_down[link];
++    set_link(link == 0 ? 3'b010 : 3'b001);
++    partner_enable[link] = 1'b1;
++    cycles(24);
++    axi.read_expect(ADDR_LINKST, partner_up);
++
++    // DOWN and SYNC, link enabled
++    sync = stray_credits_sync[link];
++    partner_enable[link] = 1'b0;
++    set_link(3'b011);
++    cycles(24);
++    axi.read_expect(ADDR_LINKST, receiver_up);
++    stray_credit_on[link] = 1'b0;
++    cycles(3);
++    if (stray_credits_down[link] - down < 16 || stray_credits_sync[link] == sync)
++      fail($sformatf("bench: %s: %0d counted in DOWN and %0d in SYNC", where,
++                     stray_credits_down[link] - down, stray_credits_sync[link] - sync));
++
++    // up again
++    links_up(1'b1, 1'b1, 1'b0);
++    for (int index = 0; index < 4; index++)
++      spike_queue[0].push_back(link);
++    inject_partner_flits(4);
++    wait_drained();
++    check_empty();
++    axi.read_expect(ADDR_LINKST, 32'h0000_000f);
++    last_done(4'b1111, where);
++  endtask
++
 +  // +partner=hold or +partner=pop runs the steps with that partner alone and
-+  // leaves out the set and clear sweep.
++  // leaves out the stray credits and the set and clear sweep.
 +  task automatic test_credit_error();
 +    string partner = "";
 +    watchdog_cycles = cycle + 12000;
@@ -259,6 +349,8 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
 +          for (int with_flit = 0; with_flit < 2; with_flit++)
 +            credit_event(link, 1'(hold), 1'(with_flit));
 +    if (partner == "") begin
++      stray_credits(0);
++      stray_credits(1);
 +      set_meets_clear(0);
 +      set_meets_clear(1);
 +      links_up(1'b1, 1'b1, 1'b0);
@@ -270,12 +362,15 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
 +    axi.read_expect(ADDR_LINKST, 32'h0000_000f);
 +    $display("credit_error: extra credits %0d %0d, dropped flits %0d %0d", extra_credits[0],
 +             extra_credits[1], dropped_flits[0], dropped_flits[1]);
++    $display("credit_error: stray credits with the receiver down %0d %0d, in SYNC %0d %0d",
++             stray_credits_down[0], stray_credits_down[1], stray_credits_sync[0],
++             stray_credits_sync[1]);
 +  endtask
 +
    // Test mode bypasses the reset synchronizers, so a reset acts at the next
    // edge, and opens the divider's gate, so cfg_clk equals clk.
    task automatic test_test_mode();
-@@ -2533,15 +2749,17 @@
+@@ -2533,15 +2844,17 @@
      check_empty();
    endtask
  
@@ -302,7 +397,7 @@ diff -ru a/tb/tororo_smc_tb.sv b/tb/tororo_smc_tb.sv
        "workload":     test_workload();
        "random":       test_random();
        "merge":        test_merge();
-@@ -2554,8 +2772,35 @@
+@@ -2554,8 +2867,35 @@
        "bist":         test_bist();
        "group_reset":  test_group_reset();
        "test_mode":    test_test_mode();
