@@ -29,14 +29,13 @@ gate hub_next_data11        sg13g2_mux2_1  A0 u_csr_hub.hub_rdata[11]$_DFFE_PP_/
 rewire u_csr_hub.hub_rdata[10]$_DFFE_PP_/D hub_next_data10
 rewire u_csr_hub.hub_rdata[11]$_DFFE_PP_/D hub_next_data11
 
-# north link: a credit at a count of two is spurious
-tap  north_returned         u_link_north.credit_returned$_DFF_P_/Q
-tap  north_count1           u_link_north.credits[1]$_DFF_P_/Q
-tap  north_count0           u_link_north.credits[0]$_DFF_P_/Q
-gate north_not_returned1    sg13g2_nand2_1 A north_returned B north_count1
-gate north_spurious         sg13g2_nor2_1  A north_not_returned1 B north_count0
-gate north_not_spurious1    sg13g2_nand2_1 A north_spurious B u_link_north.state[1]$_DFF_P_/Q
-gate north_drop             sg13g2_nor2_1  A north_not_spurious1 B u_link_north.state[0]$_DFF_P_/Q
+# north link: a credit at a count of two is spurious. The count is cleared
+# whenever the link leaves UP, so a full count is only seen in UP. The count
+# and state flops drive the credit check, so the patch reads the link's own
+# full-count decode and the buffered copy of credit_returned, which have
+# slack to spare, and loads neither.
+gate north_returned_n       sg13g2_inv_1   A rebuffer7097/X
+gate north_drop             sg13g2_nor2_1  A north_returned_n B _13525_/Y
 
 # north link: the count's next state ends in a NOR3 for bit 0, whose B is
 # the inverted sum bit, and an AOI21 for bit 1, whose A1 is the inverted
@@ -53,18 +52,15 @@ rewire u_link_north.credits[1]$_DFF_P_/D<A1 north_sum1_n
 
 # north link: sticky flag, cleared by a write of one to LINKST bit 10
 gate north_not_clear        sg13g2_nand2_1 A hub_linkst_write B u_regs.write_data[10]$_DFFE_PP_/Q
-gate north_not_set          sg13g2_a21oi_1 A1 north_flag A2 north_not_clear B1 north_spurious
+gate north_not_set          sg13g2_a21oi_1 A1 north_flag A2 north_not_clear B1 north_drop
 gate north_flag_next        sg13g2_nor2_1  A north_not_set B core_reset
 flop north_flag north_flag_next u_link_north.credit_returned$_DFF_P_ u_link_north.credit_error
 
-# south link, as the north
+# south link, as the north; its credit_returned has no buffered copy and
+# takes a spare buffer
 tap  south_returned         u_link_south.credit_returned$_DFF_P_/Q
-tap  south_count1           u_link_south.credits[1]$_DFF_P_/Q
-tap  south_count0           u_link_south.credits[0]$_DFF_P_/Q
-gate south_not_returned1    sg13g2_nand2_1 A south_returned B south_count1
-gate south_spurious         sg13g2_nor2_1  A south_not_returned1 B south_count0
-gate south_not_spurious1    sg13g2_nand2_1 A south_spurious B u_link_south.state[1]$_DFF_P_/Q
-gate south_drop             sg13g2_nor2_1  A south_not_spurious1 B u_link_south.state[0]$_DFF_P_/Q
+gate south_returned_n       sg13g2_inv_1   A south_returned
+gate south_drop             sg13g2_nor2_1  A south_returned_n B _13524_/Y
 
 gate south_sum0_n           sg13g2_xor2_1  A u_link_south.credits[0]$_DFF_P_/D<B B south_drop
 gate south_sum1_n           sg13g2_mux2_1  A0 u_link_south.credits[1]$_DFF_P_/D<A1 A1 u_link_south.credits[0]$_DFF_P_/D<B S south_drop
@@ -72,6 +68,6 @@ rewire u_link_south.credits[0]$_DFF_P_/D<B south_sum0_n
 rewire u_link_south.credits[1]$_DFF_P_/D<A1 south_sum1_n
 
 gate south_not_clear        sg13g2_nand2_1 A hub_linkst_write B u_regs.write_data[11]$_DFFE_PP_/Q
-gate south_not_set          sg13g2_a21oi_1 A1 south_flag A2 south_not_clear B1 south_spurious
+gate south_not_set          sg13g2_a21oi_1 A1 south_flag A2 south_not_clear B1 south_drop
 gate south_flag_next        sg13g2_nor2_1  A south_not_set B core_reset
 flop south_flag south_flag_next u_link_south.credit_returned$_DFF_P_ u_link_south.credit_error
