@@ -58,3 +58,8 @@ export ECO_WIRE_FF_PER_UM = 0.173072
 export ECO_SETUP_FLOOR = 0.60
 export ECO_HOLD_FLOOR = 0.05
 export ECO_HOLD_MARGIN = 0.10
+
+# Bounds after the route: sign-off's goals, on every end alike, since the
+# wires are now the router's
+export ECO_ROUTED_SETUP_FLOOR = 0.567
+export ECO_ROUTED_HOLD_FLOOR = 0.05

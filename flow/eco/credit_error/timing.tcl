@@ -1,5 +1,5 @@
 # Slack of every end that a touched net reaches, at one corner in one mode,
-# on the release or on the patched top
+# on the release, the patched or the routed top
 
 source [file join [file dirname [info script]] common.tcl]
 
