@@ -36,6 +36,10 @@ eco_route_session = env $(3) $(ECO_ROUTE_SESSION) $(ECO_ROUTE_SCRIPTS)/$(2) > $(
 
 eco-route: $(addprefix $(ECO_ROUTE_FINAL)/tororo_smc., def v spef odb gds) $(ECO_ROUTE_WORK)/checks.txt
 
+# the final files alone, for a run that reports the route's checks apart
+.PHONY: eco-route-final
+eco-route-final: $(addprefix $(ECO_ROUTE_FINAL)/tororo_smc., def v spef odb gds)
+
 # Touched nets against the pins of the patched and the release DEF, and how
 # each is routed
 $(ECO_ROUTE_WORK)/plan.tsv: $(ECO_ROUTE_PATCH_DEF) $(ECO_ROUTE_TOUCHED) $(ECO_ROUTE_SCRIPTS)/route_def.py
@@ -160,3 +164,31 @@ $(ECO_ROUTE_ACCESS): $(ECO_ROUTE_RELEASE_DEF) $(ECO_ROUTE_SCRIPTS)/route_access.
 # Hand-off views of the ECO top, by the rules of the top's own
 handoff-top-credit-error: $(addprefix $(ECO_ROUTE_FINAL)/tororo_smc., def v spef odb gds)
 	$(call handoff_top_level,top_credit_error,$(ECO_ROUTE_RESULTS)/6_final.odb,$(ECO_ROUTE_FINAL),handoff-top-credit-error)
+
+.PHONY: handoff-views-top-credit-error
+handoff-views-top-credit-error:
+	$(call handoff_commit,top_credit_error,tororo_smc,handoff-top-credit-error)
+
+# Timing after the route: the same ends and sessions as before it, on the
+# ECO top's final database with the extraction that its final stage wrote,
+# scaled to sign-off's corners
+.PHONY: eco-timing-routed
+eco-timing-routed: $(ECO_PATCH_DIR)/timing_after_route.rpt
+
+$(ECO_PATCH_DIR)/routed_slow.spef $(ECO_PATCH_DIR)/routed_fast.spef: $(ECO_PATCH_DIR)/routed_%.spef: \
+    $(ECO_ROUTE_FINAL)/tororo_smc.spef $(ECO_ROUTE_PROJECT)/flow/common/scale_spef.py
+	python3 $(ECO_ROUTE_PROJECT)/flow/common/scale_spef.py $< $@.part \
+	    $(if $(filter slow,$*),$(ECO_SLOW_FACTOR),$(ECO_FAST_FACTOR))
+	mv $@.part $@
+
+$(foreach corner,slow fast,$(foreach mode,$(ECO_TIMING_MODES),\
+    $(eval $(call eco_timing_rule,routed,$(corner),$(mode),$(ECO_ROUTE_FINAL)/tororo_smc.odb))))
+
+ECO_ROUTED_TIMING_FILES = $(foreach stage,release routed,$(foreach corner,slow fast,$(foreach mode,$(ECO_TIMING_MODES),\
+    $(ECO_PATCH_DIR)/timing_$(stage)_$(corner)_$(mode).txt)))
+
+$(ECO_PATCH_DIR)/timing_after_route.rpt: $(ECO_ROUTED_TIMING_FILES) $(ECO_PATCH_SCRIPTS)/timing_report.py
+	rm -f $@
+	python3 $(ECO_PATCH_SCRIPTS)/timing_report.py $(ECO_PATCH_DIR) "$(ECO_TIMING_MODES)" $(ECO_ROUTED_SETUP_FLOOR) \
+	    $(ECO_ROUTED_HOLD_FLOOR) $(ECO_ROUTED_HOLD_FLOOR) $@.part routed || { mv $@.part $@.failed; exit 1; }
+	mv $@.part $@
