@@ -100,6 +100,11 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_COPIED)
 model:
 	model/murphi/run.sh
 
+# the same on the credit error ECO's patched models
+.PHONY: model-eco
+model-eco: eco-sources
+	$(ECO_SOURCES)/model/murphi/run.sh
+
 # Rules that name a tool live in tools/, whose README says which tool runs
 # each step. The engine's include calls make on itself by the last name in
 # MAKEFILE_LIST, so it must come last.

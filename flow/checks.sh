@@ -8,7 +8,8 @@
 # function checks on its patched sources and its negative run on release
 # 1.3's RTL. "signoff": both levels rebuilt to
 # GDS with their hand-off views, the whole sign-off of each, and the
-# project's own checks on the final layouts.
+# project's own checks on the final layouts, then the credit error ECO on
+# the rebuilt top with its sign-off and the same checks on its layout.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -101,6 +102,31 @@ signoff)
     step clock_report make clock-report
     step design_figures make design-figures
     wait $ir_report
+
+    # credit error ECO on release 1.3's top, which the steps above rebuilt
+    step eco_sources make eco-sources model-eco
+    lane step eco_bench make bench-top-eco eco-negative-rtl eco-negative-netlist
+    eco_bench=$!
+    step eco_patch make eco-synth eco-route-spare-access eco-registers eco-patch
+    step eco_route make eco-route-final
+    step eco_route_checks make eco-route-checks
+    step eco_route_negative make eco-route-negative
+    step eco_handoff make handoff-top-credit-error eco-spares eco-pins-final eco-spares-negative
+    step eco_timing_routed make eco-timing-routed
+    step eco_scan make scan-top-eco
+    step eco_bist make bist-netlist-eco
+    step eco_xcheck make xcheck-eco
+    wait $eco_bench
+    step eco_signoff signoff run signoff/tororo_smc_credit_error.toml --out build/signoff/tororo_smc_credit_error -j 8
+    lane step eco_ir_report make -j 4 -O ir-report-eco
+    eco_ir_report=$!
+    step eco_engine_model make engine-model-check-eco
+    step eco_flat_timing make flat-timing-eco
+    step eco_clock_report make clock-report-eco
+    step eco_design_figures make design-figures-eco
+    step eco_extra_drc make eco-extra-drc
+    step eco_strict_antenna make eco-strict-antenna
+    wait $eco_ir_report
     ;;
 *)
     echo "unknown set of checks: $set_name"
