@@ -32,8 +32,10 @@ Since the first full pass, sign-off and the project's own checks have run
 on the final layouts. The rows of the step count rest on the ECO's layout
 ``top_step_count_2`` and its whole sign-off, and the rows of release 1.3 on
 ``engine_route_3`` and ``top_route_13`` with the timing ECO of their fill
-stages, and their release run (``runs/release_1_3.rst``). Every row has
-passed. These rows keep a remark:
+stages, and their release run (``runs/release_1_3.rst``). The rows of
+release 1.4 rest on the credit error ECO of ``top_route_13`` and its
+sign-off (``runs/credit_error_eco.rst``, ``runs/release_1_4.rst``). Every
+row has passed but DR-64. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -72,6 +74,16 @@ passed. These rows keep a remark:
   hold is +0.064 ns (``runs/timing_eco.rst``).
 - DR-56: each cluster keeps one tie cell; sign-off's electrical check
   passes with 26 pins on each tie net.
+- DR-64: the held-wire route reroutes exactly the 59 nets that the patch
+  touches, and sign-off's frozen check passes, but on two of the 18 nets
+  that only gain a load the router moved part of the old wiring to reach
+  the new pin, so the row stays open (``signoff/pending``,
+  ``runs/credit_error_eco.rst``).
+- DR-65: the first patch hung spare buffers on the link's count and
+  credit registers, but the nearest spare buffers lay 135 to 324 um away,
+  and the top's sign-off setup fell to +0.550 ns. The patch now reads the
+  link's own full-count decode and a buffered ``credit_returned``, and the
+  ECO top's sign-off setup is +0.644 ns.
 
 ======= ======== ============================================================ ============================================================ ============================== =========
 finding severity failing case                                                 fix                                                          covered by                     status
@@ -297,9 +309,11 @@ DR-64   serious  The project's ECO route destroys the touched nets, routes    Th
                  the whole database, adds diodes and refills, which breaks    every other net held as special wiring, splices the new      layers); nets_rerouted against
                  the base layers and moved 1,549 nets in release 1.2.         branches on Metal1 to Metal5, keeps the fill and adds no     the patch's net list
                                                                               diode.
-DR-65   serious  New loads on the LINKST select and on credit_returned,       New inputs on the link's registers hang behind spare         ECO timing report before and   open
-                 credits and flit_sent slow the read path and the credit      buffers beside their drivers, and the hub's terms use a      after the route; sign-off
-                 path, and a metal-only change cannot resize their drivers.   decode of their own; flit_sent and credit_ok take no load.   slack of the ECO top
+DR-65   serious  New loads on the LINKST select and on credit_returned,       The link's term reads its own full-count decode and a        ECO timing report before and   passed
+                 credits and flit_sent slow the read path and the credit      buffered credit_returned, so no count or state flop takes a  after the route; sign-off
+                 path, and a metal-only change cannot resize their drivers.   load; the hub's terms use a decode of their own; flit_sent   slack of the ECO top
+                                                                              and credit_ok take no load. Spare buffers as taps lay 135
+                                                                              to 324 um from their drivers and cost 0.1 ns of setup.
 DR-66   medium   The far spare flops hang behind two clock buffers of their   The flags are spare flops on ungated leaves of the spine's   ECO clock check at both        passed
                  own, so a flag flop there is clocked late against            tree, within 0.05 ns of credit_returned's clock at both      corners; fast hold on the
                  credit_returned, two or three gates away.                    corners, which the ECO script checks.                        flag ends

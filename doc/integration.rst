@@ -203,9 +203,9 @@ The inventories give every spare's name, cell, place and cluster:
 They are written by the flow from the final layouts, and each level's
 sign-off compares the committed one with the one just built.
 
-The credit error change of release 1.4 used 38 of the top's spares, in the
-spine clusters near the hub and the two link controllers, and left 646
-free. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
+The credit error change of release 1.4 used 27 of the top's spares, in the
+spine clusters near the hub and the two link controllers, and took two
+tie cells' nets with them, so its inventory marks 29 used and 655 free. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
 free or used after that change, and
 ``views/top_credit_error/tororo_smc_spares_free.tsv`` counts the free ones
 of each type per cluster (``runs/credit_error_eco.rst``). 79 free spare
@@ -222,9 +222,10 @@ Its abstract and timing models are in ``views/top_credit_error`` and are
 written by ``make handoff-top-credit-error``. Outline, pins, pin order,
 supply taps and every base layer are release 1.3's. ``LINKST`` bits 10 and
 11 are new (``doc/interface.rst``, Registers). The timing seen at the
-ports moves only by what the patch's new loads on the link and hub
-registers change inside the block, which ``runs/credit_error_eco.rst`` and
-``runs/release_1_4.rst`` give.
+ports moves only by what the patch's new loads on the hub registers and
+the link's own decode change inside the block, which
+``runs/credit_error_eco.rst`` and ``runs/release_1_4.rst`` give. The
+views were not compared arc by arc with release 1.3's.
 
 Views
 -----

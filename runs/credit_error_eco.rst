@@ -30,11 +30,11 @@ Patch
 -----
 
 ``make eco-patch`` maps the patch of ``flow/eco/credit_error/patch.txt`` onto
-38 free spares: the hub's own decode of the request registers, the read
-data mux of bits 10 and 11, a buffer tap beside each driver of the link
-registers that gain a load, the count correction and the flag's set and
-clear logic of each link. The flags are ``spare_s15_flop_1`` (north) and
-``spare_s11_flop_1`` (south), both on ungated leaves of the spine's tree.
+27 free spares: the hub's own decode of the request registers, the read
+data mux of bits 10 and 11, the spurious-credit term and the count
+correction of each link, the flag's set and clear logic, and the two flag
+flops ``spare_s15_flop_1`` (north) and ``spare_s11_flop_1`` (south), both on
+ungated leaves of the spine's tree.
 
 =============================================== ================== ==================
 check                                           slow               fast
@@ -48,41 +48,60 @@ ends compared, 7,418 alike by structure, 909 proved by SAT, none
 different), and eqcheck proved it equivalent to the patched RTL with
 ``scan_en`` held at 0 (exit 0, ``proof_rtl.txt``).
 
-Timing before the route, on release 1.3's extraction scaled to sign-off's
-corners (1.12 slow, 0.88 fast) with the new nets estimated, every mode,
-over the 614 ends that the touched nets reach:
+The link's loads
+~~~~~~~~~~~~~~~~
 
-========================= ============ ============
-check                     release 1.3  patched
-========================= ============ ============
-setup, slow, worst end    +0.654 ns    +0.654 ns
-hold, fast, worst end     +0.073 ns    +0.134 ns
-========================= ============ ============
+The first patch read each link's ``credit_returned``, ``credits[1]`` and
+``credits[0]`` through a spare buffer of its own, and both state bits
+directly. A cluster holds one spare buffer, and the nearest clusters lie
+135 to 324 um from the link registers, so the taps were far from their
+drivers. The south ``credits[0]`` net grew from 5 fF to 87 fF in the
+route's extraction, and its path into the crossbar's credit check of
+output 5 ended at +0.550 ns in sign-off against the goal of +0.567 ns.
 
-The largest setup loss is 0.107 ns on crossbar output flit registers whose
-flit bus passes a buffer tap; the worst of them keeps +0.700 ns. No end is
-under the bounds of +0.60 ns setup and +0.05 ns hold (+0.10 ns on ends that
-the patch drives), so no inverter pair was needed.
+Since the link clears its count whenever it leaves UP, a count of two is
+only ever seen in UP, and the target netlist's flag and count logic read
+no state bit. The patch now takes the full-count term from the link's own
+decode (``_13524_`` south and ``_13525_`` north, NAND2B gates with 4 ns of
+slack in release 1.3) and ``credit_returned`` from the release buffer
+``rebuffer7097`` on the north and from one spare buffer on the south. No
+count or state flop takes a new load. An intermediate version that still
+gated the term by UP read ``state[0]`` directly, and the south
+``state[0]`` path fell from +0.836 to +0.397 ns before the route, so it was
+not routed.
+
+Timing, on release 1.3's extraction scaled to sign-off's corners (1.12
+slow, 0.88 fast), every mode, over the 345 ends that the touched nets
+reach. Before the route the new nets are estimated; after it the ECO top
+is read with the extraction that its final stage wrote
+(``timing_before_route.rpt`` and ``timing_after_route.rpt``, ``make
+eco-patch`` and ``make eco-timing-routed``):
+
+========================= ============ ============ ============
+check                     release 1.3  patched      routed
+========================= ============ ============ ============
+setup, slow, worst end    +0.654 ns    +0.654 ns    +0.652 ns
+hold, fast, worst end     +0.073 ns    +0.134 ns    +0.134 ns
+========================= ============ ============ ============
+
+The crossbar output 5 flit ends lose 0.007 to 0.012 ns after the route, and
+no end is under the bounds (+0.60 ns setup and +0.05 ns hold before the
+route, +0.10 ns on ends that the patch drives; sign-off's +0.567 and
++0.05 ns after it), so no inverter pair was needed.
 
 Route
 -----
 
 The held-wire route (``make eco-route``) reads the patched DEF in a scratch
-session with the 13,929 untouched nets made special wiring, routes the 78
+session with the 13,939 untouched nets made special wiring, routes the 59
 touched nets on Metal1 to Metal5 and splices their wiring into the patched
-DEF.
+DEF. ``make eco-route-spare-access`` joins every free spare output in pairs
+with every release net held; 79 of 550 outputs are shut in by release
+1.3's Metal2, and the patch leaves those spares out. The first patch's
+first route, with spares chosen by distance alone, had 15 spacing
+violations at such pins.
 
-First route. With the spares chosen by distance alone, the router left 15
-spacing violations at spare output pins and one antenna on a new net. The
-release's router had run Metal2 over the outputs of spares that were then
-unconnected, and some of them are shut in. ``make eco-route-spare-access``
-joins every free spare output in pairs with every release net held and
-found 79 of 550 outputs blocked; 11 of the 38 spares of that patch were
-among them.
-
-Second route. The patch now leaves out every spare with a blocked output.
-The router's own check reported no violation and no antenna on the touched
-nets. On the whole spliced top the router's checks gave::
+The router's checks on the whole spliced top::
 
     final check: 0 design rule violations, 0 on touched nets
     final check: 0 antenna violations
@@ -91,47 +110,43 @@ nets. On the whole spliced top the router's checks gave::
 and the DEF check against release 1.3's final DEF::
 
     components: PASS (53936 components, name, master, place and orientation)
-    held nets: PASS (13929 nets, wires and vias)
-    loads gained: FAIL (24 nets keep their old wires and vias)
+    held nets: PASS (13939 nets, wires and vias)
+    loads gained: FAIL (18 nets keep their old wires and vias)
+        net3399: old shape ('rect', 'Metal2', False, 1336220, 296565, 1336420, 297085) is gone
+        u_csr_hub.state\[1\]: old shape ('rect', 'Metal2', False, 1353500, 288585, 1353700, 289105) is gone
     above Metal5: PASS (signal wires and vias, supply nets and pins)
     new wiring layers: PASS (new wires and vias on Metal5 and below)
-    rerouted nets: PASS (78 rerouted, 78 touched)
+    rerouted nets: PASS (59 rerouted, 59 touched)
 
-Of the 78 nets, 34 are new, 20 changed their pins and are routed anew, and
-24 only gain a load. On 20 of the 24 the old wiring is kept and a branch
-added. On four (``net3382``, the core reset leaf that the south flag
-joins, ``net3399``, ``u_csr_hub.state[1]`` and
-``u_link_north.credit_returned``) the router moved part of the old wiring
-to reach the new pin, 600 um of it on ``net3382``; the splice takes the
-router's whole route for those nets. This misses the rule that a net which
-only gains a load keeps its wires, and stands in ``signoff/pending``.
+Of the 59 nets, 25 are new, 16 changed their pins and are routed anew, and
+18 only gain a load. On 16 of the 18 the old wiring is kept and a branch
+added. On two (``net3399``, the core reset leaf that the north flag joins,
+and ``u_csr_hub.state[1]``) the router moved part of the old wiring to
+reach the new pin, and the splice takes its whole route for them. This
+misses the rule that a net which only gains a load keeps its wires, and
+stands in ``signoff/pending``. The first patch had four such nets of 24.
+An attempt to hold their old wiring as fixed special wiring of their own
+failed: the router does not count a net's special wiring as its
+connection and left 75 shorts and spacing violations at their pins.
 
-An attempt to hold those nets' old wiring as fixed special wiring of their
-own, so that the router would add only the branch, failed: the router does
-not count a net's special wiring as its connection and left 75 shorts and
-spacing violations on Metal1 and Metal2 at their pins. It was not kept.
+``make eco-route-negative`` damages copies of the final and the spliced DEF
+and passes only when each fault is reported (PASS; the last case, 1,500 um
+of Metal2 added to a touched net, is reported by the router as one
+antenna violation).
 
 The final stage of the flow then wrote the ECO's variant through GDS, and
 ``make handoff-top-credit-error`` its views. A DEF carries no dont_touch,
 so the final session sets it again on the spare gates and ties, as in
-release 1.3's database; the first inventory after the route failed 566
-spares on it, and the second 84 spare flops, which must stay free of it.
+release 1.3's database, and leaves the spare flops free of it.
 
 Spares after the ECO
 --------------------
 
-``make eco-spares`` passes on the ECO top: 38 spares used, 646 free, in 50
-clusters (``views/top_credit_error/tororo_smc_spares_free.tsv``, a file
-generated by ``make eco-spare-views``; picture
+``make eco-spares`` passes on the ECO top: 29 spares marked used (the 27
+cells of the patch and two tie cells) and 655 free, in 50 clusters
+(``views/top_credit_error/tororo_smc_spares_free.tsv``, a file generated by
+``make eco-spare-views``; picture
 ``doc/images/tororo_smc_credit_error_spares.png``).
-
-Not run in this record
-----------------------
-
-``make eco-route-negative`` (the route checks on damaged copies) was not run
-on this route. The post-route timing of the touched ends, the project's
-checks on the ECO top and the two decks are recorded in
-``runs/release_1_4.rst`` where they were run.
 
 Repeated code
 -------------
