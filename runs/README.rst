@@ -40,7 +40,8 @@ top_route_11        final          +0.817   0.000    +0.076   0          0      
 engine_route_4      final          +0.788   0.000    +0.044   0          n/a       n/a
 top_route_12        final          n/a      n/a      n/a      0          0         n/a
 top_route_13        final (ECO)    +0.656   0.000    +0.064   0          0         273,201
-credit_error_eco    final (ECO)    +0.550   0.000    +0.060   0          0         273,201
+credit_error_eco_1  final (ECO)    +0.550   0.000    +0.060   0          0         273,201
+credit_error_eco_2  final (ECO)    +0.644   0.000    +0.062   0          0         273,201
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
@@ -94,6 +95,8 @@ rows for that reason; the engine of the release is ``engine_route_3`` with
 its ECO (sign-off setup +0.714 ns, hold +0.085 ns), and the top
 ``top_route_13`` with its ECO.
 
-``credit_error_eco`` is release 1.4's metal-only ECO on ``top_route_13``
-(``credit_error_eco.rst``); its figures are sign-off's, and its state is in
-``release_1_4.rst``.
+``credit_error_eco_1`` and ``credit_error_eco_2`` are release 1.4's
+metal-only ECO on ``top_route_13`` (``credit_error_eco.rst``), the first
+with spare buffers on the link's count and credit registers and the
+second reading the link's own decode; their figures are sign-off's, and
+the release run is ``release_1_4.rst``.

@@ -51,24 +51,25 @@ different), and eqcheck proved it equivalent to the patched RTL with
 The link's loads
 ~~~~~~~~~~~~~~~~
 
-The first patch read each link's ``credit_returned``, ``credits[1]`` and
-``credits[0]`` through a spare buffer of its own, and both state bits
-directly. A cluster holds one spare buffer, and the nearest clusters lie
-135 to 324 um from the link registers, so the taps were far from their
-drivers. The south ``credits[0]`` net grew from 5 fF to 87 fF in the
-route's extraction, and its path into the crossbar's credit check of
-output 5 ended at +0.550 ns in sign-off against the goal of +0.567 ns.
+The first patch (run ``credit_error_eco_1``) read each link's
+``credit_returned``, ``credits[1]`` and ``credits[0]`` through a spare
+buffer of its own, and both state bits directly. A cluster holds one spare
+buffer, and the nearest clusters lie 135 to 324 um from the link registers,
+so the taps were far from their drivers. The south ``credits[0]`` net grew
+from 5 fF to 87 fF in the route's extraction, and its path into the
+crossbar's credit check of output 5 ended at +0.550 ns in sign-off against
+the goal of +0.567 ns.
 
 Since the link clears its count whenever it leaves UP, a count of two is
-only ever seen in UP, and the target netlist's flag and count logic read
-no state bit. The patch now takes the full-count term from the link's own
-decode (``_13524_`` south and ``_13525_`` north, NAND2B gates with 4 ns of
-slack in release 1.3) and ``credit_returned`` from the release buffer
-``rebuffer7097`` on the north and from one spare buffer on the south. No
-count or state flop takes a new load. An intermediate version that still
-gated the term by UP read ``state[0]`` directly, and the south
-``state[0]`` path fell from +0.836 to +0.397 ns before the route, so it was
-not routed.
+only ever seen in UP, and the target netlist's flag and count logic read no
+state bit. The patch now takes the full-count term from the link's own
+decode (run ``credit_error_eco_2``: ``_13524_`` south and ``_13525_`` north,
+NAND2B gates with 4 ns of slack in release 1.3) and ``credit_returned`` from
+the release buffer ``rebuffer7097`` on the north and from one spare buffer
+on the south. No count or state flop takes a new load. An intermediate
+version that still gated the term by UP read ``state[0]`` directly, and the
+south ``state[0]`` path fell from +0.836 to +0.397 ns before the route, so
+it was not routed.
 
 Timing, on release 1.3's extraction scaled to sign-off's corners (1.12
 slow, 0.88 fast), every mode, over the 345 ends that the touched nets
@@ -155,3 +156,7 @@ Repeated code
 argument parsers of the route's DEF tool subcommands, the argument parsers
 of the ECO's two netlist proofs, and a five-line file reader in two
 scripts. None is a repeat of logic, so none was folded.
+
+``duplicates --change`` on everything written since that record (the
+second patch, the timing after the route, the signoff set's ECO steps and
+the bench's stray credits) found no repeat.
