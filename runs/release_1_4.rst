@@ -1,82 +1,123 @@
-Release 1.4: state of the credit error ECO
-==========================================
+Release 1.4
+===========
 
-Release 1.4 is not released. Its engine is release 1.3's and its top is the
-credit error ECO on ``top_route_13`` (``runs/credit_error_eco.rst``). The
-figures below come from the working build, which ``make`` rebuilt from the
-committed files on a fresh machine with release 1.3's final netlists and
-DEFs byte for byte (top netlist ``02d421a2dfb9``, top DEF ``556a807877c4``,
-engine netlist ``6ae401124a6b``, engine DEF ``8005f6867717``). The ECO top's
-final netlist is ``b1d26ea36e16`` and its DEF ``8ded9ba1e0ea``. No clean
-checkout has run ``make signoff`` for release 1.4, and ``--release`` was not
-run, because the top's sign-off fails its setup goal.
+Release 1.4 adds a credit error flag to each mesh link (``LINKST`` bits 10
+and 11) as a metal-only ECO on release 1.3's top. Its engine is release
+1.3's ``engine_route_3`` with its timing ECO, unchanged, and its top is
+``top_route_13`` with the credit error patch ``credit_error_eco_2``
+(``runs/credit_error_eco.rst``): 27 spare cells and new wiring on Metal1 to
+Metal5, with every base layer, the fill and the layers from TopVia1 up as
+they were.
+
+The release run checked commit ``cf8752f`` out into an empty folder with
+the locked limits beside it and ran ``make signoff``, which rebuilt
+release 1.3's engine and top, signed both off, ran the project's checks on
+them, then made the credit error ECO on the rebuilt top and signed it off
+and checked it. The final netlists and DEFs came out byte for byte equal to
+the working build's (by sha1 prefix: engine ``6ae401124a6b`` and
+``8005f6867717``, release 1.3's top ``02d421a2dfb9`` and ``556a807877c4``,
+the ECO top ``e528a17d74ab`` and ``575d855fe861``). ``make signoff`` ended with 34 steps passed and one failed,
+``eco_route_checks``, on the two branch nets that ``signoff/pending``
+lists; every other figure equalled the working build's figures below.
 
 Sign-off
 --------
 
-``signoff run signoff/smc_engine.toml`` on the rebuilt engine::
+In the release run::
 
     SIGNOFF PASS smc_engine: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tororo_smc: 32 passed; not applicable: frozen, faults
+    SIGNOFF PASS tororo_smc_credit_error: 33 passed; not applicable: faults
 
-``signoff run signoff/tororo_smc_credit_error.toml`` on the ECO top::
+with the ECO top's ``frozen``, ``drc``, ``lvs``, ``goals`` (setup
++0.644 ns, hold +0.062 ns) and ``record`` among the checks that passed.
+Then ``signoff run --release`` on the clean checkout::
 
-    PASS  frozen       9 of 9 items passed, 113 s
-    PASS  lvs          10 of 10 items passed, 460 s
-    FAIL  goals        9 of 10 items passed, 0 s
-            fail setup_slack_ns: 0.55028 (at least 0.567)
-    ERROR record       0 of 1 items passed, 0 s
-    SIGNOFF FAIL tororo_smc_credit_error (not signed off): 31 passed; failed: goals, record; not applicable: faults
+    SIGNOFF PASS smc_engine: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tororo_smc_credit_error: 33 passed; not applicable: faults
 
-Every other check passed, ``frozen`` among them: no cell added, removed,
-resized or moved, the fill and the layers from TopVia1 up unchanged.
+The ``--release`` run notes that the kit's extra rules were not run in it,
+as the design has over 10,000 cells; ``make eco-extra-drc`` ran them on the
+ECO top (below and in the release run: drc 3 of 3 passed, 1,175 s).
 
-The setup miss. The worst path starts at ``u_link_south.credits[0]``, whose
-output now drives 93.7 fF at a slew of 0.60 ns and takes 0.74 ns, and ends
-at the crossbar's ``u_xbar.g_output[5].u_output.out_flit[76]`` through the
-credit check of the south output. Before the route the same end had
-+0.732 ns on the scaled extraction with an estimated branch, so the routed
-branch of that count register is far longer than the estimate. The fix is
-to move the load that the patch hangs on ``credits[0]`` behind a spare
-buffer nearer its driver, or to take a tap with a shorter route; it was not
-made in this run. The run for ``--record`` was not made either.
+The working build's whole run with ``--record`` on the ECO top::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  goals        10 of 10 items passed
+    SIGNOFF PASS tororo_smc_credit_error: 32 passed; not applicable: faults, record
+
+``frozen`` compares the ECO top with release 1.3's final DEF: no cell
+added, removed, resized or moved, the fill unchanged, and TopVia1,
+TopMetal1, TopVia2 and TopMetal2 unchanged.
 
 Project checks on the ECO top
 -----------------------------
 
-================================== ======================================== ===========================
-check                              result                                   target
-================================== ======================================== ===========================
-scan shift, ``make scan-top-eco``  8 chains of 1,616 and 1,617 flops, PASS  same lengths, intact
-memory BIST on the netlist         BIST PASS from the port and the register 16 of 16
-four-state check on patched RTL    XCHECK PASS, top and engine              pass
-flat timing, setup / hold          +0.550 / +0.060 ns, FAIL on setup        +0.562 / +0.04 ns
-clock report                       PASS, ``cfg_clk`` within 0.048 ns        0.10 ns
-sign-off setup / hold              +0.550 / +0.060 ns                       +0.567 / +0.05 ns
-block power, workload              129.13 mW                                at most 129.5 mW
-extra DRC (``make eco-extra-drc``) drc 3 of 3 passed, 516 s                 run, findings stated
-strict antenna deck                0 markers                                run, findings stated
-spares after the ECO               38 used, 646 free, ``make eco-spares``   inventory committed
-================================== ======================================== ===========================
+Each was run in the working build on the ECO top that the release run
+rebuilt byte for byte (below), by the make target named.
 
-The IR and current-density report and the figures report were not run on
-the ECO top. Sign-off's own ``ir`` check passed on it.
+================================== ============================================ ===========================
+check                              result                                       target
+================================== ============================================ ===========================
+patch proofs, ``make eco-patch``   equals the target netlist; eqcheck           equivalent
+                                   EQUIVALENT to the patched RTL
+flag flops' clock                  0.017 ns slow, 0.005 ns fast from            0.05 ns
+                                   ``credit_returned``'s
+touched ends before / after route  setup +0.654 / +0.652 ns, hold +0.134 /      +0.567 / +0.05 ns after
+(``make eco-timing-routed``)       +0.134 ns (345 ends)
+route checks                       59 of 59 touched nets rerouted, router       exactly the touched nets;
+(``make eco-route-checks``)        0 DRC, 0 antenna, 0 opens; FAIL on two of    branches keep old wiring
+                                   18 branch nets (``signoff/pending``)
+route checks' negative run         PASS, every damaged copy reported            fails on a bad input
+scan shift, ``make scan-top-eco``  8 chains of 1,616 and 1,617 flops, each the  same lengths, intact
+                                   same chain as release 1.3's, PASS
+memory BIST, ``bist-netlist-eco``  BIST PASS from the port and the register     16 of 16
+four-state check, ``xcheck-eco``   XCHECK PASS, top and engine, broken copies   pass
+                                   fail
+flat timing, ``flat-timing-eco``   setup +0.644 ns, hold +0.061 ns, PASS        +0.562 / +0.04 ns
+clock report, ``clock-report-eco`` PASS: one clock reference 0.018 ns slow,     0.10 / 0.07 ns; 0.10 ns;
+                                   0.009 ns fast; ``cfg_clk`` 0.048 ns; every   0.10 ns inside at slow
+                                   engine pin 0.110 ns or more inside
+                                   (``u_engine3/core_step``), no input before
+                                   the mean at fast
+engine model check                 PASS, every mode and corner                  pass
+IR at 1.25 times, levels added     func 2.14 + 3.20 mV (0.45%), mbist           2%; 70%
+(``ir-report-eco``); density       1.26 + 2.90 mV (0.35%); worst density
+                                   62.8% of the limit (TopVia1, VSS), PASS
+design figures                     top utilization 87.12% (cells 273,201 um2)   report
+extra DRC, ``make eco-extra-drc``  drc 3 of 3 passed with the extra rules       run, findings stated
+                                   (1,078 s), no finding
+strict antenna deck                0 markers of 31 rules on the ECO top's GDS   run, findings stated
+spares after the ECO               29 used (27 cells, 2 ties), 655 free         inventory committed
+================================== ============================================ ===========================
 
 Bench, model and negative runs
 ------------------------------
 
 On the patched copy (``make eco-sources``), ``make bench-top-eco`` passed 12
-of 12 runs, the ``credit_error`` run among them, and sign-off's function
-checks passed: bench 15 of 15, coverage 99.714% of lines and 99.636% of
-branches, mutants 30 of 30 caught. The protocol models passed with the
-spurious credit as a rule (``link``: 1,782,916 states).
+of 12 runs. The ``credit_error`` test now also sends a credit in every
+cycle while a link is not in UP (DRAIN, SYNC with the partner down, DOWN
+with the link disabled and enabled), on both links, and checks that no
+flag sets and that the link comes up and carries flits afterwards. A link
+clears its count whenever it leaves UP, so a count of two is only seen in
+UP and such a credit can never be spurious. The new check was seen to fail
+on scratch copies of the RTL that flag a credit outside UP, in each of the
+three states. Sign-off's function checks pass: bench 15 of 15, coverage
+99.71% of lines and 99.64% of branches (the two lines missed are SYNC to
+DRAIN when the partner drops in SYNC, which no test reaches), mutants 30 of
+30 caught. ``make model-eco`` passes the protocol models with the spurious
+credit as a rule (``link``: 1,782,916 states) and finds the counterexamples
+of the broken models.
 
 ``make eco-negative-rtl``, the ``credit_error`` test on release 1.3's RTL,
-failed as it must::
+fails as it must, first by the link's assertion::
 
     Time: 1316250  Scope: tororo_smc_tb.dut.u_link_north.credits_at_most_two
 
 ``make eco-negative-netlist``, on release 1.3's final netlist with the
-partner holding, failed as it must::
+partner holding, fails as it must::
 
     ERROR cycle 189: link 0 flit sent without a credit
     ERROR cycle 272: read of 000c: 0000000f, expected 0000040f (bits ffffffff)
@@ -84,15 +125,20 @@ partner holding, failed as it must::
 Release 1.3 against 1.4
 -----------------------
 
-================================= ================ ===================
-figure                            release 1.3      release 1.4 (work)
-================================= ================ ===================
-sign-off setup, top               +0.656 ns        +0.550 ns
-sign-off hold, top                +0.064 ns        +0.060 ns
-flat setup / hold                 +0.656 / +0.064  +0.550 / +0.060
-block power                       129.13 mW        129.13 mW
-spares used in the top            0                38
-rerouted nets                     none             78 of 78 touched
-================================= ================ ===================
+================================= ================ ================
+figure                            release 1.3      release 1.4
+================================= ================ ================
+sign-off setup / hold, top        +0.656 / +0.064  +0.644 / +0.062
+flat setup / hold                 +0.656 / +0.064  +0.644 / +0.061
+engine sign-off setup / hold      +0.714 / +0.085  +0.714 / +0.085
+one clock reference slow / fast   0.020 / 0.008    0.018 / 0.009
+``cfg_clk`` against ``clk``       0.050            0.048
+block power, workload             129.13 mW        129.13 mW
+IR at 1.25x, levels added         0.45% / 0.35%    0.45% / 0.35%
+current density                   62.8%            62.8%
+scan chains                       1,616 to 1,617   1,616 to 1,617
+spares used in the top            0                27
+rerouted nets                     none             59 of 59 touched
+================================= ================ ================
 
 What is open stands in ``signoff/pending``.

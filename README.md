@@ -16,19 +16,40 @@ The picture is the routed top of run `top_route_13` with the engines drawn
 as blocks (`make doc-pictures`); `doc/engine_floorplan.rst` shows the
 routed engine, and the floorplan documents show where the spare cells lie.
 
-**Release 1.4, in progress.** Release 1.4 adds a credit error flag to each
-mesh link (`LINKST` bits 10 and 11, `doc/interface.rst`) as a metal-only
-ECO on release 1.3's top: the engine is release 1.3's, and the top is
-`top_route_13` with a patch of 38 spare cells and new wiring on Metal1 to
-Metal5, every base layer unchanged (`doc/plan.rst`, Release 1.4). The RTL,
-testbench and model changes are patches in `eco/credit_error`, so `rtl/`,
-`tb/` and `model/` still hold release 1.3. The ECO's layout routes clean,
-sign-off's `frozen` check passes on it, and its run record is
-`runs/credit_error_eco.rst`. Release 1.4 is not released and not signed
-off: what is open stands in `signoff/pending` and `runs/release_1_4.rst`.
-The release below is release 1.3.
+**Status.** Release 1.4 is built from commit `cf8752f`. It adds a credit
+error flag to each mesh link (`LINKST` bits 10 and 11, `doc/interface.rst`)
+as a metal-only change of release 1.3's top: the engine is release 1.3's,
+and the top is `top_route_13` with a patch of 27 spare cells and new wiring
+on Metal1 to Metal5, every base layer, the fill and TopMetal1 and TopMetal2
+unchanged, which sign-off's `frozen` check holds (`doc/plan.rst`, Release
+1.4). The RTL, testbench and model changes are patches in
+`eco/credit_error`, so `rtl/`, `tb/` and `model/` still hold release 1.3,
+and `make eco-sources` applies them to a copy. The ECO's layout, sign-off
+and checks are recorded in `runs/credit_error_eco.rst`, and its release run
+in `runs/release_1_4.rst`. A clean checkout of that commit ran `make
+signoff` (34 steps passed, one failed as below), rebuilt every final
+netlist and DEF byte for byte, and `signoff run --release` passed on
+`smc_engine` and `tororo_smc_credit_error`. One item is open
+(`signoff/pending`): on two of the 18 nets that only gain a load, the
+router moved part of the old wiring to reach the new pin instead of adding
+a branch.
 
-**Status.** Release 1.3 is built from commit `bc9e397`. It is a new base
+| target, release 1.4 | specification | measured | run |
+|---|---|---|---|
+| top: setup and hold at sign-off | +0.567 and +0.05 ns | +0.644 ns, +0.062 ns | `credit_error_eco_2`, sign-off |
+| flat setup and hold | +0.562 and +0.04 ns | +0.644 ns, +0.061 ns | `make flat-timing-eco` |
+| base layers | `frozen` passes | no cell added, removed, resized or moved; fill, TopMetal1, TopMetal2 and their vias unchanged | sign-off frozen |
+| rerouted nets | exactly the nets the patch touches | 59 of 59 | `make eco-route-checks` |
+| flag flops' clock | within 0.05 ns of `credit_returned`'s | 0.017 ns slow, 0.005 ns fast | `make eco-patch` |
+| engine pins; one clock reference; `cfg_clk` | 0.10 ns inside; 0.10 / 0.07 ns; 0.10 ns | 0.110 ns or more inside; 0.018 / 0.009 ns; 0.048 ns | `make clock-report-eco` |
+| scan, BIST | release 1.3's lengths, intact; 16 of 16 | 8 chains of 1,616 to 1,617, each the same chain; 16 of 16 | `make scan-top-eco`, `bist-netlist-eco` |
+| IR at 1.25x, levels added; current density | 2%; 70% | 0.45% / 0.35%; 62.8% | `make ir-report-eco` |
+| block power, workload | at most 129.5 mW | 129.13 mW | sign-off |
+| coverage, mutants | 90%; the bars | 99.71% of lines, 99.64% of branches; 30 of 30 | sign-off on the patched RTL |
+| extra DRC, strict antenna deck | run, findings stated | drc passes with the extra rules; 0 markers | `make eco-extra-drc`, `eco-strict-antenna` |
+| sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS and `--release` PASS on `smc_engine` and `tororo_smc_credit_error` | `runs/release_1_4.rst` |
+
+**Release 1.3** is built from commit `bc9e397`. It is a new base
 of both levels, the engine `engine_route_3` and the top `top_route_13`,
 laid out anew from the RTL with the same footprint: the outlines, pins and
 pin order of both levels are release 1.2's, which the pin step places from
@@ -52,7 +73,9 @@ signoff` and `signoff run --release` passed on the engine and on the top
 
 Earlier releases stay buildable: check the commit out into an empty folder
 with the locked limits of its time beside it and run `make signoff` there.
-Release 1.2 is commit `a67e87b` (`runs/release_1_2.rst`), whose top is the
+Release 1.3 is commit `bc9e397` (`runs/release_1_3.rst`); its `make
+signoff` rebuilds both levels, and release 1.4's rebuilds release 1.3's top
+byte for byte before it patches it. Release 1.2 is commit `a67e87b` (`runs/release_1_2.rst`), whose top is the
 step count ECO `top_step_count_2` on release 1.1's `top_route_10`, with
 the locked testbench and model as they stood before the step count moved
 into the RTL. Release 1.1 is commit `341b19d` and release 1.0 commit
@@ -60,7 +83,9 @@ into the RTL. Release 1.1 is commit `341b19d` and release 1.0 commit
 
 ## Targets and results
 
-Every figure names the run that made it. The figures are those of the
+The table below is release 1.3's, whose engine release 1.4 keeps and whose
+top it patches; release 1.4's own figures are in the table above. Every
+figure names the run that made it. The figures are those of the
 handed-off design, the engine `engine_route_3` and the top `top_route_13`,
 each with its timing ECO, from the working build, whose final netlists the
 release run (`make signoff` on a clean checkout of commit `bc9e397`,
@@ -117,13 +142,14 @@ workload, 4.7% over release 1.2's 123.32 mW and inside its bound of
 129.5 mW; the spare flops and their clock branches and the engines' repair
 to a setup margin account for it (`runs/release_1_3.rst`).
 
-Nothing stands in `signoff/pending`. Both levels' sign-off passes. The
+In release 1.3 nothing stood in `signoff/pending`. The
 memory BIST on the netlists runs without delays and plants stuck read-data
 bits only, and the BIST power that the IR report uses comes from the
 testbench's RTL run. No metal fill is added and the kit's density rules
 are not run. At the top, sign-off runs the kit's main DRC rules; the extra
-rules are `make top-extra-drc` and were not run on release 1.3, nor was
-the stricter antenna deck. Equivalence is proved with `scan_en` at 0. The
+rules (`make top-extra-drc`) and the stricter antenna deck were not run on
+release 1.3 and were run on release 1.4's top (`make eco-extra-drc`,
+`eco-strict-antenna`). Equivalence is proved with `scan_en` at 0. The
 clock report's figures are read with sign-off's extraction; the flow's
 own extraction, which the layout repairs on, reads long nets behind weak
 drivers better than sign-off does (it leaves out sign-off's factor of
