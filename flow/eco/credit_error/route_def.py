@@ -413,17 +413,20 @@ def command_splice(arguments):
         if kind == "branch":
             old = patched.nets[name].elements
             old_shapes = net_shapes(patched.nets[name], layers)
-            if covered(old_shapes, net_shapes(routed, layers)):
-                # The router moved part of the old wiring. Its own route of
-                # the net is whole, so it is taken in place of the old one,
-                # and the check of the final DEF lists the net.
-                print(f"splice: {name}: the router moved old wiring, {len(routed.elements)} new elements")
-                replaced[name] = net_statement(name, patched.statements["NETS"][name], routed.elements)
-                continue
             branch = [element for element in routed.elements
                       if covered(collections.Counter(shapes(element, layers)), old_shapes)]
             elements = old + branch
-            print(f"splice: {name}: {len(old)} old elements kept, {len(branch)} new")
+            moved = covered(old_shapes, net_shapes(routed, layers))
+            if moved:
+                # The router dropped or moved some old shapes, mostly a
+                # minimum-area patch once its branch lengthened the wire at
+                # the via. Its own route of the net is whole, so the old
+                # wiring is laid under it as it was, and the final design
+                # rule check judges the pair.
+                print(f"splice: {name}: the router moved {len(moved)} old shapes, kept with its own route: "
+                      f"{len(old)} old elements, {len(branch)} new")
+            else:
+                print(f"splice: {name}: {len(old)} old elements kept, {len(branch)} new")
         else:
             elements = routed.elements
             print(f"splice: {name}: {len(elements)} new elements")
