@@ -58,7 +58,7 @@ $(ECO_ROUTE_WORK)/scratch.def: $(ECO_ROUTE_WORK)/plan.tsv $(ECO_ROUTE_SCRIPTS)/r
 	    ECO_ROUTE_PATCH_DEF=$(ECO_ROUTE_PATCH_DEF) ECO_ROUTE_PLAN=$< ECO_ROUTE_SCRATCH_DEF=$@)
 	grep -h -e '^held nets' -e '^touched nets' -e '^route check' -e 'LPN-0001' $(ECO_ROUTE_WORK)/route.log
 
-$(ECO_ROUTE_WORK)/spliced.def: $(ECO_ROUTE_WORK)/scratch.def
+$(ECO_ROUTE_WORK)/spliced.def: $(ECO_ROUTE_WORK)/scratch.def $(ECO_ROUTE_SCRIPTS)/route_def.py
 	$(ECO_ROUTE_DEF_TOOL) splice --patched $(ECO_ROUTE_PATCH_DEF) --scratch $< --plan $(ECO_ROUTE_WORK)/plan.tsv \
 	    --tech-lef $(ECO_ROUTE_TECH_LEF) --output $@.part > $(ECO_ROUTE_WORK)/splice.log
 	tail -1 $(ECO_ROUTE_WORK)/splice.log
