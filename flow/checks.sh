@@ -1,15 +1,15 @@
 #!/bin/bash
 # Runs one set of checks, every step of it even after a failure, and ends
 # with a line that counts them. "ci": sign-off's function checks of both
-# levels, every testbench run again with the
-# engine's bound checks and their negative runs, the engine's layout through
-# global placement with its checks, equivalence of that netlist, and the
-# early constraint checks of each level, then the credit error ECO's
-# function checks on its patched sources and its negative run on release
-# 1.3's RTL. "signoff": both levels rebuilt to
-# GDS with their hand-off views, the whole sign-off of each, and the
-# project's own checks on the final layouts, then the credit error ECO on
-# the rebuilt top with its sign-off and the same checks on its layout.
+# levels, every testbench run again with the engine's bound checks and their
+# negative runs, the engine's layout through global placement with its
+# checks, equivalence of that netlist, and the early constraint checks of
+# each level, then the credit error ECO's function checks on its patched
+# sources, its negative run on release 1.3's RTL and its committed views
+# against release 1.3's. "signoff": both levels rebuilt to GDS with their
+# hand-off views, the whole sign-off of each, and the project's own checks
+# on the final layouts, then the credit error ECO on the rebuilt top with its
+# sign-off and the same checks on its layout.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -65,6 +65,7 @@ ci)
     step eco_function signoff run signoff/tororo_smc_credit_error.toml \
         --only lock,design,bench,coverage,mutants --out build/ci/so_eco_function -j 4
     step eco_negative_rtl make eco-negative-rtl
+    step eco_views_compare make views-compare-credit-error views-compare-negative
     ;;
 signoff)
     # The engine's sign-off runs beside the top's layout, views and
@@ -113,6 +114,7 @@ signoff)
     step eco_route_negative make eco-route-negative
     step eco_handoff make handoff-top-credit-error eco-spares eco-pins-final eco-spares-negative
     step eco_timing_routed make eco-timing-routed
+    step eco_views_compare make views-compare-credit-error views-compare-negative
     step eco_scan make scan-top-eco
     step eco_bist make bist-netlist-eco
     step eco_xcheck make xcheck-eco
