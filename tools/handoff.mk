@@ -177,3 +177,89 @@ engine-model-check:
 	@if [ -f $(MODEL_CHECK_WORK)/failed.txt ]; then \
 	    echo "engine model check FAIL in" $$(paste -sd, $(MODEL_CHECK_WORK)/failed.txt); exit 1; \
 	else echo "engine model check PASS"; fi
+
+# Release 1.4 views against release 1.3
+# The credit error ECO is metal only, so no arc of the top's models may move
+# by more than the bound and no pin of the abstract may move at all.
+VIEWS_COMPARE = python3 $(HANDOFF_SCRIPTS)/compare_views.py
+VIEWS_COMPARE_WORK ?= $(HANDOFF_WORK)/compare
+VIEWS_COMPARE_OLD ?= $(HANDOFF_VIEWS)/top
+VIEWS_COMPARE_NEW ?= $(HANDOFF_VIEWS)/top_credit_error
+VIEWS_COMPARE_BOUND ?= 0.05
+VIEWS_COMPARE_INDICES ?= interpolate
+
+.PHONY: views-compare-credit-error views-compare-negative
+
+views-compare-credit-error:
+	mkdir -p $(VIEWS_COMPARE_WORK)
+	rm -f $(VIEWS_COMPARE_WORK)/*.txt $(VIEWS_COMPARE_WORK)/*.tsv
+	@status=0; \
+	for corner in slow typ fast; do \
+		$(VIEWS_COMPARE) --corner $$corner --bound $(VIEWS_COMPARE_BOUND) --indices $(VIEWS_COMPARE_INDICES) \
+			--liberty $(VIEWS_COMPARE_OLD)/tororo_smc_$$corner.lib $(VIEWS_COMPARE_NEW)/tororo_smc_$$corner.lib \
+			--report $(VIEWS_COMPARE_WORK)/$$corner.txt --arcs $(VIEWS_COMPARE_WORK)/$${corner}_arcs.tsv \
+			--summary $(VIEWS_COMPARE_WORK)/summary.txt > /dev/null || status=1; \
+	done; \
+	$(VIEWS_COMPARE) --lef $(VIEWS_COMPARE_OLD)/tororo_smc.lef $(VIEWS_COMPARE_NEW)/tororo_smc.lef \
+		--report $(VIEWS_COMPARE_WORK)/lef.txt --summary $(VIEWS_COMPARE_WORK)/summary.txt > /dev/null || status=1; \
+	cat $(VIEWS_COMPARE_WORK)/summary.txt; \
+	if [ $$status -ne 0 ]; then echo "views-compare-credit-error FAIL, reports in $(VIEWS_COMPARE_WORK)"; exit 1; fi; \
+	echo "views-compare-credit-error PASS"
+
+# Broken copies of the new views, each compared with the view it came from.
+# A case passes only when the comparison fails with the expected status and
+# names the fault.
+VIEWS_NEGATIVE = $(VIEWS_COMPARE_WORK)/negative
+VIEWS_NEGATIVE_LIB = $(VIEWS_COMPARE_NEW)/tororo_smc_slow.lib
+VIEWS_NEGATIVE_LEF = $(VIEWS_COMPARE_NEW)/tororo_smc.lef
+
+# $(call views_expect,CASE,STATUS,ARGUMENTS) with the pattern in
+# VIEWS_EXPECT_CASE
+define views_expect
+	$(VIEWS_COMPARE) $(3) > $(VIEWS_NEGATIVE)/$(1).txt 2>&1; status=$$?; \
+	if [ $$status -eq $(2) ] && grep -q -e '$(VIEWS_EXPECT_$(1))' $(VIEWS_NEGATIVE)/$(1).txt; then \
+		echo "$(1): exit $$status, $$(grep -m 1 -e '$(VIEWS_EXPECT_$(1))' $(VIEWS_NEGATIVE)/$(1).txt)"; \
+	else \
+		echo "$(1): expected exit $(2) and '$(VIEWS_EXPECT_$(1))', got exit $$status"; exit 1; \
+	fi
+endef
+
+VIEWS_EXPECT_same = ^Result slow: PASS$$
+VIEWS_EXPECT_value = ^FAIL table difference 0\.2[0-9]* ns exceeds the bound 0\.050 ns: bar_step from clk setup_rising rise_constraint at index 0, 0$$
+VIEWS_EXPECT_arc = ^FAIL arc only in old file: bar_step from clk setup_rising (line [0-9]*)$$
+VIEWS_EXPECT_statement = ^ERROR .*statement\.lib:[0-9]*: simple fanout_load is not expected in pin$$
+VIEWS_EXPECT_rectangle = ^FAIL LEF pin bar_done shapes differ
+
+views-compare-negative:
+	rm -rf $(VIEWS_NEGATIVE)
+	mkdir -p $(VIEWS_NEGATIVE)
+
+# one setup value of bar_step 0.2 ns larger
+	awk '/^    pin\(/ { pin = ($$0 ~ /"bar_step"/) } \
+		pin && /timing_type : setup_rising;/ { armed = 1 } \
+		armed && !done && /values\("/ && match($$0, /-?[0-9]+\.[0-9]+/) { \
+			$$0 = substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 0.2) substr($$0, RSTART + RLENGTH); done = 1 } \
+		{ print } END { exit !done }' $(VIEWS_NEGATIVE_LIB) > $(VIEWS_NEGATIVE)/value.lib
+
+# the setup arc of bar_step removed
+	awk '/^    pin\(/ { pin = ($$0 ~ /"bar_step"/) } \
+		pin && !done && /^      timing\(\) \{/ { held = $$0; depth = 1; next } \
+		depth > 0 { held = held "\n" $$0; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+			if (depth == 0) { if (held ~ /timing_type : setup_rising;/) done = 1; else print held } next } \
+		{ print } END { exit !done }' $(VIEWS_NEGATIVE_LIB) > $(VIEWS_NEGATIVE)/arc.lib
+
+# an attribute the reader does not know, in the pin bar_step
+	awk '{ print } /^    pin\("bar_step"\) \{/ { print "      fanout_load : 1;"; done = 1 } \
+		END { exit !done }' $(VIEWS_NEGATIVE_LIB) > $(VIEWS_NEGATIVE)/statement.lib
+
+# the first rectangle of bar_done one track (0.48 um) east
+	awk '$$1 == "PIN" { pin = ($$2 == "bar_done") } \
+		pin && !done && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; done = 1 } \
+		{ print } END { exit !done }' $(VIEWS_NEGATIVE_LEF) > $(VIEWS_NEGATIVE)/rectangle.lef
+
+	@$(call views_expect,same,0,--corner slow --liberty $(VIEWS_NEGATIVE_LIB) $(VIEWS_NEGATIVE_LIB))
+	@$(call views_expect,value,1,--corner slow --liberty $(VIEWS_NEGATIVE_LIB) $(VIEWS_NEGATIVE)/value.lib)
+	@$(call views_expect,arc,1,--corner slow --liberty $(VIEWS_NEGATIVE_LIB) $(VIEWS_NEGATIVE)/arc.lib)
+	@$(call views_expect,statement,2,--corner slow --liberty $(VIEWS_NEGATIVE_LIB) $(VIEWS_NEGATIVE)/statement.lib)
+	@$(call views_expect,rectangle,1,--lef $(VIEWS_NEGATIVE_LEF) $(VIEWS_NEGATIVE)/rectangle.lef)
+	@echo "views-compare-negative PASS"
