@@ -35,7 +35,7 @@ on the final layouts. The rows of the step count rest on the ECO's layout
 stages, and their release run (``runs/release_1_3.rst``). The rows of
 release 1.4 rest on the credit error ECO of ``top_route_13`` and its
 sign-off (``runs/credit_error_eco.rst``, ``runs/release_1_4.rst``). Every
-row has passed but DR-64. These rows keep a remark:
+row has passed. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -75,10 +75,11 @@ row has passed but DR-64. These rows keep a remark:
 - DR-56: each cluster keeps one tie cell; sign-off's electrical check
   passes with 26 pins on each tie net.
 - DR-64: the held-wire route reroutes exactly the 59 nets that the patch
-  touches, and sign-off's frozen check passes, but on two of the 18 nets
-  that only gain a load the router moved part of the old wiring to reach
-  the new pin, so the row stays open (``signoff/pending``,
-  ``runs/credit_error_eco.rst``).
+  touches, and sign-off's frozen check passes. On two of the 18 nets that
+  only gain a load the router leaves out an old Metal2 minimum-area patch
+  where its branch leaves the via, so the splice lays the old wiring under
+  its route of those nets, and every old shape stays
+  (``runs/credit_error_eco.rst``, route check ``make eco-route-checks``).
 - DR-65: the first patch hung spare buffers on the link's count and
   credit registers, but the nearest spare buffers lay 135 to 324 um away,
   and the top's sign-off setup fell to +0.550 ns. The patch now reads the
@@ -305,7 +306,7 @@ DR-63   serious  At a count of two the partner's buffer is empty, so every    An
                  credit there is spurious; the plan kept 2 + 1 - 1 = 2 with   count becomes two less the flit sent, and both count bits    holding, flit leaving); link
                  no flag when a flit leaves in the same cycle, so a holding   are in the expected set of changed registers.                model rule; make eco-registers
                  partner's two-entry buffer overfills and a flit is dropped.
-DR-64   serious  The project's ECO route destroys the touched nets, routes    The ECO routes in a scratch session from the final DEF with  sign-off frozen (base_layers,  open
+DR-64   serious  The project's ECO route destroys the touched nets, routes    The ECO routes in a scratch session from the final DEF with  sign-off frozen (base_layers,  passed
                  the whole database, adds diodes and refills, which breaks    every other net held as special wiring, splices the new      layers); nets_rerouted against
                  the base layers and moved 1,549 nets in release 1.2.         branches on Metal1 to Metal5, keeps the fill and adds no     the patch's net list
                                                                               diode.

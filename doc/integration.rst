@@ -221,11 +221,32 @@ Release 1.4's top is release 1.3's with new metal on Metal1 to Metal5 only.
 Its abstract and timing models are in ``views/top_credit_error`` and are
 written by ``make handoff-top-credit-error``. Outline, pins, pin order,
 supply taps and every base layer are release 1.3's. ``LINKST`` bits 10 and
-11 are new (``doc/interface.rst``, Registers). The timing seen at the
-ports moves only by what the patch's new loads on the hub registers and
-the link's own decode change inside the block, which
-``runs/credit_error_eco.rst`` and ``runs/release_1_4.rst`` give. The
-views were not compared arc by arc with release 1.3's.
+11 are new (``doc/interface.rst``, Registers).
+
+``make views-compare-credit-error`` compares these views with release
+1.3's, pin by pin and arc by arc, at each corner. Every pin and arc is in
+both, and the LEF's size, pins and pin shapes are equal. About 800 tables a
+corner, all of them output arcs, are written on other load points. In most
+the first point is the port's own load, which moved by at most 0.002 pF
+(``scan_out[1]``), and in a few dozen the model writer chose other
+points. Those tables are read at each other's points by linear
+interpolation. The largest moves
+are:
+
+========================== ============ ============ ============
+table kind                 slow         typ          fast
+========================== ============ ============ ============
+clock to output            0.009 ns     0.005 ns     0.003 ns
+output transition          0.001 ns     0.001 ns     0.001 ns
+input setup and hold       0.036 ns     0.021 ns     0.012 ns
+========================== ============ ============ ============
+
+The clock-to-output figure is ``mesh_s_tx_valid``. The input figure is
+``s_axil_wdata[5]``, whose input buffer net gained 5.3 fF at the slow
+corner from new wiring beside it, and the next largest is 0.017 ns
+(``s_axil_wdata[6]`` and ``mesh_s_rx_flit[5]``). No table moved by more
+than the comparison's bound of 0.05 ns. Chip integration should time the
+top with these views, not release 1.3's.
 
 Views
 -----

@@ -42,6 +42,7 @@ top_route_12        final          n/a      n/a      n/a      0          0      
 top_route_13        final (ECO)    +0.656   0.000    +0.064   0          0         273,201
 credit_error_eco_1  final (ECO)    +0.550   0.000    +0.060   0          0         273,201
 credit_error_eco_2  final (ECO)    +0.644   0.000    +0.062   0          0         273,201
+credit_error_eco_3  final (ECO)    +0.644   0.000    +0.062   0          0         273,201
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
@@ -95,8 +96,9 @@ rows for that reason; the engine of the release is ``engine_route_3`` with
 its ECO (sign-off setup +0.714 ns, hold +0.085 ns), and the top
 ``top_route_13`` with its ECO.
 
-``credit_error_eco_1`` and ``credit_error_eco_2`` are release 1.4's
+``credit_error_eco_1`` to ``credit_error_eco_3`` are release 1.4's
 metal-only ECO on ``top_route_13`` (``credit_error_eco.rst``), the first
-with spare buffers on the link's count and credit registers and the
-second reading the link's own decode; their figures are sign-off's, and
-the release run is ``release_1_4.rst``.
+with spare buffers on the link's count and credit registers, the second
+reading the link's own decode, and the third the second's patch and
+route with every old shape of the branch nets kept in the splice. Their
+figures are sign-off's, and the release run is ``release_1_4.rst``.

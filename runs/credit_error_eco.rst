@@ -112,23 +112,44 @@ and the DEF check against release 1.3's final DEF::
 
     components: PASS (53936 components, name, master, place and orientation)
     held nets: PASS (13939 nets, wires and vias)
-    loads gained: FAIL (18 nets keep their old wires and vias)
-        net3399: old shape ('rect', 'Metal2', False, 1336220, 296565, 1336420, 297085) is gone
-        u_csr_hub.state\[1\]: old shape ('rect', 'Metal2', False, 1353500, 288585, 1353700, 289105) is gone
+    loads gained: PASS (18 nets keep their old wires and vias)
     above Metal5: PASS (signal wires and vias, supply nets and pins)
     new wiring layers: PASS (new wires and vias on Metal5 and below)
     rerouted nets: PASS (59 rerouted, 59 touched)
+    route checks: PASS; 59 rerouted nets
 
 Of the 59 nets, 25 are new, 16 changed their pins and are routed anew, and
-18 only gain a load. On 16 of the 18 the old wiring is kept and a branch
-added. On two (``net3399``, the core reset leaf that the north flag joins,
-and ``u_csr_hub.state[1]``) the router moved part of the old wiring to
-reach the new pin, and the splice takes its whole route for them. This
-misses the rule that a net which only gains a load keeps its wires, and
-stands in ``signoff/pending``. The first patch had four such nets of 24.
-An attempt to hold their old wiring as fixed special wiring of their own
-failed: the router does not count a net's special wiring as its
-connection and left 75 shorts and spacing violations at their pins.
+18 only gain a load. Each of the 18 keeps its old wiring and gets a branch.
+
+Two of the 18 took three attempts. On ``net3399`` (the core reset leaf
+that the north flag joins) and ``u_csr_hub.state[1]`` the router leaves out
+one old shape, a Metal2 minimum-area patch beside a Via2, because its new
+branch leaves the same via on Metal2 and lengthens the wire there. The
+rest of their old wiring is kept as it was.
+
+======= ================================================ ==================================
+attempt what was done                                     result
+======= ================================================ ==================================
+1       splice took the router's whole route of a net     rule missed on 4 of 24 nets (first
+        that lost an old shape                            patch), 2 of 18 (second patch)
+2       old wiring held as the net's own fixed special    75 shorts and spacing violations
+        wiring while routing                              at their pins, because the router
+                                                          does not count a net's special
+                                                          wiring as its connection
+3       splice lays every old element under the           0 DRC, 0 antenna, 0 opens;
+        router's whole route of such a net                loads gained PASS on all 18 nets
+======= ================================================ ==================================
+
+The third is the splice that stands (``credit_error_eco_3``)::
+
+    splice: net3399: the router moved 1 old shapes, kept with its own route: 11 old elements, 13 new
+    splice: u_csr_hub.state\[1\]: the router moved 1 old shapes, kept with its own route: 9 old elements, 12 new
+
+The patch of ``net3399`` lies inside the router's new Metal2 wire. The
+patch of ``u_csr_hub.state[1]`` stands above its via, where release 1.3
+had it, and no other net's wiring is near enough to break a spacing rule,
+as the router's check of the whole spliced top shows. The scratch route
+was the same as the second patch's, byte for byte.
 
 ``make eco-route-negative`` damages copies of the final and the spliced DEF
 and passes only when each fault is reported (PASS; the last case, 1,500 um
