@@ -4,21 +4,30 @@ Release 1.4
 Release 1.4 adds a credit error flag to each mesh link (``LINKST`` bits 10
 and 11) as a metal-only ECO on release 1.3's top. Its engine is release
 1.3's ``engine_route_3`` with its timing ECO, unchanged, and its top is
-``top_route_13`` with the credit error patch ``credit_error_eco_2``
+``top_route_13`` with the credit error patch ``credit_error_eco_3``
 (``runs/credit_error_eco.rst``): 27 spare cells and new wiring on Metal1 to
 Metal5, with every base layer, the fill and the layers from TopVia1 up as
 they were.
 
-The release run checked commit ``cf8752f`` out into an empty folder with
+The release run checked commit ``f913ac6`` out into an empty folder with
 the locked limits beside it and ran ``make signoff``, which rebuilt
 release 1.3's engine and top, signed both off, ran the project's checks on
 them, then made the credit error ECO on the rebuilt top and signed it off
 and checked it. The final netlists and DEFs came out byte for byte equal to
 the working build's (by sha1 prefix: engine ``6ae401124a6b`` and
 ``8005f6867717``, release 1.3's top ``02d421a2dfb9`` and ``556a807877c4``,
-the ECO top ``e528a17d74ab`` and ``575d855fe861``). ``make signoff`` ended with 34 steps passed and one failed,
-``eco_route_checks``, on the two branch nets that ``signoff/pending``
-lists; every other figure equalled the working build's figures below.
+the ECO top ``e528a17d74ab`` and ``f24ccfbb00bc``). ``make signoff`` ended
+with 36 steps passed and none failed, and every figure equalled the
+working build's figures below.
+
+A first release run, of commit ``cf8752f``, ended with 34 steps passed and
+one failed, ``eco_route_checks``: on two of the 18 nets that only gain a
+load the splice had taken the router's route in place of the old wiring,
+which lacked one old Metal2 patch. The third splice (``credit_error_eco_3``,
+``runs/credit_error_eco.rst``) lays the old wiring under the router's
+route of such a net. Its netlist is the same, its DEF differs from the
+first run's in those two nets only (DEF ``575d855fe861`` before), and
+sign-off's figures did not move.
 
 Sign-off
 --------
@@ -38,9 +47,10 @@ Then ``signoff run --release`` on the clean checkout::
 
 The ``--release`` run notes that the kit's extra rules were not run in it,
 as the design has over 10,000 cells; ``make eco-extra-drc`` ran them on the
-ECO top (below and in the release run: drc 3 of 3 passed, 1,175 s).
+ECO top (below and in the release run: drc 3 of 3 passed, 1,066 s).
 
-The working build's whole run with ``--record`` on the ECO top::
+The working build's whole run with ``--record`` on the ECO top of
+``credit_error_eco_3``::
 
     PASS  frozen       9 of 9 items passed
     PASS  drc          3 of 3 items passed
@@ -55,8 +65,10 @@ TopMetal1, TopVia2 and TopMetal2 unchanged.
 Project checks on the ECO top
 -----------------------------
 
-Each was run in the working build on the ECO top that the release run
-rebuilt byte for byte (below), by the make target named.
+Each was run by the make target named, in the release run's
+``make signoff`` on the ECO top of commit ``f913ac6``; the patch, route,
+scan, BIST and four-state checks also ran in the working build on the
+same top and gave the same results.
 
 ================================== ============================================ ===========================
 check                              result                                       target
@@ -68,9 +80,12 @@ flag flops' clock                  0.017 ns slow, 0.005 ns fast from            
 touched ends before / after route  setup +0.654 / +0.652 ns, hold +0.134 /      +0.567 / +0.05 ns after
 (``make eco-timing-routed``)       +0.134 ns (345 ends)
 route checks                       59 of 59 touched nets rerouted, router       exactly the touched nets;
-(``make eco-route-checks``)        0 DRC, 0 antenna, 0 opens; FAIL on two of    branches keep old wiring
-                                   18 branch nets (``signoff/pending``)
+(``make eco-route-checks``)        0 DRC, 0 antenna, 0 opens; 18 of 18 branch   branches keep old wiring
+                                   nets keep every old shape, PASS
 route checks' negative run         PASS, every damaged copy reported            fails on a bad input
+views against release 1.3's        every pin and arc in both, largest move      0.05 ns bound; LEF equal
+(``views-compare-credit-error``)   0.036 ns (``s_axil_wdata[5]`` setup, slow),
+                                   LEF equal; negative run PASS
 scan shift, ``make scan-top-eco``  8 chains of 1,616 and 1,617 flops, each the  same lengths, intact
                                    same chain as release 1.3's, PASS
 memory BIST, ``bist-netlist-eco``  BIST PASS from the port and the register     16 of 16
@@ -88,7 +103,7 @@ IR at 1.25 times, levels added     func 2.14 + 3.20 mV (0.45%), mbist           
                                    62.8% of the limit (TopVia1, VSS), PASS
 design figures                     top utilization 87.12% (cells 273,201 um2)   report
 extra DRC, ``make eco-extra-drc``  drc 3 of 3 passed with the extra rules       run, findings stated
-                                   (1,078 s), no finding
+                                   (1,066 s), no finding
 strict antenna deck                0 markers of 31 rules on the ECO top's GDS   run, findings stated
 spares after the ECO               29 used (27 cells, 2 ties), 655 free         inventory committed
 ================================== ============================================ ===========================
@@ -141,4 +156,4 @@ spares used in the top            0                27
 rerouted nets                     none             59 of 59 touched
 ================================= ================ ================
 
-What is open stands in ``signoff/pending``.
+Nothing stands in ``signoff/pending``.

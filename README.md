@@ -16,7 +16,7 @@ The picture is the routed top of run `top_route_13` with the engines drawn
 as blocks (`make doc-pictures`); `doc/engine_floorplan.rst` shows the
 routed engine, and the floorplan documents show where the spare cells lie.
 
-**Status.** Release 1.4 is built from commit `cf8752f`. It adds a credit
+**Status.** Release 1.4 is built from commit `f913ac6`. It adds a credit
 error flag to each mesh link (`LINKST` bits 10 and 11, `doc/interface.rst`)
 as a metal-only change of release 1.3's top: the engine is release 1.3's,
 and the top is `top_route_13` with a patch of 27 spare cells and new wiring
@@ -27,19 +27,19 @@ unchanged, which sign-off's `frozen` check holds (`doc/plan.rst`, Release
 and `make eco-sources` applies them to a copy. The ECO's layout, sign-off
 and checks are recorded in `runs/credit_error_eco.rst`, and its release run
 in `runs/release_1_4.rst`. A clean checkout of that commit ran `make
-signoff` (34 steps passed, one failed as below), rebuilt every final
-netlist and DEF byte for byte, and `signoff run --release` passed on
-`smc_engine` and `tororo_smc_credit_error`. One item is open
-(`signoff/pending`): on two of the 18 nets that only gain a load, the
-router moved part of the old wiring to reach the new pin instead of adding
-a branch.
+signoff` (every step passed), rebuilt every final netlist and DEF byte for
+byte, and `signoff run --release` passed on `smc_engine` and
+`tororo_smc_credit_error`. Nothing stands in `signoff/pending`. An earlier
+release run, of commit `cf8752f`, missed only the route check, on two nets
+that only gain a load and whose old Metal2 patch the router had left out;
+the splice now keeps every old shape of such a net (`credit_error_eco_3`).
 
 | target, release 1.4 | specification | measured | run |
 |---|---|---|---|
-| top: setup and hold at sign-off | +0.567 and +0.05 ns | +0.644 ns, +0.062 ns | `credit_error_eco_2`, sign-off |
+| top: setup and hold at sign-off | +0.567 and +0.05 ns | +0.644 ns, +0.062 ns | `credit_error_eco_3`, sign-off |
 | flat setup and hold | +0.562 and +0.04 ns | +0.644 ns, +0.061 ns | `make flat-timing-eco` |
 | base layers | `frozen` passes | no cell added, removed, resized or moved; fill, TopMetal1, TopMetal2 and their vias unchanged | sign-off frozen |
-| rerouted nets | exactly the nets the patch touches | 59 of 59 | `make eco-route-checks` |
+| rerouted nets | exactly the nets the patch touches, branches keep their wires | 59 of 59; 18 of 18 branch nets keep every old shape | `make eco-route-checks` |
 | flag flops' clock | within 0.05 ns of `credit_returned`'s | 0.017 ns slow, 0.005 ns fast | `make eco-patch` |
 | engine pins; one clock reference; `cfg_clk` | 0.10 ns inside; 0.10 / 0.07 ns; 0.10 ns | 0.110 ns or more inside; 0.018 / 0.009 ns; 0.048 ns | `make clock-report-eco` |
 | scan, BIST | release 1.3's lengths, intact; 16 of 16 | 8 chains of 1,616 to 1,617, each the same chain; 16 of 16 | `make scan-top-eco`, `bist-netlist-eco` |
@@ -47,6 +47,7 @@ a branch.
 | block power, workload | at most 129.5 mW | 129.13 mW | sign-off |
 | coverage, mutants | 90%; the bars | 99.71% of lines, 99.64% of branches; 30 of 30 | sign-off on the patched RTL |
 | extra DRC, strict antenna deck | run, findings stated | drc passes with the extra rules; 0 markers | `make eco-extra-drc`, `eco-strict-antenna` |
+| views against release 1.3's | timing moved by the ECO's figures and no more | every pin and arc in both, largest move 0.036 ns (an input's setup, slow), LEF pins equal | `make views-compare-credit-error` |
 | sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS and `--release` PASS on `smc_engine` and `tororo_smc_credit_error` | `runs/release_1_4.rst` |
 
 **Release 1.3** is built from commit `bc9e397`. It is a new base
