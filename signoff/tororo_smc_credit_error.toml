@@ -84,9 +84,9 @@ reason = "core reset, synchronized on clk"
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.first_stage", "u_divider_reset.first_stage"]
+to = ["u_divider_reset.first_stage"]
 modes = ["func", "mbist"]
-reason = "configuration reset, synchronized on cfg_clk for the register port and on clk for the divider"
+reason = "configuration reset, synchronized on clk; the register port's stages on cfg_clk take the synchronized reset"
 
 # The chip's TopMetal2 lands on the ten taps: the quarter points of the
 # north bars and the thirds of the south bars.

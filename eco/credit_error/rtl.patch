@@ -1,3 +1,29 @@
+diff -ru a/rtl/smc_clock_div.sv b/rtl/smc_clock_div.sv
+--- a/rtl/smc_clock_div.sv
++++ b/rtl/smc_clock_div.sv
+@@ -4,6 +4,7 @@
+   input  logic clk,
+   input  logic core_reset_n,
+   input  logic cfg_reset_n,
++  input  logic port_reset_n,
+   input  logic test_mode,
+   input  logic scan_en,
+   output logic cfg_clk,
+@@ -14,9 +15,12 @@
+ 
+   // The phase is reset only while both domains are in reset, and its reset
+   // value opens the gate, so either domain alone can be reset without
+-  // stopping or shifting cfg_clk.
++  // stopping or shifting cfg_clk. The register port's own reset
++  // (port_reset_n) comes two cfg_clk edges after the divider's, so the gate
++  // opens only once it has: the port then sees no short cycle on its way
++  // into reset.
+   always_ff @(posedge clk) begin
+-    if (!core_reset_n && !cfg_reset_n) begin
++    if (!core_reset_n && !cfg_reset_n && !port_reset_n) begin
+       phase <= 1'b1;
+     end else begin
+       phase <= !phase;
 diff -ru a/rtl/smc_csr_hub.sv b/rtl/smc_csr_hub.sv
 --- a/rtl/smc_csr_hub.sv
 +++ b/rtl/smc_csr_hub.sv
@@ -30,6 +56,16 @@ diff -ru a/rtl/smc_csr_hub.sv b/rtl/smc_csr_hub.sv
 diff -ru a/rtl/smc_link.sv b/rtl/smc_link.sv
 --- a/rtl/smc_link.sv
 +++ b/rtl/smc_link.sv
+@@ -1,7 +1,7 @@
+ // Bring-up of one mesh link end, for both directions. The receiver reports
+ // up in SYNC and UP, and takes flits in every state but DOWN. The sender
+-// loads two credits when it enters UP and holds none in any other state, so
+-// a partner that resets or is disabled never leaves a count wrong. DOWN,
++// sends only in UP, with a count that starts at two each time it enters UP,
++// so a partner that resets or is disabled never leaves a count wrong. DOWN,
+ // SYNC and DRAIN each last at least eight cycles.
+ 
+ module smc_link
 @@ -27,7 +27,9 @@
  
    output logic partner_up,
@@ -41,37 +77,55 @@ diff -ru a/rtl/smc_link.sv b/rtl/smc_link.sv
  );
  
    typedef enum logic [1:0] {
-@@ -43,6 +45,7 @@
+@@ -43,6 +45,10 @@
    logic partner_was_up;
    logic credit_returned;
    logic [1:0] credits;
++  logic was_up;
++  logic sent_before;
 +  logic credit_spurious;
++  logic credit_counted;
    logic stayed;
  
    // port inputs
-@@ -112,6 +115,12 @@
+@@ -112,15 +118,33 @@
    end
  
    // sender credits
-+  // A partner after a partial reset, or a glitch on its credit wire, can
-+  // return one credit too many. At a full count the partner's buffer is empty
-+  // and no credit is on its way, since the SYNC dwell keeps late credits out
-+  // of UP, so such a credit is dropped here and flagged in LINKST.
-+  assign credit_spurious = credit_returned && credits == 2'(LINK_CREDITS);
++  // A credit counts one cycle after the port but is judged on the cycle it
++  // was seen there. A flit sent in that cycle has already taken its credit,
++  // so that cycle's count is credits + sent_before. A credit at a full count
++  // is spurious, since the partner's buffer is then empty, and is dropped
++  // and flagged. One seen outside UP is ignored. The count runs on through
++  // the cycle that leaves UP, so that a credit seen in the last UP cycle is
++  // judged too.
++  assign credit_spurious = credit_returned && was_up && credits + 2'(sent_before) == 2'(LINK_CREDITS);
++  assign credit_counted = credit_returned && was_up && !credit_spurious;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      was_up <= 1'b0;
++      sent_before <= 1'b0;
++    end else begin
++      was_up <= state == UP;
++      sent_before <= flit_sent;
++    end
++  end
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-       credits <= 2'd0;
-@@ -119,6 +128,8 @@
+-      credits <= 2'd0;
+-    end else if (next_state != UP) begin
        credits <= 2'd0;
      end else if (state != UP) begin
        credits <= 2'(LINK_CREDITS);
-+    end else if (credit_spurious) begin
-+      credits <= 2'(LINK_CREDITS) - 2'(flit_sent);
      end else begin
-       credits <= credits + 2'(credit_returned) - 2'(flit_sent);
+-      credits <= credits + 2'(credit_returned) - 2'(flit_sent);
++      credits <= credits + 2'(credit_counted) - 2'(flit_sent);
      end
-@@ -135,6 +146,14 @@
+   end
+ 
+@@ -135,6 +159,14 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -89,7 +143,28 @@ diff -ru a/rtl/smc_link.sv b/rtl/smc_link.sv
 diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
 --- a/rtl/tororo_smc.sv
 +++ b/rtl/tororo_smc.sv
-@@ -386,6 +386,8 @@
+@@ -119,16 +119,19 @@
+     .clk(clk),
+     .core_reset_n(core_reset_n),
+     .cfg_reset_n(divider_cfg_reset_n),
++    .port_reset_n(cfg_reset_n),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .cfg_clk(cfg_clk),
+     .cfg_phase(cfg_phase)
+   );
+ 
++  // The port leaves reset from the divider's synchronizer, on a cfg_clk edge
++  // once the divider divides, so its first live cycle is a full 15 ns one.
+   smc_reset_sync u_cfg_reset (
+     .clk(cfg_clk),
+     .test_mode(test_mode),
+-    .reset_n_in(cfg_rst_n),
++    .reset_n_in(divider_cfg_reset_n),
+     .reset_n_out(cfg_reset_n)
+   );
+ 
+@@ -386,6 +389,8 @@
    logic [1:0] link_partner_up;
    logic [1:0] link_drop;
    logic [1:0] link_drop_clear;
@@ -98,7 +173,7 @@ diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
  
    smc_link u_link_north (
      .clk(clk),
-@@ -405,7 +407,9 @@
+@@ -405,7 +410,9 @@
      .credits_home(link_credits_home[0]),
      .partner_up(link_partner_up[0]),
      .drop(link_drop[0]),
@@ -109,7 +184,7 @@ diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
    );
  
    smc_link u_link_south (
-@@ -426,7 +430,9 @@
+@@ -426,7 +433,9 @@
      .credits_home(link_credits_home[1]),
      .partner_up(link_partner_up[1]),
      .drop(link_drop[1]),
@@ -120,7 +195,7 @@ diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
    );
  
    // barrier
-@@ -520,6 +526,8 @@
+@@ -520,6 +529,8 @@
      .link_status({link_partner_up[1], mesh_s_rx_up, link_partner_up[0], mesh_n_rx_up}),
      .link_drop(link_drop),
      .link_drop_clear(link_drop_clear),

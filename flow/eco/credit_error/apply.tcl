@@ -119,11 +119,12 @@ foreach item $rewires {
     if {[release_iterm $pin_name] eq "NULL"} {
         utl::error ECO 9 "rewire of $pin_name names no pin"
     }
-    if {[signal_kind $signal] ne "patch"} {
-        utl::error ECO 10 "$pin_name must move to a signal of the patch, not $signal"
-    }
     dict set rewired_pins [plain [eco_pin_name [release_iterm $pin_name]]] $signal
-    dict set rewire_names [plain $pin_name] $signal
+    if {[signal_kind $signal] eq "patch"} {
+        dict set rewire_names [plain $pin_name] $signal
+    } elseif {[signal_kind $signal] eq "release" && [dict get $release_nets $signal] eq [[release_iterm $pin_name] getNet]} {
+        utl::error ECO 10 "$pin_name is on $signal already"
+    }
 }
 
 # Free spares: a gate's output open and its inputs on its cluster's tie net
@@ -161,7 +162,7 @@ foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || $master ni $allowed || $master eq "sg13g2_sdfrbpq_1"} {
         continue
     }
-    if {[dict exists $blocked [$inst getName]]} {
+    if {[dict exists $blocked [$inst getName]] || [$inst getName] in $::env(ECO_SPARE_AVOID)} {
         continue
     }
     set tie [tie_net_of $inst]
@@ -248,6 +249,9 @@ foreach {pin_name signal} $rewire_names {
     dict set weights $signal $::env(ECO_DATA_NET_WEIGHT)
     dict set weights $pin_name $::env(ECO_DATA_NET_WEIGHT)
 }
+foreach signal $::env(ECO_HEAVY_SIGNALS) {
+    dict set weights [plain $signal] $::env(ECO_DATA_NET_WEIGHT)
+}
 proc weight {signal} {
     set signal [plain $signal]
     return [expr {[dict exists $::weights $signal] ? [dict get $::weights $signal] : 1}]
@@ -269,7 +273,9 @@ foreach cell $cells {
     }
 }
 foreach {pin_name signal} $rewired_pins {
-    dict lappend nets $signal [list fixed [eco_pin_place [release_iterm $pin_name]]]
+    if {[signal_kind $signal] eq "patch"} {
+        dict lappend nets $signal [list fixed [eco_pin_place [release_iterm $pin_name]]]
+    }
 }
 
 set place {}
@@ -555,6 +561,7 @@ if {$sync eq "NULL"} {
 }
 set queue [list [list [[$sync findITerm Q] getNet] 0 0]]
 set reset_nets {}
+set reset_loads {}
 set seen {}
 while {[llength $queue]} {
     lassign [lindex $queue 0] net inverted bypassed
@@ -593,19 +600,22 @@ while {[llength $queue]} {
             lappend queue [list $output $inverted 1]
         }
     }
-    if {$bypassed && $inverted && !$on_macro && $loads < $::env(ECO_RESET_FANOUT)} {
+    if {$bypassed && $inverted && !$on_macro && $loads < $::env(ECO_RESET_FANOUT) \
+            && [$net getName] ni $::env(ECO_RESET_AVOID)} {
         lappend reset_nets $net
+        dict set reset_loads [$net getName] $loads
     }
 }
 if {![llength $reset_nets]} {
     utl::error ECO 20 "no net of the core reset's tree is high in reset with room for a load"
 }
+# A net of the tree takes new loads up to the fanout limit.
 set reset_choice {}
-proc nearest_reset {name} {
-    set here [dict get $::place $name]
+proc nearest_reset {here} {
     set best {}
     foreach net $::reset_nets {
-        if {[dict exists $::reset_choice [$net getName]]} {
+        set taken [expr {[dict exists $::reset_choice [$net getName]] ? [llength [dict get $::reset_choice [$net getName]]] : 0}]
+        if {[dict get $::reset_loads [$net getName]] + $taken >= $::env(ECO_RESET_FANOUT)} {
             continue
         }
         foreach point [staying_places $net] {
@@ -677,9 +687,9 @@ foreach cell $cells {
             patch { set net [dict get $patch_nets $signal] }
             release { set net [dict get $release_nets $signal] }
             reset {
-                set choice [nearest_reset $name]
+                set choice [nearest_reset [dict get $place $name]]
                 set net [lindex $choice 0]
-                dict set reset_choice [$net getName] $name
+                dict lappend reset_choice [$net getName] $name
                 lappend reset_used "$name [$net getName] [eco_um [lindex $choice 1]]"
             }
         }
@@ -688,8 +698,21 @@ foreach cell $cells {
     }
     dict set functions $name [join $connections " "]
 }
+# A rewired pin moves to a patch net, a release net or a net of the core
+# reset's tree near it
 foreach {pin_name signal} $rewired_pins {
-    join_pin [release_iterm $pin_name] [dict get $patch_nets $signal]
+    set iterm [release_iterm $pin_name]
+    switch [signal_kind $signal] {
+        patch { set net [dict get $patch_nets $signal] }
+        release { set net [dict get $release_nets $signal] }
+        reset {
+            set choice [nearest_reset [eco_pin_place $iterm]]
+            set net [lindex $choice 0]
+            dict lappend reset_choice [$net getName] $pin_name
+            lappend reset_used "$pin_name [$net getName] [eco_um [lindex $choice 1]]"
+        }
+    }
+    join_pin $iterm $net
 }
 foreach line $reset_used {
     utl::info ECO 23 "core reset for [lindex $line 0]: [lindex $line 1], [lindex $line 2] um away"

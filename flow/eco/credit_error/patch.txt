@@ -29,30 +29,54 @@ gate hub_next_data11        sg13g2_mux2_1  A0 u_csr_hub.hub_rdata[11]$_DFFE_PP_/
 rewire u_csr_hub.hub_rdata[10]$_DFFE_PP_/D hub_next_data10
 rewire u_csr_hub.hub_rdata[11]$_DFFE_PP_/D hub_next_data11
 
-# north link: a credit at a count of two is spurious. The count is cleared
-# whenever the link leaves UP, so a full count is only seen in UP. The count
-# and state flops drive the credit check, so the patch reads the link's own
-# full-count decode and the buffered copy of credit_returned, which have
-# slack to spare, and loads neither.
+# north link: a credit is judged on the count and state of the cycle in
+# which it was at the port. The count of that cycle is credits plus the flit
+# sent in it (sent_before), and the link was UP in it when was_up is set. full is only read together with
+# credit_returned, so its count-of-one term takes the inverted count bit 0
+# from the sum's NAND of credits[0] and credit_returned, and only credits[1]
+# takes a new load. The count and state flops drive the credit check, so
+# the full-count term comes from the link's own decode.
 gate north_returned_n       sg13g2_inv_1   A rebuffer7097/X
-gate north_drop             sg13g2_nor2_1  A north_returned_n B _13525_/Y
+gate north_count_one        sg13g2_nor2_1  A u_link_north.credits[1]$_DFF_P_/Q B _13380_/Y
+gate north_count_two        sg13g2_inv_1   A _13525_/Y
+gate north_full             sg13g2_mux2_1  A0 north_count_two A1 north_count_one S north_sent_before
+gate north_was_up_n         sg13g2_inv_1   A north_was_up
+gate north_up_full_n        sg13g2_nand2_1 A north_was_up B north_full
+gate north_spurious         sg13g2_nor2_1  A north_returned_n B north_up_full_n
+gate north_kept             sg13g2_o21ai_1 A1 north_was_up_n A2 north_full B1 rebuffer7097/X
 
-# north link: the count's next state ends in a NOR3 for bit 0, whose B is
-# the inverted sum bit, and an AOI21 for bit 1, whose A1 is the inverted
-# sum bit; the other inputs hold it at 2 outside UP and at 0 in reset or on
-# leaving UP. At a spurious credit the sum 3 - flit_sent must become
-# 2 - flit_sent. Bit 0 then turns over, so B passes an XOR with the drop,
-# and the inverted bit 1 becomes flit_sent, which B holds at that point, so
-# a mux hands B to A1. The core reset's late path to the flops stays as it
-# was.
-gate north_sum0_n           sg13g2_xor2_1  A u_link_north.credits[0]$_DFF_P_/D<B B north_drop
-gate north_sum1_n           sg13g2_mux2_1  A0 u_link_north.credits[1]$_DFF_P_/D<A1 A1 u_link_north.credits[0]$_DFF_P_/D<B S north_drop
-rewire u_link_north.credits[0]$_DFF_P_/D<B north_sum0_n
-rewire u_link_north.credits[1]$_DFF_P_/D<A1 north_sum1_n
+# north link: UP and flit_sent in the cycle before, cleared in reset. The
+# output register out_valid holds flit_sent too, but its net runs to the
+# north pins on TopMetal1, above the route's layers, so the link takes a
+# register of its own; the inverter sits at flit_sent's wire.
+gate north_was_up_next      sg13g2_nor2_1  A u_link_north.credits[0]$_DFF_P_/D<A B core_reset
+flop north_was_up north_was_up_next u_link_north.state[1]$_DFF_P_ u_link_north.was_up
+gate north_sent_n           sg13g2_inv_1   A u_xbar.g_output[4].u_output.out_valid$_DFF_P_/D
+gate north_sent_next        sg13g2_nor2_1  A north_sent_n B core_reset
+flop north_sent_before north_sent_next u_link_north.credit_returned$_DFF_P_ u_link_north.sent_before
+
+# north link: the count's sum reads credit_returned only through the OR
+# (_07174_) and NAND (_13380_) of it with credits[0], whose outputs feed the
+# sum's NAND (_13381_) and AOI22 (_13385_). Those four inputs now take the
+# same terms of the counted credit, which is credit_returned unless the
+# credit is dropped, when the OR is credits[0] and the NAND is high. The
+# terms come from early registers, ahead of flit_sent, which still arrives
+# last. The OR keeps its load in the credit check. The count's clear was
+# the core reset or the state leaving UP, and is now the core reset alone,
+# so that the count runs on through the last UP cycle.
+gate north_both             sg13g2_inv_1   A _13380_/Y
+gate north_sum_or           sg13g2_mux2_1  A0 north_both A1 _07174_/X S north_kept
+gate north_sum_nand         sg13g2_nand2_1 A north_both B north_kept
+rewire _13381_/A north_sum_or
+rewire _13385_/B1 north_sum_or
+rewire _13381_/B north_sum_nand
+rewire _13385_/A2 north_sum_nand
+rewire u_link_north.credits[0]$_DFF_P_/D<C core_reset
+rewire u_link_north.credits[1]$_DFF_P_/D<B1 core_reset
 
 # north link: sticky flag, cleared by a write of one to LINKST bit 10
 gate north_not_clear        sg13g2_nand2_1 A hub_linkst_write B u_regs.write_data[10]$_DFFE_PP_/Q
-gate north_not_set          sg13g2_a21oi_1 A1 north_flag A2 north_not_clear B1 north_drop
+gate north_not_set          sg13g2_a21oi_1 A1 north_flag A2 north_not_clear B1 north_spurious
 gate north_flag_next        sg13g2_nor2_1  A north_not_set B core_reset
 flop north_flag north_flag_next u_link_north.credit_returned$_DFF_P_ u_link_north.credit_error
 
@@ -60,14 +84,42 @@ flop north_flag north_flag_next u_link_north.credit_returned$_DFF_P_ u_link_nort
 # takes a spare buffer
 tap  south_returned         u_link_south.credit_returned$_DFF_P_/Q
 gate south_returned_n       sg13g2_inv_1   A south_returned
-gate south_drop             sg13g2_nor2_1  A south_returned_n B _13524_/Y
+gate south_count_one        sg13g2_nor2_1  A u_link_south.credits[1]$_DFF_P_/Q B _13372_/Y
+gate south_count_two        sg13g2_inv_1   A _13524_/Y
+gate south_full             sg13g2_mux2_1  A0 south_count_two A1 south_count_one S south_sent_before
+gate south_was_up_n         sg13g2_inv_1   A south_was_up
+gate south_up_full_n        sg13g2_nand2_1 A south_was_up B south_full
+gate south_spurious         sg13g2_nor2_1  A south_returned_n B south_up_full_n
+gate south_kept             sg13g2_o21ai_1 A1 south_was_up_n A2 south_full B1 south_returned
 
-gate south_sum0_n           sg13g2_xor2_1  A u_link_south.credits[0]$_DFF_P_/D<B B south_drop
-gate south_sum1_n           sg13g2_mux2_1  A0 u_link_south.credits[1]$_DFF_P_/D<A1 A1 u_link_south.credits[0]$_DFF_P_/D<B S south_drop
-rewire u_link_south.credits[0]$_DFF_P_/D<B south_sum0_n
-rewire u_link_south.credits[1]$_DFF_P_/D<A1 south_sum1_n
+gate south_was_up_next      sg13g2_nor2_1  A u_link_south.credits[0]$_DFF_P_/D<A B core_reset
+flop south_was_up south_was_up_next u_link_south.state[1]$_DFF_P_ u_link_south.was_up
+gate south_sent_n           sg13g2_inv_1   A u_xbar.g_output[5].u_output.out_valid$_DFF_P_/D
+gate south_sent_next        sg13g2_nor2_1  A south_sent_n B core_reset
+flop south_sent_before south_sent_next u_link_south.state[1]$_DFF_P_ u_link_south.sent_before
+
+gate south_both             sg13g2_inv_1   A _13372_/Y
+gate south_sum_or           sg13g2_mux2_1  A0 south_both A1 _07253_/X S south_kept
+gate south_sum_nand         sg13g2_nand2_1 A south_both B south_kept
+rewire _13373_/A south_sum_or
+rewire _13377_/B1 south_sum_or
+rewire _13373_/B south_sum_nand
+rewire _13377_/A2 south_sum_nand
+rewire u_link_south.credits[0]$_DFF_P_/D<C core_reset
+rewire u_link_south.credits[1]$_DFF_P_/D<B1 core_reset
 
 gate south_not_clear        sg13g2_nand2_1 A hub_linkst_write B u_regs.write_data[11]$_DFFE_PP_/Q
-gate south_not_set          sg13g2_a21oi_1 A1 south_flag A2 south_not_clear B1 south_drop
+gate south_not_set          sg13g2_a21oi_1 A1 south_flag A2 south_not_clear B1 south_spurious
 gate south_flag_next        sg13g2_nor2_1  A south_not_set B core_reset
 flop south_flag south_flag_next u_link_south.credit_returned$_DFF_P_ u_link_south.credit_error
+
+# register port: its reset synchronizer on cfg_clk takes the divider's
+# synchronized reset, the test bypass multiplexer's output, in place of the
+# pin
+rewire u_cfg_reset.first_stage$_DFF_P_/D _13568_/X
+
+# divider: the phase's O21AI holds the gate open while its A1 is low, which
+# is the divider's reset and now the register port's reset (_07152_) too
+gate divider_port_in_reset  sg13g2_nor2_1  A _13568_/X B _07152_/X
+gate divider_port_released  sg13g2_inv_1   A divider_port_in_reset
+rewire _13569_/A1 divider_port_released

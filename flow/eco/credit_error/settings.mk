@@ -6,27 +6,40 @@ export ECO_PATCH = $(ECO_PROJECT)/flow/eco/credit_error/patch.txt
 export ECO_SPARE_CELLS = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 \
     sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_sdfrbpq_1
 
-# Flag flops: spare flops that hang straight on an ungated leaf of the
-# spine's tree. The far spares behind clknet_spare_* are two clock buffers
-# later, and the scan shift into one such flop had held the top's hold to
-# +0.047 ns. Each flag's clock must arrive within the limit of its link's
-# credit_returned register at the slow and the fast corner alike.
+# Patch flops (the links' flags and was_up): spare flops that hang straight
+# on an ungated leaf of the spine's tree. The far spares behind
+# clknet_spare_* are two clock buffers later, and the scan shift into one
+# such flop had held the top's hold to +0.047 ns. Each flop's clock must
+# arrive within the limit of its anchor, a register of its link, at the slow
+# and the fast corner alike.
 export ECO_FLAG_FLOPS = spare_s13_flop_1 spare_s13_flop_2 spare_s20_flop_1 spare_s20_flop_2 \
     spare_s15_flop_1 spare_s15_flop_2 spare_s03_flop_1 spare_s03_flop_2 \
     spare_s11_flop_1 spare_s11_flop_2
 export ECO_FLAG_CLOCK_LIMIT = 0.05
 
-# A flag flop is chosen only within 0.03 ns of its anchor on the release's
+# A patch flop is chosen only within 0.03 ns of its anchor on the release's
 # extraction, which leaves 0.02 ns of the limit to the route and to
 # sign-off's own extraction. Of the flops so near, the one that gives the
 # patch the least wire is taken.
 export ECO_FLAG_CLOCK_AIM = 0.03
 
-# Core reset: the flags take it from a net of the tree behind the test
+# Core reset: the patch takes it from a net of the tree behind the test
 # bypass mux of this synchronizer, which every link register reads. A net
 # of the tree is used only below the Liberty fanout limit of 8.
 export ECO_RESET_SYNCHRONIZER = u_core_reset.second_stage$$_DFF_P_
 export ECO_RESET_FANOUT = 8
+
+# Reset nets that take no new load. net3382 runs on Metal4 a long way before
+# it reaches Metal5, and a spare gate on it broke the antenna rule on Metal4
+# (cumulative ratio 259 against 200), which the router cannot mend on wires
+# that it must keep.
+export ECO_RESET_AVOID = net3382
+
+# Spares that the route showed shut in although the access trial, which
+# joins a cluster's outputs in pairs, found them clear: the output of
+# spare_s19_nand2_2 shorted with u_xbar.g_output[4].u_output.last_grant[2]
+# on Metal2 in every route that took it.
+export ECO_SPARE_AVOID = spare_s19_nand2_2
 
 # Spare choice: a patch cell takes the free spare of its type that gives its
 # nets the least wire, then every cell is tried again at every free spare
@@ -39,6 +52,11 @@ export ECO_PLACE_ROUNDS = 20
 # away and its end lost 2.6 ns, so these nets, and the new ones that feed
 # the rewired pins, count eight times.
 export ECO_DATA_NET_WEIGHT = 8
+
+# A branch on a link's count bit 1 counts as much: the count flops drive the
+# credit check, and a branch of 200 um on the south bit forced the router to
+# move its old wiring at the flop.
+export ECO_HEAVY_SIGNALS = u_link_north.credits[1]$$_DFF_P_/Q u_link_south.credits[1]$$_DFF_P_/Q
 
 # Timing before the route, on sign-off's extraction corners: the release's
 # extraction times 1.12 at the slow corner and 0.88 at the fast one. New and
