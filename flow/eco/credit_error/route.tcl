@@ -58,6 +58,9 @@ foreach net $routed {
     }
 }
 puts "route check: [llength $antennas] touched nets with antenna violations [join $antennas {, }]"
+foreach name $antennas {
+    check_antennas -net $name -verbose
+}
 if {[llength $violations] || [llength $antennas]} {
     error "the route of the touched nets is not clean"
 }

@@ -381,6 +381,84 @@ def command_plan(arguments):
 
 # splice: the scratch session's wiring of the touched nets into the patched DEF
 
+def boxes(shape, layers):
+    """Layer and box of each metal that a shape covers, wires as their
+    centre lines and vias as a point on both metals."""
+    if shape[0] == "via":
+        cut_layers = layers.via(shape[1])
+        return [(layer, shape[2], shape[3], shape[2], shape[3]) for layer in (cut_layers[0], cut_layers[-1])]
+    kind, layer, taper, x1, y1, x2, y2 = shape
+    return [(layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))]
+
+
+def touching(first, second, margin=0):
+    return any(a[0] == b[0] and a[1] - margin <= b[3] and b[1] - margin <= a[3]
+               and a[2] - margin <= b[4] and b[2] - margin <= a[4]
+               for a in first for b in second)
+
+
+def read_new_pins(path):
+    """Places of the pins that joined each touched net, from the patch's
+    table of touched pins."""
+    pins = collections.defaultdict(list)
+    for line in read_list(path):
+        name, kind, instance, pin, direction, cell, x, y, added = line.split("\t")
+        if added == "1":
+            pins[name].append((f"{instance}/{pin}", int(x), int(y)))
+    return pins
+
+
+def branch_paths(name, old, routed, new_pins, layers, reach):
+    """The router's elements that join each new pin to the old wiring, along
+    the fewest elements, or None where a pin cannot be told. A route that
+    also runs a second way along the old wiring would close a loop with it."""
+    element_boxes = [[box for shape in shapes(element, layers) for box in boxes(shape, layers)]
+                     for element in routed]
+    joined = [box for element in old for shape in shapes(element, layers) for box in boxes(shape, layers)]
+    neighbours = [[other for other in range(len(routed))
+                   if other != index and touching(element_boxes[index], element_boxes[other])]
+                  for index in range(len(routed))]
+    kept = []
+    for pin, x, y in new_pins:
+        near = [(min(abs(box[1] - x) + abs(box[2] - y) for box in element_boxes[index] if box[0] == "Metal1"), index)
+                for index in range(len(routed)) if any(box[0] == "Metal1" for box in element_boxes[index])]
+        near = [item for item in near if item[0] <= reach]
+        if not near:
+            print(f"splice: {name}: no element of the router's route reaches {pin}")
+            return None
+        start = min(near)[1]
+        previous = {start: None}
+        queue = collections.deque([start])
+        end = None
+        while queue:
+            index = queue.popleft()
+            if touching(element_boxes[index], joined):
+                end = index
+                break
+            for other in neighbours[index]:
+                if other not in previous:
+                    previous[other] = index
+                    queue.append(other)
+        if end is None:
+            print(f"splice: {name}: the router's route does not join {pin} to the old wiring")
+            return None
+        index = end
+        while index is not None:
+            if index not in kept:
+                kept.append(index)
+                joined.extend(element_boxes[index])
+            index = previous[index]
+
+    # minimum-area patches of the router beside the paths' vias and wires,
+    # which metal of half a wire's width or a via's enclosure reaches
+    path_boxes = [box for index in kept for box in element_boxes[index]]
+    for index, element in enumerate(routed):
+        if index not in kept and all(shape[0] == "rect" for shape in shapes(element, layers)) \
+                and touching(element_boxes[index], path_boxes, margin=200):
+            kept.append(index)
+    return [routed[index] for index in sorted(kept)]
+
+
 def net_statement(name, body, elements):
     match = re.search(r"\s\+ ROUTED\s", body)
     header = (body[:match.start()] if match else body.rstrip().rstrip(";")).rstrip()
@@ -397,6 +475,7 @@ def command_splice(arguments):
     layers.add_def_vias(patched)
     layers.add_def_vias(scratch)
     plan = [line.split("\t") for line in read_list(arguments.plan)]
+    new_pins = read_new_pins(arguments.places)
     if set(scratch.statements["VIAS"]) - set(patched.statements["VIAS"]):
         fail("the scratch session made vias that the patched DEF does not define")
 
@@ -418,12 +497,21 @@ def command_splice(arguments):
             elements = old + branch
             moved = covered(old_shapes, net_shapes(routed, layers))
             if moved:
-                # The router dropped or moved some old shapes, mostly a
-                # minimum-area patch once its branch lengthened the wire at
-                # the via. Its own route of the net is whole, so the old
-                # wiring is laid under it as it was, and the final design
-                # rule check judges the pair.
-                print(f"splice: {name}: the router moved {len(moved)} old shapes, kept with its own route: "
+                # The router dropped or moved some old shapes, a minimum-area
+                # patch once its branch lengthened the wire at the via, or a
+                # stretch near a pin that it reached another way. The old
+                # wiring stays as it was, and of the router's route only the
+                # elements that join each new pin to it are laid over it, so
+                # that no second way closes a loop. The final design rule
+                # check judges the pair.
+                paths = branch_paths(name, old, [element for element in routed.elements
+                                                 if covered(collections.Counter(shapes(element, layers)), old_shapes)],
+                                     new_pins.get(name, []), layers, arguments.pin_reach)
+                if paths is not None:
+                    branch = paths
+                    elements = old + branch
+                print(f"splice: {name}: the router moved {len(moved)} old shapes, kept with "
+                      f"{'the paths to its new pins' if paths is not None else 'its own route'}: "
                       f"{len(old)} old elements, {len(branch)} new")
             else:
                 print(f"splice: {name}: {len(old)} old elements kept, {len(branch)} new")
@@ -654,6 +742,8 @@ def main():
     splice.add_argument("--scratch", required=True)
     splice.add_argument("--plan", required=True)
     splice.add_argument("--tech-lef", required=True)
+    splice.add_argument("--places", required=True)
+    splice.add_argument("--pin-reach", type=int, default=2000)
     splice.add_argument("--output", required=True)
     check = commands.add_parser("check")
     check.add_argument("--release", required=True)
