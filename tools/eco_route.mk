@@ -13,6 +13,7 @@ ECO_ROUTE_SCRIPTS = $(ECO_ROUTE_PROJECT)/flow/eco/credit_error
 ECO_ROUTE_BUILD = $(ECO_ROUTE_PROJECT)/build/eco/credit_error
 ECO_ROUTE_PATCH_DEF ?= $(ECO_ROUTE_BUILD)/layout/1_patch.def
 ECO_ROUTE_TOUCHED ?= $(ECO_ROUTE_BUILD)/layout/touched_nets.tsv
+ECO_ROUTE_PLACES ?= $(ECO_ROUTE_BUILD)/layout/touched_places.tsv
 ECO_ROUTE_WORK ?= $(ECO_ROUTE_BUILD)/route
 ECO_ROUTE_VARIANT ?= credit_error
 ECO_ROUTE_FINAL ?= $(ECO_ROUTE_BUILD)/final
@@ -60,13 +61,35 @@ $(ECO_ROUTE_WORK)/scratch.def: $(ECO_ROUTE_WORK)/plan.tsv $(ECO_ROUTE_SCRIPTS)/r
 
 $(ECO_ROUTE_WORK)/spliced.def: $(ECO_ROUTE_WORK)/scratch.def $(ECO_ROUTE_SCRIPTS)/route_def.py
 	$(ECO_ROUTE_DEF_TOOL) splice --patched $(ECO_ROUTE_PATCH_DEF) --scratch $< --plan $(ECO_ROUTE_WORK)/plan.tsv \
-	    --tech-lef $(ECO_ROUTE_TECH_LEF) --output $@.part > $(ECO_ROUTE_WORK)/splice.log
+	    --tech-lef $(ECO_ROUTE_TECH_LEF) --places $(ECO_ROUTE_PLACES) --output $@.part > $(ECO_ROUTE_WORK)/splice.log
 	tail -1 $(ECO_ROUTE_WORK)/splice.log
 	mv $@.part $@
 
+# New nets that run into kept wiring are routed again with every other net
+# held, and spliced once more
+$(ECO_ROUTE_WORK)/conflicts.tsv: $(ECO_ROUTE_WORK)/spliced.def $(ECO_ROUTE_SCRIPTS)/route_conflicts.tcl $(ECO_ROUTE_COMMON)
+	rm -f $@
+	$(call eco_route_session,$(ECO_ROUTE_WORK)/conflicts.log,route_conflicts.tcl, \
+	    ECO_ROUTE_SPLICED_DEF=$< ECO_ROUTE_PLAN=$(ECO_ROUTE_WORK)/plan.tsv ECO_ROUTE_CONFLICT_PLAN=$@)
+	grep -h '^conflicts' $(ECO_ROUTE_WORK)/conflicts.log
+
+$(ECO_ROUTE_WORK)/respliced.def: $(ECO_ROUTE_WORK)/conflicts.tsv $(ECO_ROUTE_SCRIPTS)/route.tcl $(ECO_ROUTE_SCRIPTS)/route_def.py
+	rm -f $@ $(ECO_ROUTE_WORK)/rescratch.def
+	if grep -qv '^#' $<; then \
+	    $(call eco_route_session,$(ECO_ROUTE_WORK)/reroute.log,route.tcl, \
+	        ECO_ROUTE_PATCH_DEF=$(ECO_ROUTE_WORK)/spliced.def ECO_ROUTE_PLAN=$< \
+	        ECO_ROUTE_SCRATCH_DEF=$(ECO_ROUTE_WORK)/rescratch.def) && \
+	    grep -h -e '^held nets' -e '^touched nets' -e '^route check' $(ECO_ROUTE_WORK)/reroute.log && \
+	    $(ECO_ROUTE_DEF_TOOL) splice --patched $(ECO_ROUTE_WORK)/spliced.def --scratch $(ECO_ROUTE_WORK)/rescratch.def \
+	        --plan $< --tech-lef $(ECO_ROUTE_TECH_LEF) --places $(ECO_ROUTE_PLACES) --output $@.part \
+	        > $(ECO_ROUTE_WORK)/resplice.log && tail -1 $(ECO_ROUTE_WORK)/resplice.log && mv $@.part $@; \
+	else \
+	    cp $(ECO_ROUTE_WORK)/spliced.def $@; \
+	fi
+
 # The router's checks on the whole spliced top, then the database of the
 # fill stage of the ECO's variant, with release 1.3's constraints
-$(ECO_ROUTE_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_WORK)/spliced.def $(ECO_ROUTE_SCRIPTS)/route_final.tcl $(ECO_ROUTE_COMMON)
+$(ECO_ROUTE_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_WORK)/respliced.def $(ECO_ROUTE_SCRIPTS)/route_final.tcl $(ECO_ROUTE_COMMON)
 	mkdir -p $(ECO_ROUTE_RESULTS)
 	rm -f $@
 	$(call eco_route_session,$(ECO_ROUTE_WORK)/final.log,route_final.tcl, \
