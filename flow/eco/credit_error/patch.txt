@@ -31,11 +31,12 @@ rewire u_csr_hub.hub_rdata[11]$_DFFE_PP_/D hub_next_data11
 
 # north link: a credit is judged on the count and state of the cycle in
 # which it was at the port. The count of that cycle is credits plus the flit
-# sent in it (sent_before), and the link was UP in it when was_up is set. full is only read together with
-# credit_returned, so its count-of-one term takes the inverted count bit 0
-# from the sum's NAND of credits[0] and credit_returned, and only credits[1]
-# takes a new load. The count and state flops drive the credit check, so
-# the full-count term comes from the link's own decode.
+# sent in it (sent_before), and the link was UP in it when was_up is set.
+# full is only read together with credit_returned, so its count-of-one term
+# takes the inverted count bit 0 from the sum's NAND of credits[0] and
+# credit_returned, and the count-of-two term is the link's own decode. The
+# count flops drive the credit check, so each takes one new load only, a
+# spare beside it.
 gate north_returned_n       sg13g2_inv_1   A rebuffer7097/X
 gate north_count_one        sg13g2_nor2_1  A u_link_north.credits[1]$_DFF_P_/Q B _13380_/Y
 gate north_count_two        sg13g2_inv_1   A _13525_/Y
@@ -58,14 +59,17 @@ flop north_sent_before north_sent_next u_link_north.credit_returned$_DFF_P_ u_li
 # north link: the count's sum reads credit_returned only through the OR
 # (_07174_) and NAND (_13380_) of it with credits[0], whose outputs feed the
 # sum's NAND (_13381_) and AOI22 (_13385_). Those four inputs now take the
-# same terms of the counted credit, which is credit_returned unless the
-# credit is dropped, when the OR is credits[0] and the NAND is high. The
-# terms come from early registers, ahead of flit_sent, which still arrives
-# last. The OR keeps its load in the credit check. The count's clear was
-# the core reset or the state leaving UP, and is now the core reset alone,
-# so that the count runs on through the last UP cycle.
+# same terms of the counted credit, credit_returned unless the credit is
+# dropped. The terms come from early registers, ahead of flit_sent, which
+# still arrives last. The OR ends the credit check's path into the
+# crossbar's arbiter, so the new OR is built from credits[0] and takes no
+# load from it. The count's clear was the core reset or the state leaving
+# UP, and is now the core reset alone, so that the count runs on through
+# the last UP cycle.
 gate north_both             sg13g2_inv_1   A _13380_/Y
-gate north_sum_or           sg13g2_mux2_1  A0 north_both A1 _07174_/X S north_kept
+gate north_count0_n         sg13g2_inv_1   A u_link_north.credits[0]$_DFF_P_/Q
+gate north_counted_n        sg13g2_nand2_1 A rebuffer7097/X B north_kept
+gate north_sum_or           sg13g2_nand2_1 A north_count0_n B north_counted_n
 gate north_sum_nand         sg13g2_nand2_1 A north_both B north_kept
 rewire _13381_/A north_sum_or
 rewire _13385_/B1 north_sum_or
@@ -99,7 +103,9 @@ gate south_sent_next        sg13g2_nor2_1  A south_sent_n B core_reset
 flop south_sent_before south_sent_next u_link_south.state[1]$_DFF_P_ u_link_south.sent_before
 
 gate south_both             sg13g2_inv_1   A _13372_/Y
-gate south_sum_or           sg13g2_mux2_1  A0 south_both A1 _07253_/X S south_kept
+gate south_count0_n         sg13g2_inv_1   A u_link_south.credits[0]$_DFF_P_/Q
+gate south_counted_n        sg13g2_nand2_1 A south_returned B south_kept
+gate south_sum_or           sg13g2_nand2_1 A south_count0_n B south_counted_n
 gate south_sum_nand         sg13g2_nand2_1 A south_both B south_kept
 rewire _13373_/A south_sum_or
 rewire _13377_/B1 south_sum_or

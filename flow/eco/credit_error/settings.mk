@@ -53,10 +53,24 @@ export ECO_PLACE_ROUNDS = 20
 # the rewired pins, count eight times.
 export ECO_DATA_NET_WEIGHT = 8
 
-# A branch on a link's count bit 1 counts as much: the count flops drive the
-# credit check, and a branch of 200 um on the south bit forced the router to
-# move its old wiring at the flop.
-export ECO_HEAVY_SIGNALS = u_link_north.credits[1]$$_DFF_P_/Q u_link_south.credits[1]$$_DFF_P_/Q
+# Nets that count as much. A branch on a link's count bits: the count flops
+# drive the credit check, and a branch of 200 um on the south bit forced the
+# router to move its old wiring at the flop. The nets of each link's own
+# logic: the chain from credit_returned through the full-count term to the
+# count's sum runs eight cells deep in drive-1 spares, and with every net
+# counted alike the route spread it over clusters 500 um apart, which left
+# the north flag +0.017 ns and the north count +0.327 ns after the route.
+# The branch on flit_sent (out_valid's D) counts as much too, since that
+# net ends the arbiter's paths into the output flit registers. Only the
+# flag's clear from the hub, the flag's way back to the hub's read data and
+# the register behind flit_sent may run long.
+ECO_LINK_NETS = returned returned_n count_one count_two full was_up was_up_n up_full_n spurious kept \
+    both count0_n counted_n sum_or sum_nand not_set flag_next sent_before was_up_next
+export ECO_HEAVY_SIGNALS = u_link_north.credits[1]$$_DFF_P_/Q u_link_south.credits[1]$$_DFF_P_/Q \
+    u_link_north.credits[0]$$_DFF_P_/Q u_link_south.credits[0]$$_DFF_P_/Q \
+    rebuffer7097/X _13380_/Y _13372_/Y _13525_/Y _13524_/Y \
+    u_xbar.g_output[4].u_output.out_valid$$_DFF_P_/D u_xbar.g_output[5].u_output.out_valid$$_DFF_P_/D \
+    $(addprefix north_,$(ECO_LINK_NETS)) $(addprefix south_,$(ECO_LINK_NETS))
 
 # Timing before the route, on sign-off's extraction corners: the release's
 # extraction times 1.12 at the slow corner and 0.88 at the fast one. New and
