@@ -1,29 +1,3 @@
-diff -ru a/rtl/smc_clock_div.sv b/rtl/smc_clock_div.sv
---- a/rtl/smc_clock_div.sv
-+++ b/rtl/smc_clock_div.sv
-@@ -4,6 +4,7 @@
-   input  logic clk,
-   input  logic core_reset_n,
-   input  logic cfg_reset_n,
-+  input  logic port_reset_n,
-   input  logic test_mode,
-   input  logic scan_en,
-   output logic cfg_clk,
-@@ -14,9 +15,12 @@
- 
-   // The phase is reset only while both domains are in reset, and its reset
-   // value opens the gate, so either domain alone can be reset without
--  // stopping or shifting cfg_clk.
-+  // stopping or shifting cfg_clk. The register port's own reset
-+  // (port_reset_n) comes two cfg_clk edges after the divider's, so the gate
-+  // opens only once it has: the port then sees no short cycle on its way
-+  // into reset.
-   always_ff @(posedge clk) begin
--    if (!core_reset_n && !cfg_reset_n) begin
-+    if (!core_reset_n && !cfg_reset_n && !port_reset_n) begin
-       phase <= 1'b1;
-     end else begin
-       phase <= !phase;
 diff -ru a/rtl/smc_csr_hub.sv b/rtl/smc_csr_hub.sv
 --- a/rtl/smc_csr_hub.sv
 +++ b/rtl/smc_csr_hub.sv
@@ -140,31 +114,106 @@ diff -ru a/rtl/smc_link.sv b/rtl/smc_link.sv
        rx_credit <= 1'b0;
        drop <= 1'b0;
      end else begin
+diff -ru a/rtl/smc_reset_sync.sv b/rtl/smc_reset_sync.sv
+--- a/rtl/smc_reset_sync.sv
++++ b/rtl/smc_reset_sync.sv
+@@ -1,22 +1,35 @@
+ // Two-stage reset synchronizer, bypassed in test mode
+ 
+-module smc_reset_sync (
++module smc_reset_sync #(
++  parameter bit RETIME = 1'b0
++) (
+   input  logic clk,
+   input  logic test_mode,
+   input  logic reset_n_in,
+-  output logic reset_n_out
++  input  logic synchronous_n_in,
++  output logic reset_n_out,
++  output logic synchronized_n
+ );
+ 
+   logic first_stage;
+   logic second_stage;
+ 
+   // Both edges of the reset pass through the two stages, because the clock
+-  // always runs and the reset tree must then be a timed path.
++  // always runs and the reset tree must then be a timed path. With RETIME
++  // the stages take synchronous_n_in, a reset already synchronized to a
++  // clock that this one is divided from: it then asserts at the first edge
++  // and releases at the second. The test bypass still takes the pin.
+   always_ff @(posedge clk) begin
+-    first_stage <= reset_n_in;
+-    second_stage <= first_stage;
++    if (RETIME) begin
++      first_stage <= synchronous_n_in;
++      second_stage <= first_stage && synchronous_n_in;
++    end else begin
++      first_stage <= reset_n_in;
++      second_stage <= first_stage;
++    end
+   end
+ 
+   assign reset_n_out = test_mode ? reset_n_in : second_stage;
++  assign synchronized_n = second_stage;
+ 
+ endmodule
 diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
 --- a/rtl/tororo_smc.sv
 +++ b/rtl/tororo_smc.sv
-@@ -119,16 +119,19 @@
+@@ -97,13 +97,16 @@
+   logic core_reset_n;
+   logic cfg_reset_n;
+   logic divider_cfg_reset_n;
++  logic divider_synchronized_n;
+   logic cfg_clk;
+ 
+   smc_reset_sync u_core_reset (
      .clk(clk),
-     .core_reset_n(core_reset_n),
-     .cfg_reset_n(divider_cfg_reset_n),
-+    .port_reset_n(cfg_reset_n),
      .test_mode(test_mode),
-     .scan_en(scan_en),
-     .cfg_clk(cfg_clk),
+     .reset_n_in(rst_n),
+-    .reset_n_out(core_reset_n)
++    .synchronous_n_in(1'b1),
++    .reset_n_out(core_reset_n),
++    .synchronized_n()
+   );
+ 
+   // The divider sees the configuration reset on clk, so the divider can
+@@ -112,7 +115,9 @@
+     .clk(clk),
+     .test_mode(test_mode),
+     .reset_n_in(cfg_rst_n),
+-    .reset_n_out(divider_cfg_reset_n)
++    .synchronous_n_in(1'b1),
++    .reset_n_out(divider_cfg_reset_n),
++    .synchronized_n(divider_synchronized_n)
+   );
+ 
+   smc_clock_div u_clock_div (
+@@ -125,11 +130,20 @@
      .cfg_phase(cfg_phase)
    );
  
-+  // The port leaves reset from the divider's synchronizer, on a cfg_clk edge
-+  // once the divider divides, so its first live cycle is a full 15 ns one.
-   smc_reset_sync u_cfg_reset (
+-  smc_reset_sync u_cfg_reset (
++  // The register port retimes the divider's synchronized reset on cfg_clk,
++  // so one synchronizer decides the release. The port enters reset at the
++  // first cfg_clk edge, before the divider can hold cfg_clk open, and
++  // leaves it at the second, once the divider divides again, so no cfg_clk
++  // edge of a short cycle finds the port live.
++  smc_reset_sync #(
++    .RETIME(1'b1)
++  ) u_cfg_reset (
      .clk(cfg_clk),
      .test_mode(test_mode),
--    .reset_n_in(cfg_rst_n),
-+    .reset_n_in(divider_cfg_reset_n),
-     .reset_n_out(cfg_reset_n)
+     .reset_n_in(cfg_rst_n),
+-    .reset_n_out(cfg_reset_n)
++    .synchronous_n_in(divider_synchronized_n),
++    .reset_n_out(cfg_reset_n),
++    .synchronized_n()
    );
  
-@@ -386,6 +389,8 @@
+   // engine connections
+@@ -386,6 +400,8 @@
    logic [1:0] link_partner_up;
    logic [1:0] link_drop;
    logic [1:0] link_drop_clear;
@@ -173,7 +222,7 @@ diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
  
    smc_link u_link_north (
      .clk(clk),
-@@ -405,7 +410,9 @@
+@@ -405,7 +421,9 @@
      .credits_home(link_credits_home[0]),
      .partner_up(link_partner_up[0]),
      .drop(link_drop[0]),
@@ -184,7 +233,7 @@ diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
    );
  
    smc_link u_link_south (
-@@ -426,7 +433,9 @@
+@@ -426,7 +444,9 @@
      .credits_home(link_credits_home[1]),
      .partner_up(link_partner_up[1]),
      .drop(link_drop[1]),
@@ -195,7 +244,7 @@ diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
    );
  
    // barrier
-@@ -520,6 +529,8 @@
+@@ -520,6 +540,8 @@
      .link_status({link_partner_up[1], mesh_s_rx_up, link_partner_up[0], mesh_n_rx_up}),
      .link_drop(link_drop),
      .link_drop_clear(link_drop_clear),

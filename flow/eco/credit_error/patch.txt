@@ -119,13 +119,11 @@ gate south_not_set          sg13g2_a21oi_1 A1 south_flag A2 south_not_clear B1 s
 gate south_flag_next        sg13g2_nor2_1  A south_not_set B core_reset
 flop south_flag south_flag_next u_link_south.credit_returned$_DFF_P_ u_link_south.credit_error
 
-# register port: its reset synchronizer on cfg_clk takes the divider's
-# synchronized reset, the test bypass multiplexer's output, in place of the
-# pin
-rewire u_cfg_reset.first_stage$_DFF_P_/D _13568_/X
-
-# divider: the phase's O21AI holds the gate open while its A1 is low, which
-# is the divider's reset and now the register port's reset (_07152_) too
-gate divider_port_in_reset  sg13g2_nor2_1  A _13568_/X B _07152_/X
-gate divider_port_released  sg13g2_inv_1   A divider_port_in_reset
-rewire _13569_/A1 divider_port_released
+# register port: its reset synchronizer on cfg_clk retimes the divider
+# synchronizer's second stage in place of the pin, which the test bypass
+# multiplexer still takes. The second stage also takes it, so that the port
+# enters reset at the first cfg_clk edge and leaves it at the second.
+rewire u_cfg_reset.first_stage$_DFF_P_/D u_divider_reset.second_stage$_DFF_P_/Q
+gate port_reset_both_n      sg13g2_nand2_1 A u_cfg_reset.first_stage$_DFF_P_/Q B u_divider_reset.second_stage$_DFF_P_/Q
+gate port_reset_both        sg13g2_inv_1   A port_reset_both_n
+rewire u_cfg_reset.second_stage$_DFF_P_/D port_reset_both

@@ -9,4 +9,4 @@ new u_link_north.sent_before
 new u_link_south.sent_before
 changed u_csr_hub.hub_rdata[11:10]
 changed u_cfg_reset.first_stage
-changed u_clock_div.phase
+changed u_cfg_reset.second_stage
