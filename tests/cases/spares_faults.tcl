@@ -2,8 +2,9 @@
 # make top-spares-negative). The check must report every fault:
 #   - the cluster nearest the middle of the core is removed, so the cells
 #     around it are out of reach;
-#   - the next cluster loses its XOR, gets an inverter output connected, a
-#     NAND without dont_touch and a flop with it.
+#   - the next cluster with a free inverter loses its XOR, gets that
+#     inverter's output connected, a NAND without dont_touch and a flop
+#     with it.
 # Seen to fail on the final layouts of runs engine_spares_1 (cluster e25
 # removed, 29 cells out of reach, the farthest 116.0 um from a cluster) and
 # top_spares_1 (s23 removed, 122 cells, 149.9 um), each time with the four
@@ -29,7 +30,23 @@ dict for {cluster insts} $clusters {
 }
 set ranked [lsort -real -index 0 $ranked]
 set removed [lindex $ranked 0 1]
-set damaged [lindex $ranked 1 1]
+
+# The damaged cluster is the next one with an inverter that the layout
+# leaves free, since an ECO may have used the nearest ones.
+set damaged {}
+foreach item [lrange $ranked 1 end] {
+    foreach inst [dict get $clusters [lindex $item 1]] {
+        if {[regexp {_inv_[0-9]+$} [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+            set damaged [lindex $item 1]
+            set inverter $inst
+            break
+        }
+    }
+    if {$damaged ne ""} break
+}
+if {$damaged eq ""} {
+    error "no cluster has a free inverter to damage"
+}
 puts "faults: cluster $removed removed, cluster $damaged damaged"
 
 # The database refuses to change a dont_touch cell or net, so the flags
@@ -51,7 +68,6 @@ foreach inst [dict get $clusters $removed] {
     odb::dbInst_destroy $inst
 }
 odb::dbInst_destroy [$block findInst "spare_${damaged}_xor2_1"]
-set inverter [$block findInst "spare_${damaged}_inv_1"]
 [$inverter findITerm Y] connect [odb::dbNet_create $block "spare_${damaged}_fault"]
 foreach inst $kept {
     $inst setDoNotTouch 1
