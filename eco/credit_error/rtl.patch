@@ -114,6 +114,28 @@ diff -ru a/rtl/smc_link.sv b/rtl/smc_link.sv
        rx_credit <= 1'b0;
        drop <= 1'b0;
      end else begin
+diff -ru a/rtl/smc_mbist.sv b/rtl/smc_mbist.sv
+--- a/rtl/smc_mbist.sv
++++ b/rtl/smc_mbist.sv
+@@ -53,13 +53,17 @@
+   // start
+   logic start;
+ 
++  // A rise of mbist_mode is judged on the cycle in which it was sampled, one
++  // cycle before it acts here. A rise sampled at the edge that ends a run
++  // found the run in progress and is ignored, as a BISTC write in that cycle
++  // is, so mode_before also holds a run of the cycle before.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       mode_seen <= 1'b0;
+       mode_before <= 1'b0;
+     end else begin
+       mode_seen <= mbist_mode;
+-      mode_before <= mode_seen;
++      mode_before <= mode_seen || running;
+     end
+   end
+ 
 diff -ru a/rtl/smc_reset_sync.sv b/rtl/smc_reset_sync.sv
 --- a/rtl/smc_reset_sync.sv
 +++ b/rtl/smc_reset_sync.sv
