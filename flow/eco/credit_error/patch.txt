@@ -130,7 +130,7 @@ rewire u_cfg_reset.second_stage$_DFF_P_/D port_reset_both
 
 # BIST controller: a rise of mbist_mode is judged against the run of the
 # cycle in which it was sampled, so mode_before's AND2 (_13551_) of the core
-# reset and mode_seen becomes the core reset and (mode_seen or running).
+# reset and mode_seen takes mode_seen or running in place of mode_seen.
 gate mbist_idle_low         sg13g2_nor2_1  A u_mbist.mode_seen$_DFF_P_/Q B u_mbist.running$_DFFE_PP_/Q
-gate mbist_before_next      sg13g2_nor2_1  A mbist_idle_low B core_reset
-rewire u_mbist.mode_before$_DFF_P_/D mbist_before_next
+gate mbist_seen_or_running  sg13g2_inv_1   A mbist_idle_low
+rewire _13551_/B mbist_seen_or_running
