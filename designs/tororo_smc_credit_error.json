@@ -69,8 +69,8 @@
    "+test=barrier",
    "+test=regs",
    "+test=reset_core",
-   "+test=reset_cfg",
-   "+test=link_reset,credit_error",
+   "+test=reset_cfg,reset_release",
+   "+test=link_reset,credit_error,credit_judged",
    "+test=bist",
    "+test=group_reset",
    "+test=test_mode"
