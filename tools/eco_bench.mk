@@ -1,11 +1,11 @@
 # Top testbench of the credit error ECO in poppy, on the patched copy that
-# make eco-sources writes, and its two negative runs on release 1.3
+# make eco-sources writes, and its negative runs on releases 1.3 and 1.4
 
 ECO_BENCH_DIR = $(SIM_PROJECT)/build/eco_bench
 ECO_BENCH_FILES = $(addprefix $(ECO_SOURCES)/,model/smc_model_pkg.sv tb/smc_tb_pkg.sv tb/smc_tb_axi.sv \
 	tb/tororo_smc_tb.sv)
 
-.PHONY: bench-top-eco eco-negative-rtl eco-negative-netlist
+.PHONY: bench-top-eco eco-negative-rtl eco-negative-netlist eco-negative-repair
 
 # Every run of the ECO's design file, with the engine checks bound
 bench-top-eco: $(ECO_SOURCES)/applied
@@ -61,3 +61,47 @@ eco-negative-netlist: $(ECO_SOURCES)/applied
 	grep -E 'ERROR cycle [0-9]+: (link [01] flit sent without a credit$$|read of 000c: )' \
 		$(ECO_NEGATIVE_NETLIST_LOG) | head -4 | sed 's/^/    as expected: /'
 	@echo "eco-negative-netlist: PASS"
+
+# Release 1.4's link, BIST start, reset synchronizer and top, made from the
+# patched copy by a committed patch. That release judges a credit one cycle
+# late, starts a second BIST run from an mbist_mode rise sampled at the edge
+# that ends a run, and lets the register port leave reset while cfg_clk still
+# follows clk, so each case below must fail there with its own message.
+ECO_NEGATIVE_REPAIR_DIR = $(ECO_BENCH_DIR)/negative_repair
+ECO_RELEASE_14_PATCH = $(SIM_PROJECT)/tests/cases/credit_error_release_1_4.patch
+ECO_JUDGED_FAILURES = 'steady, pulse with the first flit' 'entry into UP, pulse in the first UP cycle' \
+	'entry into UP, pulse in the last SYNC cycle' 'exit from UP, pulse in the last UP cycle'
+ECO_RELEASE_FAILURES = 'both resets' 'both resets, other phase' 'cfg_rst_n first'
+
+eco-negative-repair: $(ECO_SOURCES)/applied
+	test -n "$(PDK_ROOT)" -a -d "$(SIM_KIT)" || { echo "PDK_ROOT does not lead to the IHP kit"; exit 1; }
+	rm -rf $(ECO_NEGATIVE_REPAIR_DIR)
+	mkdir -p $(ECO_NEGATIVE_REPAIR_DIR)
+	cp -r $(ECO_SOURCES)/rtl $(ECO_NEGATIVE_REPAIR_DIR)/
+	patch -p1 -s -d $(ECO_NEGATIVE_REPAIR_DIR) < $(ECO_RELEASE_14_PATCH)
+	for test in credit_judged reset_release bist; do \
+		if $(call sim_run,tororo_smc_tb,$(ECO_NEGATIVE_REPAIR_DIR)/$$test.log, \
+				$(call xcheck_rtl,$(ECO_NEGATIVE_REPAIR_DIR)/rtl) $(ECO_BENCH_FILES) +test=$$test +period_ns=7.5); then \
+			echo "eco-negative-repair: $$test passed on release 1.4's RTL"; exit 1; fi; \
+	done
+	for link in 0 1; do \
+		for case in $(ECO_JUDGED_FAILURES); do \
+			grep -Eq "ERROR cycle [0-9]+: credit_judged: link $$link, $$case: " $(ECO_NEGATIVE_REPAIR_DIR)/credit_judged.log \
+				|| { echo "eco-negative-repair: link $$link, $$case: no failure"; exit 1; }; \
+		done; \
+		grep -Eq "ERROR cycle [0-9]+: link $$link flit sent without a credit$$" $(ECO_NEGATIVE_REPAIR_DIR)/credit_judged.log \
+			|| { echo "eco-negative-repair: link $$link: no flit sent without a credit"; exit 1; }; \
+	done
+	for case in $(ECO_RELEASE_FAILURES); do \
+		grep -Eq "ERROR cycle [0-9]+: reset_release: $$case: .* at a cfg_clk edge 7\.5 ns after the one before$$" \
+			$(ECO_NEGATIVE_REPAIR_DIR)/reset_release.log \
+			|| { echo "eco-negative-repair: reset_release, $$case: no failure"; exit 1; }; \
+	done
+	grep -Eq 'ERROR cycle [0-9]+: bist: rise sampled at the ending edge of a run: mbist_done fell at cycle [0-9]+, a new run started$$' \
+		$(ECO_NEGATIVE_REPAIR_DIR)/bist.log \
+		|| { echo "eco-negative-repair: bist, rise at the ending edge: no failure"; exit 1; }
+	grep -h 'ERROR cycle' $(ECO_NEGATIVE_REPAIR_DIR)/credit_judged.log $(ECO_NEGATIVE_REPAIR_DIR)/reset_release.log \
+		| sed 's/^/    as expected: /'
+	grep -h 'ERROR cycle [0-9]*: bist: rise sampled at the ending edge' $(ECO_NEGATIVE_REPAIR_DIR)/bist.log \
+		| sed 's/^/    as expected: /'
+	@echo "eco-negative-repair: PASS"
