@@ -16,7 +16,11 @@ set itself, DR-54 to DR-62 that review's findings.
 The credit error flag of release 1.4, a metal-only ECO on release 1.3's
 top, had one plan review against the requirements, the release 1.2 and 1.3
 records, the link and hub RTL, the spare inventory and the ECO scripts
-before the patch was written: DR-63 to DR-67 are its findings.
+before the patch was written: DR-63 to DR-67 are its findings. The repair
+of release 1.5 had the same review of its plan and patches before its
+sign-off, and a reading of the RTL for the same causes elsewhere: DR-68 and
+DR-69 are the defects that it repairs, DR-70 to DR-73 that review's
+findings and DR-74 and DR-75 the reading's.
 Each row gives the failing case as it stood in the plan, its
 severity, the fix that the plan or the specification (``doc/plan.rst``,
 ``doc/interface.rst``) now carries, and the test or run that covers it.
@@ -34,8 +38,10 @@ on the final layouts. The rows of the step count rest on the ECO's layout
 ``engine_route_3`` and ``top_route_13`` with the timing ECO of their fill
 stages, and their release run (``runs/release_1_3.rst``). The rows of
 release 1.4 rest on the credit error ECO of ``top_route_13`` and its
-sign-off (``runs/credit_error_eco.rst``, ``runs/release_1_4.rst``). Every
-row has passed. These rows keep a remark:
+sign-off (``runs/credit_error_eco.rst``, ``runs/release_1_4.rst``), and
+the rows of release 1.5 on its repair of that ECO and its sign-off
+(``runs/link_repair_eco.rst``). Every row has passed but DR-75, which is
+open. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -322,4 +328,33 @@ DR-67   medium   credits_at_most_two lives only in the RTL, so on release     Th
                  1.3's netlist the negative run cannot fail by it.            with the bench patch; on its netlist the flag read and the   eco-negative-netlist
                                                                               check of a flit sent without a credit fail, with the
                                                                               partner holding.
+DR-68   serious  A credit is judged one cycle after the port, against a count The link judges a credit on credits plus the flit sent in    top:credit_judged, both links; passed
+                 that the port cycle's flit has already lowered: a spurious   its port cycle (sent_before) and on that cycle's state       make eco-negative-repair
+                 credit in the cycle that commits a flit from a full count is (was_up); the count runs on through the last UP cycle.
+                 counted and a third flit overfills the partner's buffer; one
+                 in the first UP cycle is counted, one in the last SYNC cycle
+                 is flagged.
+DR-69   serious  cfg_rst_n has two synchronizers; the register port's, on     The port's synchronizer retimes the divider synchronizer's   top:reset_release (every order passed
+                 cfg_clk, releases while cfg_clk follows clk, so the port's   output on cfg_clk, so one synchronizer decides and the first of release); make eco-
+                 first live edge comes 7.5 ns after the one before and its    live edge comes 15 ns after the one before.                  negative-repair
+                 inputs have no time left.
+DR-70   medium   With the port's ordinary two stages on cfg_clk taking the    The port's second stage takes the divider's reset too, so    top:reset_release entry cases, passed
+                 divider's reset, both pins falling together leave the port   the port enters reset at the first cfg_clk edge, before the  seen to fail on that variant
+                 live at one 7.5 ns edge on the way into reset, since the     divider's hold.
+                 divider holds cfg_clk open first.
+DR-71   medium   The review's own fix, the divider holding cfg_clk open only  Not taken; DR-70's fix keeps the divider as release 1.3 has  make bist-netlist-eco, xcheck- passed
+                 once the port is in reset, makes the divider wait for        it. The BIST run on that netlist had stopped at its          eco
+                 cfg_clk: four-state netlist runs stay unknown from power-up. watchdog.
+DR-72   minor    The plan's list of changed registers and new flops did not   The plan gives the patch as it stands.                       make eco-registers (expected   passed
+                 match the patch (sent_before, six flops).                                                                                 set)
+DR-73   minor    The integration notes gave the third clock edge for the      The notes give the port's edges for each order of release.   top:reset_release figures      passed
+                 register port's first access, which the repair moves.
+DR-74   medium   A rise of mbist_mode sampled at the edge that ends a run is  mode_before also holds the run of the cycle before, so such  top:bist; make eco-negative-   passed
+                 acted on one cycle later, after running has fallen, and      a rise starts nothing.                                       repair
+                 starts a second run, where a BISTC write in that cycle is
+                 ignored.
+DR-75   medium   The register port decides on the core domain's busy status,  No fix in this release; the interface states the cycles. A   top:reset_core figure          open
+                 a register that lags the core reset, so a request for a      fix needs a term of the core reset ahead of the port's
+                 core-domain address can still be taken in the first cycles   registered readies.
+                 of a core reset; it ends with SLVERR.
 ======= ======== ============================================================ ============================================================ ============================== =========

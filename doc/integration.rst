@@ -132,14 +132,25 @@ Resets
 
 ``rst_n`` resets the core clock domain and ``cfg_rst_n`` the configuration
 domain. Both are active low and asynchronous at the pins, and each enters a
-two-stage synchronizer, so it is asserted and released inside the block on
-a clock edge. Either may be asserted alone, and the two may be released in
-either order. While both are asserted ``cfg_clk`` follows ``clk``, and it
-divides again once they are released, so ``clk`` must run throughout a
-reset. A domain serves an access in its first cycle after its second
-synchronizer stage releases, that is from the third clock edge after the
-pin rises. The outcome of each reset alone is in ``doc/interface.rst``,
-Resets. In scan shift both resets must stay high.
+two-stage synchronizer on ``clk``, so it is asserted and released inside
+the block on a clock edge. The register port retimes the configuration
+reset on ``cfg_clk``. Either may be asserted alone, and the two may be
+released in either order. While both are asserted ``cfg_clk`` follows
+``clk``, and it divides again once they are released, so ``clk`` must run
+throughout a reset. Each reset pin must stay low for at least four ``clk``
+cycles (two ``cfg_clk`` periods).
+
+The core domain serves an access in its first cycle after its second
+synchronizer stage releases, that is from the third ``clk`` edge after
+``rst_n`` rises. The spike ports raise ready in the second cycle after the
+release, so a spike is taken from the fourth ``clk`` edge after ``rst_n``
+rises. The register port raises ARREADY and AWREADY at the fifth
+``cfg_clk`` edge after ``cfg_rst_n`` rises when both resets are released
+together or ``cfg_rst_n`` first, and at the fourth when ``cfg_rst_n`` is
+released alone or after ``rst_n``, so the first handshake is at the edge
+after that, 15 ns later. Its outputs are low from the third ``cfg_clk`` edge
+after ``cfg_rst_n`` falls. The outcome of each reset alone is in
+``doc/interface.rst``, Resets. In scan shift both resets must stay high.
 
 Port budgets
 ------------
@@ -203,21 +214,22 @@ The inventories give every spare's name, cell, place and cluster:
 They are written by the flow from the final layouts, and each level's
 sign-off compares the committed one with the one just built.
 
-The credit error change of release 1.4 used 27 of the top's spares, in the
-spine clusters near the hub and the two link controllers, and took two
-tie cells' nets with them, so its inventory marks 29 used and 655 free. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
+The metal-only change of release 1.5 uses 59 of the top's spares, in the
+spine clusters near the hub, the two link controllers, the BIST controller
+and the reset synchronizers, and takes three tie cells' nets with them, so
+its inventory marks 62 used and 622 free. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
 free or used after that change, and
 ``views/top_credit_error/tororo_smc_spares_free.tsv`` counts the free ones
-of each type per cluster (``runs/credit_error_eco.rst``). 79 free spare
+of each type per cluster (``runs/link_repair_eco.rst``). 79 free spare
 outputs of release 1.3 are shut in by its Metal2 and cannot be reached
 without moving other wiring. ``make eco-route-spare-access`` lists them,
 and the next change should leave them out as this one did. The engine's
 spares are all free.
 
-Release 1.4 views
+Release 1.5 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.4's top is release 1.3's with new metal on Metal1 to Metal5 only.
+Release 1.5's top is release 1.3's with new metal on Metal1 to Metal5 only.
 Its abstract and timing models are in ``views/top_credit_error`` and are
 written by ``make handoff-top-credit-error``. Outline, pins, pin order,
 supply taps and every base layer are release 1.3's. ``LINKST`` bits 10 and
@@ -226,25 +238,22 @@ supply taps and every base layer are release 1.3's. ``LINKST`` bits 10 and
 ``make views-compare-credit-error`` compares these views with release
 1.3's, pin by pin and arc by arc, at each corner. Every pin and arc is in
 both, and the LEF's size, pins and pin shapes are equal. About 800 tables a
-corner, all of them output arcs, are written on other load points. In most
-the first point is the port's own load, which moved by at most 0.002 pF
-(``scan_out[1]``), and in a few dozen the model writer chose other
-points. Those tables are read at each other's points by linear
+corner, all of them output arcs, are written on other load points, and
+they are read at each other's points by linear
 interpolation. The largest moves
 are:
 
 ========================== ============ ============ ============
 table kind                 slow         typ          fast
 ========================== ============ ============ ============
-clock to output            0.009 ns     0.005 ns     0.003 ns
+clock to output            0.017 ns     0.010 ns     0.006 ns
 output transition          0.001 ns     0.001 ns     0.001 ns
-input setup and hold       0.036 ns     0.021 ns     0.012 ns
+input setup and hold       0.038 ns     0.021 ns     0.012 ns
 ========================== ============ ============ ============
 
-The clock-to-output figure is ``mesh_s_tx_valid``. The input figure is
-``s_axil_wdata[5]``, whose input buffer net gained 5.3 fF at the slow
-corner from new wiring beside it, and the next largest is 0.017 ns
-(``s_axil_wdata[6]`` and ``mesh_s_rx_flit[5]``). No table moved by more
+The clock-to-output figure is ``core3_axon_valid``, and the input figure
+``s_axil_wdata[5]``, whose input buffer net gains coupling from new wiring
+beside it. No table moved by more
 than the comparison's bound of 0.05 ns. Chip integration should time the
 top with these views, not release 1.3's.
 

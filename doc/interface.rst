@@ -118,7 +118,8 @@ registered and does not depend on valid in the same cycle. Axon events are
 transferred in a cycle where ``corek_axon_ready`` is high, for every lane
 whose valid bit is set. Valid lanes are always the lowest ones (lane 0 first,
 pattern 0001, 0011, 0111 or 1111), and lane j holds a lower axon ID than lane
-j+1 of the same flit. While ready is low the lanes and IDs hold.
+j+1 of the same flit. A transfer carries four events, or all that are left
+of its flit when fewer. While ready is low the lanes and IDs hold.
 
 Mesh links
 ~~~~~~~~~~
@@ -145,17 +146,16 @@ only against a credit, a credit pulse stands for one freed buffer entry, and
 a sender holds at most two credits. The bring-up rules are in the plan's
 section on the mesh links.
 
-From release 1.4 a credit that arrives while the sender already holds two
-credits is spurious, because at a full count the partner's buffer is empty
-and no credit can still be on its way. A partner after a partial reset, or a
-glitch on ``mesh_l_tx_credit``, can send one. The sender drops it whether or
-not a flit leaves in the same cycle, so the count becomes two less the flit
-sent, and sets the link's credit error bit in ``LINKST``. The credit counts
-one cycle after it is seen at the port, as every credit does. A credit that
-arrives while the link is not up is ignored and sets nothing. Up to release
-1.3 such a credit wrapped the count to three, or kept it at two where one was
-right, so the sender let one flit too many into the partner's buffer and
-``bar_done`` stayed low.
+A credit that arrives while the sender already holds two credits is
+spurious, because at a full count the partner's buffer is empty and no
+credit can still be on its way. A partner after a partial reset, or a glitch
+on ``mesh_l_tx_credit``, can send one. The sender drops it whether or not a
+flit leaves in the same cycle, so the count becomes two less the flit sent,
+and sets the link's credit error bit in ``LINKST``. A credit is judged in
+the cycle it is seen at the port: it is spurious when the sender holds two
+credits in that cycle, counting one seen in the cycle before, and it is
+ignored and sets nothing when the link is not UP in that cycle. It counts
+one cycle later, as every credit does.
 
 Barrier
 ~~~~~~~
@@ -221,14 +221,15 @@ register gives SLVERR.
 Clocks, resets and phase
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========== ===== ==========================================================
+=========== ===== ===============================================================
 port        dir   function
-=========== ===== ==========================================================
+=========== ===== ===============================================================
 clk         in    core clock, 7.5 ns; the scan clock in scan shift
 rst_n       in    core clock domain reset, active low, asynchronous input
 cfg_rst_n   in    configuration domain reset, active low, asynchronous input
-cfg_phase   out   high in the ``clk`` cycle that ends at a ``cfg_clk`` edge
-=========== ===== ==========================================================
+cfg_phase   out   high in the ``clk`` cycle that ends at a ``cfg_clk`` edge (free
+                  in ``test_mode``)
+=========== ===== ===============================================================
 
 ``cfg_clk`` rises with every second rising edge of ``clk``. The AXI4-Lite
 master clocks its port on the ``clk`` edges at the end of the cycles in which
@@ -299,7 +300,9 @@ bits 1, 2 and 31:16 and the two ports, which stay low while the run goes on
 and take the run's result in the cycle where bit 0 falls. ``mbist_mode`` is
 sampled at every ``clk`` edge, and a start needs it low at one sampled edge
 and high at the next, so it must stay high for at least one ``clk`` cycle;
-it may stay high after that. ``LINKST`` is written only to clear its drop
+it may stay high after that. A rise is judged against the run of the cycle
+that ends at the edge where it is first sampled high, as a ``BISTC`` write
+is, so a rise first sampled at the edge that ends a run starts nothing. ``LINKST`` is written only to clear its drop
 and credit error bits. Writing 1 to such a bit clears it and writing 0
 leaves it. A drop or credit error that is set in the same cycle as a write
 of 1 clears it stays set, and the core reset clears all four.
@@ -343,7 +346,9 @@ BISTC start and ``mbist_mode`` rise together one run
 credit error or drop and a ``LINKST`` write   the bit stays set
 of 1 to it in one cycle
 spurious credit and a flit sent in one cycle  the credit is dropped, the count falls to one
-access in the first cycle after a reset      served normally
+``clip`` and a ``STATUS`` write of 1 in one  the bit stays set
+cycle
+access in the first cycle after a reset      served; a spike waits one cycle for ready
 ============================================ =================================================
 
 Resets
@@ -356,10 +361,12 @@ event                            outcome
                                  controller and GROUP, LINK, LINKST, BAR, BISTS are
                                  reset; flits and spikes in the block are lost;
                                  tables keep their contents; ``cfg_clk`` runs on
-                                 unchanged. AWREADY and ARREADY stay low for every
-                                 core-domain address while the core domain is in
-                                 reset; a request that the reset catches ends with
-                                 SLVERR
+                                 unchanged. A request for a core-domain address can
+                                 still complete its handshake up to the fifth
+                                 ``clk`` edge after ``rst_n`` falls and ends with
+                                 SLVERR; from the sixth edge AWREADY and ARREADY
+                                 stay low for every core-domain address while the
+                                 core domain is in reset
 ``cfg_rst_n`` alone              the AXI4-Lite port drops any transaction in
                                  progress and gives no response for it; a table or
                                  register access already passed to the core domain
@@ -372,9 +379,15 @@ both                             everything above; ``cfg_clk`` follows ``clk``
 
 During its reset no port takes a transfer: spike ready, axon valid, mesh
 valid, credit and up outputs, AXI ready and valid outputs are all low. Both
-resets are asserted and released on a clock edge through a two-stage
-synchronizer, so the first cycle after reset is the cycle after the second
-stage releases. In ``test_mode`` the synchronizers are bypassed.
+resets are asserted and released on a ``clk`` edge through a two-stage
+synchronizer on ``clk``. The register port retimes the configuration
+reset's synchronizer on ``cfg_clk``: it enters reset at the first
+``cfg_clk`` edge after that synchronizer asserts and leaves it at the
+second after it releases. Every ``cfg_clk`` edge that comes one ``clk``
+cycle after the previous one therefore falls in the register port's reset:
+AWREADY, WREADY, ARREADY, BVALID and RVALID are low after it, and a
+handshake at such an edge is dropped with its transaction. In ``test_mode``
+the synchronizers are bypassed.
 
 Engine partition ports
 ----------------------
@@ -443,6 +456,8 @@ Request bus
 ``csr_addr`` selects the target: bit 10 set gives fan-out entry
 ``csr_addr[9:0]``; bits 10:9 at 00 give pointer word ``csr_addr[8:0]``; 0x200
 gives ``STATUS``. ``csr_wstrb`` bit b enables bits 8b+7:8b of a table write.
+``csr_wstrb`` applies to table writes. A ``STATUS`` write of 1 in bit 0
+clears ``clip`` whatever the strobes.
 The requester raises ``csr_req`` with the other request signals stable and
 holds it until ``csr_ack`` is high; the engine holds ``csr_ack`` until
 ``csr_req`` is low. One access is made for each rising edge of ``csr_req``.

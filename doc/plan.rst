@@ -125,14 +125,18 @@ every cycle. ``core_axon_ready`` holds the events. The engine returns the
 flit's credit on ``rx_credit`` in the cycle after the core has taken its last
 events, so a credit is home only once nothing of its flit is left in the
 engine. The next lane group is worked out from registered state one cycle
-ahead, and the late ``core_axon_ready`` only selects it.
+ahead, and the late ``core_axon_ready`` only selects it. A flit on
+``rx_valid`` in cycle t gives its first lanes in cycle t+3 when the queue and
+the lanes are empty.
 
 Step parity and flit header
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine counts its sent flits modulo 256 into the header's ``sequence``
 field and toggles its ``parity`` bit at each ``bar_step``. Both are stamped
-when the flit moves into the ``tx_`` register. ``core_step`` is
+when the flit moves into the ``tx_`` register. The parity toggles at the edge
+that ends the cycle in which ``bar_step`` is high, so a flit that moves into
+the ``tx_`` register at that edge carries the old parity. ``core_step`` is
 ``bar_step`` delayed by one register, and ``bar_core_done`` is ``core_done``
 delayed by one register.
 
@@ -184,8 +188,8 @@ DRAIN input buffer empty and 8 cycles spent here: to SYNC             0
 
 Any state goes to DOWN when the link enable is cleared, and reset starts in
 DOWN. A falling edge of the partner's up in SYNC also leads to DRAIN. The
-sender holds its credit count at zero in every state but UP and counts
-returned credits only in UP. The receiver takes flits in every state but
+sender sends only in UP, loads two credits at every entry to UP and counts a
+returned credit only if it was seen at the port in an UP cycle. The receiver takes flits in every state but
 DOWN, and drops those that arrive in DOWN, setting the link's sticky drop bit
 in ``LINKST``. Flits already in the input buffer are still delivered in DOWN
 and DRAIN. A partner's reset or disable is seen as its up falling, so the
@@ -194,7 +198,8 @@ again, and the partner loads its credits only after that. A reset of one
 group therefore loses only flits inside that group, and no credit count
 exceeds two.
 
-While a link is not UP, flits for it wait in the crossbar.
+While a link is not UP, flits for it wait in the crossbar. With
+``mesh_l_tx_up`` low from cycle t, ``mesh_l_rx_up`` is low from cycle t+2.
 
 Barrier
 ~~~~~~~
@@ -256,7 +261,8 @@ edge, so a run starts after the reset. A run first waits for a table access
 already in flight. The memory enables are low in the cycle before and the two
 cycles after every change of ``bist_en`` or ``bist_sel``. A whole run takes
 about 10,300 cycles. ``STATUS`` accesses are still served during a run; table
-accesses get SLVERR. The engines drop ``core_spike_ready`` in the cycle after
+accesses get SLVERR. A spike in flight when a run starts reads each table
+word either before the run or after it, as zero. The engines drop ``core_spike_ready`` in the cycle after
 ``bist_en`` rises, because ready is a register, and raise it again in the
 cycle after it falls.
 
@@ -279,10 +285,12 @@ clock edges while both resets are asserted.
 
 Both clocks always run, so both resets are asserted and released
 synchronously through a two-stage synchronizer in each domain.
-``cfg_rst_n`` has two synchronizers: one on ``clk`` for the divider, which
-must see it while ``cfg_clk`` follows ``clk``, and one on ``cfg_clk`` for the
-register port. A reset
-therefore reaches every flip-flop and every SRAM control pin on a clock
+``cfg_rst_n`` enters one synchronizer, on ``clk``, because the divider must
+see it while ``cfg_clk`` follows ``clk``. The register port retimes that
+synchronizer's output on ``cfg_clk``: it enters reset at the first
+``cfg_clk`` edge, before the divider can hold ``cfg_clk`` open, and leaves
+it at the second, once the divider divides again, so every live cycle of
+the port is a full 15 ns one. A reset therefore reaches every flip-flop and every SRAM control pin on a clock
 edge, as a timed path, and cannot catch a table write half done. The SRAMs
 are not reset, and their contents survive a reset of either domain.
 
@@ -479,39 +487,70 @@ Timing ECO in the fill stage.
   (``doc/engine_floorplan.rst`` and ``doc/top_floorplan.rst``, Timing ECO;
   ``runs/timing_eco.rst``).
 
-Release 1.4: the credit error flag
-----------------------------------
+Release 1.5: the credit error flag and three repairs
+----------------------------------------------------
 
-Release 1.4 adds a credit error flag to each mesh link, as a change of the
-metal layers alone on release 1.3's top (``top_route_13`` with its timing
-ECO). The engine is release 1.3's. A credit that reaches a sender holding
-two credits is spurious (``doc/interface.rst``, Mesh links), so
-``smc_link`` now drops it, whether or not a flit leaves in the same cycle,
-and sets ``credit_error``. ``smc_csr_hub`` reads the two flags as
-``LINKST`` bits 10 and 11 and clears them on a write of 1, as it does the
-drop bits. The RTL, testbench and model changes are patches in
-``eco/credit_error``, which ``make eco-sources`` applies to a copy under
-``build/eco/credit_error``, so ``rtl/``, ``tb/``, ``model/`` and both
-levels' flows keep release 1.3's content and ``make`` still rebuilds that
-release.
+Release 1.5 is a change of the metal layers alone on release 1.3's top
+(``top_route_13`` with its timing ECO), as release 1.4 was, and replaces
+release 1.4's patch. The engine is release 1.3's. It makes four changes:
+
+* Each mesh link gets a credit error flag. A credit that reaches a sender
+  holding two credits is spurious (``doc/interface.rst``, Mesh links), so
+  ``smc_link`` drops it, whether or not a flit leaves in the same cycle,
+  and sets ``credit_error``. ``smc_csr_hub`` reads the two flags as
+  ``LINKST`` bits 10 and 11 and clears them on a write of 1, as it does the
+  drop bits.
+* A credit is judged on the cycle in which it was at the port, while it
+  counts one cycle later. The link therefore compares ``credits`` plus the
+  flit sent in the port cycle, which a new register ``sent_before`` holds
+  in the counting cycle, and takes the port cycle's state from a new
+  register ``was_up``. The count is no longer cleared as the link leaves
+  UP, so a credit seen in the last UP cycle is judged against it.
+* The register port's reset synchronizer on ``cfg_clk`` retimes the
+  divider's synchronized reset in place of the pin, so one synchronizer
+  decides the release, and the port's first live edge comes 15 ns after the
+  previous ``cfg_clk`` edge. Its second stage takes that reset as well, so
+  the port enters reset at the first ``cfg_clk`` edge after the divider's
+  synchronizer asserts, before the divider can hold ``cfg_clk`` open, and
+  sees no 7.5 ns cycle on its way into reset either.
+* A rise of ``mbist_mode`` is judged against the run of the cycle in which
+  it was sampled, as a ``BISTC`` write is: ``mode_before`` also holds a run
+  of the cycle before, so a rise sampled at the edge that ends a run starts
+  nothing.
+
+The RTL, testbench and model changes are patches in ``eco/credit_error``,
+which ``make eco-sources`` applies to a copy under ``build/eco/credit_error``,
+so ``rtl/``, ``tb/``, ``model/`` and both levels' flows keep release 1.3's
+content and ``make`` still rebuilds that release.
 
 The patch in gates.
   The release's synthesized netlist and the patched RTL's are compared
   register by register, and the ECO stops unless the changed registers are
-  exactly both bits of each link's ``credits``, the two new flags and
-  ``hub_rdata[11:10]``. The new logic is written in the cell types of the
-  spare clusters only, and each gate takes a free spare of its type near
-  its pins. A link's count takes a correction behind its present next-state
-  logic: when a credit arrives at a count of two in UP, the old logic gives
-  3 less the flit sent, and the patch takes one off. It reads the link's
-  state and count registers, so that ``flit_sent`` and ``credit_ok``, which
-  end the crossbar's arbiter paths, take no new load. The hub's read and
+  exactly both bits of each link's ``credits``, the two new flags, the two
+  ``was_up`` and two ``sent_before`` registers, ``hub_rdata[11:10]``,
+  both stages of ``u_cfg_reset`` and the BIST controller's
+  ``mode_before``. The new logic is
+  written in the cell types of the spare clusters only, and each gate takes
+  a free spare of its type near its pins. A link's count reads
+  ``credit_returned`` only through an OR and a NAND with ``credits[0]``,
+  and the patch gives their four loads in the sum the same terms of the
+  counted credit, which is ``credit_returned`` unless the credit is dropped
+  or ignored. Those terms come from registers alone, so ``flit_sent``,
+  which ends the crossbar's arbiter paths, still arrives last, and the old
+  OR, which ends the credit check's path into the arbiter, takes no load.
+  Each count flop takes one new load, a spare beside it, and the full-count
+  term of two is the link's own decode. The nets of each link's new logic
+  count eight times in the choice of spares, so that its chain of drive-1
+  cells stays within one or two clusters of the link. The hub's read and
   clear terms get a decode of their own from the request registers, so the
-  ``LINKST`` select, which lies on the register read path, takes no load
-  either. The two flags are spare scan flops on ungated leaves of the
-  spine's tree, whose clock must arrive within 0.05 ns of the link's
-  ``credit_returned`` register at both corners. Only their data pins are
-  rewired, so every scan chain keeps its length and order.
+  ``LINKST`` select, which lies on the register read path, takes no load.
+  The six new registers are spare scan flops on ungated leaves of the
+  spine's tree, whose clock must arrive within 0.05 ns of a register of
+  their link at both corners. Only their data pins are rewired, so every
+  scan chain keeps its length and order. The reset change moves the first
+  stage's data pin from the pin's net to the divider synchronizer's second
+  stage and gives the second stage an AND of two spares. The test bypass
+  multiplexer behind them still takes the pin.
 
 Routing with every other wire held.
   The router moves neighbours and clock trunks of a routed database

@@ -101,8 +101,10 @@ Resets
 ~~~~~~
 
 ``rst_n`` and ``cfg_rst_n`` arrive asynchronously and enter two-stage
-synchronizers (``u_core_reset`` and ``u_divider_reset`` on ``clk``,
-``u_cfg_reset`` on ``cfg_clk``). In ``func`` and ``mbist`` each keeps the
+synchronizers on ``clk`` (``u_core_reset`` and ``u_divider_reset``). The
+register port's two stages on ``cfg_clk`` (``u_cfg_reset``) retime the
+second stage of ``u_divider_reset``, a path from ``clk`` to ``cfg_clk``
+that is timed like any other. In ``func`` and ``mbist`` each port keeps the
 3.75 ns input delay of the other static pins, and a ``set_max_delay 7.5
 -ignore_clock_latency`` from the two ports bounds their route to the first
 stages. The hold check from them is false, because a synchronizer takes its
@@ -202,11 +204,12 @@ figure before and after. In ``top_route_10`` it took out the first
 ``sg13g2_buf_4``, which took the gap from 0.258 to 0.008 ns with
 estimated wires.
 
-``TOP_ENGINE_CLOCK_NS`` is 1.49 ns, the mean clock tree delay from an
+``TOP_ENGINE_CLOCK_NS`` is 1.59 ns, the mean clock tree delay from an
 engine's ``clk`` pin to its registers at the slow corner without derates,
-as the clock report reads it in the flat design on the engine's final
-layout ``engine_route_2``. The engine's own sign-off gives 1.51 ns from its
-port, with a driving cell in front. The figure belongs to the engine's
+as the clock report reads it with sign-off's extraction in the flat design
+on the engine's final layout ``engine_route_3`` (1.587 ns, under the top
+of the release run of ``top_route_11``). The flow's own extraction gives
+1.51 ns there. The figure belongs to the engine's
 layout and to the slew at its pin, so the clock report measures it again on
 every routed top and fails if it differs by more than 0.02 ns. The
 correction is judged at the slow corner, because the flow's session holds
@@ -307,12 +310,15 @@ readers take it:
 * The top's layout constraints (``flow/top/layout.sdc``), from the floorplan
   on, so that placement and every repair see each engine pin's budget. An
   input pin is held to the block's mean plus its budget less a reserve of
-  0.20 ns, and an output pin to its budget less the reserve from there to
-  every register and port that it reaches. The timing view's own check at
-  an input pin is taken off in that session, so that the budget is the
-  pin's only bound, and the clock tree step takes the bounds off while the
-  tree is built and sets them again for the repair behind it: with them in
-  place the tree builder clocked the four engines up to 0.39 ns apart.
+  0.25 ns (``engine_budget_reserve``, read on the sign-off of
+  ``top_route_11``, where ``core_step`` came 0.094 ns inside its budget
+  with a reserve of 0.20 ns), and an output pin to its budget less the
+  reserve from there to every register and port that it reaches. The
+  timing view's own check at an input pin is taken off in that session, so
+  that the budget is the pin's only bound, and the clock tree step takes the
+  bounds off while the tree is built and sets them again for the repair
+  behind it: with them in place the tree builder clocked the four engines
+  up to 0.39 ns apart.
 * The clock report, which times every pin of every engine in the flat
   design in func, shift and mbist at both corners. At the slow corner each
   pin must lie 0.10 ns or more inside its budget, and at the fast corner no
