@@ -8,14 +8,7 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
 # Touched nets and how each is routed
-set plan {}
-set handle [open $::env(ECO_ROUTE_PLAN)]
-foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line "\t"] name kind
-    dict set plan $name $kind
-}
-close $handle
+set plan [route_read_plan $::env(ECO_ROUTE_PLAN)]
 
 set held [route_hold_nets $block $plan]
 puts "held nets: [llength $held] made special with their shapes"

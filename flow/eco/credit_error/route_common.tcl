@@ -2,6 +2,19 @@
 
 source $::env(ECO_ROUTE_TOOL_SETTINGS)
 
+# Touched nets of a plan file and how each is routed, by name
+proc route_read_plan {path} {
+    set plan {}
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line "\t"] name kind
+        dict set plan $name $kind
+    }
+    close $handle
+    return $plan
+}
+
 proc route_read_layout {def} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)

@@ -7,14 +7,7 @@ source [file join [file dirname [info script]] route_common.tcl]
 
 route_read_layout $::env(ECO_ROUTE_SPLICED_DEF)
 
-set plan {}
-set handle [open $::env(ECO_ROUTE_PLAN)]
-foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line "\t"] name kind
-    dict set plan $name $kind
-}
-close $handle
+set plan [route_read_plan $::env(ECO_ROUTE_PLAN)]
 
 set report $::env(ECO_ROUTE_WORK)/spliced_drc.rpt
 drt::check_drc -output_file $report
