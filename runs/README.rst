@@ -43,6 +43,13 @@ top_route_13        final (ECO)    +0.656   0.000    +0.064   0          0      
 credit_error_eco_1  final (ECO)    +0.550   0.000    +0.060   0          0         273,201
 credit_error_eco_2  final (ECO)    +0.644   0.000    +0.062   0          0         273,201
 credit_error_eco_3  final (ECO)    +0.644   0.000    +0.062   0          0         273,201
+credit_error_eco_4  patch          -0.923   n/a      +0.134   n/a        n/a       n/a
+credit_error_eco_5  patch          +0.650   n/a      +0.134   n/a        n/a       n/a
+credit_error_eco_6  route          n/a      n/a      n/a      0          9         n/a
+credit_error_eco_7  routed         +0.017   n/a      +0.134   0          0         n/a
+credit_error_eco_8  patch          +0.429   n/a      +0.134   n/a        n/a       n/a
+credit_error_eco_9  routed         +0.643   n/a      +0.134   0          0         n/a
+credit_error_eco_10 final (ECO)    +0.620   0.000    +0.061   0          0         273,200
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
@@ -102,3 +109,10 @@ with spare buffers on the link's count and credit registers, the second
 reading the link's own decode, and the third the second's patch and
 route with every old shape of the branch nets kept in the splice. Their
 figures are sign-off's, and the release run is ``release_1_4.rst``.
+
+``credit_error_eco_4`` to ``credit_error_eco_10`` are release 1.5's
+repair of that ECO (``link_repair_eco.rst``). The patch and routed rows
+give the ECO's own timing on release 1.3's extraction scaled to sign-off's
+corners, over the ends that the touched nets reach; ``credit_error_eco_6``
+stopped in the route with the splice's 9 violations, and only
+``credit_error_eco_10`` was signed off.
