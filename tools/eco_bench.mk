@@ -1,5 +1,5 @@
 # Top testbench of the credit error ECO in poppy, on the patched copy that
-# make eco-sources writes, and its negative runs on releases 1.3 and 1.4
+# make eco-sources writes, and its negative runs on releases 1.3, 1.4 and 1.5
 
 ECO_BENCH_DIR = $(SIM_PROJECT)/build/eco_bench
 ECO_BENCH_FILES = $(addprefix $(ECO_SOURCES)/,model/smc_model_pkg.sv tb/smc_tb_pkg.sv tb/smc_tb_axi.sv \
@@ -105,3 +105,30 @@ eco-negative-repair: $(ECO_SOURCES)/applied
 	grep -h 'ERROR cycle [0-9]*: bist: rise sampled at the ending edge' $(ECO_NEGATIVE_REPAIR_DIR)/bist.log \
 		| sed 's/^/    as expected: /'
 	@echo "eco-negative-repair: PASS"
+
+# Release 1.5's top, made from the patched copy by a committed patch. Its
+# register port reads the core domain's busy flag alone, which the core
+# reset sets one clk edge after its synchronizer asserts, so a core-domain
+# access offered at the first cfg_clk edge after rst_n falls, with cfg_clk
+# on the odd clk edges, is taken at the fifth clk edge and must fail there.
+ECO_NEGATIVE_ENTRY_DIR = $(ECO_BENCH_DIR)/negative_entry
+ECO_RELEASE_15_PATCH = $(SIM_PROJECT)/tests/cases/credit_error_release_1_5.patch
+ECO_ENTRY_FAILURES = 'read GROUP' 'read engine 2 STATUS' 'write LINK'
+
+.PHONY: eco-negative-entry
+eco-negative-entry: $(ECO_SOURCES)/applied
+	test -n "$(PDK_ROOT)" -a -d "$(SIM_KIT)" || { echo "PDK_ROOT does not lead to the IHP kit"; exit 1; }
+	rm -rf $(ECO_NEGATIVE_ENTRY_DIR)
+	mkdir -p $(ECO_NEGATIVE_ENTRY_DIR)
+	cp -r $(ECO_SOURCES)/rtl $(ECO_NEGATIVE_ENTRY_DIR)/
+	patch -p1 -s -d $(ECO_NEGATIVE_ENTRY_DIR) < $(ECO_RELEASE_15_PATCH)
+	if $(call sim_run,tororo_smc_tb,$(ECO_NEGATIVE_ENTRY_DIR)/core_reset_entry.log, \
+			$(call xcheck_rtl,$(ECO_NEGATIVE_ENTRY_DIR)/rtl) $(ECO_BENCH_FILES) +test=core_reset_entry +period_ns=7.5); then \
+		echo "eco-negative-entry: core_reset_entry passed on release 1.5's RTL"; exit 1; fi
+	for access in $(ECO_ENTRY_FAILURES); do \
+		grep -Eq "ERROR cycle [0-9]+: core_reset_entry: $$access, offer \+1, cfg_clk on odd edges: handshake at clk edge 5 after rst_n fell" \
+			$(ECO_NEGATIVE_ENTRY_DIR)/core_reset_entry.log \
+			|| { echo "eco-negative-entry: $$access: no failure"; exit 1; }; \
+	done
+	grep -h 'ERROR cycle' $(ECO_NEGATIVE_ENTRY_DIR)/core_reset_entry.log | sed 's/^/    as expected: /'
+	@echo "eco-negative-entry: PASS"
