@@ -68,7 +68,7 @@
    "+test=backpressure",
    "+test=barrier",
    "+test=regs",
-   "+test=reset_core",
+   "+test=reset_core,core_reset_entry",
    "+test=reset_cfg,reset_release",
    "+test=link_reset,credit_error,credit_judged",
    "+test=bist",

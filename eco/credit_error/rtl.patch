@@ -266,7 +266,29 @@ diff -ru a/rtl/tororo_smc.sv b/rtl/tororo_smc.sv
    );
  
    // barrier
-@@ -520,6 +540,8 @@
+@@ -455,6 +475,12 @@
+   logic hub_error;
+   logic hub_busy;
+   logic core_in_reset;
++  logic port_core_busy;
++
++  // The hub sets its busy flag one clk edge after the core reset asserts,
++  // so the port also reads the reset itself and admits no core-domain
++  // request at a cfg_clk edge that already sees the reset.
++  assign port_core_busy = hub_busy | ~core_reset_n;
+ 
+   smc_regs u_regs (
+     .cfg_clk(cfg_clk),
+@@ -484,7 +510,7 @@
+     .hub_ack(hub_ack),
+     .hub_rdata(hub_rdata),
+     .hub_error(hub_error),
+-    .hub_busy(hub_busy),
++    .hub_busy(port_core_busy),
+     .core_in_reset(core_in_reset)
+   );
+ 
+@@ -520,6 +546,8 @@
      .link_status({link_partner_up[1], mesh_s_rx_up, link_partner_up[0], mesh_n_rx_up}),
      .link_drop(link_drop),
      .link_drop_clear(link_drop_clear),

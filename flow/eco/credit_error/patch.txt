@@ -134,3 +134,13 @@ rewire u_cfg_reset.second_stage$_DFF_P_/D port_reset_both
 gate mbist_idle_low         sg13g2_nor2_1  A u_mbist.mode_seen$_DFF_P_/Q B u_mbist.running$_DFFE_PP_/Q
 gate mbist_seen_or_running  sg13g2_inv_1   A mbist_idle_low
 rewire _13551_/B mbist_seen_or_running
+
+# register port: a core-domain request is admitted only while the hub is
+# idle and the synchronized core reset is released. The hub's busy flag is
+# set one clk edge after that reset asserts, so both admission NANDs, of the
+# write (_07509_) and of the read (_12012_), take the OR of the flag and the
+# core reset in place of the flag.
+gate port_core_open         sg13g2_nor2_1  A u_csr_hub.hub_busy$_DFF_P_/Q B core_reset
+gate port_core_busy         sg13g2_inv_1   A port_core_open
+rewire _07509_/A port_core_busy
+rewire _12012_/A port_core_busy

@@ -11,3 +11,8 @@ changed u_csr_hub.hub_rdata[11:10]
 changed u_cfg_reset.first_stage
 changed u_cfg_reset.second_stage
 changed u_mbist.mode_before
+changed u_regs.s_axil_awready
+changed u_regs.s_axil_wready
+changed u_regs.s_axil_arready
+changed u_regs.is_write
+changed u_regs.state[0]

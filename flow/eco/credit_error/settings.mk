@@ -35,11 +35,14 @@ export ECO_RESET_FANOUT = 8
 # that it must keep.
 export ECO_RESET_AVOID = net3382
 
-# Spares that the route showed shut in although the access trial, which
-# joins a cluster's outputs in pairs, found them clear: the output of
-# spare_s19_nand2_2 shorted with u_xbar.g_output[4].u_output.last_grant[2]
-# on Metal2 in every route that took it.
-export ECO_SPARE_AVOID = spare_s19_nand2_2
+# Spares that the patch leaves free. The route showed one shut in although
+# the access trial, which joins a cluster's outputs in pairs, found it
+# clear: the output of spare_s19_nand2_2 shorted with u_xbar.g_output[4].u_output.last_grant[2]
+# on Metal2 in every route that took it. The NOR2 spares of s00 lie among
+# the AXI4-Lite inputs' wires: with the port's busy OR there, the core reset
+# ran 125 um on Metal4 beside s_axil_wdata[0]'s input wire and moved that
+# input's setup arc by 0.050 ns.
+export ECO_SPARE_AVOID = spare_s19_nand2_2 spare_s00_nor2_1 spare_s00_nor2_2
 
 # Spare choice: a patch cell takes the free spare of its type that gives its
 # nets the least wire, then every cell is tried again at every free spare
