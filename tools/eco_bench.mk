@@ -73,12 +73,18 @@ ECO_JUDGED_FAILURES = 'steady, pulse with the first flit' 'entry into UP, pulse 
 	'entry into UP, pulse in the last SYNC cycle' 'exit from UP, pulse in the last UP cycle'
 ECO_RELEASE_FAILURES = 'both resets' 'both resets, other phase' 'cfg_rst_n first'
 
-eco-negative-repair: $(ECO_SOURCES)/applied
+# $(call eco_release_rtl,DIR,PATCH) writes an earlier release's RTL into
+# DIR: the patched copy with PATCH applied
+define eco_release_rtl
 	test -n "$(PDK_ROOT)" -a -d "$(SIM_KIT)" || { echo "PDK_ROOT does not lead to the IHP kit"; exit 1; }
-	rm -rf $(ECO_NEGATIVE_REPAIR_DIR)
-	mkdir -p $(ECO_NEGATIVE_REPAIR_DIR)
-	cp -r $(ECO_SOURCES)/rtl $(ECO_NEGATIVE_REPAIR_DIR)/
-	patch -p1 -s -d $(ECO_NEGATIVE_REPAIR_DIR) < $(ECO_RELEASE_14_PATCH)
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_SOURCES)/rtl $(1)/
+	patch -p1 -s -d $(1) < $(2)
+endef
+
+eco-negative-repair: $(ECO_SOURCES)/applied
+	$(call eco_release_rtl,$(ECO_NEGATIVE_REPAIR_DIR),$(ECO_RELEASE_14_PATCH))
 	for test in credit_judged reset_release bist; do \
 		if $(call sim_run,tororo_smc_tb,$(ECO_NEGATIVE_REPAIR_DIR)/$$test.log, \
 				$(call xcheck_rtl,$(ECO_NEGATIVE_REPAIR_DIR)/rtl) $(ECO_BENCH_FILES) +test=$$test +period_ns=7.5); then \
@@ -117,11 +123,7 @@ ECO_ENTRY_FAILURES = 'read GROUP' 'read engine 2 STATUS' 'write LINK'
 
 .PHONY: eco-negative-entry
 eco-negative-entry: $(ECO_SOURCES)/applied
-	test -n "$(PDK_ROOT)" -a -d "$(SIM_KIT)" || { echo "PDK_ROOT does not lead to the IHP kit"; exit 1; }
-	rm -rf $(ECO_NEGATIVE_ENTRY_DIR)
-	mkdir -p $(ECO_NEGATIVE_ENTRY_DIR)
-	cp -r $(ECO_SOURCES)/rtl $(ECO_NEGATIVE_ENTRY_DIR)/
-	patch -p1 -s -d $(ECO_NEGATIVE_ENTRY_DIR) < $(ECO_RELEASE_15_PATCH)
+	$(call eco_release_rtl,$(ECO_NEGATIVE_ENTRY_DIR),$(ECO_RELEASE_15_PATCH))
 	if $(call sim_run,tororo_smc_tb,$(ECO_NEGATIVE_ENTRY_DIR)/core_reset_entry.log, \
 			$(call xcheck_rtl,$(ECO_NEGATIVE_ENTRY_DIR)/rtl) $(ECO_BENCH_FILES) +test=core_reset_entry +period_ns=7.5); then \
 		echo "eco-negative-entry: core_reset_entry passed on release 1.5's RTL"; exit 1; fi
