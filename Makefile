@@ -72,9 +72,10 @@ spare-views:
 	cp build/top/final/tororo_smc_spares.tsv views/top/
 	cp build/engine/final/smc_engine_spares.png build/top/final/tororo_smc_spares.png doc/images/
 
-# Credit error ECO of release 1.4: the patches under eco/credit_error are
-# applied to a copy of the sources, constraints, synthesis script, testbench
-# and models, so that rtl/, tb/ and model/ keep release 1.3's content.
+# Credit error ECO on release 1.3's top: the patches under eco/credit_error
+# are applied to a copy of the sources, constraints, synthesis script,
+# testbench and models, so that rtl/, tb/ and model/ keep release 1.3's
+# content.
 ECO_NAME = credit_error
 ECO_WORK = $(CURDIR)/build/eco/$(ECO_NAME)
 ECO_SOURCES = $(ECO_WORK)/src

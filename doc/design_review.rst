@@ -20,7 +20,9 @@ before the patch was written: DR-63 to DR-67 are its findings. The repair
 of release 1.5 had the same review of its plan and patches before its
 sign-off, and a reading of the RTL for the same causes elsewhere: DR-68 and
 DR-69 are the defects that it repairs, DR-70 to DR-73 that review's
-findings and DR-74 and DR-75 the reading's.
+findings and DR-74 and DR-75 the reading's. The repair of DR-75 in release
+1.6 had a review of its RTL change and of the admission of every port at a
+reset before its sign-off: DR-76 to DR-81 are that review's findings.
 Each row gives the failing case as it stood in the plan, its
 severity, the fix that the plan or the specification (``doc/plan.rst``,
 ``doc/interface.rst``) now carries, and the test or run that covers it.
@@ -28,8 +30,8 @@ Top-level bench runs are named ``top:NAME`` (``+test=NAME`` of
 ``tororo_smc_tb``), engine bench runs ``engine:NAME`` (``smc_engine_tb``),
 and the protocol models are those of ``doc/protocol_models.rst``. The status
 column gives the result of the covering test or run on the present design:
-``passed``, ``open`` where the run has not been made or has missed (below),
-or ``part`` where only some of it has run. DR-19 and DR-20 are the
+``passed``, ``open`` where the run has not been made or has missed (below)
+or the fault is not repaired, or ``part`` where only some of it has run. DR-19 and DR-20 are the
 counterexamples of the protocol models.
 
 Since the first full pass, sign-off and the project's own checks have run
@@ -39,9 +41,10 @@ on the final layouts. The rows of the step count rest on the ECO's layout
 stages, and their release run (``runs/release_1_3.rst``). The rows of
 release 1.4 rest on the credit error ECO of ``top_route_13`` and its
 sign-off (``runs/credit_error_eco.rst``, ``runs/release_1_4.rst``), and
-the rows of release 1.5 on its repair of that ECO and its sign-off
-(``runs/link_repair_eco.rst``). Every row has passed but DR-75, which is
-open. These rows keep a remark:
+the rows of releases 1.5 and 1.6 on their repairs of that ECO and their
+sign-off (``runs/link_repair_eco.rst``, ``runs/port_admission_eco.rst``).
+Every row has passed but DR-78, which is open:
+its fault is not repaired. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -347,14 +350,36 @@ DR-71   medium   The review's own fix, the divider holding cfg_clk open only  No
                  cfg_clk: four-state netlist runs stay unknown from power-up. watchdog.
 DR-72   minor    The plan's list of changed registers and new flops did not   The plan gives the patch as it stands.                       make eco-registers (expected   passed
                  match the patch (sent_before, six flops).                                                                                 set)
-DR-73   minor    The integration notes gave the third clock edge for the      The notes give the port's edges for each order of release.   top:reset_release figures      passed
-                 register port's first access, which the repair moves.
+DR-73   minor    The integration notes gave the third clock edge for the      The notes give the port's first ready from the release of    top:reset_release figures      passed
+                 register port's first access, which the repair moves.        its synchronizer on clk, for every order of release.
 DR-74   medium   A rise of mbist_mode sampled at the edge that ends a run is  mode_before also holds the run of the cycle before, so such  top:bist; make eco-negative-   passed
                  acted on one cycle later, after running has fallen, and      a rise starts nothing.                                       repair
                  starts a second run, where a BISTC write in that cycle is
                  ignored.
-DR-75   medium   The register port decides on the core domain's busy status,  No fix in this release; the interface states the cycles. A   top:reset_core figure          open
-                 a register that lags the core reset, so a request for a      fix needs a term of the core reset ahead of the port's
-                 core-domain address can still be taken in the first cycles   registered readies.
-                 of a core reset; it ends with SLVERR.
+DR-75   medium   The register port decides on the core domain's busy status,  The port's busy input is the hub's busy flag or the          top:core_reset_entry; make     passed
+                 a register that lags the core reset, so a request for a      synchronized core reset, so a ready decided at a cfg_clk     eco-negative-entry
+                 core-domain address can still be taken in the first cycles   edge that sees the reset is low, and the request waits and
+                 of a core reset; it ends with SLVERR.                        is served after the reset.
+DR-76   major    A ready decided at a cfg_clk edge before the synchronized    Kept, and stated in the interface. Closing the window would  top:core_reset_entry           passed
+                 core reset asserts cannot see it, so a core-domain handshake take an early copy of the core reset for the port, with the
+                 still completes at the third or fourth clk edge after rst_n  core domain's own reset two clk edges later, a change of the
+                 falls (the first in test_mode) and ends with SLVERR.         reset plan.
+DR-77   medium   A ready decided at the cfg_clk edge at which the port's own  Kept, and stated in the interface: a configuration reset     top:reset_release entry cases  passed
+                 reset synchronizer asserts still rises, so a handshake at    drops the transaction in progress. Gating the port's outputs
+                 the next edge falls into the port's reset and is dropped     with its reset would close it.
+                 with no response.
+DR-78   medium   mbist_mode held high through a core reset: the reset clears  Not repaired in this release; the interface states it. A     top:bist (mbist_mode held      open
+                 the sampled level, so a run starts when the reset ends,      repair resets the sampled level high, so that a rise must be through a core reset)
+                 rewrites the tables and refuses the first table access after seen after the reset.
+                 the reset.
+DR-79   minor    The mesh valid, credit and up outputs and bar_done are       The interface gives each output's first low cycle and says   top:core_reset_entry (outputs  passed
+                 registers and are still high in the first cycle of the       that a flit sent before the partner sees up fall is lost.    in reset)
+                 synchronized core reset, where the interface said that every
+                 such output is low during the reset.
+DR-80   minor    A table write that the core reset catches can be made in the The Resets table states it: the word reads back old or new,  top:core_reset_entry (table    passed
+                 engine and still end with SLVERR, an outcome the interface   never a mix.                                                 writes)
+                 did not give.
+DR-81   minor    While a core-domain write waits for the core domain, an ID   Where requests meet states it.                               top:core_reset_entry (order in passed
+                 read offered with it is served first, against the write-                                                                  reset)
+                 first rule.
 ======= ======== ============================================================ ============================================================ ============================== =========

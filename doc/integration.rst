@@ -144,12 +144,14 @@ The core domain serves an access in its first cycle after its second
 synchronizer stage releases, that is from the third ``clk`` edge after
 ``rst_n`` rises. The spike ports raise ready in the second cycle after the
 release, so a spike is taken from the fourth ``clk`` edge after ``rst_n``
-rises. The register port raises ARREADY and AWREADY at the fifth
-``cfg_clk`` edge after ``cfg_rst_n`` rises when both resets are released
-together or ``cfg_rst_n`` first, and at the fourth when ``cfg_rst_n`` is
-released alone or after ``rst_n``, so the first handshake is at the edge
-after that, 15 ns later. Its outputs are low from the third ``cfg_clk`` edge
-after ``cfg_rst_n`` falls. The outcome of each reset alone is in
+rises. The register port raises ARREADY and AWREADY at the third
+``cfg_clk`` edge after its synchronizer on ``clk`` releases, at the second
+``clk`` edge after ``cfg_rst_n`` rises, so the first handshake is at the
+edge after that, 15 ns later. After a core reset alone it raises them for
+a core-domain address at the first ``cfg_clk`` edge from the fourth ``clk``
+edge after ``rst_n`` rises, so a request that waited through the reset is
+taken at the sixth or seventh. Its outputs are low from the third
+``cfg_clk`` edge after ``cfg_rst_n`` falls. The outcome of each reset alone is in
 ``doc/interface.rst``, Resets. In scan shift both resets must stay high.
 
 Port budgets
@@ -214,22 +216,22 @@ The inventories give every spare's name, cell, place and cluster:
 They are written by the flow from the final layouts, and each level's
 sign-off compares the committed one with the one just built.
 
-The metal-only change of release 1.5 uses 59 of the top's spares, in the
-spine clusters near the hub, the two link controllers, the BIST controller
-and the reset synchronizers, and takes three tie cells' nets with them, so
-its inventory marks 62 used and 622 free. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
+The metal-only change of release 1.6 uses 61 of the top's spares, in the
+spine clusters near the hub, the register port, the two link controllers,
+the BIST controller and the reset synchronizers, and takes three tie cells'
+nets with them, so its inventory marks 64 used and 620 free. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
 free or used after that change, and
 ``views/top_credit_error/tororo_smc_spares_free.tsv`` counts the free ones
-of each type per cluster (``runs/link_repair_eco.rst``). 79 free spare
+of each type per cluster (``runs/port_admission_eco.rst``). 79 free spare
 outputs of release 1.3 are shut in by its Metal2 and cannot be reached
 without moving other wiring. ``make eco-route-spare-access`` lists them,
 and the next change should leave them out as this one did. The engine's
 spares are all free.
 
-Release 1.5 views
+Release 1.6 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.5's top is release 1.3's with new metal on Metal1 to Metal5 only.
+Release 1.6's top is release 1.3's with new metal on Metal1 to Metal5 only.
 Its abstract and timing models are in ``views/top_credit_error`` and are
 written by ``make handoff-top-credit-error``. Outline, pins, pin order,
 supply taps and every base layer are release 1.3's. ``LINKST`` bits 10 and
@@ -248,7 +250,7 @@ table kind                 slow         typ          fast
 ========================== ============ ============ ============
 clock to output            0.017 ns     0.010 ns     0.006 ns
 output transition          0.001 ns     0.001 ns     0.001 ns
-input setup and hold       0.038 ns     0.021 ns     0.012 ns
+input setup and hold       0.037 ns     0.021 ns     0.012 ns
 ========================== ============ ============ ============
 
 The clock-to-output figure is ``core3_axon_valid``, and the input figure

@@ -300,7 +300,9 @@ bits 1, 2 and 31:16 and the two ports, which stay low while the run goes on
 and take the run's result in the cycle where bit 0 falls. ``mbist_mode`` is
 sampled at every ``clk`` edge, and a start needs it low at one sampled edge
 and high at the next, so it must stay high for at least one ``clk`` cycle;
-it may stay high after that. A rise is judged against the run of the cycle
+it may stay high after that. A core reset clears the sampled level, so
+``mbist_mode`` held high through a core reset starts a run when the reset
+ends. A rise is judged against the run of the cycle
 that ends at the edge where it is first sampled high, as a ``BISTC`` write
 is, so a rise first sampled at the edge that ends a run starts nothing. ``LINKST`` is written only to clear its drop
 and credit error bits. Writing 1 to such a bit clears it and writing 0
@@ -323,7 +325,9 @@ Where requests meet
 ============================================ =================================================
 case                                         outcome
 ============================================ =================================================
-AXI write and read offered in one cycle      the write is served first
+AXI write and read offered in one cycle      the write is served first; a read of ``ID``
+                                             goes first while a core-domain write waits
+                                             for the core domain
 table access and spike pipeline, one engine  the table access takes its SRAM cycle; the walker
                                              stalls for that one cycle; no spike is lost
 table write and a spike already in flight    per 32-bit word, the spike sees either the old or
@@ -362,11 +366,15 @@ event                            outcome
                                  reset; flits and spikes in the block are lost;
                                  tables keep their contents; ``cfg_clk`` runs on
                                  unchanged. A request for a core-domain address can
-                                 still complete its handshake up to the fifth
+                                 still complete its handshake up to the fourth
                                  ``clk`` edge after ``rst_n`` falls and ends with
-                                 SLVERR; from the sixth edge AWREADY and ARREADY
+                                 SLVERR; from the fifth edge AWREADY and ARREADY
                                  stay low for every core-domain address while the
-                                 core domain is in reset
+                                 core domain is in reset. A request whose handshake
+                                 came at the first edge or earlier ends with OKAY
+                                 if the core domain completed it before its reset,
+                                 else with SLVERR. A table write that ends with
+                                 SLVERR this way may still have been made
 ``cfg_rst_n`` alone              the AXI4-Lite port drops any transaction in
                                  progress and gives no response for it; a table or
                                  register access already passed to the core domain
@@ -377,13 +385,21 @@ both                             everything above; ``cfg_clk`` follows ``clk``
                                  while both are asserted and divides again after
 ================================ ==================================================
 
-During its reset no port takes a transfer: spike ready, axon valid, mesh
-valid, credit and up outputs, AXI ready and valid outputs are all low. Both
-resets are asserted and released on a ``clk`` edge through a two-stage
-synchronizer on ``clk``. The register port retimes the configuration
-reset's synchronizer on ``cfg_clk``: it enters reset at the first
-``cfg_clk`` edge after that synchronizer asserts and leaves it at the
-second after it releases. Every ``cfg_clk`` edge that comes one ``clk``
+Both resets are asserted and released on a ``clk`` edge through a
+two-stage synchronizer on ``clk``. No port takes a transfer at an edge of
+its clock whose previous edge found its domain's synchronized reset
+asserted. The spike ready, axon valid and step outputs are low in every
+cycle in which the synchronized core reset is asserted. The mesh valid,
+credit and up outputs, ``bar_done`` and the AXI ready and valid outputs are
+registers that the reset clears, so they are low from the first edge after
+it asserts, and a flit that the partner sends before it sees up fall is
+lost. The register port admits a request for a core-domain address only at
+a ``cfg_clk`` edge that finds the core reset's synchronizer released and
+the core domain's request path idle, so a request offered while the core
+domain is in reset waits and is served after it. The register port retimes
+the configuration reset's synchronizer on ``cfg_clk``: it enters reset at
+the first ``cfg_clk`` edge after that synchronizer asserts and leaves it at
+the second after it releases. Every ``cfg_clk`` edge that comes one ``clk``
 cycle after the previous one therefore falls in the register port's reset:
 AWREADY, WREADY, ARREADY, BVALID and RVALID are low after it, and a
 handshake at such an edge is dropped with its transaction. In ``test_mode``

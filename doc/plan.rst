@@ -487,12 +487,12 @@ Timing ECO in the fill stage.
   (``doc/engine_floorplan.rst`` and ``doc/top_floorplan.rst``, Timing ECO;
   ``runs/timing_eco.rst``).
 
-Release 1.5: the credit error flag and three repairs
-----------------------------------------------------
+Release 1.6: the credit error flag and four repairs
+---------------------------------------------------
 
-Release 1.5 is a change of the metal layers alone on release 1.3's top
-(``top_route_13`` with its timing ECO), as release 1.4 was, and replaces
-release 1.4's patch. The engine is release 1.3's. It makes four changes:
+Release 1.6 is a change of the metal layers alone on release 1.3's top
+(``top_route_13`` with its timing ECO), as releases 1.4 and 1.5 were, and
+replaces their patches. The engine is release 1.3's. It makes five changes:
 
 * Each mesh link gets a credit error flag. A credit that reaches a sender
   holding two credits is spurious (``doc/interface.rst``, Mesh links), so
@@ -517,6 +517,12 @@ release 1.4's patch. The engine is release 1.3's. It makes four changes:
   it was sampled, as a ``BISTC`` write is: ``mode_before`` also holds a run
   of the cycle before, so a rise sampled at the edge that ends a run starts
   nothing.
+* The register port admits a request for a core-domain address only while
+  the synchronized core reset is released as well as the request hub idle.
+  The hub sets its busy flag one ``clk`` edge after that reset asserts, so
+  with the flag alone a ready decided at a ``cfg_clk`` edge that already saw
+  the reset could still rise. The top gives the port ``hub_busy |
+  ~core_reset_n`` as its busy input.
 
 The RTL, testbench and model changes are patches in ``eco/credit_error``,
 which ``make eco-sources`` applies to a copy under ``build/eco/credit_error``,
@@ -528,8 +534,10 @@ The patch in gates.
   register by register, and the ECO stops unless the changed registers are
   exactly both bits of each link's ``credits``, the two new flags, the two
   ``was_up`` and two ``sent_before`` registers, ``hub_rdata[11:10]``,
-  both stages of ``u_cfg_reset`` and the BIST controller's
-  ``mode_before``. The new logic is
+  both stages of ``u_cfg_reset``, the BIST controller's ``mode_before``
+  and the register port's ``s_axil_awready``, ``s_axil_wready``,
+  ``s_axil_arready``, ``is_write`` and ``state[0]``, whose admission reads
+  the core reset now. The new logic is
   written in the cell types of the spare clusters only, and each gate takes
   a free spare of its type near its pins. A link's count reads
   ``credit_returned`` only through an OR and a NAND with ``credits[0]``,
@@ -550,7 +558,9 @@ The patch in gates.
   scan chain keeps its length and order. The reset change moves the first
   stage's data pin from the pin's net to the divider synchronizer's second
   stage and gives the second stage an AND of two spares. The test bypass
-  multiplexer behind them still takes the pin.
+  multiplexer behind them still takes the pin. The port's busy input is a
+  NOR2 of the hub's busy flag and a net of the core reset's tree with an
+  inverter after it, which both admission NANDs read in place of the flag.
 
 Routing with every other wire held.
   The router moves neighbours and clock trunks of a routed database

@@ -50,6 +50,8 @@ credit_error_eco_7  routed         +0.017   n/a      +0.134   0          0      
 credit_error_eco_8  patch          +0.429   n/a      +0.134   n/a        n/a       n/a
 credit_error_eco_9  routed         +0.643   n/a      +0.134   0          0         n/a
 credit_error_eco_10 final (ECO)    +0.620   0.000    +0.061   0          0         273,200
+credit_error_eco_11 routed         +0.643   n/a      +0.074   0          0         n/a
+credit_error_eco_12 final (ECO)    +0.622   0.000    +0.061   0          0         273,200
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
@@ -116,3 +118,8 @@ give the ECO's own timing on release 1.3's extraction scaled to sign-off's
 corners, over the ends that the touched nets reach; ``credit_error_eco_6``
 stopped in the route with the splice's 9 violations, and only
 ``credit_error_eco_10`` was signed off.
+
+``credit_error_eco_11`` and ``credit_error_eco_12`` are release 1.6's
+repair of the register port's admission (``port_admission_eco.rst``), with
+the same kind of figures. ``credit_error_eco_11`` failed the views
+comparison by 0.00007 ns, and ``credit_error_eco_12`` was signed off.
