@@ -42,8 +42,8 @@ stages, and their release run (``runs/release_1_3.rst``). The rows of
 release 1.4 rest on the credit error ECO of ``top_route_13`` and its
 sign-off (``runs/credit_error_eco.rst``, ``runs/release_1_4.rst``), and
 the rows of releases 1.5 and 1.6 on their repairs of that ECO and their
-sign-off (``runs/link_repair_eco.rst``, ``runs/port_admission_eco.rst``).
-Every row has passed but DR-78, which is open:
+sign-off (``runs/link_repair_eco.rst``, ``runs/port_admission_eco.rst``,
+``runs/release_1_6.rst``). Every row has passed but DR-78, which is open:
 its fault is not repaired. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the

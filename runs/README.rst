@@ -122,4 +122,5 @@ stopped in the route with the splice's 9 violations, and only
 ``credit_error_eco_11`` and ``credit_error_eco_12`` are release 1.6's
 repair of the register port's admission (``port_admission_eco.rst``), with
 the same kind of figures. ``credit_error_eco_11`` failed the views
-comparison by 0.00007 ns, and ``credit_error_eco_12`` was signed off.
+comparison by 0.00007 ns, and ``credit_error_eco_12`` was signed off; its
+release run is ``release_1_6.rst``.

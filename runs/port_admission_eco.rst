@@ -135,5 +135,4 @@ ir-report-eco``: PASS; the worst drop at 1.25 times the power is 1.52 mV on
 VDD and 2.95 mV on VSS against the top's share of 15 mV.
 
 The release run of a clean checkout, with the kit's extra DRC rules and
-the stricter antenna deck, had not been made when these runs were
-recorded.
+the stricter antenna deck, is ``release_1_6.rst``.

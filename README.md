@@ -33,9 +33,10 @@ fourth `clk` edge of a core reset. The RTL, testbench and model changes are
 patches in `eco/credit_error`, which `make eco-sources` applies to a copy,
 so `rtl/`, `tb/` and `model/` still hold release 1.3. The layout, sign-off
 and checks are recorded in `runs/port_admission_eco.rst`. Sign-off of the
-ECO top in the working build gives SIGNOFF PASS; the release run of a clean
-checkout, with `make signoff` and `signoff run --release`, had not been
-made at this commit. Release 1.5 is commit `21d4605`
+ECO top gives SIGNOFF PASS, and the release run of a clean checkout of
+commit `36dc98d` (`runs/release_1_6.rst`) passed `make signoff` with 36 of
+36 steps, the kit's extra DRC rules and the stricter antenna deck among
+them, and `signoff run --release` on the engine and on the ECO top. Release 1.5 is commit `21d4605`
 (`runs/link_repair_eco.rst`) and release 1.4 commit `f913ac6`
 (`runs/release_1_4.rst`); their patches and scripts run at those commits.
 
@@ -58,7 +59,7 @@ interface states it.
 | coverage, mutants | 90%; the bars | 99.72% of lines, 99.64% of branches; 29 of 30, the survivor equivalent under the shortest reset | sign-off on the patched RTL |
 | repairs, at the ports | two flits and the flag; 15 ns live cycles; no second BIST run; no core-domain handshake after the fourth edge of a core reset | each case passes, and fails on release 1.4 or 1.5 | `top:credit_judged`, `reset_release`, `bist`, `core_reset_entry`; `make eco-negative-repair`, `eco-negative-entry` |
 | views against release 1.3's | timing moved by the ECO's figures and no more | every pin and arc in both, largest move 0.037 ns (an input's setup, slow), LEF pins equal | `make views-compare-credit-error` |
-| sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS in the working build; release run not yet made | `runs/port_admission_eco.rst` |
+| sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS at all three configurations and `--release` PASS on the engine and the ECO top, clean checkout of `36dc98d`; `make signoff` 36 of 36 | `runs/release_1_6.rst` |
 
 **Release 1.3** is built from commit `bc9e397`. It is a new base
 of both levels, the engine `engine_route_3` and the top `top_route_13`,
@@ -190,7 +191,8 @@ The project needs the machine's installed tools: the `signoff` command,
 which is the project's sign-off, the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` names, OpenROAD and its flow
 scripts (`$FLOW_HOME`), Verilator, and the IHP SG13G2 kit (`$PDK_ROOT`).
-`make model` also needs Debian's `rumur`.
+`make model` and `make signoff`, which runs the ECO's protocol models, also
+need Debian's `rumur`.
 
 The test command, which CI runs, is
 
@@ -214,7 +216,7 @@ final netlists, the four-state reset check, flat timing, the clock report
 of one clock reference and the engine pin budgets, the IR and
 current-density report, and the utilization, skew and latency figures.
 Steps that do not depend on each other run side by side. It runs outside CI
-and took 60 minutes in the release run (`runs/release_1_3.rst`).
+and took 69 minutes in the release run (`runs/release_1_6.rst`).
 `make top-extra-drc` runs the kit's extra DRC rules on the final top,
 which takes about 20 minutes. `make handoff` builds the hand-off views
 alone (`doc/integration.rst`, Views), `make doc-pictures` draws the
