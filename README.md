@@ -204,8 +204,8 @@ synthesis, the engine's layout through global placement with the
 floorplan, scan and constraint checks, equivalence of the engine's
 synthesized and placed netlists with the RTL, and the early sign-off of
 both levels, and the ECO's function checks, negative runs and views
-comparison. It ends with a line `N passed, N failed`; on release 1.5 it
-passed 14 of 14 in 16 minutes from a clean clone with an empty HOME.
+comparison. It ends with a line `N passed, N failed`; on release 1.6 it
+passed 14 of 14 in 10 minutes from a clean clone with an empty HOME.
 
 `make signoff` rebuilds both levels to GDS, writes their hand-off views,
 checks both layouts' pins against the pin lists and their spare cells,
