@@ -1,5 +1,5 @@
 # Top testbench of the credit error ECO in poppy, on the patched copy that
-# make eco-sources writes, and its negative runs on releases 1.3, 1.4 and 1.5
+# make eco-sources writes, and its negative runs on releases 1.3 to 1.6
 
 ECO_BENCH_DIR = $(SIM_PROJECT)/build/eco_bench
 ECO_BENCH_FILES = $(addprefix $(ECO_SOURCES)/,model/smc_model_pkg.sv tb/smc_tb_pkg.sv tb/smc_tb_axi.sv \
@@ -134,3 +134,38 @@ eco-negative-entry: $(ECO_SOURCES)/applied
 	done
 	grep -h 'ERROR cycle' $(ECO_NEGATIVE_ENTRY_DIR)/core_reset_entry.log | sed 's/^/    as expected: /'
 	@echo "eco-negative-entry: PASS"
+
+# Release 1.6's top, made from the patched copy by a committed patch. Its
+# BIST controller clears the sampled mbist_mode in a core reset, so a level
+# high at the reset's last edge looks like a rise at the release and starts
+# a run that clears the tables. bist_reset must fail in each case that holds
+# the level through the release, pass where the level is first sampled high
+# after the reset, and bist must fail at its check of a reset after a run.
+ECO_NEGATIVE_BIST_DIR = $(ECO_BENCH_DIR)/negative_bist
+ECO_RELEASE_16_PATCH = $(SIM_PROJECT)/tests/cases/credit_error_release_1_6.patch
+ECO_BIST_RESET_FAILURES = 'mbist_mode held high through a core reset: the table read offered in the reset ended with' \
+	'mbist_mode held high through a core reset: a BIST run started after the reset' \
+	'core reset in a run with mbist_mode held high: a BIST run started after the reset' \
+	'mbist_mode rise sampled inside a core reset: a BIST run started after the reset' \
+	'mbist_mode high from the last edge of a core reset: a BIST run started after the reset'
+
+.PHONY: eco-negative-bist
+eco-negative-bist: $(ECO_SOURCES)/applied
+	$(call eco_release_rtl,$(ECO_NEGATIVE_BIST_DIR),$(ECO_RELEASE_16_PATCH))
+	for test in bist_reset bist; do \
+		if $(call sim_run,tororo_smc_tb,$(ECO_NEGATIVE_BIST_DIR)/$$test.log, \
+				$(call xcheck_rtl,$(ECO_NEGATIVE_BIST_DIR)/rtl) $(ECO_BENCH_FILES) +test=$$test +period_ns=7.5); then \
+			echo "eco-negative-bist: $$test passed on release 1.6's RTL"; exit 1; fi; \
+	done
+	for case in $(ECO_BIST_RESET_FAILURES); do \
+		grep -Eq "ERROR cycle [0-9]+: bist_reset: $$case" $(ECO_NEGATIVE_BIST_DIR)/bist_reset.log \
+			|| { echo "eco-negative-bist: $$case: no failure"; exit 1; }; \
+	done
+	if grep -q 'ERROR.*bist_reset: mbist_mode high from the first edge after a core reset' $(ECO_NEGATIVE_BIST_DIR)/bist_reset.log; then \
+		echo "eco-negative-bist: a level first sampled high after the reset failed on release 1.6's RTL too"; exit 1; fi
+	grep -Eq 'ERROR cycle [0-9]+: bist: mbist_mode held through a core reset: a BIST run started after the reset' \
+		$(ECO_NEGATIVE_BIST_DIR)/bist.log \
+		|| { echo "eco-negative-bist: bist, reset after a run: no failure"; exit 1; }
+	grep -h 'ERROR cycle [0-9]*: bist' $(ECO_NEGATIVE_BIST_DIR)/bist_reset.log $(ECO_NEGATIVE_BIST_DIR)/bist.log \
+		| sed 's/^/    as expected: /'
+	@echo "eco-negative-bist: PASS"
