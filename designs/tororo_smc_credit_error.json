@@ -71,7 +71,7 @@
    "+test=reset_core,core_reset_entry",
    "+test=reset_cfg,reset_release",
    "+test=link_reset,credit_error,credit_judged",
-   "+test=bist",
+   "+test=bist,bist_reset",
    "+test=group_reset",
    "+test=test_mode"
   ]

@@ -64,7 +64,7 @@ ci)
     step eco_sources make eco-sources
     step eco_function signoff run signoff/tororo_smc_credit_error.toml \
         --only lock,design,bench,coverage,mutants --out build/ci/so_eco_function -j 4
-    step eco_negative_rtl make eco-negative-rtl eco-negative-repair eco-negative-entry
+    step eco_negative_rtl make eco-negative-rtl eco-negative-repair eco-negative-entry eco-negative-bist
     step eco_views_compare make views-compare-credit-error views-compare-negative
     ;;
 signoff)
@@ -106,7 +106,7 @@ signoff)
 
     # credit error ECO on release 1.3's top, which the steps above rebuilt
     step eco_sources make eco-sources model-eco
-    lane step eco_bench make bench-top-eco eco-negative-rtl eco-negative-repair eco-negative-entry eco-negative-netlist
+    lane step eco_bench make bench-top-eco eco-negative-rtl eco-negative-repair eco-negative-entry eco-negative-bist eco-negative-netlist
     eco_bench=$!
     step eco_patch make eco-synth eco-route-spare-access eco-registers eco-patch
     step eco_route make eco-route-final

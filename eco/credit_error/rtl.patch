@@ -117,18 +117,24 @@ diff -ru a/rtl/smc_link.sv b/rtl/smc_link.sv
 diff -ru a/rtl/smc_mbist.sv b/rtl/smc_mbist.sv
 --- a/rtl/smc_mbist.sv
 +++ b/rtl/smc_mbist.sv
-@@ -53,13 +53,17 @@
+@@ -53,13 +53,21 @@
    // start
    logic start;
  
 +  // A rise of mbist_mode is judged on the cycle in which it was sampled, one
 +  // cycle before it acts here. A rise sampled at the edge that ends a run
 +  // found the run in progress and is ignored, as a BISTC write in that cycle
-+  // is, so mode_before also holds a run of the cycle before.
++  // is, so mode_before also holds a run of the cycle before. In reset
++  // mode_seen still samples the pin and mode_before is set, so that no rise
++  // is found in reset or at its release. A level held through a core reset
++  // then starts no run, and a pin low at the last reset edge and high at the
++  // next still starts one.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-       mode_seen <= 1'b0;
-       mode_before <= 1'b0;
+-      mode_seen <= 1'b0;
+-      mode_before <= 1'b0;
++      mode_seen <= mbist_mode;
++      mode_before <= 1'b1;
      end else begin
        mode_seen <= mbist_mode;
 -      mode_before <= mode_seen;

@@ -129,11 +129,18 @@ gate port_reset_both        sg13g2_inv_1   A port_reset_both_n
 rewire u_cfg_reset.second_stage$_DFF_P_/D port_reset_both
 
 # BIST controller: a rise of mbist_mode is judged against the run of the
-# cycle in which it was sampled, so mode_before's AND2 (_13551_) of the core
-# reset and mode_seen takes mode_seen or running in place of mode_seen.
+# cycle in which it was sampled, and in reset mode_seen samples the pin and
+# mode_before is set. mode_before's AND2 (_13551_) of the core reset now
+# takes the NOR of mode_seen and running, and an inverter behind it gives
+# the flop the core reset or mode_seen or running. mode_seen's AND2
+# (_13552_) of the core reset and the pin takes the tie-high of the flop's
+# own RESET_B in place of the reset, so the pin keeps its cell, its wire and
+# its arcs. With the pin on both inputs, its hold arc had moved 0.075 ns.
 gate mbist_idle_low         sg13g2_nor2_1  A u_mbist.mode_seen$_DFF_P_/Q B u_mbist.running$_DFFE_PP_/Q
-gate mbist_seen_or_running  sg13g2_inv_1   A mbist_idle_low
-rewire _13551_/B mbist_seen_or_running
+rewire _13551_/B mbist_idle_low
+gate mbist_before_next      sg13g2_inv_1   A _13551_/X
+rewire u_mbist.mode_before$_DFF_P_/D mbist_before_next
+rewire _13552_/A u_mbist.mode_seen$_DFF_P_/RESET_B
 
 # register port: a core-domain request is admitted only while the hub is
 # idle and the synchronized core reset is released. The hub's busy flag is

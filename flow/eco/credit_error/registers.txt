@@ -10,6 +10,7 @@ new u_link_south.sent_before
 changed u_csr_hub.hub_rdata[11:10]
 changed u_cfg_reset.first_stage
 changed u_cfg_reset.second_stage
+changed u_mbist.mode_seen
 changed u_mbist.mode_before
 changed u_regs.s_axil_awready
 changed u_regs.s_axil_wready
