@@ -41,10 +41,10 @@ on the final layouts. The rows of the step count rest on the ECO's layout
 stages, and their release run (``runs/release_1_3.rst``). The rows of
 release 1.4 rest on the credit error ECO of ``top_route_13`` and its
 sign-off (``runs/credit_error_eco.rst``, ``runs/release_1_4.rst``), and
-the rows of releases 1.5 and 1.6 on their repairs of that ECO and their
+the rows of releases 1.5 to 1.7 on their repairs of that ECO and their
 sign-off (``runs/link_repair_eco.rst``, ``runs/port_admission_eco.rst``,
-``runs/release_1_6.rst``). Every row has passed but DR-78, which is open:
-its fault is not repaired. These rows keep a remark:
+``runs/bist_reset_eco.rst``, ``runs/release_1_7.rst``). Every row has
+passed. These rows keep a remark:
 
 - DR-07: the engine's BIST draws 26.5 mW (the project's report, from the
   testbench's BIST dump) against 28.6 mW in the engine's burst window
@@ -368,10 +368,13 @@ DR-77   medium   A ready decided at the cfg_clk edge at which the port's own  Ke
                  reset synchronizer asserts still rises, so a handshake at    drops the transaction in progress. Gating the port's outputs
                  the next edge falls into the port's reset and is dropped     with its reset would close it.
                  with no response.
-DR-78   medium   mbist_mode held high through a core reset: the reset clears  Not repaired in this release; the interface states it. A     top:bist (mbist_mode held      open
-                 the sampled level, so a run starts when the reset ends,      repair resets the sampled level high, so that a rise must be through a core reset)
-                 rewrites the tables and refuses the first table access after seen after the reset.
-                 the reset.
+DR-78   medium   mbist_mode held high through a core reset: the reset cleared Repaired in release 1.7: in a core reset mode_seen samples   top:bist_reset (held after a   passed
+                 the sampled level, so a run started when the reset ended,    the pin and mode_before is set, so no rise is found in the   run with a read offered in the
+                 rewrote the tables and refused the first table access after  reset or at its release. A level low at the last reset edge  reset, reset in a run, rise
+                 the reset.                                                   and high at the next still starts a run.                     inside the reset, both sides
+                                                                                                                                           of the release edge),
+                                                                                                                                           top:bist; make
+                                                                                                                                           eco-negative-bist
 DR-79   minor    The mesh valid, credit and up outputs and bar_done are       The interface gives each output's first low cycle and says   top:core_reset_entry (outputs  passed
                  registers and are still high in the first cycle of the       that a flit sent before the partner sees up fall is lost.    in reset)
                  synchronized core reset, where the interface said that every

@@ -216,22 +216,24 @@ The inventories give every spare's name, cell, place and cluster:
 They are written by the flow from the final layouts, and each level's
 sign-off compares the committed one with the one just built.
 
-The metal-only change of release 1.6 uses 61 of the top's spares, in the
+The metal-only change of release 1.7 uses 61 of the top's spares, in the
 spine clusters near the hub, the register port, the two link controllers,
 the BIST controller and the reset synchronizers, and takes three tie cells'
-nets with them, so its inventory marks 64 used and 620 free. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
+nets with them, so its inventory marks 64 used and 620 free. It also gives
+one more load to the tie-high of a BIST controller register's RESET_B, which
+is not a spare. ``views/top_credit_error/tororo_smc_spares.tsv`` marks each spare
 free or used after that change, and
 ``views/top_credit_error/tororo_smc_spares_free.tsv`` counts the free ones
-of each type per cluster (``runs/port_admission_eco.rst``). 79 free spare
+of each type per cluster (``runs/bist_reset_eco.rst``). 79 free spare
 outputs of release 1.3 are shut in by its Metal2 and cannot be reached
 without moving other wiring. ``make eco-route-spare-access`` lists them,
 and the next change should leave them out as this one did. The engine's
 spares are all free.
 
-Release 1.6 views
+Release 1.7 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.6's top is release 1.3's with new metal on Metal1 to Metal5 only.
+Release 1.7's top is release 1.3's with new metal on Metal1 to Metal5 only.
 Its abstract and timing models are in ``views/top_credit_error`` and are
 written by ``make handoff-top-credit-error``. Outline, pins, pin order,
 supply taps and every base layer are release 1.3's. ``LINKST`` bits 10 and
@@ -248,14 +250,14 @@ are:
 ========================== ============ ============ ============
 table kind                 slow         typ          fast
 ========================== ============ ============ ============
-clock to output            0.017 ns     0.010 ns     0.006 ns
+clock to output            0.016 ns     0.010 ns     0.006 ns
 output transition          0.001 ns     0.001 ns     0.001 ns
-input setup and hold       0.037 ns     0.021 ns     0.012 ns
+input setup and hold       0.038 ns     0.022 ns     0.012 ns
 ========================== ============ ============ ============
 
 The clock-to-output figure is ``core3_axon_valid``, and the input figure
-``s_axil_wdata[5]``, whose input buffer net gains coupling from new wiring
-beside it. No table moved by more
+``mesh_s_rx_flit[23]``, whose input buffer net loses 10 fF of coupling to a
+net of the core reset's tree that the change routes anew. No table moved by more
 than the comparison's bound of 0.05 ns. Chip integration should time the
 top with these views, not release 1.3's.
 

@@ -300,9 +300,11 @@ bits 1, 2 and 31:16 and the two ports, which stay low while the run goes on
 and take the run's result in the cycle where bit 0 falls. ``mbist_mode`` is
 sampled at every ``clk`` edge, and a start needs it low at one sampled edge
 and high at the next, so it must stay high for at least one ``clk`` cycle;
-it may stay high after that. A core reset clears the sampled level, so
-``mbist_mode`` held high through a core reset starts a run when the reset
-ends. A rise is judged against the run of the cycle
+it may stay high after that. ``mbist_mode`` is also sampled while the core
+domain is in reset, and a rise sampled there starts nothing, so
+``mbist_mode`` held high through a core reset starts no run. A level low at
+the last edge of the synchronized core reset and high at the next edge
+starts one. A rise is judged against the run of the cycle
 that ends at the edge where it is first sampled high, as a ``BISTC`` write
 is, so a rise first sampled at the edge that ends a run starts nothing. ``LINKST`` is written only to clear its drop
 and credit error bits. Writing 1 to such a bit clears it and writing 0

@@ -256,8 +256,9 @@ block, so its SRAM current stays below the burst's. The sequence is
 addresses, with all bits of a word written and compared alike. The expected
 data is compared in each engine's collar. The run leaves the tables
 overwritten. It starts on a rising edge of ``mbist_mode`` or a write of
-``BISTC.start``; ``mbist_mode`` held high through a reset counts as a rising
-edge, so a run starts after the reset. A run first waits for a table access
+``BISTC.start``. ``mbist_mode`` is sampled in a core reset too, where a
+rise starts nothing, so a level held high through the reset starts no run
+and the tables keep their words. A run first waits for a table access
 already in flight. The memory enables are low in the cycle before and the two
 cycles after every change of ``bist_en`` or ``bist_sel``. A whole run takes
 about 10,300 cycles. ``STATUS`` accesses are still served during a run; table
@@ -487,12 +488,12 @@ Timing ECO in the fill stage.
   (``doc/engine_floorplan.rst`` and ``doc/top_floorplan.rst``, Timing ECO;
   ``runs/timing_eco.rst``).
 
-Release 1.6: the credit error flag and four repairs
+Release 1.7: the credit error flag and five repairs
 ---------------------------------------------------
 
-Release 1.6 is a change of the metal layers alone on release 1.3's top
-(``top_route_13`` with its timing ECO), as releases 1.4 and 1.5 were, and
-replaces their patches. The engine is release 1.3's. It makes five changes:
+Release 1.7 is a change of the metal layers alone on release 1.3's top
+(``top_route_13`` with its timing ECO), as releases 1.4 to 1.6 were, and
+replaces their patches. The engine is release 1.3's. It makes six changes:
 
 * Each mesh link gets a credit error flag. A credit that reaches a sender
   holding two credits is spurious (``doc/interface.rst``, Mesh links), so
@@ -523,6 +524,10 @@ replaces their patches. The engine is release 1.3's. It makes five changes:
   with the flag alone a ready decided at a ``cfg_clk`` edge that already saw
   the reset could still rise. The top gives the port ``hub_busy |
   ~core_reset_n`` as its busy input.
+* In a core reset ``mode_seen`` samples ``mbist_mode`` and ``mode_before``
+  is set, so no rise is found in the reset or at its release, and a level
+  held high through the reset starts no run. A level low at the last edge
+  of the synchronized reset and high at the next still starts one.
 
 The RTL, testbench and model changes are patches in ``eco/credit_error``,
 which ``make eco-sources`` applies to a copy under ``build/eco/credit_error``,
@@ -534,8 +539,8 @@ The patch in gates.
   register by register, and the ECO stops unless the changed registers are
   exactly both bits of each link's ``credits``, the two new flags, the two
   ``was_up`` and two ``sent_before`` registers, ``hub_rdata[11:10]``,
-  both stages of ``u_cfg_reset``, the BIST controller's ``mode_before``
-  and the register port's ``s_axil_awready``, ``s_axil_wready``,
+  both stages of ``u_cfg_reset``, the BIST controller's ``mode_seen`` and
+  ``mode_before`` and the register port's ``s_axil_awready``, ``s_axil_wready``,
   ``s_axil_arready``, ``is_write`` and ``state[0]``, whose admission reads
   the core reset now. The new logic is
   written in the cell types of the spare clusters only, and each gate takes
@@ -561,6 +566,11 @@ The patch in gates.
   multiplexer behind them still takes the pin. The port's busy input is a
   NOR2 of the hub's busy flag and a net of the core reset's tree with an
   inverter after it, which both admission NANDs read in place of the flag.
+  In the BIST controller, ``mode_before``'s AND2 with the core reset takes
+  the NOR2 of ``mode_seen`` and ``running`` and drives the flop through an
+  inverter, and ``mode_seen``'s AND2 with the core reset takes the flop's
+  own tie-high in place of the reset, so ``mbist_mode`` keeps its input
+  buffer, its wire and its timing arcs.
 
 Routing with every other wire held.
   The router moves neighbours and clock trunks of a routed database

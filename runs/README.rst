@@ -52,6 +52,9 @@ credit_error_eco_9  routed         +0.643   n/a      +0.134   0          0      
 credit_error_eco_10 final (ECO)    +0.620   0.000    +0.061   0          0         273,200
 credit_error_eco_11 routed         +0.643   n/a      +0.074   0          0         n/a
 credit_error_eco_12 final (ECO)    +0.622   0.000    +0.061   0          0         273,200
+credit_error_eco_13 routed         +0.643   n/a      +0.110   0          0         n/a
+credit_error_eco_14 routed         +0.643   n/a      +0.110   0          0         n/a
+credit_error_eco_15 final (ECO)    +0.622   0.000    +0.061   0          0         273,200
 =================== ============== ======== ======== ======== ========== ========= =========
 
 From ``top_route_5`` on, WNS and hold are sign-off's (``--only slack`` for
@@ -124,3 +127,10 @@ repair of the register port's admission (``port_admission_eco.rst``), with
 the same kind of figures. ``credit_error_eco_11`` failed the views
 comparison by 0.00007 ns, and ``credit_error_eco_12`` was signed off; its
 release run is ``release_1_6.rst``.
+
+``credit_error_eco_13`` to ``credit_error_eco_15`` are release 1.7's
+repair of the BIST start across a core reset (``bist_reset_eco.rst``), with
+the same kind of figures. ``credit_error_eco_13`` and
+``credit_error_eco_14`` failed the views comparison on ``mbist_mode``'s
+arcs, and ``credit_error_eco_15`` was signed off; its release run is
+``release_1_7.rst``.

@@ -48,14 +48,14 @@ tororo_smc_credit_error,core_area_um2,5.02474e+06
 tororo_smc_credit_error,die_area_um2,5.5752e+06
 tororo_smc_credit_error,excepted_endpoints,20
 tororo_smc_credit_error,exceptions,7
-tororo_smc_credit_error,hold_slack_ns,0.060781
+tororo_smc_credit_error,hold_slack_ns,0.060972
 tororo_smc_credit_error,max_delays_ns,7.5
 tororo_smc_credit_error,period_ns,7.5
-tororo_smc_credit_error,power_mw,129.135
-tororo_smc_credit_error,setup_slack_ns,0.622405
-tororo_smc_credit_error,synth_cells,8958
+tororo_smc_credit_error,power_mw,129.136
+tororo_smc_credit_error,setup_slack_ns,0.622342
+tororo_smc_credit_error,synth_cells,8931
 tororo_smc_credit_error,timed_endpoints,18020
-tororo_smc_credit_error,wire_length_um,1.79295e+06
+tororo_smc_credit_error,wire_length_um,1.79314e+06
 tororo_smc_step_count,bench_cycles,5595
 tororo_smc_step_count,bench_event_rate,4
 tororo_smc_step_count,bench_flit_rate,1

@@ -16,50 +16,46 @@ The picture is the routed top of run `top_route_13` with the engines drawn
 as blocks (`make doc-pictures`); `doc/engine_floorplan.rst` shows the
 routed engine, and the floorplan documents show where the spare cells lie.
 
-**Status.** Release 1.6 is the working state of this repository. It is a
-metal-only change of release 1.3's top, as releases 1.4 and 1.5 were, and
+**Status.** Release 1.7 is the working state of this repository. It is a
+metal-only change of release 1.3's top, as releases 1.4 to 1.6 were, and
 replaces their patches: the engine is release 1.3's, and the top is
 `top_route_13` with 61 spare cells and new wiring on Metal1 to Metal5, every
 base layer, the fill and TopMetal1 and TopMetal2 unchanged, which
 sign-off's `frozen` check holds. It keeps release 1.4's credit error flag
-(`LINKST` bits 10 and 11) and repairs four faults (`doc/plan.rst`, Release
-1.6): a credit is judged on the count and state of the cycle it was seen
+(`LINKST` bits 10 and 11) and repairs five faults (`doc/plan.rst`, Release
+1.7): a credit is judged on the count and state of the cycle it was seen
 at the port, the register port's reset retimes the divider's synchronizer
 so that every live `cfg_clk` cycle of the port is 15 ns, a rise of
-`mbist_mode` at the edge that ends a BIST run starts no second run, and the
+`mbist_mode` at the edge that ends a BIST run starts no second run, the
 register port admits a request for a core-domain address only while the
 synchronized core reset is released, so no such request is taken after the
-fourth `clk` edge of a core reset. The RTL, testbench and model changes are
-patches in `eco/credit_error`, which `make eco-sources` applies to a copy,
-so `rtl/`, `tb/` and `model/` still hold release 1.3. The layout, sign-off
-and checks are recorded in `runs/port_admission_eco.rst`. Sign-off of the
-ECO top gives SIGNOFF PASS, and the release run of a clean checkout of
-commit `36dc98d` (`runs/release_1_6.rst`) passed `make signoff` with 36 of
-36 steps, the kit's extra DRC rules and the stricter antenna deck among
-them, and `signoff run --release` on the engine and on the ECO top. Release 1.5 is commit `21d4605`
-(`runs/link_repair_eco.rst`) and release 1.4 commit `f913ac6`
-(`runs/release_1_4.rst`); their patches and scripts run at those commits.
+fourth `clk` edge of a core reset, and `mbist_mode` held high through a
+core reset starts no BIST run, so the tables keep their words. The RTL,
+testbench and model changes are patches in `eco/credit_error`, which `make
+eco-sources` applies to a copy, so `rtl/`, `tb/` and `model/` still hold
+release 1.3. The layout, sign-off and checks are recorded in
+`runs/bist_reset_eco.rst`. Sign-off of the ECO top gives SIGNOFF PASS, and
+the release run is `runs/release_1_7.rst`. Release 1.6 is commit `36dc98d`
+(`runs/port_admission_eco.rst`, `runs/release_1_6.rst`), release 1.5
+commit `21d4605` (`runs/link_repair_eco.rst`) and release 1.4 commit
+`f913ac6` (`runs/release_1_4.rst`); their patches and scripts run at those
+commits.
 
-Known weakness, open (`doc/design_review.rst`, DR-78): `mbist_mode` held
-high through a core reset starts a BIST run when the reset ends, which
-rewrites the tables, because the reset clears the sampled level. The
-interface states it.
-
-| target, release 1.6 | specification | measured | run |
+| target, release 1.7 | specification | measured | run |
 |---|---|---|---|
-| top: setup and hold at sign-off | +0.567 and +0.05 ns | +0.622 ns, +0.061 ns | `credit_error_eco_12`, sign-off |
+| top: setup and hold at sign-off | +0.567 and +0.05 ns | +0.622 ns, +0.061 ns | `credit_error_eco_15`, sign-off |
 | flat setup and hold | +0.562 and +0.04 ns | +0.622 ns, +0.061 ns | `make flat-timing-eco` |
 | base layers | `frozen` passes | no cell added, removed, resized or moved; fill, TopMetal1, TopMetal2 and their vias unchanged | sign-off frozen |
-| rerouted nets | exactly the nets the patch touches, branches keep their wires | 122 of 122; 38 of 38 branch nets keep every old shape | `make eco-route-checks` |
+| rerouted nets | exactly the nets the patch touches, branches keep their wires | 126 of 126; 39 of 39 branch nets keep every old shape | `make eco-route-checks` |
 | new flops' clock | within 0.05 ns of their anchors | 0.021 ns slow, 0.010 ns fast | `make eco-patch` |
-| engine pins; one clock reference; `cfg_clk` | 0.10 ns inside; 0.10 / 0.07 ns; 0.10 ns | every pin inside, none missed; 0.019 / 0.009 ns; 0.049 ns | `make clock-report-eco` |
+| engine pins; one clock reference; `cfg_clk` | 0.10 ns inside; 0.10 / 0.07 ns; 0.10 ns | every pin inside, none missed; 0.019 / 0.008 ns; 0.049 ns | `make clock-report-eco` |
 | scan, BIST | release 1.3's lengths, intact; 16 of 16 | scan chains shifted intact; 16 of 16 | `make scan-top-eco`, `bist-netlist-eco` |
 | IR at 1.25x, levels added; current density | 2%; 70% | within 2% and 70%: the report passes | `make ir-report-eco` |
 | block power, workload | at most 129.5 mW | 129.14 mW | sign-off |
 | coverage, mutants | 90%; the bars | 99.72% of lines, 99.64% of branches; 29 of 30, the survivor equivalent under the shortest reset | sign-off on the patched RTL |
-| repairs, at the ports | two flits and the flag; 15 ns live cycles; no second BIST run; no core-domain handshake after the fourth edge of a core reset | each case passes, and fails on release 1.4 or 1.5 | `top:credit_judged`, `reset_release`, `bist`, `core_reset_entry`; `make eco-negative-repair`, `eco-negative-entry` |
-| views against release 1.3's | timing moved by the ECO's figures and no more | every pin and arc in both, largest move 0.037 ns (an input's setup, slow), LEF pins equal | `make views-compare-credit-error` |
-| sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS at all three configurations and `--release` PASS on the engine and the ECO top, clean checkout of `36dc98d`; `make signoff` 36 of 36 | `runs/release_1_6.rst` |
+| repairs, at the ports | two flits and the flag; 15 ns live cycles; no second BIST run; no core-domain handshake after the fourth edge of a core reset; no BIST run after a core reset with `mbist_mode` held, tables kept | each case passes, and fails on release 1.4, 1.5 or 1.6 | `top:credit_judged`, `reset_release`, `bist`, `core_reset_entry`, `bist_reset`; `make eco-negative-repair`, `eco-negative-entry`, `eco-negative-bist` |
+| views against release 1.3's | timing moved by the ECO's figures and no more | every pin and arc in both, largest move 0.038 ns (an input's setup, slow), LEF pins equal | `make views-compare-credit-error` |
+| sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS of the ECO top in the working build; the release run of a clean checkout is `runs/release_1_7.rst` | `runs/bist_reset_eco.rst` |
 
 **Release 1.3** is built from commit `bc9e397`. It is a new base
 of both levels, the engine `engine_route_3` and the top `top_route_13`,
@@ -95,8 +91,8 @@ into the RTL. Release 1.1 is commit `341b19d` and release 1.0 commit
 
 ## Targets and results
 
-The table below is release 1.3's, whose engine release 1.6 keeps and whose
-top it patches; release 1.6's own figures are in the table above. Every
+The table below is release 1.3's, whose engine release 1.7 keeps and whose
+top it patches; release 1.7's own figures are in the table above. Every
 figure names the run that made it. The figures are those of the
 handed-off design, the engine `engine_route_3` and the top `top_route_13`,
 each with its timing ECO, from the working build, whose final netlists the
