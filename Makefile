@@ -97,13 +97,16 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_COPIED)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
 	touch $@
 
-# protocol models, outside CI
+# protocol models, outside CI, with Debian's rumur and a C compiler, which
+# tools/packages.sh installs where it can
 model:
+	tools/packages.sh rumur cc
 	model/murphi/run.sh
 
 # the same on the credit error ECO's patched models
 .PHONY: model-eco
 model-eco: eco-sources
+	tools/packages.sh rumur cc
 	$(ECO_SOURCES)/model/murphi/run.sh
 
 # Rules that name a tool live in tools/, whose README says which tool runs

@@ -1,6 +1,8 @@
 #!/bin/bash
-# Runs one set of checks, every step of it even after a failure, and ends
-# with a line that counts them. "ci": sign-off's function checks of both
+# Runs one set of checks and ends with a line that counts them. Each set
+# first makes sure that the Debian packages it calls are installed
+# (tools/packages.sh) and stops there if they can't be; after that every
+# step runs, even after a failure. "ci": sign-off's function checks of both
 # levels, every testbench run again with the engine's bound checks and their
 # negative runs, the engine's layout through global placement with its
 # checks, equivalence of that netlist, and the early constraint checks of
@@ -40,8 +42,21 @@ lane() {
     "$@" &
 }
 
+# The Debian packages that the set calls, installed where they are missing.
+# Without them the set can't pass, so it stops here rather than at the
+# first step that needs them.
+packages() {
+    step packages tools/packages.sh "$@"
+    if [ "$(cat $log_dir/packages.status)" != 0 ]; then
+        echo "failed: packages"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+}
+
 case $set_name in
 ci)
+    packages z3
     step engine_function signoff run signoff/smc_engine.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/so_engine_function -j 4
     step top_function signoff run signoff/tororo_smc.toml --only lock,design,bench,coverage,mutants \
@@ -68,6 +83,7 @@ ci)
     step eco_views_compare make views-compare-credit-error views-compare-negative
     ;;
 signoff)
+    packages z3 rumur cc
     # The engine's sign-off runs beside the top's layout, views and
     # simulations, and must end before the top's starts, because the top's
     # drc, lvs and levels read its finished report. The reports that read
