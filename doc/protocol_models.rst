@@ -8,8 +8,10 @@ rule per clock edge, because the link bring-up and the barrier depend on
 which signals are registered and for how many cycles. The inputs of a cycle
 (core spikes, core done pulses, axon ready, bar_step, resets and link
 enables) are chosen freely by the checker. ``make model`` runs
-``model/murphi/run.sh``, which needs the Debian package ``rumur`` and a C
-compiler and installs nothing.
+``tools/packages.sh``, which installs the Debian packages ``rumur`` and
+``gcc`` where they are missing and the user may install them, and then
+``model/murphi/run.sh``, which needs ``rumur`` and a C compiler, installs
+nothing and fails when either is missing.
 
 Link model
 ----------

@@ -190,8 +190,15 @@ The project needs the machine's installed tools: the `signoff` command,
 which is the project's sign-off, the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` names, OpenROAD and its flow
 scripts (`$FLOW_HOME`), Verilator, and the IHP SG13G2 kit (`$PDK_ROOT`).
-`make model` and `make signoff`, which runs the ECO's protocol models, also
-need Debian's `rumur`.
+`make signoff` and `make model`, which run the protocol models, also need
+Debian's `rumur` and a C compiler, and the ECO's register comparison needs
+`z3`. `make signoff`, `make ci` and `make model` first run
+`tools/packages.sh` for the commands they call (`make ci` calls only
+`z3`). It installs the missing ones' Debian packages, `rumur`, `gcc` and
+`z3`, when it runs as root or may use `sudo` without a password. Otherwise
+it names the missing packages, and `make signoff` or `make ci` stops at
+once with `0 passed, 1 failed`. A user without those rights installs them first: `apt-get install
+rumur gcc z3`.
 
 The test command, which CI runs, is
 
