@@ -134,3 +134,7 @@ the same kind of figures. ``credit_error_eco_13`` and
 ``credit_error_eco_14`` failed the views comparison on ``mbist_mode``'s
 arcs, and ``credit_error_eco_15`` was signed off; its release run is
 ``release_1_7.rst``.
+
+Release 1.7.1 is release 1.7's design with the flow's package step; its
+release run, ``release_1_7_1.rst``, rebuilt the same netlists and DEFs byte
+for byte.

@@ -16,8 +16,10 @@ The picture is the routed top of run `top_route_13` with the engines drawn
 as blocks (`make doc-pictures`); `doc/engine_floorplan.rst` shows the
 routed engine, and the floorplan documents show where the spare cells lie.
 
-**Status.** Release 1.7 is the working state of this repository. It is a
-metal-only change of release 1.3's top, as releases 1.4 to 1.6 were, and
+**Status.** Release 1.7.1 is the working state of this repository: release
+1.7's design, whose `make signoff`, `make ci` and `make model` install the
+Debian packages they call where they are missing (Building and testing,
+below). Release 1.7 is a metal-only change of release 1.3's top, as releases 1.4 to 1.6 were, and
 replaces their patches: the engine is release 1.3's, and the top is
 `top_route_13` with 61 spare cells and new wiring on Metal1 to Metal5, every
 base layer, the fill and TopMetal1 and TopMetal2 unchanged, which
@@ -35,16 +37,19 @@ testbench and model changes are patches in `eco/credit_error`, which `make
 eco-sources` applies to a copy, so `rtl/`, `tb/` and `model/` still hold
 release 1.3. The layout, sign-off and checks are recorded in
 `runs/bist_reset_eco.rst`. Sign-off of the ECO top gives SIGNOFF PASS, and
-the release run of a clean checkout of commit `576d220`
-(`runs/release_1_7.rst`) passed `make signoff` with 36 of 36 steps, the
+the release run of a clean checkout of commit `692bdac`
+(`runs/release_1_7_1.rst`), on a machine that had no `rumur` until its
+first step installed it, passed `make signoff` with 37 of 37 steps, the
 kit's extra DRC rules and the stricter antenna deck among them, and
-`signoff run --release` on the engine and on the ECO top. Release 1.6 is commit `36dc98d`
+`signoff run --release` on the engine and on the ECO top. Its netlists and
+DEFs are byte for byte release 1.7's (`runs/release_1_7.rst`, commit
+`576d220`). Release 1.6 is commit `36dc98d`
 (`runs/port_admission_eco.rst`, `runs/release_1_6.rst`), release 1.5
 commit `21d4605` (`runs/link_repair_eco.rst`) and release 1.4 commit
 `f913ac6` (`runs/release_1_4.rst`); their patches and scripts run at those
 commits.
 
-| target, release 1.7 | specification | measured | run |
+| target, release 1.7.1 | specification | measured | run |
 |---|---|---|---|
 | top: setup and hold at sign-off | +0.567 and +0.05 ns | +0.622 ns, +0.061 ns | `credit_error_eco_15`, sign-off |
 | flat setup and hold | +0.562 and +0.04 ns | +0.622 ns, +0.061 ns | `make flat-timing-eco` |
@@ -58,7 +63,7 @@ commits.
 | coverage, mutants | 90%; the bars | 99.72% of lines, 99.64% of branches; 29 of 30, the survivor equivalent under the shortest reset | sign-off on the patched RTL |
 | repairs, at the ports | two flits and the flag; 15 ns live cycles; no second BIST run; no core-domain handshake after the fourth edge of a core reset; no BIST run after a core reset with `mbist_mode` held, tables kept | each case passes, and fails on release 1.4, 1.5 or 1.6 | `top:credit_judged`, `reset_release`, `bist`, `core_reset_entry`, `bist_reset`; `make eco-negative-repair`, `eco-negative-entry`, `eco-negative-bist` |
 | views against release 1.3's | timing moved by the ECO's figures and no more | every pin and arc in both, largest move 0.038 ns (an input's setup, slow), LEF pins equal | `make views-compare-credit-error` |
-| sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS at all three configurations and `--release` PASS on the engine and the ECO top, clean checkout of `576d220`; `make signoff` 36 of 36 | `runs/release_1_7.rst` |
+| sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS at all three configurations and `--release` PASS on the engine and the ECO top, clean checkout of `692bdac`; `make signoff` 37 of 37 | `runs/release_1_7_1.rst` |
 
 **Release 1.3** is built from commit `bc9e397`. It is a new base
 of both levels, the engine `engine_route_3` and the top `top_route_13`,
@@ -210,8 +215,8 @@ synthesis, the engine's layout through global placement with the
 floorplan, scan and constraint checks, equivalence of the engine's
 synthesized and placed netlists with the RTL, and the early sign-off of
 both levels, and the ECO's function checks, negative runs and views
-comparison. It ends with a line `N passed, N failed`; on release 1.7 it
-passed 14 of 14 in 10 minutes from a clean clone with an empty HOME.
+comparison. It ends with a line `N passed, N failed`; on release 1.7.1 it
+passed 15 of 15 in 10 minutes from a clean clone with an empty HOME.
 
 `make signoff` rebuilds both levels to GDS, writes their hand-off views,
 checks both layouts' pins against the pin lists and their spare cells,
@@ -222,7 +227,7 @@ final netlists, the four-state reset check, flat timing, the clock report
 of one clock reference and the engine pin budgets, the IR and
 current-density report, and the utilization, skew and latency figures.
 Steps that do not depend on each other run side by side. It runs outside CI
-and took 70 minutes in the release run (`runs/release_1_7.rst`).
+and took 77 minutes in the release run (`runs/release_1_7_1.rst`).
 `make top-extra-drc` runs the kit's extra DRC rules on the final top,
 which takes about 20 minutes. `make handoff` builds the hand-off views
 alone (`doc/integration.rst`, Views), `make doc-pictures` draws the
